@@ -1,0 +1,184 @@
+// Index input stage
+
+module glb_input
+  import glb_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    core_rst,
+
+  // index port
+  input  logic                    idx_valid,
+  output logic                    idx_ready,
+  input  logic                    idx_type,
+  input  logic [5:0]              idx_tag,
+  input  logic [255:0]            idx_index,
+
+  // I register, read by stage A
+  output logic                    i_type,
+  output logic [5:0]              i_tag,
+  output logic [255:0]            i_index,
+  output logic                    pass_lookup,
+  output logic                    pass_config,
+
+  // allocator state
+  input  logic                    a_free,
+  input  logic                    path_idle,
+
+  // pipeline holes for fills and walk beats
+  input  logic [1:0]              hole_request,
+
+  // tag clear
+  output logic                    clear_start,
+  input  logic                    clear_busy
+);
+
+  // A hole reaches the X register five cycles after it leaves stage A, and the walk
+  // drops its request one cycle later, so further requests are ignored for this long.
+  localparam int HOLE_GAP = 7;
+
+  typedef enum logic [1:0] {
+    RUN,
+    DRAIN,
+    CLEAR_START,
+    CLEAR_WAIT
+  } inval_state_t;
+
+  logic               i_valid;
+  logic               skid_valid;
+  logic               skid_type;
+  logic [5:0]         skid_tag;
+  logic [255:0]       skid_index;
+  logic               ready_q;
+  logic               accept;
+  logic               i_pass;
+  logic               i_valid_next;
+  logic               skid_valid_next;
+  logic               invalidate_pass;
+  inval_state_t       inval_state;
+  inval_state_t       inval_state_next;
+  logic [2:0]         hole_gap;
+  logic               hole_due;
+  logic               hole_made;
+  logic               ready_next;
+
+  // accept and pass
+  assign accept = idx_valid & idx_ready;
+  assign i_pass = i_valid & a_free & (inval_state == RUN);
+  assign pass_lookup = i_pass & ~i_type;
+  assign pass_config = i_pass & i_type;
+  assign invalidate_pass = pass_config & (i_index[1:0] == CMD_INVALIDATE);
+
+  // occupancy of the I register and the skid register
+  always_comb begin
+    i_valid_next = i_valid;
+    skid_valid_next = skid_valid;
+    if (i_pass) begin
+      i_valid_next = skid_valid | accept;
+      skid_valid_next = skid_valid & accept;
+    end else if (accept) begin
+      i_valid_next = 1'b1;
+      skid_valid_next = i_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      i_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      i_valid <= i_valid_next;
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  // load the I register from the port or the skid register
+  always_ff @(posedge clk) begin
+    if (i_pass & skid_valid) begin
+      i_type <= skid_type;
+      i_tag <= skid_tag;
+      i_index <= skid_index;
+    end else if (accept & (i_pass | ~i_valid)) begin
+      i_type <= idx_type;
+      i_tag <= idx_tag;
+      i_index <= idx_index;
+    end
+  end
+
+  // park a group that arrives while the I register is held
+  always_ff @(posedge clk) begin
+    if (accept & i_valid & ~i_pass) begin
+      skid_type <= idx_type;
+      skid_tag <= idx_tag;
+      skid_index <= idx_index;
+    end
+  end
+
+  // hold an invalidate at stage A until the path is empty, then clear the tags
+  always_comb begin
+    inval_state_next = inval_state;
+    case (inval_state)
+      RUN: begin
+        if (invalidate_pass) begin
+          inval_state_next = DRAIN;
+        end
+      end
+      DRAIN: begin
+        if (path_idle) begin
+          inval_state_next = CLEAR_START;
+        end
+      end
+      CLEAR_START: begin
+        inval_state_next = CLEAR_WAIT;
+      end
+      CLEAR_WAIT: begin
+        if (~clear_busy) begin
+          inval_state_next = RUN;
+        end
+      end
+      default: begin
+        inval_state_next = RUN;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      inval_state <= RUN;
+    end else begin
+      inval_state <= inval_state_next;
+    end
+  end
+
+  assign clear_start = (inval_state == CLEAR_START);
+
+  // Make a hole once no accepted group waits in front of stage A, so the hole never
+  // delays a group. The port reopens at once, so stage A misses exactly one group.
+  assign hole_due = (|hole_request) & (hole_gap == 3'd0);
+  assign hole_made = hole_due & ~i_valid_next & ~skid_valid_next;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      hole_gap <= 3'd0;
+    end else if (hole_made) begin
+      hole_gap <= 3'(HOLE_GAP);
+    end else if (hole_gap != 3'd0) begin
+      hole_gap <= hole_gap - 3'd1;
+    end
+  end
+
+  // register the ready flag
+  assign ready_next = ~skid_valid_next & ~clear_busy & (inval_state_next == RUN) & (~hole_due | hole_made);
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+    end
+  end
+
+  // Gate with the synchronized reset, which rises asynchronously, so that no group is
+  // accepted on the first edge of a reset.
+  assign idx_ready = ready_q & ~core_rst;
+
+endmodule
