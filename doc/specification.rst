@@ -1,0 +1,357 @@
+===========================
+Quartzite-GLB Specification
+===========================
+
+The gather line buffer (GLB) is one slice of the memory front end of a sparse-matrix vector accelerator. The accelerator
+carries 16 slices, one beside each SpMV engine. Each slice takes groups of eight element indices from its engine, turns every
+index into the address of an FP32 element, and returns the elements from a four-bank, two-way cache of 32-byte lines.
+Misses are read from memory over an AXI4 read manager on the fabric clock. The block is implemented flat as one level,
+``glb``, in ASAP7 at 1.0 GHz.
+
+The banked two-way cache, the merging of misses to lines already in flight and the priority of the lowest-numbered
+requester follow R. Egawa et al., *Design and Early Evaluation of a 3-D Die Stacked Chip Multi-Vector Processor*, section
+III (CMVP: a chip multi-vector processor).
+
+Two revisions are built from one floorplan. A0 is the first tape-out. B0 adds a next-line prefetcher and is placed and
+routed in the A0 outline with the same pins.
+
+The ports, the configuration commands, the address rules and everything that you can observe at the pins are given in
+*Quartzite-GLB Interface*. The units and their handshakes are described in *Quartzite-GLB Microarchitecture*.
+
+Function
+========
+
+You send a lookup group on the index port. It holds eight 32-bit element indices and a 6-bit group tag. The block adds
+four times each index to the vector base address, so every lane names one element of one 32-byte line. A hash of the line
+address picks one of four banks. In each bank, the allocator takes the line of the lowest-numbered lane that is still
+waiting and merges into that lookup every other lane on the same line. Lanes left over in a bank are replayed in the next
+cycle.
+
+Each bank is two-way set associative with 64 sets. A hit reads the element from the bank's data macro. A miss either
+allocates an in-flight entry, which issues an AXI read of the line, or merges into the entry that already fetches the line.
+The lanes that wait for a line are recorded in a chain of records in the link macro. When the line returns, it is installed
+in the bank and the chain is walked, one record per cycle, to return the waiting lanes.
+
+Results leave on the result port as beats of up to eight elements with the group tag and a lane mask. A group may come
+back in several beats, and beats of different groups may interleave.
+
+Configuration packets on the index port set the vector base address, the hash seed and the prefetch enable, and issue an
+invalidate of the whole cache.
+
+Pipeline
+========
+
+The lookup pipeline runs on ``core_clk`` and does not stall after the allocator. When the allocator issues a lookup, it
+reserves by credit every resource that the lookup may need later: an in-flight entry, a slot in the bank's append queue, a
+link record and a result-queue slot. Each credit is returned as soon as the lookup no longer needs it. Backpressure is
+therefore taken from counters in flops and never fans out combinationally along the pipeline.
+
+Edge 0 is the rising edge of ``core_clk`` at which the group is accepted.
+
+===== ============================================================================================ ==============
+Stage Work                                                                                         Registered at
+===== ============================================================================================ ==============
+I     input register, a two-entry skid buffer so that ``idx_ready`` comes from a flop               edge 0
+A     element address, line, word and bank of each lane, and the 28-pair line-equality matrix      edge 1
+L     allocator: lowest-lane pick in each bank, merge of all lanes on the picked line, replay mask  edge 2
+T     tag macro read, with the address driven straight from the stage L register                   edge 3 (macro)
+C     way compare, LRU, in-flight entry search, and hit, merge or allocate                         edge 4
+D     data macro read of the hit way only                                                          edge 5 (macro)
+X     word select in each bank and the lane crossbar from four banks to eight lanes                edge 6
+Q     result queue, bypassed when empty, and arbitration with beats from the chain walk            edge 7
+O     result port register                                                                         edge 8
+===== ============================================================================================ ==============
+
+A hit of a group without a bank conflict is in the O register after edge 8 and is transferred at edge 9. The requirement
+is at most 10 cycles, so the pipeline holds one spare cycle. The spare cycle is kept for timing closure. It is spent only
+on a path that a timing report shows cannot close otherwise, and the run record of that change names the path. Once it is
+spent, the hit latency is 10 cycles with nothing left in reserve.
+
+Two lanes share a line exactly when their indices agree in bits 31 to 3, because the base address is line aligned. The
+equality matrix is therefore computed in stage A from the registered indices, and the allocator loop (pick, merge and hold
+of the replay mask) contains no comparator. The allocator loop and the chain walk, whose link-macro read data feeds its own
+read address, are the tightest single-cycle loops of the design.
+
+Fills and walk beats never take a slot from an accepted group. A fill uses a cycle in which the allocator issues nothing to
+its bank, and a walk beat uses a cycle in which stage X holds no beat. If either waits two cycles, the input stage holds
+``idx_ready`` low for one cycle. The bubble that this leaves travels down the pipeline and gives the fill its bank slot in
+stages L to D, or the walk beat its place in stage Q. Hits therefore never queue behind walk beats, and the wait of a walk
+beat is bounded by the input stage.
+
+Miss handling
+=============
+
+Each bank holds ``INFLIGHT_PER_BANK`` in-flight entries, searched by line address in stage C. A miss without a matching
+entry allocates one and requests the line. A miss that matches an entry merges into it. Either way one record per group and
+line is appended to the entry's chain. A record holds the group tag, the lane mask, the word of each lane and a link to the
+next record. The link macro has one write port for the four banks, so appends wait in a queue per bank
+(``APPEND_DEPTH`` = 8) and one arbiter writes one record per cycle. The 64 records (``RECORDS``) are shared by all banks
+and handed out from a free list in flops.
+
+When a line returns, it takes a free slot of its bank. In that slot the victim way is chosen (an invalid way first, else by
+LRU), the tag is written at stage C and the data at stage D. Lookups ahead of the fill have already read the old line and
+lookups behind it see the new one. At the install edge the entry is marked filled, even for an error response, and the
+stage C search skips filled entries. A later miss on that line therefore allocates a new entry and reads the line again.
+Every lookup that read the tags before the install has passed stage C by the install edge, so the chain is complete once
+its pending appends have been written. The walk starts then, serves one record per cycle, and releases the entry after the
+last record.
+
+Entry round trip
+----------------
+
+One fill per fabric cycle must be sustained. Each entry is busy from the credit at stage L to its release.
+
+================================================ ================ ==========
+Step                                             Cycles           Time (ns)
+================================================ ================ ==========
+credit at L to the push into the AR FIFO         4 core           4.0
+AR pointer synchronizer                          2 fabric         2.7
+memory latency of the workload                   12 fabric        16.0
+R pointer synchronizer                           2 core           2.0
+fill slot, install, walk of one record, release  about 3 core     3.0
+total                                                             27.7
+================================================ ================ ==========
+
+An entry is thus held for about 28 core cycles. One fill per fabric cycle is 0.75 fills per core cycle, which keeps about
+21 entries busy across the four banks, or 5.25 per bank with an even spread. With 8 entries per bank they are 66% busy.
+With 6 they would be 88% busy and any uneven spread would stall the allocator, so ``INFLIGHT_PER_BANK`` has a floor of 8.
+It is chosen by size only at or above that floor (see Size). Each further record on a chain adds one walk cycle to its
+entry.
+
+Fill buffering
+--------------
+
+A line stays in a fill buffer from the pop of its R beat until its last record is walked. That is one cycle for the pop,
+up to two for the slot, two for stages T and C, one to start the walk and one per record, about four to seven core
+cycles. At 0.75 fills per core cycle about six lines are held at once. ``FILL_BUFFERS`` is 8, which covers a slot that
+waits for a bubble and chains of a few records. The buffers take about 2,100 flops and are counted in Size.
+
+Clock crossings
+---------------
+
+The AR and R channels cross between ``core_clk`` and ``fabric_clk`` through flop-based asynchronous FIFOs with Gray
+pointers. A slot of the R FIFO is free again only after its write pointer has crossed to the core (two flops and up to one
+cycle of phase), the beat has been popped, and the read pointer has crossed back (two flops and up to one cycle of
+phase). That loop is about 4 fabric and 4 core cycles, or 9.3 ns, which is 7 fabric cycles. At one beat per fabric cycle
+7 slots are in the loop, so ``FIFO_DEPTH`` is 8, the next power of two that Gray pointers need. The AR FIFO has the same
+loop from the other side and the same depth.
+
+Clocks and resets
+=================
+
+``core_clk`` runs at 1.0 GHz and ``fabric_clk`` at 750 MHz. They are asynchronous to each other. Everything runs on
+``core_clk`` except the fabric side of the AXI manager and the fabric halves of the two FIFOs.
+
+Each reset port is active low and asserted asynchronously. It is released through a two-flop reset synchronizer in its own
+domain and is also brought into the other domain through a second synchronizer. All other flops have synchronous resets,
+because the kit has no scan flop with an asynchronous reset. Two rules follow from that.
+
+* The handshake outputs (``idx_ready``, ``res_valid``, ``m_axi_arvalid``, ``m_axi_rready``) are gated with their domain's
+  synchronized reset, which falls asynchronously, so no transfer completes on the first edge of a reset.
+* Every clock gate's enable is forced on while its domain is in reset, so gated flops are reset too.
+
+Both halves of both FIFOs are reset by the OR of the two resets, and neither side pushes or pops while either reset is
+asserted, so the Gray pointers never fall out of step. The fabric side's count of outstanding reads is reset by
+``fabric_rst_n`` alone. An entry counts as filled only once the core has popped its beat.
+
+A core reset alone empties the entries, chains and result queue and then clears the tag macros in 64 cycles. The fabric
+side keeps running, takes and discards the R beats of every read issued before the reset, and issues no new read until
+none remains. A fabric reset alone loses the reads in flight and the beats still in the FIFOs. Every entry whose beat has
+not been popped returns to the state before its request and is requested again after the reset, so no ID is ever
+outstanding twice. The core side goes on serving hits. What you see at the ports in each case is given in
+*Quartzite-GLB Interface*, section Resets.
+
+In ``test_mode`` the raw reset ports replace the synchronized resets.
+
+Modes, scan and clock gating
+============================
+
+===== ================================ ==================================================================
+Mode  Case                             Clocks
+===== ================================ ==================================================================
+func  ``test_mode`` 0, ``scan_en`` 0   ``core_clk`` 1.000 ns, ``fabric_clk`` 1.333 ns, asynchronous
+shift ``test_mode`` 1, ``scan_en`` 1   ``core_clk`` and ``fabric_clk`` 10 ns (scan shift at 100 MHz)
+===== ================================ ==================================================================
+
+The design has full scan with 16 chains. A chain never mixes the two clock domains, so no lockup latches are needed. The
+chains are split between the domains in proportion to their flops and balanced within each. The estimate in Size has about
+2,500 flops on ``fabric_clk`` (mostly the R FIFO storage) out of about 12,100, which gives 3 chains to ``fabric_clk`` and 13
+to ``core_clk``, with about 800 flops per chain. The split is recounted on the synthesized netlist. The RTL drives
+``scan_out`` to zero and the chains are stitched in the layout.
+
+Clock gates use the kit's ICG cell behind a wrapper, with the enable ORed with the domain's reset and the SE pin on
+``scan_en``. They gate the stage registers of the banks, the FIFO entries, the result-queue entries, the in-flight entries
+and the fill buffers.
+
+Crossings between the clocks are bounded by ``set_max_delay -ignore_clock_latency`` of at most 1.0 ns and
+``set_false_path -hold``, never by clock groups, because only the synchronizers may take the crossing.
+
+Memories
+========
+
+========================================= ===================== ===== ============== ============================
+Use                                       Macro                 Count Size (um)      Ports
+========================================= ===================== ===== ============== ============================
+tags, two ways and LRU, one per bank      fakeregfile_64x64     4     8.36 x 28.0    1R1W, bit mask, rclk, wclk
+data, one per way and bank                fakeram7_64x256       8     33.25 x 46.8   single port, no mask
+chain link records                        fakeregfile_64x64     1     8.36 x 28.0    1R1W
+========================================= ===================== ===== ============== ============================
+
+A tag word holds two ways of valid bit and 29-bit tag and one LRU bit (61 of 64 bits). The tag macro's write port takes LRU
+updates on hits and installs on fills. A read of a set written in the same cycle is bypassed with the written word, because
+the macro does not define it.
+
+The kit ships no usable behavioural model for either macro (the register file's model has the wrong ports), so the project
+writes its own, with a read in the cycle of a write to the same address undefined. All macro pins are on the left edge on
+M4. Their Liberty is a typical-only view, so timing through a macro carries a 10% derate, and every figure that rests on
+a macro path is an estimate.
+
+Size
+====
+
+The size is counted as logic cells, which are the cells of the synthesized netlist without buffers, inverters used as
+buffers and ties. A0 is estimated at about 48,000 logic cells and B0 at about 52,000, with 13 macros in both. The size
+limit is set at twice the estimate, so that synthesis settings alone cannot fail it, and the estimate itself is tracked by
+the project's own count. ``INFLIGHT_PER_BANK`` is set after the first synthesis, between the floor of 8 and 12, to the value
+whose count is nearest 48,000.
+
+=========================================== ========== ============
+Item                                        Count      Area (um2)
+=========================================== ========== ============
+flops (scan flop, 0.36 um2)                 10,000     3,600
+fill buffer flops                           2,100      760
+other cells (about 0.1 um2)                 38,000     3,800
+data macros                                 8          12,450
+register-file macros                        5          1,170
+total                                                  21,780
+=========================================== ========== ============
+
+At 52% utilization this needs a core of about 41,900 um2, or about 242 x 173 um at 1.4:1. Utilization here is the area of
+the cells of the netlist handed to placement, scan flops included, plus the macros, over the core area. The outline is
+recomputed from the A0 netlist at RTL freeze so that A0 starts at 52%, and it stays fixed from then on. B0 adds about 8%
+of cell area, which gives about 53.6% in the same outline against a limit of 56%. Both figures are measured by the
+project's floorplan check on the netlist handed to placement. The utilization that sign-off reports counts the routed
+layout with its tree, repair and hold buffers (about five at each macro input), so it is reported without a bound.
+
+Floorplan
+=========
+
+Data flows from west to east, indices in and elements out, and fills come down from the north. The figures below use the
+estimated outline of 242 x 173 um and move with the outline at RTL freeze.
+
+Each bank takes one corner: bank 0 north-west, bank 1 north-east, bank 2 south-west and bank 3 south-east. The two data
+macros of a bank sit side by side, flush with the north or south edge, and are mirrored so that their pin edges face one
+shared 30 um channel. The 2 x 521 macro signals of the bank leave through that channel. Each pair is 96.5 um wide, so the
+gap between the two pairs of a row is about 49 um, and the band between the macro rows is about 79 um high.
+
+In the band, the input register, address generation and allocator sit at the west. Each bank's tag macro and bank logic
+sit at the mouth of its channel. The crossbar, fill buffers, chain walk and link macro are at the centre, and the result
+queue is at the east. The crossbar brings four 256-bit bank reads to eight lanes and reaches all eight data macros, so its
+region is kept clear of unrelated logic and watched in every congestion map. The fabric halves of the FIFOs and the AXI
+manager sit in the north gap below the AXI pins.
+
+===== ============================================== ===== ===============================================
+Side  Pins                                           Count Placement
+===== ============================================== ===== ===============================================
+west  index port                                     265   band between the macro rows, on M4
+east  result port                                    273   band between the macro rows, on M4
+north AXI4 read address and read data                328   gap between the bank 0 and bank 1 pairs, on M5
+south clocks, resets, test controls and scan         38    gap between the bank 2 and bank 3 pairs
+===== ============================================== ===== ===============================================
+
+The north side is the densest, with about 0.15 um per pin, or three M5 tracks. The pin order of each side follows the logic
+behind it and is taken from the placed layout.
+
+Power grid
+==========
+
+Signals route on M1 to M7, and M8 and M9 carry power. The grid has rails on M1 and M2, straps on M5, M6 and M7, and a
+mesh on M8 and M9 whose M9 straps are the block's supply pins. The macros' power pins are M4 stripes, which the grid meets
+with M5 straps across each macro.
+
+The static IR drop is at most 2% of the supply on each rail. It is computed with 6 mW in each data macro, 2 mW in each
+register-file macro, and the activity of the workload run for the cells.
+
+Clock trees
+===========
+
+The ``core_clk`` root enters at the south centre and runs to the centre of the die. From there the four banks and the east
+and west regions are reached at equal depth. The ``fabric_clk`` domain sits at the north centre, so its trunk runs up the
+middle of the die to it. The macros' clock pins are sinks of the register tree, not of a separate macro tree.
+
+Timing budgets
+==============
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV early and late on cells and nets.
+
+===================================== =============================================
+Target                                Value
+===================================== =============================================
+``core_clk``                          1.0 GHz
+``fabric_clk``                        750 MHz, asynchronous to ``core_clk``
+scan shift                            100 MHz
+setup uncertainty                     30 ps
+hold uncertainty                      8 ps
+index inputs and ``res_ready``        400 ps input delay on ``core_clk``
+result outputs and ``idx_ready``      450 ps output delay on ``core_clk``
+AXI4 inputs and outputs               700 ps on ``fabric_clk``
+port driver and load                  BUFx2_ASAP7_75t_L, 5 fF
+clock crossings                       at most 1.0 ns
+SLVT cells                            at most 28% of cells, LVT unrestricted
+routing layers                        M1 to M7 for signals
+===================================== =============================================
+
+The two handshake returns take the budget of their direction. All budgets apply in mode func, and mode shift is timed at
+100 MHz.
+
+B0
+==
+
+B0 adds a next-line prefetcher of about 8% more logic. On a demand miss it probes the tags of the following line in a
+free tag-read slot of that line's bank. When the line is neither present nor in flight, it allocates an in-flight entry
+with an empty chain and issues the read. The probe adds an input to the tag-address select in stage T and a requester to
+entry allocation in stage C, so both paths keep margin in A0.
+
+A probe takes a credit from its bank's entry counter when it claims the tag-read slot, and it is dropped when none is free.
+A0 builds that counter with a second decrement input tied off, so the B0 change adds nothing to the allocator path. The
+prefetch enable is stored in A0 but has no effect there.
+
+The frozen A0 RTL and scripts stay as they are. B0's RTL and test changes are patches in ``eco/`` that the build applies
+to a copy. B0 is placed and routed in the A0 floorplan database (outline, pins, macro placement and grid) with its own
+sign-off configuration, a frozen table on pins, pin order and outline, and its own utilization target.
+
+Protocol models
+===============
+
+The service order within a chain, the end of a walk and the release of an entry are checked with two small Murphi models
+before the RTL of the miss path is written. One models the messages between lookups, entries, fills and the walk. The
+other models the bank pipeline cycle by cycle with its tables. Both check that every waiting lane is served once with its
+line's data, that no entry or record leaks, and that nothing deadlocks, at the smallest size at which requests collide.
+You run them with ``make model``.
+
+.. note::
+
+   The models have not been run yet. Their results, the decisions they forced and what each one leaves out are recorded in
+   *Quartzite-GLB Protocol Models*, and the outcome will be summarized here once they have run.
+
+Verification
+============
+
+A Python reference model and a self-checking testbench are written from this specification and *Quartzite-GLB
+Interface*. The testbench has these runs, each selected with ``+test=``:
+
+================ ==================================================================================================
+Run              Covers
+================ ==================================================================================================
+workload         sustained hits, then mixed hits and misses, then misses on distinct lines, with the three figures
+conflict         bank conflicts and replay
+merge            merges into lines in flight, and a miss after an install in a set with three lines
+exhaust          in-flight entries and link records used up
+backpressure     random backpressure on the result port and both AXI channels
+config           configuration packets and invalidate under traffic
+core_reset       core reset alone in mid-traffic, with an access in the first cycle after it
+fabric_reset     fabric reset alone in mid-traffic, with an access in the first cycle after it
+axi_error        error responses
+random           random groups and configuration
+walk_stream      walk beats under a full stream of hits
+================ ==================================================================================================
