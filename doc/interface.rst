@@ -1,0 +1,289 @@
+=======================
+Quartzite-GLB Interface
+=======================
+
+This document gives what you can observe at the ports of ``glb``, which is enough to build a testbench or a reference
+model from. You send groups of eight element indices on the index port, and the block returns the FP32 elements that they
+name on the result port, reading missing lines from memory over its AXI4 read manager. How the block is built is given in
+*Quartzite-GLB Specification*.
+
+Lane n of every 256-bit bus is bits 32n+31 to 32n. A transfer takes place at a rising edge of the port's clock at which
+both valid and ready are high. A source holds valid high and its payload unchanged until the transfer, except where a reset
+intervenes (see Resets).
+
+Ports
+=====
+
+================== ===== ===== ============== ================================================================
+Port               Dir   Width Clock          Meaning
+================== ===== ===== ============== ================================================================
+``core_clk``       in    1                    core clock, 1.0 GHz
+``fabric_clk``     in    1                    fabric clock, 750 MHz, asynchronous to ``core_clk``
+``core_rst_n``     in    1                    core reset, active low, asserted asynchronously
+``fabric_rst_n``   in    1                    fabric reset, active low, asserted asynchronously
+``test_mode``      in    1                    1 in scan test, 0 in operation
+``scan_en``        in    1                    scan shift enable
+``scan_in``        in    16                   scan chain inputs
+``scan_out``       out   16                   scan chain outputs
+``idx_valid``      in    1     ``core_clk``   index port valid
+``idx_ready``      out   1     ``core_clk``   index port ready, driven from a flop
+``idx_type``       in    1     ``core_clk``   0 for a lookup group, 1 for a configuration packet
+``idx_tag``        in    6     ``core_clk``   group tag, ignored for a configuration packet
+``idx_index``      in    256   ``core_clk``   eight unsigned 32-bit element indices, or a command and operand
+``res_valid``      out   1     ``core_clk``   result port valid, driven from a flop
+``res_ready``      in    1     ``core_clk``   result port ready
+``res_tag``        out   6     ``core_clk``   group tag of the beat
+``res_mask``       out   8     ``core_clk``   lanes carried by the beat
+``res_data``       out   256   ``core_clk``   eight 32-bit elements
+``res_error``      out   1     ``core_clk``   the beat's elements come from a read with an error response
+``m_axi_arvalid``  out   1     ``fabric_clk`` read address valid
+``m_axi_arready``  in    1     ``fabric_clk`` read address ready
+``m_axi_arid``     out   6     ``fabric_clk`` read ID
+``m_axi_araddr``   out   40    ``fabric_clk`` byte address of the line
+``m_axi_arlen``    out   8     ``fabric_clk`` burst length, always 0
+``m_axi_arsize``   out   3     ``fabric_clk`` beat size, always 3'b101 (32 bytes)
+``m_axi_arburst``  out   2     ``fabric_clk`` burst type, always 2'b01 (INCR)
+``m_axi_rvalid``   in    1     ``fabric_clk`` read data valid
+``m_axi_rready``   out   1     ``fabric_clk`` read data ready
+``m_axi_rid``      in    6     ``fabric_clk`` read ID of the beat
+``m_axi_rdata``    in    256   ``fabric_clk`` the line
+``m_axi_rresp``    in    2     ``fabric_clk`` read response
+``m_axi_rlast``    in    1     ``fabric_clk`` last beat, not used
+================== ===== ===== ============== ================================================================
+
+Every output is driven from flops and never depends combinationally on a data or handshake input.
+
+Index port
+==========
+
+Lookup groups
+-------------
+
+A lookup group (``idx_type`` = 0) has all eight lanes valid. Every lane of every accepted group is returned once, in some
+beat on the result port. The block accepts at most one group or packet per ``core_clk`` cycle.
+
+You must not reuse a tag until all eight lanes of the earlier group with that tag have been returned. If you do, every lane
+is still returned once, but you cannot tell which group a beat belongs to.
+
+Configuration packets
+---------------------
+
+A configuration packet (``idx_type`` = 1) carries a command in bits 1 to 0 of lane 0 and an operand in lanes 1 and 2. All
+other bits, ``idx_tag`` and lanes 3 to 7 are ignored. A packet produces no result beat.
+
+======= ==================== =============================================================== ==============
+Command Name                 Operand                                                         Reset value
+======= ==================== =============================================================== ==============
+0       set base             base[39:0] = {lane 2 bits 7 to 0, lane 1}, bits 4 to 0 ignored   0
+1       set hash seed        seed[31:0] = lane 1                                             0
+2       set prefetch enable  prefetch enable = lane 1 bit 0, stored, no effect in A0         0
+3       invalidate all       none
+======= ==================== =============================================================== ==============
+
+A packet takes effect for every group accepted after it and for none accepted before it. An invalidate clears every line
+from the cache (see Requests that meet). The block does not observe writes to memory, so you must send an invalidate
+after the memory changes and before the first group that must see the new contents.
+
+Addresses and banks
+===================
+
+Each lane's element address, line, word, set and tag are:
+
+=========== ===========================================================================
+Field       Value
+=========== ===========================================================================
+address     (base with bits 4 to 0 cleared + 4 x index) modulo 2^40, index unsigned
+line        address[39:5], 35 bits
+word        address[4:2], which equals index[2:0]
+set         line[5:0]
+tag         line[34:6], 29 bits
+=========== ===========================================================================
+
+Two lanes share a line exactly when their indices agree in bits 31 to 3.
+
+The bank is an XOR fold of the line and the seed in 2-bit slices. With x = line XOR {3'b000, seed}, 35 bits:
+
+    bank = x[1:0] ^ x[3:2] ^ x[5:4] ^ ... ^ x[33:32] ^ {1'b0, x[34]}
+
+Four consecutive aligned lines (line[1:0] from 0 to 3, all other bits equal) therefore fall in four different banks.
+
+Result port
+===========
+
+A beat carries lanes of one group only, and its mask is never zero. The masks of the beats of one group are disjoint and
+together cover all eight lanes. The element of lane i is in ``res_data`` lane i. Lanes outside ``res_mask`` carry zero. While
+``res_valid`` is low, ``res_tag``, ``res_mask``, ``res_data`` and ``res_error`` are zero.
+
+Lanes of one group on one line always arrive together in one beat. A group may take several beats. Beats of different
+groups may interleave, and groups may complete in any order.
+
+Memory port
+===========
+
+The block issues single-beat reads of one 32-byte line.
+
+=================== =============================================================================================
+Field               Rule
+=================== =============================================================================================
+``m_axi_araddr``    {line, 5'b00000}
+``m_axi_arid``      {bank[1:0], entry[3:0]}, the in-flight entry that waits for the line
+``m_axi_arlen``     0
+``m_axi_arsize``    3'b101
+``m_axi_arburst``   2'b01
+``m_axi_rid``       must equal the ``m_axi_arid`` of the read that it answers
+``m_axi_rdata``     word w of the line is ``m_axi_rdata`` lane w (little endian)
+``m_axi_rresp``     bit 1 set (SLVERR or DECERR) is an error, bit 0 is ignored
+``m_axi_rlast``     ignored, because every read is one beat
+=================== =============================================================================================
+
+While ``m_axi_arvalid`` is low, every ``m_axi_ar*`` field is zero. A read ID is never outstanding twice. At most
+4 x ``INFLIGHT_PER_BANK`` reads (32 at the planned value of 8) are outstanding at once. The memory must return exactly one
+beat for each read. Beats for different IDs may come in any order. ``m_axi_rready`` may stay low while the block has no
+room for a beat.
+
+The order of the reads is free. The same address can be read twice, for example after a line is evicted while its
+waiting lanes are still being served, or after a seed change.
+
+Error responses
+===============
+
+A beat with ``m_axi_rresp[1]`` set is delivered to every lane that waits for that read, in beats with ``res_error`` set.
+The data of those lanes are the words of the returned ``m_axi_rdata`` and must not be used. The line is not installed, so
+a later lookup of it misses and reads it again. A beat with ``res_error`` set carries lanes of the failed line only, and
+a beat of a hit never has ``res_error`` set. One group can therefore receive both kinds of beat.
+
+Latency and throughput
+======================
+
+A lane that hits is transferred at edge 9, where edge 0 is the edge that accepted its group, when:
+
+* no two different lines of the group fall in one bank,
+* neither the group nor any earlier group or packet waits at the allocator (for a replay, an invalidate or a credit),
+* no earlier beat waits in the result queue, and ``res_ready`` is high at edge 9.
+
+The requirement is at most 10 cycles. Fills and walk beats never delay an accepted group. A miss has no bound. With the
+memory answering in 12 fabric cycles and no contention it returns after about 35 core cycles.
+
+The workload run of the testbench measures these figures.
+
+=========================== ===================================================================================== =========
+Figure                      Condition                                                                             Bound
+=========================== ===================================================================================== =========
+``hit_groups_per_cycle``    groups accepted per core cycle over at least 1,000 cycles of conflict-free hits,      >= 1.0
+                            with ``res_ready`` high
+``fills_per_fabric_cycle``  R beats accepted per fabric cycle over at least 1,000 fabric cycles, with the memory  >= 1.0
+                            offering a beat every cycle at a latency of 12 fabric cycles and every lane missing
+                            on its own line
+``max_hit_latency_cycles``  accepting edge to transfer edge of every hit of a conflict-free group, over the       <= 10
+                            hit phase and the mixed phase of hits and misses, with ``res_ready`` high
+=========================== ===================================================================================== =========
+
+The other rates are limits, not goals:
+
+* A group whose busiest bank holds k different lines takes k cycles of the allocator.
+* Records of misses, new or merged, are written one per core cycle, so groups that miss on many lines are taken at about one
+  line per cycle. The append queues absorb bursts of 8 records per bank.
+* The walk returns one record, which is one beat, per core cycle, in cycles without a hit beat.
+* At most one line is installed per core cycle.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 60 15
+
+   * - Case
+     - Outcome
+     - Testbench run
+   * - Lanes of one group on one line
+     - They are merged into one lookup and return in one beat.
+     - conflict
+   * - Lanes of one group on different lines of one bank
+     - The line of the lowest-numbered waiting lane is looked up first, and each further line takes one more cycle. The
+       order of the resulting beats is free.
+     - conflict
+   * - The same line, absent, in consecutive groups or while its read is outstanding
+     - The later lookup merges into the entry of the earlier one. One read is issued, and both groups are served from it,
+       in an order that is free.
+     - merge
+   * - A hit under a fill of its set
+     - A lookup that read the tags before the install edge sees the old contents. It hits a line that is still there, or it
+       misses the new line and merges into its entry. A lookup after the install edge sees the new line. Every lane gets
+       its own line's data.
+     - merge, random
+   * - A miss after an install
+     - Once an entry has installed its line, a miss on that line (evicted again, or never installed after an error)
+       allocates a new entry and issues a new read of the same address. It never joins the earlier chain.
+     - merge
+   * - In-flight entries or append-queue slots of a bank used up
+     - Lanes for that bank wait at the allocator while lanes for other banks are issued. The group holds the allocator,
+       and ``idx_ready`` falls once the input buffer is full. No lane is lost.
+     - exhaust
+   * - Link records used up
+     - No bank is issued to while fewer than 4 of the 64 records are free, with the same outcome.
+     - exhaust
+   * - A returning line and lookups for its bank
+     - The line takes a cycle in which nothing is issued to its bank. After waiting two cycles it makes ``idx_ready`` low
+       for one cycle. Accepted groups are not delayed.
+     - workload
+   * - A walk beat and hit beats for the result port
+     - Hit beats go first. The walk beat takes a cycle without a hit beat, and after waiting two cycles it makes
+       ``idx_ready`` low for one cycle.
+     - walk_stream
+   * - Result backpressure
+     - Beats wait in a 16-entry result queue. When no slot is free, no lookup is issued and the walk stops, so
+       ``idx_ready`` falls. No beat is lost.
+     - backpressure
+   * - A configuration packet and lookups
+     - It applies to every group accepted after it. A change of base or seed keeps the cached lines, because they are held
+       by line address. After a seed change a line may also be fetched into a second bank, with correct data.
+     - config
+   * - An invalidate and lookups
+     - The packet waits until every group accepted before it has been looked up and every outstanding read has been
+       installed and walked. The tags are then cleared in 64 cycles. Groups accepted after it find nothing cached before
+       it. Beats of earlier groups may still leave the result port after the clear.
+     - config
+   * - Responses to different IDs
+     - Any order is accepted.
+     - random
+   * - A tag reused too early
+     - Not allowed (see Lookup groups).
+     -
+   * - An error response
+     - See Error responses.
+     - axi_error
+   * - A reset of one domain alone
+     - See Resets.
+     - core_reset, fabric_reset
+
+Resets
+======
+
+When a reset is asserted, the handshake outputs of its domain fall at once, so no transfer completes at the next edge of
+that domain. Outputs that are valid at that moment are withdrawn, which is the one exception to the holding rule above.
+At power-on you assert both resets. They may be released in any order. With ``test_mode`` high the reset ports act
+directly, without their synchronizers.
+
+Core reset alone
+----------------
+
+* ``idx_ready`` and ``res_valid`` are low from the assertion of ``core_rst_n``. Inputs on the index port are ignored.
+* Every group in flight is discarded, and its lanes that have not been transferred are never returned. The cache is
+  emptied, and base, seed and prefetch enable return to 0.
+* After ``core_rst_n`` rises the tags are cleared, and ``idx_ready`` rises within 70 ``core_clk`` cycles. A group offered
+  from the first cycle after the release is accepted then, and served normally.
+* The AXI port keeps running. An address that is on ``m_axi_ar*`` when the reset is asserted stays valid until it is
+  accepted. The beat of every read issued before the reset is accepted and discarded. No further read is issued until all
+  of those have returned.
+
+Fabric reset alone
+------------------
+
+* ``m_axi_arvalid`` and ``m_axi_rready`` are low from the assertion of ``fabric_rst_n``.
+* Outstanding reads are abandoned, and beats not yet taken into the core are lost. You must reset the memory side with the
+  same ``fabric_rst_n``, so that no beat of a read issued before the reset arrives after it.
+* Groups in flight are not lost. Hits go on, and every lane is still returned once. Each read whose beat was lost is issued
+  again after the release, with the same address and ID. Misses wait for the release, so ``idx_ready`` falls when the
+  entries of a bank are used up.
+* The AXI port takes transfers from the first ``fabric_clk`` cycle after the release has passed its synchronizer.
