@@ -26,11 +26,11 @@ Port               Dir   Width Clock          Meaning
 ``scan_in``        in    16                   scan chain inputs
 ``scan_out``       out   16                   scan chain outputs
 ``idx_valid``      in    1     ``core_clk``   index port valid
-``idx_ready``      out   1     ``core_clk``   index port ready, driven from a flop
+``idx_ready``      out   1     ``core_clk``   index port ready
 ``idx_type``       in    1     ``core_clk``   0 for a lookup group, 1 for a configuration packet
 ``idx_tag``        in    6     ``core_clk``   group tag, ignored for a configuration packet
 ``idx_index``      in    256   ``core_clk``   eight unsigned 32-bit element indices, or a command and operand
-``res_valid``      out   1     ``core_clk``   result port valid, driven from a flop
+``res_valid``      out   1     ``core_clk``   result port valid
 ``res_ready``      in    1     ``core_clk``   result port ready
 ``res_tag``        out   6     ``core_clk``   group tag of the beat
 ``res_mask``       out   8     ``core_clk``   lanes carried by the beat
