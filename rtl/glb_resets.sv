@@ -1,0 +1,45 @@
+// Reset synchronizers of both domains
+
+module glb_resets (
+  input  logic core_clk,
+  input  logic fabric_clk,
+  input  logic core_rst_n,
+  input  logic fabric_rst_n,
+  input  logic test_mode,
+  output logic core_rst,
+  output logic fabric_rst,
+  output logic core_rst_fabric,
+  output logic fabric_rst_core
+);
+
+  // each reset in its own domain
+  glb_reset_sync u_core_rst (
+    .clk       (core_clk),
+    .reset_n   (core_rst_n),
+    .test_mode (test_mode),
+    .reset     (core_rst)
+  );
+
+  glb_reset_sync u_fabric_rst (
+    .clk       (fabric_clk),
+    .reset_n   (fabric_rst_n),
+    .test_mode (test_mode),
+    .reset     (fabric_rst)
+  );
+
+  // each reset in the other domain
+  glb_reset_sync u_core_rst_fabric (
+    .clk       (fabric_clk),
+    .reset_n   (core_rst_n),
+    .test_mode (test_mode),
+    .reset     (core_rst_fabric)
+  );
+
+  glb_reset_sync u_fabric_rst_core (
+    .clk       (core_clk),
+    .reset_n   (fabric_rst_n),
+    .test_mode (test_mode),
+    .reset     (fabric_rst_core)
+  );
+
+endmodule
