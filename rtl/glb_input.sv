@@ -14,7 +14,6 @@ module glb_input
   input  logic [255:0]            idx_index,
 
   // I register, read by stage A
-  output logic                    i_type,
   output logic [5:0]              i_tag,
   output logic [255:0]            i_index,
   output logic                    pass_lookup,
@@ -44,6 +43,7 @@ module glb_input
   } inval_state_t;
 
   logic               i_valid;
+  logic               i_type;
   logic               skid_valid;
   logic               skid_type;
   logic [5:0]         skid_tag;

@@ -20,7 +20,6 @@ module glb_result
   input  logic [LANES-1:0][ELEMENT_BITS-1:0]   walk_data,
   input  logic                                 walk_error,
   output logic                                 walk_taken,
-  input  logic                                 walk_slot_ok,
 
   // result slot returned to the allocator
   output logic                                 result_leave,
@@ -61,8 +60,9 @@ module glb_result
   beat_t                        output_beat;
   logic [LANES-1:0]             lane_enable;
 
-  // pick the incoming beat, hit first
-  assign walk_taken = walk_valid & ~x_valid & walk_slot_ok;
+  // Take a hit beat first. A walk beat holds a result slot of its own, so it needs no
+  // check of space here.
+  assign walk_taken = walk_valid & ~x_valid;
   assign incoming_valid = x_valid | walk_taken;
 
   always_comb begin
