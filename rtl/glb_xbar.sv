@@ -30,6 +30,7 @@ module glb_xbar
   localparam int DELAY = 4;
 
   logic [DELAY-1:0]                               issued;
+  logic [BANKS-1:0][LANES-1:0]                    bank_hit_lanes;
   logic [LANES-1:0]                               hit_lanes;
   logic [GROUP_TAG_BITS-1:0]                      tag;
   logic [BANKS-1:0][LANES-1:0][ELEMENT_BITS-1:0]  bank_elements;
@@ -54,18 +55,23 @@ module glb_xbar
     end
   end
 
+  // A bank keeps its last lanes while it has no hit, so take them only with its valid.
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    assign bank_hit_lanes[b] = bank_lanes[b] & {LANES{bank_valid[b]}};
+  end
+
   // Route each lane from the bank that hit it. A lane that hit nowhere stays zero.
   always_comb begin
     hit_lanes = '0;
     tag = '0;
     lane_data = '0;
     for (int b = 0; b < BANKS; b++) begin
-      hit_lanes = hit_lanes | bank_lanes[b];
+      hit_lanes = hit_lanes | bank_hit_lanes[b];
       if (bank_valid[b]) begin
         tag = tag | bank_tag[b];
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        if (bank_lanes[b][lane]) begin
+        if (bank_hit_lanes[b][lane]) begin
           lane_data[lane] = lane_data[lane] | bank_elements[b][lane];
         end
       end
