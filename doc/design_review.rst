@@ -21,10 +21,10 @@ None of these runs or checks exists yet, so every row is planned. When a run pas
      - Status
    * - DR1
      - With a hit accepted every cycle, a fill that needs its bank slot or a walk beat that needs the result port pushes
-       every later hit to edge 10, then 11, although no group has a bank conflict. A stream of hits alone never shows it.
+       every later hit to edge 10, then 11, although no group has a bank conflict. A stream of hits alone does not show it.
      - high
      - A fill or walk beat that has waited two cycles holds ``idx_ready`` low for one cycle and uses the bubble. Accepted
-       groups are never delayed, and hits never queue behind walk beats.
+       groups are not delayed, and hits do not queue behind walk beats.
      - ``+test=workload`` (``max_hit_latency_cycles`` over the mixed phase), ``+test=walk_stream``
      - planned
    * - DR2
@@ -33,7 +33,7 @@ None of these runs or checks exists yet, so every row is planned. When a run pas
        never completes, or gets another line.
      - high
      - The entry is marked filled at its install edge, also for an error fill, and the stage C search skips filled
-       entries. The walk starts when the entry is filled and no append is pending. Every lookup that read the tags before
+       entries. The walk starts when the entry is filled and no append is pending. A lookup that read the tags before
        the install has passed stage C by then.
      - pipeline model under ``make model`` with three lines in one set, ``+test=merge``
      - planned
@@ -94,7 +94,7 @@ None of these runs or checks exists yet, so every row is planned. When a run pas
      - The size limit was called a ceiling at twice the estimate, and a B0 bound of 56% on the utilization that sign-off
        reports would fail on the routed layout's tree, repair and hold buffers although the netlist meets it.
      - medium
-     - The size limit is set at twice the estimate, and the estimate is tracked by the project's own logic-cell count. The
+     - The size limit is set at twice the estimate, and the estimate is tracked by the project's logic-cell count. The
        52% and 56% figures are measured on the netlist handed to placement, and sign-off's utilization is reported
        without a bound.
      - the floorplan check script in CI on the placed design, cell count in the run record of the first synthesis

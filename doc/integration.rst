@@ -35,7 +35,7 @@ been placed. Until then, plan your routing by side only.
 Clocks
 ======
 
-``core_clk`` runs at 1.0 GHz and ``fabric_clk`` at 750 MHz. The two are asynchronous, and the block synchronizes every
+``core_clk`` runs at 1.0 GHz and ``fabric_clk`` at 750 MHz. The two are asynchronous, and the block synchronizes each
 crossing itself, so you need no phase relation between them. In scan shift both run at 100 MHz.
 
 The ``core_clk`` tree is rooted at the south centre of the block and ``fabric_clk`` runs up the middle to the north centre.
@@ -63,7 +63,7 @@ ignores ``m_axi_rlast``.
 Timing at the boundary
 ======================
 
-The block is timed with an input and output delay on every port, a stated driver and a stated load, all listed in
+The block is timed with an input and output delay on each port, a stated driver and a stated load, all listed in
 *Quartzite-GLB Specification*, section Timing budgets. Your logic on each port must fit in the part of the cycle that
 those delays leave to it.
 
@@ -71,8 +71,8 @@ Power
 =====
 
 The supply pins are the M9 straps of the block's grid. The block keeps its static IR drop within 2% of the supply on each
-rail, measured from those pins. Drops add up through the levels of the hierarchy, so the grid above must keep its own drop
-within its own share.
+rail, measured from those pins. Drops add up through the levels of the hierarchy, so the grid above must keep its drop
+within the share left to it.
 
 The power of the block at the workload's activity will be given here once the workload run and the routed database exist.
 

@@ -59,10 +59,10 @@ Index port
 Lookup groups
 -------------
 
-A lookup group (``idx_type`` = 0) has all eight lanes valid. Every lane of every accepted group is returned once, in some
+A lookup group (``idx_type`` = 0) has all eight lanes valid. Each lane of an accepted group is returned once, in some
 beat on the result port. The block accepts at most one group or packet per ``core_clk`` cycle.
 
-You must not reuse a tag until all eight lanes of the earlier group with that tag have been returned. If you do, every lane
+You must not reuse a tag until all eight lanes of the earlier group with that tag have been returned. If you do, each lane
 is still returned once, but you cannot tell which group a beat belongs to.
 
 Configuration packets
@@ -80,7 +80,7 @@ Command Name                 Operand                                            
 3       invalidate all       none
 ======= ==================== =============================================================== ==============
 
-A packet takes effect for every group accepted after it and for none accepted before it. An invalidate clears every line
+A packet takes effect for every group accepted after it and for none accepted before it. An invalidate clears all lines
 from the cache (see Requests that meet). The block does not observe writes to memory, so you must send an invalidate
 after the memory changes and before the first group that must see the new contents.
 
@@ -147,7 +147,7 @@ waiting lanes are still being served, or after a seed change.
 Error responses
 ===============
 
-A beat with ``m_axi_rresp[1]`` set is delivered to every lane that waits for that read, in beats with ``res_error`` set.
+A beat with ``m_axi_rresp[1]`` set is delivered to all lanes that wait for that read, in beats with ``res_error`` set.
 The data of those lanes are the words of the returned ``m_axi_rdata`` and must not be used. The line is not installed, so
 a later lookup of it misses and reads it again. A beat with ``res_error`` set carries lanes of the failed line only, and
 a beat of a hit never has ``res_error`` set. One group can therefore receive both kinds of beat.
@@ -161,7 +161,7 @@ A lane that hits is transferred at edge 9, where edge 0 is the edge that accepte
 * neither the group nor any earlier group or packet waits at the allocator (for a replay, an invalidate or a credit),
 * no earlier beat waits in the result queue, and ``res_ready`` is high at edge 9.
 
-The requirement is at most 10 cycles. Fills and walk beats never delay an accepted group. A miss has no bound. With the
+The requirement is at most 10 cycles. Fills and walk beats do not delay an accepted group. A miss has no bound. With the
 memory answering in 12 fabric cycles and no contention it returns after about 35 core cycles.
 
 The workload run of the testbench measures these figures.
@@ -209,12 +209,12 @@ Requests that meet
      - merge
    * - A hit under a fill of its set
      - A lookup that read the tags before the install edge sees the old contents. It hits a line that is still there, or it
-       misses the new line and merges into its entry. A lookup after the install edge sees the new line. Every lane gets
-       its own line's data.
+       misses the new line and merges into its entry. A lookup after the install edge sees the new line. Each lane gets
+       the data of its line.
      - merge, random
    * - A miss after an install
      - Once an entry has installed its line, a miss on that line (evicted again, or never installed after an error)
-       allocates a new entry and issues a new read of the same address. It never joins the earlier chain.
+       allocates a new entry and issues a new read of the same address. It does not join the earlier chain.
      - merge
    * - In-flight entries or append-queue slots of a bank used up
      - Lanes for that bank wait at the allocator while lanes for other banks are issued. The group holds the allocator,
@@ -236,7 +236,7 @@ Requests that meet
        ``idx_ready`` falls. No beat is lost.
      - backpressure
    * - A configuration packet and lookups
-     - It applies to every group accepted after it. A change of base or seed keeps the cached lines, because they are held
+     - It applies to all groups accepted after it. A change of base or seed keeps the cached lines, because they are held
        by line address. After a seed change a line may also be fetched into a second bank, with correct data.
      - config
    * - An invalidate and lookups
@@ -269,12 +269,12 @@ Core reset alone
 ----------------
 
 * ``idx_ready`` and ``res_valid`` are low from the assertion of ``core_rst_n``. Inputs on the index port are ignored.
-* Every group in flight is discarded, and its lanes that have not been transferred are never returned. The cache is
+* The groups in flight are discarded, and their lanes that have not been transferred are not returned. The cache is
   emptied, and base, seed and prefetch enable return to 0.
 * After ``core_rst_n`` rises the tags are cleared, and ``idx_ready`` rises within 70 ``core_clk`` cycles. A group offered
   from the first cycle after the release is accepted then, and served normally.
 * The AXI port keeps running. An address that is on ``m_axi_ar*`` when the reset is asserted stays valid until it is
-  accepted. The beat of every read issued before the reset is accepted and discarded. No further read is issued until all
+  accepted. The beats of the reads issued before the reset are accepted and discarded. No further read is issued until all
   of those have returned.
 
 Fabric reset alone
@@ -283,7 +283,7 @@ Fabric reset alone
 * ``m_axi_arvalid`` and ``m_axi_rready`` are low from the assertion of ``fabric_rst_n``.
 * Outstanding reads are abandoned, and beats not yet taken into the core are lost. You must reset the memory side with the
   same ``fabric_rst_n``, so that no beat of a read issued before the reset arrives after it.
-* Groups in flight are not lost. Hits go on, and every lane is still returned once. Each read whose beat was lost is issued
+* Groups in flight are not lost. Hits go on, and each lane is still returned once. Each read whose beat was lost is issued
   again after the release, with the same address and ID. Misses wait for the release, so ``idx_ready`` falls when the
   entries of a bank are used up.
 * The AXI port takes transfers from the first ``fabric_clk`` cycle after the release has passed its synchronizer.

@@ -101,7 +101,7 @@ cycle in which ``slot_free[b]`` is high. One fill is granted per cycle, because 
 ``glb_fill`` and ``glb_walk`` each raise ``hole_request`` from a flop after waiting two cycles for a slot. ``glb_input``
 then holds ``idx_ready`` low and, once its skid buffer is empty, passes nothing to stage A for one cycle. That bubble
 reaches the waiting fill or walk beat a few cycles later. ``hole_request`` falls when the slot is used. Accepted groups are
-never delayed by a bubble.
+not delayed by a bubble.
 
 Credits
 =======
@@ -177,12 +177,12 @@ arbiter writes one record a cycle into the link macro. A chain is a stack. The n
 head and becomes the head, so an append costs a single write. ``pending[bank][entry]`` counts the records decided at C
 but not yet written. It rises at C and falls at the write.
 
-An entry is ready to walk when it is FILLED and its pending count is 0. Every lookup that read the tags before the install
-has passed stage C by the install edge, so no record can be added after that and the chain is final.
+An entry is ready to walk when it is FILLED and its pending count is 0. A lookup that read the tags before the install
+has always passed stage C by the install edge, so no record can be added after that and the chain is final.
 
 The walk reads one record a cycle. The first read address is the head, and each next one is the link field of the record
 just read, fed back from the link macro's read data. The record with last set ends the walk. The entry is then released
-with its credit, its fill buffer is freed, and every walked record has gone back to the free list. Records are served
+with its credit, its fill buffer is freed, and the walked records have gone back to the free list. Records are served
 newest first.
 
 A walk beat carries the record's tag and lane mask, and for each lane in the mask the word ``words[lane]`` of the fill

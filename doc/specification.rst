@@ -3,7 +3,7 @@ Quartzite-GLB Specification
 ===========================
 
 The gather line buffer (GLB) is one slice of the memory front end of a sparse-matrix vector accelerator. The accelerator
-carries 16 slices, one beside each SpMV engine. Each slice takes groups of eight element indices from its engine, turns every
+carries 16 slices, one beside each SpMV engine. Each slice takes groups of eight element indices from its engine, turns each
 index into the address of an FP32 element, and returns the elements from a four-bank, two-way cache of 32-byte lines.
 Misses are read from memory over an AXI4 read manager on the fabric clock. The block is implemented flat as one level,
 ``glb``, in ASAP7 at 1.0 GHz.
@@ -22,9 +22,9 @@ Function
 ========
 
 You send a lookup group on the index port. It holds eight 32-bit element indices and a 6-bit group tag. The block adds
-four times each index to the vector base address, so every lane names one element of one 32-byte line. A hash of the line
+four times each index to the vector base address, so each lane names one element of one 32-byte line. A hash of the line
 address picks one of four banks. In each bank, the allocator takes the line of the lowest-numbered lane that is still
-waiting and merges into that lookup every other lane on the same line. Lanes left over in a bank are replayed in the next
+waiting and merges into that lookup the other lanes on the same line. Lanes left over in a bank are replayed in the next
 cycle.
 
 Each bank is two-way set associative with 64 sets. A hit reads the element from the bank's data macro. A miss either
@@ -42,7 +42,7 @@ Pipeline
 ========
 
 The lookup pipeline runs on ``core_clk`` and does not stall after the allocator. When the allocator issues a lookup, it
-reserves by credit every resource that the lookup may need later: an in-flight entry, a slot in the bank's append queue, a
+reserves by credit the resources that the lookup may need later: an in-flight entry, a slot in the bank's append queue, a
 link record and a result-queue slot. Each credit is returned as soon as the lookup no longer needs it. Backpressure is
 therefore taken from counters in flops and never fans out combinationally along the pipeline.
 
@@ -69,13 +69,13 @@ spent, the hit latency is 10 cycles with nothing left in reserve.
 
 Two lanes share a line exactly when their indices agree in bits 31 to 3, because the base address is line aligned. The
 equality matrix is therefore computed in stage A from the registered indices, and the allocator loop (pick, merge and hold
-of the replay mask) contains no comparator. The allocator loop and the chain walk, whose link-macro read data feeds its own
+of the replay mask) contains no comparator. The allocator loop and the chain walk, whose link-macro read data feeds its
 read address, are the tightest single-cycle loops of the design.
 
-Fills and walk beats never take a slot from an accepted group. A fill uses a cycle in which the allocator issues nothing to
+Fills and walk beats do not take a slot from an accepted group. A fill uses a cycle in which the allocator issues nothing to
 its bank, and a walk beat uses a cycle in which stage X holds no beat. If either waits two cycles, the input stage holds
 ``idx_ready`` low for one cycle. The bubble that this leaves travels down the pipeline and gives the fill its bank slot in
-stages L to D, or the walk beat its place in stage Q. Hits therefore never queue behind walk beats, and the wait of a walk
+stages L to D, or the walk beat its place in stage Q. Hits therefore do not queue behind walk beats, and the wait of a walk
 beat is bounded by the input stage.
 
 Miss handling
@@ -92,7 +92,7 @@ When a line returns, it takes a free slot of its bank. In that slot the victim w
 LRU), the tag is written at stage C and the data at stage D. Lookups ahead of the fill have already read the old line and
 lookups behind it see the new one. At the install edge the entry is marked filled, even for an error response, and the
 stage C search skips filled entries. A later miss on that line therefore allocates a new entry and reads the line again.
-Every lookup that read the tags before the install has passed stage C by the install edge, so the chain is complete once
+A lookup that read the tags before the install has always passed stage C by the install edge, so the chain is complete once
 its pending appends have been written. The walk starts then, serves one record per cycle, and releases the entry after the
 last record.
 
@@ -122,8 +122,8 @@ Fill buffering
 --------------
 
 A line stays in a fill buffer from the pop of its R beat until its last record is walked. That is one cycle for the pop,
-up to two for the slot, two for stages T and C, one to start the walk and one per record, about four to seven core
-cycles. At 0.75 fills per core cycle about six lines are held at once. ``FILL_BUFFERS`` is 8, which covers a slot that
+up to two for the slot, two for stages T and C, one to start the walk and one per record, or five to seven core cycles
+for a chain of one record. At 0.75 fills per core cycle about six lines are held at once. ``FILL_BUFFERS`` is 8, which covers a slot that
 waits for a bubble and chains of a few records. The buffers take about 2,100 flops and are counted in Size.
 
 Clock crossings
@@ -142,7 +142,7 @@ Clocks and resets
 ``core_clk`` runs at 1.0 GHz and ``fabric_clk`` at 750 MHz. They are asynchronous to each other. Everything runs on
 ``core_clk`` except the fabric side of the AXI manager and the fabric halves of the two FIFOs.
 
-Each reset port is active low and asserted asynchronously. It is released through a two-flop reset synchronizer in its own
+Each reset port is active low and asserted asynchronously. It is released through a two-flop reset synchronizer in its
 domain and is also brought into the other domain through a second synchronizer. All other flops have synchronous resets,
 because the kit has no scan flop with an asynchronous reset. Two rules follow from that.
 
@@ -151,12 +151,12 @@ because the kit has no scan flop with an asynchronous reset. Two rules follow fr
 * Every clock gate's enable is forced on while its domain is in reset, so gated flops are reset too.
 
 Both halves of both FIFOs are reset by the OR of the two resets, and neither side pushes or pops while either reset is
-asserted, so the Gray pointers never fall out of step. The fabric side's count of outstanding reads is reset by
+asserted, so the Gray pointers stay in step. The fabric side's count of outstanding reads is reset by
 ``fabric_rst_n`` alone. An entry counts as filled only once the core has popped its beat.
 
 A core reset alone empties the entries, chains and result queue and then clears the tag macros in 64 cycles. The fabric
-side keeps running, takes and discards the R beats of every read issued before the reset, and issues no new read until
-none remains. A fabric reset alone loses the reads in flight and the beats still in the FIFOs. Every entry whose beat has
+side keeps running, takes and discards the R beats of the reads issued before the reset, and issues no new read until
+none remains. A fabric reset alone loses the reads in flight and the beats still in the FIFOs. Each entry whose beat has
 not been popped returns to the state before its request and is requested again after the reset, so no ID is ever
 outstanding twice. The core side goes on serving hits. What you see at the ports in each case is given in
 *Quartzite-GLB Interface*, section Resets.
@@ -173,7 +173,7 @@ func  ``test_mode`` 0, ``scan_en`` 0   ``core_clk`` 1.000 ns, ``fabric_clk`` 1.3
 shift ``test_mode`` 1, ``scan_en`` 1   ``core_clk`` and ``fabric_clk`` 10 ns (scan shift at 100 MHz)
 ===== ================================ ==================================================================
 
-The design has full scan with 16 chains. A chain never mixes the two clock domains, so no lockup latches are needed. The
+The design has full scan with 16 chains. No chain mixes the two clock domains, so no lockup latches are needed. The
 chains are split between the domains in proportion to their flops and balanced within each. The estimate in Size has about
 2,500 flops on ``fabric_clk`` (mostly the R FIFO storage) out of about 12,100, which gives 3 chains to ``fabric_clk`` and 13
 to ``core_clk``, with about 800 flops per chain. The split is recounted on the synthesized netlist. The RTL drives
@@ -184,7 +184,7 @@ Clock gates use the kit's ICG cell behind a wrapper, with the enable ORed with t
 and the fill buffers.
 
 Crossings between the clocks are bounded by ``set_max_delay -ignore_clock_latency`` of at most 1.0 ns and
-``set_false_path -hold``, never by clock groups, because only the synchronizers may take the crossing.
+``set_false_path -hold``, not by clock groups, because only the synchronizers may take the crossing.
 
 Memories
 ========
@@ -202,18 +202,18 @@ updates on hits and installs on fills. A read of a set written in the same cycle
 the macro does not define it.
 
 The kit ships no usable behavioural model for either macro (the register file's model has the wrong ports), so the project
-writes its own, with a read in the cycle of a write to the same address undefined. All macro pins are on the left edge on
-M4. Their Liberty is a typical-only view, so timing through a macro carries a 10% derate, and every figure that rests on
+writes the models, with a read in the cycle of a write to the same address undefined. All macro pins are on the left edge on
+M4. Their Liberty is a typical-only view, so timing through a macro carries a 10% derate, and any figure that rests on
 a macro path is an estimate.
 
 Size
 ====
 
 The size is counted as logic cells, which are the cells of the synthesized netlist without buffers, inverters used as
-buffers and ties. A0 is estimated at about 48,000 logic cells and B0 at about 52,000, with 13 macros in both. The size
-limit is set at twice the estimate, so that synthesis settings alone cannot fail it, and the estimate itself is tracked by
-the project's own count. ``INFLIGHT_PER_BANK`` is set after the first synthesis, between the floor of 8 and 12, to the value
-whose count is nearest 48,000.
+buffers and ties. A0 is estimated at about 48,000 logic cells and B0 at about 52,000, both before the fill buffers, which
+add about 2,100 flops. Both have 13 macros. The size limit is set at twice the estimate, so that synthesis settings alone
+cannot fail it, and the estimate itself is tracked by the project's count of logic cells. ``INFLIGHT_PER_BANK`` is set
+after the first synthesis, between the floor of 8 and 12, to the value whose count is nearest 48,000.
 
 =========================================== ========== ============
 Item                                        Count      Area (um2)
@@ -247,7 +247,7 @@ gap between the two pairs of a row is about 49 um, and the band between the macr
 In the band, the input register, address generation and allocator sit at the west. Each bank's tag macro and bank logic
 sit at the mouth of its channel. The crossbar, fill buffers, chain walk and link macro are at the centre, and the result
 queue is at the east. The crossbar brings four 256-bit bank reads to eight lanes and reaches all eight data macros, so its
-region is kept clear of unrelated logic and watched in every congestion map. The fabric halves of the FIFOs and the AXI
+region is kept clear of unrelated logic and watched in each congestion map. The fabric halves of the FIFOs and the AXI
 manager sit in the north gap below the AXI pins.
 
 ===== ============================================== ===== ===============================================
@@ -317,15 +317,15 @@ A0 builds that counter with a second decrement input tied off, so the B0 change 
 prefetch enable is stored in A0 but has no effect there.
 
 The frozen A0 RTL and scripts stay as they are. B0's RTL and test changes are patches in ``eco/`` that the build applies
-to a copy. B0 is placed and routed in the A0 floorplan database (outline, pins, macro placement and grid) with its own
-sign-off configuration, a frozen table on pins, pin order and outline, and its own utilization target.
+to a copy. B0 is placed and routed in the A0 floorplan database (outline, pins, macro placement and grid) with a separate
+sign-off configuration, a frozen table on pins, pin order and outline, and a utilization target of its own.
 
 Protocol models
 ===============
 
 The service order within a chain, the end of a walk and the release of an entry are checked with two small Murphi models
 before the RTL of the miss path is written. One models the messages between lookups, entries, fills and the walk. The
-other models the bank pipeline cycle by cycle with its tables. Both check that every waiting lane is served once with its
+other models the bank pipeline cycle by cycle with its tables. Both check that each waiting lane is served once with its
 line's data, that no entry or record leaks, and that nothing deadlocks, at the smallest size at which requests collide.
 You run them with ``make model``.
 
