@@ -4,7 +4,8 @@ Quartzite-GLB Design Review
 
 The plan of the block was reviewed before any design work by engineers who had no part in it and saw only the
 requirements and the plan. They worked concrete cases through it and reported each fault with the case that fails. Every
-fault below has been fixed in *Quartzite-GLB Specification*, and each one names the run or check that must show the fix.
+fault below has been fixed in the design that *Quartzite-GLB Specification*, *Quartzite-GLB Interface* and
+*Quartzite-GLB Microarchitecture* describe, and each one names the run or check that must show the fix.
 A later change to the architecture is reviewed the same way and adds rows here.
 
 None of these runs or checks exists yet, so every row is planned. When a run passes, its status names it and its record.

@@ -147,8 +147,8 @@ waiting lanes are still being served, or after a seed change.
 Error responses
 ===============
 
-A beat with ``m_axi_rresp[1]`` set is delivered to all lanes that wait for that read, in beats with ``res_error`` set.
-The data of those lanes are the words of the returned ``m_axi_rdata`` and must not be used. The line is not installed, so
+When the R beat of a read has ``m_axi_rresp[1]`` set, all lanes that wait for that read are returned in beats with
+``res_error`` set. The data of those lanes are the words of the returned ``m_axi_rdata`` and must not be used. The line is not installed, so
 a later lookup of it misses and reads it again. A beat with ``res_error`` set carries lanes of the failed line only, and
 a beat of a hit never has ``res_error`` set. One group can therefore receive both kinds of beat.
 
@@ -262,7 +262,8 @@ Resets
 
 When a reset is asserted, the handshake outputs of its domain fall at once, so no transfer completes at the next edge of
 that domain. Outputs that are valid at that moment are withdrawn, which is the one exception to the holding rule above.
-At power-on you assert both resets. They may be released in any order. With ``test_mode`` high the reset ports act
+At power-on you assert both resets, and they may be released in any order. Both resets together discard all traffic
+and all outstanding reads. With ``test_mode`` high the reset ports act
 directly, without their synchronizers.
 
 Core reset alone
