@@ -21,4 +21,38 @@ module glb_miss_request
   output logic [LINE_BITS-1:0]                          ar_push_line
 );
 
+  logic [BANK_BITS-1:0]   last_bank;
+  logic [BANK_BITS-1:0]   bank;
+  logic                   push;
+
+  // pick round robin, starting after the bank served last
+  always_comb begin
+    bank = '0;
+    for (int step = BANKS; step >= 1; step--) begin
+      if (request_valid[BANK_BITS'(int'(last_bank) + step)]) begin
+        bank = BANK_BITS'(int'(last_bank) + step);
+      end
+    end
+  end
+
+  // Push no read while either domain is in reset: a fabric reset sends the requested
+  // entries back to wait, and their reads go out again once it ends.
+  assign ar_push_valid = (|request_valid) & ~core_rst & ~fabric_rst_core;
+  assign ar_push_id = {bank, (AXI_ID_BITS - BANK_BITS)'(request_entry[bank])};
+  assign ar_push_line = request_line[bank];
+  assign push = ar_push_valid & ar_push_ready;
+
+  always_comb begin
+    request_taken = '0;
+    request_taken[bank] = push;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      last_bank <= '0;
+    end else if (push) begin
+      last_bank <= bank;
+    end
+  end
+
 endmodule

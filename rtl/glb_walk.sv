@@ -53,4 +53,232 @@ module glb_walk
   output logic [FILL_BUFFER_BITS-1:0]                   release_buffer
 );
 
+  // record word fields, as the link unit writes them
+  localparam int LINK_LSB = 0;
+  localparam int LAST_BIT = RECORD_BITS;
+  localparam int TAG_LSB = LAST_BIT + 1;
+  localparam int LANES_LSB = TAG_LSB + GROUP_TAG_BITS;
+  localparam int WORDS_LSB = LANES_LSB + LANES;
+
+  // record at the macro output
+  logic [RECORD_BITS-1:0]               record_link;
+  logic                                 record_last;
+  logic [GROUP_TAG_BITS-1:0]            record_tag;
+  logic [LANES-1:0]                     record_lanes;
+  logic [LANES-1:0][WORD_BITS-1:0]      record_words;
+
+  // walk in progress, whose record is at the macro output
+  logic                                 current_valid;
+  logic [FILL_BUFFER_BITS-1:0]          current_buffer;
+  logic [BANK_BITS-1:0]                 current_bank;
+  logic [ENTRY_BITS-1:0]                current_entry;
+  logic                                 current_error;
+  logic [RECORD_BITS-1:0]               read_record;
+
+  // next walk, with its chain head
+  logic                                 next_valid;
+  logic [FILL_BUFFER_BITS-1:0]          next_buffer;
+  logic [BANK_BITS-1:0]                 next_bank;
+  logic [ENTRY_BITS-1:0]                next_entry;
+  logic                                 next_error;
+  logic [RECORD_BITS-1:0]               next_head;
+
+  // walk control
+  logic                                 accept;
+  logic                                 finish;
+  logic                                 promote;
+  logic                                 follow;
+  logic                                 repeat_read;
+  logic [RECORD_BITS-1:0]               other_address;
+  logic                                 next_load;
+
+  // next walk select
+  logic [FILL_BUFFERS-1:0]              ready;
+  logic [FILL_BUFFER_BITS-1:0]          last_buffer;
+  logic                                 pick_valid;
+  logic [FILL_BUFFER_BITS-1:0]          pick;
+
+  // beat
+  logic [LINE_DATA_BITS-1:0]            beat_data;
+  logic                                 beat_clk;
+  logic                                 beat_wait;
+
+  // fields of the record read at the last edge
+  assign record_link = link_read_data[LINK_LSB +: RECORD_BITS];
+  assign record_last = link_read_data[LAST_BIT];
+  assign record_tag = link_read_data[TAG_LSB +: GROUP_TAG_BITS];
+  assign record_lanes = link_read_data[LANES_LSB +: LANES];
+  assign record_words = link_read_data[WORDS_LSB +: LANES * WORD_BITS];
+
+  // A record leaves the macro output when the beat register is free or being emptied
+  // and a result slot is in hand.
+  assign accept = current_valid & walk_slot_ok & (~walk_valid | walk_taken);
+  assign finish = accept & record_last;
+  assign promote = next_valid & (~current_valid | finish);
+  assign follow = accept & ~record_last;
+  assign repeat_read = current_valid & ~accept;
+
+  // The link read loop is a 2:1 mux: follow the link just read, or else read the
+  // address prepared from flops, which repeats a record the beat register could not
+  // take or starts the next chain.
+  assign other_address = repeat_read ? read_record : next_head;
+  assign link_read_address = follow ? record_link : other_address;
+  assign link_read_enable = follow | repeat_read | promote;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      read_record <= '0;
+    end else if (link_read_enable) begin
+      read_record <= link_read_address;
+    end
+  end
+
+  // walk in progress
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      current_valid <= 1'b0;
+      current_buffer <= '0;
+      current_bank <= '0;
+      current_entry <= '0;
+      current_error <= 1'b0;
+    end else if (promote) begin
+      current_valid <= 1'b1;
+      current_buffer <= next_buffer;
+      current_bank <= next_bank;
+      current_entry <= next_entry;
+      current_error <= next_error;
+    end else if (finish) begin
+      current_valid <= 1'b0;
+    end
+  end
+
+  // A buffer is ready to walk once its line is installed and no append to its chain
+  // is pending. Buffers already taken, and the one released at the last edge, are
+  // left out.
+  for (genvar i = 0; i < FILL_BUFFERS; i++) begin : g_ready
+    logic taken;
+
+    assign taken = (current_valid & (current_buffer == FILL_BUFFER_BITS'(i)))
+                 | (next_valid & (next_buffer == FILL_BUFFER_BITS'(i)))
+                 | (release_buffer_valid & (release_buffer == FILL_BUFFER_BITS'(i)));
+    assign ready[i] = buffer_installed[i] & pending_zero[buffer_bank[i]][buffer_entry[i]] & ~taken;
+  end
+
+  // pick round robin, starting after the buffer picked last
+  always_comb begin
+    pick_valid = 1'b0;
+    pick = '0;
+    for (int step = FILL_BUFFERS; step >= 1; step--) begin
+      if (ready[FILL_BUFFER_BITS'(int'(last_buffer) + step)]) begin
+        pick_valid = 1'b1;
+        pick = FILL_BUFFER_BITS'(int'(last_buffer) + step);
+      end
+    end
+  end
+
+  assign head_bank = buffer_bank[pick];
+  assign head_entry = buffer_entry[pick];
+
+  // next walk
+  assign next_load = ~next_valid | promote;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      next_valid <= 1'b0;
+      next_buffer <= '0;
+      next_bank <= '0;
+      next_entry <= '0;
+      next_error <= 1'b0;
+      next_head <= '0;
+      last_buffer <= '0;
+    end else if (next_load) begin
+      next_valid <= pick_valid;
+      next_buffer <= pick;
+      next_bank <= head_bank;
+      next_entry <= head_entry;
+      next_error <= buffer_error[pick];
+      next_head <= head_record;
+      if (pick_valid) begin
+        last_buffer <= pick;
+      end
+    end
+  end
+
+  // beat data: the word of each lane in the mask, zero elsewhere
+  assign walk_buffer = current_buffer;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      beat_data[lane * ELEMENT_BITS +: ELEMENT_BITS] = '0;
+      if (record_lanes[lane]) begin
+        beat_data[lane * ELEMENT_BITS +: ELEMENT_BITS] = walk_line[int'(record_words[lane]) * ELEMENT_BITS +: ELEMENT_BITS];
+      end
+    end
+  end
+
+  // beat register
+  assign walk_slot_take = accept;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      walk_valid <= 1'b0;
+    end else if (accept) begin
+      walk_valid <= 1'b1;
+    end else if (walk_taken) begin
+      walk_valid <= 1'b0;
+    end
+  end
+
+  glb_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .reset     (core_rst),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (core_rst) begin
+      walk_tag <= '0;
+      walk_mask <= '0;
+      walk_data <= '0;
+      walk_error <= 1'b0;
+    end else begin
+      walk_tag <= record_tag;
+      walk_mask <= record_lanes;
+      walk_data <= beat_data;
+      walk_error <= current_error;
+    end
+  end
+
+  // Ask the input stage for a hole after a beat has waited two cycles for stage Q.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      beat_wait <= 1'b0;
+      hole_request <= 1'b0;
+    end else begin
+      beat_wait <= walk_valid & ~walk_taken;
+      hole_request <= walk_valid & ~walk_taken & beat_wait;
+    end
+  end
+
+  // record, entry and buffer returns
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      record_walked <= 1'b0;
+      walked_record <= '0;
+      release_valid <= '0;
+      release_entry <= '0;
+      release_buffer_valid <= 1'b0;
+      release_buffer <= '0;
+    end else begin
+      record_walked <= accept;
+      walked_record <= read_record;
+      release_valid <= finish ? (BANKS'(1) << current_bank) : '0;
+      release_entry <= current_entry;
+      release_buffer_valid <= finish;
+      release_buffer <= current_buffer;
+    end
+  end
+
 endmodule
