@@ -1,0 +1,37 @@
+# Layout settings
+
+# platform
+set platform_dir $::env(PLATFORM_DIR)
+set site_name asap7sc7p5t
+set vt_tags {L SL}
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Outline from make outline, here sized for an estimated 7,500 um2 of cells until the
+# first netlist; it is frozen with the RTL.
+set utilization_target 52.0
+set aspect_ratio 1.4
+set core_margin 1.08
+set core_width 238.464
+set core_height 169.56
+
+# macro placement
+set channel_width 30.0
+set macro_halo 2.0
+set mouth_gap 4.32
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.25
+
+# scan
+set scan_chain_count 16
+set scan_strip_height 5.4
+
+# placement
+set place_density 0.62
