@@ -1,0 +1,217 @@
+# Scan chains
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Trace a clock net back through buffers, inverters and clock gates to its port.
+proc clock_port {net} {
+  global clock_port_of
+  set start $net
+  while {![info exists clock_port_of($net)]} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      set clock_port_of($net) [[lindex $bterms 0] getName]
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "clock of [$start getName] passes $master_name [$inst getName]"
+    }
+  }
+  set clock_port_of($start) $clock_port_of($net)
+  return $clock_port_of($net)
+}
+
+# sort the scan flops by clock domain
+set domains {core_clk fabric_clk}
+set sequential {}
+foreach domain $domains {
+  dict set members $domain {}
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set clock_pin [$inst findITerm CLK]
+  if {[$master isBlock]} {
+    set clock_pin [$inst findITerm clk]
+    if {$clock_pin eq "NULL"} {
+      set clock_pin [$inst findITerm rclk]
+    }
+  }
+  if {$clock_pin eq "NULL" || [regexp {^ICG} [$master getName]]} {
+    continue
+  }
+  set domain [clock_port [$clock_pin getNet]]
+  if {$domain ni $domains} {
+    error "[$inst getName] is clocked from port $domain"
+  }
+  dict set sequential [$inst getName] $domain
+  if {[regexp {^SDF[HL]x} [$master getName]]} {
+    dict lappend members $domain $inst
+  }
+}
+
+# Mark every flop that samples the other domain, so that no chain ends on it: a chain
+# that ends on a synchronizer's first stage takes its unsettled value to the scan output.
+set receivers {}
+foreach domain $domains {
+  set queue {}
+  foreach {name source_domain} $sequential {
+    if {$source_domain ne $domain} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  array unset seen
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[info exists seen($net)]} {
+      continue
+    }
+    set seen($net) 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $sequential $name]} {
+        if {[dict get $sequential $name] ne $domain && [[$iterm getMTerm] getName] eq "D"} {
+          dict set receivers $name 1
+        }
+        continue
+      }
+      if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+}
+foreach domain $domains {
+  foreach inst [dict get $members $domain] {
+    if {[string match *sync_stage1* [$inst getName]]} {
+      dict set receivers [$inst getName] 1
+    }
+  }
+}
+
+# share the chains between the domains in proportion to their flops
+set flop_total 0
+foreach domain $domains {
+  incr flop_total [llength [dict get $members $domain]]
+}
+set fabric_chains [expr {max(1, round($scan_chain_count * [llength [dict get $members fabric_clk]] / double($flop_total)))}]
+dict set chain_counts fabric_clk $fabric_chains
+dict set chain_counts core_clk [expr {$scan_chain_count - $fabric_chains}]
+
+# Order each domain's flops along a path that snakes across the core in horizontal strips,
+# then cut it into chains whose lengths differ by at most one.
+set strip [expr {round($scan_strip_height * $dbu)}]
+set chain 0
+set chain_report {}
+foreach domain $domains {
+  set keyed {}
+  foreach inst [dict get $members $domain] {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $strip}]
+    set along [expr {$row % 2 == 0 ? $x : -$x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  set count [dict get $chain_counts $domain]
+  set total [llength $ordered]
+  set first 0
+  for {set part 0} {$part < $count} {incr part} {
+    set length [expr {$total / $count + ($part < $total % $count ? 1 : 0)}]
+    set flops {}
+    foreach item [lrange $ordered $first [expr {$first + $length - 1}]] {
+      lappend flops [lindex $item 2]
+    }
+    incr first $length
+
+    # end the chain on the latest flop that samples its own domain only
+    set last [expr {[llength $flops] - 1}]
+    set end $last
+    while {$end >= 0 && [dict exists $receivers [[lindex $flops $end] getName]]} {
+      incr end -1
+    }
+    if {$end < 0} {
+      error "chain $chain has no flop that may end it"
+    }
+    if {$end != $last} {
+      set end_flop [lindex $flops $end]
+      lset flops $end [lindex $flops $last]
+      lset flops $last $end_flop
+    }
+    dict set chains $chain [list $domain $flops]
+    incr chain
+  }
+}
+
+# Remove the constant driver that the netlist gives a scan output, with its buffers.
+proc remove_constant_driver {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![regexp {^(BUF|HB|TIE)} [[$inst getMaster] getName]]} {
+      error "scan output net [$net getName] is driven by [$inst getName]"
+    }
+    set input [$inst findITerm A]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# connect each chain from its scan input through the flops to its scan output
+set fabric_list {}
+dict for {chain entry} $chains {
+  lassign $entry domain flops
+  if {$domain eq "fabric_clk"} {
+    lappend fabric_list $chain
+  }
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $net
+  }
+  foreach flop $flops {
+    [$flop findITerm SI] connect $net
+    set output [$flop findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_chain${chain}_[$flop getName]"]
+      $output connect $net
+    }
+  }
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$scan_out getNet]
+  $scan_out disconnect
+  if {$old_net ne "NULL"} {
+    remove_constant_driver $old_net
+  }
+  $scan_out connect $net
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  puts [format "scan: chain %2d %-10s %5d flops, %s to %s" $chain $domain [llength $flops] \
+    [$first getName] [$last getName]]
+}
+puts "scan: fabric_clk chains $fabric_list"
