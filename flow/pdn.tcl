@@ -24,7 +24,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# cross the M4 supply pins of each macro with M5 straps
+# Cross the M4 supply pins of each macro with M5 straps. The macro grids keep half the row
+# halo, so that the rails just outside it keep their vias up to the core straps.
 foreach {grid cell pitch} {
   data_macros fakeram7_64x256 2.16
   regfile_macros fakeregfile_64x64 2.16
