@@ -1,0 +1,536 @@
+# Floorplan and scan check
+
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+# bounds of the specification that the check holds the layout to
+UTILIZATION_TOLERANCE = 1.0
+UTILIZATION_CEILING_B0 = 56.0
+ASPECT_TOLERANCE = 0.05
+CHAIN_COUNT = 16
+DOMAINS = ("core_clk", "fabric_clk")
+TOP_SIGNAL_LAYER = "M7"
+SUPPLY_LAYERS = ("M8", "M9")
+PIN_SIDES = (
+    (r"idx_", "west"),
+    (r"res_", "east"),
+    (r"m_axi_", "north"),
+    (r"(core_clk|fabric_clk|core_rst_n|fabric_rst_n|test_mode|scan_)", "south"),
+)
+BANK_CORNERS = {0: ("west", "north"), 1: ("east", "north"), 2: ("west", "south"), 3: ("east", "south")}
+MIRRORED_PAIRS = {("MY", "R0"), ("R180", "MX")}
+
+failures = []
+
+
+def report(name, passed, detail):
+    print(f"check: {'pass' if passed else 'FAIL'} {name}: {detail}")
+    if not passed:
+        failures.append(name)
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^set (\w+) (.+)$", line.strip())
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def load(platform, def_path):
+    db = odb.dbDatabase.create()
+    odb.read_lef(db, f"{platform}/lef/asap7_tech_1x_201209.lef")
+    for flavour in ("R", "L", "SL"):
+        odb.read_lef(db, f"{platform}/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef")
+    for macro in ("fakeram7_64x256", "fakeregfile_64x64"):
+        odb.read_lef(db, f"{platform}/lef/{macro}.lef")
+    if odb.read_def(db.getTech(), def_path) is None:
+        sys.exit(f"check: cannot read {def_path}")
+    return db, db.getChip().getBlock()
+
+
+def is_physical(master):
+    return master.getType() in ("CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST", "CORE_SPACER")
+
+
+def is_follower(master):
+    return re.match(r"^(BUF|HB|INV|CKINV)", master.getName()) is not None
+
+
+def is_flop(master):
+    return re.match(r"^(SDF|DFF)", master.getName()) is not None
+
+
+def box_of(inst, dbu):
+    box = inst.getBBox()
+    return [box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]
+
+
+def signal_pin_box(inst, pattern, dbu):
+    transform = inst.getTransform()
+    xs, ys = [], []
+    for mterm in inst.getMaster().getMTerms():
+        if mterm.getSigType() != "SIGNAL" or not re.match(pattern, mterm.getName()):
+            continue
+        for mpin in mterm.getMPins():
+            for shape in mpin.getGeometry():
+                for corner in ((shape.xMin(), shape.yMin()), (shape.xMax(), shape.yMax())):
+                    point = odb.Point(*corner)
+                    transform.apply(point)
+                    xs.append(point.x() / dbu)
+                    ys.append(point.y() / dbu)
+    return [min(xs), min(ys), max(xs), max(ys)]
+
+
+def near(a, b, tolerance=0.002):
+    return abs(a - b) <= tolerance
+
+
+def check_utilization(block, settings, revision):
+    dbu = block.getDbUnitsPerMicron()
+    cells = 0.0
+    macros = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        if master.isBlock():
+            macros += area
+        elif not is_physical(master):
+            cells += area
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy() / dbu / dbu
+    utilization = 100.0 * (cells + macros) / core_area
+    detail = f"{utilization:.2f}% ({cells:.0f} um2 of cells and {macros:.0f} um2 of macros in {core_area:.0f} um2)"
+    if revision == "A0":
+        target = float(settings["utilization_target"])
+        report("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+               f"{detail}, target {target:.0f}%")
+    else:
+        report("utilization", utilization <= UTILIZATION_CEILING_B0,
+               f"{detail}, at most {UTILIZATION_CEILING_B0:.0f}%")
+    ratio = core.dx() / core.dy()
+    target_ratio = float(settings["aspect_ratio"])
+    report("outline", abs(ratio - target_ratio) <= ASPECT_TOLERANCE,
+           f"core {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um, ratio {ratio:.3f}")
+
+
+def find_macros(block):
+    macros = {}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            macros[inst.getName()] = inst
+    expected = [f"u_bank{bank}.u_{part}.u_macro" for bank in range(4) for part in ("tag", "data0", "data1")]
+    expected.append("u_link.u_ram.u_macro")
+    missing = [name for name in expected if name not in macros]
+    extra = [name for name in macros if name not in expected]
+    report("macro names", not missing and not extra, f"missing {missing}, unknown {extra}")
+    return macros
+
+
+def check_macros(db, block, macros, settings):
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    core_box = [core.xMin() / dbu, core.yMin() / dbu, core.xMax() / dbu, core.yMax() / dbu]
+    channel = float(settings["channel_width"])
+    m4_grid = block.findTrackGrid(db.getTech().findLayer("M4")).getGridPatternY(0)
+    m4_origin, m4_step = m4_grid[0], m4_grid[2]
+
+    for bank, (side, row) in BANK_CORNERS.items():
+        left = macros.get(f"u_bank{bank}.u_data0.u_macro")
+        right = macros.get(f"u_bank{bank}.u_data1.u_macro")
+        tag = macros.get(f"u_bank{bank}.u_tag.u_macro")
+        if left is None or right is None or tag is None:
+            continue
+        left_box, right_box, tag_box = box_of(left, dbu), box_of(right, dbu), box_of(tag, dbu)
+        orientations = (left.getOrient(), right.getOrient())
+        left_pins = signal_pin_box(left, r".", dbu)
+        right_pins = signal_pin_box(right, r".", dbu)
+        facing = near(left_pins[2], left_box[2], 0.05) and near(right_pins[0], right_box[0], 0.05)
+        gap = right_box[0] - left_box[2]
+        corner_x = near(left_box[0], core_box[0]) if side == "west" else near(right_box[2], core_box[2])
+        if row == "north":
+            flush = near(left_box[3], core_box[3]) and near(right_box[3], core_box[3])
+        else:
+            flush = near(left_box[1], core_box[1]) and near(right_box[1], core_box[1])
+        report(f"bank {bank} data pair", orientations in MIRRORED_PAIRS and facing and corner_x and flush
+               and abs(gap - channel) <= 0.06,
+               f"{orientations[0]}/{orientations[1]}, pins facing the channel {facing}, channel {gap:.3f} um, "
+               f"{side} {row} corner {corner_x and flush}")
+
+        # the read data must leave at the channel mouth, next to the middle band
+        mouth = True
+        for inst, box in ((left, left_box), (right, right_box)):
+            read_pins = signal_pin_box(inst, r"rd_out", dbu)
+            centre = (read_pins[1] + read_pins[3]) / 2
+            middle = (box[1] + box[3]) / 2
+            mouth = mouth and (centre < middle if row == "north" else centre > middle)
+        report(f"bank {bank} read pins", mouth, "read data pins on the side of the middle band")
+
+        inside = tag_box[0] >= left_box[2] and tag_box[2] <= right_box[0]
+        if row == "north":
+            band = tag_box[3] <= left_box[1] and tag_box[1] >= (core_box[1] + core_box[3]) / 2
+        else:
+            band = tag_box[1] >= left_box[3] and tag_box[3] <= (core_box[1] + core_box[3]) / 2
+        report(f"bank {bank} tag macro", inside and band,
+               f"at ({tag_box[0]:.2f}, {tag_box[1]:.2f}), in the channel mouth {inside and band}")
+
+    link = macros.get("u_link.u_ram.u_macro")
+    if link is not None:
+        link_box = box_of(link, dbu)
+        offset = (link_box[0] + link_box[2]) / 2 - (core_box[0] + core_box[2]) / 2
+        report("link macro", abs(offset) <= 10.0, f"{offset:+.2f} um from the centre line")
+
+    # every macro inside the core, apart from the others, on the grid and with its pins on M4 tracks
+    boxes = {name: box_of(inst, dbu) for name, inst in macros.items()}
+    problems = []
+    for name, inst in macros.items():
+        box = boxes[name]
+        if box[0] < core_box[0] - 0.001 or box[1] < core_box[1] - 0.001 or box[2] > core_box[2] + 0.001 \
+                or box[3] > core_box[3] + 0.001:
+            problems.append(f"{name} outside the core")
+        for other, other_box in boxes.items():
+            if other < name and box[0] < other_box[2] and other_box[0] < box[2] and box[1] < other_box[3] \
+                    and other_box[1] < box[3]:
+                problems.append(f"{name} overlaps {other}")
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            problems.append(f"{name} is {inst.getPlacementStatus()}")
+        first = None
+        transform = inst.getTransform()
+        for mterm in inst.getMaster().getMTerms():
+            if mterm.getSigType() == "SIGNAL":
+                shape = mterm.getMPins()[0].getGeometry()[0]
+                point = odb.Point((shape.xMin() + shape.xMax()) // 2, (shape.yMin() + shape.yMax()) // 2)
+                transform.apply(point)
+                first = point
+                break
+        if first is not None and (first.y() - m4_origin) % m4_step != 0:
+            problems.append(f"{name} pins off the M4 tracks")
+    report("macro legality", not problems, "; ".join(problems) or "inside the core, apart, fixed, pins on M4 tracks")
+
+
+def check_keepouts(block, macros, settings):
+    dbu = block.getDbUnitsPerMicron()
+    halo = float(settings["macro_halo"])
+    zones = []
+    for inst in macros.values():
+        box = box_of(inst, dbu)
+        zones.append((inst.getName(), [box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo]))
+    intruders = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or is_physical(master):
+            continue
+        box = box_of(inst, dbu)
+        for name, zone in zones:
+            if box[0] < zone[2] - 0.001 and zone[0] < box[2] - 0.001 and box[1] < zone[3] - 0.001 \
+                    and zone[1] < box[3] - 0.001:
+                intruders.append(f"{inst.getName()} in the halo of {name}")
+    report("keep-outs", not intruders,
+           f"{len(intruders)} cells inside the {halo} um macro halos" + (f", first {intruders[0]}" if intruders else ""))
+
+
+def check_pins(block, macros, settings):
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    data = [box_of(inst, dbu) for name, inst in macros.items() if ".u_data" in name]
+    band = (max(box[3] for box in data if box[1] < core.yMin() / dbu + 1),
+            min(box[1] for box in data if box[3] > core.yMax() / dbu - 1))
+    gap = (max(box[2] for box in data if box[0] < die.xMax() / dbu / 2),
+           min(box[0] for box in data if box[2] > die.xMax() / dbu / 2))
+    top_layer = block.getDb().getTech().findLayer(TOP_SIGNAL_LAYER).getRoutingLevel()
+    misplaced = []
+    count = 0
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        side = next((edge for pattern, edge in PIN_SIDES if re.match(pattern, name)), None)
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                count += 1
+                x = (box.xMin() + box.xMax()) / 2 / dbu
+                y = (box.yMin() + box.yMax()) / 2 / dbu
+                found = {"west": box.xMin() == die.xMin(), "east": box.xMax() == die.xMax(),
+                         "south": box.yMin() == die.yMin(), "north": box.yMax() == die.yMax()}
+                placed = side is not None and found[side]
+                if side in ("west", "east"):
+                    placed = placed and band[0] <= y <= band[1]
+                elif side is not None:
+                    placed = placed and gap[0] <= x <= gap[1]
+                if box.getTechLayer().getRoutingLevel() > top_layer:
+                    placed = False
+                if not placed:
+                    misplaced.append(f"{name} at ({x:.2f}, {y:.2f}) on {box.getTechLayer().getName()}")
+    report("pin sides", not misplaced and count > 0,
+           f"{count} pins, {len(misplaced)} off their side" + (f", first {misplaced[0]}" if misplaced else ""))
+
+
+def clock_domain(net, cache):
+    start = net
+    seen = []
+    while net is not None and net.getName() not in cache:
+        seen.append(net.getName())
+        bterms = net.getBTerms()
+        if bterms:
+            cache[net.getName()] = bterms[0].getName()
+            break
+        driver = net.getFirstOutput()
+        if driver is None:
+            cache[net.getName()] = None
+            break
+        inst = driver.getInst()
+        name = inst.getMaster().getName()
+        if name.startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+        elif is_follower(inst.getMaster()):
+            net = inst.findITerm("A").getNet()
+        else:
+            cache[net.getName()] = None
+            break
+    result = cache.get(net.getName()) if net is not None else None
+    for name in seen:
+        cache[name] = result
+    return result if start is not None else None
+
+
+def follow(net, through):
+    """Nets reached from net through buffers and inverters, with the first one."""
+    reached = [net]
+    queue = [net]
+    while queue:
+        current = queue.pop()
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            if iterm.isInputSignal() and is_follower(inst.getMaster()):
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None and output.getNet() not in reached:
+                        reached.append(output.getNet())
+                        queue.append(output.getNet())
+                        through.add(inst.getName())
+    return reached
+
+
+def check_scan(block):
+    cache = {}
+    domain_of = {}
+    scan_flops = []
+    plain = []
+    asynchronous = []
+    sequential = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            for pin in ("clk", "rclk"):
+                iterm = inst.findITerm(pin)
+                if iterm is not None and iterm.getNet() is not None:
+                    sequential[inst.getName()] = clock_domain(iterm.getNet(), cache)
+                    break
+            continue
+        if not is_flop(master):
+            continue
+        clock = inst.findITerm("CLK")
+        domain = clock_domain(clock.getNet(), cache) if clock is not None and clock.getNet() else None
+        sequential[inst.getName()] = domain
+        if master.getName().startswith("SDF"):
+            scan_flops.append(inst)
+            domain_of[inst.getName()] = domain
+        elif master.getName().startswith("DFFASR"):
+            asynchronous.append(inst.getName())
+        else:
+            plain.append(inst.getName())
+    report("scan flops", not plain and scan_flops,
+           f"{len(scan_flops)} scan flops, {len(plain)} plain flops left, "
+           f"{len(asynchronous)} flops with an asynchronous reset out of the chains")
+    unclocked = [name for name, domain in domain_of.items() if domain not in DOMAINS]
+    report("scan clocks", not unclocked, f"{len(unclocked)} scan flops off core_clk and fabric_clk")
+
+    # flops that sample the other domain, which no chain may end on
+    receivers = set(name for name in domain_of if "sync_stage1" in name)
+    for domain in DOMAINS:
+        queue = []
+        for name, source in sequential.items():
+            if source == domain:
+                for iterm in block.findInst(name).getITerms():
+                    if iterm.isOutputSignal() and iterm.getNet() is not None:
+                        queue.append(iterm.getNet())
+        seen = set()
+        while queue:
+            net = queue.pop()
+            if net.getName() in seen:
+                continue
+            seen.add(net.getName())
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                if inst.getName() in sequential:
+                    if sequential[inst.getName()] != domain and iterm.getMTerm().getName() == "D":
+                        receivers.add(inst.getName())
+                    continue
+                if inst.getMaster().getName().startswith("ICG"):
+                    continue
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        queue.append(output.getNet())
+
+    # trace each chain from its scan input to its scan output
+    chains = {}
+    placed = {}
+    problems = []
+    for chain in range(CHAIN_COUNT):
+        start = block.findBTerm(f"scan_in[{chain}]")
+        flops = []
+        net = start.getNet() if start is not None else None
+        end = f"scan_out[{chain}]"
+        while net is not None:
+            through = set()
+            nets = follow(net, through)
+            inputs = [iterm for item in nets for iterm in item.getITerms()
+                      if iterm.getMTerm().getName() == "SI" and iterm.getInst().getMaster().getName().startswith("SDF")]
+            outputs = [bterm.getName() for item in nets for bterm in item.getBTerms() if bterm.getName().startswith("scan_out")]
+            if len(inputs) > 1 or (inputs and outputs):
+                problems.append(f"chain {chain} forks after {len(flops)} flops")
+                break
+            if not inputs:
+                if outputs != [end]:
+                    problems.append(f"chain {chain} ends on {outputs or 'nothing'} after {len(flops)} flops")
+                net = None
+                break
+            flop = inputs[0].getInst()
+            if flop.getName() in placed:
+                problems.append(f"chain {chain} reaches {flop.getName()} of chain {placed[flop.getName()]}")
+                break
+            placed[flop.getName()] = chain
+            flops.append(flop.getName())
+            output = flop.findITerm("QN")
+            net = output.getNet()
+            if net is None:
+                problems.append(f"chain {chain} stops at {flop.getName()}")
+        chains[chain] = flops
+    missing = len(scan_flops) - len(placed)
+    report("scan chains", not problems and missing == 0,
+           f"{len(chains)} chains, {len(placed)} flops stitched, {missing} left out"
+           + (f", {problems[0]}" if problems else ""))
+
+    # domains, balance, shares and chain ends
+    counts = {domain: 0 for domain in DOMAINS}
+    lengths = {domain: [] for domain in DOMAINS}
+    mixed = []
+    bad_ends = []
+    for chain, flops in chains.items():
+        domains = set(domain_of[name] for name in flops)
+        if len(domains) != 1:
+            mixed.append(chain)
+            continue
+        domain = domains.pop()
+        if domain in counts:
+            counts[domain] += 1
+            lengths[domain].append(len(flops))
+        if flops and flops[-1] in receivers:
+            bad_ends.append(f"chain {chain} ends on {flops[-1]}")
+    report("chain domains", not mixed, f"chains mixing domains: {mixed or 'none'}")
+    total = len(scan_flops)
+    for domain in DOMAINS:
+        share = CHAIN_COUNT * sum(1 for value in domain_of.values() if value == domain) / total if total else 0
+        spread = max(lengths[domain]) - min(lengths[domain]) if lengths[domain] else 0
+        report(f"{domain} chains", counts[domain] >= 1 and abs(counts[domain] - share) <= 1.0 and spread <= 1,
+               f"{counts[domain]} chains for a share of {share:.2f}, lengths "
+               f"{min(lengths[domain], default=0)} to {max(lengths[domain], default=0)}")
+    report("chain ends", not bad_ends, f"{len(receivers)} flops sample the other domain, "
+           + (bad_ends[0] if bad_ends else "no chain ends on one"))
+
+    # scan_en reaches every scan input select through a buffer tree
+    scan_enable = block.findBTerm("scan_en").getNet()
+    through = set()
+    nets = follow(scan_enable, through)
+    selects = set(iterm.getInst().getName() for item in nets for iterm in item.getITerms()
+                  if iterm.getMTerm().getName() == "SE")
+    direct = len(scan_enable.getITerms())
+    unreached = [inst.getName() for inst in scan_flops if inst.getName() not in selects]
+    report("scan enable", not unreached and direct <= 64 and len(through) > 0,
+           f"{len(selects)} select pins through {len(through)} buffers, {direct} loads on the port net, "
+           f"{len(unreached)} scan flops not reached")
+
+
+def check_layers(block, settings):
+    tech = block.getDb().getTech()
+    top = tech.findLayer(TOP_SIGNAL_LAYER).getRoutingLevel()
+    ranges = {}
+    for key in ("signal_layers", "clock_layers"):
+        low, high = settings[key].split("-")
+        ranges[key] = (tech.findLayer(low).getRoutingLevel(), tech.findLayer(high).getRoutingLevel())
+    signal_ok = ranges["signal_layers"][0] >= 1 and ranges["signal_layers"][1] == top
+    clock_ok = ranges["clock_layers"][0] >= 1 and ranges["clock_layers"][1] <= top
+    report("routing layers", signal_ok and clock_ok,
+           f"signals {settings['signal_layers']}, clocks {settings['clock_layers']}, top {TOP_SIGNAL_LAYER}")
+
+    supply_layers = set()
+    pin_layers = set()
+    for name in ("VDD", "VSS"):
+        net = block.findNet(name)
+        if net is None:
+            continue
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if not wire.isVia():
+                    supply_layers.add(wire.getTechLayer().getName())
+        for bterm in net.getBTerms():
+            for bpin in bterm.getBPins():
+                for box in bpin.getBoxes():
+                    pin_layers.add(box.getTechLayer().getName())
+    high_signals = []
+    for net in block.getNets():
+        if net.isSpecial() or net.getWire() is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            layer = decoder.getLayer()
+            if layer is not None and layer.getRoutingLevel() > top:
+                high_signals.append(net.getName())
+                break
+    report("supply layers", all(layer in supply_layers for layer in SUPPLY_LAYERS) and pin_layers == {"M9"},
+           f"grid on {sorted(supply_layers)}, supply pins on {sorted(pin_layers)}")
+    report("signal wires", not high_signals, f"{len(high_signals)} signal nets above {TOP_SIGNAL_LAYER}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="hold a placed layout to the floorplan and scan targets")
+    parser.add_argument("--netlist", required=True, help="DEF of the netlist handed to placement")
+    parser.add_argument("--placed", required=True, help="DEF of the placed design")
+    parser.add_argument("--settings", required=True, help="flow settings")
+    parser.add_argument("--revision", default="A0", choices=("A0", "B0"))
+    args = parser.parse_args()
+    platform = os.environ["PLATFORM_DIR"]
+    settings = read_settings(args.settings)
+
+    print(f"check: utilization of {args.netlist}")
+    _, netlist = load(platform, args.netlist)
+    check_utilization(netlist, settings, args.revision)
+
+    print(f"check: placement of {args.placed}")
+    db, block = load(platform, args.placed)
+    macros = find_macros(block)
+    check_macros(db, block, macros, settings)
+    check_keepouts(block, macros, settings)
+    check_pins(block, macros, settings)
+    check_scan(block)
+    check_layers(block, settings)
+
+    if failures:
+        print(f"check: FAILED {len(failures)}: {', '.join(failures)}")
+        sys.exit(1)
+    print("check: all passed")
+
+
+main()
