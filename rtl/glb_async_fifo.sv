@@ -22,6 +22,7 @@ module glb_async_fifo #(
   input  logic             scan_en
 );
 
+  // DEPTH must be a power of two, or the Gray pointers do not wrap cleanly.
   localparam int ADDRESS_BITS = $clog2(DEPTH);
   localparam int POINTER_BITS = ADDRESS_BITS + 1;
 
@@ -50,7 +51,7 @@ module glb_async_fifo #(
     .q     (read_gray_sync)
   );
 
-  // full when the pointers differ in the two top Gray bits only
+  // flag full when the pointers differ in the two top Gray bits only
   assign full_pattern = {~read_gray_sync[POINTER_BITS-1:POINTER_BITS-2], read_gray_sync[POINTER_BITS-3:0]};
   assign push_ready = !write_reset && (write_gray != full_pattern);
   assign push = push_valid && push_ready;
@@ -99,7 +100,7 @@ module glb_async_fifo #(
     .q     (write_gray_sync)
   );
 
-  // empty when the pointers are equal
+  // flag empty when the pointers are equal
   assign pop_valid = !read_reset && (read_gray != write_gray_sync);
   assign pop = pop_valid && pop_ready;
   assign pop_data = entry[read_binary[ADDRESS_BITS-1:0]];
