@@ -41,11 +41,10 @@ module glb_alloc
   output logic                                 walk_slot_ok
 );
 
-  localparam int RESULT_SLOTS = RESULT_DEPTH + 1;
   localparam int ENTRY_COUNT_BITS = $clog2(INFLIGHT_PER_BANK + 1);
   localparam int APPEND_COUNT_BITS = $clog2(APPEND_DEPTH + 1);
   localparam int RECORD_COUNT_BITS = $clog2(RECORDS + 1);
-  localparam int RESULT_COUNT_BITS = $clog2(RESULT_SLOTS + 1);
+  localparam int RESULT_COUNT_BITS = $clog2(RESULT_DEPTH + 1);
 
   // position of lane pair (low, high) in the pair vectors
   function automatic int pair_index(input int low, input int high);
@@ -209,6 +208,8 @@ module glb_alloc
 
   // One result slot is taken by every cycle that issues, and one by every walk beat. A
   // walk beat needs two free slots, so that it never takes the allocator's last one.
+  // The bypass register is not counted as a slot, because it takes a beat only while the
+  // queue is empty.
   assign result_base = result_count + RESULT_COUNT_BITS'(result_no_beat) + RESULT_COUNT_BITS'(result_leave);
   assign result_next = result_base - RESULT_COUNT_BITS'(issue_any) - RESULT_COUNT_BITS'(walk_slot_take);
   assign result_ok_next = (result_next != '0);
@@ -216,7 +217,7 @@ module glb_alloc
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      result_count <= RESULT_COUNT_BITS'(RESULT_SLOTS);
+      result_count <= RESULT_COUNT_BITS'(RESULT_DEPTH);
     end else begin
       result_count <= result_next;
     end
