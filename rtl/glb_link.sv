@@ -125,22 +125,23 @@ module glb_link
 
   // Grant the link write port round robin, starting after the bank served last.
   always_comb begin
-    grant = '0;
-    for (int step = BANKS; step >= 1; step--) begin
-      if (queue_busy[BANK_BITS'(int'(last_bank) + step)]) begin
-        grant = '0;
-        grant[BANK_BITS'(int'(last_bank) + step)] = 1'b1;
+    logic [BANK_BITS-1:0] candidate;
+    logic                 found;
+
+    write_bank = '0;
+    found = 1'b0;
+    for (int step = 1; step <= BANKS; step++) begin
+      candidate = last_bank + BANK_BITS'(step);
+      if (~found & queue_busy[candidate]) begin
+        write_bank = candidate;
+        found = 1'b1;
       end
     end
   end
 
   always_comb begin
-    write_bank = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (grant[b]) begin
-        write_bank = BANK_BITS'(b);
-      end
-    end
+    grant = '0;
+    grant[write_bank] = write_valid;
   end
 
   assign write_valid = |queue_busy;

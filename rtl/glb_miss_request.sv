@@ -27,10 +27,16 @@ module glb_miss_request
 
   // pick round robin, starting after the bank served last
   always_comb begin
+    logic [BANK_BITS-1:0] candidate;
+    logic                 found;
+
     bank = '0;
-    for (int step = BANKS; step >= 1; step--) begin
-      if (request_valid[BANK_BITS'(int'(last_bank) + step)]) begin
-        bank = BANK_BITS'(int'(last_bank) + step);
+    found = 1'b0;
+    for (int step = 1; step <= BANKS; step++) begin
+      candidate = last_bank + BANK_BITS'(step);
+      if (~found & request_valid[candidate]) begin
+        bank = candidate;
+        found = 1'b1;
       end
     end
   end

@@ -166,12 +166,15 @@ module glb_walk
 
   // pick round robin, starting after the buffer picked last
   always_comb begin
+    logic [FILL_BUFFER_BITS-1:0] candidate;
+
     pick_valid = 1'b0;
     pick = '0;
-    for (int step = FILL_BUFFERS; step >= 1; step--) begin
-      if (ready[FILL_BUFFER_BITS'(int'(last_buffer) + step)]) begin
+    for (int step = 1; step <= FILL_BUFFERS; step++) begin
+      candidate = last_buffer + FILL_BUFFER_BITS'(step);
+      if (~pick_valid & ready[candidate]) begin
         pick_valid = 1'b1;
-        pick = FILL_BUFFER_BITS'(int'(last_buffer) + step);
+        pick = candidate;
       end
     end
   end
@@ -210,8 +213,10 @@ module glb_walk
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       beat_data[lane * ELEMENT_BITS +: ELEMENT_BITS] = '0;
-      if (record_lanes[lane]) begin
-        beat_data[lane * ELEMENT_BITS +: ELEMENT_BITS] = walk_line[int'(record_words[lane]) * ELEMENT_BITS +: ELEMENT_BITS];
+      for (int word = 0; word < LANES; word++) begin
+        if (record_lanes[lane] & (record_words[lane] == WORD_BITS'(word))) begin
+          beat_data[lane * ELEMENT_BITS +: ELEMENT_BITS] = walk_line[word * ELEMENT_BITS +: ELEMENT_BITS];
+        end
       end
     end
   end
