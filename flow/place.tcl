@@ -20,18 +20,42 @@ estimate_parasitics -placement
 set report $::env(RESULTS_DIR)/4_place_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {fanout capacitance slew} -digits 1 > $report
-foreach clock {core_clk fabric_clk} {
-  set worst [[lindex [find_timing_paths -path_group $clock -path_delay max] 0] slack]
-  set total 0
-  set failing 0
-  foreach path_end [find_timing_paths -path_group $clock -path_delay max \
-      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    set slack [$path_end slack]
-    set total [expr {$total + $slack}]
-    incr failing
+
+# Count each failing endpoint under the clock that captures it. The set_max_delay bounds of
+# the resets and crossings have no capturing clock, so they are counted apart.
+set groups {core_clk fabric_clk {path delay}}
+set worst_path {}
+set negative_total {}
+set failing_count {}
+foreach group $groups {
+  dict set worst_path $group [lindex [find_timing_paths -path_group [list $group] -path_delay max] 0]
+  dict set negative_total $group 0
+  dict set failing_count $group 0
+}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0] {
+  set clock [$path_end endpoint_clock]
+  set group [expr {$clock eq "NULL" ? [$path_end path_group_name] : [get_name $clock]}]
+  if {$group ni $groups} {
+    lappend groups $group
+    dict set worst_path $group $path_end
+    dict set negative_total $group 0
+    dict set failing_count $group 0
   }
-  puts [format "timing: %s WNS %.1f ps TNS %.1f ps, %d failing endpoints" \
-    $clock [sta::time_sta_ui $worst] [sta::time_sta_ui $total] $failing]
+  if {[$path_end slack] < [[dict get $worst_path $group] slack]} {
+    dict set worst_path $group $path_end
+  }
+  dict set negative_total $group [expr {[dict get $negative_total $group] + [$path_end slack]}]
+  dict incr failing_count $group
+}
+foreach group $groups {
+  set path_end [dict get $worst_path $group]
+  if {$path_end eq ""} {
+    continue
+  }
+  puts [format "timing: %s WNS %.1f ps TNS %.1f ps, %d failing endpoints, worst from %s to %s" \
+    $group [sta::time_sta_ui [$path_end slack]] [sta::time_sta_ui [dict get $negative_total $group]] \
+    [dict get $failing_count $group] [get_full_name [$path_end startpoint]] [get_full_name [$path_end pin]]]
 }
 report_design_area
 
