@@ -62,12 +62,17 @@ module glb_link
   logic [BANKS-1:0]                                 queue_busy;
   append_t [BANKS-1:0]                              queue_head;
 
-  // arbiter and record write
+  // arbiter
   logic [BANK_BITS-1:0]                             last_bank;
   logic [BANKS-1:0]                                 grant;
+  logic                                             pick_valid;
+  logic [BANK_BITS-1:0]                             pick_bank;
+
+  // write register and record write
   logic                                             write_valid;
   logic [BANK_BITS-1:0]                             write_bank;
   append_t                                          write_append;
+  logic                                             write_clk;
   logic [RECORD_BITS-1:0]                           write_link;
   logic                                             write_last;
   logic [63:0]                                      write_data;
@@ -126,32 +131,56 @@ module glb_link
   // Grant the link write port round robin, starting after the bank served last.
   always_comb begin
     logic [BANK_BITS-1:0] candidate;
-    logic                 found;
 
-    write_bank = '0;
-    found = 1'b0;
+    pick_bank = '0;
+    pick_valid = 1'b0;
     for (int step = 1; step <= BANKS; step++) begin
       candidate = last_bank + BANK_BITS'(step);
-      if (~found & queue_busy[candidate]) begin
-        write_bank = candidate;
-        found = 1'b1;
+      if (~pick_valid & queue_busy[candidate]) begin
+        pick_bank = candidate;
+        pick_valid = 1'b1;
       end
     end
   end
 
   always_comb begin
     grant = '0;
-    grant[write_bank] = write_valid;
+    grant[pick_bank] = pick_valid;
   end
-
-  assign write_valid = |queue_busy;
-  assign write_append = queue_head[write_bank];
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       last_bank <= '0;
-    end else if (write_valid) begin
-      last_bank <= write_bank;
+    end else if (pick_valid) begin
+      last_bank <= pick_bank;
+    end
+  end
+
+  // Move the granted append into the write register, so that the chain update of the
+  // next cycle starts from flops.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= pick_valid;
+    end
+  end
+
+  glb_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (pick_valid),
+    .reset     (core_rst),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (core_rst) begin
+      write_bank <= '0;
+      write_append <= '0;
+    end else begin
+      write_bank <= pick_bank;
+      write_append <= queue_head[pick_bank];
     end
   end
 
@@ -241,7 +270,7 @@ module glb_link
   // head of the chain the walk starts next
   assign head_record = head[head_bank][head_entry];
 
-  // return an append slot per record written
+  // return an append slot per record leaving its queue
   always_ff @(posedge clk) begin
     if (core_rst) begin
       append_written <= '0;

@@ -75,13 +75,12 @@ module glb_walk
   logic                                 current_error;
   logic [RECORD_BITS-1:0]               read_record;
 
-  // next walk, with its chain head
+  // next walk
   logic                                 next_valid;
   logic [FILL_BUFFER_BITS-1:0]          next_buffer;
   logic [BANK_BITS-1:0]                 next_bank;
   logic [ENTRY_BITS-1:0]                next_entry;
   logic                                 next_error;
-  logic [RECORD_BITS-1:0]               next_head;
 
   // walk control
   logic                                 accept;
@@ -93,7 +92,9 @@ module glb_walk
   logic                                 next_load;
 
   // next walk select
+  logic [FILL_BUFFERS-1:0]              taken;
   logic [FILL_BUFFERS-1:0]              ready;
+  logic [FILL_BUFFERS-1:0]              ready_last;
   logic [FILL_BUFFER_BITS-1:0]          last_buffer;
   logic                                 pick_valid;
   logic [FILL_BUFFER_BITS-1:0]          pick;
@@ -120,8 +121,11 @@ module glb_walk
 
   // The link read loop is a 2:1 mux: follow the link just read, or else read the
   // address prepared from flops, which repeats a record the beat register could not
-  // take or starts the next chain.
-  assign other_address = repeat_read ? read_record : next_head;
+  // take or starts the next chain at its head. The head is looked up from the next
+  // walk's registers while the macro reads, so it stays off the loop.
+  assign head_bank = next_bank;
+  assign head_entry = next_entry;
+  assign other_address = repeat_read ? read_record : head_record;
   assign link_read_address = follow ? record_link : other_address;
   assign link_read_enable = follow | repeat_read | promote;
 
@@ -156,12 +160,20 @@ module glb_walk
   // is pending. Buffers already taken, and the one released at the last edge, are
   // left out.
   for (genvar i = 0; i < FILL_BUFFERS; i++) begin : g_ready
-    logic taken;
+    assign taken[i] = (current_valid & (current_buffer == FILL_BUFFER_BITS'(i)))
+                    | (next_valid & (next_buffer == FILL_BUFFER_BITS'(i)))
+                    | (release_buffer_valid & (release_buffer == FILL_BUFFER_BITS'(i)));
+    assign ready[i] = buffer_installed[i] & pending_zero[buffer_bank[i]][buffer_entry[i]] & ~taken[i];
+  end
 
-    assign taken = (current_valid & (current_buffer == FILL_BUFFER_BITS'(i)))
-                 | (next_valid & (next_buffer == FILL_BUFFER_BITS'(i)))
-                 | (release_buffer_valid & (release_buffer == FILL_BUFFER_BITS'(i)));
-    assign ready[i] = buffer_installed[i] & pending_zero[buffer_bank[i]][buffer_entry[i]] & ~taken;
+  // Register the ready flags to keep the chain lookup out of the pick. A flag only
+  // falls when its buffer is taken, which the pick sees at once.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      ready_last <= '0;
+    end else begin
+      ready_last <= ready;
+    end
   end
 
   // pick round robin, starting after the buffer picked last
@@ -172,15 +184,12 @@ module glb_walk
     pick = '0;
     for (int step = 1; step <= FILL_BUFFERS; step++) begin
       candidate = last_buffer + FILL_BUFFER_BITS'(step);
-      if (~pick_valid & ready[candidate]) begin
+      if (~pick_valid & ready_last[candidate] & ~taken[candidate]) begin
         pick_valid = 1'b1;
         pick = candidate;
       end
     end
   end
-
-  assign head_bank = buffer_bank[pick];
-  assign head_entry = buffer_entry[pick];
 
   // next walk
   assign next_load = ~next_valid | promote;
@@ -192,15 +201,13 @@ module glb_walk
       next_bank <= '0;
       next_entry <= '0;
       next_error <= 1'b0;
-      next_head <= '0;
       last_buffer <= '0;
     end else if (next_load) begin
       next_valid <= pick_valid;
       next_buffer <= pick;
-      next_bank <= head_bank;
-      next_entry <= head_entry;
+      next_bank <= buffer_bank[pick];
+      next_entry <= buffer_entry[pick];
       next_error <= buffer_error[pick];
-      next_head <= head_record;
       if (pick_valid) begin
         last_buffer <= pick;
       end
