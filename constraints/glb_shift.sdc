@@ -55,7 +55,7 @@ set_output_delay {*}$fabric_clock -min 0 $axi_outputs
 
 # scan ports, on the clock of their chain
 # Chains listed here shift on fabric_clk and all others on core_clk. The scan stitching decides the list.
-set fabric_scan_chains {}
+set fabric_scan_chains {14 15}
 for {set chain 0} {$chain < 16} {incr chain} {
   if {$chain in $fabric_scan_chains} {
     set chain_clock $fabric_clock
