@@ -79,6 +79,6 @@ $(SIZING_DIR)/inflight%/glb_pkg.sv: rtl/glb_pkg.sv
 sizing: $(foreach value,$(SIZING_VALUES),$(SIZING_DIR)/inflight$(value)/counts.json) ## logic cells at each in-flight entry count
 	@for value in $(SIZING_VALUES); do \
 	  printf "INFLIGHT_PER_BANK %2s: " $$value; \
-	  $(PYTHON) -c 'import json, sys; f = json.load(open(sys.argv[1])); print(f"{f[\"logic_cells\"]} logic cells, {f[\"registers\"]} registers, {f[\"cell_area_um2\"]} um2")' \
+	  $(PYTHON) -c 'import json, sys; f = json.load(open(sys.argv[1])); print("%d logic cells, %d registers, %.0f um2 of cells" % (f["logic_cells"], f["registers"], f["cell_area_um2"]))' \
 	    $(SIZING_DIR)/inflight$$value/counts.json; \
 	done
