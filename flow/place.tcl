@@ -7,10 +7,9 @@ global_placement -timing_driven -density $place_density
 source $flow_dir/scan_chains.tcl
 global_placement -incremental -timing_driven -density $place_density
 
-# Repair slew, load and fanout on the ports held by case analysis too, so that scan_en
-# and test_mode get buffer trees.
+# repair slew, load and fanout, and legalize
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 detailed_placement
 improve_placement
 check_placement

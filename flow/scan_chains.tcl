@@ -121,29 +121,29 @@ set fabric_chains [expr {max(1, round($scan_chain_count * [llength [dict get $me
 dict set chain_counts fabric_clk $fabric_chains
 dict set chain_counts core_clk [expr {$scan_chain_count - $fabric_chains}]
 
-# Order each domain's flops along a path that snakes across the core in horizontal strips,
-# then cut it into chains whose lengths differ by at most one.
-set strip [expr {round($scan_strip_height * $dbu)}]
-set chain 0
-set chain_report {}
-foreach domain $domains {
+# Order instances along a path that snakes across the core in horizontal strips.
+proc snake_order {insts} {
+  global strip
   set keyed {}
-  foreach inst [dict get $members $domain] {
+  foreach inst $insts {
     lassign [$inst getLocation] x y
     set row [expr {$y / $strip}]
-    set along [expr {$row % 2 == 0 ? $x : -$x}]
-    lappend keyed [list $row $along $inst]
+    lappend keyed [list $row [expr {$row % 2 == 0 ? $x : -$x}] $inst]
   }
-  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+set strip [expr {round($scan_strip_height * $dbu)}]
+
+# cut each domain's path into chains whose lengths differ by at most one
+set chain 0
+foreach domain $domains {
+  set ordered [snake_order [dict get $members $domain]]
   set count [dict get $chain_counts $domain]
-  set total [llength $ordered]
+  set flop_count [llength $ordered]
   set first 0
   for {set part 0} {$part < $count} {incr part} {
-    set length [expr {$total / $count + ($part < $total % $count ? 1 : 0)}]
-    set flops {}
-    foreach item [lrange $ordered $first [expr {$first + $length - 1}]] {
-      lappend flops [lindex $item 2]
-    }
+    set length [expr {$flop_count / $count + ($part < $flop_count % $count ? 1 : 0)}]
+    set flops [lrange $ordered $first [expr {$first + $length - 1}]]
     incr first $length
 
     # end the chain on the latest flop that samples its own domain only
@@ -215,3 +215,67 @@ dict for {chain entry} $chains {
     [$first getName] [$last getName]]
 }
 puts "scan: fabric_clk chains $fabric_list"
+
+# gather the pins behind scan_en, dropping the buffers that placement put in front of them
+set scan_enable [[$block findBTerm scan_en] getNet]
+while {true} {
+  set buffers {}
+  foreach iterm [$scan_enable getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    }
+  }
+  if {[llength $buffers] == 0} {
+    break
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $scan_enable
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+# Build the scan_en tree by location: each leaf buffer drives a run of nearby select pins,
+# and each level above drives a run of the level below, up to the port.
+set buffer_master [[ord::get_db] findMaster $scan_enable_buffer]
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+  dict set loads [$iterm getInst] $iterm
+}
+set level 0
+while {[dict size $loads] > $scan_enable_fanout} {
+  set ordered [snake_order [dict keys $loads]]
+  set next {}
+  for {set first 0} {$first < [llength $ordered]} {incr first $scan_enable_fanout} {
+    set group [lrange $ordered $first [expr {$first + $scan_enable_fanout - 1}]]
+    set index [expr {$first / $scan_enable_fanout}]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
+    [$buffer findITerm Y] connect $net
+    set x_sum 0
+    set y_sum 0
+    foreach inst $group {
+      set iterm [dict get $loads $inst]
+      $iterm disconnect
+      $iterm connect $net
+      lassign [$inst getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    $buffer setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $scan_enable
+    dict set next $buffer [$buffer findITerm A]
+  }
+  puts "scan: scan_en level $level, [dict size $next] buffers"
+  set loads $next
+  incr level
+}
+global_connect
