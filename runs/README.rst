@@ -1,0 +1,35 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is in ps at the slow corner
+and area in um2 of standard cells, without the 13,286 um2 of the memories.
+Figures from synthesis rest on its estimate of the layout, and every timing
+figure rests on the typical-only memory views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC count
+     - Area
+   * - `synth-a0-first <synth-a0-first.rst>`_
+     - synthesis and equivalence
+     - +3 (estimate)
+     - 0 (estimate)
+     - not timed
+     - n/a
+     - n/a
+     - 8,401
+   * - `synth-a0-sizing <synth-a0-sizing.rst>`_, INFLIGHT_PER_BANK 8 / 10 / 12
+     - synthesis
+     - +3 / +2 / +2 (estimate)
+     - 0 (estimate)
+     - not timed
+     - n/a
+     - n/a
+     - 8,401 / 8,709 / 8,993
