@@ -1,0 +1,69 @@
+# Scan checks
+
+include tools/checks.mk
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_TIME_LIMIT := 900
+CELL_MODELS := $(CHECK_DIR)/cells/asap7_cells.v
+MACRO_MODELS := $(foreach macro,$(MACROS),tb/models/$(macro).sv)
+
+# The kit models only the RVT flavour, so a run-time copy is renamed for LVT and SLVT.
+$(CELL_MODELS): tb/gates/kit_cells.py
+	$(PYTHON) tb/gates/kit_cells.py --kit $(PLATFORM_DIR)/verilog/stdcell --output $@
+
+# Run testbench $(1) with simulator command $(2) on files $(3) in folder $(4). It passes on
+# exit 0 with the testbench's line "$(5) PASS", which goes into the folder's result.txt.
+define check_run
+	@echo "$(1): running in $(4)"
+	@status=0; start=$$SECONDS; \
+	timeout $(CHECK_TIME_LIMIT) $(call $(2),$(1),$(3),$(4)) 2>&1 | tee $(4)/sim.log || status=$$?; \
+	verdict=$$(grep -oE '$(5) (PASS|FAIL).*' $(4)/sim.log | tail -1); \
+	if [ $$status -ne 0 ] || [[ "$$verdict" != "$(5) PASS"* ]]; then \
+	  echo "$(5) FAIL: exit $$status after $$((SECONDS - start)) s, $${verdict:-no verdict}, see $(4)/sim.log"; exit 1; fi; \
+	echo "$$verdict ($$((SECONDS - start)) s, $(4))" | tee $(4)/result.txt
+endef
+
+# Run a broken input, which must fail with the testbench's own FAIL line.
+define check_variant
+	@echo "$(1): running the broken input in $(4)"
+	@status=0; \
+	timeout $(CHECK_TIME_LIMIT) $(call $(2),$(1),$(3),$(4)) > $(4)/sim.log 2>&1 || status=$$?; \
+	grep -E 'ERROR' $(4)/sim.log | head -4; \
+	if [ $$status -eq 124 ] || [ $$status -eq 0 ] || ! grep -q '$(5) FAIL' $(4)/sim.log; then \
+	  echo "$(5) variant $(4): FAIL, it was not caught (exit $$status), see $(4)/sim.log"; exit 1; fi; \
+	echo "$(5) variant $(4): caught, $$(grep -oE '$(5) FAIL.*' $(4)/sim.log | tail -1)" | tee $(4)/result.txt
+endef
+
+# scan shift of the stitched netlist: SCAN_NETLIST, the placed one unless given
+SCAN_TB := tb/scan/glb_scan_tb.sv
+SCAN_STAGE := $(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
+SCAN_CHECK_DIR := $(CHECK_DIR)/scan/$(SCAN_STAGE)
+SCAN_VARIANTS := swap cut skip extra mix gate
+
+$(SCAN_CHECK_DIR)/$(TOP).v: $(SCAN_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SCAN_CHECK_DIR)/variant-%/$(TOP).v: $(SCAN_CHECK_DIR)/chains.json tb/scan/scan_variant.py
+	$(PYTHON) tb/scan/scan_variant.py $(SCAN_CHECK_DIR)/$(TOP).v --chains $< --variant $* --output $@
+
+# Trace the chains and count the scan flops of each clock, for the testbench's expectations.
+$(CHECK_DIR)/scan/%/chains.json $(CHECK_DIR)/scan/%/scan_expect.svh: $(CHECK_DIR)/scan/%/$(TOP).v tb/scan/scan_chains.py $(CELL_MODELS) $(SHIFT_SDC)
+	$(PYTHON) tb/scan/scan_chains.py $< $(addprefix --cells ,$(CELL_MODELS) $(MACRO_MODELS)) \
+	  --shift-sdc $(SHIFT_SDC) --json $(@D)/chains.json --include $(@D)/scan_expect.svh | tee $(@D)/chains.log
+
+scan_files = $(SCAN_TB) $(1)/$(TOP).v $(CELL_MODELS) $(MACRO_MODELS)
+
+$(SCAN_CHECK_DIR)/result.txt: $(SCAN_CHECK_DIR)/scan_expect.svh $(SCAN_TB) $(MACRO_MODELS)
+	$(call check_run,glb_scan_tb,gate_check_sim,$(call scan_files,$(@D)),$(@D),SCAN)
+
+$(SCAN_CHECK_DIR)/variant-%/result.txt: $(SCAN_CHECK_DIR)/variant-%/scan_expect.svh $(SCAN_TB) $(MACRO_MODELS)
+	$(call check_variant,glb_scan_tb,gate_check_sim,$(call scan_files,$(@D)),$(@D),SCAN)
+
+.PHONY: scan-check scan-check-variants
+
+scan-check: $(SCAN_CHECK_DIR)/result.txt ## shift through every chain of SCAN_NETLIST
+	@echo "scan-check PASS: $(SCAN_NETLIST)"
+
+scan-check-variants: $(foreach variant,$(SCAN_VARIANTS),$(SCAN_CHECK_DIR)/variant-$(variant)/result.txt) ## see scan-check fail on broken chains
+	@echo "scan-check-variants PASS: $(words $^) broken netlists caught"
