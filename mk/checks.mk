@@ -1,4 +1,4 @@
-# Scan checks
+# Scan and reset checks
 
 include tools/checks.mk
 
@@ -6,6 +6,7 @@ CHECK_DIR := $(BUILD)/checks
 CHECK_TIME_LIMIT := 900
 CELL_MODELS := $(CHECK_DIR)/cells/asap7_cells.v
 MACRO_MODELS := $(foreach macro,$(MACROS),tb/models/$(macro).sv)
+RTL_MODELS := $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.sv
 
 # The kit models only the RVT flavour, so a run-time copy is renamed for LVT and SLVT.
 $(CELL_MODELS): tb/gates/kit_cells.py
@@ -60,10 +61,55 @@ $(SCAN_CHECK_DIR)/result.txt: $(SCAN_CHECK_DIR)/scan_expect.svh $(SCAN_TB) $(MAC
 $(SCAN_CHECK_DIR)/variant-%/result.txt: $(SCAN_CHECK_DIR)/variant-%/scan_expect.svh $(SCAN_TB) $(MACRO_MODELS)
 	$(call check_variant,glb_scan_tb,gate_check_sim,$(call scan_files,$(@D)),$(@D),SCAN)
 
-.PHONY: scan-check scan-check-variants
+# reset from an unknown start, on the RTL, the synthesized netlist and SCAN_NETLIST
+RESET_TB := tb/reset/glb_reset_tb.sv
+RESET_DIR := $(CHECK_DIR)/reset
+RESET_RESULTS := $(RESET_DIR)/rtl/result.txt $(RESET_DIR)/synth/result.txt $(RESET_DIR)/$(SCAN_STAGE)/result.txt
+
+$(RESET_DIR)/rtl/result.txt: $(RESET_TB) $(RTL_FILES) $(RTL_MODELS)
+	@mkdir -p $(@D)
+	$(call check_run,glb_reset_tb,check_sim,$(RESET_TB) $(RTL_FILES) $(RTL_MODELS),$(@D),RESET)
+
+$(RESET_DIR)/synth/result.txt: $(RESET_TB) $(SYNTH_NETLIST) $(CELL_MODELS) $(MACRO_MODELS)
+	@mkdir -p $(@D)
+	$(call check_run,glb_reset_tb,gate_check_sim,$(RESET_TB) $(SYNTH_NETLIST) $(CELL_MODELS) $(MACRO_MODELS),$(@D),RESET)
+
+$(RESET_DIR)/$(SCAN_STAGE)/result.txt: $(RESET_TB) $(SCAN_NETLIST) $(CELL_MODELS) $(MACRO_MODELS)
+	@mkdir -p $(@D)
+	$(call check_run,glb_reset_tb,gate_check_sim,$(RESET_TB) $(SCAN_NETLIST) $(CELL_MODELS) $(MACRO_MODELS),$(@D),RESET)
+
+# Each variant keeps one register of one domain out of its reset, and must fail.
+RESET_VARIANTS := fabric core
+reset_fabric_file := glb_axi_fabric.sv
+reset_fabric_edit := /if (fabric_rst) begin/{n;s/ar_valid <= 1'b0;/ar_valid <= ar_valid;/}
+reset_fabric_result := ar_valid <= ar_valid;
+reset_core_file := glb_result.sv
+reset_core_edit := s/queue_count <= '0;/queue_count <= queue_count;/
+reset_core_result := queue_count <= queue_count;
+
+# Copy the RTL with the variant's edit, and stop if the edit found nothing to change.
+$(RESET_DIR)/variant-%/sources.txt: $(RTL_FILES)
+	@rm -rf $(@D)/rtl
+	@mkdir -p $(@D)/rtl
+	@cp $(RTL_FILES) $(@D)/rtl/
+	sed -i "$(reset_$*_edit)" $(@D)/rtl/$(reset_$*_file)
+	grep -qF "$(reset_$*_result)" $(@D)/rtl/$(reset_$*_file)
+	@echo $(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) > $@
+
+$(RESET_DIR)/variant-%/result.txt: $(RESET_DIR)/variant-%/sources.txt $(RESET_TB) $(RTL_MODELS)
+	$(call check_variant,glb_reset_tb,check_sim,$(RESET_TB) $$(cat $<) $(RTL_MODELS),$(@D),RESET)
+
+.PHONY: scan-check scan-check-variants reset-check reset-check-variants
 
 scan-check: $(SCAN_CHECK_DIR)/result.txt ## shift through every chain of SCAN_NETLIST
 	@echo "scan-check PASS: $(SCAN_NETLIST)"
 
 scan-check-variants: $(foreach variant,$(SCAN_VARIANTS),$(SCAN_CHECK_DIR)/variant-$(variant)/result.txt) ## see scan-check fail on broken chains
 	@echo "scan-check-variants PASS: $(words $^) broken netlists caught"
+
+reset-check: $(RESET_RESULTS) ## no unknown control output after reset: RTL, synthesized and SCAN_NETLIST
+	@cat $^
+	@echo "reset-check PASS: $(words $^) runs"
+
+reset-check-variants: $(foreach variant,$(RESET_VARIANTS),$(RESET_DIR)/variant-$(variant)/result.txt) ## see reset-check fail with a reset left out
+	@echo "reset-check-variants PASS: $(words $^) variants caught"
