@@ -12,6 +12,14 @@ RTL_MODELS := $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.sv
 $(CELL_MODELS): tb/gates/kit_cells.py
 	$(PYTHON) tb/gates/kit_cells.py --kit $(PLATFORM_DIR)/verilog/stdcell --output $@
 
+# Copy netlist $(1) into the check's folder when it has changed. The checks take the netlists
+# as they stand and never start synthesis or layout, which other work may be running.
+define take_netlist
+	@test -f $(1) || { echo "check FAIL: no netlist $(1)"; exit 1; }
+	@mkdir -p $(@D)
+	@cmp -s $(1) $@ || { cp $(1) $@; echo "checking a copy of $(1)"; }
+endef
+
 # Run testbench $(1) with simulator command $(2) on files $(3) in folder $(4). It passes on
 # exit 0 with the testbench's line "$(5) PASS", which goes into the folder's result.txt.
 define check_run
@@ -41,9 +49,8 @@ SCAN_STAGE := $(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
 SCAN_CHECK_DIR := $(CHECK_DIR)/scan/$(SCAN_STAGE)
 SCAN_VARIANTS := swap cut skip extra mix gate
 
-$(SCAN_CHECK_DIR)/$(TOP).v: $(SCAN_NETLIST)
-	@mkdir -p $(@D)
-	cp $< $@
+$(SCAN_CHECK_DIR)/$(TOP).v: check-netlists
+	$(call take_netlist,$(SCAN_NETLIST))
 
 $(SCAN_CHECK_DIR)/variant-%/$(TOP).v: $(SCAN_CHECK_DIR)/chains.json tb/scan/scan_variant.py
 	$(PYTHON) tb/scan/scan_variant.py $(SCAN_CHECK_DIR)/$(TOP).v --chains $< --variant $* --output $@
@@ -70,13 +77,14 @@ $(RESET_DIR)/rtl/result.txt: $(RESET_TB) $(RTL_FILES) $(RTL_MODELS)
 	@mkdir -p $(@D)
 	$(call check_run,glb_reset_tb,check_sim,$(RESET_TB) $(RTL_FILES) $(RTL_MODELS),$(@D),RESET)
 
-$(RESET_DIR)/synth/result.txt: $(RESET_TB) $(SYNTH_NETLIST) $(CELL_MODELS) $(MACRO_MODELS)
-	@mkdir -p $(@D)
-	$(call check_run,glb_reset_tb,gate_check_sim,$(RESET_TB) $(SYNTH_NETLIST) $(CELL_MODELS) $(MACRO_MODELS),$(@D),RESET)
+$(RESET_DIR)/synth/$(TOP).v: check-netlists
+	$(call take_netlist,$(SYNTH_NETLIST))
 
-$(RESET_DIR)/$(SCAN_STAGE)/result.txt: $(RESET_TB) $(SCAN_NETLIST) $(CELL_MODELS) $(MACRO_MODELS)
-	@mkdir -p $(@D)
-	$(call check_run,glb_reset_tb,gate_check_sim,$(RESET_TB) $(SCAN_NETLIST) $(CELL_MODELS) $(MACRO_MODELS),$(@D),RESET)
+$(RESET_DIR)/$(SCAN_STAGE)/$(TOP).v: check-netlists
+	$(call take_netlist,$(SCAN_NETLIST))
+
+$(RESET_DIR)/synth/result.txt $(RESET_DIR)/$(SCAN_STAGE)/result.txt: $(RESET_DIR)/%/result.txt: $(RESET_DIR)/%/$(TOP).v $(RESET_TB) $(CELL_MODELS) $(MACRO_MODELS)
+	$(call check_run,glb_reset_tb,gate_check_sim,$(RESET_TB) $< $(CELL_MODELS) $(MACRO_MODELS),$(@D),RESET)
 
 # Each variant keeps one register of one domain out of its reset, and must fail.
 RESET_VARIANTS := fabric core
@@ -99,9 +107,12 @@ $(RESET_DIR)/variant-%/sources.txt: $(RTL_FILES)
 $(RESET_DIR)/variant-%/result.txt: $(RESET_DIR)/variant-%/sources.txt $(RESET_TB) $(RTL_MODELS)
 	$(call check_variant,glb_reset_tb,check_sim,$(RESET_TB) $$(cat $<) $(RTL_MODELS),$(@D),RESET)
 
-.PHONY: scan-check scan-check-variants reset-check reset-check-variants
+.PHONY: check-netlists scan-check scan-check-variants reset-check reset-check-variants
+
+check-netlists:
 
 scan-check: $(SCAN_CHECK_DIR)/result.txt ## shift through every chain of SCAN_NETLIST
+	@cat $<
 	@echo "scan-check PASS: $(SCAN_NETLIST)"
 
 scan-check-variants: $(foreach variant,$(SCAN_VARIANTS),$(SCAN_CHECK_DIR)/variant-$(variant)/result.txt) ## see scan-check fail on broken chains
