@@ -54,7 +54,8 @@ set_output_delay {*}$fabric_clock -max 700 $axi_outputs
 set_output_delay {*}$fabric_clock -min 0 $axi_outputs
 
 # scan ports, on the clock of their chain
-# Chains listed here shift on fabric_clk and all others on core_clk. The scan stitching decides the list.
+# Chains listed here shift on fabric_clk and all others on core_clk.
+# The scan stitching decides the list.
 set fabric_scan_chains {14 15}
 for {set chain 0} {$chain < 16} {incr chain} {
   if {$chain in $fabric_scan_chains} {
@@ -68,12 +69,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# Bound the reset ports to one core_clk period: both are asserted asynchronously and released through two-flop synchronizers.
+# Bound the reset ports to one core_clk period, because both are asserted asynchronously
+# and released through two-flop synchronizers.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n fabric_rst_n}]
 # Check no hold on the reset ports, since the synchronizers take their release at any time.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
-# Bound core_clk to fabric_clk paths to one core_clk period: the clocks are asynchronous, and these paths end in Gray-pointer synchronizers or in FIFO words that a synchronized pointer releases.
+# Bound core_clk to fabric_clk paths to one core_clk period. The clocks are asynchronous, and these
+# paths end in Gray-pointer synchronizers or in FIFO words that a synchronized pointer releases.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Bound fabric_clk to core_clk paths likewise.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
