@@ -58,7 +58,7 @@ count_command = $(PYTHON) scripts/count_cells.py $(1) --top $(TOP) $(addprefix -
 %/counts.json: %/$(TOP).v scripts/count_cells.py
 	$(call count_command,$<,$@) | tee $(@D)/counts.txt
 
-.PHONY: help synth eqcheck eqcheck-scan sizing
+.PHONY: help synth equiv equiv-scan sizing
 
 help: ## list the targets
 	@echo "Targets of the gather line buffer:"
@@ -66,9 +66,9 @@ help: ## list the targets
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/counts.json ## synthesize the block and count its cells
 
-eqcheck: $(EQUIV_DIR)/verdict.txt ## prove the synthesized netlist equal to the RTL
+equiv: $(EQUIV_DIR)/verdict.txt ## prove the synthesized netlist equal to the RTL
 
-eqcheck-scan: $(EQUIV_SCAN_DIR)/verdict.txt ## prove SCAN_NETLIST equal to the RTL, with scan_en low
+equiv-scan: $(EQUIV_SCAN_DIR)/verdict.txt ## prove SCAN_NETLIST equal to the RTL, with scan_en low
 
 # Copy the parameter package with another in-flight entry count, and stop if the count is not found.
 $(SIZING_DIR)/inflight%/glb_pkg.sv: rtl/glb_pkg.sv

@@ -48,7 +48,7 @@
   "model": "model/glb_model.py",
   "macros": ["fakeram7_64x256", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/glb_func.sdc", "constraints/glb_shift.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/glb_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -29,7 +29,7 @@ on 4 threads, with all 13 memories compared at their pins::
 
 The placed netlist that the layout built from the same sources, with its
 16 chains stitched, was proved equal too, with ``scan_en`` held low and the
-scan outputs removed (``make eqcheck-scan``, 4.5 minutes). To see that the
+scan outputs removed (``make equiv-scan``, 4.5 minutes). To see that the
 check can fail, one AND gate in front of ``m_axi_arvalid`` was changed to an
 OR gate in a copy of the netlist, and the check reported the two designs as
 different.

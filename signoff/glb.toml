@@ -17,6 +17,39 @@ sdc = ["constraints/glb_func.sdc"]
 name = "shift"
 sdc = ["constraints/glb_shift.sdc"]
 
+# scan ports in the functional mode take the budgets of the index and result ports
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
+# shift mode at 10 ns: functional ports keep their functional budgets
+[[timing.port]]
+name = "idx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+
+# the tester drives and strobes the chains at 40% of the shift period
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # the kit ships no usable model of either macro
 [[macro]]
 name = "fakeram7_64x256"

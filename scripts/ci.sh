@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Checks of every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=4
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=""
+
+# Count the result of check $1 from exit status $2.
+count_result() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: $1 passed"
+  else
+    failed=$((failed + 1))
+    failures="$failures $1"
+    echo "ci: $1 FAILED (exit $2); last lines of $log_dir/$1.log:"
+    tail -25 "$log_dir/$1.log"
+  fi
+}
+
+# Run check $1 as command $2..., keeping its log.
+run_check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: $name: $*"
+  "$@" > "$log_dir/$name.log" 2>&1
+  local status=$?
+  echo "ci: $name took $((SECONDS - start)) s"
+  count_result "$name" "$status"
+}
+
+# start the testbench checks beside the flow
+function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+echo "ci: function: signoff --only $function_checks, in the background"
+signoff run signoff/glb.toml --only "$function_checks" --out build/signoff/ci-function -j "$threads" \
+  > "$log_dir/function.log" 2>&1 &
+function_job=$!
+
+# flow through placement, then the checks of the placed design
+run_check place make place THREADS="$threads"
+if [ -f build/glb/place/4_place.def ]; then
+  run_check floorplan make check-floorplan THREADS="$threads"
+  run_check equivalence make equiv-scan THREADS="$threads"
+  run_check early signoff run signoff/glb.toml --early build/glb/place/4_place.def --out build/signoff/ci-early -j "$threads"
+else
+  for name in floorplan equivalence early; do
+    echo "no placed design" > "$log_dir/$name.log"
+    count_result "$name" 1
+  done
+fi
+
+# collect the testbench checks
+wait "$function_job"
+count_result function $?
+grep -E "^(PASS|FAIL|OPEN) |^SIGNOFF" "$log_dir/function.log" "$log_dir/early.log" 2>/dev/null
+
+echo "ci: failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
