@@ -1,0 +1,1849 @@
+// Gather line buffer testbench
+
+`timescale 1ns / 1ps
+
+module glb_tb;
+
+  import glb_tb_pkg::*;
+
+  // limits of the interface
+  localparam int HIT_LATENCY_LIMIT = 10;
+  localparam int CLEAR_CYCLES = 64;
+  localparam int READY_AFTER_RESET = 70;
+  localparam int MAX_ENTRIES_PER_BANK = 12;
+
+  // bench limits
+  localparam int MAX_REPORTED = 20;
+  localparam int STALL_CYCLES = 30000;
+  localparam real FABRIC_PERIOD_NS = 1.333;
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+
+  // clocks and resets
+  real core_period_ns = 1.0;
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fabric_rst_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  // index port
+  logic idx_valid = 1'b0;
+  wire idx_ready;
+  logic idx_type = 1'b0;
+  logic [5:0] idx_tag = '0;
+  logic [255:0] idx_index = '0;
+
+  // result port
+  wire res_valid;
+  logic res_ready = 1'b0;
+  wire [5:0] res_tag;
+  wire [7:0] res_mask;
+  wire [255:0] res_data;
+  wire res_error;
+
+  // AXI4 read channels
+  wire m_axi_arvalid;
+  logic m_axi_arready = 1'b0;
+  wire [5:0] m_axi_arid;
+  wire [39:0] m_axi_araddr;
+  wire [7:0] m_axi_arlen;
+  wire [2:0] m_axi_arsize;
+  wire [1:0] m_axi_arburst;
+  logic m_axi_rvalid = 1'b0;
+  wire m_axi_rready;
+  logic [5:0] m_axi_rid = '0;
+  logic [255:0] m_axi_rdata = '0;
+  logic [1:0] m_axi_rresp = '0;
+  logic m_axi_rlast = 1'b0;
+
+  glb dut (
+    .core_clk(core_clk),
+    .fabric_clk(fabric_clk),
+    .core_rst_n(core_rst_n),
+    .fabric_rst_n(fabric_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .idx_valid(idx_valid),
+    .idx_ready(idx_ready),
+    .idx_type(idx_type),
+    .idx_tag(idx_tag),
+    .idx_index(idx_index),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_tag(res_tag),
+    .res_mask(res_mask),
+    .res_data(res_data),
+    .res_error(res_error),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_arid(m_axi_arid),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_arsize(m_axi_arsize),
+    .m_axi_arburst(m_axi_arburst),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .m_axi_rid(m_axi_rid),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast)
+  );
+
+  // run state
+  glb_stimulus stim = new();
+  string test_name = "";
+  int unsigned seed = 1;
+  int failures = 0;
+  bit checks_armed = 1'b0;
+  bit run_started = 1'b0;
+  bit finishing = 1'b0;
+  bit abort_run = 1'b0;
+  bit show_in_flight = 1'b0;
+  int unsigned scale = 1;
+  real trace_from = -1.0;
+  real trace_to = -1.0;
+  longint core_cycle = 0;
+  longint fabric_cycle = 0;
+  longint last_progress = 0;
+
+  // core clock, half period from +period_ns
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 1.0;
+    end
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // fabric clock, asynchronous phase
+  initial begin
+    #0.411;
+    forever begin
+      #0.666;
+      fabric_clk = 1'b1;
+      #0.667;
+      fabric_clk = 1'b0;
+    end
+  end
+
+  // Report and random numbers
+
+  function automatic string now();
+    return $sformatf("[%11.3f ns]", $realtime);
+  endfunction
+
+  function automatic void note(string message);
+    $display("%s %s: %s", now(), test_name, message);
+  endfunction
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= MAX_REPORTED) begin
+      $display("%s ERROR %s", now(), message);
+    end
+    if (failures == MAX_REPORTED) begin
+      abort_run = 1'b1;
+    end
+  endfunction
+
+  // Configuration in force at the index port
+  logic [39:0] cfg_base = '0;
+  logic [31:0] cfg_seed = '0;
+  bit cfg_prefetch = 1'b0;
+  realtime epoch = 0.0;
+  int layout_changes = 0;
+  int invalidates = 0;
+  int configs_accepted = 0;
+
+  // Groups in flight, by tag
+  bit group_active [64];
+  longint group_accept_cycle [64];
+  logic [39:0] group_base [64];
+  logic [255:0] group_index [64];
+  logic [7:0] group_returned [64];
+  logic [7:0] group_must_hit [64];
+  bit group_measure [64];
+  logic [3:0] group_phase [64];
+  realtime group_epoch [64];
+  int unsigned group_snapshot [64][8];
+  int group_layout [64];
+  bit group_in_fabric_reset [64];
+  bit tag_busy [64];
+  longint tag_quarantine [64];
+  int active_groups = 0;
+
+  // Counters
+  longint groups_accepted = 0;
+  longint groups_completed = 0;
+  longint groups_lost = 0;
+  longint beats = 0;
+  longint error_beats = 0;
+  longint measured_lanes = 0;
+  int max_hit_latency = 0;
+  longint phase_groups [16];
+  longint phase_first [16];
+  longint phase_last [16];
+  int core_resets = 0;
+  int fabric_resets = 0;
+  longint fabric_reset_groups = 0;
+  longint fabric_reset_completed = 0;
+
+  // Memory bookkeeping by line
+  int unsigned ar_count [line_t];
+  realtime last_ar_time [line_t];
+  bit demanded [line_t];
+  logic [3:0] demanded_banks [line_t];
+
+  // Index driver
+  packet_t current;
+  int current_tag = 0;
+  bit presenting = 1'b0;
+  int idle_left = 0;
+  bit idle_junk = 1'b0;
+  logic next_idx_valid = 1'b0;
+  logic next_idx_type = 1'b0;
+  logic [5:0] next_idx_tag = '0;
+  logic [255:0] next_idx_index = '0;
+
+  // Result ready
+  int res_ready_percent = 100;
+  int res_stall_percent = 0;
+  int res_stall_left = 0;
+  logic next_res_ready = 1'b1;
+  bit res_hold = 1'b0;
+  logic [5:0] hold_tag = '0;
+  logic [7:0] hold_mask = '0;
+  logic [255:0] hold_data = '0;
+  logic hold_error = 1'b0;
+
+  // Core reset tracking
+  longint core_release_cycle = 0;
+  bit ready_watch = 1'b0;
+  int last_ready_delay = 0;
+
+  // Fabric reset tracking
+  longint fabric_release_cycle = 0;
+
+  // Memory model settings
+  int memory_latency = 12;
+  bit memory_reorder = 1'b0;
+  int arready_percent = 100;
+  int rgap_percent = 0;
+  bit axi_junk = 1'b0;
+
+  // Memory model state, by read ID
+  bit read_busy [64];
+  bit read_stale [64];
+  line_t read_line [64];
+  longint read_due [64];
+  longint read_order [64];
+  bit lost_pending [64];
+  line_t lost_line [64];
+  longint read_sequence = 0;
+  int reads_outstanding = 0;
+  int max_reads_outstanding = 0;
+  int stale_outstanding = 0;
+  int lost_outstanding = 0;
+  bit core_drain = 1'b0;
+  bit carry_ar = 1'b0;
+  logic [5:0] carry_id = '0;
+  logic [39:0] carry_addr = '0;
+  bit ar_waiting = 1'b0;
+  logic [5:0] held_arid = '0;
+  logic [39:0] held_araddr = '0;
+  logic [7:0] held_arlen = '0;
+  logic [2:0] held_arsize = '0;
+  logic [1:0] held_arburst = '0;
+  bit memory_in_reset = 1'b0;
+  longint ar_total = 0;
+  longint r_total = 0;
+  int fill_window_left = 0;
+  int fill_window_beats = 0;
+  logic next_arready = 1'b0;
+  logic next_rvalid = 1'b0;
+  logic [5:0] next_rid = '0;
+  logic [255:0] next_rdata = '0;
+  logic [1:0] next_rresp = '0;
+  logic next_rlast = 1'b0;
+
+  // Start of a run
+
+  initial begin : main
+    int unsigned name_hash;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("scale=%d", scale)) begin
+      scale = 1;
+    end
+    void'($value$plusargs("trace_from=%f", trace_from));
+    void'($value$plusargs("trace_to=%f", trace_to));
+    name_hash = 0;
+    for (int i = 0; i < test_name.len(); i++) begin
+      name_hash = name_hash * 31 + test_name[i];
+    end
+    stim.rng = {32'h9e37_79b9 ^ seed, 32'h7f4a_7c15 ^ name_hash};
+    for (int i = 0; i < 8; i++) begin
+      void'(stim.rand32());
+    end
+    clear_state();
+    note($sformatf("seed %0d, core_clk %0.3f ns, fabric_clk %0.3f ns", seed, core_period_ns, FABRIC_PERIOD_NS));
+
+    // assert both resets, then arm the checks once the reset has acted
+    #0.25;
+    run_started = 1'b1;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    repeat (8) @(posedge core_clk);
+    checks_armed = 1'b1;
+    repeat (4) @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    fabric_rst_n = 1'b1;
+    #(core_period_ns * 0.1);
+    core_rst_n = 1'b1;
+    note("resets released");
+
+    case (test_name)
+      "workload": test_workload();
+      "conflict": test_conflict();
+      "merge": test_merge();
+      "exhaust": test_exhaust();
+      "backpressure": test_backpressure();
+      "config": test_config();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "axi_error": test_axi_error();
+      "random": test_random();
+      "walk_stream": test_walk_stream();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Stop a run that no longer moves
+  initial begin : watchdog
+    #(400000.0);
+    fail("watchdog: the run did not end within 400 us");
+    abort_run = 1'b1;
+  end
+
+  function automatic void clear_state();
+    for (int tag = 0; tag < 64; tag++) begin
+      group_active[tag] = 1'b0;
+      group_returned[tag] = '0;
+      tag_busy[tag] = 1'b0;
+      tag_quarantine[tag] = 0;
+      group_in_fabric_reset[tag] = 1'b0;
+    end
+    for (int id = 0; id < 64; id++) begin
+      read_busy[id] = 1'b0;
+      read_stale[id] = 1'b0;
+      lost_pending[id] = 1'b0;
+    end
+    for (int phase = 0; phase < 16; phase++) begin
+      phase_groups[phase] = 0;
+      phase_first[phase] = 0;
+      phase_last[phase] = 0;
+    end
+  endfunction
+
+  // Core side: checks, results and index driver
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (abort_run && !finishing) begin
+      note("stopping after the errors above");
+      final_report();
+    end
+    if ($realtime >= trace_from && $realtime <= trace_to) begin
+      trace_core();
+    end
+    check_core_reset_rules();
+    monitor_results();
+    drive_index();
+    drive_res_ready();
+    watch_progress();
+  end
+
+  // Inputs change in the middle of the cycle, so an output that follows an input combinationally shows.
+  always @(negedge core_clk) begin
+    logic [272:0] outputs_before;
+    logic [1:0] resets_before;
+    outputs_before = {idx_ready, res_valid, res_tag, res_mask, res_data, res_error};
+    resets_before = {core_rst_n, fabric_rst_n};
+    idx_valid = next_idx_valid;
+    idx_type = next_idx_type;
+    idx_tag = next_idx_tag;
+    idx_index = next_idx_index;
+    res_ready = next_res_ready;
+    #0.05;
+    if (checks_armed && resets_before == {core_rst_n, fabric_rst_n}
+        && outputs_before != {idx_ready, res_valid, res_tag, res_mask, res_data, res_error}) begin
+      fail("a core_clk output changed between edges when the inputs changed");
+    end
+  end
+
+  // Print the ports at each edge of a chosen window
+  function automatic void trace_core();
+    $display("%s cycle %0d: index %b%b tag %0d type %b | result %b%b tag %0d mask %b error %b | reads %0d", now(),
+             core_cycle, idx_valid, idx_ready, idx_tag, idx_type, res_valid, res_ready, res_tag, res_mask, res_error,
+             reads_outstanding);
+  endfunction
+
+  function automatic void trace_group(int tag);
+    string text;
+    logic [39:0] address;
+    text = "";
+    for (int lane = 0; lane < 8; lane++) begin
+      address = element_address(group_base[tag], group_index[tag][32 * lane +: 32]);
+      text = {text, $sformatf(" %h/%0d%s", address[39:5], bank_of(address[39:5], cfg_seed),
+                              group_must_hit[tag][lane] ? "h" : "")};
+    end
+    $display("%s accepted tag %0d:%s", now(), tag, text);
+  endfunction
+
+  function automatic void check_core_reset_rules();
+    if (!checks_armed) begin
+      return;
+    end
+    if (!core_rst_n) begin
+      if (idx_ready) begin
+        fail("idx_ready is high at a core_clk edge while core_rst_n is asserted");
+      end
+      if (res_valid) begin
+        fail("res_valid is high at a core_clk edge while core_rst_n is asserted");
+      end
+      return;
+    end
+    if (ready_watch) begin
+      if (idx_ready) begin
+        ready_watch = 1'b0;
+        last_ready_delay = int'(core_cycle - core_release_cycle);
+        note($sformatf("idx_ready rose %0d cycles after the core reset ended", last_ready_delay));
+        if (last_ready_delay < CLEAR_CYCLES) begin
+          fail($sformatf("idx_ready rose %0d cycles after the core reset, before the %0d-cycle tag clear",
+                         last_ready_delay, CLEAR_CYCLES));
+        end
+      end else if (core_cycle - core_release_cycle > READY_AFTER_RESET) begin
+        ready_watch = 1'b0;
+        fail($sformatf("idx_ready still low %0d cycles after the core reset ended", READY_AFTER_RESET));
+      end
+    end
+  endfunction
+
+  function automatic void watch_progress();
+    if (!checks_armed || finishing) begin
+      return;
+    end
+    if (active_groups == 0 && stim.packets.size() == 0 && !presenting) begin
+      last_progress = core_cycle;
+    end else if (core_cycle - last_progress > STALL_CYCLES) begin
+      fail($sformatf("no group accepted or beat returned for %0d cycles (%0d groups in flight, %0d reads outstanding)",
+                     STALL_CYCLES, active_groups, reads_outstanding));
+      show_in_flight = 1'b1;
+      abort_run = 1'b1;
+    end
+  endfunction
+
+  // Result port
+
+  function automatic void monitor_results();
+    if (!checks_armed) begin
+      return;
+    end
+    if (res_hold) begin
+      if (!res_valid || res_tag != hold_tag || res_mask != hold_mask || res_data != hold_data
+          || res_error != hold_error) begin
+        fail("a result beat was withdrawn or changed before res_ready");
+      end
+    end
+    res_hold = res_valid && !res_ready && core_rst_n;
+    hold_tag = res_tag;
+    hold_mask = res_mask;
+    hold_data = res_data;
+    hold_error = res_error;
+    if (!res_valid) begin
+      if (res_tag != '0 || res_mask != '0 || res_data != '0 || res_error != 1'b0) begin
+        fail($sformatf("res_valid is low but tag %0d, mask %b, error %b, data %s zero", res_tag, res_mask,
+                       res_error, res_data == '0 ? "" : "not"));
+      end
+      return;
+    end
+    if (res_ready) begin
+      check_beat();
+    end
+  endfunction
+
+  function automatic void check_beat();
+    int tag;
+    bit error_line_seen;
+    line_t failed_line;
+    line_t lines [8];
+    logic [39:0] address;
+    logic [31:0] expected;
+    logic [31:0] element;
+    int latency;
+    tag = res_tag;
+    beats++;
+    last_progress = core_cycle;
+    if (res_error) begin
+      error_beats++;
+    end
+    if (res_mask == '0) begin
+      fail($sformatf("result beat for tag %0d has an empty mask", tag));
+      return;
+    end
+    if (!group_active[tag]) begin
+      if (tag_quarantine[tag] > core_cycle) begin
+        fail($sformatf("beat for tag %0d, whose group was discarded by the core reset", tag));
+      end else begin
+        fail($sformatf("beat for tag %0d, which has no lookup group in flight", tag));
+      end
+      return;
+    end
+    if ((res_mask & group_returned[tag]) != '0) begin
+      fail($sformatf("tag %0d: lanes %b returned a second time", tag, res_mask & group_returned[tag]));
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      address = element_address(group_base[tag], group_index[tag][32 * lane +: 32]);
+      lines[lane] = address[39:5];
+    end
+    error_line_seen = 1'b0;
+    failed_line = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      element = res_data[32 * lane +: 32];
+      if (!res_mask[lane]) begin
+        if (element != '0) begin
+          fail($sformatf("tag %0d: lane %0d is outside the mask but carries %h", tag, lane, element));
+        end
+        continue;
+      end
+      for (int other = 0; other < 8; other++) begin
+        if (other != lane && lines[other] == lines[lane] && !res_mask[other]) begin
+          fail($sformatf("tag %0d: lanes %0d and %0d share line %h but came in different beats", tag, lane, other,
+                         lines[lane]));
+        end
+      end
+      address = element_address(group_base[tag], group_index[tag][32 * lane +: 32]);
+      if (res_error != stim.line_in_error(lines[lane])) begin
+        fail($sformatf("tag %0d lane %0d: res_error %b for line %h", tag, lane, res_error, lines[lane]));
+      end
+      expected = returned_value(address, res_error);
+      if (element != expected) begin
+        fail($sformatf("tag %0d lane %0d: element %h at address %h, expected %h", tag, lane, element, address,
+                       expected));
+      end
+      if (res_error) begin
+        if (error_line_seen && failed_line != lines[lane]) begin
+          fail($sformatf("tag %0d: an error beat carries lanes of lines %h and %h", tag, failed_line, lines[lane]));
+        end
+        error_line_seen = 1'b1;
+        failed_line = lines[lane];
+      end
+      if (!last_ar_time.exists(lines[lane]) || last_ar_time[lines[lane]] <= group_epoch[tag]) begin
+        fail($sformatf("tag %0d lane %0d: line %h returned with no read since the last invalidate or reset", tag,
+                       lane, lines[lane]));
+      end
+      // After a later seed change, invalidate or reset, other groups may read the line again.
+      if (group_must_hit[tag][lane] && group_layout[tag] == layout_changes
+          && ar_count[lines[lane]] != group_snapshot[tag][lane]) begin
+        fail($sformatf("tag %0d lane %0d: line %h was resident but was read again", tag, lane, lines[lane]));
+      end
+      if (group_measure[tag] && group_must_hit[tag][lane]) begin
+        latency = int'(core_cycle - group_accept_cycle[tag]);
+        measured_lanes++;
+        if (latency > max_hit_latency) begin
+          max_hit_latency = latency;
+        end
+        if (latency > HIT_LATENCY_LIMIT) begin
+          fail($sformatf("tag %0d lane %0d: hit of a conflict-free group took %0d cycles", tag, lane, latency));
+        end
+      end
+    end
+    group_returned[tag] = group_returned[tag] | res_mask;
+    if (group_returned[tag] == 8'hff) begin
+      group_active[tag] = 1'b0;
+      tag_busy[tag] = 1'b0;
+      active_groups--;
+      groups_completed++;
+      if (group_in_fabric_reset[tag] && !fabric_rst_n) begin
+        fabric_reset_completed++;
+      end
+    end
+  endfunction
+
+  // Index port
+
+  function automatic int pick_tag();
+    int start;
+    int tag;
+    start = stim.rand_below(64);
+    for (int i = 0; i < 64; i++) begin
+      tag = (start + i) % 64;
+      if (!tag_busy[tag] && tag_quarantine[tag] <= core_cycle) begin
+        return tag;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void drive_index();
+    int tag;
+    if (checks_armed && idx_valid && idx_ready) begin
+      accept_packet();
+      presenting = 1'b0;
+    end
+    if (presenting) begin
+      return;
+    end
+    next_idx_valid = 1'b0;
+    if (idle_junk) begin
+      next_idx_type = stim.rand32() % 2 == 1;
+      next_idx_tag = stim.rand32();
+      next_idx_index = {8{stim.rand32()}};
+    end
+    if (idle_left > 0) begin
+      idle_left--;
+      return;
+    end
+    if (stim.packets.size() == 0 || !checks_armed) begin
+      return;
+    end
+    if (stim.packets[0].kind == IDLE) begin
+      idle_left = stim.packets[0].idle - 1;
+      void'(stim.packets.pop_front());
+      return;
+    end
+    tag = pick_tag();
+    if (tag < 0) begin
+      return;
+    end
+    current = stim.packets.pop_front();
+    current_tag = tag;
+    if (current.kind == LOOKUP) begin
+      tag_busy[tag] = 1'b1;
+    end
+    presenting = 1'b1;
+    next_idx_valid = 1'b1;
+    next_idx_type = current.kind == CONFIG;
+    next_idx_tag = tag;
+    next_idx_index = current.index;
+  endfunction
+
+  function automatic void accept_packet();
+    last_progress = core_cycle;
+    if (core_cycle - core_release_cycle < CLEAR_CYCLES) begin
+      fail($sformatf("a packet was accepted %0d cycles after the core reset, before the tag clear",
+                     core_cycle - core_release_cycle));
+    end
+    if (current.kind == CONFIG) begin
+      apply_config(current.index);
+    end else begin
+      start_group();
+    end
+  endfunction
+
+  function automatic void apply_config(logic [255:0] index);
+    configs_accepted++;
+    case (index[1:0])
+      SET_BASE: cfg_base = {index[71:64], index[63:37], 5'b0};
+      SET_SEED: begin
+        cfg_seed = index[63:32];
+        layout_changes++;
+      end
+      SET_PREFETCH: cfg_prefetch = index[32];
+      default: begin
+        epoch = $realtime;
+        invalidates++;
+        layout_changes++;
+      end
+    endcase
+  endfunction
+
+  function automatic void start_group();
+    int tag;
+    logic [39:0] address;
+    line_t line;
+    bit plan_holds;
+    tag = current_tag;
+    if (group_active[tag]) begin
+      fail($sformatf("bench reused tag %0d", tag));
+    end
+    plan_holds = current.plan_base == cfg_base && current.plan_seed == cfg_seed;
+    group_active[tag] = 1'b1;
+    active_groups++;
+    groups_accepted++;
+    group_accept_cycle[tag] = core_cycle;
+    group_base[tag] = cfg_base;
+    group_index[tag] = current.index;
+    group_returned[tag] = '0;
+    group_must_hit[tag] = plan_holds ? current.must_hit : 8'h00;
+    group_measure[tag] = plan_holds && current.measure;
+    group_phase[tag] = current.phase;
+    group_epoch[tag] = epoch;
+    group_layout[tag] = layout_changes;
+    group_in_fabric_reset[tag] = !fabric_rst_n;
+    if (!fabric_rst_n) begin
+      fabric_reset_groups++;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      address = element_address(cfg_base, current.index[32 * lane +: 32]);
+      line = address[39:5];
+      group_snapshot[tag][lane] = ar_count.exists(line) ? ar_count[line] : 0;
+      demanded[line] = 1'b1;
+      if (!demanded_banks.exists(line)) begin
+        demanded_banks[line] = '0;
+      end
+      demanded_banks[line][bank_of(line, cfg_seed)] = 1'b1;
+    end
+    if ($realtime >= trace_from && $realtime <= trace_to) begin
+      trace_group(tag);
+    end
+    if (phase_groups[current.phase] == 0) begin
+      phase_first[current.phase] = core_cycle;
+    end
+    phase_groups[current.phase]++;
+    phase_last[current.phase] = core_cycle;
+  endfunction
+
+  function automatic void drive_res_ready();
+    if (res_stall_left > 0) begin
+      res_stall_left--;
+      next_res_ready = 1'b0;
+    end else if (res_ready_percent >= 100) begin
+      next_res_ready = 1'b1;
+    end else begin
+      if (stim.rand_below(100) < res_stall_percent) begin
+        res_stall_left = stim.rand_between(8, 40);
+      end
+      next_res_ready = stim.rand_below(100) < res_ready_percent;
+    end
+  endfunction
+
+  // Resets seen by the bench
+
+  always @(negedge core_rst_n) begin
+    if (run_started) begin
+      core_reset_asserted();
+    end
+  end
+
+  always @(posedge core_rst_n) begin
+    if (run_started) begin
+      core_release_cycle = core_cycle;
+      ready_watch = checks_armed;
+      for (int tag = 0; tag < 64; tag++) begin
+        if (tag_quarantine[tag] == NEVER) begin
+          tag_quarantine[tag] = core_cycle + 400;
+        end
+      end
+    end
+  end
+
+  always @(posedge fabric_rst_n) begin
+    if (run_started) begin
+      fabric_release_cycle = fabric_cycle;
+    end
+  end
+
+  // A core reset discards every group in flight and returns the configuration to its reset values.
+  function automatic void core_reset_asserted();
+    int lost;
+    lost = 0;
+    for (int tag = 0; tag < 64; tag++) begin
+      if (group_active[tag]) begin
+        group_active[tag] = 1'b0;
+        tag_busy[tag] = 1'b0;
+        tag_quarantine[tag] = NEVER;
+        lost++;
+      end
+    end
+    active_groups = 0;
+    groups_lost += lost;
+    cfg_base = '0;
+    cfg_seed = '0;
+    cfg_prefetch = 1'b0;
+    epoch = $realtime;
+    layout_changes++;
+    res_hold = 1'b0;
+    ready_watch = 1'b0;
+    if (checks_armed) begin
+      core_resets++;
+    end
+
+    // reads issued before the reset must all return before any new read
+    stale_outstanding = 0;
+    for (int id = 0; id < 64; id++) begin
+      read_stale[id] = read_busy[id];
+      if (read_busy[id]) begin
+        stale_outstanding++;
+      end
+      lost_pending[id] = 1'b0;
+    end
+    lost_outstanding = 0;
+    carry_ar = m_axi_arvalid && fabric_rst_n;
+    carry_id = m_axi_arid;
+    carry_addr = m_axi_araddr;
+    core_drain = stale_outstanding > 0 || carry_ar;
+    if (checks_armed) begin
+      note($sformatf("core reset: %0d groups discarded, %0d reads outstanding, %0d address on the AR channel", lost,
+                     stale_outstanding, carry_ar ? 1 : 0));
+    end
+  endfunction
+
+  // Memory side: AXI4 read subordinate on fabric_clk
+
+  always @(posedge fabric_clk) begin
+    fabric_cycle++;
+    memory_step();
+  end
+
+  always @(negedge fabric_clk) begin
+    logic [60:0] outputs_before;
+    logic [1:0] resets_before;
+    outputs_before = {m_axi_arvalid, m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst,
+                      m_axi_rready};
+    resets_before = {core_rst_n, fabric_rst_n};
+    m_axi_arready = next_arready;
+    m_axi_rvalid = next_rvalid;
+    m_axi_rid = next_rid;
+    m_axi_rdata = next_rdata;
+    m_axi_rresp = next_rresp;
+    m_axi_rlast = next_rlast;
+    #0.05;
+    if (checks_armed && resets_before == {core_rst_n, fabric_rst_n}
+        && outputs_before != {m_axi_arvalid, m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst,
+                              m_axi_rready}) begin
+      fail("a fabric_clk output changed between edges when the inputs changed");
+    end
+  end
+
+  function automatic void memory_step();
+    bit r_taken;
+    if ($realtime >= trace_from && $realtime <= trace_to && (m_axi_arvalid || m_axi_rvalid)) begin
+      $display("%s fabric %0d: AR %b%b id %0d line %h | R %b%b id %0d resp %0d", now(), fabric_cycle, m_axi_arvalid,
+               m_axi_arready, m_axi_arid, m_axi_araddr[39:5], m_axi_rvalid, m_axi_rready, m_axi_rid, m_axi_rresp);
+    end
+    if (!fabric_rst_n) begin
+      if (checks_armed && m_axi_arvalid) begin
+        fail("m_axi_arvalid is high at a fabric_clk edge while fabric_rst_n is asserted");
+      end
+      if (checks_armed && m_axi_rready) begin
+        fail("m_axi_rready is high at a fabric_clk edge while fabric_rst_n is asserted");
+      end
+      if (!memory_in_reset) begin
+        abandon_reads();
+      end
+      memory_in_reset = 1'b1;
+      check_ar_fields();
+      ar_waiting = 1'b0;
+      next_rvalid = 1'b0;
+      next_arready = stim.rand32() % 2 == 1;
+      return;
+    end
+    memory_in_reset = 1'b0;
+    check_ar_channel();
+    r_taken = m_axi_rvalid && m_axi_rready;
+    if (r_taken) begin
+      complete_read(m_axi_rid);
+    end
+    if (fill_window_left > 0) begin
+      fill_window_left--;
+      fill_window_beats += r_taken ? 1 : 0;
+    end
+    offer_read(r_taken);
+    next_arready = arready_percent >= 100 || stim.rand_below(100) < arready_percent;
+  endfunction
+
+  // The memory side is reset with the fabric, so every read outstanding is lost.
+  function automatic void abandon_reads();
+    int lost;
+    lost = 0;
+    for (int id = 0; id < 64; id++) begin
+      if (read_busy[id]) begin
+        if (!read_stale[id]) begin
+          lost_pending[id] = 1'b1;
+          lost_line[id] = read_line[id];
+          lost++;
+        end
+        read_busy[id] = 1'b0;
+        read_stale[id] = 1'b0;
+      end
+    end
+    lost_outstanding = 0;
+    for (int id = 0; id < 64; id++) begin
+      lost_outstanding += lost_pending[id] ? 1 : 0;
+    end
+    reads_outstanding = 0;
+    stale_outstanding = 0;
+    core_drain = 1'b0;
+    carry_ar = 1'b0;
+    if (checks_armed) begin
+      fabric_resets++;
+      note($sformatf("fabric reset: %0d reads abandoned", lost));
+    end
+  endfunction
+
+  function automatic void check_ar_fields();
+    if (checks_armed && !m_axi_arvalid
+        && (m_axi_arid != '0 || m_axi_araddr != '0 || m_axi_arlen != '0 || m_axi_arsize != '0
+            || m_axi_arburst != '0)) begin
+      fail($sformatf("m_axi_arvalid is low but the AR fields are not zero (id %0d, address %h)", m_axi_arid,
+                     m_axi_araddr));
+    end
+  endfunction
+
+  function automatic void check_ar_channel();
+    if (!checks_armed) begin
+      return;
+    end
+    if (ar_waiting) begin
+      if (!m_axi_arvalid) begin
+        fail("m_axi_arvalid fell before m_axi_arready");
+      end else if (m_axi_arid != held_arid || m_axi_araddr != held_araddr || m_axi_arlen != held_arlen
+                   || m_axi_arsize != held_arsize || m_axi_arburst != held_arburst) begin
+        fail("the AR payload changed while waiting for m_axi_arready");
+      end
+    end
+    check_ar_fields();
+    if (m_axi_arvalid) begin
+      if (m_axi_arlen != 8'd0 || m_axi_arsize != 3'b101 || m_axi_arburst != 2'b01 || m_axi_araddr[4:0] != '0) begin
+        fail($sformatf("read with arlen %0d, arsize %0d, arburst %0d, address %h", m_axi_arlen, m_axi_arsize,
+                       m_axi_arburst, m_axi_araddr));
+      end
+    end
+    if (m_axi_arvalid && m_axi_arready) begin
+      accept_read();
+    end
+    ar_waiting = m_axi_arvalid && !m_axi_arready;
+    held_arid = m_axi_arid;
+    held_araddr = m_axi_araddr;
+    held_arlen = m_axi_arlen;
+    held_arsize = m_axi_arsize;
+    held_arburst = m_axi_arburst;
+  endfunction
+
+  function automatic void accept_read();
+    int id;
+    line_t line;
+    bit stale;
+    id = m_axi_arid;
+    line = m_axi_araddr[39:5];
+    stale = 1'b0;
+    if (!demanded.exists(line)) begin
+      fail($sformatf("read of line %h, which no accepted group asked for", line));
+    end else if (!demanded_banks[line][id[5:4]]) begin
+      fail($sformatf("read of line %h with ID %0d, whose bank field is not the line's bank", line, id));
+    end
+    if (id[3:0] >= MAX_ENTRIES_PER_BANK) begin
+      fail($sformatf("read ID %0d names an entry beyond %0d", id, MAX_ENTRIES_PER_BANK - 1));
+    end
+    if (lost_pending[id]) begin
+      if (lost_line[id] != line) begin
+        fail($sformatf("ID %0d was issued again after the fabric reset for line %h, not line %h", id, line,
+                       lost_line[id]));
+      end
+      lost_pending[id] = 1'b0;
+      lost_outstanding--;
+    end
+    if (core_drain) begin
+      if (carry_ar && id == carry_id && m_axi_araddr == carry_addr) begin
+        stale = 1'b1;
+        carry_ar = 1'b0;
+      end else if (stale_outstanding > 0 || carry_ar) begin
+        fail($sformatf("read ID %0d issued after the core reset while %0d earlier reads were outstanding", id,
+                       stale_outstanding));
+      end
+    end
+    ar_count[line] = (ar_count.exists(line) ? ar_count[line] : 0) + 1;
+    last_ar_time[line] = $realtime;
+    ar_total++;
+    if (read_busy[id]) begin
+      fail($sformatf("read ID %0d issued again while its read of line %h is outstanding", id, read_line[id]));
+      return;
+    end
+    read_busy[id] = 1'b1;
+    read_stale[id] = stale;
+    read_line[id] = line;
+    read_due[id] = fabric_cycle + memory_latency;
+    read_order[id] = read_sequence++;
+    reads_outstanding++;
+    if (stale) begin
+      stale_outstanding++;
+    end
+    if (reads_outstanding > max_reads_outstanding) begin
+      max_reads_outstanding = reads_outstanding;
+    end
+    if (core_drain && stale_outstanding == 0 && !carry_ar) begin
+      core_drain = 1'b0;
+    end
+  endfunction
+
+  function automatic void complete_read(logic [5:0] id);
+    if (!read_busy[id]) begin
+      fail($sformatf("bench returned a beat for idle ID %0d", id));
+      return;
+    end
+    read_busy[id] = 1'b0;
+    reads_outstanding--;
+    r_total++;
+    if (read_stale[id]) begin
+      read_stale[id] = 1'b0;
+      stale_outstanding--;
+      if (stale_outstanding == 0 && !carry_ar) begin
+        core_drain = 1'b0;
+      end
+    end
+  endfunction
+
+  // Offer the next due beat; a beat not taken stays unchanged.
+  function automatic void offer_read(bit r_taken);
+    int chosen;
+    int candidates;
+    if (m_axi_rvalid && !r_taken) begin
+      next_rvalid = 1'b1;
+      return;
+    end
+    next_rvalid = 1'b0;
+    if (axi_junk) begin
+      next_rid = stim.rand32();
+      next_rdata = {8{stim.rand32()}};
+      next_rresp = stim.rand32();
+      next_rlast = stim.rand32() % 2 == 1;
+    end else begin
+      next_rid = '0;
+      next_rdata = '0;
+      next_rresp = '0;
+      next_rlast = 1'b0;
+    end
+    if (rgap_percent > 0 && stim.rand_below(100) < rgap_percent) begin
+      return;
+    end
+    chosen = -1;
+    candidates = 0;
+    for (int id = 0; id < 64; id++) begin
+      if (read_busy[id] && read_due[id] <= fabric_cycle + 1) begin
+        candidates++;
+        if (memory_reorder) begin
+          if (stim.rand_below(candidates) == 0) begin
+            chosen = id;
+          end
+        end else if (chosen < 0 || read_order[id] < read_order[chosen]) begin
+          chosen = id;
+        end
+      end
+    end
+    if (chosen < 0) begin
+      return;
+    end
+    next_rvalid = 1'b1;
+    next_rid = chosen;
+    next_rresp = stim.response_of(read_line[chosen]);
+    next_rdata = line_contents(read_line[chosen], next_rresp[1]);
+    next_rlast = 1'b1;
+  endfunction
+
+  // Waiting
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_queue(int depth);
+    while (stim.packets.size() > depth) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic drain(string what);
+    longint start;
+    start = core_cycle;
+    while (stim.packets.size() != 0 || presenting || active_groups != 0 || reads_outstanding != 0 || idle_left != 0) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 20000) begin
+        fail($sformatf("%s: not drained after 20000 cycles (%0d groups, %0d reads outstanding)", what,
+                       active_groups, reads_outstanding));
+        show_in_flight = 1'b1;
+        abort_run = 1'b1;
+        wait (finishing);
+      end
+    end
+    if (what != "") begin
+      note($sformatf("%s done: %0d groups, %0d beats (%0d with error), %0d reads, max hit latency %0d", what,
+                     groups_completed, beats, error_beats, ar_total, max_hit_latency));
+    end
+  endtask
+
+  task automatic set_plan(logic [39:0] base, logic [31:0] hash_seed);
+    stim.push_config(SET_BASE, base);
+    stim.push_config(SET_SEED, {8'h0, hash_seed});
+  endtask
+
+  task automatic warm_working_set();
+    stim.build_working_set();
+    for (int i = 0; i < stim.work_lines.size(); i += 8) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        stim.lane_line[lane] = stim.work_lines[(i + lane) % stim.work_lines.size()];
+        stim.lane_word[lane] = stim.rand_below(8);
+      end
+      stim.push_lookup(8'h00, 1'b0, PHASE_NONE);
+    end
+    drain("warm-up");
+    stim.work_resident = 1'b1;
+    note($sformatf("%0d lines resident (%0d, %0d, %0d, %0d by bank)", stim.work_lines.size(), stim.work_bank[0].size(),
+                   stim.work_bank[1].size(), stim.work_bank[2].size(), stim.work_bank[3].size()));
+  endtask
+
+  task automatic start_traffic(logic [39:0] base, logic [31:0] hash_seed);
+    set_plan(base, hash_seed);
+    warm_working_set();
+  endtask
+
+  // Assert a reset in the middle of a cycle in which transfers are about to complete.
+  task automatic core_reset_in_transfer(int hold_cycles, bit need_results);
+    int tries;
+    tries = 0;
+    forever begin
+      @(posedge core_clk);
+      #(core_period_ns * 0.7);
+      if (idx_valid && idx_ready && (!need_results || (res_valid && res_ready))) begin
+        break;
+      end
+      tries++;
+      if (tries > 2000) begin
+        note("no transfer to interrupt; resetting anyway");
+        break;
+      end
+    end
+    note($sformatf("core reset asserted mid-cycle (index transfer %b, result transfer %b)", idx_valid && idx_ready,
+                   res_valid && res_ready));
+    core_rst_n = 1'b0;
+    repeat (hold_cycles) @(posedge core_clk);
+  endtask
+
+  task automatic release_core_reset();
+    #(core_period_ns * 0.45);
+    core_rst_n = 1'b1;
+    note("core reset released");
+  endtask
+
+  task automatic fabric_reset_in_transfer(bit want_read_data);
+    int tries;
+    tries = 0;
+    forever begin
+      @(posedge fabric_clk);
+      #(FABRIC_PERIOD_NS * 0.7);
+      if (want_read_data ? (m_axi_rvalid && m_axi_rready) : (m_axi_arvalid && m_axi_arready)) begin
+        break;
+      end
+      tries++;
+      if (tries > 2000) begin
+        note("no AXI transfer to interrupt; resetting anyway");
+        break;
+      end
+    end
+    note($sformatf("fabric reset asserted mid-cycle (AR transfer %b, R transfer %b, %0d reads outstanding)",
+                   m_axi_arvalid && m_axi_arready, m_axi_rvalid && m_axi_rready, reads_outstanding));
+    fabric_rst_n = 1'b0;
+  endtask
+
+  task automatic release_fabric_reset();
+    @(posedge fabric_clk);
+    #(FABRIC_PERIOD_NS * 0.45);
+    fabric_rst_n = 1'b1;
+    note("fabric reset released");
+  endtask
+
+  // Runs
+
+  task automatic test_workload();
+    longint cycles;
+    real hit_rate;
+    real fill_rate;
+    longint fill_start;
+    start_traffic(40'h12_3456_7800, 32'h5eed_0001);
+
+    // conflict-free hits, one group per cycle
+    note("conflict-free hits");
+    for (int i = 0; i < 1200 * scale; i++) begin
+      stim.push_hit_group(PHASE_HITS, 1'b1);
+    end
+    drain("hit phase");
+    cycles = phase_last[PHASE_HITS] - phase_first[PHASE_HITS] + 1;
+    hit_rate = real'(phase_groups[PHASE_HITS]) / real'(cycles);
+    note($sformatf("%0d hit groups accepted over %0d cycles", phase_groups[PHASE_HITS], cycles));
+    if (cycles < 1000) begin
+      fail("the hit phase lasted under 1000 cycles");
+    end
+
+    // mixed hits and misses; fills and walk beats must not delay accepted hits
+    note("mixed hits and misses");
+    for (int i = 0; i < 1000 * scale; i++) begin
+      stim.push_mixed_group(i % 4 == 0 ? 1 : (i % 16 == 6 ? 2 : 0), PHASE_MIXED);
+    end
+    drain("mixed phase");
+
+    // every lane on its own line, memory answering in 12 fabric cycles
+    note("every lane missing on its own line");
+    fill_start = r_total;
+    for (int i = 0; i < 300 * scale; i++) begin
+      stim.push_miss_group(PHASE_MISSES);
+    end
+    while (r_total == fill_start) begin
+      @(posedge fabric_clk);
+    end
+    repeat (100) @(posedge fabric_clk);
+    fill_window_beats = 0;
+    fill_window_left = 1200;
+    while (fill_window_left > 0) begin
+      @(posedge fabric_clk);
+    end
+    if (stim.packets.size() == 0) begin
+      fail("the miss phase ran out of groups inside its measuring window");
+    end
+    fill_rate = real'(fill_window_beats) / 1200.0;
+    note($sformatf("%0d R beats accepted over 1200 fabric cycles, %0d reads outstanding at most", fill_window_beats,
+                   max_reads_outstanding));
+    drain("miss phase");
+
+    $display("FIGURE hit_groups_per_cycle %0.3f", hit_rate);
+    $display("FIGURE fills_per_fabric_cycle %0.3f", fill_rate);
+    $display("FIGURE max_hit_latency_cycles %0d", max_hit_latency);
+    if (measured_lanes == 0) begin
+      fail("no hit lane was measured");
+    end
+  endtask
+
+  task automatic test_conflict();
+    start_traffic(40'h00_8000_0000, 32'hc0ff_1c70);
+
+    // lanes of one group on one line
+    note("lanes on one line");
+    for (int i = 0; i < 16 * scale; i++) begin
+      stim.lane_line[0] = stim.work_lines[stim.rand_below(stim.work_lines.size())];
+      stim.lane_word[0] = stim.rand_below(8);
+      for (int lane = 1; lane < 8; lane++) begin
+        stim.lane_line[lane] = stim.lane_line[0];
+        stim.lane_word[lane] = i < 8 ? stim.lane_word[0] : stim.rand_below(8);
+      end
+      stim.push_lookup(8'hff, 1'b0, PHASE_NONE);
+      stim.push_line_group(stim.fresh_next());
+    end
+    drain("one line");
+
+    // eight lines in one bank, hits and misses
+    note("eight lines in one bank");
+    for (int i = 0; i < 8 * scale; i++) begin
+      stim.push_bank_group(i % 4, 1'b1);
+      stim.push_bank_group((i + 1) % 4, 1'b0);
+    end
+    drain("one bank");
+
+    // two lines of one bank in alternate lanes
+    note("alternating lanes on two lines of one bank");
+    for (int i = 0; i < 10 * scale; i++) begin
+      stim.lane_line[0] = stim.fresh_line_in_bank(i % 4);
+      stim.lane_line[1] = i % 2 == 0 ? stim.fresh_line_in_bank(i % 4) : stim.work_line_in_bank(i % 4);
+      for (int lane = 0; lane < 8; lane++) begin
+        stim.lane_line[lane] = stim.lane_line[lane % 2];
+        stim.lane_word[lane] = stim.rand_below(8);
+      end
+      stim.push_lookup(8'h00, 1'b0, PHASE_NONE);
+    end
+    drain("alternating lanes");
+
+    // random conflicts, hits only and then mixed
+    note("random conflicts");
+    for (int i = 0; i < 300 * scale; i++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        stim.lane_line[lane] = stim.work_lines[stim.rand_below(stim.work_lines.size())];
+        stim.lane_word[lane] = stim.rand_below(8);
+      end
+      stim.push_lookup(8'hff, 1'b0, PHASE_NONE);
+      if (i % 3 == 0) begin
+        stim.push_random_group();
+      end
+      if (i % 5 == 0) begin
+        stim.push_hit_group(PHASE_NONE, 1'b0);
+      end
+    end
+    drain("random conflicts");
+  endtask
+
+  task automatic test_merge();
+    line_t history [$];
+    line_t line;
+    int gap;
+    int offset;
+    start_traffic(40'h03_0000_0000, 32'h0000_9a3b);
+    memory_latency = 40;
+
+    // the same absent line in consecutive groups
+    note("one absent line in consecutive groups");
+    for (int i = 0; i < 16 * scale; i++) begin
+      stim.clear_forced();
+      stim.forced_line[i % 4] = stim.fresh_line_in_bank(i % 4);
+      stim.forced_valid[i % 4] = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        stim.push_spread_group(k + 1, PHASE_NONE, 1'b0);
+      end
+      stim.clear_forced();
+      stim.push_line_group(stim.forced_line[i % 4]);
+    end
+    drain("consecutive groups");
+
+    // reuse of absent lines at every distance, so lookups meet entries in every state
+    note("reuse at random distances");
+    for (int i = 0; i < 400 * scale; i++) begin
+      line = stim.fresh_next();
+      history.push_back(line);
+      if (history.size() > 80) begin
+        void'(history.pop_front());
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        case (lane % 4)
+          0: stim.lane_line[lane] = line;
+          1: stim.lane_line[lane] = history[stim.rand_below(history.size())];
+          2: stim.lane_line[lane] = history[history.size() - 1 - stim.rand_below(history.size() < 8 ? history.size() : 8)];
+          default: stim.lane_line[lane] = stim.work_lines[stim.rand_below(stim.work_lines.size())];
+        endcase
+        stim.lane_word[lane] = stim.rand_below(8);
+      end
+      stim.push_lookup(8'h00, 1'b0, PHASE_NONE);
+      if (i % 8 == 0) begin
+        stim.push_idle(stim.rand_between(1, 30));
+      end
+    end
+    drain("random distances");
+
+    // a miss after an install in a set with three lines
+    note("miss after an install: fill F1 installs M1, hits age it, F2 replaces it, M1 is looked up again");
+    memory_latency = 12;
+    for (int trial = 0; trial < 16 * scale; trial++) begin
+      gap = trial % 2 == 0 ? 0 : 2;
+      offset = trial / 2 % 8;
+      begin
+        stim.find_set_lines();
+        stim.push_line_group(stim.set_lines[2]);
+        drain("");
+        stim.push_line_group(stim.set_lines[0]);
+        if (gap > 0) begin
+          stim.push_idle(gap);
+        end
+        stim.push_line_group(stim.set_lines[1]);
+        for (int k = 0; k < 64 * scale; k++) begin
+          stim.push_line_group(k % 8 == offset ? stim.set_lines[0] : stim.set_lines[2]);
+        end
+        drain($sformatf("sequence with gap %0d, offset %0d", gap, offset));
+      end
+    end
+  endtask
+
+  task automatic test_exhaust();
+    line_t lines [8];
+    start_traffic(40'h07_7700_0000, 32'h0bad_cafe);
+    memory_latency = 150;
+
+    // every in-flight entry busy
+    note("in-flight entries used up");
+    for (int i = 0; i < 12 * scale; i++) begin
+      stim.push_miss_group(PHASE_NONE);
+      stim.push_hit_group(PHASE_NONE, 1'b0);
+    end
+    drain("all banks");
+    for (int i = 0; i < 5 * scale; i++) begin
+      stim.push_bank_group(2, 1'b0);
+      stim.push_hit_group(PHASE_NONE, 1'b0);
+    end
+    drain("one bank");
+
+    // every link record and every tag in use
+    note("link records and tags used up");
+    for (int round = 0; round < 3 * scale; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        lines[i] = stim.fresh_line_in_bank(i % 4);
+      end
+      for (int i = 0; i < 72 * scale; i++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          stim.lane_line[lane] = lines[(lane + i) % 8];
+          stim.lane_word[lane] = stim.rand_below(8);
+        end
+        stim.push_lookup(8'h00, 1'b0, PHASE_NONE);
+      end
+      drain($sformatf("record round %0d", round));
+    end
+  endtask
+
+  task automatic test_backpressure();
+    int draw;
+    start_traffic(40'h01_2340_0000, 32'h7777_0b0b);
+    note("random result, address and data backpressure");
+    res_ready_percent = 60;
+    res_stall_percent = 3;
+    arready_percent = 50;
+    rgap_percent = 30;
+    memory_reorder = 1'b1;
+    axi_junk = 1'b1;
+    idle_junk = 1'b1;
+    for (int i = 0; i < 1400 * scale; i++) begin
+      draw = stim.rand_below(100);
+      if (draw < 35) begin
+        stim.push_hit_group(PHASE_NONE, 1'b0);
+      end else if (draw < 70) begin
+        stim.push_random_group();
+      end else if (draw < 82) begin
+        stim.push_miss_group(PHASE_NONE);
+      end else if (draw < 92) begin
+        stim.push_bank_group(stim.rand_below(4), stim.rand_below(2) == 1);
+      end else begin
+        stim.push_idle(stim.rand_between(1, 12));
+      end
+      if (i % 200 == 199) begin
+        wait_queue(50);
+      end
+    end
+    drain("backpressure");
+  endtask
+
+  task automatic test_config();
+    logic [39:0] base;
+    logic [255:0] index;
+    int bank;
+    line_t lines [8];
+    start_traffic(40'h05_5550_0000, 32'h1234_5678);
+
+    // base changes under traffic
+    note("base changes under traffic");
+    for (int i = 0; i < 12 * scale; i++) begin
+      base = 40'h05_5550_0000 + {stim.rand_below(256), 5'b0} + stim.rand_below(32);
+      stim.push_config(SET_BASE, base);
+      for (int k = 0; k < 10; k++) begin
+        stim.push_random_group();
+      end
+    end
+    drain("base changes");
+
+    // seed changes under traffic
+    note("seed changes under traffic");
+    for (int i = 0; i < 12 * scale; i++) begin
+      stim.push_config(SET_SEED, {8'h0, stim.rand32()});
+      for (int k = 0; k < 10; k++) begin
+        stim.push_random_group();
+      end
+    end
+    drain("seed changes");
+
+    // addresses that wrap at 2^40
+    note("addresses that wrap");
+    stim.push_config(SET_BASE, 40'hff_ffff_ff1f);
+    for (int i = 0; i < 20 * scale; i++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        case (stim.rand_below(4))
+          0: index[32 * lane +: 32] = stim.rand_below(64);
+          1: index[32 * lane +: 32] = 32'd56 + stim.rand_below(16);
+          2: index[32 * lane +: 32] = 32'hffff_fff0 + stim.rand_below(16);
+          default: index[32 * lane +: 32] = stim.rand32();
+        endcase
+      end
+      stim.push_raw_lookup(index);
+    end
+    drain("wrap");
+
+    // invalidate while misses are in flight, then the same lines again
+    note("invalidate under traffic");
+    memory_latency = 30;
+    set_plan(40'h05_5550_0000, 32'h1234_5678);
+    for (int i = 0; i < 6 * scale; i++) begin
+      for (int k = 0; k < 6; k++) begin
+        stim.push_random_group();
+      end
+      stim.push_config(INVALIDATE, '0);
+      for (int k = 0; k < 6; k++) begin
+        stim.push_random_group();
+      end
+    end
+    drain("invalidates");
+    memory_latency = 12;
+
+    // invalidate right after a group that hits eight lines of one bank
+    note("invalidate after eight hits in one bank");
+    for (int rep = 0; rep < 4 * scale; rep++) begin
+      warm_working_set();
+      bank = 0;
+      for (int b = 1; b < 4; b++) begin
+        if (stim.work_bank[b].size() > stim.work_bank[bank].size()) begin
+          bank = b;
+        end
+      end
+      if (rep % 4 >= 2) begin
+        stim.push_miss_group(PHASE_NONE);
+        stim.push_miss_group(PHASE_NONE);
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        lines[lane] = stim.work_bank[bank][lane];
+        stim.lane_line[lane] = lines[lane];
+        stim.lane_word[lane] = stim.rand_below(8);
+      end
+      stim.push_lookup(8'hff, 1'b0, PHASE_NONE);
+      stim.push_config(INVALIDATE, '0);
+      for (int lane = 0; lane < 8; lane++) begin
+        stim.lane_line[lane] = lines[7 - lane];
+        stim.lane_word[lane] = stim.rand_below(8);
+      end
+      stim.push_lookup(8'h00, 1'b0, PHASE_NONE);
+      drain($sformatf("invalidate %0d", rep));
+    end
+
+    // prefetch enable is stored but issues no read of the next line
+    note("prefetch enable");
+    stim.push_config(SET_PREFETCH, 40'h1);
+    for (int i = 0; i < 30 * scale; i++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        stim.lane_line[lane] = stim.fresh_next();
+        stim.planned[stim.lane_line[lane] + 1] = 1'b1;
+        stim.lane_word[lane] = stim.rand_below(8);
+      end
+      stim.push_lookup(8'h00, 1'b0, PHASE_NONE);
+    end
+    stim.push_config(SET_PREFETCH, 40'h0);
+    drain("prefetch enable");
+  endtask
+
+  task automatic test_core_reset();
+    int draw;
+    for (int rep = 0; rep < 3 * scale; rep++) begin
+      start_traffic(40'h0a_0000_0000 + 40'(rep) * 40'h1000_0000, 32'h00c0_4e00 + rep);
+      case (rep % 3)
+        0: begin
+          note("core reset under hits and misses, during a transfer on both core ports");
+          memory_latency = 12;
+          res_ready_percent = 100;
+        end
+        1: begin
+          note("core reset with results waiting behind res_ready");
+          memory_latency = 12;
+          res_ready_percent = 30;
+          res_stall_percent = 5;
+        end
+        default: begin
+          note("core reset with many reads outstanding");
+          memory_latency = 60;
+          res_ready_percent = 100;
+          memory_reorder = 1'b1;
+        end
+      endcase
+      for (int i = 0; i < 300 * scale; i++) begin
+        draw = stim.rand_below(4);
+        if (draw == 0) begin
+          stim.push_miss_group(PHASE_NONE);
+        end else if (draw == 1) begin
+          stim.push_random_group();
+        end else begin
+          stim.push_hit_group(PHASE_NONE, 1'b0);
+        end
+      end
+      wait_core(rep % 3 == 2 ? 60 : 150);
+      core_reset_in_transfer(stim.rand_between(3, 20), rep % 3 == 0);
+
+      // during the reset: drop unsent traffic, then queue a group for the first cycle after it
+      stim.packets.delete();
+      idle_left = 0;
+      stim.plan_base = '0;
+      stim.plan_seed = '0;
+      stim.work_resident = 1'b0;
+      stim.clear_fresh_banks();
+      stim.push_miss_group(PHASE_NONE);
+      stim.push_miss_group(PHASE_NONE);
+      release_core_reset();
+      res_ready_percent = 100;
+      res_stall_left = 0;
+      drain($sformatf("core reset %0d", rep));
+      memory_reorder = 1'b0;
+    end
+
+    // the block works normally afterwards
+    start_traffic(40'h0a_8000_0000, 32'h0000_00ff);
+    for (int i = 0; i < 200 * scale; i++) begin
+      stim.push_mixed_group(i % 4 == 0 ? 1 : 0, PHASE_NONE);
+    end
+    drain("after the resets");
+  endtask
+
+  task automatic test_fabric_reset();
+    longint accepted_before;
+    longint completed_before;
+    for (int rep = 0; rep < 3 * scale; rep++) begin
+      start_traffic(40'h0b_0000_0000 + 40'(rep) * 40'h1000_0000, 32'hfab0_0000 + rep);
+      case (rep % 3)
+        0: begin
+          note("fabric reset under hits and misses, during an AR transfer");
+          memory_latency = 12;
+          for (int i = 0; i < 200; i++) begin
+            stim.push_mixed_group(i % 4 == 0 ? 1 : 0, PHASE_NONE);
+          end
+        end
+        1: begin
+          note("fabric reset under a stream of misses, during an R transfer");
+          memory_latency = 12;
+          for (int i = 0; i < 60 * scale; i++) begin
+            stim.push_miss_group(PHASE_NONE);
+          end
+        end
+        default: begin
+          note("fabric reset with reordered responses and long latency");
+          memory_latency = 30;
+          memory_reorder = 1'b1;
+          for (int i = 0; i < 200; i++) begin
+            stim.push_mixed_group(i % 4 == 0 ? 1 : 0, PHASE_NONE);
+          end
+        end
+      endcase
+      wait_core(120);
+      fabric_reset_in_transfer(rep % 3 == 1);
+
+      // hits go on while the fabric is in reset
+      stim.packets.delete();
+      idle_left = 0;
+      accepted_before = fabric_reset_groups;
+      completed_before = fabric_reset_completed;
+      for (int i = 0; i < 60 * scale; i++) begin
+        if (rep % 3 == 1) begin
+          stim.push_hit_group(PHASE_NONE, 1'b0);
+        end else begin
+          stim.push_mixed_group(i % 16 == 0 ? 1 : 0, PHASE_NONE);
+        end
+      end
+      repeat (90) @(posedge fabric_clk);
+      note($sformatf("%0d groups accepted and %0d completed during the fabric reset",
+                     fabric_reset_groups - accepted_before, fabric_reset_completed - completed_before));
+      if (rep % 3 != 1 && fabric_reset_completed - completed_before < 30) begin
+        fail("hits did not go on during the fabric reset");
+      end
+
+      // a group waiting at the index port for the first cycle after the release
+      stim.push_miss_group(PHASE_NONE);
+      release_fabric_reset();
+      drain($sformatf("fabric reset %0d", rep));
+      if (lost_outstanding != 0) begin
+        fail($sformatf("%0d reads lost to the fabric reset were never issued again", lost_outstanding));
+      end
+      memory_reorder = 1'b0;
+    end
+  endtask
+
+  task automatic test_axi_error();
+    line_t line;
+    int unsigned reads_before;
+    stim.error_enable = 1'b1;
+    stim.exokay_enable = 1'b1;
+    start_traffic(40'h0c_0000_0000, 32'h0e44_0e44);
+    stim.error_low = stim.plan_base[39:5] + ERROR_REGION;
+    stim.error_high = stim.error_low + ERROR_LINES;
+
+    note("groups on failing lines only");
+    for (int i = 0; i < 10 * scale; i++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        stim.lane_line[lane] = stim.error_line();
+        stim.lane_word[lane] = stim.rand_below(8);
+      end
+      stim.push_lookup(8'h00, 1'b0, PHASE_NONE);
+    end
+    drain("failing lines");
+
+    note("failing and good lines in one group");
+    for (int i = 0; i < 80 * scale; i++) begin
+      stim.push_random_group();
+      if (i % 4 == 0) begin
+        stim.push_hit_group(PHASE_NONE, 1'b0);
+      end
+    end
+    drain("mixed failing lines");
+
+    note("merges into a failing read, and the same line read again");
+    memory_latency = 30;
+    for (int i = 0; i < 10 * scale; i++) begin
+      line = stim.error_line();
+      for (int k = 0; k < 4; k++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          stim.lane_line[lane] = lane % 2 == 0 ? line : stim.work_lines[stim.rand_below(stim.work_lines.size())];
+          stim.lane_word[lane] = stim.rand_below(8);
+        end
+        stim.push_lookup(8'h00, 1'b0, PHASE_NONE);
+      end
+      drain("");
+      reads_before = ar_count[line];
+      stim.push_line_group(line);
+      drain("");
+      if (ar_count[line] != reads_before + 1) begin
+        fail($sformatf("failing line %h was not read again (%0d reads)", line, ar_count[line] - reads_before));
+      end
+    end
+    drain("failing merges");
+  endtask
+
+  task automatic test_random();
+    int draw;
+    int reset_segment;
+    reset_segment = stim.rand_between(2, 5);
+    stim.error_enable = 1'b1;
+    idle_junk = 1'b1;
+    axi_junk = 1'b1;
+    start_traffic(40'h00_0140_0000, stim.rand32());
+    stim.error_low = stim.plan_base[39:5] + ERROR_REGION;
+    stim.error_high = stim.error_low + ERROR_LINES;
+    for (int segment = 0; segment < 8 * scale; segment++) begin
+      res_ready_percent = stim.rand_below(3) == 0 ? 100 : stim.rand_between(20, 90);
+      res_stall_percent = stim.rand_below(4);
+      arready_percent = stim.rand_below(2) == 0 ? 100 : stim.rand_between(30, 90);
+      rgap_percent = stim.rand_below(2) == 0 ? 0 : stim.rand_between(5, 40);
+      memory_reorder = stim.rand_below(2) == 1;
+      memory_latency = stim.rand_between(2, 40);
+      note($sformatf("segment %0d: res_ready %0d%%, arready %0d%%, R gaps %0d%%, latency %0d, reorder %b", segment,
+                     res_ready_percent, arready_percent, rgap_percent, memory_latency, memory_reorder));
+      for (int i = 0; i < 180 * scale; i++) begin
+        draw = stim.rand_below(1000);
+        if (draw < 300) begin
+          stim.push_hit_group(PHASE_NONE, 1'b0);
+        end else if (draw < 700) begin
+          stim.push_random_group();
+        end else if (draw < 800) begin
+          stim.push_miss_group(PHASE_NONE);
+        end else if (draw < 860) begin
+          stim.push_bank_group(stim.rand_below(4), stim.rand_below(2) == 1);
+        end else if (draw < 900) begin
+          stim.push_line_group(stim.recent_line());
+        end else if (draw < 940) begin
+          stim.push_idle(stim.rand_between(1, 20));
+        end else if (draw < 955) begin
+          stim.push_config(SET_SEED, {8'h0, stim.rand32()});
+        end else if (draw < 965) begin
+          stim.push_config(SET_BASE, 40'h00_0140_0000 + {stim.rand_below(64), 5'b0} + stim.rand_below(32));
+        end else if (draw < 975) begin
+          stim.push_config(SET_PREFETCH, {39'h0, stim.rand_below(2) == 1});
+        end else if (draw < 985) begin
+          stim.push_config(INVALIDATE, '0);
+        end else begin
+          stim.push_config(SET_SEED, {8'h0, stim.plan_seed});
+        end
+      end
+      if (segment == reset_segment || segment == reset_segment + 2) begin
+        wait_core(stim.rand_between(50, 400));
+        if ((segment == reset_segment) == (seed % 2 == 0)) begin
+          fabric_reset_in_transfer(stim.rand_below(2) == 1);
+          repeat (stim.rand_between(5, 60)) @(posedge fabric_clk);
+          release_fabric_reset();
+        end else begin
+          core_reset_in_transfer(stim.rand_between(2, 30), 1'b0);
+          stim.packets.delete();
+          idle_left = 0;
+          stim.plan_base = '0;
+          stim.plan_seed = '0;
+          stim.clear_fresh_banks();
+          stim.push_miss_group(PHASE_NONE);
+          set_plan(40'h00_0140_0000, stim.rand32());
+          release_core_reset();
+        end
+      end
+      drain($sformatf("segment %0d", segment));
+    end
+  endtask
+
+  // Walk beats of chains under a full stream of conflict-free hits.
+  task automatic test_walk_stream();
+    int interval;
+    int chain;
+    int next_bank;
+    int forced_left [4];
+    start_traffic(40'h0d_0000_0000, 32'h5ca1_ab1e);
+    next_bank = 0;
+    for (int setting = 0; setting < 3; setting++) begin
+      interval = setting == 0 ? 8 : (setting == 1 ? 4 : 3);
+      chain = setting == 0 ? 4 : (setting == 1 ? 2 : 1);
+      note($sformatf("a new absent line every %0d groups, on %0d consecutive groups", interval, chain));
+      for (int bank = 0; bank < 4; bank++) begin
+        forced_left[bank] = 0;
+      end
+      for (int i = 0; i < 300 * scale; i++) begin
+        if (i % interval == 0 && forced_left[next_bank] == 0) begin
+          stim.forced_line[next_bank] = stim.fresh_line_in_bank(next_bank);
+          forced_left[next_bank] = chain;
+          next_bank = (next_bank + 1) % 4;
+        end
+        for (int bank = 0; bank < 4; bank++) begin
+          stim.forced_valid[bank] = forced_left[bank] > 0;
+          if (forced_left[bank] > 0) begin
+            forced_left[bank]--;
+          end
+        end
+        stim.push_spread_group(4, PHASE_NONE, 1'b1);
+      end
+      stim.clear_forced();
+      drain($sformatf("walk stream %0d", setting));
+    end
+    if (measured_lanes == 0) begin
+      fail("no hit lane was measured");
+    end
+  endtask
+
+  // End of a run
+
+  function automatic void report_in_flight();
+    int shown;
+    shown = 0;
+    for (int tag = 0; tag < 64; tag++) begin
+      if (group_active[tag] && shown < 8) begin
+        note($sformatf("tag %0d in flight since cycle %0d, lanes returned %b", tag, group_accept_cycle[tag],
+                       group_returned[tag]));
+        shown++;
+      end
+    end
+    for (int id = 0; id < 64; id++) begin
+      if (read_busy[id] && shown < 16) begin
+        note($sformatf("read ID %0d of line %h outstanding", id, read_line[id]));
+        shown++;
+      end
+    end
+  endfunction
+
+  task automatic finish_run();
+    drain("end of run");
+    if (lost_outstanding != 0) begin
+      fail($sformatf("%0d reads lost to a fabric reset were never issued again", lost_outstanding));
+    end
+    final_report();
+  endtask
+
+  function automatic void final_report();
+    finishing = 1'b1;
+    if (show_in_flight) begin
+      report_in_flight();
+    end
+    if (stim.reach_errors != 0) begin
+      fail($sformatf("bench built %0d lanes on lines out of reach of the base", stim.reach_errors));
+    end
+    note($sformatf("%0d groups accepted, %0d completed, %0d discarded by core resets, %0d configuration packets",
+                   groups_accepted, groups_completed, groups_lost, configs_accepted));
+    note($sformatf("%0d beats, %0d reads, %0d R beats, %0d core resets, %0d fabric resets, %0d invalidates", beats,
+                   ar_total, r_total, core_resets, fabric_resets, invalidates));
+    note($sformatf("max hit latency %0d cycles over %0d measured lanes", max_hit_latency, measured_lanes));
+    $display("FIGURE cycles %0d", core_cycle);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+endmodule
