@@ -38,11 +38,30 @@
   ],
   "bench": {
     "top": "glb_tb",
-    "files": ["tb/glb_tb.sv"],
+    "files": [
+      "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/models/fakeram7_64x256.sv",
+      "tb/models/fakeregfile_64x64.sv",
+      "tb/glb_tb_pkg.sv",
+      "tb/glb_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": null,
-    "plusargs": []
+    "seconds": 4,
+    "plusargs": [
+      "+test=workload",
+      "+test=conflict",
+      "+test=merge",
+      "+test=exhaust",
+      "+test=backpressure +seed=1",
+      "+test=config",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=axi_error",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=walk_stream"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/glb_model.py",
