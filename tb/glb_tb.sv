@@ -104,6 +104,7 @@ module glb_tb;
   bit finishing = 1'b0;
   bit abort_run = 1'b0;
   bit show_in_flight = 1'b0;
+  int late_hits = 0;
   int unsigned scale = 1;
   real trace_from = -1.0;
   real trace_to = -1.0;
@@ -150,6 +151,14 @@ module glb_tb;
     end
     if (failures == MAX_REPORTED) begin
       abort_run = 1'b1;
+    end
+  endfunction
+
+  // Count a late hit without stopping the run, so that the figures are still measured.
+  function automatic void late_hit(string message);
+    late_hits++;
+    if (late_hits <= 5) begin
+      $display("%s ERROR %s", now(), message);
     end
   endfunction
 
@@ -566,7 +575,7 @@ module glb_tb;
           max_hit_latency = latency;
         end
         if (latency > HIT_LATENCY_LIMIT) begin
-          fail($sformatf("tag %0d lane %0d: hit of a conflict-free group took %0d cycles", tag, lane, latency));
+          late_hit($sformatf("tag %0d lane %0d: hit of a conflict-free group took %0d cycles", tag, lane, latency));
         end
       end
     end
@@ -1827,6 +1836,9 @@ module glb_tb;
     finishing = 1'b1;
     if (show_in_flight) begin
       report_in_flight();
+    end
+    if (late_hits != 0) begin
+      fail($sformatf("%0d hit lanes of conflict-free groups took more than %0d cycles", late_hits, HIT_LATENCY_LIMIT));
     end
     if (stim.reach_errors != 0) begin
       fail($sformatf("bench built %0d lanes on lines out of reach of the base", stim.reach_errors));
