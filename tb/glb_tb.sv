@@ -134,7 +134,7 @@ module glb_tb;
     end
   end
 
-  // Report and random numbers
+  // Reports
 
   function automatic string now();
     return $sformatf("[%11.3f ns]", $realtime);
@@ -1195,7 +1195,7 @@ module glb_tb;
       fail("the hit phase lasted under 1000 cycles");
     end
 
-    // mixed hits and misses; fills and walk beats must not delay accepted hits
+    // mixed hits and misses, whose fills and walk beats must not delay accepted hits
     note("mixed hits and misses");
     for (int i = 0; i < 1000 * scale; i++) begin
       stim.push_mixed_group(i % 4 == 0 ? 1 : (i % 16 == 6 ? 2 : 0), PHASE_MIXED);

@@ -106,6 +106,10 @@ package glb_tb_pkg;
     int bench_errors = 0;
     logic [63:0] rng = 64'h0;
 
+    function new();
+      clear_forced();
+    endfunction
+
     // Error region
     bit error_enable = 1'b0;
     bit exokay_enable = 1'b0;
