@@ -1639,9 +1639,9 @@ module glb_tb;
         fail("hits did not go on during the fabric reset");
       end
 
-      // a group waiting at the index port for the first cycle after the release
-      stim.push_miss_group(PHASE_NONE);
+      // a group offered from the first cycle after the release
       release_fabric_reset();
+      stim.push_miss_group(PHASE_NONE);
       drain($sformatf("fabric reset %0d", rep));
       if (lost_outstanding != 0) begin
         fail($sformatf("%0d reads lost to the fabric reset were never issued again", lost_outstanding));
