@@ -13,7 +13,11 @@ foreach macro {fakeram7_64x256 fakeregfile_64x64} {
 read_def $::env(PICTURE_DEF)
 
 # draw the cells, macros and pins without the grid
-save_image -width 1600 \
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \

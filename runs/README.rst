@@ -33,3 +33,11 @@ figure rests on the typical-only memory views.
      - n/a
      - n/a
      - 8,401 / 8,709 / 8,993
+   * - `place-a0-first-netlists <place-a0-first-netlists.rst>`_
+     - placement with stitched scan chains
+     - core_clk +43.2, fabric_clk +292.4 (ideal clocks)
+     - 0
+     - not timed
+     - 11 GCells (one track each)
+     - not routed
+     - 10,448
