@@ -73,9 +73,14 @@ $(EQUIV_SCAN_DIR)/verdict.txt: $(EQUIV_SCAN_DIR)/reference/$(TOP).v $(SCAN_NETLI
 	$(call equiv_command,$(EQUIV_SCAN_DIR),scan_en: 0)
 
 # layout: one stage is one script in one session
+# PNR_FLAGS is expanded when a stage runs, so that a stage's own PNR_THREADS holds.
 PNR_THREADS ?= $(THREADS)
-PNR_FLAGS := -no_init -no_splash -exit -threads $(PNR_THREADS)
+PNR_FLAGS = -no_init -no_splash -exit -threads $(PNR_THREADS)
 pnr_stage = $(PNR) $(PNR_FLAGS) -log $(2) $(1)
+
+# The tree builder spends skew on setup unless its own options bound skew and clock slew.
+# mk/route.mk sets both bounds in ps, and flow/cts.tcl appends these options to clock_tree_synthesis.
+CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 
 # simulation
 SIM_FLAGS :=
