@@ -65,3 +65,27 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location after placement"
+
+# clock-domain crossings of the functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.u_ar_fifo.read_gray", "u_axi.u_ar_fifo.write_gray", "u_axi.u_r_fifo.read_gray", "u_axi.u_r_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per push or pop"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi.u_ar_fifo.g_entry[*].stored", "u_axi.u_r_fifo.g_entry[*].stored"]
+reason = "FIFO words are read only after the synchronized write pointer has passed them, and are not written again until the synchronized read pointer has passed them"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["u_resets.*.reset_stage1", "u_resets.*.reset_stage2"]
+reason = "each reset port is released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "fabric_rst_n"]
+reason = "reset assertion reaches the synchronous resets through the synchronizers' asynchronous set; every flop it reaches stays in reset for at least two more edges, so a metastable first sample settles before release"
