@@ -89,3 +89,15 @@ scheme = "other"
 modes = ["func"]
 from = ["core_rst_n", "fabric_rst_n"]
 reason = "reset assertion reaches the synchronous resets through the synchronizers' asynchronous set; every flop it reaches stays in reset for at least two more edges, so a metastable first sample settles before release"
+
+# fixed fields of the single-beat line reads
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_arlen", "m_axi_arsize[1]", "m_axi_arburst[1]"]
+reason = "every read is one line-aligned beat: arlen 0, arsize 5, arburst INCR, address bits 4 to 0 zero"
+
+# response fields that a single-beat read with one error bit does not need
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rid[3]", "m_axi_rlast", "m_axi_rresp[0]"]
+reason = "every read is one beat, so rlast is always 1; rresp[1] alone marks an error; IDs carry three entry bits at eight entries a bank"
