@@ -117,6 +117,7 @@ module glb
   logic [BANK_BITS-1:0]                         head_bank;
   logic [ENTRY_BITS-1:0]                        head_entry;
   logic [RECORD_BITS-1:0]                       head_record;
+  logic [RECORD_BITS:0]                         chain_length;
   logic                                         link_read_enable;
   logic [RECORD_BITS-1:0]                       link_read_address;
   logic [63:0]                                  link_read_data;
@@ -143,7 +144,7 @@ module glb
   logic [BANKS-1:0][ENTRY_BITS-1:0]             fill_entry;
   logic [BANKS-1:0]                             fill_error;
   logic [LINE_DATA_BITS-1:0]                    install_data;
-  logic                                         fill_hole_request;
+  logic [3:0]                                   fill_hole_demand;
   logic [FILL_BUFFERS-1:0]                      buffer_installed;
   logic [FILL_BUFFERS-1:0][BANK_BITS-1:0]       buffer_bank;
   logic [FILL_BUFFERS-1:0][ENTRY_BITS-1:0]      buffer_entry;
@@ -160,7 +161,7 @@ module glb
   logic [LANES-1:0]                             walk_mask;
   logic [LINE_DATA_BITS-1:0]                    walk_data;
   logic                                         walk_error;
-  logic                                         walk_hole_request;
+  logic [3:0]                                   walk_hole_demand;
   logic [BANKS-1:0]                             release_valid;
   logic [ENTRY_BITS-1:0]                        release_entry;
 
@@ -201,7 +202,8 @@ module glb
     .pass_config  (pass_config),
     .a_free       (a_free),
     .path_idle    (path_idle),
-    .hole_request ({walk_hole_request, fill_hole_request}),
+    .fill_hole_demand (fill_hole_demand),
+    .walk_hole_demand (walk_hole_demand),
     .clear_start  (clear_start),
     .clear_busy   (clear_busy)
   );
@@ -448,6 +450,7 @@ module glb
     .head_bank         (head_bank),
     .head_entry        (head_entry),
     .head_record       (head_record),
+    .chain_length      (chain_length),
     .walk_read_enable  (link_read_enable),
     .walk_read_address (link_read_address),
     .walk_read_data    (link_read_data),
@@ -472,6 +475,7 @@ module glb
     .head_bank            (head_bank),
     .head_entry           (head_entry),
     .head_record          (head_record),
+    .chain_length         (chain_length),
     .link_read_enable     (link_read_enable),
     .link_read_address    (link_read_address),
     .link_read_data       (link_read_data),
@@ -483,7 +487,7 @@ module glb
     .walk_mask            (walk_mask),
     .walk_data            (walk_data),
     .walk_error           (walk_error),
-    .hole_request         (walk_hole_request),
+    .hole_demand          (walk_hole_demand),
     .record_walked        (record_walked),
     .walked_record        (walked_record),
     .release_valid        (release_valid),
@@ -510,7 +514,7 @@ module glb
     .fill_entry           (fill_entry),
     .fill_error           (fill_error),
     .install_data         (install_data),
-    .hole_request         (fill_hole_request),
+    .hole_demand          (fill_hole_demand),
     .buffer_installed     (buffer_installed),
     .buffer_bank          (buffer_bank),
     .buffer_entry         (buffer_entry),

@@ -26,7 +26,7 @@ module glb_fill
   output logic [BANKS-1:0][ENTRY_BITS-1:0]              fill_entry,
   output logic [BANKS-1:0]                              fill_error,
   output logic [LINE_DATA_BITS-1:0]                     install_data,
-  output logic                                          hole_request,
+  output logic [3:0]                                    hole_demand,
 
   // buffer state toward the walk
   output logic [FILL_BUFFERS-1:0]                       buffer_installed,
@@ -58,8 +58,7 @@ module glb_fill
   logic [FILL_BUFFERS-1:0]                              grant;
   logic                                                 grant_any;
   logic [FILL_BUFFER_BITS-1:0]                          grant_buffer;
-  logic                                                 pending_any;
-  logic                                                 slot_wait;
+  logic [3:0]                                           pending_count;
 
   // install pipeline: the fill in stage T, then in stage C
   logic                                                 t_valid;
@@ -220,7 +219,6 @@ module glb_fill
   end
 
   assign grant_any = |grant;
-  assign pending_any = |buffer_pending;
 
   always_comb begin
     grant_buffer = '0;
@@ -231,14 +229,20 @@ module glb_fill
     end
   end
 
-  // Ask the input stage for a hole after an install has waited two cycles for a slot.
+  // Tell the input stage how many installs wait for a slot, so that it can open a hole
+  // for each of them.
+  always_comb begin
+    pending_count = '0;
+    for (int i = 0; i < FILL_BUFFERS; i++) begin
+      pending_count = pending_count + 4'(buffer_pending[i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      slot_wait <= 1'b0;
-      hole_request <= 1'b0;
+      hole_demand <= '0;
     end else begin
-      slot_wait <= pending_any & ~grant_any;
-      hole_request <= pending_any & ~grant_any & slot_wait;
+      hole_demand <= pending_count;
     end
   end
 

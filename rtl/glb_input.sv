@@ -23,17 +23,20 @@ module glb_input
   input  logic                    a_free,
   input  logic                    path_idle,
 
-  // pipeline holes for fills and walk beats
-  input  logic [1:0]              hole_request,
+  // installs and walk beats that wait for a hole
+  input  logic [3:0]              fill_hole_demand,
+  input  logic [3:0]              walk_hole_demand,
 
   // tag clear
   output logic                    clear_start,
   input  logic                    clear_busy
 );
 
-  // A hole reaches the X register five cycles after it leaves stage A, and the walk
-  // drops its request one cycle later, so further requests are ignored for this long.
-  localparam int HOLE_GAP = 7;
+  // A hole made in cycle m leaves stage L empty in cycle m+2 and the X register in cycle
+  // m+7. The install or walk beat that takes it has left the registered demand by cycle
+  // m+4 or m+9, so a hole counts against the demand for 3 or 8 cycles.
+  localparam int FILL_HOLE_CYCLES = 3;
+  localparam int WALK_HOLE_CYCLES = 8;
 
   typedef enum logic [1:0] {
     RUN,
@@ -56,8 +59,11 @@ module glb_input
   logic               invalidate_pass;
   inval_state_t       inval_state;
   inval_state_t       inval_state_next;
-  logic [2:0]         hole_gap;
+  logic [WALK_HOLE_CYCLES-1:0] holes_made;
+  logic [3:0]         fill_holes;
+  logic [3:0]         walk_holes;
   logic               hole_due;
+  logic               hole_more;
   logic               hole_made;
   logic               ready_next;
 
@@ -151,23 +157,37 @@ module glb_input
 
   assign clear_start = (inval_state == CLEAR_START);
 
-  // Make a hole once no accepted group waits in front of stage A, so the hole never
-  // delays a group. The port reopens at once, so stage A misses exactly one group.
-  assign hole_due = (|hole_request) & (hole_gap == 3'd0);
-  assign hole_made = hole_due & ~i_valid_next & ~skid_valid_next;
-
+  // count the holes on their way to stage L and to the X register
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      hole_gap <= 3'd0;
-    end else if (hole_made) begin
-      hole_gap <= 3'(HOLE_GAP);
-    end else if (hole_gap != 3'd0) begin
-      hole_gap <= hole_gap - 3'd1;
+      holes_made <= '0;
+    end else begin
+      holes_made <= {holes_made[WALK_HOLE_CYCLES-2:0], hole_made};
     end
   end
 
+  always_comb begin
+    fill_holes = '0;
+    walk_holes = '0;
+    for (int i = 0; i < WALK_HOLE_CYCLES; i++) begin
+      if (i < FILL_HOLE_CYCLES) begin
+        fill_holes = fill_holes + 4'(holes_made[i]);
+      end
+      walk_holes = walk_holes + 4'(holes_made[i]);
+    end
+  end
+
+  // Make a hole while more installs or walk beats wait than holes are on their way, and
+  // only once no accepted group waits in front of stage A, so a hole never delays a
+  // group. The port stays closed while a further hole is due, so holes can follow each
+  // other in every cycle.
+  assign hole_due = (fill_hole_demand > fill_holes) | (walk_hole_demand > walk_holes);
+  assign hole_more = (fill_hole_demand > fill_holes + 4'd1) | (walk_hole_demand > walk_holes + 4'd1);
+  assign hole_made = hole_due & ~i_valid_next & ~skid_valid_next;
+
   // register the ready flag
-  assign ready_next = ~skid_valid_next & ~clear_busy & (inval_state_next == RUN) & (~hole_due | hole_made);
+  assign ready_next = ~skid_valid_next & ~clear_busy & (inval_state_next == RUN)
+                    & (~hole_due | (hole_made & ~hole_more));
 
   always_ff @(posedge clk) begin
     if (core_rst) begin

@@ -23,6 +23,7 @@ module glb_link
   input  logic [BANK_BITS-1:0]                                  head_bank,
   input  logic [ENTRY_BITS-1:0]                                 head_entry,
   output logic [RECORD_BITS-1:0]                                head_record,
+  output logic [RECORD_BITS:0]                                  chain_length,
 
   // link memory read port, driven by the walk
   input  logic                                                  walk_read_enable,
@@ -83,6 +84,7 @@ module glb_link
   logic [BANKS-1:0][ENTRIES-1:0][RECORD_BITS-1:0]   head;
   logic [BANKS-1:0][ENTRIES-1:0]                    head_valid;
   logic [BANKS-1:0][ENTRIES-1:0][PENDING_BITS-1:0]  pending;
+  logic [BANKS-1:0][ENTRIES-1:0][RECORD_BITS:0]     length;
 
   // one append queue per bank
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
@@ -264,11 +266,24 @@ module glb_link
       end
 
       assign pending_zero[b][e] = (pending[b][e] == '0);
+
+      // Count the records written to the chain, so that the walk knows its length before
+      // it starts.
+      always_ff @(posedge clk) begin
+        if (core_rst) begin
+          length[b][e] <= '0;
+        end else if (written) begin
+          length[b][e] <= length[b][e] + 1'b1;
+        end else if (release_valid[b] & (release_entry == ENTRY_BITS'(e))) begin
+          length[b][e] <= '0;
+        end
+      end
     end
   end
 
-  // head of the chain the walk starts next
+  // head and length of the chain the walk starts next
   assign head_record = head[head_bank][head_entry];
+  assign chain_length = length[head_bank][head_entry];
 
   // return an append slot per record leaving its queue
   always_ff @(posedge clk) begin

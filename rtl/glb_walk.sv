@@ -23,6 +23,7 @@ module glb_walk
   output logic [BANK_BITS-1:0]                          head_bank,
   output logic [ENTRY_BITS-1:0]                         head_entry,
   input  logic [RECORD_BITS-1:0]                        head_record,
+  input  logic [RECORD_BITS:0]                          chain_length,
 
   // link memory read port
   output logic                                          link_read_enable,
@@ -40,7 +41,7 @@ module glb_walk
   output logic [LANES-1:0]                              walk_mask,
   output logic [LINE_DATA_BITS-1:0]                     walk_data,
   output logic                                          walk_error,
-  output logic                                          hole_request,
+  output logic [3:0]                                    hole_demand,
 
   // walked records, record credit return
   output logic                                          record_walked,
@@ -102,7 +103,10 @@ module glb_walk
   // beat
   logic [LINE_DATA_BITS-1:0]            beat_data;
   logic                                 beat_clk;
-  logic                                 beat_wait;
+
+  // beats still to be sent
+  logic [RECORD_BITS:0]                 records_left;
+  logic [RECORD_BITS+1:0]               beats_due;
 
   // fields of the record read at the last edge
   assign record_link = link_read_data[LINK_LSB +: RECORD_BITS];
@@ -263,14 +267,30 @@ module glb_walk
     end
   end
 
-  // Ask the input stage for a hole after a beat has waited two cycles for stage Q.
+  // count the records of the walk in progress that have not reached the beat register
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      beat_wait <= 1'b0;
-      hole_request <= 1'b0;
+      records_left <= '0;
+    end else if (promote) begin
+      records_left <= chain_length;
+    end else if (accept) begin
+      records_left <= records_left - 1'b1;
+    end
+  end
+
+  // Tell the input stage how many beats are due, counting the whole of the next chain,
+  // so that it can open one hole for each of them ahead of time. The input stage needs
+  // no more than the holes it can have in flight, so the count saturates.
+  assign beats_due = (RECORD_BITS+2)'(records_left) + (RECORD_BITS+2)'(walk_valid)
+                   + (next_valid ? (RECORD_BITS+2)'(chain_length) : '0);
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      hole_demand <= '0;
+    end else if (beats_due > (RECORD_BITS+2)'(15)) begin
+      hole_demand <= 4'd15;
     end else begin
-      beat_wait <= walk_valid & ~walk_taken;
-      hole_request <= walk_valid & ~walk_taken & beat_wait;
+      hole_demand <= beats_due[3:0];
     end
   end
 
