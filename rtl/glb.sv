@@ -80,6 +80,7 @@ module glb
   logic [LANES*(LANES-1)/2-1:0]                 a_same_bank;
   logic                                         a_free;
   logic                                         path_idle;
+  logic                                         admit;
   logic [BANKS-1:0]                             issue_valid;
   logic [BANKS-1:0][LINE_BITS-1:0]              issue_line;
   logic [BANKS-1:0][LANES-1:0]                  issue_lanes;
@@ -202,6 +203,7 @@ module glb
     .pass_config  (pass_config),
     .a_free       (a_free),
     .path_idle    (path_idle),
+    .admit        (admit),
     .fill_hole_demand (fill_hole_demand),
     .walk_hole_demand (walk_hole_demand),
     .clear_start  (clear_start),
@@ -249,6 +251,7 @@ module glb
     .a_same_bank      (a_same_bank),
     .a_free           (a_free),
     .path_idle        (path_idle),
+    .admit            (admit),
     .issue_valid      (issue_valid),
     .issue_line       (issue_line),
     .issue_lanes      (issue_lanes),

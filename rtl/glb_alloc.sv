@@ -16,6 +16,7 @@ module glb_alloc
   input  logic [LANES*(LANES-1)/2-1:0]         a_same_bank,
   output logic                                 a_free,
   output logic                                 path_idle,
+  output logic                                 admit,
 
   // issue to the banks
   output logic [BANKS-1:0]                     issue_valid,
@@ -45,6 +46,9 @@ module glb_alloc
   localparam int APPEND_COUNT_BITS = $clog2(APPEND_DEPTH + 1);
   localparam int RECORD_COUNT_BITS = $clog2(RECORDS + 1);
   localparam int RESULT_COUNT_BITS = $clog2(RESULT_DEPTH + 1);
+
+  // lookups that a bank may issue before a newly accepted group reaches it
+  localparam int ADMIT_LOOKUPS = 3;
 
   // position of lane pair (low, high) in the pair vectors
   function automatic int pair_index(input int low, input int high);
@@ -83,6 +87,9 @@ module glb_alloc
   logic                                      walk_slot_ok_next;
   logic [BANKS-1:0]                          entry_full;
   logic [BANKS-1:0]                          append_full;
+  logic [BANKS-1:0]                          entry_admit;
+  logic [BANKS-1:0]                          append_admit;
+  logic                                      a_held;
 
   // lanes of each bank
   always_comb begin
@@ -172,6 +179,8 @@ module glb_alloc
     assign append_next[b] = append_base[b] - APPEND_COUNT_BITS'(issue_valid[b]);
     assign append_ok_next[b] = (append_next[b] != '0);
     assign append_full[b] = (append_count[b] == APPEND_COUNT_BITS'(APPEND_DEPTH));
+    assign entry_admit[b] = (entry_next[b] >= ENTRY_COUNT_BITS'(ADMIT_LOOKUPS));
+    assign append_admit[b] = (append_next[b] >= APPEND_COUNT_BITS'(ADMIT_LOOKUPS));
 
     always_ff @(posedge clk) begin
       if (core_rst) begin
@@ -222,6 +231,25 @@ module glb_alloc
       result_count <= result_next;
     end
   end
+
+  // A group accepted at the end of the next cycle reaches stage L behind at most the two
+  // groups now in stages I and A, and before any lookup now in flight is known to hit.
+  // Accept it only if the credits left after this cycle cover all three, so that an
+  // accepted group never waits for a credit. A walk beat may take a result slot in each
+  // of those cycles as well. While stage A holds a group that replays, the groups behind
+  // it are late anyway, so the input buffer is filled to keep the allocator busy.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      a_held <= 1'b0;
+    end else begin
+      a_held <= ~a_free;
+    end
+  end
+
+  assign admit = a_held
+               | ((&entry_admit) & (&append_admit)
+                  & (record_next >= RECORD_COUNT_BITS'(ADMIT_LOOKUPS * BANKS))
+                  & (result_next >= RESULT_COUNT_BITS'(ADMIT_LOOKUPS + 2)));
 
   // register the issue permissions
   assign bank_ok_next = entry_ok_next & append_ok_next & {BANKS{record_ok_next & result_ok_next}};

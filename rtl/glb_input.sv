@@ -22,6 +22,7 @@ module glb_input
   // allocator state
   input  logic                    a_free,
   input  logic                    path_idle,
+  input  logic                    admit,
 
   // installs and walk beats that wait for a hole
   input  logic [3:0]              fill_hole_demand,
@@ -186,7 +187,7 @@ module glb_input
   assign hole_made = hole_due & ~i_valid_next & ~skid_valid_next;
 
   // register the ready flag
-  assign ready_next = ~skid_valid_next & ~clear_busy & (inval_state_next == RUN)
+  assign ready_next = ~skid_valid_next & ~clear_busy & (inval_state_next == RUN) & admit
                     & (~hole_due | (hole_made & ~hole_more));
 
   always_ff @(posedge clk) begin
