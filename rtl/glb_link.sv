@@ -85,6 +85,7 @@ module glb_link
   logic [BANKS-1:0][ENTRIES-1:0]                    head_valid;
   logic [BANKS-1:0][ENTRIES-1:0][PENDING_BITS-1:0]  pending;
   logic [BANKS-1:0][ENTRIES-1:0][RECORD_BITS:0]     length;
+  logic [RECORD_BITS:0]                             written_length;
 
   // one append queue per bank
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
@@ -236,6 +237,9 @@ module glb_link
     end
   end
 
+  // one record is written a cycle, so one adder serves every chain length
+  assign written_length = length[write_bank][write_append.entry] + 1'b1;
+
   // chain heads and pending appends of every entry
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -273,7 +277,7 @@ module glb_link
         if (core_rst) begin
           length[b][e] <= '0;
         end else if (written) begin
-          length[b][e] <= length[b][e] + 1'b1;
+          length[b][e] <= written_length;
         end else if (release_valid[b] & (release_entry == ENTRY_BITS'(e))) begin
           length[b][e] <= '0;
         end
