@@ -1,0 +1,22 @@
+# Sign-off of A0 from a clean checkout
+
+SIGNOFF_JOBS ?= 8
+FINAL_NETLIST := $(BUILD)/$(TOP)/final/$(TOP).v
+
+.PHONY: signoff signoff-command signoff-own
+
+signoff: ## rebuild A0 to GDS, then run the sign-off command and the project's own checks
+	$(MAKE) gds layout-pictures
+	@status=0; \
+	$(MAKE) signoff-command || status=1; \
+	$(MAKE) signoff-own || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a check failed; see above"; fi; \
+	exit $$status
+
+signoff-command: ## the sign-off command on the built A0 layout
+	signoff run signoff/glb.toml -j $(SIGNOFF_JOBS)
+
+# The scan and reset checks read the routed netlist; the floorplan check reads the placement.
+signoff-own: ## the project's own checks on the built A0 layout
+	$(MAKE) scan-check reset-check SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) check-floorplan
