@@ -73,10 +73,20 @@ of the replay mask) contains no comparator. The allocator loop and the chain wal
 read address, are the tightest single-cycle loops of the design.
 
 Fills and walk beats do not take a slot from an accepted group. A fill uses a cycle in which the allocator issues nothing to
-its bank, and a walk beat uses a cycle in which stage X holds no beat. If either waits two cycles, the input stage holds
-``idx_ready`` low for one cycle. The bubble that this leaves travels down the pipeline and gives the fill its bank slot in
-stages L to D, or the walk beat its place in stage Q. Hits therefore do not queue behind walk beats, and the wait of a walk
-beat is bounded by the input stage.
+its bank, and a walk beat uses a cycle in which stage X holds no beat. The input stage makes such cycles by leaving holes
+in the stream of groups. A hole is a cycle in which the I register stays empty, so that two cycles later the allocator
+issues nothing and seven cycles later the X register holds no beat. The fill buffers report how many installs wait for a
+slot, and the walk how many beats are due, counting the whole of the chain that it will start next. While either count
+exceeds the holes already on their way, the input stage holds ``idx_ready`` low and makes a hole as soon as its buffer is
+empty, in consecutive cycles if several are needed. A cycle in which you offer no group serves as a hole as well. Hits
+therefore do not queue behind walk beats, and a hole never delays a group that has been accepted.
+
+The index port is also closed before a credit can run out. ``idx_ready`` falls unless the credits left would cover the
+next group and the two groups ahead of it in stages I and A, so an accepted group does not wait at the allocator for a
+credit. The check is waived while stage A holds a group that is being replayed, that is, a group with lanes that could not
+be issued in an earlier cycle because of a bank conflict or a missing credit. The groups behind it are late anyway, and a
+full input buffer keeps the allocator busy. A group accepted during the waiver can wait at the allocator for a credit. The
+thresholds are given in *Quartzite-GLB Microarchitecture*, section Credits.
 
 Miss handling
 =============
