@@ -109,32 +109,37 @@ last record.
 Entry round trip
 ----------------
 
-One fill per fabric cycle must be sustained. Each entry is busy from the credit at stage L to its release.
+One fill per fabric cycle must be sustained. Each entry is busy from the credit at stage L to its release. The steps below
+are those of the RTL for a miss to an idle bank with a chain of one record.
 
 ================================================ ================ ==========
 Step                                             Cycles           Time (ns)
 ================================================ ================ ==========
 credit at L to the push into the AR FIFO         4 core           4.0
-AR pointer synchronizer                          2 fabric         2.7
+AR FIFO crossing and the AR output register      about 4 fabric   5.3
 memory latency of the workload                   12 fabric        16.0
-R pointer synchronizer                           2 core           2.0
-fill slot, install, walk of one record, release  about 3 core     3.0
-total                                                             27.7
+R FIFO crossing to the pop                       2 to 3 core      2.5
+install, walk of one record and release          8 core           8.0
+total                                                             35.8
 ================================================ ================ ==========
 
-An entry is thus held for about 28 core cycles. One fill per fabric cycle is 0.75 fills per core cycle, which keeps about
-21 entries busy across the four banks, or 5.25 per bank with an even spread. With 8 entries per bank they are 66% busy.
-With 6 they would be 88% busy and any uneven spread would stall the allocator, so ``INFLIGHT_PER_BANK`` has a floor of 8.
-It is chosen by size only at or above that floor (see Size). Each further record on a chain adds one walk cycle to its
-entry.
+An entry is thus held for about 36 core cycles. One fill per fabric cycle is 0.75 fills per core cycle, which keeps about
+27 entries busy across the four banks, or 6.75 per bank with an even spread. With 8 entries per bank they are 84% busy,
+and with 7 they would be 96% busy, so ``INFLIGHT_PER_BANK`` has a floor of 8. It is chosen by size only at or above that
+floor (see Size). Each further record on a chain, and each cycle that an install waits for its hole, adds one cycle to
+its entry. The margin at 8 is small, so misses that crowd into one bank lower the fill rate. The miss phase of the
+workload, whose lines are consecutive and therefore spread evenly over the banks, sustains one fill per fabric cycle (see
+Verification).
 
 Fill buffering
 --------------
 
-A line stays in a fill buffer from the pop of its R beat until its last record is walked. That is one cycle for the pop,
-up to two for the slot, two for stages T and C, one to start the walk and one per record, or five to seven core cycles
-for a chain of one record. At 0.75 fills per core cycle about six lines are held at once. ``FILL_BUFFERS`` is 8, which covers a slot that
-waits for a bubble and chains of a few records. The buffers take about 2,100 flops and are counted in Size.
+A line stays in a fill buffer from the pop of its R beat until its last record is walked. With an idle bank that is one
+cycle to the grant of its slot, two for stages T and C, three to start the walk, one to read the first record and one to
+free the buffer, or eight core cycles for a chain of one record, and one more for each further record. When the bank
+takes a lookup in every cycle, the install waits about four cycles longer for its hole. At 0.75 fills per core cycle about
+six lines are held at once. ``FILL_BUFFERS`` is 8, which covers chains of a few records and installs that wait for a hole.
+The buffers take about 2,100 flops and are counted in Size.
 
 Clock crossings
 ---------------
