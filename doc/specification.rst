@@ -228,7 +228,10 @@ The size is counted as logic cells, which are the cells of the synthesized netli
 buffers and ties. A0 is estimated at about 48,000 logic cells and B0 at about 52,000, both before the fill buffers, which
 add about 2,100 flops. Both have 13 macros. The size limit is set at twice the estimate, so that synthesis settings alone
 cannot fail it, and the estimate itself is tracked by the project's count of logic cells. ``INFLIGHT_PER_BANK`` is set
-after the first synthesis, between the floor of 8 and 12, to the value whose count is nearest 48,000.
+after the first synthesis, between the floor of 8 and 12, to the value whose count is nearest 48,000. That value is 8
+(run record *Sizing of the in-flight entries*). At commit 55d65a0 synthesis counts 48,667 logic cells for A0, 16,293 of
+them registers, against 47,859 in the sizing run. The rise comes with the hole counts, the chain lengths and the admission
+check.
 
 =========================================== ========== ============
 Item                                        Count      Area (um2)
@@ -329,7 +332,8 @@ entry allocation in stage C, so both paths keep margin in A0.
 
 A probe takes a credit from its bank's entry counter when it claims the tag-read slot, and it is dropped when none is free.
 A0 builds that counter with a second decrement input tied off, so the B0 change adds nothing to the allocator path. The
-prefetch enable is stored in A0 but has no effect there.
+prefetch enable is stored in A0 but has no effect there. An entry allocated by a probe has an empty chain, so B0 must
+release it without a walk once it is filled and no append to it is pending.
 
 The frozen A0 RTL and scripts stay as they are. B0's RTL and test changes are patches in ``eco/`` that the build applies
 to a copy. B0 is placed and routed in the A0 floorplan database (outline, pins, macro placement and grid) with a separate
@@ -338,16 +342,28 @@ sign-off configuration, a frozen table on pins, pin order and outline, and a uti
 Protocol models
 ===============
 
-The service order within a chain, the end of a walk and the release of an entry are checked with two small Murphi models
-before the RTL of the miss path is written. One models the messages between lookups, entries, fills and the walk. The
-other models the bank pipeline cycle by cycle with its tables. Both check that each waiting lane is served once with its
-line's data, that no entry or record leaks, and that nothing deadlocks, at the smallest size at which requests collide.
-You run them with ``make model``.
+The service order within a chain, the end of a walk and the release of an entry were checked with two small Murphi models
+before the RTL of the miss path was written. One models the messages between lookups, entries, fills and the walk. The
+other models the bank pipeline cycle by cycle with its tables. Both describe one bank with three lines in one set, two
+ways, two in-flight entries, three link records and two fill buffers, the smallest size at which requests collide. They
+check that each waiting lane is served once with its line's data, that no entry or record leaks, and that nothing
+deadlocks. You run them with ``make model``.
 
-.. note::
+Both models pass, the message model over 514,034 states and the pipeline model over 280,861. Each variant that removes one
+rule of the design fails, and the counterexamples of these variants are cases of the testbench. The models fixed these
+rules, which the RTL follows:
 
-   The models have not been run yet. Their results, the decisions they forced and what each one leaves out are recorded in
-   *Quartzite-GLB Protocol Models*, and the outcome will be summarized here once they have run.
+* An entry is marked filled at its install edge, also for an error response, and the stage C search skips filled entries.
+  A later miss on the line allocates a new entry and reads the line again.
+* A walk starts once its entry is filled and no append to its chain is pending. Records are served newest first. At the
+  edge after the record with ``last`` set enters the walk beat register, the entry, its fill buffer and its entry credit
+  are released together.
+* The tag write bypass forwards the whole word that stage C wrote, both ways and the LRU bit.
+* A fabric reset returns every requested entry to waiting for its request. Entries whose beat was popped carry on.
+
+The models leave out the other banks, lane masks, the allocator, the result path, configuration, invalidate, core reset
+and the asynchronous FIFOs. The holes of the input stage and the admission check therefore lie outside them. The
+counterexamples, the decisions and everything that the models leave out are given in *Quartzite-GLB Protocol Models*.
 
 Verification
 ============
@@ -370,3 +386,16 @@ axi_error        error responses
 random           random groups and configuration
 walk_stream      walk beats under a full stream of hits
 ================ ==================================================================================================
+
+At commit 55d65a0 the design and bench checks of sign-off (``signoff run --only design,bench``) pass, with all 12 runs
+passing (``random`` runs with two seeds). The workload run gives these figures.
+
+============================ ======== ========
+Figure                       Bound    Measured
+============================ ======== ========
+``hit_groups_per_cycle``     >= 1.0   1.000
+``fills_per_fabric_cycle``   >= 1.0   1.000
+``max_hit_latency_cycles``   <= 10    9
+============================ ======== ========
+
+Coverage, mutants and the gate-level runs were not part of that check.
