@@ -189,10 +189,10 @@ shift ``test_mode`` 1, ``scan_en`` 1   ``core_clk`` and ``fabric_clk`` 10 ns (sc
 ===== ================================ ==================================================================
 
 The design has full scan with 16 chains. No chain mixes the two clock domains, so no lockup latches are needed. The
-chains are split between the domains in proportion to their flops and balanced within each. The estimate in Size has about
-2,500 flops on ``fabric_clk`` (mostly the R FIFO storage) out of about 12,100, which gives 3 chains to ``fabric_clk`` and 13
-to ``core_clk``, with about 800 flops per chain. The split is recounted on the synthesized netlist. The RTL drives
-``scan_out`` to zero and the chains are stitched in the layout.
+chains are split between the domains in proportion to their flops and balanced within each. The placed A0 netlist has
+13,866 scan flops on ``core_clk`` and 2,178 on ``fabric_clk``, which gives 14 chains of 990 or 991 flops to ``core_clk``
+and chains 14 and 15, of 1,089 flops, to ``fabric_clk`` (run record *Scan shift and reset checks of the A0 netlists*).
+The RTL drives ``scan_out`` to zero and the chains are stitched in the layout.
 
 Clock gates use the kit's ICG cell behind a wrapper, with the enable ORed with the domain's reset and the SE pin on
 ``scan_en``. They gate the stage registers of the banks, the FIFO entries, the result-queue entries, the in-flight entries
