@@ -158,11 +158,14 @@ Latency and throughput
 A lane that hits is transferred at edge 9, where edge 0 is the edge that accepted its group, when:
 
 * no two different lines of the group fall in one bank,
-* neither the group nor any earlier group or packet waits at the allocator (for a replay, an invalidate or a credit),
+* at no edge from edge -2 on does an earlier group or packet wait at the allocator (for a replay, a credit or an
+  invalidate),
 * no earlier beat waits in the result queue, and ``res_ready`` is high at edge 9.
 
-The requirement is at most 10 cycles. Fills and walk beats do not delay an accepted group. A miss has no bound. With the
-memory answering in 12 fabric cycles and no contention it returns after about 35 core cycles.
+The second condition reaches back to edge -2 because ``idx_ready`` for edge 0 is decided in the cycle before edge -1,
+and the block checks its credits for the group only while no earlier group waits at the allocator. The requirement is at
+most 10 cycles. Fills and walk beats do not delay an accepted group. A miss has no bound. With the memory answering in 12
+fabric cycles and no contention it returns after about 40 core cycles.
 
 The workload run of the testbench measures these figures.
 
@@ -216,24 +219,25 @@ Requests that meet
      - Once an entry has installed its line, a miss on that line (evicted again, or never installed after an error)
        allocates a new entry and issues a new read of the same address. It does not join the earlier chain.
      - merge
-   * - In-flight entries or append-queue slots of a bank used up
-     - Lanes for that bank wait at the allocator while lanes for other banks are issued. The group holds the allocator,
-       and ``idx_ready`` falls once the input buffer is full. No lane is lost.
-     - exhaust
-   * - Link records used up
-     - No bank is issued to while fewer than 4 of the 64 records are free, with the same outcome.
+   * - In-flight entries, append-queue slots or link records running short
+     - ``idx_ready`` falls before they run out, so that the groups already accepted are issued without waiting. A group
+       accepted while an earlier group waited at the allocator can still find them used up. Its lanes for that bank then
+       wait at the allocator while its lanes for other banks are issued, and ``idx_ready`` falls once the input buffer is
+       full. No lane is lost.
      - exhaust
    * - A returning line and lookups for its bank
-     - The line takes a cycle in which nothing is issued to its bank. After waiting two cycles it makes ``idx_ready`` low
-       for one cycle. Accepted groups are not delayed.
+     - The line takes a cycle in which nothing is issued to its bank. While lines wait for such a cycle, ``idx_ready``
+       is held low for about one cycle per waiting line, in consecutive cycles if needed. A cycle in which you offer no
+       group serves as well. Accepted groups are not delayed.
      - workload
    * - A walk beat and hit beats for the result port
-     - Hit beats go first. The walk beat takes a cycle without a hit beat, and after waiting two cycles it makes
-       ``idx_ready`` low for one cycle.
+     - Hit beats go first. The walk beat takes a cycle without a hit beat. ``idx_ready`` is held low in the same way for
+       each beat still to come from the chain under walk and from the chain that will be walked next. One such cycle
+       serves one line and one walk beat.
      - walk_stream
    * - Result backpressure
-     - Beats wait in a 16-entry result queue. When no slot is free, no lookup is issued and the walk stops, so
-       ``idx_ready`` falls. No beat is lost.
+     - Beats wait in a 16-entry result queue. ``idx_ready`` falls before its slots run out. When no slot is free, no
+       lookup is issued and the walk stops. No beat is lost.
      - backpressure
    * - A configuration packet and lookups
      - It applies to all groups accepted after it. A change of base or seed keeps the cached lines, because they are held
