@@ -20,16 +20,16 @@ Module                  Stage   Work
 ``glb``                         top level, ports, instances and wiring only
 ``glb_pkg``                     parameters
 ``glb_resets``                  four reset synchronizers: each reset in its own domain and in the other one
-``glb_input``           I       two-entry skid buffer, ``idx_ready`` from a flop, bubbles, invalidate hold
+``glb_input``           I       two-entry skid buffer, ``idx_ready`` from a flop, holes, invalidate hold
 ``glb_config``          A       base, seed and prefetch enable, applied in order
 ``glb_addr``            A       element addresses, line, word and bank of each lane, line-equality matrix
-``glb_alloc``           L       lowest-lane pick per bank, merge, replay mask, credit counters
+``glb_alloc``           L       lowest-lane pick per bank, merge, replay mask, credit counters, admission
 ``glb_bank``            T, C, D one bank: stage T register, tag macro, compare, LRU, bypass, entry search, data
 ``glb_inflight``        C       in-flight entries of one bank
 ``glb_tag_clear``               64-cycle clear of all four tag macros
-``glb_link``                    record free list, append queues and arbiter, link macro writes, chain heads
-``glb_walk``                    chain walk and its beat register
-``glb_fill``                    fill buffers, R pops, install queue, install data register
+``glb_link``                    free list, append queues and arbiter, link macro writes, chain heads and lengths
+``glb_walk``                    chain walk, its beat register and the count of beats due
+``glb_fill``                    fill buffers, R pops, install grant, install data register
 ``glb_miss_request``            choice of the next read among all entries, push into the AR FIFO
 ``glb_xbar``            X       word select in each bank and the crossbar from four banks to eight lanes
 ``glb_result``          Q, O    result queue, arbitration of hit and walk beats, output register
@@ -90,24 +90,42 @@ Signal             Width  Meaning
 ``issue_tag``      6      group tag, shared
 ================== ====== =========================================================
 
-Free slots and bubbles
-----------------------
+Free slots and holes
+--------------------
 
 ``slot_free[b]`` tells ``glb_fill`` that the allocator will not issue to bank b in this cycle. It is high when stage A
 holds no lookup group, when the remaining lanes have none in bank b, or when bank b lacks a credit, and it depends on
 flops only. A fill that waits to install a line of bank b is granted the bank's stage T register (``fill_grant[b]``) in a
-cycle in which ``slot_free[b]`` is high. One fill is granted per cycle, because the install data register is shared.
+cycle in which ``slot_free[b]`` is high. One fill is granted per cycle, the oldest waiting one whose bank has a free slot,
+because the install data register is shared.
 
-``glb_fill`` and ``glb_walk`` each raise ``hole_request`` from a flop after waiting two cycles for a slot. ``glb_input``
-then holds ``idx_ready`` low and, once its skid buffer is empty, passes nothing to stage A for one cycle. That bubble
-reaches the waiting fill or walk beat a few cycles later. ``hole_request`` falls when the slot is used. Accepted groups are
-not delayed by a bubble.
+To make such cycles when lookups arrive in every cycle, ``glb_input`` leaves holes, cycles in which the I register stays
+empty. It is told from flops how many installs and walk beats wait.
+
+==================== ===== ============= ============= ====================================================
+Signal               Width From          To            Meaning
+==================== ===== ============= ============= ====================================================
+``fill_hole_demand`` 4     ``glb_fill``  ``glb_input`` fill buffers whose install waits for a slot
+``walk_hole_demand`` 4     ``glb_walk``  ``glb_input`` records of the walk in progress not yet in the beat
+                                                       register, the beat register if full, and every record
+                                                       of the next chain, saturated at 15
+``chain_length``     7     ``glb_link``  ``glb_walk``  records written to the chain that the walk starts next
+==================== ===== ============= ============= ====================================================
+
+``glb_input`` keeps the holes that it made in the last eight cycles. A hole made in cycle m leaves stage L empty in
+cycle m+2 and the X register empty in cycle m+7, and the install or walk beat that takes it has left the registered
+demand by cycle m+4 or m+9. A hole therefore counts against ``fill_hole_demand`` for 3 cycles and against
+``walk_hole_demand`` for 8, and one hole can serve both an install and a walk beat. A hole is due while either demand
+exceeds its count. It is made in a cycle after which neither the I register nor the skid register holds a group, so it
+never delays an accepted group. A cycle in which the port accepts nothing therefore counts as a hole whenever one is
+due. ``idx_ready`` is low in the cycle after one in which a hole is due, unless that cycle made the hole and no further
+one is due, so holes follow each other in consecutive cycles when more are needed.
 
 Credits
 =======
 
-When it issues a lookup, the allocator reserves one in-flight entry, one append-queue slot and one link record of its
-bank. It also reserves one result-queue slot for each cycle in which it issues any lookup. The counters live in
+When it issues a lookup, the allocator reserves one in-flight entry and one append-queue slot of its bank, and one link
+record. It also reserves one result-queue slot for each cycle in which it issues any lookup. The counters live in
 ``glb_alloc``, and the returns arrive as counts per cycle.
 
 ============ ===================================== =================================================================
@@ -121,8 +139,21 @@ result       free result-queue slots               ``glb_xbar`` for a cycle that
 ============ ===================================== =================================================================
 
 The allocator issues to bank b only when entry[b] and append[b] are non-zero, record is at least 4 and result is at least
-1, all read from flops. The walk reserves its own result-queue slot. The entry counter has a second decrement input, tied
-off in A0, for the B0 probe.
+1, all read from flops. The walk reserves its own result-queue slot, and only while at least 2 are left, so that it never
+takes the allocator's last one. The entry counter has a second decrement input, tied off in A0, for the B0 probe.
+
+The allocator also admits groups at the index port. ``admit`` goes to ``glb_input``, which raises ``idx_ready`` at the
+next edge only if ``admit`` is high. It is high when the counts left after the cycle's issues and returns are at least:
+
+* 3 entry credits and 3 append credits in every bank,
+* 12 link records,
+* 5 result-queue slots.
+
+That covers one lookup in every bank for the group that the port may accept next and for the two groups ahead of it in
+stages I and A, with room for two walk beats. Credits that lookups in flight will return are not counted. The check is
+waived (``admit`` high) in every cycle after one in which stage A kept lanes that it could not issue, whether for a bank
+conflict or for a missing credit. The groups behind such a group are late anyway, and filling the input buffer keeps the
+allocator busy. A group accepted then may wait at the allocator for a credit.
 
 Stage C
 =======
@@ -183,7 +214,12 @@ has always passed stage C by the install edge, so no record can be added after t
 The walk reads one record a cycle. The first read address is the head, and each next one is the link field of the record
 just read, fed back from the link macro's read data. The record with last set ends the walk. The entry is then released
 with its credit, its fill buffer is freed, and the walked records have gone back to the free list. Records are served
-newest first.
+newest first. The next walk is chosen round robin among the fill buffers whose entries are ready, and it starts in the
+cycle in which the last record of the previous walk enters the beat register, or at once when the walk is idle.
+
+``glb_link`` also counts the records written to each chain and clears the count at release. One adder serves every
+count, because one record is written a cycle. The walk reads the length of the next chain (``chain_length``), loads it
+when it starts that chain, and counts it down as records enter the beat register.
 
 A walk beat carries the record's tag and lane mask, and for each lane in the mask the word ``words[lane]`` of the fill
 buffer, with ``res_error`` equal to the fill's error. It enters Q only in a cycle in which the X register holds no beat.
@@ -191,12 +227,13 @@ buffer, with ``res_error`` equal to the fill's error. It enters Q only in a cycl
 Fill path
 =========
 
-``glb_fill`` pops an R beat from the R FIFO whenever a fill buffer is free. The beat's ID names the bank and the entry. The
-buffer holds the line from the pop until the entry's walk ends. The install request waits in an install queue, and one
-fill a cycle is granted a free slot of its bank. Its line is loaded into the install data register at the edge at which the
-fill enters stage C, and written into the victim way's data macro at stage D. The victim is an invalid way if there is one,
-and otherwise the way that the LRU bit names. The install writes valid and tag into the victim way and points the LRU bit
-at the other way. An error fill takes its slot and marks the entry FILLED, but writes no tag and no data.
+``glb_fill`` pops an R beat from the R FIFO whenever a fill buffer is free. The beat's ID names the bank and the entry.
+The buffer holds the line from the pop until the entry's walk ends. The install waits in its buffer, and in each cycle
+the oldest waiting install whose bank has a free slot is granted. Its line is loaded into the install data register at
+the edge at which the fill leaves stage C, and written into the victim way's data macro at the next edge, in stage D.
+The victim is an invalid way if there is one, and otherwise the way that the LRU bit names. The install writes valid and
+tag into the victim way and points the LRU bit at the other way. An error fill takes its slot and marks the entry
+FILLED, but writes no tag and no data.
 
 Invalidate and tag clear
 ========================
