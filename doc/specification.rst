@@ -72,14 +72,14 @@ equality matrix is therefore computed in stage A from the registered indices, an
 of the replay mask) contains no comparator. The allocator loop and the chain walk, whose link-macro read data feeds its
 read address, are the tightest single-cycle loops of the design.
 
-Fills and walk beats do not take a slot from an accepted group. A fill uses a cycle in which the allocator issues nothing to
-its bank, and a walk beat uses a cycle in which stage X holds no beat. The input stage makes such cycles by leaving holes
-in the stream of groups. A hole is a cycle in which the I register stays empty, so that two cycles later the allocator
-issues nothing and seven cycles later the X register holds no beat. The fill buffers report how many installs wait for a
-slot, and the walk how many beats are due, counting the whole of the chain that it will start next. While either count
-exceeds the holes already on their way, the input stage holds ``idx_ready`` low and makes a hole as soon as its buffer is
-empty, in consecutive cycles if several are needed. A cycle in which you offer no group serves as a hole as well. Hits
-therefore do not queue behind walk beats, and a hole never delays a group that has been accepted.
+Fills and walk beats do not take a slot from an accepted group. A fill uses a cycle in which the allocator issues
+nothing to its bank, and a walk beat uses a cycle in which stage X holds no beat. The input stage makes such cycles by
+leaving holes in the stream of groups. A hole is a cycle in which the I register stays empty, so that one cycle later
+the allocator issues nothing and six cycles later the X register holds no beat. The fill buffers report how many
+installs wait for a slot, and the walk how many beats are due, counting the whole of the chain that it will start next.
+While either count exceeds the holes already on their way, the input stage holds ``idx_ready`` low and makes a hole as
+soon as its buffer is empty, in consecutive cycles if several are needed. A cycle in which you offer no group serves as
+a hole as well. Hits therefore do not queue behind walk beats, and a hole never delays a group that has been accepted.
 
 The index port is also closed before a credit can run out. ``idx_ready`` falls unless the credits left would cover the
 next group and the two groups ahead of it in stages I and A, so an accepted group does not wait at the allocator for a
