@@ -28,8 +28,8 @@ while its run has not been made.
      - With a hit accepted every cycle, a fill that needs its bank slot or a walk beat that needs the result port pushes
        every later hit to edge 10, then 11, although no group has a bank conflict. A stream of hits alone does not show it.
      - high
-     - The input stage makes one hole, a cycle in which no group enters, for each install that waits for a slot and
-       each walk beat that is due, in consecutive cycles if needed. Accepted groups are not delayed, and hits do not
+     - The input stage makes holes, cycles in which no group enters, until every install that waits for a slot and
+       every walk beat that is due has one, in consecutive cycles if needed. One hole serves an install and a walk beat. Accepted groups are not delayed, and hits do not
        queue behind walk beats. ``idx_ready`` also falls before a credit can run out, so an accepted group does not wait
        at the allocator unless an earlier group was being replayed.
      - ``+test=workload`` (``max_hit_latency_cycles`` over the mixed phase), ``+test=walk_stream``
