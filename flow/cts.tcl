@@ -1,0 +1,164 @@
+# Clock trees
+
+source [file join [file dirname [info script]] corners.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# stage settings
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set port_buffer BUFx4f_ASAP7_75t_SL
+set setup_margin 5
+
+# A hold margin just under zero mends the ends that miss and pads none of those that meet, which
+# otherwise took 4,000 more buffers, mostly on scan paths; the routed repair keeps the real margin.
+set hold_margin -1
+
+# Put a buffer on every port that switches, so that no port meets logic directly. Placement
+# left these out, and they go in ahead of the tree so that its repairs see them.
+buffer_ports -buffer_cell $port_buffer
+detailed_placement
+
+# The platform prices clock wires at 51 ohm/um, where M5, on which trunks run, has 19.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Take the memories' clock pins off their nets, so that the tree builder puts them on no tree of
+# their own; they are hung on the register tree once it stands.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend macro_clock_pins $iterm [$net getName]
+    $iterm disconnect
+  }
+}
+puts "cts: [expr {[llength $macro_clock_pins] / 2}] memory clock pins taken off the tree"
+
+# build both trees from the ports
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_buffer $clock_buffers \
+  {*}$::env(CTS_ARGS)
+
+# Gather the leaf buffers of each clock that reach flops through buffers alone.
+proc clock_source_net {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [$net getName]
+}
+set leaf_buffers {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set flop_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+        [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr flop_loads
+    }
+  }
+  set root [clock_source_net $net]
+  if {$flop_loads > 0 && $root ne ""} {
+    dict lappend leaf_buffers $root [$driver getInst]
+  }
+}
+
+# The memory clock pins sit at the far ends of the channels, where no register lies, so a leaf
+# net would reach them with a long, slow wire that delays its flops too. Give each memory a pair
+# of buffers in place of the last two levels of the tree instead: the first stands beside the
+# parent of the nearest leaf buffer, on that parent's input net, and drives the long wire to the
+# second, which stands beside the memory's clock pins.
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_pins {}
+foreach {iterm root} $macro_clock_pins {
+  dict lappend macro_pins [list [$iterm getInst] $root] $iterm
+}
+set macro_buffers {}
+dict for {key iterms} $macro_pins {
+  lassign $key inst root
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  set best ""
+  foreach buffer [dict get $leaf_buffers $root] {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  set parent [[[[$best findITerm A] getNet] getFirstOutput] getInst]
+  set tap_net [[$parent findITerm A] getNet]
+
+  set name [$inst getName]
+  set first [odb::dbInst_create $block $macro_buffer_master "${name}_clock_tap"]
+  set second [odb::dbInst_create $block $macro_buffer_master "${name}_clock_buffer"]
+  set wire_net [odb::dbNet_create $block "${name}_clock_wire"]
+  set pin_net [odb::dbNet_create $block "${name}_clock"]
+  [$first findITerm A] connect $tap_net
+  [$first findITerm Y] connect $wire_net
+  [$second findITerm A] connect $wire_net
+  [$second findITerm Y] connect $pin_net
+  foreach iterm $iterms {
+    $iterm connect $pin_net
+  }
+  lassign [$parent getLocation] x y
+  $first setLocation $x $y
+  $first setPlacementStatus PLACED
+
+  # stand the second buffer just outside the pin edge, on the channel side
+  set box [$inst getBBox]
+  set outside [expr {round($macro_halo * $dbu) + [$macro_buffer_master getWidth]}]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - $outside}]
+  } else {
+    set x [expr {[$box xMax] + round($macro_halo * $dbu)}]
+  }
+  $second setLocation $x [expr {min(max($pin_y, [$box yMin]), [$box yMax] - [$macro_buffer_master getHeight])}]
+  $second setPlacementStatus PLACED
+  lappend macro_buffers [$first getName] [$second getName]
+  puts [format "cts: %s on %s beside %s, %.1f um from its pins" $name [$tap_net getName] \
+    [$parent getName] [expr {$best_distance / double($dbu)}]]
+}
+detailed_placement
+set_dont_touch [get_cells $macro_buffers]
+
+# read the constraints again, so that the port budgets follow the tree
+set ::env(CLOCK_TREE_BUILT) 1
+estimate_parasitics -placement
+read_constraints
+report_stage_timing tree
+
+# repair at both corners in both modes, then legalize
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_stage_timing cts
+report_design_area
+source $flow_dir/clock_report.tcl
+
+write_db $stage_dir/5_cts.odb
+write_def $stage_dir/5_cts.def
