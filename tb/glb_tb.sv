@@ -8,6 +8,8 @@ module glb_tb;
 
   // limits of the interface
   localparam int HIT_LATENCY_LIMIT = 10;
+  localparam real HIT_GROUPS_PER_CYCLE = 1.0;
+  localparam real FILLS_PER_FABRIC_CYCLE = 1.0;
   localparam int CLEAR_CYCLES = 64;
   localparam int READY_AFTER_RESET = 70;
   localparam int MAX_ENTRIES_PER_BANK = 12;
@@ -697,7 +699,7 @@ module glb_tb;
     group_index[tag] = current.index;
     group_returned[tag] = '0;
     group_must_hit[tag] = plan_holds ? current.must_hit : 8'h00;
-    group_measure[tag] = plan_holds && current.measure;
+    group_measure[tag] = plan_holds && current.measure && res_ready_percent >= 100 && res_stall_left == 0;
     group_phase[tag] = current.phase;
     group_epoch[tag] = epoch;
     group_layout[tag] = layout_changes;
@@ -1227,7 +1229,12 @@ module glb_tb;
 
     $display("FIGURE hit_groups_per_cycle %0.3f", hit_rate);
     $display("FIGURE fills_per_fabric_cycle %0.3f", fill_rate);
-    $display("FIGURE max_hit_latency_cycles %0d", max_hit_latency);
+    if (hit_rate < HIT_GROUPS_PER_CYCLE) begin
+      fail($sformatf("hit_groups_per_cycle %0.3f is below its bound of %0.1f", hit_rate, HIT_GROUPS_PER_CYCLE));
+    end
+    if (fill_rate < FILLS_PER_FABRIC_CYCLE) begin
+      fail($sformatf("fills_per_fabric_cycle %0.3f is below its bound of %0.1f", fill_rate, FILLS_PER_FABRIC_CYCLE));
+    end
     if (measured_lanes == 0) begin
       fail("no hit lane was measured");
     end
@@ -1837,8 +1844,13 @@ module glb_tb;
     if (show_in_flight) begin
       report_in_flight();
     end
+    // Every run that measures hits gives the latency figure.
+    if (measured_lanes != 0) begin
+      $display("FIGURE max_hit_latency_cycles %0d", max_hit_latency);
+    end
     if (late_hits != 0) begin
-      fail($sformatf("%0d hit lanes of conflict-free groups took more than %0d cycles", late_hits, HIT_LATENCY_LIMIT));
+      fail($sformatf("max_hit_latency_cycles %0d is above its bound of %0d (%0d hit lanes of conflict-free groups late)",
+                     max_hit_latency, HIT_LATENCY_LIMIT, late_hits));
     end
     if (stim.reach_errors != 0) begin
       fail($sformatf("bench built %0d lanes on lines out of reach of the base", stim.reach_errors));
