@@ -41,3 +41,11 @@ figure rests on the typical-only memory views.
      - 11 GCells (one track each)
      - not routed
      - 10,448
+   * - `bench-a0-function <bench-a0-function.rst>`_
+     - testbench, coverage and mutants on RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 48,667 logic cells (synthesis)
