@@ -7,12 +7,14 @@ requirements and the plan. They worked concrete cases through it and reported ea
 fault below has been fixed in the design that *Quartzite-GLB Specification*, *Quartzite-GLB Interface* and
 *Quartzite-GLB Microarchitecture* describe, and each one names the run or check that must show the fix.
 A later change to the architecture is reviewed the same way and adds rows here. The holes sized to the waiting installs
-and walk beats and the admission check at the index port, which replaced the first fix of DR1, are such a change and have
-not had that review yet.
+and walk beats and the admission check at the index port, which replaced the first fix of DR1, are such a change. Its
+review is in rows DR10 to DR12, and the two faults that it found are still open.
 
 The status of each row gives the result of the run or check that covers it. The testbench runs are those of the design
 and bench checks of sign-off at commit 55d65a0, and the protocol models are those of ``make model``. A row stays planned
-while its run has not been made.
+while its run has not been made, and a fault stays open while it has no fix. The figures of rows DR10 to DR12 come from
+directed simulations of the RTL at 55d65a0 with a small bench of the review, which drives the ports as the testbench
+does and checks every lane's data, but is not part of the repository.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +111,69 @@ while its run has not been made.
      - the floorplan check script in CI on the placed design, cell count in the run record of the first synthesis
      - pass: floorplan check on the placement of run record *First placements of the A0 netlist*, cell count in
        *Sizing of the in-flight entries*
+   * - DR10
+     - A group misses on four new lines, one in each bank, and is followed by hit groups that each have two lines in
+       every bank (eight consecutive resident lines). Stage A replays each of them for two cycles, so it takes the next
+       group from the I register in the cycle after its replay ends, and the one-cycle hole that the input stage leaves
+       there never reaches stage L. No install gets a slot, and the X register holds a hit beat in every cycle, so no
+       walk beat gets one either. Over 2,000 such groups the input stage made 668 holes, the four installs waited until
+       the stream ended, and the missing lanes returned 4,015 cycles after their group was accepted (12,015 cycles over
+       6,000 groups). With conflict-free hit groups in the same place they return in 56 cycles. The holes of commit
+       316aca3 show the same, so the fix of DR1 never covered this case. A requester that frees tags as groups complete
+       can keep such a stream going, so the group waits without bound.
+     - high
+     - Make the hole reach stage L when stage A replays. While a hole is due and stage A kept lanes in the previous
+       cycle, hold the I register for one more cycle after stage A frees, and count that cycle as the hole. The group
+       held back was accepted behind a replaying group, so the latency rule in *Quartzite-GLB Interface*, section Latency
+       and throughput, already allows its delay. The new terms come from flops, so the pass from stage I stays off the
+       allocator loop.
+     - a testbench case in ``+test=conflict``: a group missing on four new lines, then at least 2,000 hit groups with two
+       lines in every bank, whose missing lanes must return while the stream still runs, within the time that a
+       conflict-free stream gives
+     - open
+   * - DR11
+     - Groups that each miss on four new lines, one in each bank with two lanes on each line, are offered back to back,
+       and the memory answers in 12 fabric cycles. No group replays, so the admission check is never waived, and it
+       closes the port while any bank has fewer than 3 free entries. The entry credits held per bank then average 5.96,
+       and the R channel takes 877 beats in 1,200 fabric cycles (0.731 per cycle). The same stream reaches 1.000 at
+       commit 316aca3, before the check, and also with the entry term alone removed from the check, and it then holds
+       7.83 of the 8 entries of each bank on average, more than the 6.75 that the specification derives. The workload's
+       miss phase still reaches 1.000, because its groups miss on eight lines each and replay, which waives the check.
+       The floor of 8 entries per bank in *Quartzite-GLB Specification*, section Entry round
+       trip, does not count the 3 entries that the check keeps free.
+     - high
+     - Count the reserve in the floor and raise ``INFLIGHT_PER_BANK`` to 11. With 11 the stream reaches 1.000, and
+       with 10 it reaches 0.953. The run record *Sizing of the in-flight entries* puts the cost at about 850 logic cells
+       per entry, or about 2,500 for three. If the size must stay at 8, the specification and the interface must state
+       the lower fill rate for groups without a bank conflict instead.
+     - ``+test=workload`` with a second miss phase of groups on four new lines, one in each bank, held to the bound of
+       ``fills_per_fabric_cycle``
+     - open
+   * - DR12
+     - Review of the holes sized to the demand and the admission check (commits 88d551f, dd1cee7 and 55d65a0). The
+       diffs and the RTL of the input stage, allocator, fill buffers, walk and link unit were read, and the cases below
+       were worked through cycle by cycle and run as directed simulations. DR10 and DR11 are the only faults found.
+       The credits were never overdrawn. The allocator issues only against registered credits, and every counter stayed
+       inside its pool in every cycle of every run. Nothing deadlocked. When ``admit`` closes the port the I register
+       empties and holes are still made, and a bank without a credit offers its slot to installs. With ``res_ready`` low
+       for 300 to 370 cycles in every 450 to 520, 2,991 of 3,000 groups were accepted only through the waiver and waited
+       at most 424 cycles, and every lane returned once with its data. With 3 to 6 groups of slow misses (400 fabric
+       cycles) holding entries, a group with two lines in every bank followed by conflict-free hits gave hits at 10 and
+       11 cycles. Each came after an earlier group had waited at stage A from edge -2 on, which the interface excuses,
+       and without that group the worst hit took 9 cycles. An install and a walk beat of different lines share a hole
+       (1.4 holes per miss with a single-line miss every 8 groups). An isolated miss costs two holes, because its walk
+       beat is not ready when its install's hole reaches the X register, and that is no fault. A core reset, an
+       invalidate and a fabric reset, each with 3 installs and 1 walk beat waiting for holes, lost no lane apart from
+       those that the core reset discards, and the traffic after them was served, with ``idx_ready`` back 67 cycles
+       after the core reset. ``admit`` only reaches the D input of the flop that drives ``idx_ready``. On the routed
+       layout of c62ec0d (the same RTL), timed at SS with the extracted wires and 5% derate, that input has 66.8 ps of
+       slack, and the flop reaches the pin with 15.6 ps to spare within its 450 ps budget. These rest on the typical-only
+       memory views and are estimates. A B0 probe takes an entry credit only in a cycle in which its bank issues
+       nothing, so the three cycles after an admission still take at most the 3 credits that the check counted. That
+       was worked by hand, because the B0 RTL is not written.
+     - none
+     - None beyond DR10 and DR11.
+     - the directed simulations and the static timing of the routed layout above
+     - Reviewed at 55d65a0. Not examined: gate-level runs, the B0 RTL, random traffic beyond the testbench's own runs
+       (which the review did not rerun), sizes other than 8, 10 and 11 entries, and the port budget of ``idx_ready`` as
+       sign-off counts the clock tree's latency. The protocol models leave out the holes and the admission check.
