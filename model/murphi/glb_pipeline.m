@@ -21,7 +21,7 @@ type
   lookup_t: 0..LOOKUPS-1;
   buffer_t: 0..FILL_BUFFERS-1;
   beat_t: 0..2*ENTRIES;
-  walk_input_t: 0..ENTRIES;
+  start_t: 0..ENTRIES;
 
   entry_state_t: enum { ENTRY_FREE, WAIT_REQUEST, REQUESTED, POPPED, FILLED };
   lookup_state_t: enum { NOT_ISSUED, IN_PIPE, WAITING, SERVED };
@@ -112,6 +112,13 @@ type
     append_count: 0..APPEND_DEPTH;
     walk: walk_rec_t;
 
+    -- returns registered at a walk beat
+    walked_valid: boolean;
+    walked_record: record_t;
+    release_valid: boolean;
+    release_entry: entry_t;
+    release_buffer: buffer_t;
+
     -- credits held by the allocator
     entry_credits: 0..ENTRIES;
     append_credits: 0..APPEND_DEPTH;
@@ -152,8 +159,25 @@ begin
     & (forall b: buffer_t do bank.buffers[b].state = BUFFER_FREE end)
     & bank.t.kind = EMPTY & bank.c.kind = EMPTY & bank.d.kind = NOTHING
     & bank.append_count = 0 & !bank.walk.active
+    & !bank.walked_valid & !bank.release_valid
     & bank.entry_credits = ENTRIES & bank.append_credits = APPEND_DEPTH
     & bank.record_credits = RECORDS;
+end;
+
+-- every resource is free, or is returned at the next edge
+function drained(): boolean;
+begin
+  return (forall e: entry_t do bank.entries[e].state = ENTRY_FREE
+            | (bank.release_valid & bank.release_entry = e) end)
+    & (forall r: record_t do !bank.records[r].used
+         | (bank.walked_valid & bank.walked_record = r) end)
+    & (forall b: buffer_t do bank.buffers[b].state = BUFFER_FREE
+         | (bank.release_valid & bank.release_buffer = b) end)
+    & bank.t.kind = EMPTY & bank.c.kind = EMPTY & bank.d.kind = NOTHING
+    & bank.append_count = 0 & !bank.walk.active
+    & bank.entry_credits + (bank.release_valid ? 1 : 0) = ENTRIES
+    & bank.append_credits = APPEND_DEPTH
+    & bank.record_credits + (bank.walked_valid ? 1 : 0) = RECORDS;
 end;
 
 procedure push_append(entry: entry_t; lookup: lookup_t);
@@ -182,7 +206,7 @@ end;
 -- one clock edge of the bank with the inputs chosen by the rule
 
 procedure clock(slot: item_kind_t; var slot_line: line_t; beat: beat_t; grant: boolean;
-                walk_input: walk_input_t);
+                walk_step: boolean; walk_start: start_t);
 var
   old: bank_t;
   word: tag_word_t;
@@ -201,12 +225,35 @@ var
   written_valid: boolean;
   written_record: record_t;
   current: link_rec_t;
+  finished: boolean;
 begin
   old := bank;
   write_valid := false;
   undefine write_word;
   written_valid := false;
   undefine written_record;
+  finished := false;
+
+  -- returns of the beat at the last edge: its record, and after the last record the
+  -- entry, its fill buffer and the entry credit
+  bank.walked_valid := false;
+  undefine bank.walked_record;
+  if old.walked_valid then
+    undefine bank.records[old.walked_record];
+    bank.records[old.walked_record].used := false;
+    bank.record_credits := bank.record_credits + 1;
+  end;
+  bank.release_valid := false;
+  undefine bank.release_entry;
+  undefine bank.release_buffer;
+  if old.release_valid then
+    undefine bank.entries[old.release_entry];
+    bank.entries[old.release_entry].state := ENTRY_FREE;
+    bank.entries[old.release_entry].pending := 0;
+    bank.entry_credits := bank.entry_credits + 1;
+    undefine bank.buffers[old.release_buffer];
+    bank.buffers[old.release_buffer].state := BUFFER_FREE;
+  end;
 
   -- stage D: data macro read of the hit way, or fill write
   switch old.d.kind
@@ -225,7 +272,8 @@ begin
     if old.entries[entry].state = ENTRY_FREE then
       error "append to a free entry";
     end;
-    if old.walk.active & old.walk.entry = entry then
+    if (old.walk.active & old.walk.entry = entry)
+       | (old.release_valid & old.release_entry = entry) then
       error "append to a chain under walk";
     end;
     found := false;
@@ -450,7 +498,7 @@ begin
   end;
 
   -- walk: record read at the last edge gives a beat, its link is the next read address
-  if old.walk.active & walk_input != 0 then
+  if old.walk.active & walk_step then
     current := old.records[old.walk.address];
     if !current.used then
       error "walk read a free record";
@@ -467,27 +515,27 @@ begin
       error "walk without a fill buffer";
     end;
     serve(current.lookup, old.buffers[buffer].data, old.buffers[buffer].failed);
-    undefine bank.records[old.walk.address];
-    bank.records[old.walk.address].used := false;
-    bank.record_credits := bank.record_credits + 1;
+    bank.walked_valid := true;
+    bank.walked_record := old.walk.address;
     if current.last then
+      finished := true;
       undefine bank.walk;
       bank.walk.active := false;
-      undefine bank.entries[entry];
-      bank.entries[entry].state := ENTRY_FREE;
-      bank.entries[entry].pending := 0;
-      bank.entry_credits := bank.entry_credits + 1;
-      undefine bank.buffers[buffer];
-      bank.buffers[buffer].state := BUFFER_FREE;
+      bank.release_valid := true;
+      bank.release_entry := entry;
+      bank.release_buffer := buffer;
     else
       bank.walk.address := current.link;
     end;
   end;
 
-  -- walk start: filled entry whose chain has no record pending
-  if !old.walk.active & walk_input != 0 then
-    entry := walk_input - 1;
-    if old.entries[entry].state = FILLED & (old.entries[entry].pending = 0 | MUTANT = 4) then
+  -- walk start, back to back with the last record: a filled entry with no append
+  -- pending, other than the entry under walk or being released
+  if walk_start != 0 & (!old.walk.active | finished | MUTANT = 6) then
+    entry := walk_start - 1;
+    if old.entries[entry].state = FILLED & (old.entries[entry].pending = 0 | MUTANT = 4)
+       & !(old.walk.active & old.walk.entry = entry & MUTANT != 8)
+       & !(old.release_valid & old.release_entry = entry & MUTANT != 7) then
       if old.entries[entry].empty then
         error "walk of an empty chain";
       end;
@@ -528,6 +576,8 @@ begin
   end;
   bank.append_count := 0;
   bank.walk.active := false;
+  bank.walked_valid := false;
+  bank.release_valid := false;
   bank.entry_credits := ENTRIES;
   bank.append_credits := APPEND_DEPTH;
   bank.record_credits := RECORDS;
@@ -537,11 +587,26 @@ begin
   bank.next_lookup := 0;
 end;
 
+-- Skip walk inputs that give the same edge as another choice: a step while idle, and a
+-- start while a walk goes on and does not end at this edge.
+function walk_inputs_differ(walk_step: boolean; walk_start: start_t): boolean;
+begin
+  if !bank.walk.active then
+    return !walk_step;
+  end;
+  if walk_start = 0 | MUTANT = 6 then
+    return true;
+  end;
+  return walk_step & (!bank.records[bank.walk.address].used
+                      | bank.records[bank.walk.address].last);
+end;
+
 -- cycles, one per choice of inputs
 
-ruleset x: line_t; beat: beat_t; grant: boolean; walk_input: walk_input_t do
+ruleset x: line_t; beat: beat_t; grant: boolean; walk_step: boolean; walk_start: start_t do
   rule "cycle with lookup"
-    bank.next_lookup < LOOKUPS
+    walk_inputs_differ(walk_step, walk_start)
+    & bank.next_lookup < LOOKUPS
     & bank.entry_credits > 0 & bank.append_credits > 0 & bank.record_credits > 0
     & (beat = 0 | bank.entries[(beat - 1) % ENTRIES].state = REQUESTED)
     & (beat <= ENTRIES | ERROR_RESPONSES)
@@ -550,13 +615,14 @@ ruleset x: line_t; beat: beat_t; grant: boolean; walk_input: walk_input_t do
     line: line_t;
   begin
     line := x;
-    clock(LOOKUP, line, beat, grant, walk_input);
+    clock(LOOKUP, line, beat, grant, walk_step, walk_start);
   end;
 endruleset;
 
-ruleset beat: beat_t; grant: boolean; walk_input: walk_input_t do
+ruleset beat: beat_t; grant: boolean; walk_step: boolean; walk_start: start_t do
   rule "cycle with fill"
-    (exists b: buffer_t do bank.buffers[b].state = LOADED end)
+    walk_inputs_differ(walk_step, walk_start)
+    & (exists b: buffer_t do bank.buffers[b].state = LOADED end)
     & (beat = 0 | bank.entries[(beat - 1) % ENTRIES].state = REQUESTED)
     & (beat <= ENTRIES | ERROR_RESPONSES)
   ==>
@@ -564,18 +630,19 @@ ruleset beat: beat_t; grant: boolean; walk_input: walk_input_t do
     x: line_t;
   begin
     undefine x;
-    clock(FILL, x, beat, grant, walk_input);
+    clock(FILL, x, beat, grant, walk_step, walk_start);
   end;
 
   rule "cycle with hole"
-    (beat = 0 | bank.entries[(beat - 1) % ENTRIES].state = REQUESTED)
+    walk_inputs_differ(walk_step, walk_start)
+    & (beat = 0 | bank.entries[(beat - 1) % ENTRIES].state = REQUESTED)
     & (beat <= ENTRIES | ERROR_RESPONSES)
   ==>
   var
     x: line_t;
   begin
     undefine x;
-    clock(EMPTY, x, beat, grant, walk_input);
+    clock(EMPTY, x, beat, grant, walk_step, walk_start);
   end;
 endruleset;
 
@@ -600,7 +667,7 @@ invariant "one unfilled entry per line"
   end end;
 
 invariant "no leak when every lane is served"
-  (forall l: lookup_t do bank.lookups[l].state = SERVED end) -> quiescent();
+  (forall l: lookup_t do bank.lookups[l].state = SERVED end) -> drained();
 
 liveness "quiescent state reachable"
   quiescent();
