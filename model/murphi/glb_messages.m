@@ -101,6 +101,13 @@ var
   walk_entry: entry_t;
   walk_cursor: record_t;
 
+  -- returns of the last walk step
+  walked_valid: boolean;
+  walked_record: record_t;
+  release_valid: boolean;
+  release_entry: entry_t;
+  release_buffer: buffer_t;
+
   entry_credits: 0..ENTRIES;
   append_credits: 0..APPEND_DEPTH;
   record_credits: 0..RECORDS;
@@ -186,7 +193,22 @@ begin
     & (forall r: record_t do !records[r].used end)
     & (forall b: buffer_t do buffers[b].state = BUFFER_FREE end)
     & pipe_count = 0 & append_count = 0 & !walk_active & !r_beat_valid
+    & !walked_valid & !release_valid
     & entry_credits = ENTRIES & append_credits = APPEND_DEPTH & record_credits = RECORDS;
+end;
+
+-- every resource is free, or waits only for the returns of the last walk beat
+function drained(): boolean;
+begin
+  return (forall e: entry_t do entries[e].state = ENTRY_FREE
+            | (release_valid & release_entry = e) end)
+    & (forall r: record_t do !records[r].used | (walked_valid & walked_record = r) end)
+    & (forall b: buffer_t do buffers[b].state = BUFFER_FREE
+         | (release_valid & release_buffer = b) end)
+    & pipe_count = 0 & append_count = 0 & !walk_active & !r_beat_valid
+    & entry_credits + (release_valid ? 1 : 0) = ENTRIES
+    & append_credits = APPEND_DEPTH
+    & record_credits + (walked_valid ? 1 : 0) = RECORDS;
 end;
 
 startstate "reset"
@@ -225,6 +247,11 @@ begin
   walk_active := false;
   undefine walk_entry;
   undefine walk_cursor;
+  walked_valid := false;
+  undefine walked_record;
+  release_valid := false;
+  undefine release_entry;
+  undefine release_buffer;
   entry_credits := ENTRIES;
   append_credits := APPEND_DEPTH;
   record_credits := RECORDS;
@@ -457,7 +484,7 @@ begin
   if entries[entry].state = ENTRY_FREE then
     error "append to a free entry";
   end;
-  if walk_active & walk_entry = entry then
+  if (walk_active & walk_entry = entry) | (release_valid & release_entry = entry) then
     error "append to a chain under walk";
   end;
 
@@ -485,12 +512,14 @@ begin
   pop_append();
 end;
 
--- walk start
+-- walk start, also before the returns of the previous walk's last record
 
 ruleset e: entry_t do
   rule "start walk"
-    !walk_active & entries[e].state = FILLED
+    (!walk_active | MUTANT = 5) & entries[e].state = FILLED
     & (entries[e].pending = 0 | MUTANT = 3)
+    & !(release_valid & release_entry = e & MUTANT != 4)
+    & !(walk_active & walk_entry = e)
   ==>
   begin
     if entries[e].empty then
@@ -502,10 +531,10 @@ ruleset e: entry_t do
   end;
 endruleset;
 
--- walk one record a step
+-- walk one record a step, after the returns of the step before
 
 rule "walk record"
-  walk_active
+  walk_active & !walked_valid
 ==>
 var
   current: record_t;
@@ -533,24 +562,43 @@ begin
 
   serve(records[current].lookup, buffers[buffer].data, buffers[buffer].failed);
 
+  walked_valid := true;
+  walked_record := current;
   if records[current].last then
     undefine walk_cursor;
+    walk_active := false;
+    undefine walk_entry;
+    release_valid := true;
+    release_entry := entry;
+    release_buffer := buffer;
   else
     walk_cursor := records[current].link;
   end;
-  if records[current].last then
-    walk_active := false;
-    undefine walk_entry;
-    undefine entries[entry];
-    entries[entry].state := ENTRY_FREE;
-    entries[entry].pending := 0;
-    entry_credits := entry_credits + 1;
-    undefine buffers[buffer];
-    buffers[buffer].state := BUFFER_FREE;
-  end;
-  undefine records[current];
-  records[current].used := false;
+end;
+
+-- return the walked record, and after the last record the entry, its fill buffer and
+-- the entry credit
+
+rule "return"
+  walked_valid
+==>
+begin
+  undefine records[walked_record];
+  records[walked_record].used := false;
   record_credits := record_credits + 1;
+  walked_valid := false;
+  undefine walked_record;
+  if release_valid then
+    undefine entries[release_entry];
+    entries[release_entry].state := ENTRY_FREE;
+    entries[release_entry].pending := 0;
+    entry_credits := entry_credits + 1;
+    undefine buffers[release_buffer];
+    buffers[release_buffer].state := BUFFER_FREE;
+    release_valid := false;
+    undefine release_entry;
+    undefine release_buffer;
+  end;
 end;
 
 -- start a new round with the tags kept
@@ -574,7 +622,7 @@ invariant "one unfilled entry per line"
   end end;
 
 invariant "no leak when every lane is served"
-  (forall l: lookup_t do lookups[l].state = SERVED end) -> quiescent();
+  (forall l: lookup_t do lookups[l].state = SERVED end) -> drained();
 
 liveness "quiescent state reachable"
   quiescent();
