@@ -7,19 +7,29 @@ MURPHI_MODELS := glb_messages glb_pipeline
 MURPHI_SOURCES := $(foreach model,$(MURPHI_MODELS),model/murphi/$(model).m)
 
 # Each variant removes one rule of the design and must fail with this message.
-glb_messages_MUTANTS := 1 2 3
+glb_messages_MUTANTS := 1 2 3 4 5
 glb_messages_EXPECT_1 := append to a chain under walk
 glb_messages_EXPECT_2 := deadlock
 glb_messages_EXPECT_3 := walk of an empty chain
-glb_pipeline_MUTANTS := 1 2 3 4 5
+glb_messages_EXPECT_4 := walk read a free record
+glb_messages_EXPECT_5 := walk read a free record
+glb_pipeline_MUTANTS := 1 2 3 4 5 6 7 8
 glb_pipeline_EXPECT_1 := read of undefined value in word
 glb_pipeline_EXPECT_2 := append to a chain under walk
 glb_pipeline_EXPECT_3 := invariant "one unfilled entry per line" failed
 glb_pipeline_EXPECT_4 := walk of an empty chain
 glb_pipeline_EXPECT_5 := append to a chain under walk
+glb_pipeline_EXPECT_6 := walk read a free record
+glb_pipeline_EXPECT_7 := link read and write of one record at the same edge
+glb_pipeline_EXPECT_8 := lane served twice or without a lookup
 
 model_name = $(word 1,$(subst -, ,$(1)))
 model_mutant = $(word 2,$(subst -, ,$(1)))
+
+# A variant can fail on more than one check at the same depth, and the search order of
+# several threads picks one at random, so variants run on one thread.
+model_threads = $(if $(filter 0,$(call model_mutant,$(1))),$(MODEL_THREADS),1)
+
 MODEL_DESIGN_RESULTS := $(foreach model,$(MURPHI_MODELS),$(MODEL_DIR)/$(model)-0/result.txt)
 MODEL_MUTANT_RESULTS := $(foreach model,$(MURPHI_MODELS),$(foreach mutant,$($(model)_MUTANTS),$(MODEL_DIR)/$(model)-$(mutant)/result.txt))
 
@@ -41,7 +51,7 @@ $(MODEL_DIR)/%/model.m: $(MURPHI_SOURCES)
 # Install the checker when it is missing, then build the verifier.
 $(MODEL_DIR)/%/verifier: $(MODEL_DIR)/%/model.m
 	command -v rumur > /dev/null || apt-get install -y rumur
-	rumur --quiet --threads $(MODEL_THREADS) --deadlock-detection stuck --output $(@D)/verifier.c $<
+	rumur --quiet --threads $(call model_threads,$*) --deadlock-detection stuck --output $(@D)/verifier.c $<
 	gcc -O2 -mcx16 -o $@ $(@D)/verifier.c -lpthread
 
 # Run the design, which must finish within the limit without an error.
