@@ -52,9 +52,16 @@ proc read_constraints {} {
 }
 read_constraints
 
-# keep repairs to the cells that synthesis may use, and free the hold buffers
+# keep repairs to the cells that synthesis may use
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHL* DLL* ICG*}
-unset_dont_use {HB*}
+
+# Repair hold with the HB delay cells, which are free for this repair alone: left free for the
+# others, they became weak buffers on nets of constant ports, where no repair looks at slew.
+proc repair_hold {margin} {
+  unset_dont_use {HB*}
+  repair_timing -hold -hold_margin $margin
+  set_dont_use {HB*}
+}
 
 set stage_dir $::env(RESULTS_DIR)
 file mkdir $stage_dir
@@ -62,6 +69,14 @@ file mkdir $stage_dir
 # Print setup and hold per clock in each scene, as WNS, TNS and the count of failing ends.
 # The set_max_delay bounds of resets and crossings have no capturing clock and are counted apart.
 proc report_stage_timing {label} {
+  foreach corner {slow fast} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -scenes $corner}
+    set count [regexp -all {VIOLATED} $text]
+    puts "timing $label: $count slew and load limits missed at $corner"
+    if {$count > 0} {
+      puts $text
+    }
+  }
   foreach scene $::scenes {
     foreach side {max min} {
       set worst {}

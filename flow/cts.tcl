@@ -20,6 +20,34 @@ set hold_margin -1
 buffer_ports -buffer_cell $port_buffer
 detailed_placement
 
+# Repair slew and load behind test_mode and scan_en with their case analysis lifted, since no
+# repair looks at a net that a constant drives, and sign-off found 0.43 ns behind test_mode.
+# Then keep the buffers of both nets as they are, so that no later repair shrinks them.
+set test_ports [get_ports {test_mode scan_en}]
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis $test_ports
+}
+set_mode func
+estimate_parasitics -placement
+repair_design
+read_constraints
+set test_buffers {}
+set queue [lmap name {test_mode scan_en} {[$block findBTerm $name] getNet}]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend test_buffers [$inst getName]
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set_dont_touch [get_cells $test_buffers]
+puts "cts: [llength $test_buffers] buffers behind test_mode and scan_en kept"
+detailed_placement
+
 # The platform prices clock wires at 51 ohm/um, where M5, on which trunks run, has 19.
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -152,7 +180,7 @@ report_stage_timing tree
 # repair at both corners in both modes, then legalize
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

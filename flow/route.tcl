@@ -46,7 +46,7 @@ if {$route_step eq "global"} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $global_hold_margin
+  repair_hold $global_hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
   check_placement
@@ -74,8 +74,9 @@ if {$route_step eq "global"} {
   # break hold by a few ps, so only an extracted layout shows what is left to mend.
   set pins_before [net_pins]
   global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $routed_hold_margin
+  repair_hold $routed_hold_margin
   detailed_placement
   set changed 0
   dict for {name pins} [net_pins] {
