@@ -81,6 +81,7 @@ module glb
   logic                                         a_free;
   logic                                         path_idle;
   logic                                         admit;
+  logic                                         a_held;
   logic [BANKS-1:0]                             issue_valid;
   logic [BANKS-1:0][LINE_BITS-1:0]              issue_line;
   logic [BANKS-1:0][LANES-1:0]                  issue_lanes;
@@ -204,6 +205,7 @@ module glb
     .a_free       (a_free),
     .path_idle    (path_idle),
     .admit        (admit),
+    .a_held       (a_held),
     .fill_hole_demand (fill_hole_demand),
     .walk_hole_demand (walk_hole_demand),
     .clear_start  (clear_start),
@@ -252,6 +254,7 @@ module glb
     .a_free           (a_free),
     .path_idle        (path_idle),
     .admit            (admit),
+    .a_held           (a_held),
     .issue_valid      (issue_valid),
     .issue_line       (issue_line),
     .issue_lanes      (issue_lanes),

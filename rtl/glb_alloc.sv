@@ -17,6 +17,7 @@ module glb_alloc
   output logic                                 a_free,
   output logic                                 path_idle,
   output logic                                 admit,
+  output logic                                 a_held,
 
   // issue to the banks
   output logic [BANKS-1:0]                     issue_valid,
@@ -89,7 +90,6 @@ module glb_alloc
   logic [BANKS-1:0]                          append_full;
   logic [BANKS-1:0]                          entry_admit;
   logic [BANKS-1:0]                          append_admit;
-  logic                                      a_held;
 
   // lanes of each bank
   always_comb begin

@@ -21,6 +21,7 @@ module glb_input
 
   // allocator state
   input  logic                    a_free,
+  input  logic                    a_held,
   input  logic                    path_idle,
   input  logic                    admit,
 
@@ -33,11 +34,11 @@ module glb_input
   input  logic                    clear_busy
 );
 
-  // A hole made in cycle m leaves stage L empty in cycle m+2 and the X register in cycle
-  // m+7. The install or walk beat that takes it has left the registered demand by cycle
-  // m+4 or m+9, so a hole counts against the demand for 3 or 8 cycles.
-  localparam int FILL_HOLE_CYCLES = 3;
-  localparam int WALK_HOLE_CYCLES = 8;
+  // A hole that lands in cycle m leaves stage L empty in cycle m+1 and the X register in
+  // cycle m+6. The install or walk beat that takes it has left the registered demand by
+  // cycle m+3 or m+8, so a hole counts against the demand for 2 or 7 cycles.
+  localparam int FILL_HOLE_CYCLES = 2;
+  localparam int WALK_HOLE_CYCLES = 7;
 
   typedef enum logic [1:0] {
     RUN,
@@ -60,17 +61,24 @@ module glb_input
   logic               invalidate_pass;
   inval_state_t       inval_state;
   inval_state_t       inval_state_next;
-  logic [WALK_HOLE_CYCLES-1:0] holes_made;
+  logic [WALK_HOLE_CYCLES-1:0] holes_landed;
+  logic [3:0]         fill_landed;
+  logic [3:0]         walk_landed;
   logic [3:0]         fill_holes;
   logic [3:0]         walk_holes;
+  logic               lookup_waiting;
+  logic               hole_want;
+  logic               hole_hold;
+  logic               hole_try;
+  logic               hole_land;
   logic               hole_due;
   logic               hole_more;
-  logic               hole_made;
+  logic               hole_gap;
   logic               ready_next;
 
   // accept and pass
   assign accept = idx_valid & idx_ready;
-  assign i_pass = i_valid & a_free & (inval_state == RUN);
+  assign i_pass = i_valid & a_free & (inval_state == RUN) & ~hole_hold;
   assign pass_lookup = i_pass & ~i_type;
   assign pass_config = i_pass & i_type;
   assign invalidate_pass = pass_config & (i_index[1:0] == CMD_INVALIDATE);
@@ -158,37 +166,53 @@ module glb_input
 
   assign clear_start = (inval_state == CLEAR_START);
 
-  // count the holes on their way to stage L and to the X register
+  // count the holes that have reached stage L
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      holes_made <= '0;
+      holes_landed <= '0;
     end else begin
-      holes_made <= {holes_made[WALK_HOLE_CYCLES-2:0], hole_made};
+      holes_landed <= {holes_landed[WALK_HOLE_CYCLES-2:0], hole_land};
     end
   end
 
   always_comb begin
-    fill_holes = '0;
-    walk_holes = '0;
+    fill_landed = '0;
+    walk_landed = '0;
     for (int i = 0; i < WALK_HOLE_CYCLES; i++) begin
       if (i < FILL_HOLE_CYCLES) begin
-        fill_holes = fill_holes + 4'(holes_made[i]);
+        fill_landed = fill_landed + 4'(holes_landed[i]);
       end
-      walk_holes = walk_holes + 4'(holes_made[i]);
+      walk_landed = walk_landed + 4'(holes_landed[i]);
     end
   end
 
-  // Make a hole while more installs or walk beats wait than holes are on their way, and
-  // only once no accepted group waits in front of stage A, so a hole never delays a
-  // group. The port stays closed while a further hole is due, so holes can follow each
-  // other in every cycle.
+  // A hole is wanted while more installs or walk beats wait than holes have landed.
+  // While stage A replays, the lookup in the I register is held for the cycle in which
+  // stage A frees, because a hole left in front of it would be absorbed by the replay.
+  // That lookup waits behind a replaying group, so its delay is one the latency bound
+  // excludes. The hold comes from flops alone, to keep it off the allocator loop.
+  assign lookup_waiting = i_valid & ~i_type & (inval_state == RUN);
+  assign hole_want = (fill_hole_demand > fill_landed) | (walk_hole_demand > walk_landed);
+  assign hole_hold = hole_want & a_held & lookup_waiting;
+
+  // A hole is tried in every cycle in which it is wanted and no lookup passes to stage A,
+  // and it lands, leaving stage L empty in the next cycle, only when stage A frees.
+  assign hole_try = hole_want & (~lookup_waiting | a_held);
+  assign hole_land = hole_try & a_free;
+
+  // Open a further hole while the demand exceeds the landed holes and the one tried now,
+  // by leaving the I register empty once no accepted group waits in front of stage A, so
+  // that this hole delays no group. The port stays closed while a further hole is due, so
+  // holes can follow each other in every cycle.
+  assign fill_holes = fill_landed + 4'(hole_try);
+  assign walk_holes = walk_landed + 4'(hole_try);
   assign hole_due = (fill_hole_demand > fill_holes) | (walk_hole_demand > walk_holes);
   assign hole_more = (fill_hole_demand > fill_holes + 4'd1) | (walk_hole_demand > walk_holes + 4'd1);
-  assign hole_made = hole_due & ~i_valid_next & ~skid_valid_next;
+  assign hole_gap = hole_due & ~i_valid_next & ~skid_valid_next;
 
   // register the ready flag
   assign ready_next = ~skid_valid_next & ~clear_busy & (inval_state_next == RUN) & admit
-                    & (~hole_due | (hole_made & ~hole_more));
+                    & (~hole_due | (hole_gap & ~hole_more));
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
