@@ -99,8 +99,10 @@ flops only. A fill that waits to install a line of bank b is granted the bank's 
 cycle in which ``slot_free[b]`` is high. One fill is granted per cycle, the oldest waiting one whose bank has a free slot,
 because the install data register is shared.
 
-To make such cycles when lookups arrive in every cycle, ``glb_input`` leaves holes, cycles in which the I register stays
-empty. It is told from flops how many installs and walk beats wait.
+To make such cycles when lookups arrive in every cycle, ``glb_input`` makes holes. A hole is a cycle in which stage L
+holds no group, so every bank has a free slot, and in which the allocator issues nothing, so the X register holds no hit
+beat five cycles later. ``glb_input`` is told from flops how many installs and walk beats wait, and whether stage A kept
+lanes in the previous cycle.
 
 ==================== ===== ============= ============= ====================================================
 Signal               Width From          To            Meaning
@@ -109,17 +111,39 @@ Signal               Width From          To            Meaning
 ``walk_hole_demand`` 4     ``glb_walk``  ``glb_input`` records of the walk in progress not yet in the beat
                                                        register, the beat register if full, and every record
                                                        of the next chain, saturated at 15
+``a_held``           1     ``glb_alloc`` ``glb_input`` stage A kept lanes that it could not issue in the
+                                                       previous cycle, for a bank conflict or a credit
 ``chain_length``     7     ``glb_link``  ``glb_walk``  records written to the chain that the walk starts next
 ==================== ===== ============= ============= ====================================================
 
-``glb_input`` keeps the holes that it made in the last eight cycles. A hole made in cycle m leaves stage L empty in
-cycle m+2 and the X register empty in cycle m+7, and the install or walk beat that takes it has left the registered
-demand by cycle m+4 or m+9. A hole therefore counts against ``fill_hole_demand`` for 3 cycles and against
-``walk_hole_demand`` for 8, and one hole can serve both an install and a walk beat. A hole is due while either demand
-exceeds its count. It is made in a cycle after which neither the I register nor the skid register holds a group, so it
-never delays an accepted group. A cycle in which the port accepts nothing therefore counts as a hole whenever one is
-due. ``idx_ready`` is low in the cycle after one in which a hole is due, unless that cycle made the hole and no further
-one is due, so holes follow each other in consecutive cycles when more are needed.
+A hole is counted in the cycle in which it lands, when no lookup passes from the I register to stage A and stage A frees
+(``a_free``). Stage L is then empty in the next cycle. No lookup passes when the I register is empty, holds a
+configuration packet, waits behind an invalidate, or holds a lookup that is kept back for the hole. A hole that lands in
+cycle m leaves stage L empty in cycle m+1 and the X register empty in cycle m+6, and the install or walk beat that takes
+it has left the registered demand by cycle m+3 or m+8. ``glb_input`` therefore keeps the holes that landed in the last
+seven cycles, and a hole counts against ``fill_hole_demand`` for 2 cycles and against ``walk_hole_demand`` for 7. One hole
+can serve both an install and a walk beat. A cycle in which a hole lands counts only while one is wanted, that is while
+either demand exceeds the holes that it still counts. An empty cycle of the I register that is not wanted is not counted,
+although a fill may still use it.
+
+A group that replays keeps stage A busy, and stage A takes the next group from the I register in the cycle after the
+replay ends. An empty I register during the replay therefore never reaches stage L. While a hole is wanted and
+``a_held`` is high, the lookup in the I register is kept back for one cycle, so the cycle in which stage A frees becomes
+the hole. That lookup, and a group in the skid register behind it, wait behind a replaying group, which the latency rule
+in *Quartzite-GLB Interface*, section Latency and throughput, already excludes. A hole that was tried while stage A did
+not free is tried again in the next cycle, with the same rule.
+
+Further holes are opened at the port. The hole tried in the current cycle counts as on its way, and a further hole is
+due while either demand exceeds the holes counted and the one tried. ``idx_ready`` then falls, so that the I and skid
+registers empty, and the I register is left empty for one cycle once no accepted group waits in front of stage A. Such a
+hole never delays an accepted group. ``idx_ready`` is low in the cycle after one in which a hole is due, unless that cycle
+leaves the I register empty and no further hole is due, so holes follow each other in consecutive cycles when more are
+needed.
+
+The hold and the counts are computed from flops. Besides the occupancy of the I and skid registers, which
+``idx_ready`` already followed, ``a_free`` reaches the hole logic only through the landing flag, which loads the count
+register. The allocator loop therefore gains no path to ``idx_ready`` or to the I and A enables. A core reset clears the
+count together with both demands.
 
 Credits
 =======
