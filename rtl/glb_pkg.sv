@@ -3,7 +3,7 @@
 package glb_pkg;
 
   // sizing parameter, 8 to 12
-  localparam int INFLIGHT_PER_BANK = 8;
+  localparam int INFLIGHT_PER_BANK = 11;
 
   // lookup geometry
   localparam int LANES = 8;

@@ -99,5 +99,5 @@ reason = "every read is one line-aligned beat: arlen 0, arsize 5, arburst INCR, 
 # response fields that a single-beat read with one error bit does not need
 [[allow]]
 what = "unread_input"
-names = ["m_axi_rid[3]", "m_axi_rlast", "m_axi_rresp[0]"]
-reason = "every read is one beat, so rlast is always 1; rresp[1] alone marks an error; IDs carry three entry bits at eight entries a bank"
+names = ["m_axi_rlast", "m_axi_rresp[0]"]
+reason = "every read is one beat, so rlast is always 1; rresp[1] alone marks an error"
