@@ -7,13 +7,13 @@ set vt_tags {L SL}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# Outline from make outline on the netlist handed to placement (9,580 um2 of cells with the
-# scan flops, 13,619 um2 of macros); it is frozen with the RTL.
+# Outline frozen at RTL freeze from make outline on the A0 netlist handed to placement
+# (10,293 um2 of cells with the scan flops, 13,619 um2 of macros, 52.25%).
 set utilization_target 52.0
 set aspect_ratio 1.4
 set core_margin 1.08
-set core_width 249.912
-set core_height 178.200
+set core_width 253.746
+set core_height 180.360
 
 # macro placement
 set channel_width 30.0
