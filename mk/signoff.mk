@@ -14,7 +14,7 @@ signoff: ## rebuild A0 to GDS, then run the sign-off command and the project's o
 	exit $$status
 
 signoff-command: ## the sign-off command on the built A0 layout
-	signoff run signoff/glb.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/glb.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 
 # The scan and reset checks read the routed netlist; the floorplan check reads the placement.
 signoff-own: ## the project's own checks on the built A0 layout

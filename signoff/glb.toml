@@ -3,10 +3,14 @@ include = "signoff/glb.limits.toml"
 name = "glb"
 design = "design.json"
 
+# build folder of the layout, which make's BUILD variable may move
+[vars]
+build = "build"
+
 [files]
-synth = "build/glb/synth/glb.v"
-def = "build/glb/final/glb.def"
-gds = "build/glb/final/glb.gds"
+synth = "$build/glb/synth/glb.v"
+def = "$build/glb/final/glb.def"
+gds = "$build/glb/final/glb.gds"
 
 # functional mode first: it is the main mode
 [[mode]]
