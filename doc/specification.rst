@@ -124,12 +124,12 @@ total                                                             35.8
 ================================================ ================ ==========
 
 An entry is thus held for about 36 core cycles. One fill per fabric cycle is 0.75 fills per core cycle, which keeps about
-27 entries busy across the four banks, or 6.75 per bank with an even spread. With 8 entries per bank they are 84% busy,
-and with 7 they would be 96% busy, so ``INFLIGHT_PER_BANK`` has a floor of 8. It is chosen by size only at or above that
-floor (see Size). Each further record on a chain, and each cycle that an install waits for its hole, adds one cycle to
-its entry. The margin at 8 is small, so misses that crowd into one bank lower the fill rate. The miss phase of the
-workload, whose lines are consecutive and therefore spread evenly over the banks, sustains one fill per fabric cycle (see
-Verification).
+27 entries busy across the four banks, or 6.75 per bank with an even spread. The admission check (see Pipeline) keeps
+three entries of each bank free for the groups ahead, so a bank needs about 10 entries before that reserve, and the floor
+of ``INFLIGHT_PER_BANK`` is 11. With 8 entries, groups of four missing lines, one in each bank, reached 0.731 fills per
+fabric cycle, with 10 entries 0.953 and with 11 entries 1.000 (design review DR11). Each further record on a chain, and
+each cycle that an install waits for its hole, adds one cycle to its entry. The miss phase of the workload sustains one
+fill per fabric cycle (see Verification).
 
 Fill buffering
 --------------
@@ -225,42 +225,50 @@ Size
 ====
 
 The size is counted as logic cells, which are the cells of the synthesized netlist without buffers, inverters used as
-buffers and ties. A0 is estimated at about 48,000 logic cells and B0 at about 52,000, both before the fill buffers, which
-add about 2,100 flops. Both have 13 macros. The size limit is set at twice the estimate, so that synthesis settings alone
-cannot fail it, and the estimate itself is tracked by the project's count of logic cells. ``INFLIGHT_PER_BANK`` is set
-after the first synthesis, between the floor of 8 and 12, to the value whose count is nearest 48,000. That value is 8
-(run record *Sizing of the in-flight entries*). At commit 55d65a0 synthesis counts 48,667 logic cells for A0, 16,293 of
-them registers, against 47,859 in the sizing run. The rise comes with the hole counts, the chain lengths and the admission
-check.
+buffers and ties. A0 was estimated at about 48,000 logic cells and B0 at about 52,000. Both have 13 macros. The size limit
+is set at twice the estimate, so that synthesis settings alone cannot fail it, and the count is tracked by the project's
+own script. ``INFLIGHT_PER_BANK`` is the value at or above the round-trip floor (see Entry round trip) whose count is
+nearest the estimate. The first sizing run gave 47,859, 49,512 and 51,306 logic cells at 8, 10 and 12 entries (run record
+*Sizing of the in-flight entries*), and 8 was chosen. The admission check then raised the floor to 11, and the frozen A0
+netlist counts 51,579 logic cells at 11 entries, 17,045 of them registers, with 2.07% of its cells in SLVT.
 
-=========================================== ========== ============
-Item                                        Count      Area (um2)
-=========================================== ========== ============
-flops (scan flop, 0.36 um2)                 10,000     3,600
-fill buffer flops                           2,100      760
-other cells (about 0.1 um2)                 38,000     3,800
-data macros                                 8          12,450
-register-file macros                        5          1,170
-total                                                  21,780
-=========================================== ========== ============
+RTL freeze
+----------
 
-At 52% utilization this needs a core of about 41,900 um2, or about 242 x 173 um at 1.4:1. Utilization here is the area of
-the cells of the netlist handed to placement, scan flops included, plus the macros, over the core area. The outline is
-recomputed from the A0 netlist at RTL freeze so that A0 starts at 52%, and it stays fixed from then on. B0 adds about 8%
-of cell area, which gives about 53.6% in the same outline against a limit of 56%. Both figures are measured by the
-project's floorplan check on the netlist handed to placement. The utilization that sign-off reports counts the routed
-layout with its tree, repair and hold buffers (about five at each macro input), so it is reported without a bound.
+The A0 RTL was frozen at the commit that set ``INFLIGHT_PER_BANK`` to 11 and the outline below. From then on an RTL
+change needs a reason from a timing or sign-off report, a review or a failing test, and its commit message gives it.
+
+The outline was computed by ``make outline`` from the frozen netlist handed to placement: 10,293 um2 of cells with the
+scan flops and 13,619 um2 of macros. Utilization here is the area of the cells of the netlist handed to placement, scan
+flops included, plus the macros, over the core area.
+
+============================== ====================
+Figure                         Value
+============================== ====================
+core width x height            253.746 x 180.360 um
+core area                      45,765 um2
+core ratio                     1.407
+margin between die and core    1.08 um on each side
+die width x height             255.906 x 182.520 um
+die_area_um2                   46,708
+A0 utilization                 52.25%
+B0 utilization, estimated      54.05% (8% more cell area), against a limit of 56%
+============================== ====================
+
+The rows are kept at a count of 4 modulo 8, so that the pins of the north and the south macros alike fall on M4 tracks,
+which is why A0 starts at 52.25% rather than 52.00%. The utilization that sign-off reports counts the routed layout with
+its tree, repair and hold buffers, so it is reported without a bound.
 
 Floorplan
 =========
 
 Data flows from west to east, indices in and elements out, and fills come down from the north. The figures below use the
-estimated outline of 242 x 173 um and move with the outline at RTL freeze.
+frozen outline of 253.746 x 180.360 um (see RTL freeze).
 
 Each bank takes one corner: bank 0 north-west, bank 1 north-east, bank 2 south-west and bank 3 south-east. The two data
 macros of a bank sit side by side, flush with the north or south edge, and are mirrored so that their pin edges face one
 shared 30 um channel. The 2 x 521 macro signals of the bank leave through that channel. Each pair is 96.5 um wide, so the
-gap between the two pairs of a row is about 49 um, and the band between the macro rows is about 79 um high.
+gap between the two pairs of a row is about 60.7 um, and the band between the macro rows is about 86.8 um high.
 
 In the band, the input register, address generation and allocator sit at the west. Each bank's tag macro and bank logic
 sit at the mouth of its channel. The crossbar, fill buffers, chain walk and link macro are at the centre, and the result
