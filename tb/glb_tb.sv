@@ -224,6 +224,7 @@ module glb_tb;
   logic [255:0] next_idx_index = '0;
 
   // Result ready
+  bit res_ready_low = 1'b0;
   int res_ready_percent = 100;
   int res_stall_percent = 0;
   int res_stall_left = 0;
@@ -233,6 +234,10 @@ module glb_tb;
   logic [7:0] hold_mask = '0;
   logic [255:0] hold_data = '0;
   logic hold_error = 1'b0;
+
+  // Lone group watched at the result port
+  bit watch_next_group = 1'b0;
+  int watched_tag = -1;
 
   // Core reset tracking
   longint core_release_cycle = 0;
@@ -244,6 +249,7 @@ module glb_tb;
 
   // Memory model settings
   int memory_latency = 12;
+  bit memory_hold = 1'b0;
   bit memory_reorder = 1'b0;
   int arready_percent = 100;
   int rgap_percent = 0;
@@ -478,6 +484,7 @@ module glb_tb;
         fail("a result beat was withdrawn or changed before res_ready");
       end
     end
+    watch_offer();
     res_hold = res_valid && !res_ready && core_rst_n;
     hold_tag = res_tag;
     hold_mask = res_mask;
@@ -492,6 +499,23 @@ module glb_tb;
     end
     if (res_ready) begin
       check_beat();
+    end
+  endfunction
+
+  // A source never waits for ready, so a lone hit is offered within the latency bound even while res_ready is low.
+  function automatic void watch_offer();
+    int waited;
+    if (watched_tag < 0) begin
+      return;
+    end
+    waited = int'(core_cycle - group_accept_cycle[watched_tag]);
+    if (res_valid && res_tag == watched_tag) begin
+      note($sformatf("lone hit group offered %0d cycles after its acceptance, res_ready %b", waited, res_ready));
+      watched_tag = -1;
+    end else if (waited >= HIT_LATENCY_LIMIT) begin
+      fail($sformatf("tag %0d: a lone hit group was not offered on the result port %0d cycles after its acceptance",
+                     watched_tag, waited));
+      watched_tag = -1;
     end
   endfunction
 
@@ -699,11 +723,16 @@ module glb_tb;
     group_index[tag] = current.index;
     group_returned[tag] = '0;
     group_must_hit[tag] = plan_holds ? current.must_hit : 8'h00;
-    group_measure[tag] = plan_holds && current.measure && res_ready_percent >= 100 && res_stall_left == 0;
+    group_measure[tag] = plan_holds && current.measure && res_ready_percent >= 100 && res_stall_left == 0
+                         && !res_ready_low;
     group_phase[tag] = current.phase;
     group_epoch[tag] = epoch;
     group_layout[tag] = layout_changes;
     group_in_fabric_reset[tag] = !fabric_rst_n;
+    if (watch_next_group) begin
+      watch_next_group = 1'b0;
+      watched_tag = tag;
+    end
     if (!fabric_rst_n) begin
       fabric_reset_groups++;
     end
@@ -728,7 +757,9 @@ module glb_tb;
   endfunction
 
   function automatic void drive_res_ready();
-    if (res_stall_left > 0) begin
+    if (res_ready_low) begin
+      next_res_ready = 1'b0;
+    end else if (res_stall_left > 0) begin
       res_stall_left--;
       next_res_ready = 1'b0;
     end else if (res_ready_percent >= 100) begin
@@ -1037,7 +1068,7 @@ module glb_tb;
       next_rresp = '0;
       next_rlast = 1'b0;
     end
-    if (rgap_percent > 0 && stim.rand_below(100) < rgap_percent) begin
+    if (memory_hold || (rgap_percent > 0 && stim.rand_below(100) < rgap_percent)) begin
       return;
     end
     chosen = -1;
@@ -1367,6 +1398,8 @@ module glb_tb;
 
   task automatic test_exhaust();
     line_t lines [8];
+    longint accepted_before;
+    longint reads_before;
     start_traffic(40'h07_7700_0000, 32'h0bad_cafe);
     memory_latency = 150;
 
@@ -1382,6 +1415,36 @@ module glb_tb;
       stim.push_hit_group(PHASE_NONE, 1'b0);
     end
     drain("one bank");
+
+    // Groups on the same eight lines, two in each bank, take every link record while no line returns. The first six
+    // are spaced so that the append queues drain, and the last ones follow each other, so that the allocator takes
+    // the last eight records in two cycles of four lookups.
+    note("all 64 link records in use while the memory holds its beats");
+    memory_latency = 12;
+    for (int round = 0; round < 3 * scale; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        lines[i] = stim.fresh_line_in_bank(i % 4);
+      end
+      memory_hold = 1'b1;
+      accepted_before = groups_accepted;
+      reads_before = ar_total;
+      for (int i = 0; i < 10; i++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          stim.lane_line[lane] = lines[(lane + i) % 8];
+          stim.lane_word[lane] = stim.rand_below(8);
+        end
+        stim.push_lookup(8'h00, 1'b0, PHASE_NONE);
+        if (i < 6) begin
+          stim.push_idle(24);
+        end
+      end
+      wait_core(500);
+      note($sformatf("%0d groups accepted and %0d reads issued while the memory held", groups_accepted - accepted_before,
+                     ar_total - reads_before));
+      memory_hold = 1'b0;
+      drain($sformatf("held round %0d", round));
+    end
+    memory_latency = 150;
 
     // every link record and every tag in use
     note("link records and tags used up");
@@ -1429,6 +1492,20 @@ module glb_tb;
       end
     end
     drain("backpressure");
+
+    // lone hit groups while res_ready stays low past the latency bound
+    note("lone hits held at the result port");
+    res_ready_percent = 100;
+    res_stall_percent = 0;
+    for (int i = 0; i < 16 * scale; i++) begin
+      drain("");
+      res_ready_low = 1'b1;
+      watch_next_group = 1'b1;
+      stim.push_hit_group(PHASE_NONE, 1'b0);
+      wait_core(HIT_LATENCY_LIMIT + 4 + stim.rand_below(24));
+      res_ready_low = 1'b0;
+    end
+    drain("lone hits");
   endtask
 
   task automatic test_config();
