@@ -197,6 +197,9 @@ module glb_tb;
   longint beats = 0;
   longint error_beats = 0;
   longint measured_lanes = 0;
+  longint refusals = 0;
+  longint miss_beats = 0;
+  longint refusal_reads = 0;
   int max_hit_latency = 0;
   longint phase_groups [16];
   longint phase_first [16];
@@ -605,6 +608,9 @@ module glb_tb;
         end
       end
     end
+    if ((res_mask & ~group_must_hit[tag]) != '0) begin
+      miss_beats++;
+    end
     group_returned[tag] = group_returned[tag] | res_mask;
     if (group_returned[tag] == 8'hff) begin
       group_active[tag] = 1'b0;
@@ -634,6 +640,9 @@ module glb_tb;
 
   function automatic void drive_index();
     int tag;
+    if (checks_armed && core_rst_n && idx_valid && !idx_ready) begin
+      refusals++;
+    end
     if (checks_armed && idx_valid && idx_ready) begin
       accept_packet();
       presenting = 1'b0;
@@ -1205,6 +1214,25 @@ module glb_tb;
     fabric_rst_n = 1'b1;
     note("fabric reset released");
   endtask
+
+  // Count the cycles in which a packet is offered and refused, and the installs and walk beats that may cause them.
+  function automatic void start_refusal_count();
+    refusals = 0;
+    miss_beats = 0;
+    refusal_reads = r_total;
+  endfunction
+
+  // Each install and each walk beat that waits closes the index port for one cycle, no more.
+  function automatic void check_refusals(string what);
+    longint fills;
+    fills = r_total - refusal_reads;
+    note($sformatf("%s: idx_ready refused %0d packets, with %0d installs and at most %0d walk beats", what, refusals,
+                   fills, miss_beats));
+    if (refusals > fills + miss_beats) begin
+      fail($sformatf("%s: idx_ready was low in %0d offered cycles, more than one for each of %0d installs and %0d walk beats",
+                     what, refusals, fills, miss_beats));
+    end
+  endfunction
 
   // Runs
 
@@ -1853,24 +1881,36 @@ module glb_tb;
 
   // Walk beats of chains under a full stream of conflict-free hits.
   task automatic test_walk_stream();
+    int intervals [5] = '{8, 4, 3, 16, 16};
+    int chains [5] = '{4, 2, 1, 1, 1};
+    int lines_per_step [5] = '{1, 1, 1, 1, 2};
     int interval;
     int chain;
+    int lines;
     int next_bank;
     int forced_left [4];
+    int held;
+    int other;
+    int order [6];
+    int bank;
     start_traffic(40'h0d_0000_0000, 32'h5ca1_ab1e);
     next_bank = 0;
-    for (int setting = 0; setting < 3; setting++) begin
-      interval = setting == 0 ? 8 : (setting == 1 ? 4 : 3);
-      chain = setting == 0 ? 4 : (setting == 1 ? 2 : 1);
-      note($sformatf("a new absent line every %0d groups, on %0d consecutive groups", interval, chain));
+    for (int setting = 0; setting < 5; setting++) begin
+      interval = intervals[setting];
+      chain = chains[setting];
+      lines = lines_per_step[setting];
+      note($sformatf("%0d new absent lines every %0d groups, on %0d consecutive groups", lines, interval, chain));
       for (int bank = 0; bank < 4; bank++) begin
         forced_left[bank] = 0;
       end
+      start_refusal_count();
       for (int i = 0; i < 300 * scale; i++) begin
         if (i % interval == 0 && forced_left[next_bank] == 0) begin
-          stim.forced_line[next_bank] = stim.fresh_line_in_bank(next_bank);
-          forced_left[next_bank] = chain;
-          next_bank = (next_bank + 1) % 4;
+          for (int k = 0; k < lines; k++) begin
+            stim.forced_line[next_bank] = stim.fresh_line_in_bank(next_bank);
+            forced_left[next_bank] = chain;
+            next_bank = (next_bank + 1) % 4;
+          end
         end
         for (int bank = 0; bank < 4; bank++) begin
           stim.forced_valid[bank] = forced_left[bank] > 0;
@@ -1882,7 +1922,46 @@ module glb_tb;
       end
       stim.clear_forced();
       drain($sformatf("walk stream %0d", setting));
+      // Misses this sparse leave every credit well clear of its limit, so only installs and walk beats close the port.
+      if (interval >= 16) begin
+        check_refusals($sformatf("walk stream %0d", setting));
+      end
     end
+
+    // Groups of eight lines in one bank hold that bank and the input stage, so that a line returning to it waits
+    // while younger lines of other banks are installed. Every line read here must hit when it is looked up again.
+    note("lines returning while one bank is held by conflicts");
+    memory_latency = 6;
+    for (int round = 0; round < 2 * scale; round++) begin
+      stim.clear_kept();
+      for (int trial = 0; trial < 16; trial++) begin
+        held = stim.rand_below(4);
+        other = (held + 1 + stim.rand_below(3)) % 4;
+        order = '{held, other, stim.rand_below(4), held, other, other};
+        foreach (order[k]) begin
+          stim.push_line_group(stim.kept_line_in_bank(order[k]));
+        end
+        for (int i = 0; i < 10; i++) begin
+          stim.push_bank_group(held, 1'b1);
+        end
+        drain("");
+      end
+      for (int i = 0; stim.kept_bank[0].size() + stim.kept_bank[1].size() + stim.kept_bank[2].size()
+                         + stim.kept_bank[3].size() > 0; i++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          bank = (i + lane) % 4;
+          if (stim.kept_bank[bank].size() > 0) begin
+            stim.lane_line[lane] = stim.kept_bank[bank].pop_front();
+          end else begin
+            stim.lane_line[lane] = stim.work_line_in_bank(bank);
+          end
+          stim.lane_word[lane] = stim.rand_below(8);
+        end
+        stim.push_lookup(8'hff, 1'b0, PHASE_NONE);
+      end
+      drain($sformatf("held bank round %0d", round));
+    end
+    memory_latency = 12;
     if (measured_lanes == 0) begin
       fail("no hit lane was measured");
     end
@@ -1931,6 +2010,9 @@ module glb_tb;
     end
     if (stim.reach_errors != 0) begin
       fail($sformatf("bench built %0d lanes on lines out of reach of the base", stim.reach_errors));
+    end
+    if (stim.bench_errors != 0) begin
+      fail($sformatf("bench could not find lines for %0d of its sequences", stim.bench_errors));
     end
     note($sformatf("%0d groups accepted, %0d completed, %0d discarded by core resets, %0d configuration packets",
                    groups_accepted, groups_completed, groups_lost, configs_accepted));

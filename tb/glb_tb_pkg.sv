@@ -96,6 +96,8 @@ package glb_tb_pkg;
     line_t fresh_bank [4][$];
     line_t recent_lines [$];
     line_t set_lines [3];
+    line_t kept_bank [4][$];
+    int kept_count [4][64];
 
     // packets waiting for the index port
     packet_t packets [$];
@@ -387,6 +389,30 @@ package glb_tb_pkg;
       end
       permute_lanes(none);
       push_lookup(8'h00, 1'b0, phase);
+    endfunction
+
+    // Fresh lines, at most two in a set of a bank, so that all of them stay resident once read.
+    function void clear_kept();
+      for (int bank = 0; bank < 4; bank++) begin
+        kept_bank[bank].delete();
+        for (int set = 0; set < 64; set++) begin
+          kept_count[bank][set] = 0;
+        end
+      end
+    endfunction
+
+    function line_t kept_line_in_bank(int bank);
+      line_t line;
+      if (kept_bank[bank].size() >= 64) begin
+        bench_errors++;
+        return fresh_line_in_bank(bank);
+      end
+      do begin
+        line = fresh_line_in_bank(bank);
+      end while (kept_count[bank][line[5:0]] >= 2);
+      kept_count[bank][line[5:0]]++;
+      kept_bank[bank].push_back(line);
+      return line;
     endfunction
 
     function void push_line_group(line_t line);
