@@ -1698,6 +1698,34 @@ module glb_tb;
       stim.push_mixed_group(i % 4 == 0 ? 1 : 0, PHASE_NONE);
     end
     drain("after the resets");
+
+    // both resets straight from the ports in test mode, under traffic
+    note("both resets in test mode");
+    test_mode = 1'b1;
+    for (int i = 0; i < 100 * scale; i++) begin
+      stim.push_random_group();
+    end
+    wait_core(80);
+    #(core_period_ns * 0.3);
+    fabric_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    repeat (6) @(posedge core_clk);
+    stim.packets.delete();
+    idle_left = 0;
+    stim.plan_base = '0;
+    stim.plan_seed = '0;
+    stim.work_resident = 1'b0;
+    stim.clear_fresh_banks();
+    stim.push_miss_group(PHASE_NONE);
+    release_fabric_reset();
+    release_core_reset();
+    drain("test mode resets");
+    start_traffic(40'h0a_c000_0000, 32'h0000_7e57);
+    for (int i = 0; i < 100 * scale; i++) begin
+      stim.push_mixed_group(i % 4 == 0 ? 1 : 0, PHASE_NONE);
+    end
+    drain("after the test mode resets");
+    test_mode = 1'b0;
   endtask
 
   task automatic test_fabric_reset();
