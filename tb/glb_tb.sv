@@ -14,6 +14,14 @@ module glb_tb;
   localparam int READY_AFTER_RESET = 70;
   localparam int MAX_ENTRIES_PER_BANK = 12;
 
+  // A group missing on four lines, one in each bank, with groups around it that each replay once, must return within
+  // this bound. Without contention it returns after about 40 cycles, and the last of its four beats arrives 3 fabric
+  // cycles (4 core) after the first. Two replaying groups ahead of it in the input buffer and stage A delay its issue
+  // by up to 4 cycles. Each install and each walk beat takes a hole, and one hole serves one of each, so at most 8
+  // holes are made. A hole costs at most 8 cycles: 1 for idx_ready to fall, 6 for the input buffer and stage A to
+  // empty of three groups of 2 allocator cycles, and 1 for the hole itself. That gives 40 + 4 + 4 + 8 x 8 = 112.
+  localparam int REPLAY_MISS_RETURN_LIMIT = 112;
+
   // bench limits
   localparam int MAX_REPORTED = 20;
   localparam int STALL_CYCLES = 30000;
@@ -186,6 +194,7 @@ module glb_tb;
   int unsigned group_snapshot [64][8];
   int group_layout [64];
   bit group_in_fabric_reset [64];
+  int group_deadline [64];
   bit tag_busy [64];
   longint tag_quarantine [64];
   int active_groups = 0;
@@ -201,6 +210,9 @@ module glb_tb;
   longint miss_beats = 0;
   longint refusal_reads = 0;
   int max_hit_latency = 0;
+  int deadline_groups = 0;
+  int deadline_returns = 0;
+  int max_deadline_return = 0;
   longint phase_groups [16];
   longint phase_first [16];
   longint phase_last [16];
@@ -361,6 +373,7 @@ module glb_tb;
     for (int tag = 0; tag < 64; tag++) begin
       group_active[tag] = 1'b0;
       group_returned[tag] = '0;
+      group_deadline[tag] = 0;
       tag_busy[tag] = 1'b0;
       tag_quarantine[tag] = 0;
       group_in_fabric_reset[tag] = 1'b0;
@@ -390,6 +403,7 @@ module glb_tb;
     end
     check_core_reset_rules();
     monitor_results();
+    check_deadlines();
     drive_index();
     drive_res_ready();
     watch_progress();
@@ -522,6 +536,46 @@ module glb_tb;
     end
   endfunction
 
+  // Groups with a deadline must return in full within it, and before the stream behind them has been sent. An overdue
+  // group is marked -1, so that the time of its late return is still reported.
+  function automatic void check_deadlines();
+    int waited;
+    if (deadline_groups == 0) begin
+      return;
+    end
+    for (int tag = 0; tag < 64; tag++) begin
+      if (group_active[tag] && group_deadline[tag] > 0) begin
+        waited = int'(core_cycle - group_accept_cycle[tag]);
+        if (waited > group_deadline[tag]) begin
+          fail($sformatf("tag %0d: lanes %b not returned %0d cycles after acceptance, above the bound of %0d", tag,
+                         ~group_returned[tag], waited, group_deadline[tag]));
+          group_deadline[tag] = -1;
+          deadline_groups--;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void deadline_met(int tag);
+    int waited;
+    waited = int'(core_cycle - group_accept_cycle[tag]);
+    if (group_deadline[tag] < 0) begin
+      note($sformatf("tag %0d returned %0d cycles after acceptance, past its bound", tag, waited));
+      group_deadline[tag] = 0;
+      return;
+    end
+    deadline_returns++;
+    if (waited > max_deadline_return) begin
+      max_deadline_return = waited;
+    end
+    if (stim.packets.size() == 0) begin
+      fail($sformatf("tag %0d returned %0d cycles after acceptance, but only after the stream behind it was sent", tag,
+                     waited));
+    end
+    group_deadline[tag] = 0;
+    deadline_groups--;
+  endfunction
+
   function automatic void check_beat();
     int tag;
     bit error_line_seen;
@@ -613,6 +667,9 @@ module glb_tb;
     end
     group_returned[tag] = group_returned[tag] | res_mask;
     if (group_returned[tag] == 8'hff) begin
+      if (group_deadline[tag] != 0) begin
+        deadline_met(tag);
+      end
       group_active[tag] = 1'b0;
       tag_busy[tag] = 1'b0;
       active_groups--;
@@ -735,6 +792,10 @@ module glb_tb;
     group_measure[tag] = plan_holds && current.measure && res_ready_percent >= 100 && res_stall_left == 0
                          && !res_ready_low;
     group_phase[tag] = current.phase;
+    group_deadline[tag] = current.deadline;
+    if (current.deadline != 0) begin
+      deadline_groups++;
+    end
     group_epoch[tag] = epoch;
     group_layout[tag] = layout_changes;
     group_in_fabric_reset[tag] = !fabric_rst_n;
@@ -818,8 +879,10 @@ module glb_tb;
         tag_quarantine[tag] = NEVER;
         lost++;
       end
+      group_deadline[tag] = 0;
     end
     active_groups = 0;
+    deadline_groups = 0;
     groups_lost += lost;
     cfg_base = '0;
     cfg_seed = '0;
@@ -1353,6 +1416,26 @@ module glb_tb;
       end
     end
     drain("random conflicts");
+
+    // A group missing on four lines, one in each bank, first ahead of a long stream of groups with two resident lines
+    // in every bank, then inside such a stream. Every stream group replays, and the missing lanes must still get
+    // their holes and return while the stream runs.
+    note("four missing lines ahead of and inside a stream of replaying hit groups");
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 2000 * scale; i++) begin
+        if (round == 0 ? i == 0 : i % 250 == 100) begin
+          stim.push_spread_miss_group(PHASE_NONE, REPLAY_MISS_RETURN_LIMIT);
+        end
+        stim.push_double_hit_group();
+      end
+      drain($sformatf("replaying stream %0d", round));
+    end
+    note($sformatf("%0d groups missing under the stream returned within %0d cycles of acceptance, bound %0d",
+                   deadline_returns, max_deadline_return, REPLAY_MISS_RETURN_LIMIT));
+    if (deadline_returns != 1 + 8 * scale) begin
+      fail($sformatf("%0d of %0d groups missing under the stream returned within their bound", deadline_returns,
+                     1 + 8 * scale));
+    end
   endtask
 
   task automatic test_merge();

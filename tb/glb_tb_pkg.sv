@@ -39,6 +39,7 @@ package glb_tb_pkg;
     logic [39:0] plan_base;
     logic [31:0] plan_seed;
     logic [15:0] idle;
+    logic [15:0] deadline;
   } packet_t;
 
   // Addresses and memory contents
@@ -175,7 +176,8 @@ package glb_tb_pkg;
       packets.push_back(packet);
     endfunction
 
-    function void push_lookup(logic [7:0] must_hit, bit measure, logic [3:0] phase);
+    // A deadline other than zero is the number of cycles after acceptance by which every lane must have returned.
+    function void push_lookup(logic [7:0] must_hit, bit measure, logic [3:0] phase, int deadline = 0);
       packet_t packet;
       packet = '0;
       packet.kind = LOOKUP;
@@ -186,6 +188,7 @@ package glb_tb_pkg;
       packet.must_hit = must_hit;
       packet.measure = measure;
       packet.phase = phase;
+      packet.deadline = deadline;
       push_packet(packet);
     endfunction
 
@@ -389,6 +392,40 @@ package glb_tb_pkg;
       end
       permute_lanes(none);
       push_lookup(8'h00, 1'b0, phase);
+    endfunction
+
+    // Four absent lines, one in each bank, with two lanes on each
+    function void push_spread_miss_group(logic [3:0] phase, int deadline);
+      logic [7:0] none;
+      none = '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        lane_line[2 * bank] = fresh_line_in_bank(bank);
+        lane_line[2 * bank + 1] = lane_line[2 * bank];
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_word[lane] = rand_below(8);
+      end
+      permute_lanes(none);
+      push_lookup(8'h00, 1'b0, phase, deadline);
+    endfunction
+
+    // Two resident lines in every bank, so that the group replays once
+    function void push_double_hit_group();
+      logic [7:0] all;
+      int first;
+      int second;
+      all = 8'hff;
+      for (int bank = 0; bank < 4; bank++) begin
+        first = rand_below(work_bank[bank].size());
+        second = (first + 1 + rand_below(work_bank[bank].size() - 1)) % work_bank[bank].size();
+        lane_line[2 * bank] = work_bank[bank][first];
+        lane_line[2 * bank + 1] = work_bank[bank][second];
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_word[lane] = rand_below(8);
+      end
+      permute_lanes(all);
+      push_lookup(work_resident ? 8'hff : 8'h00, 1'b0, PHASE_NONE);
     endfunction
 
     // Fresh lines, at most two in a set of a bank, so that all of them stay resident once read.
