@@ -1299,11 +1299,33 @@ module glb_tb;
 
   // Runs
 
+  // Count the R beats accepted over 1200 fabric cycles, from 100 cycles after the first beat of a miss phase.
+  task automatic measure_fills(string what, output real rate);
+    longint fill_start;
+    fill_start = r_total;
+    while (r_total == fill_start) begin
+      @(posedge fabric_clk);
+    end
+    repeat (100) @(posedge fabric_clk);
+    fill_window_beats = 0;
+    fill_window_left = 1200;
+    max_reads_outstanding = reads_outstanding;
+    while (fill_window_left > 0) begin
+      @(posedge fabric_clk);
+    end
+    if (stim.packets.size() == 0) begin
+      fail($sformatf("%s: the groups ran out inside the measuring window", what));
+    end
+    rate = real'(fill_window_beats) / 1200.0;
+    note($sformatf("%s: %0d R beats accepted over 1200 fabric cycles, %0d reads outstanding at most", what,
+                   fill_window_beats, max_reads_outstanding));
+  endtask
+
   task automatic test_workload();
     longint cycles;
     real hit_rate;
     real fill_rate;
-    longint fill_start;
+    real spread_fill_rate;
     start_traffic(40'h12_3456_7800, 32'h5eed_0001);
 
     // conflict-free hits, one group per cycle
@@ -1328,34 +1350,32 @@ module glb_tb;
 
     // every lane on its own line, memory answering in 12 fabric cycles
     note("every lane missing on its own line");
-    fill_start = r_total;
     for (int i = 0; i < 300 * scale; i++) begin
       stim.push_miss_group(PHASE_MISSES);
     end
-    while (r_total == fill_start) begin
-      @(posedge fabric_clk);
-    end
-    repeat (100) @(posedge fabric_clk);
-    fill_window_beats = 0;
-    fill_window_left = 1200;
-    while (fill_window_left > 0) begin
-      @(posedge fabric_clk);
-    end
-    if (stim.packets.size() == 0) begin
-      fail("the miss phase ran out of groups inside its measuring window");
-    end
-    fill_rate = real'(fill_window_beats) / 1200.0;
-    note($sformatf("%0d R beats accepted over 1200 fabric cycles, %0d reads outstanding at most", fill_window_beats,
-                   max_reads_outstanding));
+    measure_fills("lanes on their own lines", fill_rate);
     drain("miss phase");
+
+    // Groups on four lines, one in each bank, do not replay, so the credit check at the index port is never waived.
+    note("every group missing on four lines, one in each bank");
+    for (int i = 0; i < 450 * scale; i++) begin
+      stim.push_spread_miss_group(PHASE_SPREAD_MISSES, 0);
+    end
+    measure_fills("four lines in four banks", spread_fill_rate);
+    drain("spread miss phase");
 
     $display("FIGURE hit_groups_per_cycle %0.3f", hit_rate);
     $display("FIGURE fills_per_fabric_cycle %0.3f", fill_rate);
+    $display("FIGURE fills_four_lines_per_fabric_cycle %0.3f", spread_fill_rate);
     if (hit_rate < HIT_GROUPS_PER_CYCLE) begin
       fail($sformatf("hit_groups_per_cycle %0.3f is below its bound of %0.1f", hit_rate, HIT_GROUPS_PER_CYCLE));
     end
     if (fill_rate < FILLS_PER_FABRIC_CYCLE) begin
       fail($sformatf("fills_per_fabric_cycle %0.3f is below its bound of %0.1f", fill_rate, FILLS_PER_FABRIC_CYCLE));
+    end
+    if (spread_fill_rate < FILLS_PER_FABRIC_CYCLE) begin
+      fail($sformatf("fills_four_lines_per_fabric_cycle %0.3f is below its bound of %0.1f", spread_fill_rate,
+                     FILLS_PER_FABRIC_CYCLE));
     end
     if (measured_lanes == 0) begin
       fail("no hit lane was measured");

@@ -20,6 +20,7 @@ package glb_tb_pkg;
   localparam logic [3:0] PHASE_HITS = 4'd1;
   localparam logic [3:0] PHASE_MIXED = 4'd2;
   localparam logic [3:0] PHASE_MISSES = 4'd3;
+  localparam logic [3:0] PHASE_SPREAD_MISSES = 4'd4;
 
   // line regions above the base line
   localparam logic [34:0] WORK_REGION = 35'h0000_1000;
