@@ -8,13 +8,14 @@ fault below has been fixed in the design that *Quartzite-GLB Specification*, *Qu
 *Quartzite-GLB Microarchitecture* describe, and each one names the run or check that must show the fix.
 A later change to the architecture is reviewed the same way and adds rows here. The holes sized to the waiting installs
 and walk beats and the admission check at the index port, which replaced the first fix of DR1, are such a change. Its
-review is in rows DR10 to DR12, and the two faults that it found are still open.
+review is in rows DR10 to DR12, and both faults that it found have been fixed.
 
-The status of each row gives the result of the run or check that covers it. The testbench runs are those of the design
-and bench checks of sign-off at commit 55d65a0, and the protocol models are those of ``make model``. A row stays planned
-while its run has not been made, and a fault stays open while it has no fix. The figures of rows DR10 to DR12 come from
-directed simulations of the RTL at 55d65a0 with a small bench of the review, which drives the ports as the testbench
-does and checks every lane's data, but is not part of the repository.
+The status of each row gives the result of the run or check that covers it. The testbench runs of rows DR1 to DR9 are
+those of the design and bench checks of sign-off at commit 55d65a0, those of rows DR10 and DR11 the design, bench,
+coverage and mutant checks at commit 907e2d2, and the protocol models are those of ``make model``. A row stays planned
+while its run has not been made, and a fault stays open while it has no fix. The failing cases of rows DR10 to DR12 come
+from directed simulations of the RTL at 55d65a0 with a small bench of the review, which drives the ports as the
+testbench does and checks every lane's data, but is not part of the repository.
 
 .. list-table::
    :header-rows: 1
@@ -122,15 +123,17 @@ does and checks every lane's data, but is not part of the repository.
        316aca3 show the same, so the fix of DR1 never covered this case. A requester that frees tags as groups complete
        can keep such a stream going, so the group waits without bound.
      - high
-     - Make the hole reach stage L when stage A replays. While a hole is due and stage A kept lanes in the previous
-       cycle, hold the I register for one more cycle after stage A frees, and count that cycle as the hole. The group
-       held back was accepted behind a replaying group, so the latency rule in *Quartzite-GLB Interface*, section Latency
-       and throughput, already allows its delay. The new terms come from flops, so the pass from stage I stays off the
-       allocator loop.
-     - a testbench case in ``+test=conflict``: a group missing on four new lines, then at least 2,000 hit groups with two
-       lines in every bank, whose missing lanes must return while the stream still runs, within the time that a
-       conflict-free stream gives
-     - open
+     - A hole is counted only in the cycle in which it lands, when no lookup passes to stage A and stage A frees, so
+       stage L is empty in the next cycle. While a hole is wanted and stage A kept lanes at the last edge, the lookup in
+       the I register is held for the cycle in which stage A frees, and that cycle is the hole. The lookup held back
+       waits behind a replaying group, so the latency rule in *Quartzite-GLB Interface*, section Latency and
+       throughput, already allows its delay. The hold and the counts come from flops, so the allocator loop gains no
+       path to ``idx_ready`` or to the I and A enables (commit 83bc83f).
+     - ``+test=conflict``: a group missing on four new lines, one in each bank, ahead of 2,000 hit groups with two
+       lines in every bank, and eight such groups inside a second stream of 2,000. Each must return in full within 112
+       cycles of its acceptance while the stream still runs.
+     - pass: all nine groups return within 58 cycles. On the RTL of 55d65a0 the run fails, and the first group returns
+       after 4,015 cycles.
    * - DR11
      - Groups that each miss on four new lines, one in each bank with two lanes on each line, are offered back to back,
        and the memory answers in 12 fabric cycles. No group replays, so the admission check is never waived, and it
@@ -142,13 +145,14 @@ does and checks every lane's data, but is not part of the repository.
        The floor of 8 entries per bank in *Quartzite-GLB Specification*, section Entry round
        trip, does not count the 3 entries that the check keeps free.
      - high
-     - Count the reserve in the floor and raise ``INFLIGHT_PER_BANK`` to 11. With 11 the stream reaches 1.000, and
-       with 10 it reaches 0.953. The run record *Sizing of the in-flight entries* puts the cost at about 850 logic cells
-       per entry, or about 2,500 for three. If the size must stay at 8, the specification and the interface must state
-       the lower fill rate for groups without a bank conflict instead.
-     - ``+test=workload`` with a second miss phase of groups on four new lines, one in each bank, held to the bound of
-       ``fills_per_fabric_cycle``
-     - open
+     - The floor of *Quartzite-GLB Specification*, section Entry round trip, counts the reserve, and
+       ``INFLIGHT_PER_BANK`` is raised to 11. With 11 the stream reaches 1.000, and with 10 it reaches 0.953. The run
+       record *Sizing of the in-flight entries* puts the cost at about 850 logic cells per entry, or about 2,500 for
+       three.
+     - ``+test=workload``, second miss phase: groups on four new lines, one in each bank, give
+       ``fills_four_lines_per_fabric_cycle``, and the run fails below 1.0
+     - pass: 1.000 at 11 entries (commit 7674469). On copies of the RTL with 8 and 10 entries the figure is 0.770 and
+       0.977, and the run fails.
    * - DR12
      - Review of the holes sized to the demand and the admission check (commits 88d551f, dd1cee7 and 55d65a0). The
        diffs and the RTL of the input stage, allocator, fill buffers, walk and link unit were read, and the cases below
