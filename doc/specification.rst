@@ -74,12 +74,21 @@ read address, are the tightest single-cycle loops of the design.
 
 Fills and walk beats do not take a slot from an accepted group. A fill uses a cycle in which the allocator issues
 nothing to its bank, and a walk beat uses a cycle in which stage X holds no beat. The input stage makes such cycles by
-leaving holes in the stream of groups. A hole is a cycle in which the I register stays empty, so that one cycle later
-the allocator issues nothing and six cycles later the X register holds no beat. The fill buffers report how many
-installs wait for a slot, and the walk how many beats are due, counting the whole of the chain that it will start next.
-While either count exceeds the holes already on their way, the input stage holds ``idx_ready`` low and makes a hole as
-soon as its buffer is empty, in consecutive cycles if several are needed. A cycle in which you offer no group serves as
-a hole as well. Hits therefore do not queue behind walk beats, and a hole never delays a group that has been accepted.
+leaving holes in the stream of groups. A hole lands in a cycle in which no lookup passes from the I register to stage A
+and stage A frees, so that stage L is empty in the next cycle and the X register holds no beat five cycles after that. The
+fill buffers report how many installs wait for a slot, and the walk how many beats are due, counting the whole of the
+chain that it will start next. A landed hole counts against the installs for 2 cycles and against the walk beats for 7,
+until the install or beat that took it has left the count. While either count exceeds the holes that it still counts,
+a hole is wanted. The input stage then holds ``idx_ready`` low and leaves the I register empty once no accepted group
+waits in front of stage A, in consecutive cycles if several holes are needed. A cycle in which the I register is empty,
+holds a configuration packet or waits behind an invalidate passes no lookup, so it serves as a hole too.
+
+A replaying group keeps stage A busy, and stage A takes the next group from the I register as soon as it frees, so an
+empty I register during the replay never reaches stage L. While a hole is wanted and stage A kept lanes at the last
+edge, the lookup in the I register is therefore held for the cycle in which stage A frees, and that cycle is the hole.
+The lookup held back waits behind a replaying group, which the latency rule of *Quartzite-GLB Interface* excludes. Hits
+do not queue behind walk beats, and a hole delays no accepted group except one that waits behind a replay. The hold and
+the counts come from flops, so the allocator loop has no path to ``idx_ready`` or to the I and A enables.
 
 The index port is also closed before a credit can run out. ``idx_ready`` falls unless the credits left would cover the
 next group and the two groups ahead of it in stages I and A, so an accepted group does not wait at the allocator for a
@@ -128,7 +137,7 @@ An entry is thus held for about 36 core cycles. One fill per fabric cycle is 0.7
 three entries of each bank free for the groups ahead, so a bank needs about 10 entries before that reserve, and the floor
 of ``INFLIGHT_PER_BANK`` is 11. With 8 entries, groups of four missing lines, one in each bank, reached 0.731 fills per
 fabric cycle, with 10 entries 0.953 and with 11 entries 1.000 (design review DR11). Each further record on a chain, and
-each cycle that an install waits for its hole, adds one cycle to its entry. The miss phase of the workload sustains one
+each cycle that an install waits for its hole, adds one cycle to its entry. Both miss phases of the workload sustain one
 fill per fabric cycle (see Verification).
 
 Fill buffering
@@ -351,13 +360,13 @@ Protocol models
 ===============
 
 The service order within a chain, the end of a walk and the release of an entry were checked with two small Murphi models
-before the RTL of the miss path was written. One models the messages between lookups, entries, fills and the walk. The
+before the RTL of the miss path was written, and the models were later brought to the RTL's timing of the walk. One models the messages between lookups, entries, fills and the walk. The
 other models the bank pipeline cycle by cycle with its tables. Both describe one bank with three lines in one set, two
 ways, two in-flight entries, three link records and two fill buffers, the smallest size at which requests collide. They
 check that each waiting lane is served once with its line's data, that no entry or record leaks, and that nothing
 deadlocks. You run them with ``make model``.
 
-Both models pass, the message model over 514,034 states and the pipeline model over 280,861. Each variant that removes one
+Both models pass, the message model over 679,318 states and the pipeline model over 361,878. Each variant that removes one
 rule of the design fails, and the counterexamples of these variants are cases of the testbench. The models fixed these
 rules, which the RTL follows:
 
@@ -366,6 +375,8 @@ rules, which the RTL follows:
 * A walk starts once its entry is filled and no append to its chain is pending. Records are served newest first. At the
   edge after the record with ``last`` set enters the walk beat register, the entry, its fill buffer and its entry credit
   are released together.
+* Walks follow each other without an idle cycle. The next chain's head is read at the edge at which the previous chain's
+  last record enters the beat register, and neither the entry under walk nor the entry being released is started.
 * The tag write bypass forwards the whole word that stage C wrote, both ways and the LRU bit.
 * A fabric reset returns every requested entry to waiting for its request. Entries whose beat was popped carry on.
 
@@ -377,33 +388,48 @@ Verification
 ============
 
 A Python reference model and a self-checking testbench are written from this specification and *Quartzite-GLB
-Interface*. The testbench has these runs, each selected with ``+test=``:
+Interface*. The testbench has these runs, each selected with ``+test=`` and run in the phases listed:
 
 ================ ==================================================================================================
-Run              Covers
+Run              Phases
 ================ ==================================================================================================
-workload         sustained hits, then mixed hits and misses, then misses on distinct lines, with the three figures
-conflict         bank conflicts and replay
-merge            merges into lines in flight, and a miss after an install in a set with three lines
-exhaust          in-flight entries and link records used up
-backpressure     random backpressure on the result port and both AXI channels
-config           configuration packets and invalidate under traffic
-core_reset       core reset alone in mid-traffic, with an access in the first cycle after it
-fabric_reset     fabric reset alone in mid-traffic, with an access in the first cycle after it
+workload         conflict-free hits, mixed hits and misses, misses with every lane on its own line, and misses of
+                 groups on four new lines, one in each bank (design review DR11), which give the four figures below
+conflict         lanes on one line, eight lines in one bank, two lines of one bank in alternate lanes, random
+                 conflicts, and a group missing on four lines ahead of and inside streams of 2,000 replaying hit
+                 groups, each returning within 112 cycles (design review DR10)
+merge            one absent line in consecutive groups, reuse at random distances, and a miss after an install in a
+                 set with three lines
+exhaust          in-flight entries used up, all 64 link records taken while the memory holds its beats, and link
+                 records and tags used up
+backpressure     random backpressure on the result port and both AXI channels, and lone hits while ``res_ready`` stays
+                 low past the latency bound
+config           base and seed changes under traffic, addresses that wrap at 2^40, invalidates under traffic and after
+                 eight hits in one bank, and the prefetch enable
+core_reset       core reset alone in mid-traffic in three settings, each with an access in the first cycle after it,
+                 and both resets in test mode under traffic
+fabric_reset     fabric reset alone in mid-traffic in three settings, with hits during the reset and an access in the
+                 first cycle after it
 axi_error        error responses
-random           random groups and configuration
-walk_stream      walk beats under a full stream of hits
+random           random groups and configuration under random backpressure and memory latency
+walk_stream      walk beats of chains of 4, 2 and 1 records under a full stream of hits, one or two absent lines every
+                 16 groups with at most one refused cycle per install and walk beat, and lines returning while one
+                 bank is held by conflicts
 ================ ==================================================================================================
 
-At commit 55d65a0 the design and bench checks of sign-off (``signoff run --only design,bench``) pass, with all 12 runs
-passing (``random`` runs with two seeds). The workload run gives these figures.
+At commit 907e2d2 the lock, design, bench, coverage and mutant checks of sign-off pass, with all 12 runs passing
+(``random`` runs with two seeds). The workload run gives these figures.
 
-============================ ======== ========
-Figure                       Bound    Measured
-============================ ======== ========
-``hit_groups_per_cycle``     >= 1.0   1.000
-``fills_per_fabric_cycle``   >= 1.0   1.000
-``max_hit_latency_cycles``   <= 10    9
-============================ ======== ========
+====================================== ======== ========
+Figure                                 Bound    Measured
+====================================== ======== ========
+``hit_groups_per_cycle``               >= 1.0   1.000
+``fills_per_fabric_cycle``             >= 1.0   1.000
+``fills_four_lines_per_fabric_cycle``  >= 1.0   1.000
+``max_hit_latency_cycles``             <= 10    9
+====================================== ======== ========
 
-Coverage, mutants and the gate-level runs were not part of that check.
+Coverage reaches 831 of 831 lines and 283 of 283 branches. The mutant check catches 29 of 30 mutants over the whole
+design (bar 26) and 19 of 20 in control logic (bar 14). Two survive: ``u_bank1.u_c_gate.gate_enable`` stuck at 1, and
+``u_walk.last_buffer[1]`` inverted. The order of the walk is free at the ports, so no check at the ports can catch the
+second. The gate-level runs have not been made.
