@@ -137,7 +137,7 @@ Field               Rule
 =================== =============================================================================================
 
 While ``m_axi_arvalid`` is low, every ``m_axi_ar*`` field is zero. A read ID is never outstanding twice. At most
-4 x ``INFLIGHT_PER_BANK`` reads (32 at the planned value of 8) are outstanding at once. The memory must return exactly one
+4 x ``INFLIGHT_PER_BANK`` reads (44 at the value of 11) are outstanding at once. The memory must return exactly one
 beat for each read. Beats for different IDs may come in any order. ``m_axi_rready`` may stay low while the block has no
 room for a beat.
 
@@ -164,22 +164,25 @@ A lane that hits is transferred at edge 9, where edge 0 is the edge that accepte
 
 The second condition reaches back to edge -2 because ``idx_ready`` for edge 0 is decided in the cycle before edge -1,
 and the block checks its credits for the group only while no earlier group waits at the allocator. The requirement is at
-most 10 cycles. Fills and walk beats do not delay an accepted group. A miss has no bound. With the memory answering in 12
-fabric cycles and no contention it returns after about 40 core cycles.
+most 10 cycles. Fills and walk beats delay no group that meets these conditions. A miss has no bound. With the memory
+answering in 12 fabric cycles and no contention it returns after about 40 core cycles.
 
 The workload run of the testbench measures these figures.
 
-=========================== ===================================================================================== =========
-Figure                      Condition                                                                             Bound
-=========================== ===================================================================================== =========
-``hit_groups_per_cycle``    groups accepted per core cycle over at least 1,000 cycles of conflict-free hits,      >= 1.0
-                            with ``res_ready`` high
-``fills_per_fabric_cycle``  R beats accepted per fabric cycle over at least 1,000 fabric cycles, with the memory  >= 1.0
-                            offering a beat every cycle at a latency of 12 fabric cycles and every lane missing
-                            on its own line
-``max_hit_latency_cycles``  accepting edge to transfer edge of every hit of a conflict-free group, over the       <= 10
-                            hit phase and the mixed phase of hits and misses, with ``res_ready`` high
-=========================== ===================================================================================== =========
+===================================== =========================================================================== ======
+Figure                                Condition                                                                   Bound
+===================================== =========================================================================== ======
+``hit_groups_per_cycle``              groups accepted per core cycle over at least 1,000 cycles of conflict-free  >= 1.0
+                                      hits, with ``res_ready`` high
+``fills_per_fabric_cycle``            R beats accepted per fabric cycle over at least 1,000 fabric cycles, with   >= 1.0
+                                      the memory offering a beat every cycle at a latency of 12 fabric cycles and
+                                      every lane missing on its own line
+``fills_four_lines_per_fabric_cycle`` as ``fills_per_fabric_cycle``, but with every group missing on four new      >= 1.0
+                                      lines, one in each bank with two lanes on each line, offered back to back
+``max_hit_latency_cycles``            accepting edge to transfer edge of every hit of a conflict-free group, over <= 10
+                                      the hit phase and the mixed phase of hits and misses, with ``res_ready``
+                                      high
+===================================== =========================================================================== ======
 
 The other rates are limits, not goals:
 
@@ -228,8 +231,9 @@ Requests that meet
    * - A returning line and lookups for its bank
      - The line takes a cycle in which nothing is issued to its bank. While lines wait for such a cycle, ``idx_ready``
        is held low for about one cycle per waiting line, in consecutive cycles if needed. A cycle in which you offer no
-       group serves as well. Accepted groups are not delayed.
-     - workload
+       group serves as well, and so does each configuration packet. An accepted group is held one cycle longer only
+       when it waits behind a group that is being replayed, which the latency rule excludes.
+     - workload, conflict
    * - A walk beat and hit beats for the result port
      - Hit beats go first. The walk beat takes a cycle without a hit beat. ``idx_ready`` is held low in the same way for
        each beat still to come from the chain under walk and from the chain that will be walked next. One such cycle
