@@ -49,3 +49,27 @@ figure rests on the typical-only memory views.
      - n/a
      - n/a
      - 48,667 logic cells (synthesis)
+   * - `route-a0-first-layout <route-a0-first-layout.rst>`_
+     - routed, GDS; sign-off of timing and layout groups
+     - +50.6 (sign-off, worst of both clocks)
+     - 0
+     - +7.1 (FF)
+     - 9 gcell edges one track over the derated capacity
+     - 0
+     - not recorded
+   * - `route-a0-port-buffers <route-a0-port-buffers.rst>`_
+     - routed, GDS; sign-off of timing and layout groups
+     - +53.6 (sign-off, func SS)
+     - 0
+     - +6.2 (FF)
+     - 18 gcell edges one track over the derated capacity
+     - 0
+     - not recorded
+   * - `signoff-a0-frozen <signoff-a0-frozen.rst>`_
+     - frozen A0 to GDS; whole sign-off, SIGNOFF PASS
+     - +44.7 (func SS)
+     - 0
+     - +6.6 (FF)
+     - none reported by the router
+     - 0
+     - 11,638

@@ -37,3 +37,14 @@ survivors of that draw are answered by better tests in later runs; until then th
 listed here: a clock gate enable stuck at 1, a walked-record free stuck at 0, the output
 register's empty term stuck at 0, two terms of the hole count, one bit of the walk's
 buffer register, and the bank match of the fill grant in two banks.
+
+Later runs
+----------
+
+The testbench gained phases for the survivors above (commits df79e52, f5e01e5, c10eaf7) and for
+the design review's DR10 and DR11 (e00e4c7, 907e2d2), and the RTL was frozen at
+``INFLIGHT_PER_BANK`` = 11 (ad5f3c2). On that RTL and the testbench of 907e2d2 the same checks
+passed with 831 of 831 lines and 283 of 283 branches covered, and 29 of 30 mutants caught over
+all modules and 19 of 20 in control logic. The two survivors are a clock gate enable of bank 1
+stuck at 1, which changes no value that is read, and one bit of the walk's round-robin pointer,
+which changes only the order of chains, and the order is free.
