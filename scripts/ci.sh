@@ -36,7 +36,7 @@ run_check() {
 }
 
 # start the testbench checks beside the flow
-function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 echo "ci: function: signoff --only $function_checks, in the background"
 signoff run signoff/glb.toml --only "$function_checks" --out build/signoff/ci-function -j "$threads" \
   > "$log_dir/function.log" 2>&1 &
