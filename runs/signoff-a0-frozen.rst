@@ -77,6 +77,8 @@ What was not run
 
 The testbench phases for the design review's DR10 and DR11 (commits e00e4c7 and 907e2d2) came
 after this run. They passed in ``signoff run --only lock,design,bench,coverage,mutants`` on the
-same RTL, and ``--only bench --record`` renewed the bench figures of ``runs/signoff.csv``. The
+same RTL, and ``--only bench --record`` renewed the bench figures of ``runs/signoff.csv``. With
+that testbench's workload, ``--only power,ir --record`` on the same layout gave 129.77 mW and
+an IR drop of 1.978% (13.8 mV), both passing. The
 DRC deck ran on 99 of the die's 494 windows, as the command draws them. The memories have no
 layout in the kit, so DRC and LVS see them as their LEF pins. No B0 was built.

@@ -32,7 +32,7 @@ B0 has not been started. Hand-off views other than the database, DEF, netlist, S
 | Utilization of the netlist handed to placement, A0 | 52% | 52.25% | make check-floorplan at ad5f3c2 |
 | Outline | about 1.4:1 | core ratio 1.407, die 255.906 x 182.520 um | make outline at ad5f3c2 |
 | Signals on M1 to M7, supply on M8 and M9 | | signals M2 to M7, supply pins on M9 | signoff-a0-frozen |
-| Static IR drop per rail | at most 2% | 1.971% (13.8 mV), fed from the M9 supply pins | signoff-a0-frozen |
+| Static IR drop per rail | at most 2% | 1.971% in the whole run, 1.978% with the later workload; fed from the M9 supply pins | signoff-a0-frozen |
 | Hit groups per cycle | at least 1.0 | 1.000 | bench, workload run |
 | Fills per fabric cycle | at least 1.0 | 1.000 (and 1.000 with four lines a group) | bench, workload run |
 | Hit latency | at most 10 cycles | 9 | bench, workload run |
