@@ -3,6 +3,7 @@
   "files": [
     "rtl/glb_pkg.sv",
     "rtl/glb_reset_sync.sv",
+    "rtl/glb_reset_copy.sv",
     "rtl/glb_resets.sv",
     "rtl/glb_sync.sv",
     "rtl/glb_clock_gate.sv",

@@ -280,11 +280,12 @@ Core reset alone
 * ``idx_ready`` and ``res_valid`` are low from the assertion of ``core_rst_n``. Inputs on the index port are ignored.
 * The groups in flight are discarded, and their lanes that have not been transferred are not returned. The cache is
   emptied, and base, seed and prefetch enable return to 0.
-* After ``core_rst_n`` rises the tags are cleared, and ``idx_ready`` rises within 70 ``core_clk`` cycles. A group offered
+* After ``core_rst_n`` rises the tags are cleared, and ``idx_ready`` rises within 80 ``core_clk`` cycles. A group offered
   from the first cycle after the release is accepted then, and served normally.
 * The AXI port keeps running. An address that is on ``m_axi_ar*`` when the reset is asserted stays valid until it is
-  accepted. The beats of the reads issued before the reset are accepted and discarded. No further read is issued until all
-  of those have returned.
+  accepted. Up to the third ``fabric_clk`` edge after ``core_rst_n`` falls, ``m_axi_arvalid`` can still rise for a read
+  that the core requested before the reset. The beats of all these reads are accepted and discarded. No further read is
+  issued until all of them have returned.
 
 Fabric reset alone
 ------------------
@@ -293,6 +294,8 @@ Fabric reset alone
 * Outstanding reads are abandoned, and beats not yet taken into the core are lost. You must reset the memory side with the
   same ``fabric_rst_n``, so that no beat of a read issued before the reset arrives after it.
 * Groups in flight are not lost. Hits go on, and each lane is still returned once. Each read whose beat was lost is issued
-  again after the release, with the same address and ID. Misses wait for the release, so ``idx_ready`` falls when the
-  entries of a bank are used up.
-* The AXI port takes transfers from the first ``fabric_clk`` cycle after the release has passed its synchronizer.
+  again after the release, with the same address and ID. Hits go on while ``idx_ready`` is high. Misses keep
+  their entries until their reads have been answered after the release, so ``idx_ready`` falls once a bank has fewer than three free
+  entries and no group is being replayed, and rises again after the release.
+* The AXI port takes transfers again within 10 ``fabric_clk`` cycles after ``fabric_rst_n`` rises, once the release
+  has passed to the core and back.

@@ -19,7 +19,7 @@ Module                  Stage   Work
 ======================= ======= ================================================================================
 ``glb``                         top level, ports, instances and wiring only
 ``glb_pkg``                     parameters
-``glb_resets``                  four reset synchronizers: each reset in its own domain and in the other one
+``glb_resets``                  each reset in its own domain, its copy in the other one, and the copy's return
 ``glb_input``           I       two-entry skid buffer, ``idx_ready`` from a flop, holes, invalidate hold
 ``glb_config``          A       base, seed and prefetch enable, applied in order
 ``glb_addr``            A       element addresses, line, word and bank of each lane, line-equality matrix
@@ -48,8 +48,11 @@ Wrapper                 Contains                  Instances or use
 ``glb_data_ram``        fakeram7_64x256           ``u_bankN.u_data0.u_macro`` (way 0) and ``u_bankN.u_data1.u_macro``
 ``glb_link_ram``        fakeregfile_64x64         ``u_link.u_ram.u_macro``
 ``glb_clock_gate``      ICGx1_ASAP7_75t_L         enable ORed with the reset, SE on ``scan_en``
-``glb_sync``            two flops                 single-bit synchronizer
-``glb_reset_sync``      two flops                 asynchronous assertion, synchronous release, ``test_mode`` bypass
+``glb_reset_sync``      three flops               asynchronous assertion, release after two edges and after the
+                                                  copy's return, ``test_mode`` bypass
+``glb_reset_copy``      four flops                asynchronous capture, then two plain flops on the other clock,
+                                                  ``test_mode`` bypass
+``glb_sync``            two or three flops        two for control and read pointers, three for write pointers
 ======================= ========================= ====================================================================
 
 Inside the core domain the resets are active high and used synchronously. ``core_rst`` is the core reset and
@@ -272,9 +275,10 @@ Memory side
 
 ``glb_miss_request`` picks one WAIT_REQUEST entry at a time over all banks and pushes its read into the AR FIFO.
 ``glb_axi_fabric`` holds the read in the AR output register until ``m_axi_arready``, counts the reads outstanding, and
-pushes R beats into the R FIFO. Both halves of both FIFOs are reset by the OR of the two resets, and neither side pushes or
-pops while either reset is asserted. The outstanding count is reset by the fabric reset only. After a core reset the
-fabric side discards the beats of the reads still outstanding and issues nothing until the count reaches zero. A read
+pushes R beats into the R FIFO. Each half of each FIFO is reset by its domain's reset or the copy of the other one, and neither side
+pushes or pops while either is asserted. The outstanding count is reset by the fabric reset only. After the copy of a
+core reset arrives, the fabric side discards the beats of the reads still outstanding and issues nothing until the count
+reaches zero. A read
 that is on the AR port when a core reset arrives stays there until it is accepted, as AXI requires, and is counted with
 the others.
 

@@ -154,10 +154,11 @@ Clock crossings
 ---------------
 
 The AR and R channels cross between ``core_clk`` and ``fabric_clk`` through flop-based asynchronous FIFOs with Gray
-pointers. A slot of the R FIFO is free again only after its write pointer has crossed to the core (two flops and up to one
-cycle of phase), the beat has been popped, and the read pointer has crossed back (two flops and up to one cycle of
-phase). That loop is about 4 fabric and 4 core cycles, or 9.3 ns, which is 7 fabric cycles. At one beat per fabric cycle
-7 slots are in the loop, so ``FIFO_DEPTH`` is 8, the next power of two that Gray pointers need. The AR FIFO has the same
+pointers. A slot of the R FIFO is free again only after its write pointer has crossed to the core (three flops and up to
+one cycle of phase), the beat has been popped, and the read pointer has crossed back (two flops and up to one cycle of
+phase). That loop is at most about 4 fabric and 5 core cycles, or 10.3 ns, which is under 8 fabric cycles. ``FIFO_DEPTH``
+is therefore 8, the next power of two that Gray pointers need, and the workload run sustains one beat per fabric cycle
+with it. The third flop on the write pointer is explained in Clocks and resets. The AR FIFO has the same
 loop from the other side and the same depth.
 
 Clocks and resets
@@ -166,24 +167,45 @@ Clocks and resets
 ``core_clk`` runs at 1.0 GHz and ``fabric_clk`` at 750 MHz. They are asynchronous to each other. Everything runs on
 ``core_clk`` except the fabric side of the AXI manager and the fabric halves of the two FIFOs.
 
-Each reset port is active low and asserted asynchronously. It is released through a two-flop reset synchronizer in its
-domain and is also brought into the other domain through a second synchronizer. All other flops have synchronous resets,
-because the kit has no scan flop with an asynchronous reset. Two rules follow from that.
+Each reset port is active low and asserted asynchronously. In its own domain it goes through a reset synchronizer of two
+flops, which assert at once and release after two edges. All other flops have synchronous resets, because the kit has no
+scan flop with an asynchronous reset. Two rules follow from that.
 
 * The handshake outputs (``idx_ready``, ``res_valid``, ``m_axi_arvalid``, ``m_axi_rready``) are gated with their domain's
-  synchronized reset, which falls asynchronously, so no transfer completes on the first edge of a reset.
-* Every clock gate's enable is forced on while its domain is in reset, so gated flops are reset too.
+  synchronized reset, which rises asynchronously, so no transfer completes on the first edge of a reset.
+* Every clock gate's enable is forced on while its domain is in reset, so gated flops are reset too. The gates of the FIFO
+  words are the exception (see below).
 
-Both halves of both FIFOs are reset by the OR of the two resets, and neither side pushes or pops while either reset is
-asserted, so the Gray pointers stay in step. The fabric side's count of outstanding reads is reset by
-``fabric_rst_n`` alone. An entry counts as filled only once the core has popped its beat.
+The other domain keeps running, so it must see the reset change on its own clock edges. A reset that rose there between
+edges would reach the enables of flops that it does not reset, such as the fabric side's count of outstanding reads or the
+core's in-flight entry states, inside their setup window. Each reset is therefore brought into the other domain by a
+reset copy: the same two asynchronously set flops, followed by two plain flops on that domain's clock. The copy rises on
+the second or third edge of that clock after the port falls, and falls on the fourth or fifth after the port rises.
+
+The FIFO halves of the domain being reset clear their pointers at once, while the other half still runs until the copy
+arrives. Three rules keep the pointers in step:
+
+* A write pointer crosses through three flops, one more than the copy, so a pointer that moves or clears as the writer's
+  reset rises reaches the reader no earlier than the copy that stops it. A read pointer crosses through two flops, since
+  the writer only uses it to decide whether a slot is free.
+* A reset does not open the clock gates of the FIFO words, so the words that the other side may still pop are kept.
+* Each copy is synchronized back into the domain that it came from, and that domain stays in reset until its copy has
+  risen and fallen again there. A short pulse on a reset port therefore cannot end before the other side has stopped and
+  cleared its halves.
+
+Both halves of both FIFOs are reset by the OR of their domain's reset and the copy of the other one. The fabric side's count
+of outstanding reads is reset by ``fabric_rst_n`` alone, and an entry counts as filled only once the core has popped its
+beat. Both clocks must run while a reset is asserted and for ten cycles of the slower clock after it is released.
 
 A core reset alone empties the entries, chains and result queue and then clears the tag macros in 64 cycles. The fabric
-side keeps running, takes and discards the R beats of the reads issued before the reset, and issues no new read until
-none remains. A fabric reset alone loses the reads in flight and the beats still in the FIFOs. Each entry whose beat has
-not been popped returns to the state before its request and is requested again after the reset, so no ID is ever
-outstanding twice. The core side goes on serving hits. What you see at the ports in each case is given in
-*Quartzite-GLB Interface*, section Resets.
+side keeps running. Until the copy arrives it can still issue reads that the core requested before the reset. It takes
+and discards the R beats of every read issued before the copy arrived, and issues no new read until none of them remains.
+A fabric reset alone loses the reads in flight and the beats still in the FIFOs. Each entry whose beat has not been popped
+returns to the state before its request and is requested again after the reset, so no ID is ever outstanding twice. The
+core side goes on serving hits for as long as the admission check lets groups in (see Pipeline). Misses accepted during
+the fabric reset keep their entries until the reset ends, so ``idx_ready`` falls once the free entries of a bank no longer
+cover the admission reserve, and rises again after the reads have been answered. What you see at the ports in each case
+is given in *Quartzite-GLB Interface*, section Resets.
 
 In ``test_mode`` the raw reset ports replace the synchronized resets.
 

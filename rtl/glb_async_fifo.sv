@@ -69,14 +69,15 @@ module glb_async_fifo #(
     end
   end
 
-  // store each entry behind its own clock gate
+  // Store each entry behind its own clock gate. A reset does not open these gates, because
+  // the reader may still take a word until its copy of the writer's reset arrives.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     assign entry_write[i] = push && (write_binary[ADDRESS_BITS-1:0] == ADDRESS_BITS'(i));
 
     glb_clock_gate u_gate (
       .clk       (write_clk),
       .enable    (entry_write[i]),
-      .reset     (write_reset),
+      .reset     (1'b0),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[i])
     );
@@ -90,9 +91,12 @@ module glb_async_fifo #(
     assign entry[i] = stored;
   end
 
-  // bring the write pointer into the read domain
+  // The write pointer takes one edge more than a reset copy of the other domain, so a
+  // pointer that moves or clears as the writer's reset asserts reaches a reader that has
+  // already stopped.
   glb_sync #(
-    .WIDTH (POINTER_BITS)
+    .WIDTH  (POINTER_BITS),
+    .STAGES (3)
   ) u_write_gray_sync (
     .clk   (read_clk),
     .reset (read_reset),

@@ -73,8 +73,19 @@ reason = "scan flops are swapped in and the chains stitched by location after pl
 # clock-domain crossings of the functional mode
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_axi.u_ar_fifo.read_gray", "u_axi.u_ar_fifo.write_gray", "u_axi.u_r_fifo.read_gray", "u_axi.u_r_fifo.write_gray"]
-reason = "Gray-coded FIFO pointers, one bit changes per push or pop"
+from = ["u_axi.u_ar_fifo.read_gray", "u_axi.u_r_fifo.read_gray"]
+reason = "Gray-coded FIFO read pointers, one bit changes per pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.u_ar_fifo.write_gray", "u_axi.u_r_fifo.write_gray"]
+stages = 3
+reason = "Gray-coded FIFO write pointers, one bit changes per push; three stages so that the reset copy stops the reader first"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_resets.u_core_rst_fabric.sync_stage2", "u_resets.u_fabric_rst_core.sync_stage2"]
+reason = "each reset copy returns to its own domain, which stays in reset until the copy has risen and fallen there"
 
 [[crossing]]
 scheme = "qualified"
@@ -85,14 +96,14 @@ reason = "FIFO words are read only after the synchronized write pointer has pass
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "fabric_rst_n"]
-to = ["u_resets.*.reset_stage1", "u_resets.*.reset_stage2"]
-reason = "each reset port is released through a two-flop reset synchronizer in each domain"
+to = ["u_resets.*.reset_stage1", "u_resets.*.reset_stage2", "u_resets.*.awaiting"]
+reason = "each reset port is released through a two-flop reset synchronizer in each domain; the flag that holds the own reset until the copy returns is set with them"
 
 [[crossing]]
 scheme = "other"
 modes = ["func"]
 from = ["core_rst_n", "fabric_rst_n"]
-reason = "reset assertion reaches the synchronous resets through the synchronizers' asynchronous set; every flop it reaches stays in reset for at least two more edges, so a metastable first sample settles before release"
+reason = "reset assertion reaches the synchronous resets of its own domain through the synchronizers' asynchronous set, and every flop it reaches there stays in reset for at least two more edges; the other domain sees it only through two plain flops of the reset copy"
 
 # fixed fields of the single-beat line reads
 [[allow]]
