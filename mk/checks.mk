@@ -124,3 +124,35 @@ reset-check: $(RESET_RESULTS) ## no unknown control output after reset: RTL, syn
 
 reset-check-variants: $(foreach variant,$(RESET_VARIANTS),$(RESET_DIR)/variant-$(variant)/result.txt) ## see reset-check fail with a reset left out
 	@echo "reset-check-variants PASS: $(words $^) variants caught"
+
+# reset copies into the running domain, on the synthesized netlist
+RESET_CROSSING_DIR := $(CHECK_DIR)/reset_crossing
+RESET_DOMAINS := core_rst_n core_clk fabric_rst_n fabric_clk
+
+$(RESET_CROSSING_DIR)/synth/$(TOP).v: check-netlists
+	$(call take_netlist,$(SYNTH_NETLIST))
+
+$(RESET_CROSSING_DIR)/variant/$(TOP).v: $(RESET_CROSSING_DIR)/synth/$(TOP).v scripts/reset_crossing_variant.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/reset_crossing_variant.py $< --output $@
+
+# Run the check on netlist $(1) into log $(2); the log's last verdict line decides.
+define reset_crossing_run
+	CHECK_NETLIST=$(1) CHECK_TOP=$(TOP) CHECK_RESET_DOMAINS="$(RESET_DOMAINS)" CHECK_LIBS="$(SLOW_LIBS)" \
+	  $(call pnr_stage,scripts/check_reset_crossing.tcl,$(2)) > /dev/null 2>&1 || true
+	@grep -E "^reset crossing: (FAIL|.* feeds only)" $(2) | head -6
+endef
+
+$(RESET_CROSSING_DIR)/synth/result.txt: $(RESET_CROSSING_DIR)/synth/$(TOP).v scripts/check_reset_crossing.tcl
+	$(call reset_crossing_run,$<,$(@D)/check.log)
+	@grep -q "^RESET CROSSING PASS" $(@D)/check.log || { grep "^RESET CROSSING" $(@D)/check.log || echo "RESET CROSSING FAIL: no verdict in $(@D)/check.log"; exit 1; }
+	@grep "^RESET CROSSING PASS" $(@D)/check.log | tee $@
+
+$(RESET_CROSSING_DIR)/variant/result.txt: $(RESET_CROSSING_DIR)/variant/$(TOP).v scripts/check_reset_crossing.tcl
+	$(call reset_crossing_run,$<,$(@D)/check.log)
+	@grep -q "^RESET CROSSING FAIL" $(@D)/check.log || { echo "reset crossing variant: FAIL, it was not caught, see $(@D)/check.log"; exit 1; }
+	@echo "reset crossing variant: caught, $$(grep '^RESET CROSSING FAIL' $(@D)/check.log)" | tee $@
+
+.PHONY: reset-crossing-check
+reset-crossing-check: $(RESET_CROSSING_DIR)/synth/result.txt $(RESET_CROSSING_DIR)/variant/result.txt ## reset copies reach the running domain only through a plain flop, and a broken netlist fails
+	@echo "reset-crossing-check PASS: $(SYNTH_NETLIST), and the broken variant was caught"

@@ -1,0 +1,139 @@
+# Reset copies into the other domain
+
+# A reset copy rises asynchronously in the domain that keeps running. This check holds every
+# asynchronously set or cleared flop of a reset port, clocked in the other domain, to feeding
+# one plain flop of its own clock and nothing else, so that the running domain sees the copy
+# change on its own edges only.
+
+set netlist $::env(CHECK_NETLIST)
+set top $::env(CHECK_TOP)
+set domains $::env(CHECK_RESET_DOMAINS)
+set failures 0
+set checked 0
+
+# Report one finding and count it.
+proc finding {message} {
+  global failures
+  puts "reset crossing: FAIL $message"
+  incr failures
+}
+
+# Follow a clock pin back through buffers, inverters and gates to its port.
+proc clock_port {pin} {
+  for {set step 0} {$step < 64} {incr step} {
+    set net [get_nets -of_objects $pin]
+    set ports [get_ports -quiet -of_objects $net]
+    if {[llength $ports] > 0} {
+      return [get_full_name [lindex $ports 0]]
+    }
+    set driver ""
+    foreach net_pin [get_pins -of_objects $net] {
+      if {[get_property $net_pin direction] eq "output"} {
+        set driver $net_pin
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set pin ""
+    foreach cell_pin [get_pins -of_objects [get_cells -of_objects $driver]] {
+      if {[get_property $cell_pin direction] eq "input" && ($pin eq "" || [get_property $cell_pin lib_pin_name] in {A CLK})} {
+        set pin $cell_pin
+      }
+    }
+    if {$pin eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# load the netlist with test mode held off
+foreach library $::env(CHECK_LIBS) {
+  read_liberty $library
+}
+read_verilog $netlist
+link_design $top
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# find the flops with an asynchronous set or clear
+set asynchronous {}
+foreach cell [get_cells -hierarchical *] {
+  set master [get_property $cell ref_name]
+  if {![string match DFFASR* $master]} {
+    continue
+  }
+  lappend asynchronous $cell
+}
+puts "reset crossing: [llength $asynchronous] flops with an asynchronous set or clear in $netlist"
+if {[llength $asynchronous] == 0} {
+  finding "no flop with an asynchronous set or clear was found"
+}
+
+foreach cell $asynchronous {
+  set name [get_full_name $cell]
+
+  # name the reset port behind the set and clear pins
+  set resets {}
+  foreach pin_name {SETN RESETN} {
+    foreach start [get_fanin -to [get_pins $name/$pin_name] -startpoints_only -flat] {
+      if {[get_property $start is_port] && [dict exists $domains [get_full_name $start]]} {
+        lappend resets [get_full_name $start]
+      }
+    }
+  }
+  set resets [lsort -unique $resets]
+  if {[llength $resets] != 1} {
+    finding "$name: set and clear come from [llength $resets] reset ports ($resets)"
+    continue
+  }
+  set reset [lindex $resets 0]
+
+  # name the clock port
+  set clock [clock_port [get_pins $name/CLK]]
+  if {![dict exists $domains $clock] && $clock ni [dict values $domains]} {
+    finding "$name: clocked from '$clock', which is no domain's clock"
+    continue
+  }
+  if {$clock eq [dict get $domains $reset]} {
+    continue
+  }
+
+  # A copy stage may feed the next stage of its chain and one plain flop of its clock.
+  incr checked
+  set plain {}
+  foreach end [get_fanout -from [get_pins $name/QN] -endpoints_only -flat] {
+    if {[get_property $end is_port]} {
+      finding "$name ($reset on $clock) reaches port [get_full_name $end]"
+      continue
+    }
+    set end_cell [get_cells -of_objects $end]
+    set end_name [get_full_name $end_cell]
+    if {[string match DFFASR* [get_property $end_cell ref_name]]} {
+      continue
+    }
+    set end_pin [get_property $end lib_pin_name]
+    if {$end_pin ne "D"} {
+      finding "$name ($reset on $clock) reaches pin $end_pin of $end_name"
+      continue
+    }
+    lappend plain $end_name
+  }
+  set plain [lsort -unique $plain]
+  if {[llength $plain] > 1} {
+    finding "$name ($reset on $clock) reaches [llength $plain] flops, for example [lrange $plain 0 2]"
+  } elseif {[llength $plain] == 1} {
+    puts "reset crossing: $name ($reset on $clock) feeds only [lindex $plain 0]"
+  }
+}
+
+# verdict
+if {$checked == 0} {
+  finding "no copy of a reset into another domain was found"
+}
+if {$failures == 0} {
+  puts "RESET CROSSING PASS: $checked copy flops each feed one plain flop of their own clock"
+} else {
+  puts "RESET CROSSING FAIL: $failures findings over $checked copy flops"
+}
