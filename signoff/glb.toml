@@ -96,7 +96,7 @@ reason = "FIFO words are read only after the synchronized write pointer has pass
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "fabric_rst_n"]
-to = ["u_resets.*.reset_stage1", "u_resets.*.reset_stage2", "u_resets.*.awaiting"]
+to = ["u_resets.*.reset_stage1", "u_resets.*.reset_stage2", "u_resets.*.returned", "u_resets.*.awaiting"]
 reason = "each reset port is released through a two-flop reset synchronizer in each domain; the flag that holds the own reset until the copy returns is set with them"
 
 [[crossing]]
