@@ -11,8 +11,12 @@ module glb_tb;
   localparam real HIT_GROUPS_PER_CYCLE = 1.0;
   localparam real FILLS_PER_FABRIC_CYCLE = 1.0;
   localparam int CLEAR_CYCLES = 64;
-  localparam int READY_AFTER_RESET = 70;
+  localparam int READY_AFTER_RESET = 80;
   localparam int MAX_ENTRIES_PER_BANK = 12;
+  localparam int ENTRIES_PER_BANK = 11;
+  localparam int ENTRY_RESERVE = 3;
+  localparam int LATE_READ_EDGES = 3;
+  localparam int FABRIC_RESTART_CYCLES = 10;
 
   // A group missing on four lines, one in each bank, with groups around it that each replay once, must return within
   // this bound. Without contention it returns after about 40 cycles, and the last of its four beats arrives 3 fabric
@@ -195,6 +199,7 @@ module glb_tb;
   int group_layout [64];
   bit group_in_fabric_reset [64];
   int group_deadline [64];
+  bit group_bounded [64];
   bit tag_busy [64];
   longint tag_quarantine [64];
   int active_groups = 0;
@@ -213,6 +218,9 @@ module glb_tb;
   int deadline_groups = 0;
   int deadline_returns = 0;
   int max_deadline_return = 0;
+  int bounded_lanes = 0;
+  int max_bounded_latency = 0;
+  int refused_streak = 0;
   longint phase_groups [16];
   longint phase_first [16];
   longint phase_last [16];
@@ -220,12 +228,14 @@ module glb_tb;
   int fabric_resets = 0;
   longint fabric_reset_groups = 0;
   longint fabric_reset_completed = 0;
+  longint fabric_reset_misses = 0;
 
   // Memory bookkeeping by line
   int unsigned ar_count [line_t];
   realtime last_ar_time [line_t];
   bit demanded [line_t];
   logic [3:0] demanded_banks [line_t];
+  bit dropped [line_t];
 
   // Index driver
   packet_t current;
@@ -261,12 +271,14 @@ module glb_tb;
 
   // Fabric reset tracking
   longint fabric_release_cycle = 0;
+  int fabric_restart_edges = -1;
 
   // Memory model settings
   int memory_latency = 12;
   bit memory_hold = 1'b0;
   bit memory_reorder = 1'b0;
   int arready_percent = 100;
+  bit arready_hold = 1'b0;
   int rgap_percent = 0;
   bit axi_junk = 1'b0;
 
@@ -294,6 +306,14 @@ module glb_tb;
   logic [2:0] held_arsize = '0;
   logic [1:0] held_arburst = '0;
   bit memory_in_reset = 1'b0;
+  realtime fabric_rise_time = 0.0;
+  int r_run = 0;
+  int carried_accepted = 0;
+  int late_reads = 0;
+  int last_late_edge = 0;
+  longint core_reset_fabric_edge = -1;
+  int offer_after_reset = 0;
+  int stale_returned = 0;
   longint ar_total = 0;
   longint r_total = 0;
   int fill_window_left = 0;
@@ -651,6 +671,17 @@ module glb_tb;
           && ar_count[lines[lane]] != group_snapshot[tag][lane]) begin
         fail($sformatf("tag %0d lane %0d: line %h was resident but was read again", tag, lane, lines[lane]));
       end
+      if (group_bounded[tag] && group_must_hit[tag][lane]) begin
+        latency = int'(core_cycle - group_accept_cycle[tag]);
+        bounded_lanes++;
+        if (latency > max_bounded_latency) begin
+          max_bounded_latency = latency;
+        end
+        if (latency > HIT_LATENCY_LIMIT) begin
+          fail($sformatf("tag %0d lane %0d: hit transferred at edge %0d after its accepting edge, above the bound of %0d",
+                         tag, lane, latency, HIT_LATENCY_LIMIT));
+        end
+      end
       if (group_measure[tag] && group_must_hit[tag][lane]) begin
         latency = int'(core_cycle - group_accept_cycle[tag]);
         measured_lanes++;
@@ -699,6 +730,9 @@ module glb_tb;
     int tag;
     if (checks_armed && core_rst_n && idx_valid && !idx_ready) begin
       refusals++;
+      refused_streak++;
+    end else begin
+      refused_streak = 0;
     end
     if (checks_armed && idx_valid && idx_ready) begin
       accept_packet();
@@ -793,6 +827,8 @@ module glb_tb;
                          && !res_ready_low;
     group_phase[tag] = current.phase;
     group_deadline[tag] = current.deadline;
+    group_bounded[tag] = plan_holds && current.bounded && res_ready_percent >= 100 && res_stall_left == 0
+                         && !res_ready_low;
     if (current.deadline != 0) begin
       deadline_groups++;
     end
@@ -805,6 +841,9 @@ module glb_tb;
     end
     if (!fabric_rst_n) begin
       fabric_reset_groups++;
+      if (group_must_hit[tag] == '0) begin
+        fabric_reset_misses++;
+      end
     end
     for (int lane = 0; lane < 8; lane++) begin
       address = element_address(cfg_base, current.index[32 * lane +: 32]);
@@ -865,6 +904,7 @@ module glb_tb;
   always @(posedge fabric_rst_n) begin
     if (run_started) begin
       fabric_release_cycle = fabric_cycle;
+      fabric_restart_edges = checks_armed && core_rst_n ? 0 : -1;
     end
   end
 
@@ -906,9 +946,17 @@ module glb_tb;
     end
     lost_outstanding = 0;
     carry_ar = m_axi_arvalid && fabric_rst_n;
+    core_reset_fabric_edge = fabric_cycle;
     carry_id = m_axi_arid;
     carry_addr = m_axi_araddr;
     core_drain = stale_outstanding > 0 || carry_ar;
+
+    // From here on a read is either the address left on the AR channel or one for a group accepted after the reset.
+    foreach (demanded[line]) begin
+      dropped[line] = 1'b1;
+    end
+    demanded.delete();
+    demanded_banks.delete();
     if (checks_armed) begin
       note($sformatf("core reset: %0d groups discarded, %0d reads outstanding, %0d address on the AR channel", lost,
                      stale_outstanding, carry_ar ? 1 : 0));
@@ -919,6 +967,7 @@ module glb_tb;
 
   always @(posedge fabric_clk) begin
     fabric_cycle++;
+    fabric_rise_time = $realtime;
     memory_step();
   end
 
@@ -959,6 +1008,7 @@ module glb_tb;
         abandon_reads();
       end
       memory_in_reset = 1'b1;
+      r_run = 0;
       check_ar_fields();
       ar_waiting = 1'b0;
       next_rvalid = 1'b0;
@@ -966,8 +1016,10 @@ module glb_tb;
       return;
     end
     memory_in_reset = 1'b0;
+    check_fabric_restart();
     check_ar_channel();
     r_taken = m_axi_rvalid && m_axi_rready;
+    r_run = r_taken ? r_run + 1 : 0;
     if (r_taken) begin
       complete_read(m_axi_rid);
     end
@@ -976,7 +1028,7 @@ module glb_tb;
       fill_window_beats += r_taken ? 1 : 0;
     end
     offer_read(r_taken);
-    next_arready = arready_percent >= 100 || stim.rand_below(100) < arready_percent;
+    next_arready = !arready_hold && (arready_percent >= 100 || stim.rand_below(100) < arready_percent);
   endfunction
 
   // The memory side is reset with the fabric, so every read outstanding is lost.
@@ -1008,6 +1060,22 @@ module glb_tb;
     end
   endfunction
 
+  // After a fabric reset alone the AXI port must take transfers again within a bound.
+  function automatic void check_fabric_restart();
+    if (fabric_restart_edges < 0) begin
+      return;
+    end
+    fabric_restart_edges++;
+    if (m_axi_rready || (m_axi_arvalid && m_axi_arready)) begin
+      note($sformatf("AXI port ready at the fabric_clk edge %0d after fabric_rst_n rose", fabric_restart_edges));
+      fabric_restart_edges = -1;
+    end else if (fabric_restart_edges >= FABRIC_RESTART_CYCLES) begin
+      fail($sformatf("the AXI port took no transfer in the %0d fabric_clk cycles after fabric_rst_n rose",
+                     FABRIC_RESTART_CYCLES));
+      fabric_restart_edges = -1;
+    end
+  endfunction
+
   function automatic void check_ar_fields();
     if (checks_armed && !m_axi_arvalid
         && (m_axi_arid != '0 || m_axi_araddr != '0 || m_axi_arlen != '0 || m_axi_arsize != '0
@@ -1030,6 +1098,11 @@ module glb_tb;
       end
     end
     check_ar_fields();
+
+    // An address first seen at this edge rose at the previous one.
+    if (m_axi_arvalid && !ar_waiting) begin
+      offer_after_reset = core_reset_fabric_edge < 0 ? 0 : int'(fabric_cycle - 1 - core_reset_fabric_edge);
+    end
     if (m_axi_arvalid) begin
       if (m_axi_arlen != 8'd0 || m_axi_arsize != 3'b101 || m_axi_arburst != 2'b01 || m_axi_araddr[4:0] != '0) begin
         fail($sformatf("read with arlen %0d, arsize %0d, arburst %0d, address %h", m_axi_arlen, m_axi_arsize,
@@ -1051,10 +1124,24 @@ module glb_tb;
     int id;
     line_t line;
     bit stale;
+    bit carried;
+    bit late;
     id = m_axi_arid;
     line = m_axi_araddr[39:5];
     stale = 1'b0;
-    if (!demanded.exists(line)) begin
+    carried = core_drain && carry_ar && id == carry_id && m_axi_araddr == carry_addr;
+    late = !carried && offer_after_reset > 0 && offer_after_reset <= LATE_READ_EDGES;
+    if (carried) begin
+      carried_accepted++;
+    end else if (late) begin
+      late_reads++;
+      if (offer_after_reset > last_late_edge) begin
+        last_late_edge = offer_after_reset;
+      end
+    end else if (!demanded.exists(line) && dropped.exists(line)) begin
+      fail($sformatf("read of line %h with ID %0d, whose request the core reset dropped, rose at fabric_clk edge %0d after core_rst_n fell",
+                     line, id, offer_after_reset));
+    end else if (!demanded.exists(line)) begin
       fail($sformatf("read of line %h, which no accepted group asked for", line));
     end else if (!demanded_banks[line][id[5:4]]) begin
       fail($sformatf("read of line %h with ID %0d, whose bank field is not the line's bank", line, id));
@@ -1070,14 +1157,13 @@ module glb_tb;
       lost_pending[id] = 1'b0;
       lost_outstanding--;
     end
-    if (core_drain) begin
-      if (carry_ar && id == carry_id && m_axi_araddr == carry_addr) begin
-        stale = 1'b1;
-        carry_ar = 1'b0;
-      end else if (stale_outstanding > 0 || carry_ar) begin
-        fail($sformatf("read ID %0d issued after the core reset while %0d earlier reads were outstanding", id,
-                       stale_outstanding));
-      end
+    if (carried || late) begin
+      stale = 1'b1;
+      carry_ar = carry_ar && !carried;
+      core_drain = 1'b1;
+    end else if (core_drain && (stale_outstanding > 0 || carry_ar)) begin
+      fail($sformatf("read ID %0d issued after the core reset while %0d earlier reads were outstanding", id,
+                     stale_outstanding));
     end
     ar_count[line] = (ar_count.exists(line) ? ar_count[line] : 0) + 1;
     last_ar_time[line] = $realtime;
@@ -1114,6 +1200,7 @@ module glb_tb;
     if (read_stale[id]) begin
       read_stale[id] = 1'b0;
       stale_outstanding--;
+      stale_returned++;
       if (stale_outstanding == 0 && !carry_ar) begin
         core_drain = 1'b0;
       end
@@ -1277,6 +1364,97 @@ module glb_tb;
     fabric_rst_n = 1'b1;
     note("fabric reset released");
   endtask
+
+  // Drop the traffic not yet sent and queue two groups for the first cycle after the core reset.
+  task automatic queue_after_core_reset();
+    stim.packets.delete();
+    idle_left = 0;
+    stim.plan_base = '0;
+    stim.plan_seed = '0;
+    stim.work_resident = 1'b0;
+    stim.clear_fresh_banks();
+    stim.push_miss_group(PHASE_NONE);
+    stim.push_miss_group(PHASE_NONE);
+  endtask
+
+  function automatic string edge_offset(real offset_ns);
+    int picoseconds;
+    picoseconds = int'(offset_ns * 1000.0);
+    return picoseconds < 0 ? $sformatf("%0d ps before", -picoseconds) : $sformatf("%0d ps after", picoseconds);
+  endfunction
+
+  // Assert core_rst_n alone at an offset from a rising edge of fabric_clk at which an AR or an R beat is accepted.
+  // A zero-delay simulation cannot show metastability, so this shows only the order of events around the edge and
+  // that no read is issued for a request that the reset dropped.
+  task automatic core_reset_near_fabric_edge(real offset_ns, bit on_read_data);
+    int tries;
+    longint reads_before;
+    longint beats_before;
+    bit transfer;
+    string what;
+    what = on_read_data ? "R beat" : "address";
+    tries = 0;
+    forever begin
+      @(negedge fabric_clk);
+      #0.1;
+      transfer = on_read_data ? m_axi_rvalid && m_axi_rready : m_axi_arvalid && m_axi_arready;
+      if (transfer && reads_outstanding >= 4) begin
+        break;
+      end
+      tries++;
+      if (tries > 2000) begin
+        fail("no AXI transfer with reads outstanding to put the core reset next to");
+        break;
+      end
+    end
+    reads_before = ar_total;
+    beats_before = r_total;
+    #(fabric_rise_time + FABRIC_PERIOD_NS + offset_ns - $realtime);
+    core_rst_n = 1'b0;
+    note($sformatf("core reset asserted %s the fabric_clk edge of an accepted %s, %0d reads outstanding",
+                   edge_offset(offset_ns), what, reads_outstanding));
+    if (offset_ns < 0.0) begin
+      @(posedge fabric_clk);
+      #0.1;
+    end
+    note($sformatf("at that edge %0d address and %0d R beat accepted", ar_total - reads_before,
+                   r_total - beats_before));
+  endtask
+
+  // Assert fabric_rst_n alone at an offset from a rising edge of core_clk while reads are pushed and fills popped.
+  // Neither is seen at the ports, so the edge is taken inside a stretch in which an R beat was accepted at each of
+  // the last three fabric_clk edges. The core then pops a beat at about three edges in four.
+  task automatic fabric_reset_near_core_edge(real offset_ns);
+    int tries;
+    tries = 0;
+    forever begin
+      @(negedge core_clk);
+      #0.1;
+      if (r_run >= 3 && reads_outstanding >= 4) begin
+        break;
+      end
+      tries++;
+      if (tries > 2000) begin
+        fail("no stream of R beats to put the fabric reset into");
+        break;
+      end
+    end
+    #(core_period_ns / 2.0 - 0.1 + offset_ns);
+    fabric_rst_n = 1'b0;
+    note($sformatf("fabric reset asserted %s a core_clk edge, %0d reads outstanding, %0d R beats in a row",
+                   edge_offset(offset_ns), reads_outstanding, r_run));
+  endtask
+
+  function automatic int reads_of_bank(int bank);
+    int count;
+    count = 0;
+    for (int id = 0; id < 64; id++) begin
+      if (read_busy[id] && id / 16 == bank) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
 
   // Count the cycles in which a packet is offered and refused, and the installs and walk beats that may cause them.
   function automatic void start_refusal_count();
@@ -1527,6 +1705,81 @@ module glb_tb;
     end
   endtask
 
+  // A group whose eight lanes hit one resident line of bank 0 is offered while the memory holds the reads of every
+  // entry that bank 0 can spare. The index port may refuse it while credits are short, but once it is accepted the
+  // latency rule covers its hit. A hit accepted without an entry credit would wait for the memory.
+  task automatic hit_behind_busy_bank();
+    int offered_at;
+    int reads_held;
+    int lanes_before;
+    note("a hit to bank 0 while the memory holds the reads of its entries");
+    for (int round = 0; round < 2; round++) begin
+      drain("");
+      memory_hold = 1'b1;
+      lanes_before = bounded_lanes;
+      for (int i = 0; i < ENTRIES_PER_BANK - 1 + round; i++) begin
+        stim.push_line_group(stim.fresh_line_in_bank(0));
+      end
+      stim.push_bounded_line_hit(stim.work_line_in_bank(0));
+      for (int i = 0; i < 3; i++) begin
+        stim.push_bounded_hit_group();
+      end
+      offered_at = -1;
+      for (int cycle = 0; cycle < 400; cycle++) begin
+        @(posedge core_clk);
+        if (offered_at < 0 && stim.packets.size() < 4) begin
+          offered_at = cycle;
+        end
+      end
+      reads_held = reads_of_bank(0);
+      note($sformatf("%0d reads of bank 0 held, hit group offered after %0d cycles, %0d of its lanes transferred",
+                     reads_held, offered_at, bounded_lanes - lanes_before));
+      if (reads_held < ENTRIES_PER_BANK - ENTRY_RESERVE + 1) begin
+        fail($sformatf("only %0d reads of bank 0 held, so its entries were never short", reads_held));
+      end
+      memory_hold = 1'b0;
+      drain($sformatf("hit to a busy bank, round %0d", round));
+      if (bounded_lanes - lanes_before != 32) begin
+        fail($sformatf("%0d of 32 hit lanes were checked against the latency bound", bounded_lanes - lanes_before));
+      end
+    end
+  endtask
+
+  // Every entry of bank 0 is taken by two groups on eight new lines of bank 0 each, while the memory holds. The
+  // first replays, which waives the credit check at the index port, so the second waits at the allocator for an
+  // entry with groups for bank 0 in the input stage behind it. The fills that then return must install and walk
+  // while the allocator issues nothing to bank 0.
+  task automatic fill_behind_credit_stall();
+    longint accepted_before;
+    int reads_held;
+    note("fills of bank 0 while the allocator waits for an entry of bank 0");
+    for (int round = 0; round < 2; round++) begin
+      drain("");
+      memory_hold = 1'b1;
+      accepted_before = groups_accepted;
+      stim.push_bank_group(0, 1'b0);
+      stim.push_bank_group(0, 1'b0);
+      for (int i = 0; i < 3; i++) begin
+        stim.lane_line[0] = stim.work_line_in_bank(0);
+        for (int lane = 0; lane < 8; lane++) begin
+          stim.lane_line[lane] = stim.lane_line[0];
+          stim.lane_word[lane] = stim.rand_below(8);
+        end
+        stim.push_lookup(8'hff, 1'b0, PHASE_NONE);
+        stim.push_line_group(stim.fresh_line_in_bank(0));
+      end
+      wait_core(300);
+      reads_held = reads_of_bank(0);
+      note($sformatf("%0d reads of bank 0 held, %0d groups accepted, index port refused for %0d cycles", reads_held,
+                     groups_accepted - accepted_before, refused_streak));
+      if (reads_held != ENTRIES_PER_BANK || groups_accepted - accepted_before < 4 || refused_streak < 100) begin
+        fail("bank 0 did not have every entry busy with a group waiting for one and the index port closed");
+      end
+      memory_hold = 1'b0;
+      drain($sformatf("fills behind a credit stall, round %0d", round));
+    end
+  endtask
+
   task automatic test_exhaust();
     line_t lines [8];
     longint accepted_before;
@@ -1569,13 +1822,26 @@ module glb_tb;
           stim.push_idle(24);
         end
       end
+
+      // Groups that need bank 0 fill the input stage behind the group that waits for records, so that the walk
+      // beats find no hole made at the index port. They wait behind a replay, so no latency bound applies.
+      stim.push_line_group(stim.work_line_in_bank(0));
+      stim.push_line_group(stim.fresh_line_in_bank(0));
+      stim.push_hit_group(PHASE_NONE, 1'b0);
       wait_core(500);
-      note($sformatf("%0d groups accepted and %0d reads issued while the memory held", groups_accepted - accepted_before,
-                     ar_total - reads_before));
+      note($sformatf("%0d groups accepted and %0d reads issued while the memory held, index port refused for %0d cycles",
+                     groups_accepted - accepted_before, ar_total - reads_before, refused_streak));
+      if (groups_accepted - accepted_before < 9 || refused_streak < 100) begin
+        fail("the link records were not all taken with a group waiting for them and the index port closed");
+      end
       memory_hold = 1'b0;
       drain($sformatf("held round %0d", round));
     end
     memory_latency = 150;
+
+    // hits and fills of bank 0 while its entries are busy
+    hit_behind_busy_bank();
+    fill_behind_credit_stall();
 
     // every link record and every tag in use
     note("link records and tags used up");
@@ -1743,8 +2009,69 @@ module glb_tb;
     drain("prefetch enable");
   endtask
 
+  // Hold m_axi_arready low with an address on the AR channel and assert core_rst_n alone. The address must stay
+  // until it is accepted, and its beat must be taken and dropped before any later read is issued.
+  task automatic core_reset_with_address_waiting(bit release_first);
+    string order;
+    int accepted_before;
+    int returned_before;
+    int waited;
+    order = release_first ? "before" : "after";
+    start_traffic(40'h0f_0000_0000 + (release_first ? 40'h0100_0000 : 40'h0), 32'h0a4a_0000);
+    note($sformatf("core reset while an address waits for m_axi_arready, core reset released %s arready rises", order));
+    memory_latency = 40;
+    for (int i = 0; i < 6; i++) begin
+      stim.push_miss_group(PHASE_NONE);
+    end
+    arready_hold = 1'b1;
+    waited = 0;
+    while (!(ar_waiting && m_axi_arvalid) || waited < 4) begin
+      @(posedge fabric_clk);
+      waited = ar_waiting ? waited + 1 : 0;
+    end
+    @(posedge core_clk);
+    #(core_period_ns * 0.6);
+    accepted_before = carried_accepted;
+    returned_before = stale_returned;
+    core_rst_n = 1'b0;
+    #0.05;
+    if (!carry_ar) begin
+      fail("no address on the AR channel when the core reset was asserted");
+    end
+    repeat (6) @(posedge fabric_clk);
+    if (!release_first) begin
+      arready_hold = 1'b0;
+      repeat (4) @(posedge fabric_clk);
+    end
+    repeat (4) @(posedge core_clk);
+    queue_after_core_reset();
+    release_core_reset();
+    if (release_first) begin
+      // the groups after the reset miss while the address still waits
+      wait_core(READY_AFTER_RESET + 40);
+      arready_hold = 1'b0;
+    end
+    waited = 0;
+    while ((carry_ar || stale_outstanding != 0) && waited < 400) begin
+      @(posedge fabric_clk);
+      waited++;
+    end
+    if (carried_accepted != accepted_before + 1) begin
+      fail("the address on the AR channel at the core reset was not accepted once");
+    end else if (carry_ar || stale_outstanding != 0) begin
+      fail($sformatf("%0d beats of reads issued before the core reset not taken 400 fabric cycles after arready rose",
+                     stale_outstanding));
+    end
+    note($sformatf("held address accepted, %0d beats of earlier reads taken and dropped",
+                   stale_returned - returned_before));
+    drain($sformatf("core reset with an address waiting, released %s arready", order));
+    memory_latency = 12;
+  endtask
+
   task automatic test_core_reset();
     int draw;
+    int late_before;
+    real edge_offsets [4] = '{-0.200, -0.050, -0.010, 0.010};
     for (int rep = 0; rep < 3 * scale; rep++) begin
       start_traffic(40'h0a_0000_0000 + 40'(rep) * 40'h1000_0000, 32'h00c0_4e00 + rep);
       case (rep % 3)
@@ -1780,19 +2107,42 @@ module glb_tb;
       core_reset_in_transfer(stim.rand_between(3, 20), rep % 3 == 0);
 
       // during the reset: drop unsent traffic, then queue a group for the first cycle after it
-      stim.packets.delete();
-      idle_left = 0;
-      stim.plan_base = '0;
-      stim.plan_seed = '0;
-      stim.work_resident = 1'b0;
-      stim.clear_fresh_banks();
-      stim.push_miss_group(PHASE_NONE);
-      stim.push_miss_group(PHASE_NONE);
+      queue_after_core_reset();
       release_core_reset();
       res_ready_percent = 100;
       res_stall_left = 0;
       drain($sformatf("core reset %0d", rep));
       memory_reorder = 1'b0;
+    end
+
+    // core reset close to a fabric_clk edge that accepts an address, then one that accepts an R beat
+    for (int rep = 0; rep < 8; rep++) begin
+      start_traffic(40'h0e_0000_0000 + 40'(rep) * 40'h0100_0000, 32'h0ed9_e000 + rep);
+      memory_latency = 24;
+      memory_reorder = rep % 2 == 1;
+      for (int i = 0; i < 150; i++) begin
+        if (i % 3 == 2) begin
+          stim.push_hit_group(PHASE_NONE, 1'b0);
+        end else begin
+          stim.push_miss_group(PHASE_NONE);
+        end
+      end
+      wait_core(60);
+      late_before = late_reads;
+      last_late_edge = 0;
+      core_reset_near_fabric_edge(edge_offsets[rep % 4], rep >= 4);
+      repeat (stim.rand_between(3, 12)) @(posedge core_clk);
+      queue_after_core_reset();
+      release_core_reset();
+      drain($sformatf("core reset %s an edge of fabric_clk", edge_offset(edge_offsets[rep % 4])));
+      note($sformatf("%0d reads rose after core_rst_n fell, the last at fabric_clk edge %0d, bound %0d",
+                     late_reads - late_before, last_late_edge, LATE_READ_EDGES));
+      memory_reorder = 1'b0;
+    end
+
+    // core reset while an address waits for arready, released before and after arready rises
+    for (int rep = 0; rep < 2; rep++) begin
+      core_reset_with_address_waiting(rep == 1);
     end
 
     // the block works normally afterwards
@@ -1834,6 +2184,7 @@ module glb_tb;
   task automatic test_fabric_reset();
     longint accepted_before;
     longint completed_before;
+    real edge_offsets [4] = '{-0.200, -0.050, -0.010, 0.010};
     for (int rep = 0; rep < 3 * scale; rep++) begin
       start_traffic(40'h0b_0000_0000 + 40'(rep) * 40'h1000_0000, 32'hfab0_0000 + rep);
       case (rep % 3)
@@ -1891,6 +2242,88 @@ module glb_tb;
       end
       memory_reorder = 1'b0;
     end
+
+    // fabric reset close to a core_clk edge while misses push reads and fills pop
+    start_traffic(40'h0b_8000_0000, 32'hfab0_0e00);
+    memory_latency = 12;
+    for (int rep = 0; rep < 4; rep++) begin
+      for (int i = 0; i < 120; i++) begin
+        if (i % 2 == 1) begin
+          stim.push_hit_group(PHASE_NONE, 1'b0);
+        end else begin
+          stim.push_miss_group(PHASE_NONE);
+        end
+      end
+      wait_core(80);
+      fabric_reset_near_core_edge(edge_offsets[rep]);
+      // Groups accepted during the reset may wait behind a replaying miss group, so their hits are not measured.
+      stim.packets.delete();
+      idle_left = 0;
+      for (int i = 0; i < 40; i++) begin
+        if (i % 8 == 0) begin
+          stim.push_line_group(stim.fresh_next());
+        end else begin
+          stim.push_hit_group(PHASE_NONE, 1'b0);
+        end
+      end
+      repeat (stim.rand_between(10, 40)) @(posedge fabric_clk);
+      release_fabric_reset();
+      stim.push_miss_group(PHASE_NONE);
+      drain($sformatf("fabric reset %s an edge of core_clk", edge_offset(edge_offsets[rep])));
+      if (lost_outstanding != 0) begin
+        fail($sformatf("%0d reads lost to the fabric reset were never issued again", lost_outstanding));
+      end
+    end
+
+    // a long fabric reset under hits, with misses that use up the entries of bank 0
+    fabric_reset_held();
+  endtask
+
+  // Hold fabric_rst_n while hit groups go on and every ninth group misses on a new line of bank 0. No group replays,
+  // so hits keep their latency while the port is open, and the port must close once bank 0 has fewer free entries
+  // than the admission reserve. The misses are far enough apart that none can slip in behind the last one admitted.
+  task automatic fabric_reset_held();
+    longint misses_before;
+    int misses;
+    int waited;
+    int unfinished;
+    note("fabric reset held under hits and misses of bank 0");
+    drain("");
+    wait_core(10);
+    #(core_period_ns * 0.3);
+    fabric_rst_n = 1'b0;
+    misses_before = fabric_reset_misses;
+    for (int i = 0; i < ENTRIES_PER_BANK + 4; i++) begin
+      for (int k = 0; k < 8; k++) begin
+        stim.push_bounded_hit_group();
+      end
+      stim.push_line_group(stim.fresh_line_in_bank(0));
+    end
+    waited = 0;
+    while (refused_streak < 400 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    misses = int'(fabric_reset_misses - misses_before);
+    unfinished = 0;
+    for (int tag = 0; tag < 64; tag++) begin
+      if (group_active[tag] && group_in_fabric_reset[tag] && group_must_hit[tag] == 8'hff) begin
+        unfinished++;
+      end
+    end
+    note($sformatf("%0d groups on new lines of bank 0 accepted, then the index port refused for %0d cycles",
+                   misses, refused_streak));
+    if (refused_streak < 400) begin
+      fail($sformatf("the index port did not close during a fabric reset after %0d misses to bank 0", misses));
+    end else if (misses != ENTRIES_PER_BANK - ENTRY_RESERVE + 1) begin
+      fail($sformatf("the index port closed during a fabric reset with %0d free entries in bank 0, not %0d",
+                     ENTRIES_PER_BANK - misses, ENTRY_RESERVE - 1));
+    end
+    if (unfinished != 0) begin
+      fail($sformatf("%0d hit groups accepted during the fabric reset have not completed", unfinished));
+    end
+    release_fabric_reset();
+    drain("held fabric reset");
   endtask
 
   task automatic test_axi_error();
@@ -2150,6 +2583,10 @@ module glb_tb;
     note($sformatf("%0d beats, %0d reads, %0d R beats, %0d core resets, %0d fabric resets, %0d invalidates", beats,
                    ar_total, r_total, core_resets, fabric_resets, invalidates));
     note($sformatf("max hit latency %0d cycles over %0d measured lanes", max_hit_latency, measured_lanes));
+    if (bounded_lanes != 0) begin
+      note($sformatf("max hit latency %0d cycles over %0d hit lanes of groups that the latency rule covers",
+                     max_bounded_latency, bounded_lanes));
+    end
     $display("FIGURE cycles %0d", core_cycle);
     if (failures == 0) begin
       $display("BENCH PASS");

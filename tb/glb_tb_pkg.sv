@@ -41,6 +41,7 @@ package glb_tb_pkg;
     logic [31:0] plan_seed;
     logic [15:0] idle;
     logic [15:0] deadline;
+    logic bounded;
   } packet_t;
 
   // Addresses and memory contents
@@ -177,8 +178,10 @@ package glb_tb_pkg;
       packets.push_back(packet);
     endfunction
 
-    // A deadline other than zero is the number of cycles after acceptance by which every lane must have returned.
-    function void push_lookup(logic [7:0] must_hit, bit measure, logic [3:0] phase, int deadline = 0);
+    // A deadline other than zero is the number of cycles after acceptance by which every lane must have returned. A
+    // bounded group is one that the latency rule covers, so each of its hits is checked against the bound.
+    function void push_lookup(logic [7:0] must_hit, bit measure, logic [3:0] phase, int deadline = 0,
+                              bit bounded = 1'b0);
       packet_t packet;
       packet = '0;
       packet.kind = LOOKUP;
@@ -190,6 +193,7 @@ package glb_tb_pkg;
       packet.measure = measure;
       packet.phase = phase;
       packet.deadline = deadline;
+      packet.bounded = bounded;
       push_packet(packet);
     endfunction
 
@@ -459,6 +463,22 @@ package glb_tb_pkg;
         lane_word[lane] = rand_below(8);
       end
       push_lookup(8'h00, 1'b0, PHASE_NONE);
+    endfunction
+
+    // All eight lanes on one resident line, checked against the hit latency bound
+    function void push_bounded_line_hit(line_t line);
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_line[lane] = line;
+        lane_word[lane] = rand_below(8);
+      end
+      push_lookup(work_resident ? 8'hff : 8'h00, 1'b1, PHASE_NONE, 0, work_resident);
+    endfunction
+
+    // A conflict-free group of resident lines, checked against the hit latency bound
+    function void push_bounded_hit_group();
+      clear_forced();
+      push_spread_group(4, PHASE_NONE, 1'b1);
+      packets[packets.size() - 1].bounded = work_resident;
     endfunction
 
     function void remember(line_t line);
