@@ -52,6 +52,8 @@ module glb
   // resets
   logic                                         core_rst;
   logic                                         fabric_rst;
+  logic                                         core_rst_handshake;
+  logic                                         fabric_rst_handshake;
   logic                                         core_rst_fabric;
   logic                                         fabric_rst_core;
 
@@ -178,21 +180,24 @@ module glb
 
   // reset synchronizers
   glb_resets u_resets (
-    .core_clk        (core_clk),
-    .fabric_clk      (fabric_clk),
-    .core_rst_n      (core_rst_n),
-    .fabric_rst_n    (fabric_rst_n),
-    .test_mode       (test_mode),
-    .core_rst        (core_rst),
-    .fabric_rst      (fabric_rst),
-    .core_rst_fabric (core_rst_fabric),
-    .fabric_rst_core (fabric_rst_core)
+    .core_clk             (core_clk),
+    .fabric_clk           (fabric_clk),
+    .core_rst_n           (core_rst_n),
+    .fabric_rst_n         (fabric_rst_n),
+    .test_mode            (test_mode),
+    .core_rst             (core_rst),
+    .fabric_rst           (fabric_rst),
+    .core_rst_handshake   (core_rst_handshake),
+    .fabric_rst_handshake (fabric_rst_handshake),
+    .core_rst_fabric      (core_rst_fabric),
+    .fabric_rst_core      (fabric_rst_core)
   );
 
   // stage I
   glb_input u_input (
-    .clk          (core_clk),
-    .core_rst     (core_rst),
+    .clk                (core_clk),
+    .core_rst           (core_rst),
+    .core_rst_handshake (core_rst_handshake),
     .idx_valid    (idx_valid),
     .idx_ready    (idx_ready),
     .idx_type     (idx_type),
@@ -548,35 +553,36 @@ module glb
 
   // AXI4 read manager and clock crossings
   glb_axi u_axi (
-    .core_clk        (core_clk),
-    .core_rst        (core_rst),
-    .fabric_rst_core (fabric_rst_core),
-    .ar_push_valid   (ar_push_valid),
-    .ar_push_ready   (ar_push_ready),
-    .ar_push_id      (ar_push_id),
-    .ar_push_line    (ar_push_line),
-    .r_pop_valid     (r_pop_valid),
-    .r_pop_ready     (r_pop_ready),
-    .r_pop_id        (r_pop_id),
-    .r_pop_data      (r_pop_data),
-    .r_pop_error     (r_pop_error),
-    .fabric_clk      (fabric_clk),
-    .fabric_rst      (fabric_rst),
-    .core_rst_fabric (core_rst_fabric),
-    .m_axi_arvalid   (m_axi_arvalid),
-    .m_axi_arready   (m_axi_arready),
-    .m_axi_arid      (m_axi_arid),
-    .m_axi_araddr    (m_axi_araddr),
-    .m_axi_arlen     (m_axi_arlen),
-    .m_axi_arsize    (m_axi_arsize),
-    .m_axi_arburst   (m_axi_arburst),
-    .m_axi_rvalid    (m_axi_rvalid),
-    .m_axi_rready    (m_axi_rready),
-    .m_axi_rid       (m_axi_rid),
-    .m_axi_rdata     (m_axi_rdata),
-    .m_axi_rresp     (m_axi_rresp),
-    .m_axi_rlast     (m_axi_rlast),
-    .scan_en         (scan_en)
+    .core_clk             (core_clk),
+    .core_rst             (core_rst),
+    .fabric_rst_core      (fabric_rst_core),
+    .ar_push_valid        (ar_push_valid),
+    .ar_push_ready        (ar_push_ready),
+    .ar_push_id           (ar_push_id),
+    .ar_push_line         (ar_push_line),
+    .r_pop_valid          (r_pop_valid),
+    .r_pop_ready          (r_pop_ready),
+    .r_pop_id             (r_pop_id),
+    .r_pop_data           (r_pop_data),
+    .r_pop_error          (r_pop_error),
+    .fabric_clk           (fabric_clk),
+    .fabric_rst           (fabric_rst),
+    .fabric_rst_handshake (fabric_rst_handshake),
+    .core_rst_fabric      (core_rst_fabric),
+    .m_axi_arvalid        (m_axi_arvalid),
+    .m_axi_arready        (m_axi_arready),
+    .m_axi_arid           (m_axi_arid),
+    .m_axi_araddr         (m_axi_araddr),
+    .m_axi_arlen          (m_axi_arlen),
+    .m_axi_arsize         (m_axi_arsize),
+    .m_axi_arburst        (m_axi_arburst),
+    .m_axi_rvalid         (m_axi_rvalid),
+    .m_axi_rready         (m_axi_rready),
+    .m_axi_rid            (m_axi_rid),
+    .m_axi_rdata          (m_axi_rdata),
+    .m_axi_rresp          (m_axi_rresp),
+    .m_axi_rlast          (m_axi_rlast),
+    .scan_en              (scan_en)
   );
 
   // stage X
@@ -598,8 +604,9 @@ module glb
 
   // stages Q and O
   glb_result u_result (
-    .clk          (core_clk),
-    .core_rst     (core_rst),
+    .clk                (core_clk),
+    .core_rst           (core_rst),
+    .core_rst_handshake (core_rst_handshake),
     .scan_en      (scan_en),
     .x_valid      (x_valid),
     .x_tag        (x_tag),

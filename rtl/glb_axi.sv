@@ -18,6 +18,7 @@ module glb_axi (
   // fabric side
   input  logic         fabric_clk,
   input  logic         fabric_rst,
+  input  logic         fabric_rst_handshake,
   input  logic         core_rst_fabric,
 
   // AXI4 read address channel
@@ -77,31 +78,32 @@ module glb_axi (
 
   // address and response channels
   glb_axi_fabric u_fabric (
-    .fabric_clk      (fabric_clk),
-    .fabric_rst      (fabric_rst),
-    .core_rst_fabric (core_rst_fabric),
-    .ar_pop_valid    (ar_pop_valid),
-    .ar_pop_ready    (ar_pop_ready),
-    .ar_pop_id       (ar_pop_data[40:35]),
-    .ar_pop_line     (ar_pop_data[34:0]),
-    .r_push_valid    (r_push_valid),
-    .r_push_ready    (r_push_ready),
-    .r_push_id       (r_push_id),
-    .r_push_data     (r_push_data),
-    .r_push_error    (r_push_error),
-    .m_axi_arvalid   (m_axi_arvalid),
-    .m_axi_arready   (m_axi_arready),
-    .m_axi_arid      (m_axi_arid),
-    .m_axi_araddr    (m_axi_araddr),
-    .m_axi_arlen     (m_axi_arlen),
-    .m_axi_arsize    (m_axi_arsize),
-    .m_axi_arburst   (m_axi_arburst),
-    .m_axi_rvalid    (m_axi_rvalid),
-    .m_axi_rready    (m_axi_rready),
-    .m_axi_rid       (m_axi_rid),
-    .m_axi_rdata     (m_axi_rdata),
-    .m_axi_rresp     (m_axi_rresp),
-    .m_axi_rlast     (m_axi_rlast)
+    .fabric_clk           (fabric_clk),
+    .fabric_rst           (fabric_rst),
+    .fabric_rst_handshake (fabric_rst_handshake),
+    .core_rst_fabric      (core_rst_fabric),
+    .ar_pop_valid         (ar_pop_valid),
+    .ar_pop_ready         (ar_pop_ready),
+    .ar_pop_id            (ar_pop_data[40:35]),
+    .ar_pop_line          (ar_pop_data[34:0]),
+    .r_push_valid         (r_push_valid),
+    .r_push_ready         (r_push_ready),
+    .r_push_id            (r_push_id),
+    .r_push_data          (r_push_data),
+    .r_push_error         (r_push_error),
+    .m_axi_arvalid        (m_axi_arvalid),
+    .m_axi_arready        (m_axi_arready),
+    .m_axi_arid           (m_axi_arid),
+    .m_axi_araddr         (m_axi_araddr),
+    .m_axi_arlen          (m_axi_arlen),
+    .m_axi_arsize         (m_axi_arsize),
+    .m_axi_arburst        (m_axi_arburst),
+    .m_axi_rvalid         (m_axi_rvalid),
+    .m_axi_rready         (m_axi_rready),
+    .m_axi_rid            (m_axi_rid),
+    .m_axi_rdata          (m_axi_rdata),
+    .m_axi_rresp          (m_axi_rresp),
+    .m_axi_rlast          (m_axi_rlast)
   );
 
   // read responses into the core domain

@@ -5,6 +5,7 @@ module glb_input
 (
   input  logic                    clk,
   input  logic                    core_rst,
+  input  logic                    core_rst_handshake,
 
   // index port
   input  logic                    idx_valid,
@@ -224,6 +225,6 @@ module glb_input
 
   // Gate with the synchronized reset, which rises asynchronously, so that no group is
   // accepted on the first edge of a reset.
-  assign idx_ready = ready_q & ~core_rst;
+  assign idx_ready = ready_q & ~core_rst_handshake;
 
 endmodule

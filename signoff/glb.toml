@@ -74,12 +74,14 @@ reason = "scan flops are swapped in and the chains stitched by location after pl
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_axi.u_ar_fifo.read_gray", "u_axi.u_r_fifo.read_gray"]
+gated_by = ["u_resets.u_core_rst.held", "u_resets.u_fabric_rst.held", "u_resets.u_core_rst_fabric.sync_stage2", "u_resets.u_fabric_rst_core.sync_stage2"]
 reason = "Gray-coded FIFO read pointers, one bit changes per pop"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_axi.u_ar_fifo.write_gray", "u_axi.u_r_fifo.write_gray"]
 stages = 3
+gated_by = ["u_resets.u_core_rst.held", "u_resets.u_fabric_rst.held", "u_resets.u_core_rst_fabric.sync_stage2", "u_resets.u_fabric_rst_core.sync_stage2"]
 reason = "Gray-coded FIFO write pointers, one bit changes per push; three stages so that the reset copy stops the reader first"
 
 [[crossing]]
@@ -96,8 +98,8 @@ reason = "FIFO words are read only after the synchronized write pointer has pass
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "fabric_rst_n"]
-to = ["u_resets.*.reset_stage1", "u_resets.*.reset_stage2", "u_resets.*.returned", "u_resets.*.awaiting"]
-reason = "each reset port is released through a two-flop reset synchronizer in each domain; the flag that holds the own reset until the copy returns is set with them"
+to = ["u_resets.*.reset_stage1", "u_resets.*.reset_stage2"]
+reason = "each reset port is released through a two-flop reset synchronizer in each domain"
 
 [[crossing]]
 scheme = "other"
