@@ -171,8 +171,9 @@ Each reset port is active low and asserted asynchronously. In its own domain it 
 flops, which assert at once and release after two edges. All other flops have synchronous resets, because the kit has no
 scan flop with an asynchronous reset. Two rules follow from that.
 
-* The handshake outputs (``idx_ready``, ``res_valid``, ``m_axi_arvalid``, ``m_axi_rready``) are gated with their domain's
-  synchronized reset, which rises asynchronously, so no transfer completes on the first edge of a reset.
+* The handshake outputs (``idx_ready``, ``res_valid``, ``m_axi_arvalid``, ``m_axi_rready``) are gated with the second
+  flop of their domain's reset synchronizer, which rises asynchronously, so no transfer completes on the first edge of a
+  reset.
 * Every clock gate's enable is forced on while its domain is in reset, so gated flops are reset too. The gates of the FIFO
   words are the exception (see below).
 
