@@ -1423,7 +1423,8 @@ module glb_tb;
 
   // Assert fabric_rst_n alone at an offset from a rising edge of core_clk while reads are pushed and fills popped.
   // Neither is seen at the ports, so the edge is taken inside a stretch in which an R beat was accepted at each of
-  // the last three fabric_clk edges. The core then pops a beat at about three edges in four.
+  // the last three fabric_clk edges. The core then pops a beat at about three edges in four. As above, this shows the
+  // order of events and not metastability.
   task automatic fabric_reset_near_core_edge(real offset_ns);
     int tries;
     tries = 0;
