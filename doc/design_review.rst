@@ -8,11 +8,14 @@ fault below has been fixed in the design that *Quartzite-GLB Specification*, *Qu
 *Quartzite-GLB Microarchitecture* describe, and each one names the run or check that must show the fix.
 A later change to the architecture is reviewed the same way and adds rows here. The holes sized to the waiting installs
 and walk beats and the admission check at the index port, which replaced the first fix of DR1, are such a change. Its
-review is in rows DR10 to DR12, and both faults that it found have been fixed.
+review is in rows DR10 to DR12, and both faults that it found have been fixed. A second review of the plan, made by
+reading only, gave the cases of rows DR13 to DR16. One was a fault of the design and has been fixed, and the design
+already handled the other three. Each now has a directed test or check.
 
 The status of each row gives the result of the run or check that covers it. The testbench runs of rows DR1 to DR9 are
 those of the design and bench checks of sign-off at commit 55d65a0, those of rows DR10 and DR11 the design, bench,
-coverage and mutant checks at commit 907e2d2, and the protocol models are those of ``make model``. A row stays planned
+coverage and mutant checks at commit 907e2d2, those of rows DR13 to DR16 the design, bench and coverage checks at commit
+52ffe3e, and the protocol models are those of ``make model``. A row stays planned
 while its run has not been made, and a fault stays open while it has no fix. The failing cases of rows DR10 to DR12 come
 from directed simulations of the RTL at 55d65a0 with a small bench of the review, which drives the ports as the
 testbench does and checks every lane's data, but is not part of the repository.
@@ -181,3 +184,66 @@ testbench does and checks every lane's data, but is not part of the repository.
      - Reviewed at 55d65a0. Not examined: gate-level runs, the B0 RTL, random traffic beyond the testbench's own runs
        (which the review did not rerun), sizes other than 8, 10 and 11 entries, and the port budget of ``idx_ready`` as
        sign-off counts the clock tree's latency. The protocol models leave out the holes and the admission check.
+   * - DR13
+     - ``core_rst_n`` falls alone 10 ps before a ``fabric_clk`` edge that accepts an AR. The copy of the core reset in the
+       fabric domain also rose asynchronously, and it blocked the FIFO pop that goes with counting the read. The
+       outstanding-read count, which only ``fabric_rst_n`` resets, could then take its enable inside the setup window while
+       stepping from 7 to 8 and capture 15, so the count never reaches zero and no read is issued again. A lone fabric reset
+       did the same to the core's entry states. Zero-delay simulation does not show it, timing analysis does not time the
+       asynchronous assertion, and the crossing check sees a proper reset synchronizer.
+     - high
+     - Each reset reaches the other domain through a reset copy, two more plain flops on that domain's clock, so the
+       running domain sees it change on its own edges. A write pointer crosses through three flops, one more than the
+       copy, so a pointer that moves or clears as the writer's reset rises reaches a reader that has already stopped. A
+       reset no longer opens the clock gates of the FIFO words, which the other side may still pop. The domain being
+       reset stays in reset until its copy has come back and gone, so a short pulse cannot end before the other side has
+       cleared its halves. Until the copy arrives the fabric side can still issue reads that the core requested before a
+       core reset, and *Quartzite-GLB Interface*, section Resets, allows them up to the third ``fabric_clk`` edge.
+     - ``make reset-crossing-check`` on the synthesized netlist (in CI), and ``+test=core_reset`` and
+       ``+test=fabric_reset`` with each reset asserted 200, 50 and 10 ps before and 10 ps after an edge of the other
+       clock at which a read or a beat is accepted
+     - fixed at 52ffe3e (commits 4c2cf24, afe6116 and 52ffe3e). The check fails on the netlist of the first freeze
+       (ad5f3c2) with 27 findings: the copy of ``core_rst_n`` reached 82 ``fabric_clk`` flops, ``m_axi_rready`` and the
+       R FIFO's word gates, and the copy of ``fabric_rst_n`` reached 474 ``core_clk`` flops. It passes on the new netlist,
+       and a netlist with a second flop on a copy fails it. The bench runs pass, with 2 late reads after each core reset,
+       the last rising at the second edge. These runs show order and the absence of phantom reads only, because a
+       zero-delay simulation has no metastability.
+   * - DR14
+     - ``INFLIGHT_PER_BANK`` entries of bank 0 are busy with misses and a group that hits one line of bank 0 is accepted.
+       It reaches the allocator, finds no entry credit, and waits about 29 cycles for a fill, where the bound is 10. With
+       ``fabric_rst_n`` held, it waits for the whole reset.
+     - high
+     - None needed. The admission check (DR1, DR11) keeps ``idx_ready`` low unless every bank's credits cover the next
+       group and the two ahead of it, so an accepted group never waits for a credit unless it is behind a replay, which
+       the latency rule excludes. The specification now states that hits go on during a fabric reset while the port is
+       open, and that the port closes once a bank has fewer than three free entries.
+     - ``+test=exhaust``: all 11 entries of bank 0 held by the memory, then a group on a resident line of bank 0.
+       ``+test=fabric_reset``: a long fabric reset under hits and misses to bank 0
+     - pass at 52ffe3e and at 7674469. The hit group is refused while the entries are held, and once accepted its hit
+       comes at edge 9. During the fabric reset the port closes after 9 misses to bank 0, with 2 entries free, and the
+       960 hit lanes accepted before that come at edge 9 at most.
+   * - DR15
+     - All entries of bank 0 are in flight and the next group waits at the allocator for an entry credit, with later
+       groups in stages I and A. A fill of bank 0 then waits for a hole that cannot reach the allocator until the waiting
+       group moves, which needs that fill. A walk beat that waits for its hole when the 64 link records run out is caught
+       the same way.
+     - high
+     - None needed. An install uses any cycle in which the allocator issues nothing to its bank, and a bank without a
+       credit issues nothing, so its slot serves installs while the group waits. A walk beat uses any cycle in which the
+       X register holds no beat, which a stalled allocator also leaves.
+     - ``+test=exhaust``: bank 0 full, a conflicting group in front so that the admission check is waived, a group
+       waiting at the allocator for an entry, then the memory answers. Second form: all link records taken behind a
+       full input stage
+     - pass at 52ffe3e and at 7674469. The port stays closed for 288 cycles, and every group completes with its data
+       once the memory answers, in both forms.
+   * - DR16
+     - The fabric runs with ``m_axi_arvalid`` high and ``m_axi_arready`` low, and ``core_rst_n`` is asserted alone. If the
+       AR FIFO's reset withdrew the offered read, ``m_axi_arvalid`` would fall without a handshake, against AXI4.
+     - high
+     - None needed. The read on the port sits in the AR output register, which only ``fabric_rst_n`` resets. It stays
+       valid until ``m_axi_arready``, counts as outstanding from its load, and its beat is taken and discarded before any
+       new read is issued.
+     - ``+test=core_reset``: arready held low over a core reset, released before and after the core reset ends. The AR
+       check of every run fails a valid that falls or a payload that changes before arready.
+     - pass at 52ffe3e and at 7674469. The address stays valid and unchanged until arready, is accepted once, its beat
+       is dropped, and no later read comes before it returns.
