@@ -269,6 +269,10 @@ RTL freeze
 
 The A0 RTL was frozen at the commit that set ``INFLIGHT_PER_BANK`` to 11 and the outline below. From then on an RTL
 change needs a reason from a timing or sign-off report, a review or a failing test, and its commit message gives it.
+One such change followed, from the second review of the plan (design review DR13): each reset now reaches the other
+clock domain on that domain's clock, with three flops on each FIFO write pointer. It added 20 registers. The netlist of
+that RTL (commit 52ffe3e) counts 52,207 logic cells, 17,065 of them registers, with 1.2% of its cells in SLVT, and the
+outline below was kept.
 
 The outline was computed by ``make outline`` from the frozen netlist handed to placement: 10,293 um2 of cells with the
 scan flops and 13,619 um2 of macros. Utilization here is the area of the cells of the netlist handed to placement, scan
@@ -283,7 +287,7 @@ core ratio                     1.407
 margin between die and core    1.08 um on each side
 die width x height             255.906 x 182.520 um
 die_area_um2                   46,708
-A0 utilization                 52.25%
+A0 utilization                 52.25% at the freeze, 52.28% at commit 52ffe3e
 B0 utilization, estimated      54.05% (8% more cell area), against a limit of 56%
 ============================== ====================
 
