@@ -4,7 +4,7 @@ LAYOUT_DIR := $(BUILD)/$(TOP)/place
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(FUNC_SDC)
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST_FILE=$(LAYOUT_NETLIST) \
-  SDC_FILE=$(LAYOUT_SDC) RESULTS_DIR=$(LAYOUT_DIR)
+  SDC_FILE=$(LAYOUT_SDC) RESULTS_DIR=$(LAYOUT_DIR) $(if $(FLOORPLAN_DEF),FLOORPLAN_DEF=$(FLOORPLAN_DEF))
 LAYOUT_COMMON := flow/run.tcl flow/setup.tcl flow/settings.tcl $(LAYOUT_SDC)
 
 # Run steps $(2) as stage $(1), from the database of stage $(3); without a stage name
@@ -15,8 +15,13 @@ define layout_stage
 	  $(call pnr_stage,flow/run.tcl,$(LAYOUT_DIR)/$(or $(1),$(lastword $(2))).log)
 endef
 
-$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST)
-	$(call layout_stage,1_floorplan,floorplan)
+# B0 sets FLOORPLAN_STEP and FLOORPLAN_DEF to start from the A0 floorplan.
+FLOORPLAN_STEP ?= floorplan
+FLOORPLAN_DEF ?=
+FLOORPLAN_REVISION ?= A0
+
+$(LAYOUT_DIR)/1_floorplan.odb: flow/$(FLOORPLAN_STEP).tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(FLOORPLAN_DEF)
+	$(call layout_stage,1_floorplan,$(FLOORPLAN_STEP))
 
 $(LAYOUT_DIR)/2_grid.odb: flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/1_floorplan.odb
 	$(call layout_stage,2_grid,pdn,1_floorplan)
@@ -56,4 +61,5 @@ outline: $(LAYOUT_NETLIST) ## outline that the netlist needs at the target utili
 
 check-floorplan: $(LAYOUT_DIR)/4_place.odb ## hold the placement to the floorplan and scan targets
 	PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
-	  --netlist $(LAYOUT_DIR)/3_scan.def --placed $(LAYOUT_DIR)/4_place.def --settings flow/settings.tcl
+	  --netlist $(LAYOUT_DIR)/3_scan.def --placed $(LAYOUT_DIR)/4_place.def --settings flow/settings.tcl \
+	  --revision $(FLOORPLAN_REVISION)
