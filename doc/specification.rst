@@ -382,6 +382,7 @@ release it without a walk once it is filled and no append to it is pending.
 The frozen A0 RTL and scripts stay as they are. B0's RTL and test changes are patches in ``eco/`` that the build applies
 to a copy. B0 is placed and routed in the A0 floorplan database (outline, pins, macro placement and grid) with a separate
 sign-off configuration, a frozen table on pins, pin order and outline, and a utilization target of its own.
+The behaviour of B0, its build targets and its test plan are given in *Quartzite-GLB Revision B0*.
 
 Protocol models
 ===============

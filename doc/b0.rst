@@ -1,0 +1,185 @@
+=========================
+Quartzite-GLB Revision B0
+=========================
+
+B0 is A0 with a next-line prefetcher. When a lookup misses, the block queues a probe of the following line in the bank
+that holds that line. The probe reads the bank's tags in a cycle that no lookup or install needs, and if the line is
+neither present nor already being read, it reads the line from memory into the cache without returning anything on the
+result port. A later group on that line then hits, or merges into the read already under way. B0 keeps the ports, the
+pins, the outline and the floorplan of A0, and everything that *Quartzite-GLB Interface* states for A0 holds for B0 except
+where this document says otherwise.
+
+The frozen A0 RTL is not changed. B0 is the patch ``eco/b0/rtl.patch``, which the build applies to a copy of ``rtl/``.
+The patch adds ``glb_prefetch`` and changes the address stage, the allocator, the banks, the in-flight entries and the
+fill buffers.
+
+Enabling the prefetcher
+=======================
+
+You turn the prefetcher on and off with the set prefetch enable packet of A0 (command 2, enable = lane 1 bit 0). The
+enable travels with each group: a group accepted after the packet that set it can start probes, and a group accepted before
+it cannot, even if its lookups miss later. A core reset clears the enable.
+
+With the enable clear, B0 behaves cycle for cycle like A0 at every port. ``make b0-bench-a0`` checks this on every run of
+the A0 testbench (see Build targets).
+
+Probes
+======
+
+Offers
+------
+
+A demand miss is a lookup of a group accepted with the enable set whose line is not in its bank's tags, whether it
+allocates an in-flight entry or merges into one. One cycle after the miss leaves stage C, the next line (line + 1 modulo
+2^35) is offered to the probe queue of the bank that the line maps to. The bank is computed as in *Quartzite-GLB
+Interface*, section Addresses and banks, with the hash seed in force when the offer is made.
+
+Each bank has a probe queue of ``PREFETCH_DEPTH`` entries, served oldest first. A queue takes at most one offer a cycle.
+An offer is dropped when:
+
+* its queue is full, or
+* another offer names the same queue in the same cycle and comes from a lower-numbered bank.
+
+Claims
+------
+
+The probe at the head of a queue leaves it in a cycle in which its bank issues no lookup and no install waits for the bank
+(a line popped from the R channel and not yet granted its slot). As it leaves it claims an entry credit, but only while its
+bank has more than three free entry credits. The three are the admission reserve, which belongs to groups already
+accepted, so a probe never makes an accepted group wait for an entry. A probe that finds the bank at the reserve is
+dropped. Probes take no link record, append slot or result slot.
+
+A claimed probe passes stages T and C like a lookup, with these differences:
+
+* When the line is present in the tags, or an open in-flight entry already fetches it, the probe is dropped and its credit
+  returns. A present line is not touched: its LRU bit is not written and no data is read.
+* Otherwise the probe allocates an in-flight entry with an empty chain, and the entry requests the line like any other.
+  The read has the form that *Quartzite-GLB Interface*, section Memory port, gives, with ``m_axi_arid`` = {bank, entry}.
+
+Probe entries
+-------------
+
+A probe entry never produces a result beat. Its fill waits for a slot in its bank and installs like any other fill. If no
+lookup merged into the entry before the install, the entry and its fill buffer are freed at the install edge, without a
+walk, and the entry credit returns one cycle later. If a demand lookup merged into it first, the entry has a chain and is
+walked and released as in A0, so the merged lanes are served from the fill.
+
+An error response to a probe read installs nothing, as in A0. The entry is freed at the install edge if its chain is
+empty, and otherwise its waiting lanes are returned with ``res_error`` set. A later miss on the line reads it again.
+
+A probe read takes an entry for its whole round trip and its install needs a hole in the index stream, so with the
+enable set the index port can close earlier under misses than in A0. The hit latency bound of A0 (at most 10 cycles for a
+group without a bank conflict) still holds, because probes use only slots that no accepted group needs.
+
+Invalidate and resets
+=====================
+
+An invalidate waits, as in A0, until the whole lookup path is empty, and in B0 also until no probe is queued or offered.
+Queued probes are not flushed. They still claim slots and read their lines while the invalidate waits, and the clear then
+removes those lines with all others.
+
+A core reset empties the probe queues, frees every entry, probe entries included, and clears the enable. The reads in
+flight are handled as in A0. A fabric reset treats probe entries like any other entry: an entry whose beat was not popped
+requests its line again after the reset, under the same ID.
+
+Figures
+=======
+
+======================================================= ============================================================
+Figure                                                  Value
+======================================================= ============================================================
+``PREFETCH_DEPTH``, probes queued per bank              4 (the RTL accepts 2 or 4)
+offers a queue takes per cycle                          1, from the lowest-numbered offering bank
+free entry credits a bank needs for a claim             4 or more (more than the admission reserve of 3)
+probe read after the demand read, idle block            4 core cycles apart leaving the core, at most 6 ns apart on
+                                                        ``m_axi_ar`` with ``m_axi_arready`` high
+result beats of a probe                                 none
+======================================================= ============================================================
+
+The smoke run measured the probe read 4.0 ns after its demand read at the port, and 16.3 ns after the group was accepted,
+with the memory answering after 12 fabric cycles.
+
+Size and timing
+===============
+
+``make b0-synth`` on the patch of this revision counts 54,752 logic cells, 17,879 of them registers, against 52,207 and
+17,065 for A0 at the same settings, or 4.9% more. The cell area grows from 9,066 to 9,498 um2. The utilization of the A0
+outline is estimated from that growth and the scan flops of the added registers at 53.35%, against 52.28% for A0 and a
+limit of 56%. The figure is an estimate until B0 is placed.
+
+Synthesis meets the 1.0 ns clock by its estimate of the layout with 1 ps to spare (A0: 2 ps). By the report before repair,
+with ideal clocks and wires by fan-out, the worst slack is -375.7 ps (A0: -435.0 ps), and the paths of the new logic are:
+
+================================================ ============= ============= =====================================
+Endpoint                                         B0 (ps)       A0 (ps)       Path
+================================================ ============= ============= =====================================
+stage T line register                            -68.0         -68.1         fill entry select into the line mux
+stage T clock gate enable                        +72.8         +128.0        allocator issue into the gate
+allocator issue permission (``bank_ok``)         +59.6         +67.3         entry counter with the probe take
+allocator replay mask (``remaining``)            -21.6         +93.2         replay loop through the A register
+                                                                             load, which the patch does not change
+next-line register of each bank                  +130.0        none          stage C line into the split adder
+probe queue entries                              -12.4         none          seed fold and offer select
+in-flight chain flags                            -12.9         none          stage C merge into the flag
+================================================ ============= ============= =====================================
+
+These slacks come before buffering and sizing, which is why A0 itself shows negative ones. The real margin of stage T and
+the allocator is known only from a placed B0.
+
+Build targets
+=============
+
+You build and check B0 with these targets. Every target takes ``BUILD=`` like the A0 targets and works in
+``$(BUILD)/b0``.
+
+=================== ========================================================================================
+Target              What it does
+=================== ========================================================================================
+``b0-rtl``          copies ``rtl/`` and applies the patch without fuzz, so that a change under a hunk stops it
+``b0-lint``         lints A0 and the copy with every warning on, and fails on a warning that A0 does not give
+``b0-synth``        synthesizes the copy and counts its cells
+``b0-bench-a0``     runs the A0 testbench on A0 and B0, as it is and with the enable held clear, and compares a
+                    digest of every port at every clock edge
+``b0-smoke``        directed run of the probes on the copy
+``b0-edit``         puts the A0 RTL and the patched copy side by side for editing
+``b0-patch``        writes the patch from the edited copy
+=================== ========================================================================================
+
+``b0-bench-a0`` passes when every run passes on A0 and, with the enable held clear, on B0 with the A0 digest, and when
+every run that never sets the enable also passes on B0 as it is with the A0 digest. With this revision all twelve runs
+pass with the enable clear and give the A0 digest. As it is, the A0 testbench sets the enable in its config run and in both
+random runs. The config run still passes with the A0 digest: its 30 groups of misses hold every bank at the admission
+reserve, so each of its probes is dropped as it leaves its queue and none reads a line. The random runs fail on B0, since the A0 testbench takes the probe reads as reads that no group asked
+for. That is A0's rule, and the B0 testbench must replace it.
+
+Test plan
+=========
+
+A B0 testbench keeps the A0 runs with the enable clear, and accepts with the enable set a read of line L + 1 for every line
+L that a group accepted with the enable asked for. It covers these cases:
+
+============================ ==========================================================================================
+Case                         What it checks
+============================ ==========================================================================================
+enable clear                 every A0 run gives the same ports as on A0
+next line after a miss       idle block: one read of L + 1 within the figure above, no beat for it, and a group on L + 1
+                             afterwards hits within 10 cycles without a read
+present or in flight         a miss on L with L + 1 present reads nothing more, and misses on L and L + 1 in one group
+                             read L + 1 once
+merge into a probe entry     a group on L + 1 sent while its probe read is outstanding merges and is served from the
+                             fill, with one read of L + 1
+queue overflow               more than four offers to one bank whose slot stays busy lose the excess, and nothing leaks
+entries near the reserve     misses that leave a bank at three free entries drop its probes, and accepted hits still
+                             return within 10 cycles (design review DR6)
+invalidate                   an invalidate right behind misses with probes queued waits for them, and the probed lines
+                             miss after it
+core reset                   probes queued and probe reads in flight at the reset, an access in the first cycle after
+                             it, and the enable clear afterwards
+fabric reset                 probe reads outstanding at the reset are read again under their IDs
+error response               an error on a probe read returns nothing, and an error on a probe entry that a group merged
+                             into returns that group's lanes with ``res_error``
+seed change                  a probe offered after a seed change goes to the bank of the new seed
+enable changes               the enable follows the groups under traffic
+line wrap                    a miss on line 2^35 - 1 probes line 0
+workload                     the A0 figures with the enable set, and the share of misses that became hits
+============================ ==========================================================================================
