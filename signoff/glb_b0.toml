@@ -1,0 +1,126 @@
+# Gather line buffer, revision B0
+include = "signoff/glb.limits.toml"
+name = "glb_b0"
+design = "$build/b0/design.json"
+
+# build folder of A0, which make's BUILD variable may move; B0 is built in its b0 folder
+[vars]
+build = "build"
+
+[files]
+synth = "$build/b0/glb/synth/glb.v"
+def = "$build/b0/glb/final/glb.def"
+gds = "$build/b0/glb/final/glb.gds"
+
+# B0 is placed and routed in the A0 outline with the A0 pins
+[frozen]
+start = "$build/glb/final/glb.odb"
+keep = ["pins", "pin_order", "outline"]
+reason = "both revisions share one floorplan, so that the neighbours see identical pins"
+
+# functional mode first: it is the main mode
+[[mode]]
+name = "func"
+sdc = ["constraints/glb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/glb_shift.sdc"]
+
+# scan ports in the functional mode take the budgets of the index and result ports
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
+# shift mode at 10 ns: functional ports keep their functional budgets
+[[timing.port]]
+name = "idx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+
+# the tester drives and strobes the chains at 40% of the shift period
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# the kit ships no usable model of either macro
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# scan is stitched in layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location after placement"
+
+# clock-domain crossings of the functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.u_ar_fifo.read_gray", "u_axi.u_r_fifo.read_gray"]
+gated_by = ["u_resets.u_core_rst.held", "u_resets.u_fabric_rst.held", "u_resets.u_core_rst_fabric.sync_stage2", "u_resets.u_fabric_rst_core.sync_stage2"]
+reason = "Gray-coded FIFO read pointers, one bit changes per pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.u_ar_fifo.write_gray", "u_axi.u_r_fifo.write_gray"]
+stages = 3
+gated_by = ["u_resets.u_core_rst.held", "u_resets.u_fabric_rst.held", "u_resets.u_core_rst_fabric.sync_stage2", "u_resets.u_fabric_rst_core.sync_stage2"]
+reason = "Gray-coded FIFO write pointers, one bit changes per push; three stages so that the reset copy stops the reader first"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_resets.u_core_rst_fabric.sync_stage2", "u_resets.u_fabric_rst_core.sync_stage2"]
+reason = "each reset copy returns to its own domain, which stays in reset until the copy has risen and fallen there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi.u_ar_fifo.g_entry[*].stored", "u_axi.u_r_fifo.g_entry[*].stored"]
+reason = "FIFO words are read only after the synchronized write pointer has passed them, and are not written again until the synchronized read pointer has passed them"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["u_resets.*.reset_stage1", "u_resets.*.reset_stage2"]
+reason = "each reset port is released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "fabric_rst_n"]
+reason = "reset assertion reaches the synchronous resets of its own domain through the synchronizers' asynchronous set, and every flop it reaches there stays in reset for at least two more edges; the other domain sees it only through two plain flops of the reset copy"
+
+# fixed fields of the single-beat line reads
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_arlen", "m_axi_arsize[1]", "m_axi_arburst[1]"]
+reason = "every read is one line-aligned beat: arlen 0, arsize 5, arburst INCR, address bits 4 to 0 zero"
+
+# response fields that a single-beat read with one error bit does not need
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast", "m_axi_rresp[0]"]
+reason = "every read is one beat, so rlast is always 1; rresp[1] alone marks an error"
