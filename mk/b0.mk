@@ -19,11 +19,13 @@ b0-synth: $(B0_SYNTH_DIR)/$(TOP).v $(B0_SYNTH_DIR)/counts.json ## synthesize the
 # and keeps the A0 testbench.
 $(B0_DIR)/design.json: design.json $(B0_PATCH) $(RTL_FILES)
 	@echo "b0: copying the RTL into $(B0_DIR)/rtl and applying $(B0_PATCH)"
-	rm -rf $(B0_DIR)/rtl
-	@mkdir -p $(B0_DIR)
-	cp -r rtl $(B0_DIR)/rtl
-	patch -d $(B0_DIR) -p1 --batch --forward --fuzz=0 --dry-run -i $(abspath $(B0_PATCH)) > /dev/null
-	patch -d $(B0_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(abspath $(B0_PATCH))
+	rm -rf $(B0_DIR)/patched
+	@mkdir -p $(B0_DIR)/patched
+	cp -r rtl $(B0_DIR)/patched/rtl
+	patch -d $(B0_DIR)/patched -p1 --batch --forward --fuzz=0 --dry-run -i $(abspath $(B0_PATCH)) > /dev/null
+	patch -d $(B0_DIR)/patched -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(abspath $(B0_PATCH))
+	@# replace only the files whose content changed, so that the B0 layout is not rebuilt for nothing
+	rsync -r --checksum --delete $(B0_DIR)/patched/rtl/ $(B0_DIR)/rtl/
 	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); design["files"] = sys.argv[2:]; print(json.dumps(design, indent=2))' \
 	  design.json $(B0_RTL_FILES) > $@
 
