@@ -1,0 +1,53 @@
+# Timing views of one corner
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set views_dir $::env(VIEWS_DIR)
+set report_dir $::env(REPORT_DIR)
+set corner $::env(VIEWS_CORNER)
+file mkdir $views_dir $report_dir
+
+# Read this corner alone, with the memories' typical view. With several corners loaded, the
+# fast model took the slow corner's clock-to-output, which hides hold misses at the top.
+set lib_dir $platform_dir/lib/NLDM
+foreach vt $vt_tags {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*] {
+      read_liberty $lib
+    }
+  }
+}
+foreach macro {fakeram7_64x256 fakeregfile_64x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# load the final layout
+read_db $::env(START_DB)
+
+# extract the routed wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views_dir/glb_$corner.spef
+read_spef $views_dir/glb_$corner.spef
+
+# time the constraints of the views on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+set_propagated_clock [all_clocks]
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+
+# Record the mean clock arrival at the registers. The port budgets count from it, so a top
+# that times the model adds it to each budget.
+set handle [open $report_dir/clock_arrival_$corner.txt w]
+foreach clock {core_clk fabric_clk} {
+  set arrival [mean_clock_arrival $clock]
+  puts $handle "$clock $arrival"
+  puts [format "views: %s mean arrival %.1f ps at %s" $clock $arrival $corner]
+}
+close $handle
+
+# write the model of the ports
+write_timing_model -library_name glb_$corner -cell_name glb $views_dir/glb_$corner.lib
+puts "views: glb_$corner.lib and glb_$corner.spef written"
