@@ -87,17 +87,54 @@ will be listed here after scan stitching.
 Hand-off views
 ==============
 
-============ ===================================================================================
-View         Contents
-============ ===================================================================================
-GDS          layout of the routed block
-LEF          outline, pins, routing obstructions on M1 to M7 and the M9 supply pins
-Liberty      timing of the ports at the slow and fast corners
-netlist      Verilog netlist of the routed block
-SPEF         parasitics of the routed block
-SDC          constraints of modes func and shift
-============ ===================================================================================
+The views are written from the final database of a routed revision into ``glb/views`` of its build folder. Run
+``make views BUILD=<folder>`` after ``make gds``, or give ``VIEWS_DB=<path>/glb.odb`` to write them from another build's
+final database. ``make views-check`` then reads them back and times the Liberty models against the routed block.
 
-All views are built from the routed database of each revision, A0 and B0. The macros have only typical timing views, so
-the Liberty figures of paths through them are estimates. None of these views has been built yet. How to build them, and
-the corners of each, will be given here once the flow produces them.
+================= ==============================================================================================
+File              Contents
+================= ==============================================================================================
+``glb.lef``       abstract: outline, signal pins, the M9 supply pins and routing blockages
+``glb_SS.lib``    timing model of the ports at SS, one cell ``glb``; likewise ``glb_FF.lib`` and ``glb_TT.lib``
+``glb_SS.spef``   parasitics of the routed wires; likewise ``glb_FF.spef`` and ``glb_TT.spef``
+``glb.v``         netlist of the routed block with its supply connections, without taps and fillers
+``glb.sdc``       functional constraints of the block as it was timed, for flat timing with the netlist and SPEF
+``glb_pins.csv``  pin order: one row a pin shape with port, direction, side, layer and position in um
+``glb.gds``       layout of the routed block, from ``make gds`` in ``glb/final``
+================= ==============================================================================================
+
+The block is 255.906 x 182.520 um. The abstract blocks M1 to M7 over the whole block and M8 over the straps of the
+block's grid. M9 is left open apart from the 24 supply pins (12 straps of 1.6 um for each rail), so your grid can land
+on them. Pins that share a side are listed in ``glb_pins.csv`` in order along the edge, from south to north on the west
+and east sides and from west to east on the north and south sides.
+
+The corners are those of sign-off: SS and FF for setup and hold, and TT. The memories have a typical view only, so
+every figure of a path through them is an estimate at each corner. The kit has one set of extraction rules, so the
+three SPEF files hold the same parasitics.
+
+The models describe mode func, with ``test_mode`` and ``scan_en`` held low. Each was written with its own corner
+alone loaded and from constraints without driving cells, so a model counts neither the other corners' cells nor a
+driver of the clock ports. Time them as follows:
+
+- Apply the specification's 5% derates to the top as a whole. The clock-to-output arcs carry no on-chip variation of
+  their own and take it from there, while the setup and hold arcs already hold the block's.
+- Let the top's own drivers and wires drive and load the ports, since the models count neither. The arcs count
+  from the clock pins of ``glb``.
+- Balance your clock tree to the block's. The port budgets of the specification count from the mean clock arrival at
+  the block's registers, which is listed below. The clock pins of each model also give the earliest and latest
+  arrival as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+
+============ ======================== ==========================
+Corner       ``core_clk`` mean (ps)   ``fabric_clk`` mean (ps)
+============ ======================== ==========================
+SS           202.5                    182.9
+TT           157.7                    143.7
+FF           134.3                    123.3
+============ ======================== ==========================
+
+These arrivals are those of the A0 build in the run record *Hand-off views of A0*, without a driver on the clock
+ports. ``make views-check`` times each model against flat timing of the routed block, port by port, and fails where a
+model is more than 5 ps optimistic. The resets are asynchronous and are bounded in the block by a ``set_max_delay`` that
+ignores clock latency. Give them the same bound at the top, and time their paths into the block flat, because the
+models' arcs from the resets to the synchronizers are not compared. No view of the shift mode is written, so scan
+shift across the block is timed flat with the netlist and SPEF.
