@@ -29,8 +29,9 @@ fabric reaches it from the north.
 Pin order
 =========
 
-The pin order of each side is taken from the placed A0 layout and frozen for B0. It will be published here once A0 has
-been placed. Until then, plan your routing by side only.
+The pin order of each side comes from the A0 floorplan, and B0 is built from the same floorplan with the same pins.
+``make views`` writes it as ``glb_pins.csv`` with the other hand-off views (see Hand-off views below). The pins of each
+bus are in bit order along their edge.
 
 Clocks
 ======
