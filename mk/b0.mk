@@ -8,16 +8,22 @@ B0_SYNTH_DIR := $(B0_DIR)/synth
 B0_NEW_FILES := rtl/glb_prefetch.sv
 B0_RTL_FILES := $(addprefix $(B0_DIR)/,$(filter-out rtl/$(TOP).sv,$(RTL_FILES)) $(B0_NEW_FILES) rtl/$(TOP).sv)
 
-.PHONY: b0-rtl b0-lint b0-synth b0-bench-a0 b0-smoke b0-edit b0-patch
+# testbench of B0: the A0 testbench with a patch of its own, in a copy of tb/
+B0_TB_PATCH := eco/b0/tb.patch
+B0_TB_MARK := $(B0_DIR)/tb/.patched
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+B0_BENCH_FILES := $(addprefix $(B0_DIR)/,$(BENCH_FILES))
 
-b0-rtl: $(B0_DIR)/design.json ## copy the RTL and apply the B0 patch to the copy
+.PHONY: b0-rtl b0-lint b0-synth b0-bench-a0 b0-bench b0-smoke b0-edit b0-patch b0-bench-edit b0-bench-patch
+
+b0-rtl: $(B0_DIR)/design.json ## copy the RTL and the testbench and apply the B0 patches to the copies
 
 b0-synth: $(B0_SYNTH_DIR)/$(TOP).v $(B0_SYNTH_DIR)/counts.json ## synthesize the B0 copy and count its cells
 
 # Copy the A0 RTL and apply the patch, which must apply without fuzz, so that a change
 # to the A0 RTL under a hunk stops the build. The design description points at the copy
-# and keeps the A0 testbench.
-$(B0_DIR)/design.json: design.json $(B0_PATCH) $(RTL_FILES)
+# and at the patched testbench.
+$(B0_DIR)/design.json: design.json $(B0_PATCH) $(RTL_FILES) $(B0_TB_MARK)
 	@echo "b0: copying the RTL into $(B0_DIR)/rtl and applying $(B0_PATCH)"
 	rm -rf $(B0_DIR)/patched
 	@mkdir -p $(B0_DIR)/patched
@@ -26,10 +32,22 @@ $(B0_DIR)/design.json: design.json $(B0_PATCH) $(RTL_FILES)
 	patch -d $(B0_DIR)/patched -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(abspath $(B0_PATCH))
 	@# replace only the files whose content changed, so that the B0 layout is not rebuilt for nothing
 	rsync -r --checksum --delete $(B0_DIR)/patched/rtl/ $(B0_DIR)/rtl/
-	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); design["files"] = sys.argv[2:]; print(json.dumps(design, indent=2))' \
-	  design.json $(B0_RTL_FILES) > $@
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); count = int(sys.argv[2]); design["files"] = sys.argv[3:3 + count]; design["bench"]["files"] = sys.argv[3 + count:]; print(json.dumps(design, indent=2))' \
+	  design.json $(words $(B0_RTL_FILES)) $(B0_RTL_FILES) $(B0_BENCH_FILES) > $@
 
 $(B0_RTL_FILES): $(B0_DIR)/design.json ;
+
+# Copy the A0 testbench and apply its B0 patch in the same way.
+$(B0_TB_MARK): $(BENCH_FILES) $(B0_TB_PATCH)
+	@echo "b0: copying the testbench into $(B0_DIR)/tb and applying $(B0_TB_PATCH)"
+	rm -rf $(B0_DIR)/tb
+	@mkdir -p $(B0_DIR)
+	cp -r tb $(B0_DIR)/tb
+	patch -d $(B0_DIR) -p1 --batch --forward --fuzz=0 --dry-run -i $(abspath $(B0_TB_PATCH)) > /dev/null
+	patch -d $(B0_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(abspath $(B0_TB_PATCH))
+	touch $@
+
+$(B0_BENCH_FILES): $(B0_TB_MARK) ;
 
 $(B0_SYNTH_DIR)/$(TOP).v: $(B0_DIR)/design.json $(FUNC_SDC) $(SYNTH_SCRIPT)
 	$(call synthesize,$(@D),$(B0_RTL_FILES))
@@ -60,7 +78,6 @@ b0-lint: $(B0_DIR)/design.json ## lint the B0 copy against the warnings of A0
 # same digest behaved cycle for cycle alike at the pins.
 B0_BENCH_DIR := $(B0_DIR)/bench
 B0_DIGEST := eco/b0/port_digest.sv
-BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 BENCH_CLEAR_FILES := $(patsubst tb/glb_tb_pkg.sv,$(B0_BENCH_DIR)/clear/glb_tb_pkg.sv,$(BENCH_FILES))
 
@@ -123,6 +140,30 @@ b0-bench-a0: $(B0_BENCH_RESULTS) ## run the A0 testbench on B0 and compare its p
 	  END { if (bad) { print "b0-bench-a0 FAIL: " bad " of " NR " runs"; exit 1 } print "b0-bench-a0 PASS: " NR " runs" }' \
 	  | tee $(B0_BENCH_DIR)/summary.txt
 
+# Run every run of the B0 testbench on the B0 copy, one line per run with its verdict and
+# time. A run passes on exit 0 with BENCH PASS and no BENCH FAIL.
+B0_OWN_BENCH_DIR := $(B0_BENCH_DIR)/b0-tb
+
+$(B0_OWN_BENCH_DIR)/results.txt: $(B0_DIR)/design.json
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $< > $(@D)/runs.txt
+	@while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed -E 's/\+//g; s/ /,/g'); \
+	  status=0; start=$$SECONDS; \
+	  timeout $(CHECK_TIME_LIMIT) $(call check_sim,glb_tb,$(B0_RTL_FILES) $(B0_BENCH_FILES)) $$plusargs +period_ns=$(BENCH_PERIOD_NS) \
+	    < /dev/null > $(@D)/$$name.log 2>&1 || status=$$?; \
+	  verdict=FAIL; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(@D)/$$name.log && ! grep -q 'BENCH FAIL' $(@D)/$$name.log; then verdict=PASS; fi; \
+	  echo "$$name $$verdict $$((SECONDS - start))" >> $(@D)/results.txt; \
+	  echo "b0-bench: $$name $$verdict ($$((SECONDS - start)) s)"; \
+	  grep -m 3 ERROR $(@D)/$$name.log || true; \
+	done < $(@D)/runs.txt
+
+b0-bench: $(B0_OWN_BENCH_DIR)/results.txt ## run the B0 testbench on the B0 copy
+	@grep -h '^FIGURE' $(B0_OWN_BENCH_DIR)/test=workload.log
+	@awk '$$2 != "PASS" { bad++ } END { if (bad) { print "b0-bench FAIL: " bad " of " NR " runs"; exit 1 } print "b0-bench PASS: " NR " runs" }' $<
+
 # directed run of the probes on the B0 copy
 B0_SMOKE_DIR := $(B0_DIR)/smoke
 B0_SMOKE_TB := eco/b0/prefetch_smoke_tb.sv
@@ -149,3 +190,20 @@ b0-patch: ## write the B0 patch from the edited copy
 	cd $(B0_EDIT_DIR) && { git diff --no-index --no-color --src-prefix= --dst-prefix= a/rtl b/rtl || true; } \
 	  | sed -E 's#^diff --git b/rtl/(.*) b/rtl/#diff --git a/rtl/\1 b/rtl/#' > $(abspath $(B0_PATCH))
 	grep -q '^+++ b/rtl/' $(B0_PATCH)
+
+# The same pair for the testbench: b0-bench-edit puts the A0 testbench into a/ and the
+# patched copy into b/, and b0-bench-patch writes the testbench patch from the pair.
+B0_BENCH_EDIT_DIR := $(B0_DIR)/bench-edit
+
+b0-bench-edit: $(B0_DIR)/design.json ## copy the A0 and the patched B0 testbench side by side for editing
+	rm -rf $(B0_BENCH_EDIT_DIR)
+	@mkdir -p $(B0_BENCH_EDIT_DIR)/a $(B0_BENCH_EDIT_DIR)/b
+	cp -r tb $(B0_BENCH_EDIT_DIR)/a/tb
+	cp -r $(B0_DIR)/tb $(B0_BENCH_EDIT_DIR)/b/tb
+	rm -f $(B0_BENCH_EDIT_DIR)/b/tb/.patched
+
+b0-bench-patch: ## write the B0 testbench patch from the edited copy
+	test -d $(B0_BENCH_EDIT_DIR)/b/tb
+	cd $(B0_BENCH_EDIT_DIR) && { git diff --no-index --no-color --src-prefix= --dst-prefix= a/tb b/tb || true; } \
+	  | sed -E 's#^diff --git b/tb/(.*) b/tb/#diff --git a/tb/\1 b/tb/#' > $(abspath $(B0_TB_PATCH))
+	grep -q '^+++ b/tb/' $(B0_TB_PATCH)
