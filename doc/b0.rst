@@ -158,28 +158,50 @@ Test plan
 A B0 testbench keeps the A0 runs with the enable clear, and accepts with the enable set a read of line L + 1 for every line
 L that a group accepted with the enable asked for. It covers these cases:
 
-============================ ==========================================================================================
-Case                         What it checks
-============================ ==========================================================================================
-enable clear                 every A0 run gives the same ports as on A0
-next line after a miss       idle block: one read of L + 1 within the figure above, no beat for it, and a group on L + 1
-                             afterwards hits within 10 cycles without a read
-present or in flight         a miss on L with L + 1 present reads nothing more, and misses on L and L + 1 in one group
-                             read L + 1 once
-merge into a probe entry     a group on L + 1 sent while its probe read is outstanding merges and is served from the
-                             fill, with one read of L + 1
-queue overflow               more than four offers to one bank whose slot stays busy lose the excess, and nothing leaks
-entries near the reserve     misses that leave a bank at three free entries drop its probes, and accepted hits still
-                             return within 10 cycles (design review DR6)
-invalidate                   an invalidate right behind misses with probes queued waits for them, and the probed lines
-                             miss after it
-core reset                   probes queued and probe reads in flight at the reset, an access in the first cycle after
-                             it, and the enable clear afterwards
-fabric reset                 probe reads outstanding at the reset are read again under their IDs
-error response               an error on a probe read returns nothing, and an error on a probe entry that a group merged
-                             into returns that group's lanes with ``res_error``
-seed change                  a probe offered after a seed change goes to the bank of the new seed
-enable changes               the enable follows the groups under traffic
-line wrap                    a miss on line 2^35 - 1 probes line 0
-workload                     the A0 figures with the enable set, and the share of misses that became hits
-============================ ==========================================================================================
+============================ ====================================================================== =====================
+Case                         What it checks                                                         Run, phase
+============================ ====================================================================== =====================
+enable clear                 every A0 run gives the same ports as on A0                             ``b0-bench-a0``
+next line after a miss       idle block: one read of L + 1 within the figure above, no beat for     merge, next line
+                             it, and a group on L + 1 afterwards hits within 10 cycles without a
+                             read
+present or in flight         a miss on L with L + 1 present reads nothing more and leaves the age   merge, present or in
+                             of L + 1 in its set, misses on L and L + 1 in one group read L + 1     flight
+                             once, and every dropped probe returns its entry
+offers in one cycle          of two offers to one queue in one cycle, the one from the              merge, offers in one
+                             lower-numbered bank is taken                                           cycle
+merge into a probe entry     a group on L + 1 sent while its probe read is outstanding merges and   merge, probe entry
+                             is served from the fill, with one read of L + 1
+queue overflow               more than four offers to one bank whose slot stays busy lose the       exhaust, queue
+                             excess, and nothing leaks                                              overflow
+entries near the reserve     misses that leave a bank at three free entries drop its probes, and    exhaust, reserve
+                             accepted hits still return within 10 cycles (design review DR6)
+invalidate                   an invalidate right behind misses with probes queued waits for them,   config, invalidate
+                             and the probed lines miss after it
+core reset                   probes queued and probe reads in flight at the reset, an access in     core_reset, probes
+                             the first cycle after it, and the enable clear afterwards
+fabric reset                 probe reads outstanding at the reset are read again under their IDs    fabric_reset, probes
+error response               an error on a probe read returns nothing, and an error on a probe      axi_error, probes
+                             entry that a group merged into returns that group's lanes with
+                             ``res_error``
+seed change                  a probe offered after a seed change goes to the bank of the new seed   config, seed change
+enable changes               the enable follows the groups under traffic                            config, enable
+                                                                                                    changes
+line wrap                    a miss on line 2^35 - 1 probes line 0                                  config, line wrap
+workload                     the A0 figures with the enable set, and the share of misses that       workload, every
+                             became hits                                                            phase
+============================ ====================================================================== =====================
+
+The B0 testbench is ``eco/b0/tb.patch`` on the A0 testbench, in the same twelve runs. ``make b0-rtl`` applies it to a copy
+of ``tb/`` and names the copy in ``$(BUILD)/b0/design.json``, and ``make b0-bench`` runs it on the B0 copy. The B0 phases
+come after the A0 phases of their run, so that each A0 phase keeps its own stimulus.
+
+The scoreboard allows one rule more than in A0. A read of line L + 1 is accepted for every line L of a group accepted with
+the enable set, except the lines that the testbench knows to be present, and its ID may name the bank of L + 1 under the
+seed in force at the group's acceptance or under any seed accepted while the group is in flight. Every other read that no
+group asked for is still an error, and a core reset drops these lines as it drops the lines that groups asked for. While
+the enable is set, the stimulus leaves out lines of set 63, whose next line would fall into the sets of the working set and
+evict a line that must hit.
+
+The workload run sets the enable after it has made its working set resident and prints the A0 figures in their form, with
+``FIGURE prefetch_hit_share``, the share of the lines asked for a first time that a probe had already read and returned.
