@@ -73,3 +73,19 @@ figure rests on the typical-only memory views.
      - none reported by the router
      - 0
      - 11,638
+   * - `signoff-a0-resets <signoff-a0-resets.rst>`_
+     - A0 with the reset copies (RTL of 52ffe3e) to GDS; whole sign-off, SIGNOFF PASS
+     - +58.1 (func SS)
+     - 0
+     - +3.9 (FF)
+     - none reported by the router
+     - 0
+     - 11,353
+   * - `views-a0 <views-a0.rst>`_
+     - hand-off views of the routed A0 of signoff-a0-resets, checked against its flat timing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
