@@ -14,7 +14,7 @@ gds = "$build/b0/glb/final/glb.gds"
 
 # B0 is placed and routed in the A0 outline with the A0 pins
 [frozen]
-start = "$build/glb/final/glb.odb"
+start = "$build/glb/final/glb.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "both revisions share one floorplan, so that the neighbours see identical pins"
 
