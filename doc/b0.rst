@@ -132,18 +132,27 @@ Build targets
 You build and check B0 with these targets. Every target takes ``BUILD=`` like the A0 targets and works in
 ``$(BUILD)/b0``.
 
-=================== ========================================================================================
-Target              What it does
-=================== ========================================================================================
-``b0-rtl``          copies ``rtl/`` and applies the patch without fuzz, so that a change under a hunk stops it
-``b0-lint``         lints A0 and the copy with every warning on, and fails on a warning that A0 does not give
-``b0-synth``        synthesizes the copy and counts its cells
-``b0-bench-a0``     runs the A0 testbench on A0 and B0, as it is and with the enable held clear, and compares a
-                    digest of every port at every clock edge
-``b0-smoke``        directed run of the probes on the copy
-``b0-edit``         puts the A0 RTL and the patched copy side by side for editing
-``b0-patch``        writes the patch from the edited copy
-=================== ========================================================================================
+====================== ========================================================================================
+Target                 What it does
+====================== ========================================================================================
+``b0-rtl``             copies ``rtl/`` and applies the patch without fuzz, so that a change under a hunk stops it
+``b0-lint``            lints A0 and the copy with every warning on, and fails on a warning that A0 does not give
+``b0-synth``           synthesizes the copy and counts its cells
+``b0-bench-a0``        runs the A0 testbench on A0 and B0, as it is and with the enable held clear, and compares a
+                       digest of every port at every clock edge
+``b0-smoke``           directed run of the probes on the copy
+``b0-edit``            puts the A0 RTL and the patched copy side by side for editing
+``b0-patch``           writes the patch from the edited copy
+``b0-bench``           runs the twelve runs of the B0 testbench (the A0 testbench with ``eco/b0/tb.patch``)
+                       on the copy
+``b0-bench-edit``      puts the A0 testbench and the patched copy side by side for editing
+``b0-bench-patch``     writes the testbench patch from the edited copy
+``b0-place``           runs the A0 flow on the copy through placement in the A0 floorplan, then the floorplan
+                       check against the B0 ceiling of 56%
+``b0-gds``             runs the A0 flow on the copy to GDS in the A0 floorplan
+``b0-signoff-command`` runs the sign-off command with ``signoff/glb_b0.toml`` on the built B0
+``b0-signoff-own``     runs the scan, reset and reset-crossing checks and the floorplan check on the built B0
+====================== ========================================================================================
 
 ``b0-bench-a0`` passes when every run passes on A0 and, with the enable held clear, on B0 with the A0 digest, and when
 every run that never sets the enable also passes on B0 as it is with the A0 digest. With this revision all twelve runs
