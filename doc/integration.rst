@@ -135,7 +135,9 @@ FF           134.3                    123.3
 
 These arrivals are those of the A0 build in the run record *Hand-off views of A0*, without a driver on the clock
 ports. ``make views-check`` times each model against flat timing of the routed block, port by port, and fails where a
-model is more than 5 ps optimistic. The resets are asynchronous and are bounded in the block by a ``set_max_delay`` that
+model is more than 5 ps optimistic. The B0 views (``make b0-views``) fail that check on input hold: a few index and tag
+inputs are up to 6.3 ps optimistic at SS, 5.9 ps at FF and 5.8 ps at TT. Until that is resolved, add 7 ps to the hold
+requirement of ``idx_*`` when you time B0 from its models, or time those inputs flat. The resets are asynchronous and are bounded in the block by a ``set_max_delay`` that
 ignores clock latency. Give them the same bound at the top, and time their paths into the block flat, because the
 models' arcs from the resets to the synchronizers are not compared. No view of the shift mode is written, so scan
 shift across the block is timed flat with the netlist and SPEF.
