@@ -62,7 +62,7 @@ count_command = $(PYTHON) scripts/count_cells.py $(1) --top $(TOP) $(addprefix -
 
 help: ## list the targets
 	@echo "Targets of the gather line buffer:"
-	@grep -h -E '^[a-zA-Z_-]+:.*## ' $(MAKEFILE_LIST) | sed -E 's/^([^:]+):.*## (.*)/  \1|\2/' | column -t -s '|'
+	@grep -h -E '^[a-zA-Z0-9_-]+:.*## ' $(MAKEFILE_LIST) | sed -E 's/^([^:]+):.*## (.*)/  \1|\2/' | column -t -s '|'
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/counts.json ## synthesize the block and count its cells
 

@@ -56,10 +56,13 @@ else
   done
 fi
 
+# B0: patch a copy of the RTL and testbench, then its testbench and coverage
+run_check b0_function bash -c "make b0-rtl && signoff run signoff/glb_b0.toml --only lock,design,bench,coverage --out build/signoff/ci-b0-function -j $threads"
+
 # collect the testbench checks
 wait "$function_job"
 count_result function $?
-grep -E "^(PASS|FAIL|OPEN) |^SIGNOFF" "$log_dir/function.log" "$log_dir/early.log" 2>/dev/null
+grep -E "^(PASS|FAIL|OPEN) |^SIGNOFF" "$log_dir/function.log" "$log_dir/b0_function.log" "$log_dir/early.log" 2>/dev/null
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
