@@ -126,6 +126,19 @@ in-flight chain flags                            -12.9         none          sta
 These slacks come before buffering and sizing, which is why A0 itself shows negative ones. The real margin of stage T and
 the allocator is known only from a placed B0.
 
+Layout
+======
+
+B0 is placed and routed by the A0 flow in the A0 floorplan. Its floorplan stage reads the outline, rows, tracks, pins
+and macro places of the A0 floorplan and adds nothing of its own but the taps, and the power grid is built by the A0
+script on those macros. The sign-off configuration ``signoff/glb_b0.toml`` has the limits of A0 and a frozen table that
+holds the pins, their order and the outline to the A0 final layout.
+
+In the run record *Sign-off of B0 in the A0 floorplan*, the netlist handed to placement filled 53.36% of the core
+(ceiling 56%), synthesis counted 54,758 logic cells, and the routed B0 passed the whole sign-off with setup slack
++57.6 ps at SS and hold slack +4.9 ps at FF. The paths of the table above met with the rest, so the margins that A0
+kept for stage T and the allocator were enough.
+
 Build targets
 =============
 

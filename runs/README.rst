@@ -78,7 +78,7 @@ figure rests on the typical-only memory views.
      - +58.1 (func SS)
      - 0
      - +3.9 (FF)
-     - none reported by the router
+     - 16 gcell edges one track over the derated capacity
      - 0
      - 11,353
    * - `views-a0 <views-a0.rst>`_
@@ -89,3 +89,11 @@ figure rests on the typical-only memory views.
      - n/a
      - n/a
      - n/a
+   * - `signoff-b0 <signoff-b0.rst>`_
+     - B0 in the A0 floorplan to GDS; whole sign-off, SIGNOFF PASS
+     - +57.6 (func SS)
+     - 0
+     - +4.9 (FF)
+     - 9 gcell edges one track over the derated capacity
+     - 0
+     - 12,081

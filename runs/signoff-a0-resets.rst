@@ -27,7 +27,8 @@ detailed routes, repaired       +64.8          +53.5             +5.3 / +4.0
 final                           +64.8          +53.5             +5.3 / +4.0
 =============================== ============== ================= ========================
 
-The detailed router ended with no violation.
+Global routing ended with 16 gcell edges one track over their derated capacity, and the
+detailed router with no violation.
 
 Sign-off figures
 ----------------

@@ -17,3 +17,22 @@ glb,setup_slack_ns,0.058124
 glb,synth_cells,52371
 glb,timed_endpoints,74646
 glb,wire_length_um,752100
+glb_b0,bench_cycles,8632
+glb_b0,bench_fills_four_lines_per_fabric_cycle,1
+glb_b0,bench_fills_per_fabric_cycle,1
+glb_b0,bench_hit_groups_per_cycle,1
+glb_b0,bench_max_hit_latency_cycles,9
+glb_b0,bench_prefetch_hit_share,0.023
+glb_b0,cell_area_um2,12081.1
+glb_b0,core_area_um2,45765.6
+glb_b0,die_area_um2,46708
+glb_b0,excepted_endpoints,20910
+glb_b0,exceptions,16
+glb_b0,hold_slack_ns,0.004856
+glb_b0,max_delays_ns,1
+glb_b0,period_ns,1
+glb_b0,power_mw,130.472
+glb_b0,setup_slack_ns,0.057632
+glb_b0,synth_cells,54956
+glb_b0,timed_endpoints,77933
+glb_b0,wire_length_um,794021
