@@ -54,8 +54,13 @@ coverage                          100% / 100%            100% / 100%
 mutants                           93.3%, 95%             29 of 30, 19 of 20
 ================================= ====================== ======================
 
-The two mutants that survived are a clock-gate enable held on and one inverted bit of the
-walk's ``last_buffer``; the second is the same survivor as in the frozen run's report.
+Two of the 30 mutants survived: the clock-gate enable of bank 1 held on, which only costs
+power, and ``held`` of the core reset synchronizer held at 1 inside ``held & ~(returned &
+~acknowledge)``. One of the 20 control mutants survived, an inverted bit of the walk's
+``last_buffer``, as in the frozen run. The ``held`` mutant differs from the design only in a
+state with ``held`` and ``returned`` both low after a reset has been seen, which no sequence of
+resets reaches: ``returned`` rises with the acknowledge while ``held`` is still set and stays
+high until the next reset. No test has been written for it.
 
 Own checks
 ----------
