@@ -40,7 +40,9 @@ Clocks
 crossing itself, so you need no phase relation between them. In scan shift both run at 100 MHz.
 
 The ``core_clk`` tree is rooted at the south centre of the block and ``fabric_clk`` runs up the middle to the north centre.
-The insertion delay of each tree will be given here after clock tree synthesis.
+At SS the insertion delay to the registers is 214 ps in A0 and 218 ps in B0, with a skew of 25 and 27 ps, by the
+sign-off runs *Sign-off of A0 with the reset copies* and *Sign-off of B0 in the A0 floorplan*. The mean arrival at each
+corner is listed under Hand-off views.
 
 Resets
 ======
@@ -75,15 +77,19 @@ The supply pins are the M9 straps of the block's grid. The block keeps its stati
 rail, measured from those pins. Drops add up through the levels of the hierarchy, so the grid above must keep its drop
 within the share left to it.
 
-The power of the block at the workload's activity will be given here once the workload run and the routed database exist.
+At the activity of the workload run, on the routed netlist with its parasitics, the block draws 129.6 mW in A0 and
+130.5 mW in B0, by the same sign-off runs. Both figures count 6 mW for each data memory and 2 mW for each register
+file, the macros' share that the specification gives, since the memories have no power model.
 
 Scan
 ====
 
 The block has 16 scan chains on ``scan_in`` and ``scan_out``. Each chain lies in one clock domain, and the split between the
 domains is given in *Quartzite-GLB Specification*, section Modes, scan and clock gating. Raise ``test_mode`` and ``scan_en`` to shift, with both clocks at 100 MHz.
-In ``test_mode`` the reset ports act directly, without their synchronizers. The chain lengths and the domain of each chain
-will be listed here after scan stitching.
+In ``test_mode`` the reset ports act directly, without their synchronizers. Chains 0 to 13 are on ``core_clk`` and chains 14 and
+15 on ``fabric_clk``. In A0 the ``core_clk`` chains hold 1,061 or 1,062 flops and the ``fabric_clk`` chains 1,098; in B0
+the ``core_clk`` chains hold 1,119 or 1,120 flops. Each scan flop passes on its inverted output, so a chain with an odd number of flops inverts: chains 7 to 13 in A0 and
+9 to 13 in B0.
 
 Hand-off views
 ==============
