@@ -288,7 +288,7 @@ margin between die and core    1.08 um on each side
 die width x height             255.906 x 182.520 um
 die_area_um2                   46,708
 A0 utilization                 52.25% at the freeze, 52.28% at commit 52ffe3e
-B0 utilization, estimated      54.05% (8% more cell area), against a limit of 56%
+B0 utilization                 54.05% estimated at the freeze, 53.36% placed, against a limit of 56%
 ============================== ====================
 
 The rows are kept at a count of 4 modulo 8, so that the pins of the north and the south macros alike fall on M4 tracks,
