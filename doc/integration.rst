@@ -123,8 +123,10 @@ The models describe mode func, with ``test_mode`` and ``scan_en`` held low. Each
 alone loaded and from constraints without driving cells, so a model counts neither the other corners' cells nor a
 driver of the clock ports. Time them as follows:
 
-- Apply the specification's 5% derates to the top as a whole. The clock-to-output arcs carry no on-chip variation of
-  their own and take it from there, while the setup and hold arcs already hold the block's.
+- Apply the specification's 5% derates to the top as a whole. The model's arcs carry no on-chip variation of their
+  own, so the clock-to-output arcs take it from there. Raise the model's hold arcs by 5% as well, with
+  ``set_timing_derate -early -cell_check 1.05`` on the ``glb`` instance, since the block's own clock and data paths
+  would otherwise be timed without their derates. Without it, some input hold arcs of B0 were 6.3 ps optimistic.
 - Let the top's own drivers and wires drive and load the ports, since the models count neither. The arcs count
   from the clock pins of ``glb``.
 - Balance your clock tree to the block's. The port budgets of the specification count from the mean clock arrival at
@@ -139,11 +141,9 @@ TT           157.7                    143.7
 FF           134.3                    123.3
 ============ ======================== ==========================
 
-These arrivals are those of the A0 build in the run record *Hand-off views of A0*, without a driver on the clock
+These arrivals are those of the A0 build in the run record *Hand-off views of A0 and B0*, without a driver on the clock
 ports. ``make views-check`` times each model against flat timing of the routed block, port by port, and fails where a
-model is more than 5 ps optimistic. The B0 views (``make b0-views``) fail that check on input hold: a few index and tag
-inputs are up to 6.3 ps optimistic at SS, 5.9 ps at FF and 5.8 ps at TT. Until that is resolved, add 7 ps to the hold
-requirement of ``idx_*`` when you time B0 from its models, or time those inputs flat. The resets are asynchronous and are bounded in the block by a ``set_max_delay`` that
+model is more than 5 ps optimistic. The models of both revisions pass it when timed as above. The resets are asynchronous and are bounded in the block by a ``set_max_delay`` that
 ignores clock latency. Give them the same bound at the top, and time their paths into the block flat, because the
 models' arcs from the resets to the synchronizers are not compared. No view of the shift mode is written, so scan
 shift across the block is timed flat with the netlist and SPEF.

@@ -82,7 +82,7 @@ figure rests on the typical-only memory views.
      - 0
      - 11,353
    * - `views-a0 <views-a0.rst>`_
-     - hand-off views of the routed A0 of signoff-a0-resets, checked against its flat timing
+     - hand-off views of the routed A0 and B0 of signoff-a0-resets and signoff-b0, checked against their flat timing
      - n/a
      - n/a
      - n/a

@@ -1,5 +1,5 @@
-Hand-off views of A0
-====================
+Hand-off views of A0 and B0
+===========================
 
 The views were written from the final database of an A0 build of revision 7f10c68 (``make gds
 BUILD=build/a0r3``), read in place, with::
@@ -75,6 +75,40 @@ optimism, and the figures above are given instead. A copy of the SS model with o
 arrival 20 ps early failed::
 
     views compare SS FAIL: idx_ready late: block 575.3 ps, model 559.6 ps
+
+B0 and the hold arcs
+--------------------
+
+``make b0-views BUILD=build/a0r3`` wrote the views of the routed B0 of ``signoff-b0`` in the
+same way. Its pin order equals that of A0, row for row. The views check failed on input hold at
+every corner, by up to 6.3 ps at SS::
+
+    views compare SS FAIL: idx_index[97] early: block 125.6 ps, model 119.3 ps
+    views compare SS FAIL: 3 port arcs optimistic by more than 5.0 ps, or missing
+
+The path of ``idx_index[97]`` showed the cause. Flat, its capture clock is derated late by 5% and
+its data early by 5%, which together add about 15 ps to the hold requirement. The model's hold
+arc of 138.1 ps carries neither, since the models are written without on-chip variation, and in
+the wrapper the derates reach only the top's driver. The A0 models have the same fault, which
+their paths happened to keep within the bound.
+
+The integration notes now ask the top to raise the model's hold arcs by 5%
+(``set_timing_derate -early -cell_check 1.05`` on the instance), and the check's wrapper does
+the same. The setup arcs were left alone: raising them as well made some input setup arcs up to
+4.5 ps optimistic, because a negative setup arc grows more negative. With the hold derate, the
+worst optimism of any arc at any corner is:
+
+=========== ======================= =======================
+Corner      A0                      B0
+=========== ======================= =======================
+SS          -0.3 ps (setup)         -0.3 ps (output setup)
+FF          -0.2 ps (setup)         -1.2 ps (hold)
+TT          -0.1 ps (setup)         -0.3 ps (hold)
+=========== ======================= =======================
+
+Both checks passed (``views check PASS``). The derate is a fixed share, so a port whose hold arc
+gains more than 5% from the block's variation can still read optimistic; the check bounds that
+at 5 ps for these two layouts only.
 
 Not checked
 -----------

@@ -91,6 +91,10 @@ if {$::env(VIEWS_SIDE) eq "block"} {
   set_timing_derate -late -cell_delay 1.05
   set_timing_derate -early -net_delay 0.95
   set_timing_derate -late -net_delay 1.05
+
+  # The model's hold arcs come without the block's on-chip variation, so raise them by 5%
+  # as the integration notes ask. Without it, input hold of B0 read up to 6.3 ps optimistic.
+  set_timing_derate -early -cell_check 1.05 [get_cells u_glb]
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
   set_load 5 [all_outputs]
