@@ -125,12 +125,15 @@ reset-check: $(RESET_RESULTS) ## no unknown control output after reset: RTL, syn
 reset-check-variants: $(foreach variant,$(RESET_VARIANTS),$(RESET_DIR)/variant-$(variant)/result.txt) ## see reset-check fail with a reset left out
 	@echo "reset-check-variants PASS: $(words $^) variants caught"
 
-# reset copies into the running domain, on the synthesized netlist
+# reset copies into the running domain, on the synthesized netlist and SCAN_NETLIST
 RESET_CROSSING_DIR := $(CHECK_DIR)/reset_crossing
 RESET_DOMAINS := core_rst_n core_clk fabric_rst_n fabric_clk
 
 $(RESET_CROSSING_DIR)/synth/$(TOP).v: check-netlists
 	$(call take_netlist,$(SYNTH_NETLIST))
+
+$(RESET_CROSSING_DIR)/$(SCAN_STAGE)/$(TOP).v: check-netlists
+	$(call take_netlist,$(SCAN_NETLIST))
 
 $(RESET_CROSSING_DIR)/variant/$(TOP).v: $(RESET_CROSSING_DIR)/synth/$(TOP).v scripts/reset_crossing_variant.py
 	@mkdir -p $(@D)
@@ -143,7 +146,8 @@ define reset_crossing_run
 	@grep -E "^reset crossing: (FAIL|.* feeds only)" $(2) | head -6
 endef
 
-$(RESET_CROSSING_DIR)/synth/result.txt: $(RESET_CROSSING_DIR)/synth/$(TOP).v scripts/check_reset_crossing.tcl
+$(RESET_CROSSING_DIR)/synth/result.txt $(RESET_CROSSING_DIR)/$(SCAN_STAGE)/result.txt: $(RESET_CROSSING_DIR)/%/result.txt: \
+  $(RESET_CROSSING_DIR)/%/$(TOP).v scripts/check_reset_crossing.tcl
 	$(call reset_crossing_run,$<,$(@D)/check.log)
 	@grep -q "^RESET CROSSING PASS" $(@D)/check.log || { grep "^RESET CROSSING" $(@D)/check.log || echo "RESET CROSSING FAIL: no verdict in $(@D)/check.log"; exit 1; }
 	@grep "^RESET CROSSING PASS" $(@D)/check.log | tee $@
@@ -154,5 +158,6 @@ $(RESET_CROSSING_DIR)/variant/result.txt: $(RESET_CROSSING_DIR)/variant/$(TOP).v
 	@echo "reset crossing variant: caught, $$(grep '^RESET CROSSING FAIL' $(@D)/check.log)" | tee $@
 
 .PHONY: reset-crossing-check
-reset-crossing-check: $(RESET_CROSSING_DIR)/synth/result.txt $(RESET_CROSSING_DIR)/variant/result.txt ## reset copies reach the running domain only through a plain flop, and a broken netlist fails
-	@echo "reset-crossing-check PASS: $(SYNTH_NETLIST), and the broken variant was caught"
+reset-crossing-check: $(RESET_CROSSING_DIR)/synth/result.txt $(RESET_CROSSING_DIR)/$(SCAN_STAGE)/result.txt \
+  $(RESET_CROSSING_DIR)/variant/result.txt ## reset copies reach the running domain only through a plain flop, and a broken netlist fails
+	@echo "reset-crossing-check PASS: $(SYNTH_NETLIST) and $(SCAN_NETLIST), and the broken variant was caught"

@@ -84,5 +84,7 @@ placement.
 What was not checked
 --------------------
 
-The reset-crossing check ran on the synthesized netlist only. Hold at FF is 3.9 ps, 2.7 ps
+The reset-crossing check was first run on the synthesized netlist only. It was later given the
+routed netlist as well (``make reset-crossing-check BUILD=build/a0r3
+SCAN_NETLIST=build/a0r3/glb/final/glb.v``), where it passed too. Hold at FF is 3.9 ps, 2.7 ps
 less than in the frozen run, and it is the smallest margin of the block.

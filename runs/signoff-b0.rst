@@ -97,4 +97,4 @@ against the flat routed block::
 
 The models carry no on-chip variation in their hold arcs. With those arcs raised by 5% at the
 top, as the integration notes now ask, the check passed for both revisions (run record *Hand-off
-views of A0 and B0*). The reset-crossing check ran on the synthesized netlist only, as for A0.
+views of A0 and B0*). The reset-crossing check passed on the synthesized and the routed netlist of B0.
