@@ -87,3 +87,8 @@ min = 1.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 10
+
+# outline fixed at the A0 RTL freeze: A0 netlist at 52% of the core, ratio about 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 46708
