@@ -252,6 +252,16 @@ def expand(tokens, widths):
     return bits
 
 
+# threshold flavours, by the last part of the kit's cell names
+FLAVOUR_SUFFIXES = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
+REPORTED_FLAVOURS = ("LVT", "SLVT")
+
+
+def threshold_flavour(name):
+    suffix = name.rsplit("_", 1)[-1] if "_" in name else ""
+    return FLAVOUR_SUFFIXES.get(suffix)
+
+
 # counting
 
 # Logic cells are the standard cells less buffers, tie cells and inverters that only restore a signal's
@@ -350,15 +360,26 @@ def count(netlist, liberty_files, top):
 
     totals = Counter()
     areas = Counter()
-    flavours = Counter()
+    flavour_cells = Counter({flavour: 0 for flavour in REPORTED_FLAVOURS})
+    flavour_areas = Counter({flavour: 0.0 for flavour in REPORTED_FLAVOURS})
+    unflavoured = set()
     for instance in instances:
         cell = cells[instance["cell"]]
         kind = kinds[instance["cell"]]
         totals[kind] += 1
         areas[kind] += cell["area"]
-        if kind != "macro":
-            flavour = re.search(r"_(RVT|LVT|SLVT|SRAM)_", cell["file"])
-            flavours[flavour.group(1) if flavour else "other"] += 1
+        if kind == "macro":
+            continue
+        flavour = threshold_flavour(instance["cell"])
+        if flavour is None:
+            unflavoured.add(instance["cell"])
+            continue
+        flavour_cells[flavour] += 1
+        flavour_areas[flavour] += cell["area"]
+
+    # A cell of unknown flavour would leave the shares wrong, so it stops the count.
+    if unflavoured:
+        sys.exit(f"count_cells: no threshold flavour in the name of {', '.join(sorted(unflavoured)[:10])}")
 
     standard = sum(value for kind, value in totals.items() if kind != "macro")
     inverters_as_buffers = totals["inverter"] - logic_inverters
@@ -379,9 +400,15 @@ def count(netlist, liberty_files, top):
         "cell_area_um2": round(sum(value for kind, value in areas.items() if kind != "macro"), 3),
         "register_area_um2": round(areas["register"], 3),
         "macro_area_um2": round(areas["macro"], 3),
-        "flavours": dict(flavours),
-        "slvt_share_pct": round(100.0 * flavours["SLVT"] / standard, 2) if standard else 0.0,
+        **{f"{flavour.lower()}_cells": flavour_cells[flavour] for flavour in sorted(flavour_cells)},
+        **{f"{flavour.lower()}_area_um2": round(flavour_areas[flavour], 3) for flavour in sorted(flavour_areas)},
+        "slvt_share_pct": share(flavour_cells["SLVT"], standard),
+        "slvt_area_share_pct": share(flavour_areas["SLVT"], sum(flavour_areas.values())),
     }
+
+
+def share(part, whole):
+    return round(100.0 * part / whole, 2) if whole else 0.0
 
 
 def main():
@@ -390,9 +417,10 @@ def main():
     parser.add_argument("--lib", action="append", required=True, help="a Liberty file, repeated")
     parser.add_argument("--top", help="the top module (default: the last module)")
     parser.add_argument("--json", help="also write the figures here")
+    parser.add_argument("--slvt-limit", type=float, help="fail above this share of SLVT cells, in percent")
     arguments = parser.parse_args()
 
-    print(f"count_cells: reading {len(arguments.lib)} Liberty files and {arguments.netlist}", file=sys.stderr)
+    print(f"count_cells: reading {len(arguments.lib)} Liberty files and {arguments.netlist}", file=sys.stderr, flush=True)
     figures = count(arguments.netlist, arguments.lib, arguments.top)
     width = max(len(key) for key in figures)
     for key, value in figures.items():
@@ -401,6 +429,15 @@ def main():
         with open(arguments.json, "w") as handle:
             json.dump(figures, handle, indent=2)
             handle.write("\n")
+
+    # check the SLVT share of the cells
+    if arguments.slvt_limit is not None:
+        verdict = "PASS" if figures["slvt_share_pct"] <= arguments.slvt_limit else "FAIL"
+        print(f"VT SHARE {verdict}: {figures['slvt_cells']} of {figures['cells']} cells SLVT "
+              f"({figures['slvt_share_pct']}%, {figures['slvt_area_share_pct']}% of the cell area), "
+              f"at most {arguments.slvt_limit:g}%")
+        if verdict == "FAIL":
+            sys.exit(1)
 
 
 if __name__ == "__main__":
