@@ -289,14 +289,14 @@ the others.
 Parameters
 ==========
 
-===================== ========= ===========================================================
+===================== ========= ======================================================================
 Parameter             Value     Meaning
-===================== ========= ===========================================================
-INFLIGHT_PER_BANK     8         in-flight entries per bank, set between 8 and 12
+===================== ========= ======================================================================
+INFLIGHT_PER_BANK     11        in-flight entries per bank, the floor that the specification derives
 RECORDS               64        link records shared by all banks
 FILL_BUFFERS          8         lines held between the R pop and the end of the walk
 RESULT_DEPTH          16        result-queue entries
 APPEND_DEPTH          8         append-queue entries per bank
 FIFO_DEPTH            8         entries of each asynchronous FIFO
 LANES, BANKS, SETS    8, 4, 64  lanes per group, banks, sets per bank
-===================== ========= ===========================================================
+===================== ========= ======================================================================

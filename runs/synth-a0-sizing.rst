@@ -23,3 +23,18 @@ estimate of the layout, with 2 to 3 ps to spare.
 
 The cells exclude the 13 memory macros (13,286 um2). The counts were taken
 with every register of the RTL kept, as the equivalence and RTL checks need.
+
+Later change
+------------
+
+The value 8 did not stay. The admission check at the index port, added after this
+run, keeps three entries of each bank free for the groups ahead. In the review's
+directed simulations, groups that miss on four new lines, one in each bank, then
+reached only 0.731 fills per fabric cycle at 8 entries, 0.953 at 10 and 1.000 at
+11. Commit 7674469 raised ``INFLIGHT_PER_BANK`` to 11, and the A0 RTL was frozen
+at that value (commit ad5f3c2). The case and its testbench runs are in row DR11
+of *Quartzite-GLB Design Review*, and the floor of 11 is derived in
+*Quartzite-GLB Specification*, section Entry round trip. ``make synth`` on the
+frozen RTL counts 51,579 logic cells. That RTL also differs from the one above
+in other units, so the difference from 47,859 is not the cost of three entries
+alone.
