@@ -221,9 +221,11 @@ shift ``test_mode`` 1, ``scan_en`` 1   ``core_clk`` and ``fabric_clk`` 10 ns (sc
 ===== ================================ ==================================================================
 
 The design has full scan with 16 chains. No chain mixes the two clock domains, so no lockup latches are needed. The
-chains are split between the domains in proportion to their flops and balanced within each. The placed A0 netlist has
-13,866 scan flops on ``core_clk`` and 2,178 on ``fabric_clk``, which gives 14 chains of 990 or 991 flops to ``core_clk``
-and chains 14 and 15, of 1,089 flops, to ``fabric_clk`` (run record *Scan shift and reset checks of the A0 netlists*).
+chains are split between the domains in proportion to their flops and balanced within each. The A0 netlist of the RTL
+with the reset copies has 14,861 scan flops on ``core_clk`` and 2,196 on ``fabric_clk``, which gives 14 chains of 1,061 or
+1,062 flops to ``core_clk`` and chains 14 and 15, of 1,098 flops, to ``fabric_clk`` (run record *Sign-off of A0 with the
+reset copies*). The 8 asynchronously set flops of the reset synchronizers and reset copies have no scan twin and stay
+off the chains.
 The RTL drives ``scan_out`` to zero and the chains are stitched in the layout.
 
 Clock gates use the kit's ICG cell behind a wrapper, with the enable ORed with the domain's reset and the SE pin on
@@ -261,8 +263,9 @@ buffers and ties. A0 was estimated at about 48,000 logic cells and B0 at about 5
 is set at twice the estimate, so that synthesis settings alone cannot fail it, and the count is tracked by the project's
 own script. ``INFLIGHT_PER_BANK`` is the value at or above the round-trip floor (see Entry round trip) whose count is
 nearest the estimate. The first sizing run gave 47,859, 49,512 and 51,306 logic cells at 8, 10 and 12 entries (run record
-*Sizing of the in-flight entries*), and 8 was chosen. The admission check then raised the floor to 11, and the frozen A0
-netlist counts 51,579 logic cells at 11 entries, 17,045 of them registers, with 2.07% of its cells in SLVT.
+*Sizing of the in-flight entries*), and 8 was chosen. The admission check then raised the floor to 11 (design review
+DR11, commit 7674469). ``make synth`` on the frozen A0 RTL (commit ad5f3c2) counts 51,579 logic cells at 11 entries,
+17,045 of them registers, with 2.07% of its cells in SLVT.
 
 RTL freeze
 ----------
@@ -270,9 +273,11 @@ RTL freeze
 The A0 RTL was frozen at the commit that set ``INFLIGHT_PER_BANK`` to 11 and the outline below. From then on an RTL
 change needs a reason from a timing or sign-off report, a review or a failing test, and its commit message gives it.
 One such change followed, from the second review of the plan (design review DR13): each reset now reaches the other
-clock domain on that domain's clock, with three flops on each FIFO write pointer. It added 20 registers. The netlist of
-that RTL (commit 52ffe3e) counts 52,207 logic cells, 17,065 of them registers, with 1.2% of its cells in SLVT, and the
-outline below was kept.
+clock domain on that domain's clock, with three flops on each FIFO write pointer. It added 20 registers, and the outline
+below was kept. The synthesized netlist of that RTL (commit 52ffe3e), which the run record *Sign-off of A0 with the reset
+copies* took to GDS, has 52,371 cells. The project's count gives 52,207 logic cells, 17,065 of them registers, with 1.2%
+of the cells in SLVT. The size check of sign-off gives 52,215 for the same netlist, because it removes buffers and ties
+but keeps the 8 inverters that only buffer a signal.
 
 The outline was computed by ``make outline`` from the frozen netlist handed to placement: 10,293 um2 of cells with the
 scan flops and 13,619 um2 of macros. Utilization here is the area of the cells of the netlist handed to placement, scan
@@ -312,14 +317,14 @@ queue is at the east. The crossbar brings four 256-bit bank reads to eight lanes
 region is kept clear of unrelated logic and watched in each congestion map. The fabric halves of the FIFOs and the AXI
 manager sit in the north gap below the AXI pins.
 
-===== ============================================== ===== ===============================================
+===== ============================================== ===== ======================================================
 Side  Pins                                           Count Placement
-===== ============================================== ===== ===============================================
-west  index port                                     265   band between the macro rows, on M4
-east  result port                                    273   band between the macro rows, on M4
-north AXI4 read address and read data                328   gap between the bank 0 and bank 1 pairs, on M5
-south clocks, resets, test controls and scan         38    gap between the bank 2 and bank 3 pairs
-===== ============================================== ===== ===============================================
+===== ============================================== ===== ======================================================
+west  index port                                     265   band between the macro rows, on M4 and M6
+east  result port                                    273   band between the macro rows, on M4 and M6
+north AXI4 read address and read data                328   gap between the bank 0 and bank 1 pairs, on M5 and M7
+south clocks, resets, test controls and scan         38    gap between the bank 2 and bank 3 pairs, on M5 and M7
+===== ============================================== ===== ======================================================
 
 The north side is the densest, with about 0.15 um per pin, or three M5 tracks. The pin order of each side follows the logic
 behind it and is taken from the placed layout.
@@ -460,4 +465,7 @@ Figure                                 Bound    Measured
 Coverage reaches 831 of 831 lines and 283 of 283 branches. The mutant check catches 29 of 30 mutants over the whole
 design (bar 26) and 19 of 20 in control logic (bar 14). Two survive: ``u_bank1.u_c_gate.gate_enable`` stuck at 1, and
 ``u_walk.last_buffer[1]`` inverted. The order of the walk is free at the ports, so no check at the ports can catch the
-second. The gate-level runs have not been made.
+second. The gate-level runs had not been made at that commit. The whole sign-off runs of the RTL with the reset copies
+(run records *Sign-off of A0 with the reset copies* and *Sign-off of B0 in the A0 floorplan*) include them and gave
+SIGNOFF PASS. Their mutant checks catch 28 of 30 and 19 of 20, and the third survivor is ``held`` of the core reset
+synchronizer held at 1, which differs from the design only in a state that no sequence of resets reaches.
