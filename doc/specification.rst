@@ -277,7 +277,10 @@ clock domain on that domain's clock, with three flops on each FIFO write pointer
 below was kept. The synthesized netlist of that RTL (commit 52ffe3e), which the run record *Sign-off of A0 with the reset
 copies* took to GDS, has 52,371 cells. The project's count gives 52,207 logic cells, 17,065 of them registers, with 1.2%
 of the cells in SLVT. The size check of sign-off gives 52,215 for the same netlist, because it removes buffers and ties
-but keeps the 8 inverters that only buffer a signal.
+but keeps the 8 inverters that only buffer a signal. The layout adds clock trees, port buffers and repair buffers, many
+of them SLVT, so the share of SLVT is measured on the routed netlist. In the build of commit f609cab in
+``build/a0r3``, whose routed netlist has the 67,275 cells of that run record, ``make vt-share`` counts 3,444 SLVT cells
+(5.12% of the cells and 3.99% of the cell area), against the limit of 28%.
 
 The outline was computed by ``make outline`` from the frozen netlist handed to placement: 10,293 um2 of cells with the
 scan flops and 13,619 um2 of macros. Utilization here is the area of the cells of the netlist handed to placement, scan
