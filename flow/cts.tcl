@@ -11,9 +11,8 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set port_buffer BUFx4f_ASAP7_75t_SL
 set setup_margin 5
 
-# A hold margin just under zero mends the ends that miss and pads none of those that meet, which
-# otherwise took 4,000 more buffers, mostly on scan paths; the routed repair keeps the real margin.
-set hold_margin -1
+# keep 2 ps of hold in hand at every repair
+set hold_margin 2
 
 # Put a buffer on every port that switches, so that no port meets logic directly. Placement
 # left these out, and they go in ahead of the tree so that its repairs see them.
@@ -170,6 +169,10 @@ dict for {key iterms} $macro_pins {
 }
 detailed_placement
 set_dont_touch [get_cells $macro_buffers]
+
+# Stitch each chain again leaf by leaf, so that most hops join two flops of one clock leaf and
+# need no hold buffer; the order by location left neighbours under different leaves.
+source $flow_dir/scan_reorder.tcl
 
 # read the constraints again, so that the port budgets follow the tree
 set ::env(CLOCK_TREE_BUILT) 1

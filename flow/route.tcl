@@ -7,9 +7,8 @@ set route_step $::env(ROUTE_STEP)
 set top_routing_layer M7
 set setup_margin 0
 
-# Mend hold on the global routes without padding, and keep 2 ps in hand on the extracted wires,
-# where sign-off's extraction read hold 0.4 ps lower than the router's.
-set global_hold_margin -1
+# Keep 2 ps of hold in hand, since sign-off's extraction read hold 0.4 ps lower than the router's.
+set global_hold_margin 2
 set routed_hold_margin 2
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -32,6 +32,7 @@ set routing_adjustment 0.25
 # scan
 set scan_chain_count 16
 set scan_strip_height 5.4
+set scan_leaf_strip 10.8
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 

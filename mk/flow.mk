@@ -29,7 +29,7 @@ $(LAYOUT_DIR)/2_grid.odb: flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/1_floorpla
 $(LAYOUT_DIR)/3_scan.odb: flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_grid.odb
 	$(call layout_stage,3_scan,scan,2_grid)
 
-$(LAYOUT_DIR)/4_place.odb: flow/place.tcl flow/scan_chains.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_scan.odb
+$(LAYOUT_DIR)/4_place.odb: flow/place.tcl flow/scan_chains.tcl flow/scan_common.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_scan.odb
 	$(call layout_stage,4_place,place,3_scan)
 
 $(LAYOUT_DIR)/$(TOP).v: $(LAYOUT_DIR)/4_place.odb

@@ -19,7 +19,7 @@ define route_stage
 	  $(call pnr_stage,$(1),$(4))
 endef
 
-$(CTS_DIR)/5_cts.odb: flow/cts.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/4_place.odb
+$(CTS_DIR)/5_cts.odb: flow/cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/4_place.odb
 	$(call route_stage,flow/cts.tcl,$(LAYOUT_DIR)/4_place.odb,$(CTS_DIR),$(CTS_DIR)/5_cts.log,CTS_ARGS="$(CTS_ARGS)")
 
 $(ROUTE_DIR)/6_global_route.odb: flow/route.tcl $(ROUTE_COMMON) $(CTS_DIR)/5_cts.odb
