@@ -59,7 +59,12 @@ picture: $(LAYOUT_DIR)/$(TOP)_place.png ## picture of the placement
 outline: $(LAYOUT_NETLIST) ## outline that the netlist needs at the target utilization
 	$(call layout_stage,,scan outline)
 
-check-floorplan: $(LAYOUT_DIR)/4_place.odb ## hold the placement to the floorplan and scan targets
+# B0 sets FLOORPLAN_REFERENCE to the A0 final DEF; FLOORPLAN_ROUTED adds the routed chains.
+FLOORPLAN_REFERENCE ?=
+FLOORPLAN_ROUTED ?=
+
+check-floorplan: $(LAYOUT_DIR)/4_place.odb $(FLOORPLAN_REFERENCE) $(FLOORPLAN_ROUTED) ## hold the placement to the floorplan and scan targets
 	PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
 	  --netlist $(LAYOUT_DIR)/3_scan.def --placed $(LAYOUT_DIR)/4_place.def --settings flow/settings.tcl \
-	  --revision $(FLOORPLAN_REVISION)
+	  --revision $(FLOORPLAN_REVISION) --sdc $(FUNC_SDC) --sdc $(SHIFT_SDC) \
+	  $(addprefix --reference ,$(FLOORPLAN_REFERENCE)) $(addprefix --routed ,$(FLOORPLAN_ROUTED))

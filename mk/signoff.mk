@@ -22,8 +22,8 @@ signoff-command: ## the sign-off command on the built A0 layout
 # The scan and reset checks read the routed netlist; the floorplan check reads the placement.
 signoff-own: ## the project's own checks on the built A0 layout
 	$(MAKE) scan-check reset-check reset-crossing-check SCAN_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan FLOORPLAN_ROUTED=$(BUILD)/$(TOP)/final/$(TOP).def
 
 b0-signoff-own: $(B0_DIR)/design.json ## the project's own checks on the built B0 layout
 	$(B0_MAKE) scan-check reset-check reset-crossing-check SCAN_NETLIST=$(B0_DIR)/$(TOP)/final/$(TOP).v
-	$(B0_MAKE) check-floorplan
+	$(B0_MAKE) check-floorplan FLOORPLAN_ROUTED=$(B0_DIR)/$(TOP)/final/$(TOP).def

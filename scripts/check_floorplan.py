@@ -317,7 +317,10 @@ def follow(net, through):
     return reached
 
 
-def check_scan(block):
+def check_scan(block, fabric_lists, label=""):
+    def report(name, passed, detail):
+        globals()["report"](name + label, passed, detail)
+
     cache = {}
     domain_of = {}
     scan_flops = []
@@ -446,6 +449,13 @@ def check_scan(block):
     report("chain ends", not bad_ends, f"{len(receivers)} flops sample the other domain, "
            + (bad_ends[0] if bad_ends else "no chain ends on one"))
 
+    # the constraints name the fabric_clk chains that the stitching made
+    fabric = sorted(chain for chain, flops in chains.items()
+                    if flops and all(domain_of[name] == "fabric_clk" for name in flops))
+    wrong = [f"{path} lists {listed}" for path, listed in fabric_lists.items() if listed != fabric]
+    report("fabric chain list", fabric_lists and not wrong,
+           f"fabric_clk chains {fabric}, " + ("; ".join(wrong) if wrong else f"as listed in {len(fabric_lists)} SDC files"))
+
     # scan_en reaches every scan input select through a buffer tree
     scan_enable = block.findBTerm("scan_en").getNet()
     through = set()
@@ -504,12 +514,59 @@ def check_layers(block, settings):
     report("signal wires", not high_signals, f"{len(high_signals)} signal nets above {TOP_SIGNAL_LAYER}")
 
 
+def grid_shapes(block):
+    shapes = {}
+    for name in ("VDD", "VSS"):
+        net = block.findNet(name)
+        found = []
+        if net is not None:
+            for swire in net.getSWires():
+                for box in swire.getWires():
+                    if box.isVia():
+                        via = box.getTechVia() or box.getBlockVia()
+                        found.append(("via", via.getName() if via else "?", box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                    else:
+                        found.append((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            for bterm in net.getBTerms():
+                for bpin in bterm.getBPins():
+                    for box in bpin.getBoxes():
+                        found.append(("pin", bterm.getName(), box.getTechLayer().getName(),
+                                      box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        shapes[name] = sorted(found)
+    return shapes
+
+
+def check_reference(block, reference):
+    """Hold macros, supply pins and grid to those of the reference layout."""
+    dbu = block.getDbUnitsPerMicron()
+
+    def macro_places(layout):
+        return {inst.getName(): (inst.getMaster().getName(), inst.getOrient(), tuple(box_of(inst, dbu)))
+                for inst in layout.getInsts() if inst.getMaster().isBlock()}
+
+    ours, theirs = macro_places(block), macro_places(reference)
+    moved = [f"{name} {ours.get(name)} against {theirs.get(name)}" for name in sorted(set(ours) | set(theirs))
+             if ours.get(name) != theirs.get(name)]
+    report("macros as reference", theirs and not moved,
+           f"{len(theirs)} macros in the reference, {len(moved)} differ" + (f", first {moved[0]}" if moved else ""))
+
+    ours, theirs = grid_shapes(block), grid_shapes(reference)
+    for name in ("VDD", "VSS"):
+        pins = [item for item in theirs[name] if item[0] == "pin"]
+        differ = len(set(ours[name]) ^ set(theirs[name]))
+        report(f"{name} grid as reference", theirs[name] and pins and ours[name] == theirs[name],
+               f"{len(theirs[name])} shapes with {len(pins)} pin shapes in the reference, {differ} differ")
+
+
 def main():
     parser = argparse.ArgumentParser(description="hold a placed layout to the floorplan and scan targets")
     parser.add_argument("--netlist", required=True, help="DEF of the netlist handed to placement")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--settings", required=True, help="flow settings")
     parser.add_argument("--revision", default="A0", choices=("A0", "B0"))
+    parser.add_argument("--sdc", action="append", default=[], help="constraints that list the fabric_clk chains")
+    parser.add_argument("--routed", help="DEF of the routed design, whose chains are checked as well")
+    parser.add_argument("--reference", help="DEF whose macros, supply pins and grid the placement must keep")
     args = parser.parse_args()
     platform = os.environ["PLATFORM_DIR"]
     settings = read_settings(args.settings)
@@ -524,8 +581,22 @@ def main():
     check_macros(db, block, macros, settings)
     check_keepouts(block, macros, settings)
     check_pins(block, macros, settings)
-    check_scan(block)
+    fabric_lists = {}
+    for path in args.sdc:
+        match = re.search(r"^set fabric_scan_chains \{([\d\s]*)\}", open(path).read(), re.M)
+        fabric_lists[path] = sorted(int(item) for item in match.group(1).split()) if match else None
+    check_scan(block, fabric_lists)
     check_layers(block, settings)
+
+    if args.reference:
+        print(f"check: macros and grid of {args.placed} against {args.reference}")
+        _, reference = load(platform, args.reference)
+        check_reference(block, reference)
+
+    if args.routed:
+        print(f"check: scan chains of {args.routed}")
+        _, routed = load(platform, args.routed)
+        check_scan(routed, fabric_lists, " (routed)")
 
     if failures:
         print(f"check: FAILED {len(failures)}: {', '.join(failures)}")
