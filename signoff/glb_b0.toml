@@ -18,6 +18,17 @@ start = "$build/glb/final/glb.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "both revisions share one floorplan, so that the neighbours see identical pins"
 
+# B0's own targets: the prefetcher must serve first requests in the workload, where a disabled or
+# broken one gives 0; the size against the estimate of about 52,000 cells is recorded without a bound,
+# since the estimate counts logic cells and this figure counts every cell of the netlist
+[[goal]]
+figure = "bench_prefetch_hit_share"
+min = 0.01
+
+[[goal]]
+figure = "b0_cells_over_estimate"
+value = "synth_cells / 52000"
+
 # functional mode first: it is the main mode
 [[mode]]
 name = "func"
