@@ -96,16 +96,17 @@ probe read after the demand read, idle block            4 core cycles apart leav
 result beats of a probe                                 none
 ======================================================= ============================================================
 
-The smoke run measured the probe read 4.0 ns after its demand read at the port, and 16.3 ns after the group was accepted,
-with the memory answering after 12 fabric cycles.
+The smoke run (``make b0-smoke`` at commit 55ac0b3) measured the probe read 4.0 ns after its demand read at the port,
+and 16.3 ns after the group was accepted, with the memory answering after 12 fabric cycles.
 
 Size and timing
 ===============
 
-``make b0-synth`` on the patch of this revision counts 54,752 logic cells, 17,879 of them registers, against 52,207 and
-17,065 for A0 at the same settings, or 4.9% more. The cell area grows from 9,066 to 9,498 um2. The utilization of the A0
-outline is estimated from that growth and the scan flops of the added registers at 53.35%, against 52.28% for A0 and a
-limit of 56%. The figure is an estimate until B0 is placed.
+``make b0-synth`` at commit 55ac0b3, whose patch is the one built since, counts 54,752 logic cells, 17,879 of them
+registers, against 52,207 and 17,065 for A0 at the same settings, or 4.9% more. These are the project's counts, which
+leave out buffers, ties and inverters that only buffer a signal. The cell area grows from 9,066 to 9,498 um2. The
+utilization of the A0 outline is estimated from that growth and the scan flops of the added registers at 53.35%, against
+52.28% for A0 and a limit of 56%. The figure is an estimate until B0 is placed.
 
 Synthesis meets the 1.0 ns clock by its estimate of the layout with 1 ps to spare (A0: 2 ps). By the report before repair,
 with ideal clocks and wires by fan-out, the worst slack is -375.7 ps (A0: -435.0 ps), and the paths of the new logic are:
@@ -135,9 +136,16 @@ script on those macros. The sign-off configuration ``signoff/glb_b0.toml`` has t
 holds the pins, their order and the outline to the A0 final layout.
 
 In the run record *Sign-off of B0 in the A0 floorplan*, the netlist handed to placement filled 53.36% of the core
-(ceiling 56%), synthesis counted 54,758 logic cells, and the routed B0 passed the whole sign-off with setup slack
-+57.6 ps at SS and hold slack +4.9 ps at FF. The paths of the table above met with the rest, so the margins that A0
-kept for stage T and the allocator were enough.
+(ceiling 56%), the size check of sign-off counted 54,758 logic cells in the synthesized netlist (it keeps the inverters
+that only buffer a signal), and the routed B0 passed the whole sign-off with setup slack +57.6 ps at SS and hold slack
++4.9 ps at FF. The paths of the table above met with the rest, so the margins that A0 kept for stage T and the allocator
+were enough.
+
+The clock trees, port buffers and repair buffers of the layout are largely SLVT, so the SLVT share is measured on the
+routed netlist. B0 was built again in ``build/a0r3`` from commit 005e03b, whose RTL and patch are those of that run
+record, and its routed netlist has the same 73,625 cells. ``make vt-share`` on that netlist counts 2,794 of them in
+SLVT (3.79% of the cells and 3.02% of the cell area), against the limit of 28%. ``make b0-vt-share`` gives the same
+count for the B0 of any build folder.
 
 Build targets
 =============
