@@ -1561,6 +1561,48 @@ module glb_tb;
     end
   endtask
 
+  // Hit traffic on three banks leaves the fourth without a lookup or a fill, so no stage register or in-flight entry
+  // of that bank loads, and none of its gated clocks may pulse. The clock gate model counts the pulses of each bank.
+  task automatic idle_bank_gates();
+    longint unsigned start_edges [5];
+    longint unsigned edges [5];
+    int bank;
+    for (bank = 0; bank < 4; bank++) begin
+      if (glb_clock_gate_count::bank_gates[bank] == 0) begin
+        note("gated clocks not counted: the clock gate cell in use is not the counting model");
+        return;
+      end
+    end
+    for (int idle = 0; idle < 4; idle++) begin
+      note($sformatf("hits on every bank but bank %0d", idle));
+      drain("");
+      wait_core(16);
+      start_edges = glb_clock_gate_count::bank_edges;
+      for (int i = 0; i < 100 * scale; i++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          bank = (idle + 1 + (i + lane) % 3) % 4;
+          stim.lane_line[lane] = stim.work_line_in_bank(bank);
+          stim.lane_word[lane] = stim.rand_below(8);
+        end
+        stim.push_lookup(8'hff, 1'b0, PHASE_NONE);
+      end
+      drain("");
+      wait_core(16);
+      for (bank = 0; bank < 4; bank++) begin
+        edges[bank] = glb_clock_gate_count::bank_edges[bank] - start_edges[bank];
+      end
+      note($sformatf("gated clock edges by bank: %0d %0d %0d %0d", edges[0], edges[1], edges[2], edges[3]));
+      if (edges[idle] != 0) begin
+        fail($sformatf("bank %0d had no lookup or fill, but its gated clocks pulsed %0d times", idle, edges[idle]));
+      end
+      for (bank = 0; bank < 4; bank++) begin
+        if (bank != idle && edges[bank] == 0) begin
+          fail($sformatf("bank %0d served hits, but no edge of its gated clocks was counted", bank));
+        end
+      end
+    end
+  endtask
+
   task automatic test_conflict();
     start_traffic(40'h00_8000_0000, 32'hc0ff_1c70);
 
@@ -1635,6 +1677,9 @@ module glb_tb;
       fail($sformatf("%0d of %0d groups missing under the stream returned within their bound", deadline_returns,
                      1 + 8 * scale));
     end
+
+    // gated clocks of a bank left idle
+    idle_bank_gates();
   endtask
 
   task automatic test_merge();
