@@ -276,6 +276,7 @@ module glb_tb;
   // Memory model settings
   int memory_latency = 12;
   bit memory_hold = 1'b0;
+  int memory_allow = 0;
   bit memory_reorder = 1'b0;
   int arready_percent = 100;
   bit arready_hold = 1'b0;
@@ -1227,7 +1228,7 @@ module glb_tb;
       next_rresp = '0;
       next_rlast = 1'b0;
     end
-    if (memory_hold || (rgap_percent > 0 && stim.rand_below(100) < rgap_percent)) begin
+    if ((memory_hold && memory_allow == 0) || (rgap_percent > 0 && stim.rand_below(100) < rgap_percent)) begin
       return;
     end
     chosen = -1;
@@ -1246,6 +1247,9 @@ module glb_tb;
     end
     if (chosen < 0) begin
       return;
+    end
+    if (memory_hold) begin
+      memory_allow--;
     end
     next_rvalid = 1'b1;
     next_rid = chosen;
@@ -2489,6 +2493,118 @@ module glb_tb;
     end
   endtask
 
+  // Lines returned and walk beats sent while the walk order is watched
+  bit order_watch = 1'b0;
+  line_t order_fills [$];
+  line_t order_beats [$];
+
+  always @(posedge fabric_clk) begin
+    if (order_watch && fabric_rst_n && m_axi_rvalid && m_axi_rready) begin
+      order_fills.push_back(read_line[m_axi_rid]);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    logic [39:0] address;
+    if (order_watch && core_rst_n && res_valid && res_ready && res_mask != '0) begin
+      for (int lane = 7; lane >= 0; lane--) begin
+        if (res_mask[lane]) begin
+          address = element_address(group_base[res_tag], group_index[res_tag][32 * lane +: 32]);
+        end
+      end
+      order_beats.push_back(address[39:5]);
+    end
+  end
+
+  // A long chain holds the walk while seven lines of one record each return behind it. A line is popped into the
+  // lowest free fill buffer, so with every buffer free the lines take buffers 0 to 7 in the order in which they
+  // return, and round robin must then walk them in that order.
+  task automatic walk_round_robin();
+    line_t long_line;
+    line_t short_lines [$];
+    line_t walked [$];
+    line_t line;
+    bit in_order;
+    note("seven one-record chains behind a long chain, walked round robin over the fill buffers");
+    drain("");
+    memory_hold = 1'b1;
+    memory_allow = 0;
+
+    // one line missed by 24 groups, whose read is issued first
+    long_line = stim.fresh_next();
+    for (int i = 0; i < 24; i++) begin
+      stim.push_line_group(long_line);
+    end
+    for (int cycle = 0; reads_outstanding == 0; cycle++) begin
+      if (cycle == 2000) begin
+        fail("round robin walks: the read of the long line was not issued");
+        return;
+      end
+      @(posedge core_clk);
+    end
+
+    // seven lines of one group each
+    for (int i = 0; i < 7; i++) begin
+      short_lines.push_back(stim.fresh_next());
+      stim.push_line_group(short_lines[i]);
+    end
+    for (int cycle = 0; stim.packets.size() != 0 || presenting || reads_outstanding != 8; cycle++) begin
+      if (cycle == 2000) begin
+        fail($sformatf("round robin walks: %0d reads outstanding, not the 8 of the lines asked for", reads_outstanding));
+        memory_hold = 1'b0;
+        return;
+      end
+      @(posedge core_clk);
+    end
+    wait_core(40);
+
+    // Return the long line alone and stop the result port, so that its walk fills the result queue and stalls.
+    order_fills.delete();
+    order_beats.delete();
+    order_watch = 1'b1;
+    res_ready_low = 1'b1;
+    memory_allow = 1;
+    wait_core(60);
+
+    // return the seven lines while the walk stalls, then open the result port
+    memory_hold = 1'b0;
+    while (reads_outstanding != 0) begin
+      @(posedge core_clk);
+    end
+    wait_core(40);
+    res_ready_low = 1'b0;
+    drain("round robin walks");
+    order_watch = 1'b0;
+
+    if (order_fills.size() != 8 || order_fills[0] != long_line) begin
+      fail($sformatf("bench returned %0d lines with the long line %s, not 8 with it first", order_fills.size(),
+                     order_fills.size() > 0 && order_fills[0] == long_line ? "first" : "not first"));
+      return;
+    end
+    foreach (order_beats[i]) begin
+      line = order_beats[i];
+      if (line != long_line) begin
+        walked.push_back(line);
+      end
+    end
+    in_order = walked.size() == 7;
+    for (int i = 0; in_order && i < 7; i++) begin
+      in_order = walked[i] == order_fills[i + 1];
+    end
+    if (!in_order) begin
+      for (int i = 0; i < walked.size(); i++) begin
+        for (int k = 1; k < 8; k++) begin
+          if (walked[i] == order_fills[k]) begin
+            note($sformatf("walk %0d served the line returned %0d", i + 1, k));
+          end
+        end
+      end
+      fail("the one-record chains were not walked round robin in the order of their fill buffers");
+    end else begin
+      note("seven chains walked in the order of their fill buffers");
+    end
+  endtask
+
   // Walk beats of chains under a full stream of conflict-free hits.
   task automatic test_walk_stream();
     int intervals [5] = '{8, 4, 3, 16, 16};
@@ -2572,6 +2688,9 @@ module glb_tb;
       drain($sformatf("held bank round %0d", round));
     end
     memory_latency = 12;
+
+    // walk order over the fill buffers
+    walk_round_robin();
     if (measured_lanes == 0) begin
       fail("no hit lane was measured");
     end
