@@ -9,10 +9,15 @@ VT_CHECK_DIR := $(CHECK_DIR)/vt
 
 vt_count = $(PYTHON) scripts/count_cells.py $(1) --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --slvt-limit $(SLVT_LIMIT_PCT)
 
-$(VT_REPORT): $(VT_NETLIST) scripts/count_cells.py
+# Count a copy of the netlist as it stands, like the other checks, so that no layout is started.
+$(VT_CHECK_DIR)/$(TOP).v: check-netlists
+	$(call take_netlist,$(VT_NETLIST))
+
+$(VT_REPORT): $(VT_CHECK_DIR)/$(TOP).v scripts/count_cells.py
 	@mkdir -p $(@D)
-	@echo "vt-share: counting the cells of each flavour in $<"
-	@$(call vt_count,$<) > $@.log || { cat $@.log; exit 1; }
+	@echo "vt-share: counting the cells of each flavour in $(VT_NETLIST)"
+	@echo "source                $(VT_NETLIST)" > $@.log
+	@$(call vt_count,$<) >> $@.log || { cat $@.log; exit 1; }
 	@mv $@.log $@
 
 # Each broken copy must fail with its own message: one cell of a flavour that has no view here,
@@ -20,12 +25,12 @@ $(VT_REPORT): $(VT_NETLIST) scripts/count_cells.py
 vt_unknown_failure := no Liberty view of
 vt_slvt_failure := VT SHARE FAIL
 
-$(VT_CHECK_DIR)/unknown/$(TOP).v: $(VT_NETLIST)
+$(VT_CHECK_DIR)/unknown/$(TOP).v: $(VT_CHECK_DIR)/$(TOP).v
 	@mkdir -p $(@D)
 	sed -E '0,/_ASAP7_75t_L /s//_ASAP7_75t_R /' $< > $@
 	grep -q '_ASAP7_75t_R ' $@
 
-$(VT_CHECK_DIR)/slvt/$(TOP).v: $(VT_NETLIST)
+$(VT_CHECK_DIR)/slvt/$(TOP).v: $(VT_CHECK_DIR)/$(TOP).v
 	@mkdir -p $(@D)
 	sed -E 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $< > $@
 	! grep -q '_ASAP7_75t_L ' $@
