@@ -432,7 +432,8 @@ def main():
 
     # check the SLVT share of the cells
     if arguments.slvt_limit is not None:
-        verdict = "PASS" if figures["slvt_share_pct"] <= arguments.slvt_limit else "FAIL"
+        within = figures["slvt_cells"] * 100.0 <= arguments.slvt_limit * figures["cells"]
+        verdict = "PASS" if within else "FAIL"
         print(f"VT SHARE {verdict}: {figures['slvt_cells']} of {figures['cells']} cells SLVT "
               f"({figures['slvt_share_pct']}%, {figures['slvt_area_share_pct']}% of the cell area), "
               f"at most {arguments.slvt_limit:g}%")
