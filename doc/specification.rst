@@ -226,7 +226,11 @@ with the reset copies has 14,861 scan flops on ``core_clk`` and 2,196 on ``fabri
 1,062 flops to ``core_clk`` and chains 14 and 15, of 1,098 flops, to ``fabric_clk`` (run record *Sign-off of A0 with the
 reset copies*). The 8 asynchronously set flops of the reset synchronizers and reset copies have no scan twin and stay
 off the chains.
-The RTL drives ``scan_out`` to zero and the chains are stitched in the layout.
+The RTL drives ``scan_out`` to zero and the chains are stitched in the layout, twice. Placement stitches them by
+location, so that the placer sees short chains. Once the clock trees stand, each chain is stitched again with the same
+flops per domain, the same chain lengths and the same ``scan_in`` and ``scan_out`` pins, but clock leaf by clock leaf:
+consecutive flops share a leaf buffer, so that a hop sees no skew and needs no hold buffer. A chain changes leaf only
+where one leaf's flops run out or a chain ends, about 650 times in A0 against 13,500 in the order by location.
 
 Clock gates use the kit's ICG cell behind a wrapper, with the enable ORed with the domain's reset and the SE pin on
 ``scan_en``. They gate the stage registers of the banks, the FIFO entries, the result-queue entries, the in-flight entries
@@ -432,8 +436,9 @@ Run              Phases
 workload         conflict-free hits, mixed hits and misses, misses with every lane on its own line, and misses of
                  groups on four new lines, one in each bank (design review DR11), which give the four figures below
 conflict         lanes on one line, eight lines in one bank, two lines of one bank in alternate lanes, random
-                 conflicts, and a group missing on four lines ahead of and inside streams of 2,000 replaying hit
-                 groups, each returning within 112 cycles (design review DR10)
+                 conflicts, a group missing on four lines ahead of and inside streams of 2,000 replaying hit
+                 groups, each returning within 112 cycles (design review DR10), and hits on three banks with the
+                 fourth idle, whose gated clocks must not pulse
 merge            one absent line in consecutive groups, reuse at random distances, and a miss after an install in a
                  set with three lines
 exhaust          in-flight entries used up, all 64 link records taken while the memory holds its beats, and link
@@ -449,8 +454,8 @@ fabric_reset     fabric reset alone in mid-traffic in three settings, with hits 
 axi_error        error responses
 random           random groups and configuration under random backpressure and memory latency
 walk_stream      walk beats of chains of 4, 2 and 1 records under a full stream of hits, one or two absent lines every
-                 16 groups with at most one refused cycle per install and walk beat, and lines returning while one
-                 bank is held by conflicts
+                 16 groups with at most one refused cycle per install and walk beat, lines returning while one
+                 bank is held by conflicts, and seven chains walked round robin behind a stalled long chain
 ================ ==================================================================================================
 
 At commit 907e2d2 the lock, design, bench, coverage and mutant checks of sign-off pass, with all 12 runs passing
@@ -465,10 +470,13 @@ Figure                                 Bound    Measured
 ``max_hit_latency_cycles``             <= 10    9
 ====================================== ======== ========
 
-Coverage reaches 831 of 831 lines and 283 of 283 branches. The mutant check catches 29 of 30 mutants over the whole
-design (bar 26) and 19 of 20 in control logic (bar 14). Two survive: ``u_bank1.u_c_gate.gate_enable`` stuck at 1, and
-``u_walk.last_buffer[1]`` inverted. The order of the walk is free at the ports, so no check at the ports can catch the
-second. The gate-level runs had not been made at that commit. The whole sign-off runs of the RTL with the reset copies
-(run records *Sign-off of A0 with the reset copies* and *Sign-off of B0 in the A0 floorplan*) include them and gave
-SIGNOFF PASS. Their mutant checks catch 28 of 30 and 19 of 20, and the third survivor is ``held`` of the core reset
-synchronizer held at 1, which differs from the design only in a state that no sequence of resets reaches.
+Coverage reaches 851 of 851 lines and 291 of 291 branches in A0 (B0: 908 and 305). The mutant check catches 29 of 30
+mutants over the whole design (bar 26) and 20 of 20 in control logic (bar 14), in both revisions (sign-off runs
+``--only bench,coverage,mutants`` on the testbench of commit ffae789, run record *Testbench, coverage and mutants of A0*, section The last three
+survivors). The one survivor is ``held`` of the core reset synchronizer held at 1, which differs from the design only
+before the first reset, a state that the specification leaves undefined. The clock-gate enable of bank 1 held on is
+caught by the ``conflict`` run, which counts the gated clock edges of each bank in the testbench's clock-gate model and
+requires none on a bank that no lookup or fill reaches. This count needs that model, so on a netlist simulated with
+the kit's clock-gate model the phase reports that it cannot count and asserts nothing. An inverted bit of the walk's
+``last_buffer`` is caught by the ``walk_stream`` run, which holds a long chain at the head of the walk and requires the
+chains behind it to be walked round robin over the fill buffers.
