@@ -83,12 +83,4 @@ write_verilog -include_pwr_gnd -remove_cells [concat $tap_cell {*}$fillers] $vie
 # write the pin order for the neighbours
 set pin_order_file $views_dir/glb_pins.csv
 source $flow_dir/pin_order.tcl
-
-# Write the functional constraints as read on the final wires at the slow corner, so that the
-# port budgets name the register nearest the mean clock arrival there.
-read_spef $::env(SPEF_FILE)
-set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
-set_propagated_clock [all_clocks]
-write_sdc $views_dir/glb.sdc
-puts "views: glb.lef, glb.v, glb_pins.csv and glb.sdc written"
+puts "views: glb.lef, glb.v and glb_pins.csv written"

@@ -1,10 +1,11 @@
-# Timing views of one corner
+# Timing views of one corner and mode
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 set views_dir $::env(VIEWS_DIR)
 set report_dir $::env(REPORT_DIR)
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 file mkdir $views_dir $report_dir
 
 # Read this corner alone, with the memories' typical view. With several corners loaded, the
@@ -24,10 +25,13 @@ foreach macro {fakeram7_64x256 fakeregfile_64x64} {
 # load the final layout
 read_db $::env(START_DB)
 
-# extract the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/glb_$corner.spef
-read_spef $views_dir/glb_$corner.spef
+# extract the routed wires once a corner, in the functional session
+set spef_file $views_dir/glb_$corner.spef
+if {$mode eq "func"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+}
+read_spef $spef_file
 
 # time the constraints of the views on the built tree
 set ::clock_tree_built 1
@@ -40,14 +44,20 @@ report_worst_slack -min
 
 # Record the mean clock arrival at the registers. The port budgets count from it, so a top
 # that times the model adds it to each budget.
-set handle [open $report_dir/clock_arrival_$corner.txt w]
+set handle [open $report_dir/clock_arrival_${mode}_$corner.txt w]
 foreach clock {core_clk fabric_clk} {
   set arrival [mean_clock_arrival $clock]
   puts $handle "$clock $arrival"
-  puts [format "views: %s mean arrival %.1f ps at %s" $clock $arrival $corner]
+  puts [format "views: %s mean arrival %.1f ps in %s at %s" $clock $arrival $mode $corner]
 }
 close $handle
 
-# write the model of the ports
-write_timing_model -library_name glb_$corner -cell_name glb $views_dir/glb_$corner.lib
-puts "views: glb_$corner.lib and glb_$corner.spef written"
+# Leave the reset ports out of the model. Their bound ignores clock latency, which no model arc
+# can carry, so the top bounds the reset pins with the reset constraints of the views instead.
+set_false_path -from [get_ports {core_rst_n fabric_rst_n}]
+
+# Write the model of the ports. The constraints keep the block's 5% derates, which the setup,
+# hold and pulse-width arcs carry and the clock-to-output arcs leave for the top to apply.
+set library glb_${mode}_$corner
+write_timing_model -library_name $library -cell_name glb $views_dir/$library.lib
+puts "views: $library.lib written"
