@@ -38,22 +38,74 @@ proc netlist_ports {netlist} {
   return $ports
 }
 
-if {$::env(VIEWS_SIDE) eq "block"} {
-  # time the routed block with its own functional constraints
+set mode $::env(VIEWS_MODE)
+set side $::env(VIEWS_SIDE)
+if {$side in {block sdc}} {
+  # time the routed block flat
   foreach macro {fakeram7_64x256 fakeregfile_64x64} {
     read_liberty $lib_dir/$macro.lib
   }
   read_verilog $views_dir/glb.v
   link_design glb
   read_spef $views_dir/glb_$corner.spef
+
+  # Every driver with a load must have parasitics, or the flat timing reads short. Supplies,
+  # unread outputs of the memories and unread carries of adders have none.
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found\s+(\d+)\s+unannotated drivers\.(.*)Found\s+(\d+)\s+partially unannotated drivers} \
+      $annotation -> unannotated names partial]} {
+    error "views ports: no count of unannotated drivers in the annotation report"
+  }
+  if {$partial > 0} {
+    error "views ports: glb_$corner.spef annotates $partial drivers in part"
+  }
+  set loaded {}
+  foreach line [split $names \n] {
+    set name [string trim $line]
+    if {$name eq "" || $name in {VDD VSS}} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "views ports: unannotated driver $name is no pin of the netlist"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend loaded $name
+    }
+  }
+  puts "views ports: $unannotated drivers without parasitics in glb_$corner.spef, [llength $loaded] of them with loads"
+  if {[llength $loaded]} {
+    error "views ports: glb_$corner.spef has no parasitics for [lrange $loaded 0 4]"
+  }
+
   set ::clock_tree_built 1
-  read_sdc $::env(FUNC_SDC)
+  if {$side eq "block"} {
+    # the constraints of the mode as sign-off reads them
+    read_sdc $::env(MODE_SDC)
+  } else {
+    # The delivered constraints, with the specification's drivers and loads, which the views
+    # leave to the top.
+    read_sdc $views_dir/glb_$mode.sdc
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+    set_load 5 [all_outputs]
+  }
   set_propagated_clock [all_clocks]
+
+  # In shift mode hold scan_en high at the scan flops instead of the port. OpenSTA passes no
+  # clock edge through a clock gate whose SE pin is held at 1, so the registers behind the
+  # gates, and the ports that reach them, would go untimed.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+    set_case_analysis 1 $scan_enables
+    puts "views ports: scan_en held at [llength $scan_enables] scan flops and left free at the clock gates"
+  }
 } else {
   # Wrap the model in a top with the same ports, drivers, loads and derates. The budgets here
   # count from the clock port, not from the mean arrival, which moves the slack of each port
   # but none of the arrivals written below.
-  read_liberty $views_dir/glb_$corner.lib
+  read_liberty $views_dir/glb_${mode}_$corner.lib
   set wrapper $::env(WRAPPER_FILE)
   set ports [lsearch -all -inline -not -regexp [netlist_ports $views_dir/glb.v] {^(VDD|VSS) }]
   set directions [dict create]
@@ -82,20 +134,27 @@ if {$::env(VIEWS_SIDE) eq "block"} {
   read_verilog $wrapper
   link_design glb_wrapper
 
-  create_clock -name core_clk -period 1000 [get_ports core_clk]
-  create_clock -name fabric_clk -period 1333 [get_ports fabric_clk]
+  # clocks of the mode
+  set periods [expr {$mode eq "shift" ? {core_clk 10000 fabric_clk 10000} : {core_clk 1000 fabric_clk 1333}}]
+  dict for {clock period} $periods {
+    create_clock -name $clock -period $period [get_ports $clock]
+  }
   set_clock_uncertainty -setup 30 [all_clocks]
   set_clock_uncertainty -hold 8 [all_clocks]
   set_propagated_clock [all_clocks]
+
+  # the top's own 5% derates on every cell and net
   set_timing_derate -early -cell_delay 0.95
   set_timing_derate -late -cell_delay 1.05
   set_timing_derate -early -net_delay 0.95
   set_timing_derate -late -net_delay 1.05
 
-  # The model's hold arcs come without the block's on-chip variation, so raise them by 5%
-  # as the integration notes ask. Without it, input hold of B0 read up to 6.3 ps optimistic.
+  # Raise the model's hold arcs by 5% as the integration notes ask. The arcs carry the block's
+  # derates already, but without this some input hold arcs read up to 3.7 ps optimistic.
   set_timing_derate -early -cell_check 1.05 [get_cells u_glb]
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+  set test_value [expr {$mode eq "shift" ? 1 : 0}]
+  set_case_analysis $test_value [get_ports {test_mode scan_en}]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
   set_load 5 [all_outputs]
   foreach port [concat [all_inputs] [all_outputs]] {
@@ -104,8 +163,15 @@ if {$::env(VIEWS_SIDE) eq "block"} {
       continue
     }
     set clock [expr {[regexp {^(m_axi_|scan_(in|out)\[1[45]\])} $name] ? "fabric_clk" : "core_clk"}]
-    set budget [expr {$clock eq "fabric_clk" ? 700 : [get_property $port direction] eq "input" ? 400 : 450}]
-    if {[get_property $port direction] eq "input"} {
+    set direction [get_property $port direction]
+    if {[regexp {^scan_} $name] && $mode eq "shift"} {
+      set budget 4000
+    } elseif {$clock eq "fabric_clk"} {
+      set budget 700
+    } else {
+      set budget [expr {$direction eq "input" ? 400 : 450}]
+    }
+    if {$direction eq "input"} {
       set_input_delay -clock $clock -max $budget $port
       set_input_delay -clock $clock -min 0 $port
     } else {
@@ -113,11 +179,20 @@ if {$::env(VIEWS_SIDE) eq "block"} {
       set_output_delay -clock $clock -min 0 $port
     }
   }
-  set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n fabric_rst_n}]
-  set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+
+  # the reset ports as the top bounds them
+  source $views_dir/glb_resets.sdc
 }
 report_worst_slack -max
 report_worst_slack -min
+
+# Keep the worst setup and hold slack of the flat block, which bound the optimism of the views.
+if {$side eq "block"} {
+  set handle [open $::env(SLACK_FILE) w]
+  puts $handle "setup [format %.1f [worst_slack -max]]"
+  puts $handle "hold [format %.1f [worst_slack -min]]"
+  close $handle
+}
 
 # Return a pin property in ps, or an empty string where the port has no timed path.
 proc property_value {port name} {
@@ -185,4 +260,4 @@ foreach row [lsort -dictionary -index 0 $rows] {
     expr {$value eq "" ? "" : [format %.1f $value]}}]] ,]
 }
 close $handle
-puts "views ports: [llength $rows] ports of the $::env(VIEWS_SIDE) at $corner written to $output_file"
+puts "views ports: [llength $rows] ports of the $side in $mode at $corner written to $output_file"
