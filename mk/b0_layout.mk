@@ -7,7 +7,7 @@ B0_FLOORPLAN_DEF := $(B0_DIR)/a0_floorplan.def
 B0_MAKE = $(MAKE) BUILD=$(B0_DIR) RTL_FILES="$(B0_RTL_FILES)" FLOORPLAN_STEP=floorplan_frozen \
   FLOORPLAN_DEF=$(B0_FLOORPLAN_DEF) FLOORPLAN_REVISION=B0 FLOORPLAN_REFERENCE=$(BUILD)/$(TOP)/final/$(TOP).def
 
-.PHONY: b0-place b0-gds b0-signoff-command b0-views
+.PHONY: b0-place b0-gds b0-signoff-command b0-views b0-views-check
 
 $(A0_FLOORPLAN_DEF): $(BUILD)/$(TOP)/place/1_floorplan.odb ;
 
@@ -25,5 +25,8 @@ b0-gds: $(B0_DIR)/design.json $(B0_FLOORPLAN_DEF) ## B0 to GDS in the A0 floorpl
 b0-signoff-command: ## the sign-off command on the built B0 layout, against the A0 final database
 	signoff run signoff/glb_b0.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 
-b0-views: $(B0_DIR)/design.json ## hand-off views of the built B0, read back and timed against its routed block
-	$(B0_MAKE) views views-check
+b0-views: $(B0_DIR)/design.json ## hand-off views of the built B0
+	$(B0_MAKE) views
+
+b0-views-check: $(B0_DIR)/design.json ## hand-off views of the built B0, read back and timed against its routed block
+	$(B0_MAKE) views-check

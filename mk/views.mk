@@ -3,77 +3,129 @@
 VIEWS_DIR := $(BUILD)/$(TOP)/views
 VIEWS_REPORT_DIR := $(BUILD)/$(TOP)/views_reports
 VIEWS_DB ?= $(BUILD)/$(TOP)/final/$(TOP).odb
-VIEWS_SDC := constraints/glb_views.sdc
 VIEWS_CORNERS := SS FF TT
-VIEWS_COMMON := flow/settings.tcl $(VIEWS_SDC) $(FUNC_SDC) $(VIEWS_DB)
-VIEWS_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .sdc _pins.csv) \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEWS_MODES := func shift
+VIEWS_RESETS_SDC := constraints/glb_views_resets.sdc
+
+# constraints of each mode, as sign-off reads them and as the views read them
+MODE_SDC_func := $(FUNC_SDC)
+MODE_SDC_shift := $(SHIFT_SDC)
+VIEWS_SDC_func := constraints/glb_views_func.sdc
+VIEWS_SDC_shift := constraints/glb_views_shift.sdc
+
+VIEWS_MODELS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+VIEWS_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _pins.csv _resets.sdc) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef) $(VIEWS_MODELS)
 
 # Run views script $(1) with the log $(2) and more settings $(3).
 define views_session
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_REPORT_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) START_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) REPORT_DIR=$(VIEWS_REPORT_DIR) \
-	  VIEWS_SDC=$(VIEWS_SDC) $(3) $(call pnr_stage,$(1),$(2))
+	  $(3) $(call pnr_stage,$(1),$(2))
 endef
 
-# one session a corner, since the libraries of a second corner leak into the first one's model
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: flow/views_timing.tcl $(VIEWS_COMMON)
-	$(call views_session,flow/views_timing.tcl,$(VIEWS_REPORT_DIR)/timing_$*.log,VIEWS_CORNER=$*)
+# One session a corner and mode, since the libraries of a second corner leak into the first
+# one's model. The functional session extracts the corner's parasitics.
+define views_timing_rule
+$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib $(if $(filter func,$(1)),$(VIEWS_DIR)/$(TOP)_$(2).spef) &: flow/views_timing.tcl \
+    flow/settings.tcl $(VIEWS_SDC_$(1)) $(MODE_SDC_$(1)) $(VIEWS_DB) $(if $(filter func,$(1)),,$(VIEWS_DIR)/$(TOP)_$(2).spef)
+	$$(call views_session,flow/views_timing.tcl,$(VIEWS_REPORT_DIR)/timing_$(1)_$(2).log,VIEWS_CORNER=$(2) VIEWS_MODE=$(1) VIEWS_SDC=$(VIEWS_SDC_$(1)))
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_timing_rule,$(mode),$(corner)))))
 
-$(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .sdc _pins.csv) &: flow/views_abstract.tcl flow/pin_order.tcl \
-    $(VIEWS_COMMON) $(VIEWS_DIR)/$(TOP)_SS.spef
-	$(call views_session,flow/views_abstract.tcl,$(VIEWS_REPORT_DIR)/abstract.log,SPEF_FILE=$(VIEWS_DIR)/$(TOP)_SS.spef)
+$(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _pins.csv) &: flow/views_abstract.tcl flow/pin_order.tcl flow/settings.tcl $(VIEWS_DB)
+	$(call views_session,flow/views_abstract.tcl,$(VIEWS_REPORT_DIR)/abstract.log,)
+
+# constraints of each mode, written by the timer of sign-off on the routed netlist
+$(VIEWS_DIR)/$(TOP)_%.sdc: flow/views_sdc.tcl $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_SS.spef $(MODE_SDC_func) $(MODE_SDC_shift) \
+    $(VIEWS_SDC_func) $(VIEWS_SDC_shift)
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$* VIEWS_SDC=$(VIEWS_SDC_$*) \
+	  sta -no_init -exit flow/views_sdc.tcl > $(VIEWS_REPORT_DIR)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_REPORT_DIR)/sdc_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP)_resets.sdc: $(VIEWS_RESETS_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
 
 .PHONY: views
 
-views: $(VIEWS_FILES) ## LEF, Liberty and SPEF per corner, netlist, SDC and pin order of VIEWS_DB
+views: $(VIEWS_FILES) ## LEF, netlist, pin order, SPEF per corner, SDC per mode and Liberty per corner and mode of VIEWS_DB
 
-# checks of the views: structure, then port timing of the model against the routed block
+# checks of the views: structure, then port timing of each model against the routed block
 VIEWS_CHECK_DIR := $(BUILD)/$(TOP)/views_check
-VIEWS_PORTS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* FUNC_SDC=$(FUNC_SDC)
 
-$(VIEWS_CHECK_DIR)/ports_block_%.csv: scripts/views_ports.tcl $(FUNC_SDC) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_%.spef
-	@mkdir -p $(@D)
-	@echo "views check: timing the routed block at $*"
-	$(VIEWS_PORTS_ENV) VIEWS_SIDE=block PORTS_FILE=$@ \
-	  sta -no_init -exit scripts/views_ports.tcl > $(@D)/ports_block_$*.log 2>&1 || { tail -20 $(@D)/ports_block_$*.log; exit 1; }
+# optimism of a model arc or of the reset constraints allowed at each port, in ps; it must stay
+# below the block's own worst setup and hold slack in every mode and corner
+VIEWS_TOLERANCE := 1.0
 
-$(VIEWS_CHECK_DIR)/ports_model_%.csv: scripts/views_ports.tcl $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_%.lib
-	@mkdir -p $(@D)
-	@echo "views check: timing the model at $* in a wrapper"
-	$(VIEWS_PORTS_ENV) VIEWS_SIDE=model PORTS_FILE=$@ WRAPPER_FILE=$(@D)/glb_wrapper_$*.v \
-	  sta -no_init -exit scripts/views_ports.tcl > $(@D)/ports_model_$*.log 2>&1 || { tail -20 $(@D)/ports_model_$*.log; exit 1; }
+views_ports_env = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) \
+  MODE_SDC=$(MODE_SDC_$(1))
 
-$(VIEWS_CHECK_DIR)/compare_%.csv: scripts/compare_views.py $(VIEWS_CHECK_DIR)/ports_block_%.csv $(VIEWS_CHECK_DIR)/ports_model_%.csv
-	$(PYTHON) scripts/compare_views.py --corner $* --tolerance $(VIEWS_TOLERANCE) \
-	  --block $(VIEWS_CHECK_DIR)/ports_block_$*.csv --model $(VIEWS_CHECK_DIR)/ports_model_$*.csv --report $@
+# Time side $(3) of mode $(1) at corner $(2) into its ports file, with more settings $(4).
+define views_ports
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@echo "views check: timing the $(3) in $(1) at $(2)"
+	$(call views_ports_env,$(1),$(2)) VIEWS_SIDE=$(3) PORTS_FILE=$(VIEWS_CHECK_DIR)/ports_$(3)_$(1)_$(2).csv $(4) \
+	  sta -no_init -exit scripts/views_ports.tcl > $(VIEWS_CHECK_DIR)/ports_$(3)_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK_DIR)/ports_$(3)_$(1)_$(2).log; exit 1; }
+endef
 
-# optimism of the model allowed at each port, in ps
-VIEWS_TOLERANCE := 5
+# Compare the ports of mode $(1) at corner $(2), from model file $(3), into report $(4).
+views_compare = $(PYTHON) scripts/compare_views.py --mode $(1) --corner $(2) --tolerance $(VIEWS_TOLERANCE) \
+  --block $(VIEWS_CHECK_DIR)/ports_block_$(1)_$(2).csv --model $(3) --report $(4)
 
-VIEWS_CHECK_ENV = TECH_LEF=$(TECH_LEF) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DEF=$(VIEWS_DB:.odb=.def)
+define views_check_rule
+$(VIEWS_CHECK_DIR)/ports_block_$(1)_$(2).csv $(VIEWS_CHECK_DIR)/slack_block_$(1)_$(2).txt &: scripts/views_ports.tcl \
+    $(MODE_SDC_$(1)) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(2).spef
+	$$(call views_ports,$(1),$(2),block,SLACK_FILE=$(VIEWS_CHECK_DIR)/slack_block_$(1)_$(2).txt)
+
+$(VIEWS_CHECK_DIR)/ports_sdc_$(1)_$(2).csv: scripts/views_ports.tcl $(VIEWS_DIR)/$(TOP)_$(1).sdc \
+    $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(2).spef
+	$$(call views_ports,$(1),$(2),sdc,)
+
+$(VIEWS_CHECK_DIR)/ports_model_$(1)_$(2).csv: scripts/views_ports.tcl $(VIEWS_DIR)/$(TOP).v \
+    $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib $(VIEWS_DIR)/$(TOP)_resets.sdc
+	$$(call views_ports,$(1),$(2),model,WRAPPER_FILE=$(VIEWS_CHECK_DIR)/glb_wrapper_$(1)_$(2).v)
+
+$(VIEWS_CHECK_DIR)/compare_$(1)_$(2).csv: scripts/compare_views.py $(VIEWS_CHECK_DIR)/ports_block_$(1)_$(2).csv \
+    $(VIEWS_CHECK_DIR)/ports_sdc_$(1)_$(2).csv $(VIEWS_CHECK_DIR)/ports_model_$(1)_$(2).csv
+	$$(call views_compare,$(1),$(2),$(VIEWS_CHECK_DIR)/ports_model_$(1)_$(2).csv,$$@) \
+	  --delivered $(VIEWS_CHECK_DIR)/ports_sdc_$(1)_$(2).csv --slack $(VIEWS_CHECK_DIR)/slack_block_$(1)_$(2).txt \
+	  | tee $(VIEWS_CHECK_DIR)/compare_$(1)_$(2).log
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_check_rule,$(mode),$(corner)))))
+
+VIEWS_COMPARES := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/compare_$(mode)_$(corner).csv))
 VIEWS_BROKEN_DIR := $(VIEWS_CHECK_DIR)/broken
 
 # Run the structure check on abstract $(1) and pin order $(2).
-views_structure = $(VIEWS_CHECK_ENV) VIEWS_LEF=$(1) VIEWS_PINS=$(2) openroad -no_init -no_splash -exit scripts/check_views.tcl
+views_structure = TECH_LEF=$(TECH_LEF) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DEF=$(VIEWS_DB:.odb=.def) \
+  VIEWS_MODES="$(VIEWS_MODES)" VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_LEF=$(1) VIEWS_PINS=$(2) \
+  openroad -no_init -no_splash -exit scripts/check_views.tcl
 
 .PHONY: views-check
 
-views-check: $(VIEWS_FILES) scripts/check_views.tcl scripts/compare_views.py ## read the views back and time the model against the routed block
-	@mkdir -p $(VIEWS_BROKEN_DIR)
+views-check: $(VIEWS_FILES) scripts/check_views.tcl scripts/compare_views.py ## read every view back and time each model and constraint file against the routed block
+	@mkdir -p $(VIEWS_CHECK_DIR) $(VIEWS_BROKEN_DIR)
 	$(call views_structure,$(VIEWS_DIR)/$(TOP).lef,$(VIEWS_DIR)/$(TOP)_pins.csv) 2>&1 | tee $(VIEWS_CHECK_DIR)/structure.log
 	@echo "views check: a pin order without its first pin must fail"
-	sed 2d $(VIEWS_DIR)/$(TOP)_pins.csv > $(VIEWS_BROKEN_DIR)/$(TOP)_pins.csv
+	sed 3d $(VIEWS_DIR)/$(TOP)_pins.csv > $(VIEWS_BROKEN_DIR)/$(TOP)_pins.csv
 	@if $(call views_structure,$(VIEWS_DIR)/$(TOP).lef,$(VIEWS_BROKEN_DIR)/$(TOP)_pins.csv) > $(VIEWS_BROKEN_DIR)/structure.log 2>&1; then \
 	  echo "views check FAIL: the broken pin order passed, see $(VIEWS_BROKEN_DIR)/structure.log"; exit 1; fi
 	@grep "FAIL" $(VIEWS_BROKEN_DIR)/structure.log
-	$(MAKE) --no-print-directory $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/compare_$(corner).csv)
-	@echo "views check: a model arc 20 ps faster than the block's must fail"
-	awk -F, -v OFS=, 'NR == 1 || $$2 != "output" || $$3 == "" || done { print; next } { $$3 -= 20; done = 1; print }' \
-	  $(VIEWS_CHECK_DIR)/ports_model_SS.csv > $(VIEWS_BROKEN_DIR)/ports_model_SS.csv
-	@if $(PYTHON) scripts/compare_views.py --corner SS --tolerance $(VIEWS_TOLERANCE) \
-	    --block $(VIEWS_CHECK_DIR)/ports_block_SS.csv --model $(VIEWS_BROKEN_DIR)/ports_model_SS.csv \
-	    --report $(VIEWS_BROKEN_DIR)/compare_SS.csv > $(VIEWS_BROKEN_DIR)/compare.log; then \
+	$(MAKE) --no-print-directory -k $(VIEWS_COMPARES) || { echo "views check FAIL: a model or constraint file is optimistic, see above"; exit 1; }
+	@echo "views check: a model output 5 ps earlier than the block's must fail"
+	awk -F, -v OFS=, 'NR == FNR { if ($$1 == "idx_ready") late = $$3; next } $$1 == "idx_ready" { $$3 = late - 5 } { print }' \
+	  $(VIEWS_CHECK_DIR)/ports_block_func_SS.csv $(VIEWS_CHECK_DIR)/ports_model_func_SS.csv > $(VIEWS_BROKEN_DIR)/ports_model_func_SS.csv
+	@if $(call views_compare,func,SS,$(VIEWS_BROKEN_DIR)/ports_model_func_SS.csv,$(VIEWS_BROKEN_DIR)/compare_func_SS.csv) \
+	    > $(VIEWS_BROKEN_DIR)/compare.log; then \
 	  echo "views check FAIL: the broken model passed, see $(VIEWS_BROKEN_DIR)/compare.log"; exit 1; fi
 	@grep "FAIL" $(VIEWS_BROKEN_DIR)/compare.log
+	@echo "views check: a reset budget 5 ps above what the block allows must fail"
+	awk -F, -v OFS=, 'NR == FNR { if ($$1 == "core_rst_n") late = $$3; next } $$1 == "core_rst_n" { $$3 = late + 5 } { print }' \
+	  $(VIEWS_CHECK_DIR)/ports_block_shift_FF.csv $(VIEWS_CHECK_DIR)/ports_model_shift_FF.csv > $(VIEWS_BROKEN_DIR)/ports_model_shift_FF.csv
+	@if $(call views_compare,shift,FF,$(VIEWS_BROKEN_DIR)/ports_model_shift_FF.csv,$(VIEWS_BROKEN_DIR)/compare_shift_FF.csv) \
+	    > $(VIEWS_BROKEN_DIR)/compare_resets.log; then \
+	  echo "views check FAIL: the broken reset budget passed, see $(VIEWS_BROKEN_DIR)/compare_resets.log"; exit 1; fi
+	@grep "FAIL" $(VIEWS_BROKEN_DIR)/compare_resets.log
 	@echo "views check PASS"
