@@ -23,7 +23,7 @@ b0-gds: $(B0_DIR)/design.json $(B0_FLOORPLAN_DEF) ## B0 to GDS in the A0 floorpl
 	$(B0_MAKE) gds layout-pictures
 
 b0-signoff-command: ## the sign-off command on the built B0 layout, against the A0 final database
-	signoff run signoff/glb_b0.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
+	signoff run signoff/glb_b0.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 b0-views: $(B0_DIR)/design.json ## hand-off views of the built B0
 	$(B0_MAKE) views

@@ -1,29 +1,44 @@
 # Sign-off of A0 and B0 from a clean checkout
 
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_LOG_DIR := $(BUILD)/signoff-logs
 FINAL_NETLIST := $(BUILD)/$(TOP)/final/$(TOP).v
 
 .PHONY: signoff signoff-command signoff-own b0-signoff-own
 
-signoff: ## rebuild A0 and B0 to GDS, then run the sign-off command and the project's own checks on both
-	$(MAKE) gds layout-pictures
-	$(MAKE) b0-gds
-	@status=0; \
-	$(MAKE) signoff-command || status=1; \
-	$(MAKE) b0-signoff-command || status=1; \
-	$(MAKE) signoff-own || status=1; \
-	$(MAKE) b0-signoff-own || status=1; \
+# The A0 sign-off runs while B0 is built, since B0 needs only the A0 final DEF; the two sign-offs
+# run one after the other, because the DRC decks of both together would not fit in memory.
+signoff: ## rebuild A0 and B0 to GDS with their views, then run the sign-off command and the project's own checks on both
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	$(MAKE) gds layout-pictures views
+	@status=0; start=$$SECONDS; \
+	echo "signoff: A0 sign-off started, log $(SIGNOFF_LOG_DIR)/glb.log"; \
+	$(MAKE) signoff-command > $(SIGNOFF_LOG_DIR)/glb.log 2>&1 & a0_command=$$!; \
+	$(MAKE) b0-gds b0-views || status=1; \
+	wait $$a0_command || status=1; \
+	tail -3 $(SIGNOFF_LOG_DIR)/glb.log; \
+	echo "signoff: B0 sign-off started after $$((SECONDS - start)) s, log $(SIGNOFF_LOG_DIR)/glb_b0.log"; \
+	$(MAKE) b0-signoff-command > $(SIGNOFF_LOG_DIR)/glb_b0.log 2>&1 & b0_command=$$!; \
+	$(MAKE) signoff-own views-check || status=1; \
+	wait $$b0_command || status=1; \
+	tail -3 $(SIGNOFF_LOG_DIR)/glb_b0.log; \
+	$(MAKE) b0-signoff-own b0-views-check || status=1; \
+	echo "signoff: finished after $$((SECONDS - start)) s"; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed; see above"; fi; \
 	exit $$status
 
 signoff-command: ## the sign-off command on the built A0 layout
-	signoff run signoff/glb.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
+	signoff run signoff/glb.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# The scan and reset checks read the routed netlist; the floorplan check reads the placement.
+# The scan and reset checks read the routed netlist; the floorplan check reads the placement
+# and the routed chains.
 signoff-own: ## the project's own checks on the built A0 layout
 	$(MAKE) scan-check reset-check reset-crossing-check SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) check-floorplan FLOORPLAN_ROUTED=$(BUILD)/$(TOP)/final/$(TOP).def
+	$(MAKE) vt-share
 
 b0-signoff-own: $(B0_DIR)/design.json ## the project's own checks on the built B0 layout
 	$(B0_MAKE) scan-check reset-check reset-crossing-check SCAN_NETLIST=$(B0_DIR)/$(TOP)/final/$(TOP).v
 	$(B0_MAKE) check-floorplan FLOORPLAN_ROUTED=$(B0_DIR)/$(TOP)/final/$(TOP).def
+	$(B0_MAKE) vt-share
