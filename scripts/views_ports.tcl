@@ -67,7 +67,10 @@ if {$side in {block sdc}} {
     }
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-      error "views ports: unannotated driver $name is no pin of the netlist"
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "views ports: unannotated driver $name is no pin or port of the netlist"
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
