@@ -59,7 +59,9 @@ testbench does and checks every lane's data, but is not part of the repository.
        held, and the buffers are counted in the size estimate. Counted from the RTL, an entry is held about 36 cycles,
        which keeps the floor at 8.
      - ``+test=workload`` (``fills_per_fabric_cycle``) at the chosen value, run record of the first synthesis
-     - pass: ``fills_per_fabric_cycle`` 1.000 at 8, run record *Sizing of the in-flight entries*
+     - pass: ``fills_per_fabric_cycle`` 1.000 at 8, run record *Sizing of the in-flight entries*. The floor was
+       later raised to 11 by DR11, which counts the entries that the admission check keeps free, and the workload
+       gives 1.000 at 11 as well.
    * - DR4
      - A reset of one domain resets only its own half of each FIFO. The Gray pointers fall out of step, stale beats are
        popped under reused IDs and reads that nobody waits for are issued.
