@@ -26,15 +26,23 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Cross the M4 supply pins of each macro with M5 straps. The macro grids keep half the row
 # halo, so that the rails just outside it keep their vias up to the core straps.
-foreach {grid cell pitch} {
-  data_macros fakeram7_64x256 2.16
-  regfile_macros fakeregfile_64x64 2.16
-} {
-  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $cell -halo [expr {$macro_halo / 2}]
-  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.5
-  add_pdn_connect -grid $grid -layers {M4 M5}
-  add_pdn_connect -grid $grid -layers {M5 M6}
-}
+define_pdn_grid -name data_macros -voltage_domains CORE -macro -cells fakeram7_64x256 \
+  -halo [expr {$macro_halo / 2}]
+add_pdn_stripe -grid data_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid data_macros -layers {M4 M5}
+add_pdn_connect -grid data_macros -layers {M5 M6}
+
+# A register file draws about six times the current per area of a data macro, which made it the
+# worst drop of the block. Its grid has wider M5 straps at half the pitch, for four cuts at each
+# M6 strap, and M7 straps of its own up to the M8 mesh.
+define_pdn_grid -name regfile_macros -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -halo [expr {$macro_halo / 2}]
+add_pdn_stripe -grid regfile_macros -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid regfile_macros -layer M7 -width 0.544 -spacing 0.256 -pitch 3.2 -offset 0.5
+add_pdn_connect -grid regfile_macros -layers {M4 M5}
+add_pdn_connect -grid regfile_macros -layers {M5 M6}
+add_pdn_connect -grid regfile_macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid regfile_macros -layers {M7 M8}
 
 pdngen
 
