@@ -97,3 +97,11 @@ figure rests on the typical-only memory views.
      - 9 gcell edges one track over the derated capacity
      - 0
      - 12,081
+   * - `scan-a0-leaf-order <scan-a0-leaf-order.rst>`_
+     - A0 and B0 routed with the chains stitched again by clock leaf; sign-off slack and power
+     - +62.2 (func SS; B0 +63.8)
+     - 0
+     - +8.6 (FF; B0 +8.6)
+     - 9 gcell edges one track over the derated capacity (B0 22)
+     - 0
+     - 11,097 (B0 11,703)
