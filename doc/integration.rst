@@ -30,8 +30,11 @@ Pin order
 =========
 
 The pin order of each side comes from the A0 floorplan, and B0 is built from the same floorplan with the same pins.
-``make views`` writes it as ``glb_pins.csv`` with the other hand-off views (see Hand-off views below). The pins of each
-bus are in bit order along their edge.
+``doc/glb_pin_order.csv`` holds it for both revisions, one row a pin shape with port, direction, side, layer and
+position in um. Its first line names the script that writes it. ``make views`` writes the same file as ``glb_pins.csv``
+from each routed revision, and it must equal the committed one row for row. Pins that share a side are listed in order
+along the edge, from south to north on the west and east sides and from west to east on the north and south sides. The
+pins of each bus are in bit order along their edge.
 
 Clocks
 ======
@@ -68,7 +71,8 @@ Timing at the boundary
 
 The block is timed with an input and output delay on each port, a stated driver and a stated load, all listed in
 *Quartzite-GLB Specification*, section Timing budgets. Your logic on each port must fit in the part of the cycle that
-those delays leave to it.
+those delays leave to it. The reset ports have no clock of their own, and their bounds are given under Reset ports in
+Hand-off views below.
 
 Power
 =====
@@ -96,54 +100,125 @@ Hand-off views
 
 The views are written from the final database of a routed revision into ``glb/views`` of its build folder. Run
 ``make views BUILD=<folder>`` after ``make gds``, or give ``VIEWS_DB=<path>/glb.odb`` to write them from another build's
-final database. ``make views-check`` then reads them back and times the Liberty models against the routed block.
+final database. ``make views-check`` builds any view that is missing, reads every one back and times each model against
+the routed block. For B0 the targets are ``make b0-views`` and ``make b0-views-check``, which write into ``b0/glb/views``.
 
-================= ==============================================================================================
-File              Contents
-================= ==============================================================================================
-``glb.lef``       abstract: outline, signal pins, the M9 supply pins and routing blockages
-``glb_SS.lib``    timing model of the ports at SS, one cell ``glb``; likewise ``glb_FF.lib`` and ``glb_TT.lib``
-``glb_SS.spef``   parasitics of the routed wires; likewise ``glb_FF.spef`` and ``glb_TT.spef``
-``glb.v``         netlist of the routed block with its supply connections, without taps and fillers
-``glb.sdc``       functional constraints of the block as it was timed, for flat timing with the netlist and SPEF
-``glb_pins.csv``  pin order: one row a pin shape with port, direction, side, layer and position in um
-``glb.gds``       layout of the routed block, from ``make gds`` in ``glb/final``
-================= ==============================================================================================
+======================== ======= ========== =========================================================================
+File                     Mode    Corner     Contents
+======================== ======= ========== =========================================================================
+``glb.lef``              any     any        abstract: outline, signal pins, the M9 supply pins and routing blockages
+``glb.v``                any     any        netlist of the routed block with its supply connections, without taps
+                                            and fillers
+``glb_pins.csv``         any     any        pin order, equal to ``doc/glb_pin_order.csv``
+``glb_SS.spef``          any     SS         parasitics of the routed wires; likewise ``glb_FF.spef`` and
+                                            ``glb_TT.spef``
+``glb_func_SS.lib``      func    SS         timing model of the ports, one cell ``glb``; likewise
+                                            ``glb_func_FF.lib`` and ``glb_func_TT.lib``
+``glb_shift_SS.lib``     shift   SS         timing model of the ports in scan shift; likewise ``glb_shift_FF.lib``
+                                            and ``glb_shift_TT.lib``
+``glb_func.sdc``         func    any        constraints of the block as it was timed, without drivers, for flat
+                                            timing with the netlist and SPEF
+``glb_shift.sdc``        shift   any        likewise for scan shift
+``glb_resets.sdc``       any     any        bounds on the reset pins of every ``glb`` instance, for the top
+``glb.gds``              any     any        layout of the routed block, from ``make gds`` in ``glb/final``
+======================== ======= ========== =========================================================================
 
 The block is 255.906 x 182.520 um. The abstract blocks M1 to M7 over the whole block and M8 over the straps of the
 block's grid. M9 is left open apart from the 24 supply pins (12 straps of 1.6 um for each rail), so your grid can land
-on them. Pins that share a side are listed in ``glb_pins.csv`` in order along the edge, from south to north on the west
-and east sides and from west to east on the north and south sides.
+on them.
 
 The corners are those of sign-off: SS and FF for setup and hold, and TT. The memories have a typical view only, so
 every figure of a path through them is an estimate at each corner. The kit has one set of extraction rules, so the
-three SPEF files hold the same parasitics.
+three SPEF files hold the same parasitics. Each model was written with its own corner alone loaded, in a session of
+its own, from the constraints of its mode without driving cells, so a model counts neither the other corners' cells
+nor a driver of the clock ports. The constraint files name a register near the mean clock arrival at SS as the
+reference of each port budget, as sign-off reads them.
 
-The models describe mode func, with ``test_mode`` and ``scan_en`` held low. Each was written with its own corner
-alone loaded and from constraints without driving cells, so a model counts neither the other corners' cells nor a
-driver of the clock ports. Time them as follows:
+Timing the models
+-----------------
 
-- Apply the specification's 5% derates to the top as a whole. The model's arcs carry no on-chip variation of their
-  own, so the clock-to-output arcs take it from there. Raise the model's hold arcs by 5% as well, with
-  ``set_timing_derate -early -cell_check 1.05`` on the ``glb`` instance, since the block's own clock and data paths
-  would otherwise be timed without their derates. Without it, some input hold arcs of B0 were 6.3 ps optimistic.
-- Let the top's own drivers and wires drive and load the ports, since the models count neither. The arcs count
-  from the clock pins of ``glb``.
+Time each model with the following at the top:
+
+- Apply the specification's 5% derates to the top as a whole, early and late, on cells and nets. The setup, hold and
+  pulse-width arcs of the models already carry the derates of the block's own constraints. The clock-to-output arcs
+  carry none and take the top's derates as any cell delay does.
+- Raise the models' hold arcs by a further 5% with ``set_timing_derate -early -cell_check 1.05`` on each ``glb``
+  instance. This is not on-chip variation, which the arcs hold already, but a margin for the input hold arcs. Without
+  it, some of them read up to 3.7 ps optimistic against flat timing of A0 at FF, close to the block's own hold margin.
+- Let your own drivers and wires drive and load the ports, since the models count neither. The arcs count from the
+  clock pins of ``glb``.
+- Source ``glb_resets.sdc`` after your own constraints. The models carry no arc of ``core_rst_n`` or ``fabric_rst_n``.
+- For scan shift, load the ``glb_shift_*`` models, run both clocks at 10 ns and hold ``test_mode`` and ``scan_en``
+  high.
 - Balance your clock tree to the block's. The port budgets of the specification count from the mean clock arrival at
   the block's registers, which is listed below. The clock pins of each model also give the earliest and latest
   arrival as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
-============ ======================== ==========================
-Corner       ``core_clk`` mean (ps)   ``fabric_clk`` mean (ps)
-============ ======================== ==========================
-SS           202.5                    182.9
-TT           157.7                    143.7
-FF           134.3                    123.3
-============ ======================== ==========================
+============ ============================== ==============================
+Corner       ``core_clk`` mean, A0 / B0     ``fabric_clk`` mean, A0 / B0
+============ ============================== ==============================
+SS           202.5 / 207.2 ps               182.9 / 184.2 ps
+TT           157.7 / 161.9 ps               143.7 / 145.1 ps
+FF           134.3 / 138.5 ps               123.3 / 125.0 ps
+============ ============================== ==============================
 
-These arrivals are those of the A0 build in the run record *Hand-off views of A0 and B0*, without a driver on the clock
-ports. ``make views-check`` times each model against flat timing of the routed block, port by port, and fails where a
-model is more than 5 ps optimistic. The models of both revisions pass it when timed as above. The resets are asynchronous and are bounded in the block by a ``set_max_delay`` that
-ignores clock latency. Give them the same bound at the top, and time their paths into the block flat, because the
-models' arcs from the resets to the synchronizers are not compared. No view of the shift mode is written, so scan
-shift across the block is timed flat with the netlist and SPEF.
+These arrivals are those of the builds in the run record *Hand-off views of release 1.0*, without a driver on the clock
+ports. Scan shift uses the same trees and reads the same arrivals.
+
+If you time the block flat instead, with ``glb.v``, the SPEF of the corner and ``glb_func.sdc`` or ``glb_shift.sdc``,
+add your drivers and loads. In shift mode OpenSTA passes no clock edge through a clock gate whose ``SE`` pin is held
+at 1, so hold ``scan_en`` high at the ``SE`` pins of the scan flops rather than at the port, or the registers behind
+the clock gates go untimed.
+
+Reset ports
+-----------
+
+The specification bounds each reset port by 1 ns from the port, ignoring clock latency, with no hold check. A model arc
+cannot carry such a bound, so the models leave the reset ports out, and ``glb_resets.sdc`` gives the part of the bound
+that the block leaves to you instead. It bounds the path from your reset source to each reset pin of every ``glb``
+instance, ignoring clock latency, and removes its hold check:
+
+================ =========== ======================================================================================
+Pin              Bound (ps)  Tightest path inside the block, A0 at SS
+================ =========== ======================================================================================
+``core_rst_n``   70          to ``m_axi_rready``, whose output delay of 700 ps counts against the same 1 ns
+``fabric_rst_n`` 50          to ``m_axi_araddr``, likewise
+================ =========== ======================================================================================
+
+The resets gate the AXI and result outputs inside the block, and those paths with their output delays take most of
+the 1 ns. The bounds are therefore short, and a reset source on a register with its own clock-to-output will not meet
+them at SS unless it sits next to the block.
+
+Checks of the views
+-------------------
+
+``make views-check`` holds the views to one another and to the routed block:
+
+- The abstract is read back and compared with the routed die, and its pins, the netlist's ports, the pins of every
+  model and the rows of the pin order must agree. Each row of the pin order must lie on a pin shape of the abstract,
+  on the side that the floorplan gives its group.
+- No model may have an arc on or from a reset port.
+- The routed block is timed flat in OpenSTA in each mode and at each corner, with the netlist, the SPEF of the corner
+  and the project's own constraints. The SPEF must annotate every driver that has a load.
+- The same flat timing with the delivered ``glb_func.sdc`` or ``glb_shift.sdc`` must give every port the same
+  arrivals within 0.5 ps.
+- Each model is timed in a wrapper with the same ports, drivers, loads, uncertainty and derates, as listed under
+  Timing the models, with ``glb_resets.sdc`` applied. For every port the check compares the latest and earliest
+  arrival that an input accepts and that an output gives, counted from the clock edge at the clock port. The reset
+  bounds are compared with the latest arrival that the flat block accepts at the reset port.
+- It fails where a model arc or a reset bound is more than 2.0 ps optimistic, and where the block's own worst setup
+  or hold slack in that mode and corner is not above those 2.0 ps. The smallest margin of the block is the hold slack
+  in shift mode at FF, +2.4 ps in A0.
+
+Both revisions pass the check. The worst optimism of each revision, mode and corner is listed in the run record
+*Hand-off views of release 1.0*. A pessimistic arc costs you margin only, and the check does not bound it.
+
+Not checked
+-----------
+
+The abstract has not been placed or routed in a top, and the GDS was not compared with it. The check drives every port
+with the specification's driver and load, so a different driver or a longer wire at the top moves the optimism of the
+input arcs, whose cause was not found. The margin of 5% on the hold arcs was measured on these two layouts only.
+M8 and M9 carry only the supply straps, whose resistance the extraction guessed and which the SPEF does not contain.
+The reset paths through the models to the outputs are not timed at the top, since the models leave them out, and
+``glb_resets.sdc`` stands in for them.
