@@ -129,6 +129,12 @@ The parasitics check was run once by hand on a copy of ``glb_SS.spef`` without o
 
     Error: views_ports.tcl, 188 views ports: glb_SS.spef has no parasitics for {u_axi.u_r_fifo.g_entry\[0\].stored\[125\]$_DFF_P_/QN}
 
+The reset-arc test of the structure check was run once by hand on a copy of the A0 views whose
+``glb_func_SS.lib`` had a setup arc added to ``core_rst_n``, and once with one output arc related
+to ``core_rst_n`` instead of ``core_clk``. Both failed::
+
+    views check FAIL: glb_func_SS.lib has 1 arcs on or from the reset ports
+
 A scratch copy of each sign-off configuration, outside ``signoff/``, with the pin order under
 ``[[rebuilt]]`` (``doc/glb_pin_order.csv`` against ``$build/glb/views/glb_pins.csv``, and
 ``$build/b0/glb/views/glb_pins.csv`` for B0), passed ``signoff run --only rebuilt`` on both
@@ -137,7 +143,6 @@ builds.
 Not checked
 -----------
 
-The reset-arc test of the structure check has not been seen to fail. The cause of the input hold
-optimism without the instance margin was not isolated, and the margin was measured on these two
+The cause of the input hold optimism without the instance margin was not isolated, and the margin was measured on these two
 layouts with the specification's driver only. The abstract has not been placed in a top. Every
 figure through a memory rests on its typical-only view and is an estimate.
