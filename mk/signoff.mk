@@ -20,10 +20,12 @@ signoff: ## rebuild A0 and B0 to GDS with their views, then run the sign-off com
 	tail -3 $(SIGNOFF_LOG_DIR)/glb.log; \
 	echo "signoff: B0 sign-off started after $$((SECONDS - start)) s, log $(SIGNOFF_LOG_DIR)/glb_b0.log"; \
 	$(MAKE) b0-signoff-command > $(SIGNOFF_LOG_DIR)/glb_b0.log 2>&1 & b0_command=$$!; \
-	$(MAKE) signoff-own views-check || status=1; \
+	$(MAKE) signoff-own || status=1; \
+	$(MAKE) -j 4 views-check || status=1; \
 	wait $$b0_command || status=1; \
 	tail -3 $(SIGNOFF_LOG_DIR)/glb_b0.log; \
-	$(MAKE) b0-signoff-own b0-views-check || status=1; \
+	$(MAKE) b0-signoff-own || status=1; \
+	$(MAKE) -j 4 b0-views-check || status=1; \
 	echo "signoff: finished after $$((SECONDS - start)) s"; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed; see above"; fi; \
 	exit $$status

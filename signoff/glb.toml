@@ -12,6 +12,11 @@ synth = "$build/glb/synth/glb.v"
 def = "$build/glb/final/glb.def"
 gds = "$build/glb/final/glb.gds"
 
+# the pin order that the neighbours design to, committed, against the one the views just wrote
+[[rebuilt]]
+committed = "doc/glb_pin_order.csv"
+built = "$build/glb/views/glb_pins.csv"
+
 # functional mode first: it is the main mode
 [[mode]]
 name = "func"

@@ -29,6 +29,11 @@ min = 0.01
 figure = "b0_cells_over_estimate"
 value = "synth_cells / 52000"
 
+# the pin order that the neighbours design to, committed, against the one the views just wrote
+[[rebuilt]]
+committed = "doc/glb_pin_order.csv"
+built = "$build/b0/glb/views/glb_pins.csv"
+
 # functional mode first: it is the main mode
 [[mode]]
 name = "func"
