@@ -339,12 +339,118 @@ behind it and is taken from the placed layout.
 Power grid
 ==========
 
-Signals route on M1 to M7, and M8 and M9 carry power. The grid has rails on M1 and M2, straps on M5, M6 and M7, and a
-mesh on M8 and M9 whose M9 straps are the block's supply pins. The macros' power pins are M4 stripes, which the grid meets
-with M5 straps across each macro.
+Signals route on M1 to M7, and M8 and M9 carry power. The grid has rails on M1 and M2 along the rows, straps on M5, M6
+and M7, and a mesh on M8 and M9. The 12 M9 straps of each net are the block's supply pins. The macros' power pins are M4
+stripes, which the grid meets with M5 straps across each macro.
 
-The static IR drop is at most 2% of the supply on each rail. It is computed with 6 mW in each data macro, 2 mW in each
-register-file macro, and the activity of the workload run for the cells.
+The static IR drop is at most 2% of the supply on each rail, which is 14.0 mV of the 0.7 V of the typical corner at which
+sign-off computes power. The grid is sized for a drop of 1.8% (12.6 mV) at most, so that later changes of placement and
+activity, such as those of B0, stay inside the limit.
+
+Currents
+--------
+
+Sign-off takes the power of each instance from the workload run on the routed netlist with its parasitics, at the typical
+corner, and feeds each net over its M9 pins. A macro counts its own Liberty power plus the share that the specification
+gives it, 6 mW for a data macro and 2 mW for a register file. The macros' Liberty is a typical-only view, so every current
+below is an estimate. The figures are those of A0 before the change of the register files' grid (run record *Power grid of
+A0 for the static drop*).
+
+================================ ============ ============ =========== =================
+Load                             Power (mW)   Current (mA) Area (um2)  Density (uA/um2)
+================================ ============ ============ =========== =================
+cells, with the clock trees      21.2         30.3         32,146      0.9
+data macro, each of 8            2.9 + 6.0    12.7         1,556       8.1
+register file, each of 5         5.5 + 2.0    10.7         234         46
+block                            129.6        185
+================================ ============ ============ =========== =================
+
+The area of the cells is the core without the macros. A register file draws about six times the current per area of a
+data macro and fifty times that of the cells, from an outline only 8.36 um wide, which is narrower than the pitch of the
+core's M7 straps. Its grid is therefore denser than that of the data macros.
+
+Straps and vias
+---------------
+
+The VDD and VSS straps of a layer run in pairs. The widths and pitches of each net are listed below.
+
+===== ========== ========== ========== =================================================
+Layer Width (um) Pitch (um) Direction  Where
+===== ========== ========== ========== =================================================
+M1    0.018      0.54       horizontal rail along every row boundary of the net
+M2    0.018      0.54       horizontal on the M1 rail
+M5    0.12       5.4        vertical   rows
+M5    0.12       2.16       vertical   across each data macro
+M5    0.216      1.08       vertical   across each register file
+M6    0.288      5.4        horizontal whole core, over the macros too
+M7    0.544      10.8       vertical   whole core, except across the register files
+M7    0.544      3.2        vertical   across each register file
+M8    1.6        21.6       horizontal whole core
+M9    1.6        21.6       vertical   whole core, 12 straps of each net, the supply pins
+===== ========== ========== ========== =================================================
+
+Sign-off reads the kit's resistances: 1.268, 0.832, 0.654, 0.487, 0.463 and 0.380 ohm per square on M1 to M6, 0.401 on
+M7 to M9, and 17.2 (V1 to V3), 11.8 (V4 and V5), 8.2 (V6 and V7) and 6.3 ohm (V8) per cut. Each crossing of two straps
+carries one via array.
+
+================================= ============= ================
+Connection                        Cuts          Resistance (ohm)
+================================= ============= ================
+M2 rail to an M5 strap            3, 2 and 2    5.7, 8.6 and 5.9
+M4 macro pin to an M5 strap       2             5.9
+M5 to M6, 0.12 um strap           2             5.9
+M5 to M6, 0.216 um strap          4             3.0
+M6 to M7                          4 x 7         0.29
+M7 to M8                          21 x 7        0.056
+M8 to M9                          14 x 14       0.032
+================================= ============= ================
+
+The cuts between M6 and M7 stand 0.078 um apart and those between M8 and M9 0.114 um apart, because the default arrays of
+the grid generator break the via spacing rules of the kit's deck.
+
+Drop
+----
+
+The worst drop is in the register files, and the link macro at the centre of the die is the worst of them, since it lies
+midway between two M9 straps of its net. The current of a register file flows along the macro's M4 pins to the M5 straps,
+up to M6, along M6 to the nearest M7 strap, along M7 to an M8 strap and along M8 to an M9 pin. The table gives the share
+of each layer in the drop of the link macro on VDD. It comes from the same solver, resistances, sources and instance powers
+as sign-off's, with the resistance of one layer raised by 10% at a time, so that the shares add up to the drop.
+
+============================== ==================== ================
+Layer                          Grid of the data     Present grid
+                               macros (mV)          (mV)
+============================== ==================== ================
+M4, the macro's pins           2.4                  1.0
+V4                             0.9                  0.2
+M5                             1.1                  0.5
+V5                             0.4                  0.2
+M6                             4.6                  2.4
+M7                             1.9                  1.1
+M8                             1.6                  3.2
+V6, V7 and V8                  0.5                  0.5
+M1 to M3, V1 to V3             0.2                  0.2
+sum of the shares              13.5                 9.3
+drop                           13.8                 9.6
+============================== ==================== ================
+
+With the grid of the data macros, M6 took a third of the drop, because its straps carried the macro's current up to 7 um
+sideways to the core's M7 straps, and the macro's own M4 pins took a sixth between M5 straps 2.16 um apart. The register
+files' grid therefore puts M7 straps across the macro every 3.2 um, and M5 straps every 1.08 um, each 0.216 um wide for
+four cuts at every M6 strap. M8 now takes the largest share, since the current of the macro's M7 straps meets a single M8
+strap and runs up to 8 um along it to an M9 pin. The data macros reach 5.9 mV and the cells 9 mV at most.
+
+Sign-off gives the drops below (run record *Power grid of A0 for the static drop*).
+
+========== ======= ==================== ==================== =================================================
+Revision   Grid    VDD                  VSS                  Worst place
+========== ======= ==================== ==================== =================================================
+A0         before  1.968% (13.8 mV)     1.791% (12.5 mV)     link macro
+A0         present 1.365% (9.6 mV)      1.373% (9.6 mV)      link macro (VDD), tag macro of bank 1 (VSS)
+========== ======= ==================== ==================== =================================================
+
+You can draw the map of a sign-off run's drop with ``flow/drop_map.py``, which reads the voltage tables that the IR check
+leaves in its ``ir`` folder, and the final DEF for the macros' outlines.
 
 Clock trees
 ===========
