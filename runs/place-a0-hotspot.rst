@@ -13,9 +13,8 @@ over the capacity that the 25% adjustment leaves, each with free tracks, and
 the tightest area, (155.0, 54.7) to (157.3, 57.0) um, was at 108% of what
 detailed routing can fill. After the repairs of the stage 14 edges were left
 over, and detailed routing of the same layout in ``build/a0r3`` ended with no
-violation. The congestion
-map counts 224 gcells at or over their capacity inside the window, 199 of them
-on M4.
+violation. The congestion map counts 224 gcells at or over their capacity
+inside the window, 199 of them on M4.
 
 Cells and nets of the hot spot
 ------------------------------
@@ -111,8 +110,8 @@ The crossbar has no region of its own, and the placer pulls its word select
 for banks 2 and 3 down to the floor of the middle band, where the read data
 of those banks arrive. Each south bank's 256 read bits leave their channel
 mouth at y 48 um (x 34 to 64 um for bank 2, 191 to 221 um for bank 3) and run
-along the floor on M4 for up to 100 um, and each bit then fans out to the
-eight lanes inside the window. The link unit's append queues fill the west half
+along the floor on M4 in buffered segments up to 94 um long, and each bit then
+fans out to the eight lanes inside the window. The link unit's append queues fill the west half
 of the same area. The floor of the band is where this traffic is tightest,
 because M2 to M4 are blocked over the memories below it. The logic of banks 1
 and 3 itself is placed west of the centre (median x 75 and 93 um), far from
@@ -124,17 +123,16 @@ Placement guides
 Four guides were tried in ``flow/place.tcl`` on copies of ``build/hot``
 (``build/hot-screen``, ``build/hot-screen70``, ``build/hot-pad`` and
 ``build/hot-region``), and each was taken through the clock tree and the
-global routes as above. The
-base and both screens were also placed with seeds 2 and 3 of global placement
-besides the flow's seed 1, because the base alone moved by 25 ps of core_clk
-setup and 8 router edges between seeds.
+global routes as above. The base and both screens were also placed with seeds
+2 and 3 of global placement besides the flow's seed 1, because the base alone
+moved by 25 ps of core_clk setup and 8 router edges between seeds.
 
 - Screen 45 and screen 70: ``create_blockage -region {110 50 175 80}
   -max_density 45`` (or 70) ahead of both global placements, removed with
   ``odb::dbBlockage_destroy`` before legalizing. The blockage must start above
   the memories' halo and must be gone before ``check_placement``, which
-  otherwise fails on the taps under it. The cell density in the
-  rectangle fell from 55.0% to 25.4% and 37.7%.
+  otherwise fails on the taps under it. The cell density in the rectangle
+  fell from 55.0% to 25.4% and 37.7%.
 - Padding: ``set_placement_padding -left 1 -right 1`` on the 5,864 logic cells
   that ``get_fanin`` finds in front of ``u_xbar.x_*/D``.
 - Region: those cells and the crossbar registers (6,139 cells, 852 um2) kept
@@ -261,8 +259,8 @@ spread over the window and partly down into the south gap.
 
 Meanwhile the flow moved on to revision 80b626c, which stitches the chains
 again by clock leaf after the tree and keeps 2 ps of hold margin at the tree
-and on the global routes. The base and screen 70 were repeated on it in ``build/hot-head_*``,
-with the same three seeds:
+and on the global routes. The base and screen 70 were repeated on it in
+``build/hot-head_*``, with the same three seeds:
 
 .. list-table::
    :header-rows: 1
@@ -328,9 +326,9 @@ On this flow the screen no longer costs hold buffers, and the worse of the two
 clocks rose from +33.2 to +46.3 ps on average, but fabric_clk lost 32 ps with
 seed 2. The router's edges over capacity after the repairs rose from 8.3 to
 15.3 on average, and the tightest areas moved to the mouth of bank 1 and into
-the south gap. A guide that only moves the overflow is not
-worth its timing risk while the base routes without a violation, so no guide
-is kept and ``flow/place.tcl`` is unchanged. The screen can be added back
+the south gap. A guide that only moves the overflow is not worth its timing
+risk while the base routes without a violation, so no guide is kept and
+``flow/place.tcl`` is unchanged. The screen can be added back
 above the first global placement as::
 
     set screen [create_blockage -region {110 50 175 80} -max_density 70]
