@@ -31,9 +31,10 @@ net list ``runs/place-a0-hotspot-nets.tsv`` written, by ``flow/unit_map.py``::
 
 Only registers, clock gates, ties and memories keep their unit in the
 flattened netlist (``u_bank0.c_line\[0\]$_DFF_P_``, ``u_link.u_ram.u_macro``),
-which is 18,860 of the 64,622 cells. Logic cells are named ``_NNNNNN_``,
-buffers of the repairs ``rebufferN``, ``holdN`` or ``inputN``, and the tree
-``clkbuf_*``. The script therefore gives every other cell the unit whose
+which is 17,344 of the 64,622 cells, and the routed DEF of ``build/a0r3``
+keeps the same 17,344. Logic cells are named ``_NNNNNN_``, buffers of the
+repairs ``rebufferN``, ``holdN`` or ``inputN``, the tree ``clkbuf_*`` and the
+scan enable tree ``scan_enable_buffer_*``. The script therefore gives every other cell the unit whose
 registers or memories its output reaches in the fewest cells (its sink unit),
 and also the unit that reaches its inputs first (its source unit). Clock,
 scan enable and supply pins are not followed. Two cells stayed unlabelled.
