@@ -175,10 +175,13 @@ def main():
 
     # label the cells
     cells, sinks, sources = label_cells(block)
-    print("units: %d cells, %d named after their unit, %d labelled through the netlist, %d unlabelled" % (
-        len(cells), sum(1 for inst in cells if unit_of_name(inst.getName())),
-        sum(1 for inst in cells if not unit_of_name(inst.getName()) and inst.getName() in sinks),
-        sum(1 for inst in cells if inst.getName() not in sinks)))
+    named = collections.Counter(unit_of_name(inst.getName()) in ("clock tree", "scan enable")
+                                for inst in cells if unit_of_name(inst.getName()))
+    print("units: %d cells, %d named after their unit, %d after the clock or scan enable tree, "
+          "%d labelled through the netlist, %d unlabelled" % (
+              len(cells), named[False], named[True],
+              sum(1 for inst in cells if not unit_of_name(inst.getName()) and inst.getName() in sinks),
+              sum(1 for inst in cells if inst.getName() not in sinks)))
 
     # capacity and demand of each gcell edge, as the congestion map counts them
     x_start, _, step = grid["X"]
