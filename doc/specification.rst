@@ -447,7 +447,11 @@ Revision   Grid    VDD                  VSS                  Worst place
 ========== ======= ==================== ==================== =================================================
 A0         before  1.968% (13.8 mV)     1.791% (12.5 mV)     link macro
 A0         present 1.365% (9.6 mV)      1.373% (9.6 mV)      link macro (VDD), tag macro of bank 1 (VSS)
+B0         before  1.977% (13.8 mV)     not recorded         not recorded
+B0         present 1.371% (9.6 mV)      1.372% (9.6 mV)      link macro (VDD), tag macro of bank 1 (VSS)
 ========== ======= ==================== ==================== =================================================
+
+B0 is placed in the A0 floorplan and runs the same grid script, so its grid is that of A0.
 
 You can draw the map of a sign-off run's drop with ``flow/drop_map.py``, which reads the voltage tables that the IR check
 leaves in its ``ir`` folder, and the final DEF for the macros' outlines.
