@@ -16,10 +16,10 @@ Ports by side
 ===== ========================================================== ===== ====== =============================================
 Side  Ports                                                      Pins  Layer  Position
 ===== ========================================================== ===== ====== =============================================
-west  ``idx_*``                                                  265   M4     band between the two rows of data macros
-east  ``res_*``                                                  273   M4     band between the two rows of data macros
-north ``m_axi_ar*``, ``m_axi_r*``                                328   M5     gap between the two north-side banks
-south ``core_clk``, ``fabric_clk``, resets, ``test_mode``,       38    M5     gap between the two south-side banks
+west  ``idx_*``                                                  265   M4, M6 band between the two rows of data macros
+east  ``res_*``                                                  273   M4, M6 band between the two rows of data macros
+north ``m_axi_ar*``, ``m_axi_r*``                                328   M5, M7 gap between the two north-side banks
+south ``core_clk``, ``fabric_clk``, resets, ``test_mode``,       38    M5, M7 gap between the two south-side banks
       ``scan_en``, ``scan_in``, ``scan_out``
 ===== ========================================================== ===== ====== =============================================
 
@@ -81,9 +81,13 @@ The supply pins are the M9 straps of the block's grid. The block keeps its stati
 rail, measured from those pins. Drops add up through the levels of the hierarchy, so the grid above must keep its drop
 within the share left to it.
 
-At the activity of the workload run, on the routed netlist with its parasitics, the block draws 129.6 mW in A0 and
-130.5 mW in B0, by the same sign-off runs. Both figures count 6 mW for each data memory and 2 mW for each register
-file, the macros' share that the specification gives, since the memories have no power model.
+At the activity of the workload run, on the routed netlist with its parasitics, the block draws about 130 mW in either
+revision (the figures of the release run are in the README). The memories count twice over in that figure. Their Liberty
+gives each an internal power (50.4 mW for the 13 macros at the workload's activity), and the sign-off adds the share
+that the specification gives, 6 mW for each data memory and 2 mW for each register file (58 mW), since the kit's
+memories have no real power model. The memories thus stand for about 108 mW of the total, and the static drop is
+computed with the same currents. The grid over the register files is denser than over the data memories, because a
+register file draws about six times the current per area (*Quartzite-GLB Specification*, section Power grid).
 
 Scan
 ====
