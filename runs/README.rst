@@ -105,3 +105,27 @@ figure rests on the typical-only memory views.
      - 9 gcell edges one track over the derated capacity (B0 22)
      - 0
      - 11,097 (B0 11,703)
+   * - `place-a0-hotspot <place-a0-hotspot.rst>`_
+     - A0 to global route with placement screens over the crossbar; no guide kept
+     - +43.3 to +70.8 (flow, global route, core_clk)
+     - 0
+     - not timed at sign-off
+     - 9 to 16 gcell edges over capacity
+     - not routed in detail on the current flow
+     - not recorded
+   * - `grid-a0-ir <grid-a0-ir.rst>`_
+     - A0 and B0 routed with the register files' own grid; sign-off power, IR, slack and routing
+     - +66.6 (worst of both modes at SS; B0 +69.8)
+     - 0
+     - +8.4 (FF; B0 +8.1)
+     - 21 gcell edges one track over the derated capacity (B0 20)
+     - 0
+     - not recorded
+   * - `views-release <views-release.rst>`_
+     - hand-off views of both revisions in both modes, written and checked against the flat routed block
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
