@@ -438,7 +438,8 @@ With the grid of the data macros, M6 took a third of the drop, because its strap
 sideways to the core's M7 straps, and the macro's own M4 pins took a sixth between M5 straps 2.16 um apart. The register
 files' grid therefore puts M7 straps across the macro every 3.2 um, and M5 straps every 1.08 um, each 0.216 um wide for
 four cuts at every M6 strap. M8 now takes the largest share, since the current of the macro's M7 straps meets a single M8
-strap and runs up to 8 um along it to an M9 pin. The data macros reach 5.9 mV and the cells 9 mV at most.
+strap and runs up to 8 um along it to an M9 pin. The data macros reach 5.9 mV with either grid, and the cells 7.8 mV
+at most, against 9.2 mV with the grid of the data macros.
 
 Sign-off gives the drops below (run record *Power grid of A0 for the static drop*).
 
