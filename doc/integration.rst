@@ -97,7 +97,8 @@ domains is given in *Quartzite-GLB Specification*, section Modes, scan and clock
 In ``test_mode`` the reset ports act directly, without their synchronizers. Chains 0 to 13 are on ``core_clk`` and chains 14 and
 15 on ``fabric_clk``. In A0 the ``core_clk`` chains hold 1,061 or 1,062 flops and the ``fabric_clk`` chains 1,098; in B0
 the ``core_clk`` chains hold 1,119 or 1,120 flops. Each scan flop passes on its inverted output, so a chain with an odd number of flops inverts: chains 7 to 13 in A0 and
-9 to 13 in B0.
+9 to 13 in B0. The flops are ordered along each chain after the clock tree, leaf by leaf, so take the order of a chain
+from the delivered netlist ``glb.v`` and not from a placed database.
 
 Hand-off views
 ==============
