@@ -170,10 +170,18 @@ modes. The grid takes 1.2% of the M5 tracks and 0.7% of
 the M7 tracks of the global router (1,102,119 to 1,088,631 and 748,057 to 743,170), all over the
 register files.
 
-Not checked
------------
+DRC and what was not checked
+----------------------------
 
-The DRC deck and LVS were not run on the new grid. The router's own checker, which the routing
-check runs afresh with the technology LEF's rules, found nothing. The new vias between M6 and M7
-have the core's cut pitch of 0.078 um, which the deck accepts there. The margin to the limit
-rests on the macros' Liberty and the specification's shares, which are estimates.
+``signoff run signoff/glb.toml -D build=build/ir --only drc -j 4 --out build/signoff/ir-1d``
+passed on the A0 GDS of the new grid::
+
+    PASS  drc          3 of 3 items passed, 1376 s
+            note: the deck ran on 99 of the die's 494 windows; --seed draws others
+            note: 71288 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Whether the drawn windows cover the register files was not determined. LVS was not run, nor DRC
+on B0, whose grid equals A0's. A0 with the first grid was not rebuilt at revision 41dd914, so
+the share of the grid and of the new scan stitching in the changes of overflow, slack and wire
+length is not separated. The margin to the limit rests on the macros' Liberty and the
+specification's shares, which are estimates.
