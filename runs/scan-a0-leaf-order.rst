@@ -71,3 +71,26 @@ which added 2,666, adds 39, and the total falls from 7,729 to 3,174 in A0 and fr
 
 Not done: the leaves themselves are the tree builder's clusters, which overlap, and no attempt was
 made to build the tree with more compact leaves.
+
+Checks that hold it
+-------------------
+
+Both SDCs list the ``fabric_clk`` chains by hand (``set fabric_scan_chains {14 15}``), while the
+stitching decides them. The floorplan check now traces the chains of the placed DEF, and of the
+routed DEF when ``make signoff-own`` passes it, and compares the chains whose flops are all on
+``fabric_clk`` with the list of each SDC. On build/a0r3 it passed, and with a copy of the shift
+SDC that lists chains 13 and 15 it failed::
+
+    check: pass fabric chain list: fabric_clk chains [14, 15], as listed in 2 SDC files
+    check: FAIL fabric chain list: fabric_clk chains [14, 15], /tmp/wrong_shift.sdc lists [13, 15]
+
+For B0 the same check now compares the macros (name, master, orientation and box), the supply
+pins and every shape of the grid with the A0 final DEF, and still holds the B0 netlist at 56% or
+less. On the placed B0 of build/a0r3 it passed, and on a copy whose link macro
+``scripts/move_macro.py`` had moved by 0.864 um it failed::
+
+    check: pass macros as reference: 13 macros in the reference, 0 differ
+    check: pass VDD grid as reference: 55423 shapes with 12 pin shapes in the reference, 0 differ
+    check: FAIL macros as reference: 13 macros in the reference, 1 differ, first u_link.u_ram.u_macro
+      ('fakeregfile_64x64', 'R0', (124.637, 102.336, 132.997, 130.336)) against
+      ('fakeregfile_64x64', 'R0', (123.773, 102.336, 132.133, 130.336))
