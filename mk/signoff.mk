@@ -7,8 +7,9 @@ FINAL_NETLIST := $(BUILD)/$(TOP)/final/$(TOP).v
 
 .PHONY: signoff signoff-command signoff-own b0-signoff-own
 
-# The A0 sign-off runs while B0 is built, since B0 needs only the A0 final DEF; the two sign-offs
-# run one after the other, because the DRC decks of both together would not fit in memory.
+# Each sign-off starts as soon as its revision and views are built, so that the A0 sign-off runs
+# while B0 is built and the two then run side by side. One whole sign-off of A0 peaked at 21 GB
+# of the machine's 47 with the B0 build beside it.
 signoff: ## rebuild A0 and B0 to GDS with their views, then run the sign-off command and the project's own checks on both
 	@mkdir -p $(SIGNOFF_LOG_DIR)
 	$(MAKE) gds layout-pictures views
@@ -16,15 +17,15 @@ signoff: ## rebuild A0 and B0 to GDS with their views, then run the sign-off com
 	echo "signoff: A0 sign-off started, log $(SIGNOFF_LOG_DIR)/glb.log"; \
 	$(MAKE) signoff-command > $(SIGNOFF_LOG_DIR)/glb.log 2>&1 & a0_command=$$!; \
 	$(MAKE) b0-gds b0-views || status=1; \
-	wait $$a0_command || status=1; \
-	tail -3 $(SIGNOFF_LOG_DIR)/glb.log; \
 	echo "signoff: B0 sign-off started after $$((SECONDS - start)) s, log $(SIGNOFF_LOG_DIR)/glb_b0.log"; \
 	$(MAKE) b0-signoff-command > $(SIGNOFF_LOG_DIR)/glb_b0.log 2>&1 & b0_command=$$!; \
 	$(MAKE) signoff-own || status=1; \
+	$(MAKE) b0-signoff-own || status=1; \
+	wait $$a0_command || status=1; \
+	tail -3 $(SIGNOFF_LOG_DIR)/glb.log; \
 	$(MAKE) -j 4 views-check || status=1; \
 	wait $$b0_command || status=1; \
 	tail -3 $(SIGNOFF_LOG_DIR)/glb_b0.log; \
-	$(MAKE) b0-signoff-own || status=1; \
 	$(MAKE) -j 4 b0-views-check || status=1; \
 	echo "signoff: finished after $$((SECONDS - start)) s"; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed; see above"; fi; \
