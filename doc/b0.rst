@@ -141,11 +141,16 @@ that only buffer a signal), and the routed B0 passed the whole sign-off with set
 +4.9 ps at FF. The paths of the table above met with the rest, so the margins that A0 kept for stage T and the allocator
 were enough.
 
+Since then the scan chains are stitched again by clock leaf after the tree, and the register files have a grid of
+their own. The floorplan check holds the placed B0 to the A0 final DEF, macro by macro and shape by shape of the grid.
+In the clean rebuild of both revisions (run record *Clean rebuild and sign-off of A0 and B0*) B0 passed the whole
+sign-off with setup slack +69.8 ps at SS, hold slack +8.1 ps at FF, a static drop of 1.372%, its own goals
+(``bench_prefetch_hit_share`` 0.023 against at least 0.01, and ``b0_cells_over_estimate`` 1.057, the synthesized cells
+over the estimate of 52,000, recorded without a bound), and the frozen pins, pin order and outline.
+
 The clock trees, port buffers and repair buffers of the layout are largely SLVT, so the SLVT share is measured on the
-routed netlist. B0 was built again in ``build/a0r3`` from commit 005e03b, whose RTL and patch are those of that run
-record, and its routed netlist has the same 73,625 cells. ``make vt-share`` on that netlist counts 2,794 of them in
-SLVT (3.79% of the cells and 3.02% of the cell area), against the limit of 28%. ``make b0-vt-share`` gives the same
-count for the B0 of any build folder.
+routed netlist with ``make b0-vt-share``. In the same clean rebuild it counts 2,388 of the 66,234 cells in SLVT (3.61% of
+the cells and 2.78% of the cell area), against the limit of 28%.
 
 Build targets
 =============

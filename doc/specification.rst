@@ -284,7 +284,9 @@ of the cells in SLVT. The size check of sign-off gives 52,215 for the same netli
 but keeps the 8 inverters that only buffer a signal. The layout adds clock trees, port buffers and repair buffers, many
 of them SLVT, so the share of SLVT is measured on the routed netlist. In the build of commit f609cab in
 ``build/a0r3``, whose routed netlist has the 67,275 cells of that run record, ``make vt-share`` counts 3,444 SLVT cells
-(5.12% of the cells and 3.99% of the cell area), against the limit of 28%.
+(5.12% of the cells and 3.99% of the cell area), against the limit of 28%. With the chains stitched again by clock
+leaf, fewer hold buffers are needed, and the clean rebuild (run record *Clean rebuild and sign-off of A0 and B0*)
+counts 2,627 of 62,624 cells in SLVT (4.19%, 3.21% of the cell area).
 
 The outline was computed by ``make outline`` from the frozen netlist handed to placement: 10,293 um2 of cells with the
 scan flops and 13,619 um2 of macros. Utilization here is the area of the cells of the netlist handed to placement, scan
