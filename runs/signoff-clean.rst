@@ -18,8 +18,9 @@ about 48 min for B0, one after the other::
     SIGNOFF PASS glb: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS glb_b0: 30 passed; not applicable: antenna, levels, faults, record
 
-``record`` is not applicable since the run wrote the figures. The own checks passed on both
-revisions::
+``record`` is not applicable since the run wrote the figures. ``make signoff`` took 94 min 36 s and
+ended with ``signoff: a check failed``: the views check of B0 failed, and every other own check
+passed on both revisions::
 
     scan-check PASS: build/glb/final/glb.v
     reset-check PASS: 3 runs
@@ -27,7 +28,16 @@ revisions::
     check: all passed
     VT SHARE PASS: 2627 of 62624 cells SLVT (4.19%, 3.21% of the cell area), at most 28%
     VT SHARE PASS: 2388 of 66234 cells SLVT (3.61%, 2.78% of the cell area), at most 28%
-    views check PASS: abstract, netlist, 6 models, 6 constraint and parasitic files and pin order agree
+    views check PASS: abstract, netlist, 6 models, 6 constraint and parasitic files and pin order agree   (A0)
+
+The B0 views check found the input hold arcs of two ports optimistic by more than its bound of
+2.0 ps in every mode and corner, worst 2.9 ps at TT::
+
+    views compare func FF FAIL: idx_index[128] early: block 75.5 ps, model 72.9 ps
+    views compare func FF FAIL: idx_index[129] early: block 80.2 ps, model 77.6 ps
+
+On the B0 of signoff-b0 the same check passed with 1.2 ps at worst. The bound stays; the miss is
+listed in ``signoff/pending`` and in the release notes.
 
 Figures against the README before this run
 ------------------------------------------
