@@ -212,18 +212,25 @@ Checks of the views
   arrival that an input accepts and that an output gives, counted from the clock edge at the clock port. The reset
   bounds are compared with the latest arrival that the flat block accepts at the reset port.
 - It fails where a model arc or a reset bound is more than 2.0 ps optimistic, and where the block's own worst setup
-  or hold slack in that mode and corner is not above those 2.0 ps. The smallest margin of the block is the hold slack
-  in shift mode at FF, +2.4 ps in A0.
+  or hold slack in that mode and corner is not above those 2.0 ps. The bound was set when the smallest margin of the
+  block was the hold slack in shift mode at FF, +2.4 ps in A0. The layouts of the release hold +8.1 ps or more.
 
-Both revisions pass the check. The worst optimism of each revision, mode and corner is listed in the run record
-*Hand-off views of release 1.0*. A pessimistic arc costs you margin only, and the check does not bound it.
+On the layouts of the release, the A0 models are within 0.2 ps and the check passes. The B0 check fails on two input
+hold arcs, ``idx_index[128]`` and ``idx_index[129]``, which read 2.2 to 2.9 ps optimistic in both modes at every corner
+(run record *Sign-off of release 1.0*). A setup repair moved the buffer of each of these ports far into the block (89 um for
+``idx_index[129]``), so the port net carries about 20 fF and 2 kohm, and a model can give it only as a lumped pin capacitance. Your
+driver then reaches the buffer faster in flat timing than in the model, by about 7 ps before the 5% margin. Add 3 ps
+of hold margin on these two B0 inputs at the top, or time them flat. A pessimistic arc costs you margin only, and the
+check does not bound it.
 
 Not checked
 -----------
 
 The abstract has not been placed or routed in a top, and the GDS was not compared with it. The check drives every port
 with the specification's driver and load, so a different driver or a longer wire at the top moves the optimism of the
-input arcs, whose cause was not found. The margin of 5% on the hold arcs was measured on these two layouts only.
+input arcs. Their cause is the resistance of the port nets, which the models hold as a lumped capacitance, as found
+for the two B0 ports above. A model written without the port nets, with their parasitics delivered as a boundary SPEF
+for the top, removed the optimism of three ports in a trial at FF, but it is not part of this release. The margin of 5% on the hold arcs was measured on these two layouts only.
 M8 and M9 carry only the supply straps, whose resistance the extraction guessed and which the SPEF does not contain.
 The reset paths through the models to the outputs are not timed at the top, since the models leave them out, and
 ``glb_resets.sdc`` stands in for them.

@@ -129,3 +129,19 @@ figure rests on the typical-only memory views.
      - n/a
      - n/a
      - n/a
+   * - `signoff-clean <signoff-clean.rst>`_
+     - A0 and B0 rebuilt from a clean checkout to GDS; whole sign-off of both with --record, own checks and views checks
+     - +66.6 (A0, func SS; B0 +69.8)
+     - 0
+     - +8.4 (FF; B0 +8.1)
+     - 21 gcell edges one track over the derated capacity (B0 20)
+     - 0
+     - 11,100 (B0 11,686)
+   * - `signoff-release <signoff-release.rst>`_
+     - release 1.0 (9c8cd4e): one make signoff from a clean checkout; SIGNOFF PASS of both with --release, B0 views check failed
+     - +66.6 (A0, func SS; B0 +69.8)
+     - 0
+     - +8.4 (FF; B0 +8.1)
+     - 21 gcell edges one track over the derated capacity (B0 20)
+     - 0
+     - 11,100 (B0 11,686)

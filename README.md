@@ -10,46 +10,74 @@ prefetcher.
 
 ![Routed A0](doc/images/glb_a0.png)
 
-The routed A0 above and B0 in `doc/images/glb_b0.png` are drawn by `make layout-pictures`.
+The routed A0 above and B0 in `doc/images/glb_b0.png` are drawn from the layouts of the release run by `make readme-picture` and `flow/picture.tcl`.
 
-## Status
+## Status: release 1.0
 
-Both revisions were built to GDS in one build folder (`make gds BUILD=build/a0r3`, then `make b0-gds
-BUILD=build/a0r3`) and judged by whole sign-off runs: A0 from the RTL of commit `7f10c68`, and B0 from
-that RTL with the prefetcher patch of `2d2c492` and the testbench patch of `b03a32c`. The RTL and both
-patches are unchanged since, and the flow changes since then only add the B0 stages, so the figures
-below hold for the commit of this README.
+Release 1.0 hands both routed revisions to chip integration from commit `9c8cd4e`: the
+databases, GDS, sign-off results, the hand-off views of both modes, the pin order
+(`doc/glb_pin_order.csv`) and the integration notes (`doc/integration.rst`). The figures below come
+from the release run on that commit (`runs/signoff-release.rst`): a clean checkout with an empty
+build folder, one `make signoff THREADS=8` in 82 minutes, which rebuilt A0 and B0 from the RTL to
+GDS, wrote and checked their views, ran `signoff run --release` on both configurations and ran the
+project's own checks. Later commits add only documents, run records and `signoff/pending`.
 
-- A0 gave SIGNOFF PASS (28 checks passed, 6 not applicable; `runs/signoff-a0-resets.rst`). Its RTL
-  is that of the freeze with the reset change of design review DR13 (commit `52ffe3e`), which came
-  after the freeze and is stated in the specification, section RTL freeze. The frozen RTL of
-  `ad5f3c2` had SIGNOFF PASS as well (`runs/signoff-a0-frozen.rst`), and the reset change replaces it.
-- B0 is the patch `eco/b0/rtl.patch` with its testbench patch `eco/b0/tb.patch` (`doc/b0.rst`), built
-  in the A0 floorplan with the A0 pins. It gave SIGNOFF PASS (29 checks
-  passed, 5 not applicable; `runs/signoff-b0.rst`), with pins, pin order and outline held to the A0
-  final layout by the frozen check.
-- The hand-off views (abstract, Liberty per corner, SPEF, netlist, SDC, pin order) are written by
-  `make views` and `make b0-views`. The pin order of B0 is identical to that of A0. The timing
-  models of both pass the project's views check against the flat routed block once their hold arcs
-  are raised by 5% at the top, as the integration notes ask (`runs/views-a0.rst`).
+- A0 (RTL of `52ffe3e`) gave SIGNOFF PASS as a release: 30 checks passed, 4 not applicable.
+- B0 (A0 with `eco/b0/rtl.patch` and `eco/b0/tb.patch`, built in the A0 floorplan with the A0 pins,
+  held by the frozen check to the A0 final DEF) gave SIGNOFF PASS as a release: 31 checks passed, 3
+  not applicable.
+- The project's own checks passed on both: scan shift through all 16 chains, the four-state reset
+  simulation on RTL, synthesized and routed netlists, the reset-crossing check, the floorplan check
+  with the routed chains and, for B0, the A0 macros and grid, and the SLVT share. The views check
+  passed for A0 (worst arc 0.2 ps optimistic) and failed for B0, whose models read the input hold
+  arcs of `idx_index[128]` and `idx_index[129]` 2.2 to 2.9 ps optimistic against the check's bound
+  of 2.0 ps. That miss stands in `signoff/pending`, and the release goes out with it.
+
+Closed in this release: hold on the scan paths at its cause (chains stitched again by clock leaf
+after the tree, `runs/scan-a0-leaf-order.rst`), the static IR drop with a grid of its own over the
+register files (`runs/grid-a0-ir.rst`), the south-centre hot spot found to come from the crossbar's
+word select fed by banks 2 and 3, with no placement guide kept (`runs/place-a0-hotspot.rst`), B0's
+own goals and checks, two of the three surviving mutants, models of both modes with the block's
+derates, the reset bounds for the top, and the committed pin order.
+
+Open items:
+- The B0 views check above. A setup repair moved the buffer of each of the two ports far from its
+  pin, and a model holds the port net only as a lumped capacitance. The integration notes give the
+  top 3 ps of hold margin on these inputs; a model written without the port nets, with a boundary
+  SPEF for the top, removed the optimism in a trial at FF and is not in this release.
+- One mutant survives in both revisions: `held` of the core reset synchronizer stuck at 1, which
+  differs from the design only before the first reset (argued in `runs/bench-a0-function.rst`).
+- The idle-bank clock edge count of the `conflict` run needs the testbench's clock-gate model, so
+  on a netlist simulated with the kit's model that phase reports that it cannot count and asserts
+  nothing.
+- The timing models carry the block's derates, but the top must still raise their hold arcs by 5%
+  on the instance, since without it input hold arcs read several ps optimistic (`runs/views-release.rst`);
+  the two B0 ports above trace such optimism to port nets that the models lump. The reset bounds for the top are short (50 and 70 ps).
+- The hot spot still holds 21 gcell edges one track over capacity at global route in A0, which
+  detailed routing clears.
+- Every figure through the memories is an estimate: their Liberty is typical only, and their power
+  is Liberty plus the specification's share.
 
 | Target | Bound | A0 | B0 | Run |
 |---|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, slack >= 0 | +58.1 ps (func), +58.2 ps (shift) | +57.6 ps (func), +70.0 ps (shift) | signoff-a0-resets, signoff-b0 |
-| Hold at SS and FF, both modes | slack >= 0 | +3.9 ps at FF, +14.0 ps at SS | +4.9 ps at FF, +14.3 ps at SS | signoff-a0-resets, signoff-b0 |
-| fabric_clk | 1.333 ns | met (the slack above is the worst of both clocks) | met | signoff-a0-resets, signoff-b0 |
-| Scan shift | 10 ns | met (mode shift, both corners) | met | signoff-a0-resets, signoff-b0 |
-| Logic cells | about 48,000 (A0), about 8% more (B0) | 52,215 at INFLIGHT_PER_BANK = 11 (the floor; see the specification) | 54,758 (4.9% more than A0) | sign-off size check |
-| SLVT share | at most 28% | 1.2% of the synthesized cells | 1.4% | synthesis in build/a0r3 |
-| Utilization of the netlist handed to placement | 52% (A0), at most 56% (B0) | 52.28% | 53.36% | make check-floorplan, make b0-place |
-| Outline | about 1.4:1 | core ratio 1.407, die 255.906 x 182.520 um | the same outline and pins (frozen check) | signoff-b0 |
-| Signals on M1 to M7, supply on M8 and M9 | | signals M2 to M7, supply pins on M9 | the same | signoff-a0-resets, signoff-b0 |
-| Static IR drop per rail | at most 2% | 1.968%, fed from the M9 supply pins | 1.977% | signoff-a0-resets, signoff-b0 |
-| Hit groups per cycle | at least 1.0 | 1.000 | 1.000 (prefetch enabled) | bench, workload run |
-| Fills per fabric cycle | at least 1.0 | 1.000 (and 1.000 with four lines a group) | 1.000 (and 1.000) | bench, workload run |
-| Hit latency | at most 10 cycles | 9 | 9 | bench, workload run |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off coverage check |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off mutant check |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, worst of both clocks | slack >= 0 | +66.6 ps (func), +66.7 ps (shift) | +69.8 ps (func), +76.5 ps (shift) | release |
+| Hold at FF and SS, both modes | slack >= 0 | +8.4 ps at FF, +20.5 ps at SS | +8.1 ps at FF, +23.0 ps at SS | release |
+| core_clk and fabric_clk periods | 1.0 ns and 1.333 ns | met | met | release |
+| Scan shift | 10 ns, both clocks | met | met | release |
+| Logic cells (project's count / sign-off's) | about 48,000 (A0), about 8% more (B0) | 52,207 / 52,215 at INFLIGHT_PER_BANK = 11 | 54,752 / 54,758 (4.9% more) | synthesis, release |
+| SLVT share of the routed netlist | at most 28% | 4.19% of the cells | 3.61% | make vt-share, release |
+| Utilization of the netlist handed to placement | 52% (A0), at most 56% (B0) | 52.28% | 53.36% | make check-floorplan, release |
+| Die and outline | 46,708 um2, about 1.4:1 | 255.906 x 182.520 um, core ratio 1.407 | the same outline, pins and pin order | release |
+| Signals on M1 to M7, supply on M8 and M9 | | signals M2 to M7, supply pins on M9 | the same | release |
+| Static IR drop per rail | at most 2% | 1.373% | 1.372% | release |
+| Power of the workload | none | 129.9 mW | 130.8 mW | release |
+| Hit groups per cycle | at least 1.0 | 1.000 | 1.000 (prefetch enabled) | release, workload run |
+| Fills per fabric cycle | at least 1.0 | 1.000 (and 1.000 with four lines a group) | 1.000 (and 1.000) | release, workload run |
+| Hit latency | at most 10 cycles | 9 | 9 | release, workload run |
+| Prefetcher's share of first requests | at least 0.01 (B0) | n/a | 0.023 | release, workload run |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | release |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | release |
+| DRC, LVS | no error beyond a stock block's | 0, pass | 0, pass | release |
 
 Timing through the SRAM macros rests on their typical-only Liberty with a 10% derate, so every
 timing figure through them is an estimate. The macros have no layout in the kit, so DRC and LVS
@@ -60,12 +88,12 @@ treat them as black boxes.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing (`.ci/run` calls it): testbench, coverage and mutants, flow through placement, floorplan check, equivalence of the placed netlist, reset-crossing check, early sign-off, and the B0 testbench and coverage |
-| `make signoff` | rebuild A0 and B0 from the RTL to GDS, then run the sign-off command and the project's own checks on both |
+| `make signoff` | rebuild A0 and B0 from the RTL to GDS with their views, then run `signoff run --release` and the project's own checks on both (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` instead) |
 | `make synth` | synthesis and the logic cell count |
 | `make place` | floorplan, power grid, scan, placement with stitched chains |
 | `make gds` | clock trees, routing, fill, final views and GDS |
 | `make b0-gds`, `make b0-signoff-command` | B0 from its patch to GDS in the A0 floorplan, and its sign-off (more B0 targets in `doc/b0.rst`) |
-| `make views views-check`, `make b0-views` | hand-off views of the routed A0 or B0, read back and timed against the routed block |
+| `make views-check`, `make b0-views-check` | hand-off views of the routed A0 or B0 in both modes, read back and timed against the routed block |
 | `make model` | the two protocol models (outside CI) |
 | `make scan-check reset-check` | the scan shift simulation and the four-state reset simulation |
 | `make` | the list of targets |
