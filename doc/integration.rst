@@ -43,8 +43,8 @@ Clocks
 crossing itself, so you need no phase relation between them. In scan shift both run at 100 MHz.
 
 The ``core_clk`` tree is rooted at the south centre of the block and ``fabric_clk`` runs up the middle to the north centre.
-At SS the insertion delay to the registers is 214 ps in A0 and 218 ps in B0, with a skew of 25 and 27 ps, by the
-sign-off runs *Sign-off of A0 with the reset copies* and *Sign-off of B0 in the A0 floorplan*. The mean arrival at each
+At SS, with the specification's driver on the clock ports, the insertion delay to the registers is 224 ps in A0 and
+231 ps in B0, with a skew of 22 and 41 ps, by the release run (run record *Sign-off of release 1.0*). The mean arrival at each
 corner is listed under Hand-off views.
 
 Resets
@@ -162,12 +162,12 @@ Time each model with the following at the top:
 ============ ============================== ==============================
 Corner       ``core_clk`` mean, A0 / B0     ``fabric_clk`` mean, A0 / B0
 ============ ============================== ==============================
-SS           202.5 / 207.2 ps               182.9 / 184.2 ps
-TT           157.7 / 161.9 ps               143.7 / 145.1 ps
-FF           134.3 / 138.5 ps               123.3 / 125.0 ps
+SS           214.6 / 210.0 ps               185.9 / 186.6 ps
+TT           167.0 / 162.6 ps               146.2 / 146.6 ps
+FF           141.9 / 137.9 ps               125.6 / 125.8 ps
 ============ ============================== ==============================
 
-These arrivals are those of the builds in the run record *Hand-off views of release 1.0*, without a driver on the clock
+These arrivals are those of the release run (run record *Sign-off of release 1.0*), without a driver on the clock
 ports. Scan shift uses the same trees and reads the same arrivals.
 
 If you time the block flat instead, with ``glb.v``, the SPEF of the corner and ``glb_func.sdc`` or ``glb_shift.sdc``,

@@ -146,3 +146,12 @@ Not checked
 The cause of the input hold optimism without the instance margin was not isolated, and the margin was measured on these two
 layouts with the specification's driver only. The abstract has not been placed in a top. Every
 figure through a memory rests on its typical-only view and is an estimate.
+
+Later
+-----
+
+The figures above come from the layouts before the chains were stitched again by clock leaf and
+the register files got their own grid. On the layouts of the clean rebuild and of the release run,
+A0 stays within 0.2 ps, and the B0 check fails on the input hold arcs of ``idx_index[128]`` and
+``idx_index[129]``, 2.2 to 2.9 ps optimistic (run record *Sign-off of release 1.0*, which gives the
+cause).
