@@ -320,11 +320,67 @@ macros of a bank sit side by side, flush with the north or south edge, and are m
 shared 30 um channel. The 2 x 521 macro signals of the bank leave through that channel. Each pair is 96.5 um wide, so the
 gap between the two pairs of a row is about 60.7 um, and the band between the macro rows is about 86.8 um high.
 
-In the band, the input register, address generation and allocator sit at the west. Each bank's tag macro and bank logic
-sit at the mouth of its channel. The crossbar, fill buffers, chain walk and link macro are at the centre, and the result
-queue is at the east. The crossbar brings four 256-bit bank reads to eight lanes and reaches all eight data macros, so its
-region is kept clear of unrelated logic and watched in each congestion map. The fabric halves of the FIFOs and the AXI
-manager sit in the north gap below the AXI pins.
+Each bank's tag macro sits in the band at the mouth of its channel, 4.32 um from the data macros, and the link macro
+sits at the centre below the north gap. The cells have no region, bound or blockage. Timing-driven global placement puts
+them, and the table gives where it put the logic of each unit in the routed A0 of release 1.0 (run record *Placement of
+the units in release 1.0*). A cell counts for the unit whose registers or memories its output reaches first, and the
+spread is the middle 80% of the cell centres. The band runs from y 47.9 to 134.6 um, the gaps between the pairs from
+x 97.6 to 158.3 um, and the channel mouths lie at x 49.3 um (banks 0 and 2) and x 206.6 um (banks 1 and 3).
+
+=================================== ====== ========= ============== ============== ==============
+Unit                                Cells  Area um2  Median x, y    x spread       y spread
+=================================== ====== ========= ============== ============== ==============
+input register (``u_input``)        3,016  400       7.9, 81.7      2.2 to 54.8    64.7 to 94.4
+address generation (``u_addr``)     3,274  475       24.3, 78.2     14.1 to 33.8   66.3 to 91.9
+allocator (``u_alloc``)             383    52        99.5, 79.2     40.4 to 109.7  76.5 to 81.4
+bank 0                              4,173  630       59.0, 107.9    37.0 to 139.6  80.9 to 132.9
+bank 1                              3,745  583       75.3, 94.4     55.9 to 197.1  80.9 to 109.2
+bank 2                              3,711  580       64.6, 67.1     51.0 to 116.6  44.4 to 80.3
+bank 3                              3,645  573       93.0, 65.5     78.9 to 196.9  53.6 to 78.4
+crossbar (``u_xbar``)               7,699  961       159.7, 62.8    73.5 to 184.3  46.6 to 131.6
+link unit (``u_link``)              6,766  1,275     108.5, 102.7   88.5 to 135.4  57.1 to 122.4
+fill buffers (``u_fill``)           5,555  1,268     141.1, 129.7   113.6 to 183.3 93.6 to 167.5
+chain walk (``u_walk``)             3,770  542       150.5, 109.5   99.2 to 174.1  95.7 to 133.5
+result path (``u_result``)          9,382  2,297     223.1, 91.7    179.9 to 247.4 69.5 to 120.0
+AXI side (``u_axi``)                4,842  1,108     133.4, 161.1   76.8 to 154.3  124.3 to 179.1
+=================================== ====== ========= ============== ============== ==============
+
+The input register, address generation and configuration take the west end of the band. The logic of all four banks
+lies beside them in the west band, with the allocator at its east edge. Banks 0 and 2 are thus close to their channel
+mouths (median 45 and 38 um from them), but the logic of banks 1 and 3, registers included, lies 169 and 130 um from
+theirs, and only a quarter of its cells are in the east half of the die. Each bank's cells share 500 to 630 nets with
+each other bank and about 300 with address generation, against 190 to 420 with their own memories, so the placer keeps
+the banks together and reaches the east tag macros across the band. The crossbar's registers lie east of the centre
+(median 167.2, 82.8 um), and its word select spreads along the floor of the band, where the reads of banks 2 and 3
+arrive. The link unit, fill buffers and walk fill the centre between the gaps, the result path the east end, and the
+AXI side and fabric FIFO halves the north gap.
+
+================================ =========== ==================================================
+Region                           Utilization Largest units by cell area
+================================ =========== ==================================================
+channel of bank 0                4.6%        crossbar, bank 0
+channel of bank 1                17.0%       AXI side, fill buffers, crossbar
+channel of bank 2                7.9%        bank 2, crossbar
+channel of bank 3                3.2%        crossbar
+band, west of the gaps           41.4%       bank 0, address generation, bank 2, bank 1
+band, between the gaps           49.2%       link unit, fill buffers, chain walk, crossbar
+band, east of the gaps           45.2%       result path, crossbar
+north gap                        46.2%       AXI side, fill buffers
+south gap                        6.2%        bank 2, crossbar, link unit, bank 3
+================================ =========== ==================================================
+
+Utilization here is the cell area, taps included, over the area that the macros leave free. The channels hold few
+cells, since their rows stop 2 um from the macros on each side and their tracks carry the macro pins' wires. B0 is
+placed the same way, with the logic of banks 1 and 3 at a median x of 84.7 and 95.8 um and the prefetcher beside the
+banks at 68.4 um.
+
+The flow keeps this placement because the guides tried against it cost more than they gained (run record *Routing hot
+spot of A0 south of the link macro*). A region that held the crossbar's word select in the middle of the band raised
+the router's overflow from 16 to 107 gcell edges, and density screens over the hot spot moved the overflow to the mouth
+of bank 1 and into the south gap and cost setup slack with some seeds. The unguided layout routes without a violation,
+and its worst register path at SS is that of the result port (+77.3 ps in the release run), so the long tag paths of
+banks 1 and 3 do not limit it. A region for each bank's logic at its channel mouth was not tried. The global routes
+of A0 still hold 21 gcell edges one track over capacity in the release run, and detailed routing clears them.
 
 ===== ============================================== ===== ======================================================
 Side  Pins                                           Count Placement

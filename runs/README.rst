@@ -145,3 +145,11 @@ figure rests on the typical-only memory views.
      - 21 gcell edges one track over the derated capacity (B0 20)
      - 0
      - 11,100 (B0 11,686)
+   * - `place-release-units <place-release-units.rst>`_
+     - placed and routed A0 and B0 of release 1.0, measured: where each unit's cells lie and the fill of each region
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -118,6 +118,12 @@ because M2 to M4 are blocked over the memories below it. The logic of banks 1
 and 3 itself is placed west of the centre (median x 75 and 93 um), far from
 their memories, so the south traffic is not only bank 2's.
 
+The routed A0 of release 1.0 shows the same placement. There ``flow/unit_places.py``
+finds the logic of banks 1 and 3 at a median x of 75.3 and 93.0 um, 169 and 130 um
+from their channel mouths, and the crossbar's word select with half of its cells
+below y 63 um (run record *Placement of the units in release 1.0*, with the command
+and the figures of every unit and region).
+
 Placement guides
 ----------------
 
