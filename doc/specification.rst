@@ -515,6 +515,16 @@ B0 is placed in the A0 floorplan and runs the same grid script, so its grid is t
 You can draw the map of a sign-off run's drop with ``flow/drop_map.py``, which reads the voltage tables that the IR check
 leaves in its ``ir`` folder, and the final DEF for the macros' outlines.
 
+Share of the drop in the chip
+-----------------------------
+
+The limit of 2% per rail holds from the chip's supply to the cells, and in the chip the drop of the block's grid adds to
+that of the grid above it. Sign-off measures the block alone, fed at its M9 pins, and the release run gives 1.373%
+(9.6 mV) on VSS and 1.365% on VDD in A0, and 1.372% and 1.371% in B0 (run record *Sign-off of release 1.0*). The block's
+share is set at 1.4% (9.8 mV), its worst measured drop rounded up, which leaves 0.6% (4.2 mV) on each rail to the grid
+above, from its supply to the block's M9 pins, while it carries the block's 187 mA per rail (130.8 mW of B0 at 0.7 V).
+A later change of the block must keep its own drop within that 1.4%, or take the difference from the grid above.
+
 Clock trees
 ===========
 
