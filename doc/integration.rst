@@ -4,11 +4,10 @@ Quartzite-GLB Integration Notes
 
 The GLB is delivered as a hard block, ``glb``, placed once beside each of the 16 SpMV engines. It takes index groups from
 its engine on the west side, returns elements on the east side, and reads memory over AXI4 on the north side. Clocks,
-resets and scan enter on the south side. A0 and B0 have the same outline and the same pins, so a slot planned for A0
-takes B0 unchanged. These notes give what you need to place and connect the block. The signals themselves are defined in
-*Quartzite-GLB Interface*.
-
-Some sections below cannot be written before the block has been placed and routed. They say so.
+resets and scan enter on the south side. A0 and B0 have the same outline, pins, pin order, macros and grid, so a slot
+planned for A0 keeps its place, its wiring to the pins and its supply connections for B0. The timing, test and power
+figures of B0 differ, and what you must redo for it is listed under Revision B0 in an A0 slot. These notes give what you
+need to place and connect the block. The signals themselves are defined in *Quartzite-GLB Interface*.
 
 Ports by side
 =============
@@ -33,8 +32,26 @@ The pin order of each side comes from the A0 floorplan, and B0 is built from the
 ``doc/glb_pin_order.csv`` holds it for both revisions, one row a pin shape with port, direction, side, layer and
 position in um. Its first line names the script that writes it. ``make views`` writes the same file as ``glb_pins.csv``
 from each routed revision, and it must equal the committed one row for row. Pins that share a side are listed in order
-along the edge, from south to north on the west and east sides and from west to east on the north and south sides. The
-pins of each bus are in bit order along their edge.
+along the edge, from south to north on the west and east sides and from west to east on the north and south sides.
+
+The six wide buses are in bit order, with the highest bit first along the edge: ``idx_index`` and ``res_data`` from
+bit 255 at the south end, ``m_axi_rdata`` and ``m_axi_araddr`` from their top bit at the west end, and ``scan_in`` and
+``scan_out`` from bit 15 at the west end. Other pins of the same side lie between some of their bits. ``m_axi_arid`` and
+``m_axi_arburst`` are in rising bit order from the west, and ``m_axi_rresp`` in falling order. The pins of the other
+narrow buses were placed without a bit order, and their order is frozen with the rest:
+
+=================== ====== ==============================
+Bus                 Side   Bits in order along the edge
+=================== ====== ==============================
+``idx_tag``         west   0, 3, 1, 5, 4, 2
+``res_tag``         east   2, 5, 1, 4, 3, 0
+``res_mask``        east   1, 4, 5, 7, 6, 0, 2, 3
+``m_axi_arlen``     north  3, 5, 2, 0, 7, 6, 4, 1
+``m_axi_arsize``    north  0, 2, 1
+``m_axi_rid``       north  4, 0, 3, 2, 5, 1
+=================== ====== ==============================
+
+The positions of every pin are in ``doc/glb_pin_order.csv``.
 
 Clocks
 ======
@@ -77,9 +94,12 @@ Hand-off views below.
 Power
 =====
 
-The supply pins are the M9 straps of the block's grid. The block keeps its static IR drop within 2% of the supply on each
-rail, measured from those pins. Drops add up through the levels of the hierarchy, so the grid above must keep its drop
-within the share left to it.
+The supply pins are the M9 straps of the block's grid. The specification limits the static IR drop to 2% of the supply
+on each rail, from the supply to the cells, and the drops of the block and of the grid above add. The release run
+measured the block's own drop from its M9 pins at 1.373% (9.6 mV) on VSS and 1.365% on VDD in A0, and at 1.372% and
+1.371% in B0. The block's share is therefore 1.4% (9.8 mV of the 0.7 V at which power is computed), and your grid may
+drop at most 0.6% (4.2 mV) on each rail between its supply and the block's M9 pins, at the block's current of about
+187 mA per rail. The share is derived in *Quartzite-GLB Specification*, section Power grid.
 
 At the activity of the workload run, on the routed netlist with its parasitics, the block draws about 130 mW in either
 revision (the figures of the release run are in the README). The memories count twice over in that figure. Their Liberty
@@ -88,6 +108,36 @@ that the specification gives, 6 mW for each data memory and 2 mW for each regist
 memories have no real power model. The memories thus stand for about 108 mW of the total, and the static drop is
 computed with the same currents. The grid over the register files is denser than over the data memories, because a
 register file draws about six times the current per area (*Quartzite-GLB Specification*, section Power grid).
+
+Revision B0 in an A0 slot
+=========================
+
+B0 is built in the A0 floorplan, and its sign-off holds its pins, pin order and outline to the A0 layout. Its logic,
+clock trees and scan chains are its own, so the figures below differ. They are those of the release run (run record
+*Sign-off of release 1.0*).
+
+================================================ =========================== ===========================
+Item                                             A0                          B0
+================================================ =========================== ===========================
+``core_clk`` mean arrival at SS                  214.6 ps                    210.0 ps
+``fabric_clk`` mean arrival at SS                185.9 ps                    186.6 ps
+``core_clk`` insertion delay and skew at SS      224 ps and 22 ps            231 ps and 41 ps
+worst optimism of a model arc                    0.2 ps                      2.9 ps (``idx_index[129]``)
+flops of the ``core_clk`` chains 0 to 13         1,061 or 1,062              1,119 or 1,120
+flops of the ``fabric_clk`` chains 14 and 15     1,098                       1,098
+chains that invert                               7 to 13                     9 to 13
+power of the workload                            129.9 mW                    130.8 mW
+static drop, worst rail                          1.373%                      1.372%
+================================================ =========================== ===========================
+
+For B0 you must therefore:
+
+- balance your clock tree to B0's arrivals, which are listed for every corner under Timing the models,
+- load B0's models (``make b0-views``) and add 3 ps of hold margin on ``idx_index[128]`` and ``idx_index[129]``, or
+  time them flat,
+- take the chain lengths and inversions from B0's ``glb.v`` and generate the scan patterns again.
+
+The power and drop of B0 stay within the share of the drop given under Power.
 
 Scan
 ====
