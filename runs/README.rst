@@ -2,9 +2,14 @@ Runs
 ====
 
 Each row is one run that decided something. Slack is in ps at the slow corner
-and area in um2 of standard cells, without the 13,286 um2 of the memories.
-Figures from synthesis rest on its estimate of the layout, and every timing
-figure rests on the typical-only memory views.
+and area in um2 of standard cells, without the memories. The memories' LEF
+outlines cover 13,619 um2 (8 data macros of 33.25 x 46.8 um and 5 register
+files of 8.36 x 28.0 um), which the layout and the utilization count, and where
+a record gives the design area of a layout, that figure is taken off it. Their
+Liberty gives them 13,286 um2 (1,517.4 and 229.3 um2 each), which synthesis
+counts and leaves out of its cell area. Figures from synthesis rest on its
+estimate of the layout, and every timing figure rests on the typical-only
+memory views.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +32,7 @@ figure rests on the typical-only memory views.
      - 8,401
    * - `synth-a0-sizing <synth-a0-sizing.rst>`_, INFLIGHT_PER_BANK 8 / 10 / 12
      - synthesis
-     - +3 / +2 / +2 (estimate)
+     - +2 to +3 (estimate)
      - 0 (estimate)
      - not timed
      - n/a
@@ -40,7 +45,7 @@ figure rests on the typical-only memory views.
      - not timed
      - 11 GCells (one track each)
      - not routed
-     - 10,448
+     - 10,115 with taps
    * - `bench-a0-function <bench-a0-function.rst>`_
      - testbench, coverage and mutants on RTL
      - n/a
@@ -107,12 +112,12 @@ figure rests on the typical-only memory views.
      - 11,097 (B0 11,703)
    * - `place-a0-hotspot <place-a0-hotspot.rst>`_
      - A0 to global route with placement screens over the crossbar; no guide kept
-     - +43.3 to +70.8 (flow, global route, core_clk)
+     - +4.1 to +70.8 (flow, global route, core_clk); base with the flow's seed +43.3 and +46.8
      - 0
      - not timed at sign-off
-     - 9 to 16 gcell edges over capacity
+     - 3 to 107 router edges over capacity; base with the flow's seed 16 and 9
      - not routed in detail on the current flow
-     - not recorded
+     - 11,265 to 11,837 with taps
    * - `grid-a0-ir <grid-a0-ir.rst>`_
      - A0 and B0 routed with the register files' own grid; sign-off power, IR, slack and routing
      - +66.6 (worst of both modes at SS; B0 +69.8)
