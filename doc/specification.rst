@@ -349,11 +349,11 @@ The input register, address generation and configuration take the west end of th
 lies beside them in the west band, with the allocator at its east edge. Banks 0 and 2 are thus close to their channel
 mouths (median 45 and 38 um from them), but the logic of banks 1 and 3, registers included, lies 169 and 130 um from
 theirs, and only a quarter of its cells are in the east half of the die. Each bank's cells share 500 to 630 nets with
-each other bank and about 300 with address generation, against 190 to 420 with their own memories, so the placer keeps
+each other bank and 300 to 370 with address generation, against 190 to 420 with their own memories, so the placer keeps
 the banks together and reaches the east tag macros across the band. The crossbar's registers lie east of the centre
 (median 167.2, 82.8 um), and its word select spreads along the floor of the band, where the reads of banks 2 and 3
 arrive. The link unit, fill buffers and walk fill the centre between the gaps, the result path the east end, and the
-AXI side and fabric FIFO halves the north gap.
+AXI side and part of the fill buffers the north gap.
 
 ================================ =========== ==================================================
 Region                           Utilization Largest units by cell area

@@ -46,7 +46,7 @@ The figures of every unit are in the table of the specification's floorplan sect
 of banks 0 and 2 lies by its own channel mouth (median 45 and 38 um from it, 85% and 96% of the
 cells in the west half). The logic of banks 1 and 3 lies in the west band too, at a median x of
 75 and 93 um, and its registers with it. Only a quarter of its cells lie in the east half.
-Each bank's cells share 500 to 630 nets with the cells of each other bank and about 300 with
+Each bank's cells share 500 to 630 nets with the cells of each other bank and 300 to 370 with
 address generation, but only 190 to 420 with their own memories. The timing-driven
 placer therefore keeps the four banks together beside the allocator (median x 99.5 um), and the
 tag macros of banks 1 and 3 are reached across about 130 um. The worst register path of the
