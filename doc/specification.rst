@@ -491,6 +491,15 @@ routing layers                        M1 to M7 for signals
 The two handshake returns take the budget of their direction. All budgets apply in mode func, and mode shift is timed at
 100 MHz.
 
+The timing models of the hand-off views are held to flat timing of the routed block, port by port, in both modes and at
+SS, FF and TT. A model arc may be pessimistic by any amount but optimistic by no more than 2.0 ps. The bound is derived
+from the hold uncertainty. Its 8 ps are the margin that the block and the top keep for what their timing does not model,
+such as clock jitter and the skew between the top's tree and the block's, and an error of a model is one more such item.
+It may take a quarter of that margin, 2.0 ps, so that 6 ps remain for the rest. Within the block the bound must also lie
+below the block's own worst setup and hold slack in every mode and corner, or an error within it could hide a miss. The
+top times the models with the 5% derates and the uncertainty above, and with no derate or margin of its own on the
+instance.
+
 B0
 ==
 
