@@ -25,9 +25,10 @@ foreach macro {fakeram7_64x256 fakeregfile_64x64} {
 # load the final layout
 read_db $::env(START_DB)
 
-# extract the routed wires once a corner, in the functional session
-set spef_file $views_dir/glb_$corner.spef
-if {$mode eq "func"} {
+# Extract the routed wires once a corner, in the functional session of the full model. The
+# session of the hold arcs reads a copy of them instead.
+set spef_file $::env(VIEWS_SPEF)
+if {[info exists ::env(VIEWS_EXTRACT)]} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef_file
 }
@@ -42,9 +43,18 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 
+# Stop if a driver is left on a clock port. The model would then count it into every arc, and
+# the top adds its own driver as well.
+foreach clock {core_clk fabric_clk} {
+  set slew [get_property [sta::get_port_pin [get_ports $clock]] slew_max_rise]
+  if {![string is double -strict $slew] || $slew != 0} {
+    error "views: $clock has a slew of $slew ps at its port, so a driver is set"
+  }
+}
+
 # Record the mean clock arrival at the registers. The port budgets count from it, so a top
 # that times the model adds it to each budget.
-set handle [open $report_dir/clock_arrival_${mode}_$corner.txt w]
+set handle [open $report_dir/clock_arrival_${mode}_${corner}_$::env(VIEWS_ARCS).txt w]
 foreach clock {core_clk fabric_clk} {
   set arrival [mean_clock_arrival $clock]
   puts $handle "$clock $arrival"
@@ -58,6 +68,6 @@ set_false_path -from [get_ports {core_rst_n fabric_rst_n}]
 
 # Write the model of the ports. The constraints keep the block's 5% derates, which the setup,
 # hold and pulse-width arcs carry and the clock-to-output arcs leave for the top to apply.
-set library glb_${mode}_$corner
-write_timing_model -library_name $library -cell_name glb $views_dir/$library.lib
-puts "views: $library.lib written"
+set model_file $::env(VIEWS_MODEL)
+write_timing_model -library_name glb_${mode}_$corner -cell_name glb $model_file
+puts "views: [file tail $model_file] written from [file tail $spef_file]"

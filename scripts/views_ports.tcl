@@ -95,17 +95,24 @@ if {$side in {block sdc}} {
   }
   set_propagated_clock [all_clocks]
 
-  # In shift mode hold scan_en high at the scan flops instead of the port. OpenSTA passes no
-  # clock edge through a clock gate whose SE pin is held at 1, so the registers behind the
-  # gates, and the ports that reach them, would go untimed.
-  if {$mode eq "shift"} {
+  # In shift mode hold scan_en high at the scan flops instead of the port, unless SCAN_EN_HELD
+  # says port. OpenSTA passes no clock edge through a clock gate whose SE pin is held at 1, so
+  # the registers behind the gates, and the ports that reach them, would go untimed.
+  set scan_en_held [expr {[info exists ::env(SCAN_EN_HELD)] ? $::env(SCAN_EN_HELD) : "flops"}]
+  if {$scan_en_held ni {flops port}} {
+    error "views ports: SCAN_EN_HELD is $scan_en_held, not flops or port"
+  }
+  if {$mode eq "shift" && $scan_en_held eq "port"} {
+    puts "views ports: scan_en held at the port, as the constraints of the mode give it"
+  } elseif {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
     set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
     set_case_analysis 1 $scan_enables
     puts "views ports: scan_en held at [llength $scan_enables] scan flops and left free at the clock gates"
   }
 } else {
-  # Wrap the model in a top with the same ports, drivers, loads and derates. The budgets here
+  # Wrap the model in a top with the same ports, drivers, loads, uncertainty and derates, and
+  # no derate or margin of its own on the instance. The budgets here
   # count from the clock port, not from the mean arrival, which moves the slack of each port
   # but none of the arrivals written below.
   read_liberty $views_dir/glb_${mode}_$corner.lib
@@ -151,10 +158,6 @@ if {$side in {block sdc}} {
   set_timing_derate -late -cell_delay 1.05
   set_timing_derate -early -net_delay 0.95
   set_timing_derate -late -net_delay 1.05
-
-  # Raise the model's hold arcs by 5% as the integration notes ask. The arcs carry the block's
-  # derates already, but without this some input hold arcs read up to 3.7 ps optimistic.
-  set_timing_derate -early -cell_check 1.05 [get_cells u_glb]
 
   set test_value [expr {$mode eq "shift" ? 1 : 0}]
   set_case_analysis $test_value [get_ports {test_mode scan_en}]
