@@ -132,12 +132,12 @@ The block is 255.906 x 182.520 um. The abstract blocks M1 to M7 over the whole b
 block's grid. M9 is left open apart from the 24 supply pins (12 straps of 1.6 um for each rail), so your grid can land
 on them.
 
-The corners are those of sign-off: SS and FF for setup and hold, and TT. The memories have a typical view only, so
-every figure of a path through them is an estimate at each corner. The kit has one set of extraction rules, so the
-three SPEF files hold the same parasitics. Each model was written with its own corner alone loaded, in a session of
-its own, from the constraints of its mode without driving cells, so a model counts neither the other corners' cells
-nor a driver of the clock ports. The constraint files name a register near the mean clock arrival at SS as the
-reference of each port budget, as sign-off reads them.
+The corners are those of sign-off: SS and FF for setup and hold, and TT. The memories have a typical view only, so every
+figure of a path through them is an estimate at each corner. The kit has one set of extraction rules, so the three SPEF
+files hold the same parasitics. Each model was written with its own corner alone loaded, in two sessions of its own (one
+for the hold arcs of the inputs), from the constraints of its mode without driving cells, so a model counts neither the
+other corners' cells nor a driver of the clock ports. The constraint files name a register near the mean clock arrival
+at SS as the reference of each port budget, as sign-off reads them.
 
 Timing the models
 -----------------
@@ -147,11 +147,9 @@ Time each model with the following at the top:
 - Apply the specification's 5% derates to the top as a whole, early and late, on cells and nets. The setup, hold and
   pulse-width arcs of the models already carry the derates of the block's own constraints. The clock-to-output arcs
   carry none and take the top's derates as any cell delay does.
-- Raise the models' hold arcs by a further 5% with ``set_timing_derate -early -cell_check 1.05`` on each ``glb``
-  instance. This is not on-chip variation, which the arcs hold already, but a margin for the input hold arcs. Without
-  it, some of them read up to 3.7 ps optimistic against flat timing of A0 at FF, close to the block's own hold margin.
+- Set no derate and no margin of your own on the ``glb`` instances. The models are checked without them.
 - Let your own drivers and wires drive and load the ports, since the models count neither. The arcs count from the
-  clock pins of ``glb``.
+  clock pins of ``glb``. Each input pin carries the whole capacitance of its port net inside the block.
 - Source ``glb_resets.sdc`` after your own constraints. The models carry no arc of ``core_rst_n`` or ``fabric_rst_n``.
 - For scan shift, load the ``glb_shift_*`` models, run both clocks at 10 ns and hold ``test_mode`` and ``scan_en``
   high.
@@ -169,6 +167,15 @@ FF           141.9 / 137.9 ps               125.6 / 125.8 ps
 
 These arrivals are those of the release run (run record *Sign-off of release 1.0*), without a driver on the clock
 ports. Scan shift uses the same trees and reads the same arrivals.
+
+The setup and hold arcs of an input treat the wire inside the block, from the pin to the first cell, in two ways. Your
+timer drives the whole capacitance of that wire at the pin, so it cannot see the wire's own delay. The setup arcs add
+that delay as the routed net gives it, which is pessimistic for setup. The hold arcs leave it out and start at the first
+cell with the slew that your driver gives at the pin, which is pessimistic for hold. With the wire in the hold arcs too,
+the data of ``idx_index[129]`` of A0 at FF reached its first cell 2.3 ps later than in flat timing (run record *Hand-off
+models without the instance derate*), and input hold arcs read up to 3.7 ps optimistic (run record *Hand-off views of
+release 1.0*). The hold arcs are therefore pessimistic by the delay of that wire. It is largest where a port buffer sits
+far from its pin, such as ``idx_index[129]`` of B0.
 
 If you time the block flat instead, with ``glb.v``, the SPEF of the corner and ``glb_func.sdc`` or ``glb_shift.sdc``,
 add your drivers and loads. In shift mode OpenSTA passes no clock edge through a clock gate whose ``SE`` pin is held
@@ -207,30 +214,28 @@ Checks of the views
   and the project's own constraints. The SPEF must annotate every driver that has a load.
 - The same flat timing with the delivered ``glb_func.sdc`` or ``glb_shift.sdc`` must give every port the same
   arrivals within 0.5 ps.
-- Each model is timed in a wrapper with the same ports, drivers, loads, uncertainty and derates, as listed under
-  Timing the models, with ``glb_resets.sdc`` applied. For every port the check compares the latest and earliest
-  arrival that an input accepts and that an output gives, counted from the clock edge at the clock port. The reset
-  bounds are compared with the latest arrival that the flat block accepts at the reset port.
+- Each model is timed in a wrapper with the same ports, drivers, loads, uncertainty and derates, and with no derate
+  or margin on the instance, as listed under Timing the models, with ``glb_resets.sdc`` applied. For every port the
+  check compares the latest and earliest arrival that an input accepts and that an output gives, counted from the
+  clock edge at the clock port. The reset bounds are compared with the latest arrival that the flat block accepts at
+  the reset port.
 - It fails where a model arc or a reset bound is more than 2.0 ps optimistic, and where the block's own worst setup
-  or hold slack in that mode and corner is not above those 2.0 ps. The bound was set when the smallest margin of the
-  block was the hold slack in shift mode at FF, +2.4 ps in A0. The layouts of the release hold +8.1 ps or more.
+  or hold slack in that mode and corner is not above those 2.0 ps. The bound is derived from the hold uncertainty in
+  *Quartzite-GLB Specification*, section Timing budgets.
 
-On the layouts of the release, the A0 models are within 0.2 ps and the check passes. The B0 check fails on two input
-hold arcs, ``idx_index[128]`` and ``idx_index[129]``, which read 2.2 to 2.9 ps optimistic in both modes at every corner
-(run record *Sign-off of release 1.0*). A setup repair moved the buffer of each of these ports far into the block (89 um for
-``idx_index[129]``), so the port net carries about 20 fF and 2 kohm, and a model can give it only as a lumped pin capacitance. Your
-driver then reaches the buffer faster in flat timing than in the model, by about 7 ps before the 5% margin. Add 3 ps
-of hold margin on these two B0 inputs at the top, or time them flat. A pessimistic arc costs you margin only, and the
-check does not bound it.
+On the layouts of the release, the models of both revisions pass in both modes at SS, FF and TT. No arc is more than
+0.5 ps optimistic, and the input hold arcs are pessimistic by 0.6 ps or less at the median and by at most 18.3 ps, at
+``idx_index[129]`` of B0 (run record *Hand-off models without the instance derate*). A setup repair moved the buffers of
+``idx_index[128]`` and ``idx_index[129]`` of B0 far into the block (89 um for ``idx_index[129]``), so the hold arcs of
+these two ports carry the most pessimism. A pessimistic arc costs you margin only, and the check does not bound it.
 
 Not checked
 -----------
 
 The abstract has not been placed or routed in a top, and the GDS was not compared with it. The check drives every port
-with the specification's driver and load, so a different driver or a longer wire at the top moves the optimism of the
-input arcs. Their cause is the resistance of the port nets, which the models hold as a lumped capacitance, as found
-for the two B0 ports above. A model written without the port nets, with their parasitics delivered as a boundary SPEF
-for the top, removed the optimism of three ports in a trial at FF, but it is not part of this release. The margin of 5% on the hold arcs was measured on these two layouts only.
+with the specification's driver and load, so a different driver or a longer wire at the top moves the error of the
+input arcs. The split of the port nets between the setup and the hold arcs was checked on the two release layouts
+only, and not against a circuit simulation.
 M8 and M9 carry only the supply straps, whose resistance the extraction guessed and which the SPEF does not contain.
 The reset paths through the models to the outputs are not timed at the top, since the models leave them out, and
 ``glb_resets.sdc`` stands in for them.

@@ -145,3 +145,11 @@ figure rests on the typical-only memory views.
      - 21 gcell edges one track over the derated capacity (B0 20)
      - 0
      - 11,100 (B0 11,686)
+   * - `views-a0-no-instance-derate <views-a0-no-instance-derate.rst>`_
+     - models of both release layouts with the input hold arcs written from short port nets, checked with no derate or margin on the instance; both pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
