@@ -48,11 +48,11 @@ $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: flow/views_merge.py $(VIEWS_MODEL_DIR)/$(TOP)
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_timing_rule,$(mode),$(corner)))))
 
-# The hold arcs are written with the input port nets short and their capacitance kept. With
-# the routed nets, the model counts the wire from the pin as if an ideal source drove it, and
-# the top's driver then sees the whole capacitance as well, so data reached the first cell up
-# to 4 ps later than in flat timing and the hold arcs were optimistic. The clock nets stay as
-# routed, which makes the clock arrive later in the hold arcs.
+# Write the hold arcs with the input port nets short and their capacitance kept. With the
+# routed nets, the model counts the wire from the pin as if an ideal source drove it, while the
+# top's driver already sees the whole capacitance, so data reached the first cell later than in
+# flat timing and the hold arcs were optimistic. The clock nets stay as routed, which makes the
+# clock arrive later in the hold arcs.
 $(VIEWS_MODEL_DIR)/$(TOP)_%_short.spef: flow/views_port_nets.py $(VIEWS_DIR)/$(TOP)_%.spef
 	@mkdir -p $(@D)
 	$(PYTHON) $^ $@ --keep core_clk --keep fabric_clk
