@@ -34,7 +34,8 @@ Before the experiment, the sessions that write and check a model were compared s
   since their launch is a port.
 - The clocks are propagated in both. The model's hold arc holds the clock tree from the clock pin
   to the register, and the slew at the register's clock pin was 32.08 ps in the flat session and in
-  the session that writes the model.
+  the session that writes the model. In the wrapper the clock reaches the model's pin after its
+  driver alone (4.47 ps), so the tree is not counted twice through the model's clock tree arcs.
 
 None of these differ, so the experiment went to the arcs themselves.
 
@@ -181,8 +182,18 @@ Not checked
 
 The layouts are those of the release. B0's port buffers of ``idx_index[128]`` and
 ``idx_index[129]`` are still 89 um from their pins, and a B0 with the buffers at the pins has not
-been checked. The flat shift sessions hold ``scan_en`` at the scan flops, as in the release. Holding
-it at the port instead (``VIEWS_SCAN_EN_HELD=port``) was not run. The pessimism of the hold arcs has
+been checked. The flat shift sessions hold ``scan_en`` at the scan flops, as in the release, and
+this record assumes that choice. ``VIEWS_SCAN_EN_HELD=port`` takes the shift constraints as they
+stand instead. Run once on A0 in shift mode at FF, with ``glb_shift.sdc`` of the release holding
+``scan_en`` at the port, it failed as the release record describes, because the flat block then
+times no path through the clock gates::
+
+    views compare shift FF FAIL: m_axi_rdata[0] late: None in the block, 9995.3 in the model
+    views compare shift FF FAIL: 570 faults: port arcs optimistic by more than 2.0 ps, missing arcs or constraints
+
+Its block hold slack read +8.3 ps, the same as with ``scan_en`` at the flops, and the input hold
+arcs that both time agreed. The setting serves when the shift constraints themselves hold
+``scan_en`` at the flops. The pessimism of the hold arcs has
 not been weighed against the hold repair of a real top, and no top has timed the models. The check
 compares against OpenSTA's delay calculation, and no circuit simulation of a port net was run.
 Every figure through a memory rests on its typical-only view and is an estimate. The sign-off
