@@ -10,6 +10,7 @@ RELATED_PIN = re.compile(r'^\s*related_pin\s*:\s*"?([^";]+)"?\s*;')
 PIN = re.compile(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{')
 TEMPLATE = re.compile(r"^\s*lu_table_template\s*\(\s*(\w+)\s*\)\s*\{")
 TEMPLATE_USE = re.compile(r"(_constraint\s*\(\s*)(\w+)(\s*\))")
+CAPACITANCE = re.compile(r"^\s*capacitance\s*:\s*([-0-9.eE+]+)\s*;")
 
 
 def depth_change(line):
@@ -17,11 +18,12 @@ def depth_change(line):
 
 
 def read_groups(path):
-    """Return the lines, the templates and the hold groups of each pin, by related pin and type."""
+    """Return the lines, the templates, the hold groups of each pin by related pin and type, and the pin capacitances."""
     with open(path) as handle:
         lines = handle.readlines()
     templates = {}
     holds = {}
+    capacitances = {}
     index = 0
     pin = None
     pin_depth = None
@@ -36,6 +38,9 @@ def read_groups(path):
         if match:
             pin = match.group(1)
             pin_depth = depth
+        capacitance = CAPACITANCE.match(line)
+        if pin and capacitance and pin not in capacitances:
+            capacitances[pin] = float(capacitance.group(1))
         if pin and re.match(r"^\s*timing\s*\(\s*\)\s*\{", line):
             end = group_end(lines, index)
             group = lines[index:end]
@@ -49,7 +54,7 @@ def read_groups(path):
         if pin is not None and depth <= pin_depth:
             pin = None
         index += 1
-    return lines, templates, holds
+    return lines, templates, holds, capacitances
 
 
 def group_end(lines, start):
@@ -80,8 +85,16 @@ def main():
     parser.add_argument("output")
     arguments = parser.parse_args()
 
-    lines, _, holds = read_groups(arguments.model)
-    _, hold_templates, hold_arcs = read_groups(arguments.hold_model)
+    lines, _, holds, capacitances = read_groups(arguments.model)
+    _, hold_templates, hold_arcs, hold_capacitances = read_groups(arguments.hold_model)
+
+    # The hold model must load its pins as the full model does, or its arcs start at another slew.
+    if set(capacitances) != set(hold_capacitances):
+        sys.exit("views merge: the two models have other pins")
+    for pin, capacitance in capacitances.items():
+        if abs(hold_capacitances[pin] - capacitance) > 0.01 * capacitance + 0.001:
+            sys.exit("views merge: %s has %g fF in the full model and %g fF in the hold model"
+                     % (pin, capacitance, hold_capacitances[pin]))
     if set(holds) != set(hold_arcs):
         only = sorted(set(holds) ^ set(hold_arcs))[:5]
         sys.exit("views merge: the two models have other hold arcs, such as %s" % only)

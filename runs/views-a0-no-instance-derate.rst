@@ -169,13 +169,19 @@ The three broken inputs that every run of the check feeds it failed in both runs
     views compare func SS FAIL: idx_ready late: block 585.5 ps, model 580.5 ps
     views compare shift FF FAIL: core_rst_n late: block 171.9 ps, model 176.9 ps
 
-The new scripts were fed broken inputs by hand, and each failed. A kept port that does not exist,
+The new scripts were fed broken inputs by hand, and each failed: a kept port that does not exist,
 a hold model without one arc, and the functional constraints with their drivers in the views
 session::
 
     views port nets: no net of the kept ports core_clock in build/views-a0/glb/views/glb_FF.spef
     views merge: the two models have other hold arcs, such as [('idx_type', 'core_clk', 'hold_rising')]
     Error: views_timing.tcl, 53 views: core_clk has a slew of 11.041941 ps at its port, so a driver is set
+
+After the runs, the merge was made to also hold the pin capacitances of the two models equal. On
+the twelve pairs of both runs it wrote models identical byte for byte to those checked above, and
+it failed on a hold model with one pin capacitance changed::
+
+    views merge: idx_index[129] has 11.1191 fF in the full model and 9 fF in the hold model
 
 Not checked
 -----------
