@@ -187,8 +187,9 @@ Not checked
 -----------
 
 The layouts are those of the release. B0's port buffers of ``idx_index[128]`` and
-``idx_index[129]`` are still 89 um from their pins, and a B0 with the buffers at the pins has not
-been checked. The flat shift sessions hold ``scan_en`` at the scan flops, as in the release, and
+``idx_index[129]`` are still 89 um from their pins, and layouts with the port buffers beside their
+pins have not been checked. ``signoff/pending`` still lists the B0 views check of the release, and
+is left until the views of the next layouts are checked. The flat shift sessions hold ``scan_en`` at the scan flops, as in the release, and
 this record assumes that choice. ``VIEWS_SCAN_EN_HELD=port`` takes the shift constraints as they
 stand instead. Run once on A0 in shift mode at FF, with ``glb_shift.sdc`` of the release holding
 ``scan_en`` at the port, it failed as the release record describes, because the flat block then
