@@ -136,7 +136,9 @@ B0       shift FF     -0.4 (``idx_index[54]`` setup)       -0.0 to +18.3 (``idx_
 B0       shift TT     -0.5 (``res_mask[1]`` output hold)   -0.0 to +18.0 (``idx_index[129]``) +133.0 / +13.9
 ======== ===== ====== ==================================== ================================== ==================
 
-Every one of the twelve comparisons passed, and both checks ended with::
+Every one of the twelve comparisons passed. Both checks were run again with the scripts of commit
+c5feeb3, which made the models again from the same two sessions each, and gave the same figures.
+Both ended with::
 
     views compare func FF PASS: no port arc optimistic by more than 2.0 ps of 1764
     views check PASS
