@@ -36,7 +36,7 @@ def main():
             if line.startswith("*"):
                 section = fields[0]
                 if section == "*P" and len(fields) >= 3 and fields[2] == "I":
-                    ports.append(names.get(fields[1], fields[1]))
+                    ports.append(names.get(fields[1], fields[1]).replace("\\", ""))
         short = [port for port in ports if port not in arguments.keep]
         kept.extend(port for port in ports if port in arguments.keep)
         section = None
