@@ -165,7 +165,7 @@ sessions a model                         1                                2
 Failures seen on purpose
 ------------------------
 
-The three broken inputs that every run of the check feeds it failed in both runs::
+The three broken inputs that every run of the check feeds it failed in both runs (the lines of A0)::
 
     views check FAIL: ports missing from the pin order: 1 (idx_tag[0]); rows for no port: 0 ()
     views compare func SS FAIL: idx_ready late: block 585.5 ps, model 580.5 ps
@@ -188,22 +188,25 @@ it failed on a hold model with one pin capacitance changed::
 Not checked
 -----------
 
-The layouts are those of the release. B0's port buffers of ``idx_index[128]`` and
-``idx_index[129]`` are still 89 um from their pins, and layouts with the port buffers beside their
-pins have not been checked. ``signoff/pending`` still lists the B0 views check of the release, and
-is left until the views of the next layouts are checked. The flat shift sessions hold ``scan_en`` at the scan flops, as in the release, and
-this record assumes that choice. ``VIEWS_SCAN_EN_HELD=port`` takes the shift constraints as they
-stand instead. Run once on A0 in shift mode at FF, with ``glb_shift.sdc`` of the release holding
-``scan_en`` at the port, it failed as the release record describes, because the flat block then
-times no path through the clock gates::
+The layouts are those of the release. B0's port buffers of ``idx_index[128]`` and ``idx_index[129]``
+are still 89 um from their pins, and layouts with the port buffers beside their pins have not been
+checked. ``signoff/pending`` still lists the B0 views check of the release, and is left until the
+views of the next layouts are checked.
+
+The flat shift sessions hold ``scan_en`` at the scan flops, as in the release, and this record
+assumes that choice. ``VIEWS_SCAN_EN_HELD=port`` takes the shift constraints as they stand instead.
+Run once on A0 in shift mode at FF, with ``glb_shift.sdc`` of the release holding ``scan_en`` at the
+port, it failed as the release record describes, because the flat block then times no path through
+the clock gates::
 
     views compare shift FF FAIL: m_axi_rdata[0] late: None in the block, 9995.3 in the model
     views compare shift FF FAIL: 570 faults: port arcs optimistic by more than 2.0 ps, missing arcs or constraints
 
 Its block hold slack read +8.3 ps, the same as with ``scan_en`` at the flops, and the input hold
 arcs that both time agreed. The setting serves when the shift constraints themselves hold
-``scan_en`` at the flops. The pessimism of the hold arcs has
-not been weighed against the hold repair of a real top, and no top has timed the models. The check
-compares against OpenSTA's delay calculation, and no circuit simulation of a port net was run.
-Every figure through a memory rests on its typical-only view and is an estimate. The sign-off
-command was not run again, since neither layout changed.
+``scan_en`` at the flops.
+
+The pessimism of the hold arcs has not been weighed against the hold repair of a real top, and no
+top has timed the models. The check compares against OpenSTA's delay calculation, and no circuit
+simulation of a port net was run. Every figure through a memory rests on its typical-only view and
+is an estimate. The sign-off command was not run again, since neither layout changed.
