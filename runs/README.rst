@@ -158,3 +158,11 @@ memory views.
      - n/a
      - n/a
      - n/a
+   * - `views-a0-no-instance-derate <views-a0-no-instance-derate.rst>`_
+     - models of both release layouts with the input hold arcs written from short port nets, checked with no derate or margin on the instance; both pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
