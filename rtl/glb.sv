@@ -52,8 +52,6 @@ module glb
   // resets
   logic                                         core_rst;
   logic                                         fabric_rst;
-  logic                                         core_rst_handshake;
-  logic                                         fabric_rst_handshake;
   logic                                         core_rst_fabric;
   logic                                         fabric_rst_core;
 
@@ -187,17 +185,14 @@ module glb
     .test_mode            (test_mode),
     .core_rst             (core_rst),
     .fabric_rst           (fabric_rst),
-    .core_rst_handshake   (core_rst_handshake),
-    .fabric_rst_handshake (fabric_rst_handshake),
     .core_rst_fabric      (core_rst_fabric),
     .fabric_rst_core      (fabric_rst_core)
   );
 
   // stage I
   glb_input u_input (
-    .clk                (core_clk),
-    .core_rst           (core_rst),
-    .core_rst_handshake (core_rst_handshake),
+    .clk          (core_clk),
+    .core_rst     (core_rst),
     .idx_valid    (idx_valid),
     .idx_ready    (idx_ready),
     .idx_type     (idx_type),
@@ -567,7 +562,6 @@ module glb
     .r_pop_error          (r_pop_error),
     .fabric_clk           (fabric_clk),
     .fabric_rst           (fabric_rst),
-    .fabric_rst_handshake (fabric_rst_handshake),
     .core_rst_fabric      (core_rst_fabric),
     .m_axi_arvalid        (m_axi_arvalid),
     .m_axi_arready        (m_axi_arready),
@@ -604,9 +598,8 @@ module glb
 
   // stages Q and O
   glb_result u_result (
-    .clk                (core_clk),
-    .core_rst           (core_rst),
-    .core_rst_handshake (core_rst_handshake),
+    .clk          (core_clk),
+    .core_rst     (core_rst),
     .scan_en      (scan_en),
     .x_valid      (x_valid),
     .x_tag        (x_tag),

@@ -18,7 +18,6 @@ module glb_axi (
   // fabric side
   input  logic         fabric_clk,
   input  logic         fabric_rst,
-  input  logic         fabric_rst_handshake,
   input  logic         core_rst_fabric,
 
   // AXI4 read address channel
@@ -80,7 +79,6 @@ module glb_axi (
   glb_axi_fabric u_fabric (
     .fabric_clk           (fabric_clk),
     .fabric_rst           (fabric_rst),
-    .fabric_rst_handshake (fabric_rst_handshake),
     .core_rst_fabric      (core_rst_fabric),
     .ar_pop_valid         (ar_pop_valid),
     .ar_pop_ready         (ar_pop_ready),

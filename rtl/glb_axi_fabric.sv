@@ -3,7 +3,6 @@
 module glb_axi_fabric (
   input  logic         fabric_clk,
   input  logic         fabric_rst,
-  input  logic         fabric_rst_handshake,
   input  logic         core_rst_fabric,
 
   // requests from the AR FIFO
@@ -76,8 +75,9 @@ module glb_axi_fabric (
     end
   end
 
-  // Gate the valid with the reset, which rises asynchronously, and every field with the valid.
-  assign m_axi_arvalid = ar_valid && !fabric_rst_handshake;
+  // Withdraw the valid from the edge at which the reset is seen, one edge before the reset
+  // clears the address register, and gate every field with the valid.
+  assign m_axi_arvalid = ar_valid && !fabric_rst;
   assign m_axi_arid = ar_id & {6{m_axi_arvalid}};
   assign m_axi_araddr = {ar_line & {35{m_axi_arvalid}}, 5'b00000};
   assign m_axi_arlen = 8'd0;
@@ -85,7 +85,7 @@ module glb_axi_fabric (
   assign m_axi_arburst = {1'b0, m_axi_arvalid};
 
   // pass responses on, or drop them
-  assign m_axi_rready = !fabric_rst_handshake && (discarding || r_push_ready);
+  assign m_axi_rready = !fabric_rst && (discarding || r_push_ready);
   assign r_accept = m_axi_rvalid && m_axi_rready;
   assign r_push_valid = m_axi_rvalid && !discarding;
   assign r_push_id = m_axi_rid;

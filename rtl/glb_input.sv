@@ -5,7 +5,6 @@ module glb_input
 (
   input  logic                    clk,
   input  logic                    core_rst,
-  input  logic                    core_rst_handshake,
 
   // index port
   input  logic                    idx_valid,
@@ -223,8 +222,8 @@ module glb_input
     end
   end
 
-  // Gate with the synchronized reset, which rises asynchronously, so that no group is
-  // accepted on the first edge of a reset.
-  assign idx_ready = ready_q & ~core_rst_handshake;
+  // Close the port from the edge at which the reset is seen, one edge before the reset
+  // clears ready_q, so that no group is accepted while the stage is being cleared.
+  assign idx_ready = ready_q & ~core_rst;
 
 endmodule

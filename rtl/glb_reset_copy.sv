@@ -24,12 +24,13 @@ module glb_reset_copy (
   end
 
   // The domain that takes this copy keeps running, so its logic must see the reset rise on
-  // a clock edge too. Two plain flops resynchronize the asynchronous assertion.
+  // a clock edge too. Two plain flops resynchronize the asynchronous assertion. The raw port
+  // enters at the second flop in test mode, so it reaches the logic through a flop there too.
   always_ff @(posedge clk) begin
     sync_stage1 <= reset_stage2;
-    sync_stage2 <= sync_stage1;
+    sync_stage2 <= test_mode ? !reset_n : sync_stage1;
   end
 
-  assign reset = test_mode ? !reset_n : sync_stage2;
+  assign reset = sync_stage2;
 
 endmodule

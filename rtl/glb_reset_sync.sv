@@ -5,8 +5,7 @@ module glb_reset_sync (
   input  logic reset_n,
   input  logic test_mode,
   input  logic acknowledge,
-  output logic reset,
-  output logic handshake_reset
+  output logic reset
 );
 
   logic reset_stage1;
@@ -32,11 +31,11 @@ module glb_reset_sync (
     held <= reset_stage2 | (held & ~(returned & ~acknowledge));
   end
 
-  // The raw port drives both resets in test mode, so scan controls them directly.
-  assign reset = test_mode ? !reset_n : (reset_stage2 | held);
-
-  // The handshake outputs need only the immediate assertion, because the registers behind
-  // them stay cleared by the reset for as long as it is held.
-  assign handshake_reset = test_mode ? !reset_n : reset_stage2;
+  // Register the reset at the root of its distribution, so the port's own path ends at this
+  // flop and the logic and the handshake outputs see the reset from flops only. The raw port
+  // replaces the synchronizer in test mode, so scan controls the reset directly.
+  always_ff @(posedge clk) begin
+    reset <= test_mode ? !reset_n : (reset_stage2 | held);
+  end
 
 endmodule

@@ -8,8 +8,6 @@ module glb_resets (
   input  logic test_mode,
   output logic core_rst,
   output logic fabric_rst,
-  output logic core_rst_handshake,
-  output logic fabric_rst_handshake,
   output logic core_rst_fabric,
   output logic fabric_rst_core
 );
@@ -19,21 +17,19 @@ module glb_resets (
 
   // each reset in its own domain
   glb_reset_sync u_core_rst (
-    .clk             (core_clk),
-    .reset_n         (core_rst_n),
-    .test_mode       (test_mode),
-    .acknowledge     (core_rst_seen),
-    .reset           (core_rst),
-    .handshake_reset (core_rst_handshake)
+    .clk         (core_clk),
+    .reset_n     (core_rst_n),
+    .test_mode   (test_mode),
+    .acknowledge (core_rst_seen),
+    .reset       (core_rst)
   );
 
   glb_reset_sync u_fabric_rst (
-    .clk             (fabric_clk),
-    .reset_n         (fabric_rst_n),
-    .test_mode       (test_mode),
-    .acknowledge     (fabric_rst_seen),
-    .reset           (fabric_rst),
-    .handshake_reset (fabric_rst_handshake)
+    .clk         (fabric_clk),
+    .reset_n     (fabric_rst_n),
+    .test_mode   (test_mode),
+    .acknowledge (fabric_rst_seen),
+    .reset       (fabric_rst)
   );
 
   // each reset in the other domain

@@ -5,7 +5,6 @@ module glb_result
 (
   input  logic                                 clk,
   input  logic                                 core_rst,
-  input  logic                                 core_rst_handshake,
   input  logic                                 scan_en,
 
   // hit beat from the X register
@@ -169,9 +168,9 @@ module glb_result
     end
   end
 
-  // Gate the port with the synchronized reset, which rises asynchronously, and zero
-  // every field outside a valid beat and every lane outside the mask.
-  assign res_valid = output_valid & ~core_rst_handshake;
+  // Close the port from the edge at which the reset is seen, one edge before the reset clears
+  // the output register, and zero every field outside a valid beat and every lane outside the mask.
+  assign res_valid = output_valid & ~core_rst;
   assign res_tag = output_beat.tag & {GROUP_TAG_BITS{res_valid}};
   assign res_mask = output_beat.mask & {LANES{res_valid}};
   assign res_error = output_beat.error & res_valid;
