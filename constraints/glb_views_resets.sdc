@@ -2,8 +2,8 @@
 
 # Bound the path from the top's reset source to each reset pin of every glb instance. The
 # block spends the rest of the 1 ns bound of the specification inside, on its synchronizers and
-# on the outputs that the resets gate, so the timing models carry no arc of the resets.
-set glb_reset_budgets {core_rst_n 70 fabric_rst_n 50}
+# the flops at the roots of its reset distribution, so the timing models carry no arc of the resets.
+set glb_reset_budgets {core_rst_n 500 fabric_rst_n 500}
 foreach glb_cell [get_cells -hierarchical -filter "ref_name == glb" *] {
   set glb_name [get_full_name $glb_cell]
   dict for {reset budget} $glb_reset_budgets {
