@@ -268,18 +268,41 @@ Requests that meet
 Resets
 ======
 
-When a reset is asserted, the handshake outputs of its domain fall at once, so no transfer completes at the next edge of
-that domain. Outputs that are valid at that moment are withdrawn, which is the one exception to the holding rule above.
-At power-on you assert both resets, and they may be released in any order. Both resets together discard all traffic
-and all outstanding reads. With ``test_mode`` high the reset ports act
-directly, without their synchronizers.
+Each reset port is taken into its own domain by a flop on that domain's clock. The first rising edge of the domain's
+clock at which that flop sees the port low is the assertion edge of the reset. A port that falls at least 500 ps (the
+reset setup time) before a rising edge at the clock pin is seen at that edge, and one that falls later is seen at that
+edge or the next. In a simulation of the RTL, which has no delays, a port that falls at any time before an edge is seen
+at that edge.
+
+A transfer at the assertion edge completes. The handshake outputs of the domain are low from just after that edge until
+the reset has ended, so no later transfer completes in between. An output that is valid at the assertion edge without a
+transfer is withdrawn, which is the one exception to the holding rule above. No reset port reaches an output without
+passing a flop.
+
+====================================== ================================================ =================================================
+Port and reset                         Transfer at the assertion edge                   After the assertion edge
+====================================== ================================================ =================================================
+index port, ``core_rst_n``             The group or packet is taken and discarded. No   ``idx_ready`` is low until after the release
+                                       lane of it is ever returned.                     (see Core reset alone).
+result port, ``core_rst_n``            The beat is delivered as it stands and its       ``res_valid`` is low, and no further lane of the
+                                       lanes count as returned.                         groups in flight is returned.
+AXI read address, ``fabric_rst_n``     The read is issued and then abandoned, like      ``m_axi_arvalid`` is low.
+                                       every outstanding read, and issued again after
+                                       the release.
+AXI read data, ``fabric_rst_n``        The beat is taken and lost, like the beats still ``m_axi_rready`` is low.
+                                       in the FIFOs.
+====================================== ================================================ =================================================
+
+At power-on you assert both resets, and they may be released in any order. The outputs of each domain are undefined
+until its assertion edge. Both resets together discard all traffic and all outstanding reads. With ``test_mode`` high the reset ports bypass their synchronizers, and each is seen at the
+next edge of each clock.
 
 Core reset alone
 ----------------
 
-* ``idx_ready`` and ``res_valid`` are low from the assertion of ``core_rst_n``. Inputs on the index port are ignored.
-* The groups in flight are discarded, and their lanes that have not been transferred are not returned. The cache is
-  emptied, and base, seed and prefetch enable return to 0.
+* ``idx_ready`` and ``res_valid`` are low from just after the assertion edge. Inputs on the index port are ignored.
+* The groups in flight, a group taken at the assertion edge among them, are discarded, and their lanes that have not
+  been transferred are not returned. The cache is emptied, and base, seed and prefetch enable return to 0.
 * After ``core_rst_n`` rises the tags are cleared, and ``idx_ready`` rises within 80 ``core_clk`` cycles. A group offered
   from the first cycle after the release is accepted then, and served normally.
 * The AXI port keeps running. An address that is on ``m_axi_ar*`` when the reset is asserted stays valid until it is
@@ -290,9 +313,10 @@ Core reset alone
 Fabric reset alone
 ------------------
 
-* ``m_axi_arvalid`` and ``m_axi_rready`` are low from the assertion of ``fabric_rst_n``.
-* Outstanding reads are abandoned, and beats not yet taken into the core are lost. You must reset the memory side with the
-  same ``fabric_rst_n``, so that no beat of a read issued before the reset arrives after it.
+* ``m_axi_arvalid`` and ``m_axi_rready`` are low from just after the assertion edge.
+* Outstanding reads are abandoned, and beats not yet taken into the core are lost, a beat taken at the assertion edge
+  among them. You must reset the memory side with the same ``fabric_rst_n``, so that no beat of a read issued before the
+  reset arrives after it.
 * Groups in flight are not lost. Hits go on, and each lane is still returned once. Each read whose beat was lost is issued
   again after the release, with the same address and ID. Hits go on while ``idx_ready`` is high. Misses keep
   their entries until their reads have been answered after the release, so ``idx_ready`` falls once a bank has fewer than three free

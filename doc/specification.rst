@@ -168,14 +168,24 @@ Clocks and resets
 ``core_clk`` except the fabric side of the AXI manager and the fabric halves of the two FIFOs.
 
 Each reset port is active low and asserted asynchronously. In its own domain it goes through a reset synchronizer of two
-flops, which assert at once and release after two edges. All other flops have synchronous resets, because the kit has no
-scan flop with an asynchronous reset. Two rules follow from that.
+flops, which assert at once and release after two edges, and then through one plain flop, the reset root, from which the
+whole domain takes its reset. All other flops have synchronous resets, because the kit has no scan flop with an
+asynchronous reset. Two rules follow from that.
 
-* The handshake outputs (``idx_ready``, ``res_valid``, ``m_axi_arvalid``, ``m_axi_rready``) are gated with the second
-  flop of their domain's reset synchronizer, which rises asynchronously, so no transfer completes on the first edge of a
-  reset.
+* The root takes the reset at the first edge at which it sees it, the assertion edge, and the logic behind it clears at
+  the next edge. The handshake outputs (``idx_ready``, ``res_valid``, ``m_axi_arvalid``, ``m_axi_rready``) are gated
+  with the root, so they fall just after the assertion edge. A transfer at the assertion edge completes and is then
+  cleared with the logic, and no later transfer completes until the reset has ended. What you see at each port is given
+  in *Quartzite-GLB Interface*, section Resets.
 * Every clock gate's enable is forced on while its domain is in reset, so gated flops are reset too. The gates of the FIFO
   words are the exception (see below).
+
+Every output is therefore a function of flops alone, and each reset port ends at flops of the reset logic (the
+synchronizers, the roots, the copies and the flops that hold a reset, see below). The root samples the asynchronous
+assertion, so when the port falls inside its setup window the whole domain sees the reset one edge later, at the same
+edge everywhere. The root also delays by one edge the release that the logic sees. The ``idx_ready`` bound and the AXI
+restart bound of *Quartzite-GLB Interface*, section Resets, still hold with that edge: the testbench at commit 1051cf9
+measures 75 of 80 core cycles and 8 of 10 fabric cycles, against 74 and 7 in the release run.
 
 The other domain keeps running, so it must see the reset change on its own clock edges. A reset that rose there between
 edges would reach the enables of flops that it does not reset, such as the fabric side's count of outstanding reads or the
@@ -188,7 +198,8 @@ arrives. Three rules keep the pointers in step:
 
 * A write pointer crosses through three flops, one more than the copy, so a pointer that moves or clears as the writer's
   reset rises reaches the reader no earlier than the copy that stops it. A read pointer crosses through two flops, since
-  the writer only uses it to decide whether a slot is free.
+  the writer only uses it to decide whether a slot is free. The root of the writer's domain moves its last push to the
+  assertion edge and its clear one edge later, which only adds room.
 * A reset does not open the clock gates of the FIFO words, so the words that the other side may still pop are kept.
 * Each copy is synchronized back into the domain that it came from, and that domain stays in reset until its copy has
   risen and fallen again there. A short pulse on a reset port therefore cannot end before the other side has stopped and
@@ -208,7 +219,25 @@ the fabric reset keep their entries until the reset ends, so ``idx_ready`` falls
 cover the admission reserve, and rises again after the reads have been answered. What you see at the ports in each case
 is given in *Quartzite-GLB Interface*, section Resets.
 
-In ``test_mode`` the raw reset ports replace the synchronized resets.
+In ``test_mode`` the raw reset ports bypass the synchronizers. Each port is the D input of its own domain's root and of
+the last flop of its copy in the other domain, so scan controls the resets directly and the logic sees a port at the next
+edge of each clock.
+
+Each reset port is bounded to 1 ns from the port, ignoring clock latency. The block's own part of that bound is measured
+by ``make reset-paths`` at SS with the constraints of each mode on the placed netlist, with the assertion through the
+synchronizers' asynchronous set timed too, and the rest is handed to the top in ``glb_views_resets.sdc`` with a margin
+for the clock trees and routing. The same 500 ps is the reset setup time of *Quartzite-GLB Interface*, section Resets,
+which covers the block's own part with the same margin.
+
+================================================ ============== ================
+Figure (placed netlist of commit 1051cf9)        ``core_rst_n`` ``fabric_rst_n``
+================================================ ============== ================
+worst path into the block, setup included, func  261.8 ps       352.0 ps
+worst path into the block, setup included, shift 263.9 ps       290.9 ps
+room left to the top                             736.1 ps       648.0 ps
+bound handed to the top                          500 ps         500 ps
+margin                                           236.1 ps       148.0 ps
+================================================ ============== ================
 
 Modes, scan and clock gating
 ============================
@@ -287,6 +316,13 @@ of them SLVT, so the share of SLVT is measured on the routed netlist. In the bui
 (5.12% of the cells and 3.99% of the cell area), against the limit of 28%. With the chains stitched again by clock
 leaf, fewer hold buffers are needed, and the clean rebuild (run record *Clean rebuild and sign-off of A0 and B0*)
 counts 2,627 of 62,624 cells in SLVT (4.19%, 3.21% of the cell area).
+
+A second change followed from a hand-off review of release 1.0, which found the reset budgets unusable for a chip top.
+The reset ports reached the four handshake outputs through the asynchronous set of their synchronizers, and in test mode
+they reached the synchronous resets of every flop, which left the top 70 ps of ``core_rst_n`` and 50 ps of
+``fabric_rst_n`` of the 1 ns bound. Each domain now takes its reset from a root flop that also gates the handshake
+outputs, and each reset copy takes the raw port at its last flop in test mode (commit 1051cf9, see Clocks and resets).
+This adds two registers and leaves the top 500 ps of each reset pin.
 
 The outline was computed by ``make outline`` from the frozen netlist handed to placement: 10,293 um2 of cells with the
 scan flops and 13,619 um2 of macros. Utilization here is the area of the cells of the netlist handed to placement, scan
