@@ -1,8 +1,8 @@
 diff --git a/rtl/glb.sv b/rtl/glb.sv
-index ecf25e8..9c9d858 100644
+index 5fd6432..85b65d0 100644
 --- a/rtl/glb.sv
 +++ b/rtl/glb.sv
-@@ -64,10 +64,7 @@ module glb
+@@ -62,10 +62,7 @@ module glb
    logic                                         pass_config;
    logic [LINE_BITS-1:0]                         base_line;
    logic [31:0]                                  hash_seed;
@@ -13,7 +13,7 @@ index ecf25e8..9c9d858 100644
    logic                                         clear_start;
    logic                                         clear_busy;
    logic                                         clear_valid;
-@@ -75,6 +72,7 @@ module glb
+@@ -73,6 +70,7 @@ module glb
  
    // stage A and allocator
    logic [GROUP_TAG_BITS-1:0]                    a_tag;
@@ -21,7 +21,7 @@ index ecf25e8..9c9d858 100644
    logic [LANES-1:0][LINE_BITS-1:0]              a_line;
    logic [LANES-1:0][WORD_BITS-1:0]              a_word;
    logic [LANES-1:0][BANKS-1:0]                  a_bank;
-@@ -82,6 +80,7 @@ module glb
+@@ -80,6 +78,7 @@ module glb
    logic [LANES*(LANES-1)/2-1:0]                 a_same_bank;
    logic                                         a_free;
    logic                                         path_idle;
@@ -29,7 +29,7 @@ index ecf25e8..9c9d858 100644
    logic                                         admit;
    logic                                         a_held;
    logic [BANKS-1:0]                             issue_valid;
-@@ -96,6 +95,7 @@ module glb
+@@ -94,6 +93,7 @@ module glb
    logic [BANKS-1:0]                             hit_return;
    logic [BANKS-1:0]                             merge_return;
    logic [BANKS-1:0]                             entry_release;
@@ -37,7 +37,7 @@ index ecf25e8..9c9d858 100644
    logic [BANKS-1:0]                             append_written;
    logic                                         record_walked;
    logic [RECORD_BITS-1:0]                       walked_record;
-@@ -149,6 +149,8 @@ module glb
+@@ -147,6 +147,8 @@ module glb
    logic [BANKS-1:0]                             fill_error;
    logic [LINE_DATA_BITS-1:0]                    install_data;
    logic [3:0]                                   fill_hole_demand;
@@ -46,7 +46,7 @@ index ecf25e8..9c9d858 100644
    logic [FILL_BUFFERS-1:0]                      buffer_installed;
    logic [FILL_BUFFERS-1:0][BANK_BITS-1:0]       buffer_bank;
    logic [FILL_BUFFERS-1:0][ENTRY_BITS-1:0]      buffer_entry;
-@@ -158,6 +160,13 @@ module glb
+@@ -156,6 +158,13 @@ module glb
    logic                                         release_buffer_valid;
    logic [FILL_BUFFER_BITS-1:0]                  release_buffer;
  
@@ -60,7 +60,7 @@ index ecf25e8..9c9d858 100644
    // walk
    logic                                         walk_valid;
    logic                                         walk_taken;
-@@ -208,7 +217,7 @@ module glb
+@@ -203,7 +212,7 @@ module glb
      .pass_lookup  (pass_lookup),
      .pass_config  (pass_config),
      .a_free       (a_free),
@@ -69,7 +69,7 @@ index ecf25e8..9c9d858 100644
      .admit        (admit),
      .a_held       (a_held),
      .fill_hole_demand (fill_hole_demand),
-@@ -217,6 +226,9 @@ module glb
+@@ -212,6 +221,9 @@ module glb
      .clear_busy   (clear_busy)
    );
  
@@ -79,7 +79,7 @@ index ecf25e8..9c9d858 100644
    // configuration registers
    glb_config u_config (
      .clk             (core_clk),
-@@ -237,7 +249,9 @@ module glb
+@@ -232,7 +244,9 @@ module glb
      .i_index     (i_index),
      .base_line   (base_line),
      .hash_seed   (hash_seed),
@@ -89,7 +89,7 @@ index ecf25e8..9c9d858 100644
      .a_line      (a_line),
      .a_word      (a_word),
      .a_bank      (a_bank),
-@@ -245,7 +259,7 @@ module glb
+@@ -240,7 +254,7 @@ module glb
      .a_same_bank (a_same_bank)
    );
  
@@ -98,7 +98,7 @@ index ecf25e8..9c9d858 100644
    glb_alloc u_alloc (
      .clk              (core_clk),
      .core_rst         (core_rst),
-@@ -270,7 +284,8 @@ module glb
+@@ -265,7 +279,8 @@ module glb
      .hit_return       (hit_return),
      .merge_return     (merge_return),
      .entry_release    (entry_release),
@@ -108,7 +108,7 @@ index ecf25e8..9c9d858 100644
      .append_written   (append_written),
      .record_walked    (record_walked),
      .result_no_beat   (result_no_beat),
-@@ -290,10 +305,17 @@ module glb
+@@ -285,10 +300,17 @@ module glb
      .issue_lanes     (issue_lanes[0]),
      .issue_words     (issue_words),
      .issue_tag       (issue_tag),
@@ -126,7 +126,7 @@ index ecf25e8..9c9d858 100644
      .clear_valid     (clear_valid),
      .clear_set       (clear_set),
      .d_valid         (d_valid[0]),
-@@ -329,10 +351,17 @@ module glb
+@@ -324,10 +346,17 @@ module glb
      .issue_lanes     (issue_lanes[1]),
      .issue_words     (issue_words),
      .issue_tag       (issue_tag),
@@ -144,7 +144,7 @@ index ecf25e8..9c9d858 100644
      .clear_valid     (clear_valid),
      .clear_set       (clear_set),
      .d_valid         (d_valid[1]),
-@@ -368,10 +397,17 @@ module glb
+@@ -363,10 +392,17 @@ module glb
      .issue_lanes     (issue_lanes[2]),
      .issue_words     (issue_words),
      .issue_tag       (issue_tag),
@@ -162,7 +162,7 @@ index ecf25e8..9c9d858 100644
      .clear_valid     (clear_valid),
      .clear_set       (clear_set),
      .d_valid         (d_valid[2]),
-@@ -407,10 +443,17 @@ module glb
+@@ -402,10 +438,17 @@ module glb
      .issue_lanes     (issue_lanes[3]),
      .issue_words     (issue_words),
      .issue_tag       (issue_tag),
@@ -180,7 +180,7 @@ index ecf25e8..9c9d858 100644
      .clear_valid     (clear_valid),
      .clear_set       (clear_set),
      .d_valid         (d_valid[3]),
-@@ -436,6 +479,22 @@ module glb
+@@ -431,6 +474,22 @@ module glb
      .release_entry   (release_entry)
    );
  
@@ -203,7 +203,7 @@ index ecf25e8..9c9d858 100644
    // tag clear after reset and on invalidate
    glb_tag_clear u_tag_clear (
      .clk         (core_clk),
-@@ -526,6 +585,8 @@ module glb
+@@ -521,6 +580,8 @@ module glb
      .fill_error           (fill_error),
      .install_data         (install_data),
      .hole_demand          (fill_hole_demand),
