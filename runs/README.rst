@@ -145,3 +145,11 @@ figure rests on the typical-only memory views.
      - 21 gcell edges one track over the derated capacity (B0 20)
      - 0
      - 11,100 (B0 11,686)
+   * - `reset-a0-registered-handshakes <reset-a0-registered-handshakes.rst>`_
+     - synthesis, equivalence and placement of the registered reset roots (1051cf9); reset budgets and port-to-port paths at SS
+     - core_clk +95.3, fabric_clk +316.5 (placement, ideal clocks); reset room 736.1 and 648.0
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 11,298
