@@ -17,8 +17,14 @@ endef
 
 .PHONY: reset-paths
 
-reset-paths: $(SYNTH_NETLIST) $(LAYOUT_DIR)/4_place.def scripts/reset_paths.tcl $(FUNC_SDC) $(SHIFT_SDC) ## room left to the top on each reset pin, and no path from an input to an output, on the synthesized and placed netlists
+reset-paths: $(SYNTH_NETLIST) $(LAYOUT_DIR)/4_place.odb scripts/reset_paths.tcl $(FUNC_SDC) $(SHIFT_SDC) ## room left to the top on each reset pin, and no path from an input to an output, on the synthesized and placed netlists
 	$(call reset_paths_run,PATHS_NETLIST=$(SYNTH_NETLIST),func,$(FUNC_SDC),$(RESET_PATHS_DIR)/synth_func.log)
 	$(call reset_paths_run,PATHS_NETLIST=$(SYNTH_NETLIST),shift,$(SHIFT_SDC),$(RESET_PATHS_DIR)/synth_shift.log)
 	$(call reset_paths_run,PATHS_DEF=$(LAYOUT_DIR)/4_place.def,func,$(FUNC_SDC),$(RESET_PATHS_DIR)/place_func.log)
 	$(call reset_paths_run,PATHS_DEF=$(LAYOUT_DIR)/4_place.def,shift,$(SHIFT_SDC),$(RESET_PATHS_DIR)/place_shift.log)
+
+.PHONY: reset-paths-routed
+
+reset-paths-routed: $(BUILD)/$(TOP)/final/$(TOP).odb scripts/reset_paths.tcl $(FUNC_SDC) $(SHIFT_SDC) ## the same on the final layout, with its clock trees and extracted parasitics
+	$(call reset_paths_run,PATHS_DEF=$(BUILD)/$(TOP)/final/$(TOP).def PATHS_SPEF=$(BUILD)/$(TOP)/final/$(TOP).spef,func,$(FUNC_SDC),$(RESET_PATHS_DIR)/route_func.log)
+	$(call reset_paths_run,PATHS_DEF=$(BUILD)/$(TOP)/final/$(TOP).def PATHS_SPEF=$(BUILD)/$(TOP)/final/$(TOP).spef,shift,$(SHIFT_SDC),$(RESET_PATHS_DIR)/route_shift.log)

@@ -34,8 +34,15 @@ if {[info exists ::env(PATHS_DEF)]} {
   link_design glb
   set design $::env(PATHS_NETLIST)
 }
+# A routed layout has its clock trees, so the budgets count from their mean arrival.
+if {[info exists ::env(PATHS_SPEF)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(PATHS_SDC)
-if {[info exists ::env(PATHS_DEF)]} {
+if {[info exists ::env(PATHS_SPEF)]} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(PATHS_SPEF)
+} elseif {[info exists ::env(PATHS_DEF)]} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
 }
