@@ -224,20 +224,19 @@ the last flop of its copy in the other domain, so scan controls the resets direc
 edge of each clock.
 
 Each reset port is bounded to 1 ns from the port, ignoring clock latency. The block's own part of that bound is measured
-by ``make reset-paths`` at SS with the constraints of each mode on the placed netlist, with the assertion through the
-synchronizers' asynchronous set timed too, and the rest is handed to the top in ``glb_views_resets.sdc`` with a margin
-for the clock trees and routing. The same 500 ps is the reset setup time of *Quartzite-GLB Interface*, section Resets,
-which covers the block's own part with the same margin.
+at SS with the constraints of each mode by ``make reset-paths`` on the placed netlist and by ``make reset-paths-routed``
+on the routed layout, with the assertion through the synchronizers' asynchronous set timed too. The rest, less a margin,
+is handed to the top in ``glb_views_resets.sdc``. The same 500 ps is the reset setup time of *Quartzite-GLB Interface*,
+section Resets, which covers the block's own part with the same margin.
 
-================================================ ============== ================
-Figure (placed netlist of commit 1051cf9)        ``core_rst_n`` ``fabric_rst_n``
-================================================ ============== ================
-worst path into the block, setup included, func  261.8 ps       352.0 ps
-worst path into the block, setup included, shift 263.9 ps       290.9 ps
-room left to the top                             736.1 ps       648.0 ps
-bound handed to the top                          500 ps         500 ps
-margin                                           236.1 ps       148.0 ps
-================================================ ============== ================
+========================================================== ============== ================
+Figure (commit 1051cf9)                                    ``core_rst_n`` ``fabric_rst_n``
+========================================================== ============== ================
+room left to the top, placed netlist, func and shift       738.2, 736.1   648.0, 709.1
+room left to the top, routed layout, func and shift        693.7, 756.8   735.2, 791.2
+bound handed to the top                                    500 ps         500 ps
+margin below the least room                                193.7 ps       148.0 ps
+========================================================== ============== ================
 
 Modes, scan and clock gating
 ============================

@@ -146,10 +146,10 @@ figure rests on the typical-only memory views.
      - 0
      - 11,100 (B0 11,686)
    * - `reset-a0-registered-handshakes <reset-a0-registered-handshakes.rst>`_
-     - synthesis, equivalence and placement of the registered reset roots (1051cf9); reset budgets and port-to-port paths at SS
-     - core_clk +95.3, fabric_clk +316.5 (placement, ideal clocks); reset room 736.1 and 648.0
+     - registered reset roots (1051cf9) through detailed routing; reset budgets and port-to-port paths at SS
+     - core_clk +88.3, fabric_clk +234.4 (router's report); reset room 693.7 and 735.2
      - 0
-     - not timed
-     - not routed
-     - not routed
-     - 11,298
+     - +10.3 (FF, router's report)
+     - 32 gcell edges over at global route
+     - 0
+     - 11,754

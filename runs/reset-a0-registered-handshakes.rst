@@ -62,6 +62,7 @@ release 1.0, placed                     -42.7          -158.3           319 in e
 first proposal, placed                  -172.9         -157.0           1 in each mode
 1051cf9, synthesized                    859.4          859.4            0 in each mode
 1051cf9, placed                         736.1          648.0            0 in each mode
+1051cf9, routed                         693.7          735.2            0 in each mode
 bound handed to the top                 70 before      50 before
                                         500 now        500 now
 ======================================= ============== ================ ========================
@@ -74,7 +75,7 @@ On the placed netlist of 1051cf9 the worst path of each reset ends at a flop of 
     reset paths: shift fabric_rst_n worst path 243.6 ps to u_resets.u_fabric_rst.reset$_DFF_P_/D, 709.1 ps left to the top
 
 and ``report_checks -from [all_inputs -no_clocks] -to [all_outputs] -unconstrained`` finds
-nothing in either mode, on the synthesized and the placed netlist::
+nothing in either mode, on the synthesized, placed and routed netlists::
 
     No paths found.
     reset paths: func: 0 paths from 552 inputs to 350 outputs
@@ -91,6 +92,18 @@ and 17,065 for the same synthesis of 6b55002. Nearly all of the difference is 1,
 inverters (cell area 9,112 against 9,066 um2), which synthesis spends on the distribution from
 the two root flops. The placement check gives 52.39% utilization against the target of 52%
 (52.28% in the release).
+
+The routed layout (``make finish THREADS=4``, about 7 minutes from placement) gives these
+figures with the same session and its extracted parasitics (``make reset-paths-routed``)::
+
+    reset paths: func core_rst_n worst path 273.0 ps to u_resets.u_core_rst.reset$_DFF_P_/D, 693.7 ps left to the top
+    reset paths: func fabric_rst_n worst path 242.6 ps to u_resets.u_fabric_rst.reset$_DFF_P_/D, 735.2 ps left to the top
+    reset paths: shift core_rst_n worst path 209.9 ps to u_resets.u_core_rst.reset$_DFF_P_/D, 756.8 ps left to the top
+    reset paths: shift fabric_rst_n worst path 180.4 ps to u_resets.u_fabric_rst.held$_DFF_P_/D, 791.2 ps left to the top
+
+The router's own report of that layout gives setup at SS of +88.3 ps on ``core_clk`` and
++234.4 ps on ``fabric_clk`` and hold of +10.3 ps at FF. Global routing ended with an overflow of
+32 tracks on 32 gcell edges, which detailed routing cleared with no violation left.
 
 Testbench and equivalence
 -------------------------
@@ -138,7 +151,7 @@ cycles after a fabric reset (7 before, bound 10).
 Not run
 -------
 
-The layout was not taken past placement, so no routed figure is given, and sign-off's timing,
-gate-level, crossing and views checks were not run on this RTL. Coverage and mutants wait for a
+Sign-off's gate-level, crossing and views checks were not run on this RTL, and no GDS was
+written. Coverage and mutants wait for a
 passing testbench. The checks of the testbench and of the four-state reset bench at the
 assertion edge are still to be written from *Quartzite-GLB Interface*, section Resets.
