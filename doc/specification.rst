@@ -184,8 +184,8 @@ Every output is therefore a function of flops alone, and each reset port ends at
 synchronizers, the roots, the copies and the flops that hold a reset, see below). The root samples the asynchronous
 assertion, so when the port falls inside its setup window the whole domain sees the reset one edge later, at the same
 edge everywhere. The root also delays by one edge the release that the logic sees. The ``idx_ready`` bound and the AXI
-restart bound of *Quartzite-GLB Interface*, section Resets, still hold with that edge: the testbench at commit 1051cf9
-measures 75 of 80 core cycles and 8 of 10 fabric cycles, against 74 and 7 in the release run.
+restart bound of *Quartzite-GLB Interface*, section Resets, still hold with that edge: the testbench on the RTL of commit
+1051cf9 measures 75 of 80 core cycles and 8 of 10 fabric cycles, against 74 and 7 on that of release 1.0.
 
 The other domain keeps running, so it must see the reset change on its own clock edges. A reset that rose there between
 edges would reach the enables of flops that it does not reset, such as the fabric side's count of outstanding reads or the
@@ -193,8 +193,8 @@ core's in-flight entry states, inside their setup window. Each reset is therefor
 reset copy: the same two asynchronously set flops, followed by two plain flops on that domain's clock. The copy rises on
 the second or third edge of that clock after the port falls, and falls on the fourth or fifth after the port rises.
 
-The FIFO halves of the domain being reset clear their pointers at once, while the other half still runs until the copy
-arrives. Three rules keep the pointers in step:
+The FIFO halves of the domain being reset clear their pointers at the edge after the assertion edge, while the other half
+still runs until the copy arrives. Three rules keep the pointers in step:
 
 * A write pointer crosses through three flops, one more than the copy, so a pointer that moves or clears as the writer's
   reset rises reaches the reader no earlier than the copy that stops it. A read pointer crosses through two flops, since
