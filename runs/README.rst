@@ -147,9 +147,9 @@ figure rests on the typical-only memory views.
      - 11,100 (B0 11,686)
    * - `reset-a0-registered-handshakes <reset-a0-registered-handshakes.rst>`_
      - registered reset roots (1051cf9) through detailed routing; reset budgets and port-to-port paths at SS
-     - core_clk +88.3, fabric_clk +234.4 (router's report); reset room 693.7 and 735.2
+     - +93.4 (sign-off slack, func SS); reset room 693.7 and 735.2
      - 0
-     - +10.3 (FF, router's report)
+     - +9.5 (FF, sign-off slack)
      - 32 gcell edges over at global route
      - 0
      - 11,754

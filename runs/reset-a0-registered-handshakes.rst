@@ -103,7 +103,13 @@ figures with the same session and its extracted parasitics (``make reset-paths-r
 
 The router's own report of that layout gives setup at SS of +88.3 ps on ``core_clk`` and
 +234.4 ps on ``fabric_clk`` and hold of +10.3 ps at FF. Global routing ended with an overflow of
-32 tracks on 32 gcell edges, which detailed routing cleared with no violation left.
+32 tracks on 32 gcell edges, which detailed routing cleared with no violation left. Sign-off's
+slack check on that layout (``signoff run signoff/glb.toml --only slack --out build/so-a0-slack
+-j 4``) passed 42 of 42 items in 12 minutes, with a worst setup slack of +93.4 ps and a worst
+hold slack of +9.5 ps. The worst setup path is now an input path of the index port, not a
+reset::
+
+    slack  max  setup  0.093398  u_input.skid_index[235]$_DFFE_PP_/D  idx_valid
 
 Testbench and equivalence
 -------------------------
@@ -151,7 +157,7 @@ cycles after a fabric reset (7 before, bound 10).
 Not run
 -------
 
-Sign-off's gate-level, crossing and views checks were not run on this RTL, and no GDS was
-written. Coverage and mutants wait for a
+Of sign-off only the slack check was run on the layout. Its gate-level, crossing, electrical,
+layout and views checks were not run on this RTL, and no GDS was written. Coverage and mutants wait for a
 passing testbench. The checks of the testbench and of the four-state reset bench at the
 assertion edge are still to be written from *Quartzite-GLB Interface*, section Resets.
