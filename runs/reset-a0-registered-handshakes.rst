@@ -28,7 +28,8 @@ release and its parasitics (functional SDC, SS, paths to register pins only) lea
 
 The first proposal kept that distribution and made only the handshake gate a flop whose D is the
 reset as the logic sees it. Synthesized and placed from a scratch copy of 6b55002 with that one
-change, it failed ``make reset-paths`` in both modes. ``m_axi_rready`` still follows
+change, it failed the session of ``make reset-paths`` (run by hand with the same settings) in
+both modes. ``m_axi_rready`` still follows
 ``fabric_rst_n`` through the R FIFO's write reset and the discard term, and in shift mode the raw
 ``core_rst_n`` reaches ``u_bank2.u_inflight.request_line[32]`` after 1130.2 ps, 172.9 ps past
 the bound. For ``idx_ready``, ``res_valid`` and ``m_axi_arvalid`` the gate flop would only repeat
