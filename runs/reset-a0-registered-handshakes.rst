@@ -115,7 +115,10 @@ reset::
 Testbench and equivalence
 -------------------------
 
-``make equiv`` proved the synthesized netlist of 1051cf9 equal to its RTL. ``signoff run
+``make equiv`` proved the synthesized netlist of 1051cf9 equal to its RTL, and ``make equiv-scan``
+proved the placed netlist with its chains equal to it with ``scan_en`` low. The early sign-off
+of the placed design (``signoff run signoff/glb.toml --early build/glb/place/4_place.def --out
+build/so-early -j 4``) passed its lock, placement, exceptions, constrained and sdc checks. ``signoff run
 signoff/glb.toml --only lock,design,bench,coverage,mutants --out build/so-a0 -j 4`` passed 12
 of the 16 bench items. The four failing runs fail only on the rule that the assertion edge now
 completes a transfer, which the testbench forbids:
