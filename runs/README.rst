@@ -166,3 +166,11 @@ memory views.
      - n/a
      - n/a
      - n/a
+   * - `reset-a0-registered-handshakes <reset-a0-registered-handshakes.rst>`_
+     - registered reset roots (1051cf9) through detailed routing; reset budgets and port-to-port paths at SS
+     - +93.4 (sign-off slack, func SS); reset room 693.7 and 735.2
+     - 0
+     - +9.5 (FF, sign-off slack)
+     - 32 gcell edges over at global route
+     - 0
+     - 11,754
