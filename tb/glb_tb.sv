@@ -32,6 +32,10 @@ module glb_tb;
   localparam real FABRIC_PERIOD_NS = 1.333;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
+  // A reset port that falls this close to an edge of its own clock would race that edge in a simulation without
+  // delays, so the testbench keeps every fall at least this far from one.
+  localparam real RESET_EDGE_MARGIN = 0.05;
+
   // clocks and resets
   real core_period_ns = 1.0;
   logic core_clk = 1'b0;
@@ -273,6 +277,24 @@ module glb_tb;
   longint fabric_release_cycle = 0;
   int fabric_restart_edges = -1;
 
+  // Assertion edges, the first edge of a domain's clock at which its reset is seen. The handshake outputs are sampled
+  // when the reset port falls, and the transfers that the testbench set up for that edge are armed.
+  bit core_reset_pending = 1'b0;
+  bit core_assertion_edge = 1'b0;
+  realtime core_rise_time = 0.0;
+  logic idx_ready_at_fall = 1'b0;
+  logic res_valid_at_fall = 1'b0;
+  logic arvalid_at_fall = 1'b0;
+  logic rready_at_fall = 1'b0;
+  bit index_armed = 1'b0;
+  bit result_armed = 1'b0;
+  bit address_armed = 1'b0;
+  bit read_data_armed = 1'b0;
+  int index_at_reset = 0;
+  int result_at_reset = 0;
+  int address_at_reset = 0;
+  int read_data_at_reset = 0;
+
   // Memory model settings
   int memory_latency = 12;
   bit memory_hold = 1'b0;
@@ -415,6 +437,9 @@ module glb_tb;
 
   always @(posedge core_clk) begin
     core_cycle++;
+    core_rise_time = $realtime;
+    core_assertion_edge = core_reset_pending && !core_rst_n;
+    core_reset_pending = 1'b0;
     if (abort_run && !finishing) begin
       note("stopping after the errors above");
       final_report();
@@ -426,6 +451,11 @@ module glb_tb;
     monitor_results();
     check_deadlines();
     drive_index();
+
+    // The transfers at the assertion edge are settled above, so the groups still in flight are discarded now.
+    if (core_assertion_edge) begin
+      core_reset_asserted();
+    end
     drive_res_ready();
     watch_progress();
   end
@@ -469,6 +499,27 @@ module glb_tb;
 
   function automatic void check_core_reset_rules();
     if (!checks_armed) begin
+      return;
+    end
+
+    // check the assertion edge, whose transfers complete
+    if (core_assertion_edge) begin
+      if (idx_ready_at_fall && !idx_ready) begin
+        fail("idx_ready fell between the fall of core_rst_n and the assertion edge");
+      end
+      if (res_valid_at_fall && !res_valid) begin
+        fail("res_valid fell between the fall of core_rst_n and the assertion edge");
+      end
+      if (index_armed && !(idx_valid && idx_ready)) begin
+        fail($sformatf("no index transfer at the assertion edge of the core reset (idx_valid %b, idx_ready %b)",
+                       idx_valid, idx_ready));
+      end
+      if (result_armed && !(res_valid && res_ready)) begin
+        fail($sformatf("no result transfer at the assertion edge of the core reset (res_valid %b, res_ready %b)",
+                       res_valid, res_ready));
+      end
+      index_armed = 1'b0;
+      result_armed = 1'b0;
       return;
     end
     if (!core_rst_n) begin
@@ -536,6 +587,11 @@ module glb_tb;
       return;
     end
     if (res_ready) begin
+      if (core_assertion_edge) begin
+        result_at_reset++;
+        note($sformatf("result beat of tag %0d, lanes %b, delivered at the assertion edge of the core reset", res_tag,
+                       res_mask));
+      end
       check_beat();
     end
   endfunction
@@ -736,7 +792,11 @@ module glb_tb;
       refused_streak = 0;
     end
     if (checks_armed && idx_valid && idx_ready) begin
-      accept_packet();
+      if (core_assertion_edge) begin
+        discard_packet();
+      end else begin
+        accept_packet();
+      end
       presenting = 1'b0;
     end
     if (presenting) begin
@@ -787,6 +847,21 @@ module glb_tb;
     end else begin
       start_group();
     end
+  endfunction
+
+  // A packet taken at the assertion edge of a core reset is dropped with the groups in flight, so its tag is kept out
+  // of use until well after the release and any beat that carries it fails.
+  function automatic void discard_packet();
+    last_progress = core_cycle;
+    index_at_reset++;
+    if (current.kind == LOOKUP) begin
+      tag_busy[current_tag] = 1'b0;
+      tag_quarantine[current_tag] = NEVER;
+      groups_accepted++;
+      groups_lost++;
+    end
+    note($sformatf("%s with tag %0d taken at the assertion edge of the core reset and discarded",
+                   current.kind == LOOKUP ? "group" : "configuration packet", current_tag));
   endfunction
 
   function automatic void apply_config(logic [255:0] index);
@@ -886,7 +961,17 @@ module glb_tb;
 
   always @(negedge core_rst_n) begin
     if (run_started) begin
-      core_reset_asserted();
+      idx_ready_at_fall = idx_ready;
+      res_valid_at_fall = res_valid;
+      core_reset_pending = 1'b1;
+      core_reset_reaches_fabric();
+    end
+  end
+
+  always @(negedge fabric_rst_n) begin
+    if (run_started) begin
+      arvalid_at_fall = m_axi_arvalid;
+      rready_at_fall = m_axi_rready;
     end
   end
 
@@ -934,8 +1019,12 @@ module glb_tb;
     ready_watch = 1'b0;
     if (checks_armed) begin
       core_resets++;
+      note($sformatf("assertion edge of the core reset: %0d groups discarded", lost));
     end
+  endfunction
 
+  // The fabric side learns of a core reset from the port, so its reads are sorted when core_rst_n falls.
+  function automatic void core_reset_reaches_fabric();
     // reads issued before the reset must all return before any new read
     stale_outstanding = 0;
     for (int id = 0; id < 64; id++) begin
@@ -959,8 +1048,8 @@ module glb_tb;
     demanded.delete();
     demanded_banks.delete();
     if (checks_armed) begin
-      note($sformatf("core reset: %0d groups discarded, %0d reads outstanding, %0d address on the AR channel", lost,
-                     stale_outstanding, carry_ar ? 1 : 0));
+      note($sformatf("core_rst_n fell: %0d reads outstanding, %0d address on the AR channel", stale_outstanding,
+                     carry_ar ? 1 : 0));
     end
   endfunction
 
@@ -999,14 +1088,15 @@ module glb_tb;
                m_axi_arready, m_axi_arid, m_axi_araddr[39:5], m_axi_rvalid, m_axi_rready, m_axi_rid, m_axi_rresp);
     end
     if (!fabric_rst_n) begin
-      if (checks_armed && m_axi_arvalid) begin
-        fail("m_axi_arvalid is high at a fabric_clk edge while fabric_rst_n is asserted");
-      end
-      if (checks_armed && m_axi_rready) begin
-        fail("m_axi_rready is high at a fabric_clk edge while fabric_rst_n is asserted");
-      end
       if (!memory_in_reset) begin
-        abandon_reads();
+        fabric_assertion_edge();
+      end else if (checks_armed) begin
+        if (m_axi_arvalid) begin
+          fail("m_axi_arvalid is high at a fabric_clk edge after the assertion edge of the fabric reset");
+        end
+        if (m_axi_rready) begin
+          fail("m_axi_rready is high at a fabric_clk edge after the assertion edge of the fabric reset");
+        end
       end
       memory_in_reset = 1'b1;
       r_run = 0;
@@ -1030,6 +1120,40 @@ module glb_tb;
     end
     offer_read(r_taken);
     next_arready = !arready_hold && (arready_percent >= 100 || stim.rand_below(100) < arready_percent);
+  endfunction
+
+  // An address taken at the assertion edge of a fabric reset is issued and then abandoned with the other reads, and a
+  // beat taken there is lost with the beats in the FIFOs, so its read stays outstanding until it is abandoned.
+  function automatic void fabric_assertion_edge();
+    if (checks_armed) begin
+      if (arvalid_at_fall && !m_axi_arvalid) begin
+        fail("m_axi_arvalid fell between the fall of fabric_rst_n and the assertion edge");
+      end
+      if (rready_at_fall && !m_axi_rready) begin
+        fail("m_axi_rready fell between the fall of fabric_rst_n and the assertion edge");
+      end
+      if (address_armed && !(m_axi_arvalid && m_axi_arready)) begin
+        fail($sformatf("no AR transfer at the assertion edge of the fabric reset (m_axi_arvalid %b, m_axi_arready %b)",
+                       m_axi_arvalid, m_axi_arready));
+      end
+      if (read_data_armed && !(m_axi_rvalid && m_axi_rready)) begin
+        fail($sformatf("no R transfer at the assertion edge of the fabric reset (m_axi_rvalid %b, m_axi_rready %b)",
+                       m_axi_rvalid, m_axi_rready));
+      end
+    end
+    address_armed = 1'b0;
+    read_data_armed = 1'b0;
+    check_ar_channel();
+    if (checks_armed && m_axi_arvalid && m_axi_arready) begin
+      address_at_reset++;
+      note($sformatf("address of line %h with ID %0d issued at the assertion edge of the fabric reset",
+                     m_axi_araddr[39:5], m_axi_arid));
+    end
+    if (checks_armed && m_axi_rvalid && m_axi_rready) begin
+      read_data_at_reset++;
+      note($sformatf("R beat of ID %0d taken at the assertion edge of the fabric reset and lost", m_axi_rid));
+    end
+    abandon_reads();
   endfunction
 
   // The memory side is reset with the fabric, so every read outstanding is lost.
@@ -1314,24 +1438,28 @@ module glb_tb;
     warm_working_set();
   endtask
 
-  // Assert a reset in the middle of a cycle in which transfers are about to complete.
+  // Assert core_rst_n a quarter period after an edge, when the index port and, if asked, the result port will both
+  // transfer at the next edge, which is then the assertion edge. idx_ready and res_valid are flops, so their values
+  // now are those at that edge, and the testbench's own inputs for that edge are already chosen.
   task automatic core_reset_in_transfer(int hold_cycles, bit need_results);
     int tries;
     tries = 0;
     forever begin
       @(posedge core_clk);
-      #(core_period_ns * 0.7);
-      if (idx_valid && idx_ready && (!need_results || (res_valid && res_ready))) begin
+      #(core_period_ns * 0.25);
+      if (idx_ready && next_idx_valid && (!need_results || (res_valid && next_res_ready))) begin
         break;
       end
       tries++;
       if (tries > 2000) begin
-        note("no transfer to interrupt; resetting anyway");
+        fail("no cycle with a transfer on both core ports to assert the core reset in");
         break;
       end
     end
-    note($sformatf("core reset asserted mid-cycle (index transfer %b, result transfer %b)", idx_valid && idx_ready,
-                   res_valid && res_ready));
+    index_armed = idx_ready && next_idx_valid;
+    result_armed = res_valid && next_res_ready;
+    note($sformatf("core reset asserted a quarter period before a transfer (index transfer %b, result transfer %b)",
+                   index_armed, result_armed));
     core_rst_n = 1'b0;
     repeat (hold_cycles) @(posedge core_clk);
   endtask
@@ -1342,23 +1470,26 @@ module glb_tb;
     note("core reset released");
   endtask
 
-  task automatic fabric_reset_in_transfer(bit want_read_data);
+  // Assert fabric_rst_n a quarter period after an edge, when the AXI channels asked for will transfer at the next edge.
+  task automatic fabric_reset_in_transfer(bit want_address, bit want_read_data);
     int tries;
     tries = 0;
     forever begin
       @(posedge fabric_clk);
-      #(FABRIC_PERIOD_NS * 0.7);
-      if (want_read_data ? (m_axi_rvalid && m_axi_rready) : (m_axi_arvalid && m_axi_arready)) begin
+      #(FABRIC_PERIOD_NS * 0.25);
+      if ((!want_address || (m_axi_arvalid && next_arready)) && (!want_read_data || (m_axi_rready && next_rvalid))) begin
         break;
       end
       tries++;
       if (tries > 2000) begin
-        note("no AXI transfer to interrupt; resetting anyway");
+        fail("no cycle with the AXI transfers asked for to assert the fabric reset in");
         break;
       end
     end
-    note($sformatf("fabric reset asserted mid-cycle (AR transfer %b, R transfer %b, %0d reads outstanding)",
-                   m_axi_arvalid && m_axi_arready, m_axi_rvalid && m_axi_rready, reads_outstanding));
+    address_armed = m_axi_arvalid && next_arready;
+    read_data_armed = m_axi_rready && next_rvalid;
+    note($sformatf("fabric reset asserted a quarter period before a transfer (AR transfer %b, R transfer %b, %0d reads outstanding)",
+                   address_armed, read_data_armed, reads_outstanding));
     fabric_rst_n = 1'b0;
   endtask
 
@@ -1379,6 +1510,23 @@ module glb_tb;
     stim.clear_fresh_banks();
     stim.push_miss_group(PHASE_NONE);
     stim.push_miss_group(PHASE_NONE);
+  endtask
+
+  // Distance from a time to the nearest rising edge of core_clk or fabric_clk
+  function automatic real edge_distance(real time_ns, bit fabric);
+    real period;
+    real offset;
+    period = fabric ? FABRIC_PERIOD_NS : core_period_ns;
+    offset = time_ns - (fabric ? fabric_rise_time : core_rise_time);
+    offset = offset - period * $floor(offset / period);
+    return offset < period - offset ? offset : period - offset;
+  endfunction
+
+  // Move a reset that would fall next to an edge of its own clock a little later.
+  task automatic clear_of_edges(bit fabric);
+    while (edge_distance($realtime, fabric) < RESET_EDGE_MARGIN) begin
+      #0.1;
+    end
   endtask
 
   function automatic string edge_offset(real offset_ns);
@@ -1402,7 +1550,8 @@ module glb_tb;
       @(negedge fabric_clk);
       #0.1;
       transfer = on_read_data ? m_axi_rvalid && m_axi_rready : m_axi_arvalid && m_axi_arready;
-      if (transfer && reads_outstanding >= 4) begin
+      if (transfer && reads_outstanding >= 4
+          && edge_distance(fabric_rise_time + FABRIC_PERIOD_NS + offset_ns, 1'b0) >= RESET_EDGE_MARGIN) begin
         break;
       end
       tries++;
@@ -1435,7 +1584,8 @@ module glb_tb;
     forever begin
       @(negedge core_clk);
       #0.1;
-      if (r_run >= 3 && reads_outstanding >= 4) begin
+      if (r_run >= 3 && reads_outstanding >= 4
+          && edge_distance($realtime + core_period_ns / 2.0 - 0.1 + offset_ns, 1'b1) >= RESET_EDGE_MARGIN) begin
         break;
       end
       tries++;
@@ -2118,10 +2268,25 @@ module glb_tb;
     memory_latency = 12;
   endtask
 
+  // Every reset of a mid-traffic phase must have had a transfer on each of its two ports at its assertion edge.
+  function automatic void check_assertion_edges(string what, int first_count, int second_count, string first_name,
+                                                string second_name, int resets);
+    note($sformatf("%s: at the assertion edges of %0d resets, %0d %s and %0d %s", what, resets, first_count,
+                   first_name, second_count, second_name));
+    if (first_count < resets || second_count < resets) begin
+      fail($sformatf("%s: %0d %s and %0d %s at the assertion edges of %0d resets, expected one of each per reset",
+                     what, first_count, first_name, second_count, second_name, resets));
+    end
+  endfunction
+
   task automatic test_core_reset();
     int draw;
     int late_before;
     real edge_offsets [4] = '{-0.200, -0.050, -0.010, 0.010};
+    int index_before;
+    int result_before;
+    index_before = index_at_reset;
+    result_before = result_at_reset;
     for (int rep = 0; rep < 3 * scale; rep++) begin
       start_traffic(40'h0a_0000_0000 + 40'(rep) * 40'h1000_0000, 32'h00c0_4e00 + rep);
       case (rep % 3)
@@ -2154,7 +2319,7 @@ module glb_tb;
         end
       end
       wait_core(rep % 3 == 2 ? 60 : 150);
-      core_reset_in_transfer(stim.rand_between(3, 20), rep % 3 == 0);
+      core_reset_in_transfer(stim.rand_between(3, 20), 1'b1);
 
       // during the reset: drop unsent traffic, then queue a group for the first cycle after it
       queue_after_core_reset();
@@ -2164,6 +2329,8 @@ module glb_tb;
       drain($sformatf("core reset %0d", rep));
       memory_reorder = 1'b0;
     end
+    check_assertion_edges("core reset in mid-traffic", index_at_reset - index_before, result_at_reset - result_before,
+                          "packets taken and discarded", "result beats delivered", 3 * scale);
 
     // core reset close to a fabric_clk edge that accepts an address, then one that accepts an R beat
     for (int rep = 0; rep < 8; rep++) begin
@@ -2210,6 +2377,7 @@ module glb_tb;
     end
     wait_core(80);
     #(core_period_ns * 0.3);
+    clear_of_edges(1'b1);
     fabric_rst_n = 1'b0;
     core_rst_n = 1'b0;
     repeat (6) @(posedge core_clk);
@@ -2235,6 +2403,10 @@ module glb_tb;
     longint accepted_before;
     longint completed_before;
     real edge_offsets [4] = '{-0.200, -0.050, -0.010, 0.010};
+    int address_before;
+    int read_data_before;
+    address_before = address_at_reset;
+    read_data_before = read_data_at_reset;
     for (int rep = 0; rep < 3 * scale; rep++) begin
       start_traffic(40'h0b_0000_0000 + 40'(rep) * 40'h1000_0000, 32'hfab0_0000 + rep);
       case (rep % 3)
@@ -2262,7 +2434,7 @@ module glb_tb;
         end
       endcase
       wait_core(120);
-      fabric_reset_in_transfer(rep % 3 == 1);
+      fabric_reset_in_transfer(1'b1, 1'b1);
 
       // hits go on while the fabric is in reset
       stim.packets.delete();
@@ -2292,6 +2464,9 @@ module glb_tb;
       end
       memory_reorder = 1'b0;
     end
+    check_assertion_edges("fabric reset in mid-traffic", address_at_reset - address_before,
+                          read_data_at_reset - read_data_before, "addresses issued and abandoned",
+                          "R beats taken and lost", 3 * scale);
 
     // fabric reset close to a core_clk edge while misses push reads and fills pop
     start_traffic(40'h0b_8000_0000, 32'hfab0_0e00);
@@ -2341,6 +2516,7 @@ module glb_tb;
     drain("");
     wait_core(10);
     #(core_period_ns * 0.3);
+    clear_of_edges(1'b1);
     fabric_rst_n = 1'b0;
     misses_before = fabric_reset_misses;
     for (int i = 0; i < ENTRIES_PER_BANK + 4; i++) begin
@@ -2429,6 +2605,7 @@ module glb_tb;
   task automatic test_random();
     int draw;
     int reset_segment;
+    bit on_read_data;
     reset_segment = stim.rand_between(2, 5);
     stim.error_enable = 1'b1;
     idle_junk = 1'b1;
@@ -2474,7 +2651,8 @@ module glb_tb;
       if (segment == reset_segment || segment == reset_segment + 2) begin
         wait_core(stim.rand_between(50, 400));
         if ((segment == reset_segment) == (seed % 2 == 0)) begin
-          fabric_reset_in_transfer(stim.rand_below(2) == 1);
+          on_read_data = stim.rand_below(2) == 1;
+          fabric_reset_in_transfer(!on_read_data, on_read_data);
           repeat (stim.rand_between(5, 60)) @(posedge fabric_clk);
           release_fabric_reset();
         end else begin
