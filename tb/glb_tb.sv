@@ -1255,7 +1255,9 @@ module glb_tb;
     line = m_axi_araddr[39:5];
     stale = 1'b0;
     carried = core_drain && carry_ar && id == carry_id && m_axi_araddr == carry_addr;
-    late = !carried && offer_after_reset > 0 && offer_after_reset <= LATE_READ_EDGES;
+    // Both resets together discard every read, so an address taken at the assertion edge of a fabric reset that falls
+    // inside a core reset is abandoned with the reads issued before the core reset.
+    late = !carried && ((offer_after_reset > 0 && offer_after_reset <= LATE_READ_EDGES) || (!core_rst_n && !fabric_rst_n));
     if (carried) begin
       carried_accepted++;
     end else if (late) begin
