@@ -1723,9 +1723,17 @@ module glb_tb;
     longint unsigned start_edges [5];
     longint unsigned edges [5];
     int bank;
+
+    // The RTL instantiates the cell in its clock gate wrapper, so on RTL the counting model must be in use. A netlist
+    // simulated with the kit's cell has neither, and its count is skipped.
     for (bank = 0; bank < 4; bank++) begin
       if (glb_clock_gate_count::bank_gates[bank] == 0) begin
-        note("gated clocks not counted: the clock gate cell in use is not the counting model");
+        if (glb_clock_gate_count::wrappers != 0) begin
+          fail($sformatf("gated clock edges not counted: the %0d clock gate wrappers of the RTL use a clock gate cell other than the testbench's counting model",
+                         glb_clock_gate_count::wrappers));
+        end else begin
+          note("idle bank phase SKIPPED: the design has no clock gate wrapper and no clock gate of the testbench's counting model, as in a netlist simulated with the kit's clock gate cell, so the gated clock edges of an idle bank are not counted");
+        end
         return;
       end
     end
@@ -2943,3 +2951,12 @@ module glb_tb;
   endfunction
 
 endmodule
+
+// Count the clock gate wrappers of the RTL, which a netlist does not have
+module glb_tb_wrapper_count;
+  initial begin
+    glb_clock_gate_count::wrappers++;
+  end
+endmodule
+
+bind glb_clock_gate glb_tb_wrapper_count u_wrapper_count ();
