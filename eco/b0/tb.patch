@@ -1,5 +1,5 @@
 diff --git a/tb/glb_tb.sv b/tb/glb_tb.sv
-index f6e3945..195444a 100644
+index b03f458..9d7a8a4 100644
 --- a/tb/glb_tb.sv
 +++ b/tb/glb_tb.sv
 @@ -17,6 +17,8 @@ module glb_tb;
@@ -11,7 +11,7 @@ index f6e3945..195444a 100644
  
    // A group missing on four lines, one in each bank, with groups around it that each replay once, must return within
    // this bound. Without contention it returns after about 40 cycles, and the last of its four beats arrives 3 fabric
-@@ -233,10 +235,27 @@ module glb_tb;
+@@ -237,10 +239,27 @@ module glb_tb;
    // Memory bookkeeping by line
    int unsigned ar_count [line_t];
    realtime last_ar_time [line_t];
@@ -39,7 +39,7 @@ index f6e3945..195444a 100644
    // Index driver
    packet_t current;
    int current_tag = 0;
-@@ -286,6 +305,7 @@ module glb_tb;
+@@ -308,6 +327,7 @@ module glb_tb;
    // Memory model state, by read ID
    bit read_busy [64];
    bit read_stale [64];
@@ -47,7 +47,7 @@ index f6e3945..195444a 100644
    line_t read_line [64];
    longint read_due [64];
    longint read_order [64];
-@@ -796,16 +816,72 @@ module glb_tb;
+@@ -871,16 +891,72 @@ module glb_tb;
        SET_SEED: begin
          cfg_seed = index[63:32];
          layout_changes++;
@@ -120,7 +120,7 @@ index f6e3945..195444a 100644
    function automatic void start_group();
      int tag;
      logic [39:0] address;
-@@ -836,6 +912,11 @@ module glb_tb;
+@@ -911,6 +987,11 @@ module glb_tb;
      group_epoch[tag] = epoch;
      group_layout[tag] = layout_changes;
      group_in_fabric_reset[tag] = !fabric_rst_n;
@@ -132,7 +132,7 @@ index f6e3945..195444a 100644
      if (watch_next_group) begin
        watch_next_group = 1'b0;
        watched_tag = tag;
-@@ -930,6 +1011,7 @@ module glb_tb;
+@@ -1015,6 +1096,7 @@ module glb_tb;
      cfg_prefetch = 1'b0;
      epoch = $realtime;
      layout_changes++;
@@ -140,7 +140,7 @@ index f6e3945..195444a 100644
      res_hold = 1'b0;
      ready_watch = 1'b0;
      if (checks_armed) begin
-@@ -956,8 +1038,18 @@ module glb_tb;
+@@ -1045,8 +1127,18 @@ module glb_tb;
      foreach (demanded[line]) begin
        dropped[line] = 1'b1;
      end
@@ -157,9 +157,9 @@ index f6e3945..195444a 100644
 +      end
 +    end
      if (checks_armed) begin
-       note($sformatf("core reset: %0d groups discarded, %0d reads outstanding, %0d address on the AR channel", lost,
-                      stale_outstanding, carry_ar ? 1 : 0));
-@@ -1042,6 +1134,7 @@ module glb_tb;
+       note($sformatf("core_rst_n fell: %0d reads outstanding, %0d address on the AR channel", stale_outstanding,
+                      carry_ar ? 1 : 0));
+@@ -1166,6 +1258,7 @@ module glb_tb;
            lost_pending[id] = 1'b1;
            lost_line[id] = read_line[id];
            lost++;
@@ -167,7 +167,7 @@ index f6e3945..195444a 100644
          end
          read_busy[id] = 1'b0;
          read_stale[id] = 1'b0;
-@@ -1139,14 +1232,19 @@ module glb_tb;
+@@ -1265,14 +1358,19 @@ module glb_tb;
        if (offer_after_reset > last_late_edge) begin
          last_late_edge = offer_after_reset;
        end
@@ -191,7 +191,7 @@ index f6e3945..195444a 100644
      if (id[3:0] >= MAX_ENTRIES_PER_BANK) begin
        fail($sformatf("read ID %0d names an entry beyond %0d", id, MAX_ENTRIES_PER_BANK - 1));
      end
-@@ -1168,6 +1266,7 @@ module glb_tb;
+@@ -1294,6 +1392,7 @@ module glb_tb;
      end
      ar_count[line] = (ar_count.exists(line) ? ar_count[line] : 0) + 1;
      last_ar_time[line] = $realtime;
@@ -199,7 +199,7 @@ index f6e3945..195444a 100644
      ar_total++;
      if (read_busy[id]) begin
        fail($sformatf("read ID %0d issued again while its read of line %h is outstanding", id, read_line[id]));
-@@ -1175,6 +1274,7 @@ module glb_tb;
+@@ -1301,6 +1400,7 @@ module glb_tb;
      end
      read_busy[id] = 1'b1;
      read_stale[id] = stale;
@@ -207,7 +207,7 @@ index f6e3945..195444a 100644
      read_line[id] = line;
      read_due[id] = fabric_cycle + memory_latency;
      read_order[id] = read_sequence++;
-@@ -1198,6 +1298,9 @@ module glb_tb;
+@@ -1324,6 +1424,9 @@ module glb_tb;
      read_busy[id] = 1'b0;
      reads_outstanding--;
      r_total++;
@@ -217,7 +217,7 @@ index f6e3945..195444a 100644
      if (read_stale[id]) begin
        read_stale[id] = 1'b0;
        stale_outstanding--;
-@@ -1375,6 +1478,7 @@ module glb_tb;
+@@ -1508,6 +1611,7 @@ module glb_tb;
      idle_left = 0;
      stim.plan_base = '0;
      stim.plan_seed = '0;
@@ -225,7 +225,7 @@ index f6e3945..195444a 100644
      stim.work_resident = 1'b0;
      stim.clear_fresh_banks();
      stim.push_miss_group(PHASE_NONE);
-@@ -1480,6 +1584,615 @@ module glb_tb;
+@@ -1632,6 +1736,615 @@ module glb_tb;
      end
    endfunction
  
@@ -841,7 +841,7 @@ index f6e3945..195444a 100644
    // Runs
  
    // Count the R beats accepted over 1200 fabric cycles, from 100 cycles after the first beat of a miss phase.
-@@ -1509,8 +2222,13 @@ module glb_tb;
+@@ -1661,8 +2374,13 @@ module glb_tb;
      real hit_rate;
      real fill_rate;
      real spread_fill_rate;
@@ -855,7 +855,7 @@ index f6e3945..195444a 100644
      // conflict-free hits, one group per cycle
      note("conflict-free hits");
      for (int i = 0; i < 1200 * scale; i++) begin
-@@ -1547,9 +2265,18 @@ module glb_tb;
+@@ -1699,9 +2417,18 @@ module glb_tb;
      measure_fills("four lines in four banks", spread_fill_rate);
      drain("spread miss phase");
  
@@ -874,7 +874,7 @@ index f6e3945..195444a 100644
      if (hit_rate < HIT_GROUPS_PER_CYCLE) begin
        fail($sformatf("hit_groups_per_cycle %0.3f is below its bound of %0.1f", hit_rate, HIT_GROUPS_PER_CYCLE));
      end
-@@ -1753,6 +2480,12 @@ module glb_tb;
+@@ -1913,6 +2640,12 @@ module glb_tb;
          drain($sformatf("sequence with gap %0d, offset %0d", gap, offset));
        end
      end
@@ -887,7 +887,7 @@ index f6e3945..195444a 100644
    endtask
  
    // A group whose eight lanes hit one resident line of bank 0 is offered while the memory holds the reads of every
-@@ -1908,6 +2641,10 @@ module glb_tb;
+@@ -2068,6 +2801,10 @@ module glb_tb;
        end
        drain($sformatf("record round %0d", round));
      end
@@ -898,7 +898,7 @@ index f6e3945..195444a 100644
    endtask
  
    task automatic test_backpressure();
-@@ -2057,6 +2794,13 @@ module glb_tb;
+@@ -2217,6 +2954,13 @@ module glb_tb;
      end
      stim.push_config(SET_PREFETCH, 40'h0);
      drain("prefetch enable");
@@ -912,7 +912,7 @@ index f6e3945..195444a 100644
    endtask
  
    // Hold m_axi_arready low with an address on the AR channel and assert core_rst_n alone. The address must stay
-@@ -2217,6 +2961,7 @@ module glb_tb;
+@@ -2395,6 +3139,7 @@ module glb_tb;
      idle_left = 0;
      stim.plan_base = '0;
      stim.plan_seed = '0;
@@ -920,7 +920,7 @@ index f6e3945..195444a 100644
      stim.work_resident = 1'b0;
      stim.clear_fresh_banks();
      stim.push_miss_group(PHASE_NONE);
-@@ -2229,6 +2974,9 @@ module glb_tb;
+@@ -2407,6 +3152,9 @@ module glb_tb;
      end
      drain("after the test mode resets");
      test_mode = 1'b0;
@@ -930,7 +930,7 @@ index f6e3945..195444a 100644
    endtask
  
    task automatic test_fabric_reset();
-@@ -2327,6 +3075,9 @@ module glb_tb;
+@@ -2512,6 +3260,9 @@ module glb_tb;
  
      // a long fabric reset under hits, with misses that use up the entries of bank 0
      fabric_reset_held();
@@ -940,7 +940,7 @@ index f6e3945..195444a 100644
    endtask
  
    // Hold fabric_rst_n while hit groups go on and every ninth group misses on a new line of bank 0. No group replays,
-@@ -2424,6 +3175,9 @@ module glb_tb;
+@@ -2610,6 +3361,9 @@ module glb_tb;
        end
      end
      drain("failing merges");
@@ -950,7 +950,7 @@ index f6e3945..195444a 100644
    endtask
  
    task automatic test_random();
-@@ -2483,6 +3237,7 @@ module glb_tb;
+@@ -2671,6 +3425,7 @@ module glb_tb;
            idle_left = 0;
            stim.plan_base = '0;
            stim.plan_seed = '0;
@@ -958,7 +958,7 @@ index f6e3945..195444a 100644
            stim.clear_fresh_banks();
            stim.push_miss_group(PHASE_NONE);
            set_plan(40'h00_0140_0000, stim.rand32());
-@@ -2748,6 +3503,7 @@ module glb_tb;
+@@ -2936,6 +3691,7 @@ module glb_tb;
      note($sformatf("%0d beats, %0d reads, %0d R beats, %0d core resets, %0d fabric resets, %0d invalidates", beats,
                     ar_total, r_total, core_resets, fabric_resets, invalidates));
      note($sformatf("max hit latency %0d cycles over %0d measured lanes", max_hit_latency, measured_lanes));
