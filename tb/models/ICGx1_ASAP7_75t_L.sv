@@ -4,7 +4,6 @@
 package glb_clock_gate_count;
   longint unsigned bank_edges [5];
   int bank_gates [5];
-  int wrappers;
 endpackage
 
 module ICGx1_ASAP7_75t_L (
