@@ -1,5 +1,5 @@
 diff --git a/tb/glb_tb.sv b/tb/glb_tb.sv
-index b03f458..9d7a8a4 100644
+index 00f0457..ce3ddb7 100644
 --- a/tb/glb_tb.sv
 +++ b/tb/glb_tb.sv
 @@ -17,6 +17,8 @@ module glb_tb;
