@@ -560,16 +560,38 @@ backpressure     random backpressure on the result port and both AXI channels, a
                  low past the latency bound
 config           base and seed changes under traffic, addresses that wrap at 2^40, invalidates under traffic and after
                  eight hits in one bank, and the prefetch enable
-core_reset       core reset alone in mid-traffic in three settings, each with an access in the first cycle after it,
-                 and both resets in test mode under traffic
-fabric_reset     fabric reset alone in mid-traffic in three settings, with hits during the reset and an access in the
-                 first cycle after it
+core_reset       core reset alone in mid-traffic in three settings, each asserted a quarter period before an edge at
+                 which both core ports transfer, with an access in the first cycle after it, then core resets next
+                 to ``fabric_clk`` edges and with an address waiting, and both resets in test mode under traffic
+fabric_reset     fabric reset alone in mid-traffic in three settings, each asserted a quarter period before an edge at
+                 which both AXI channels transfer, with hits during the reset and an access in the first cycle after
+                 it, then fabric resets next to ``core_clk`` edges and one held while bank 0 runs out of entries
 axi_error        error responses
 random           random groups and configuration under random backpressure and memory latency
 walk_stream      walk beats of chains of 4, 2 and 1 records under a full stream of hits, one or two absent lines every
                  16 groups with at most one refused cycle per install and walk beat, lines returning while one
                  bank is held by conflicts, and seven chains walked round robin behind a stalled long chain
 ================ ==================================================================================================
+
+The assertion edge of a reset is the first edge of its domain's clock after the reset port falls. In every reset
+the testbench checks the outcome at each port of that domain, as *Quartzite-GLB Interface* gives it in section Resets:
+
+=================== ============================================= ================================================
+Port                At the assertion edge                         After it, until the release
+=================== ============================================= ================================================
+index, core reset   a packet taken there is discarded, and no     ``idx_ready`` low
+                    lane of it is returned
+result, core reset  a beat taken there is checked and counts as   ``res_valid`` low, and no further lane of the
+                    returned                                      groups in flight
+AR, fabric reset    an address taken there is issued, abandoned   ``m_axi_arvalid`` low
+                    and must be issued again with its ID and line
+R, fabric reset     a beat taken there is lost, and its read must ``m_axi_rready`` low
+                    be issued again
+=================== ============================================= ================================================
+
+The four handshake outputs must also hold their values from the fall of the reset port to the assertion edge. Each
+mid-traffic reset must show both transfers of its domain at its assertion edge, so the run fails when the traffic
+around it does not exercise them. The other domain keeps its rules of *Quartzite-GLB Interface*, section Resets.
 
 At commit 907e2d2 the lock, design, bench, coverage and mutant checks of sign-off pass, with all 12 runs passing
 (``random`` runs with two seeds). The workload run gives these figures.
