@@ -859,9 +859,10 @@ module glb_tb;
       tag_quarantine[current_tag] = NEVER;
       groups_accepted++;
       groups_lost++;
+      note($sformatf("group with tag %0d taken at the assertion edge of the core reset and discarded", current_tag));
+    end else begin
+      note("configuration packet taken at the assertion edge of the core reset and discarded");
     end
-    note($sformatf("%s with tag %0d taken at the assertion edge of the core reset and discarded",
-                   current.kind == LOOKUP ? "group" : "configuration packet", current_tag));
   endfunction
 
   function automatic void apply_config(logic [255:0] index);
