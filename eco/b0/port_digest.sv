@@ -34,9 +34,12 @@ module glb_port_digest;
     return next;
   endfunction
 
-  // sample at every edge of both clocks
+  // Sample at every edge of both clocks once the testbench judges the ports. The outputs are undefined until the
+  // assertion edge of each reset, which comes after both resets fall at the start of a run.
   always @(posedge bench.core_clk) begin
-    digest = fold(digest ^ 64'h1, ports);
+    if (bench.checks_armed) begin
+      digest = fold(digest ^ 64'h1, ports);
+    end
     core_edges++;
     if (core_edges % REPORT_EDGES == 0) begin
       $display("DIGEST core edge %0d: %016h", core_edges, digest);
@@ -44,7 +47,9 @@ module glb_port_digest;
   end
 
   always @(posedge bench.fabric_clk) begin
-    digest = fold(digest ^ 64'h2, ports);
+    if (bench.checks_armed) begin
+      digest = fold(digest ^ 64'h2, ports);
+    end
     fabric_edges++;
   end
 
