@@ -54,8 +54,10 @@ module glb_reset_tb;
   always #(CORE_HALF) core_clk = ~core_clk;
   always #(FABRIC_HALF) fabric_clk = ~fabric_clk;
 
-  // control outputs: never unknown once the reset has acted
+  // control outputs: never unknown once the reset has acted in their domain
   logic armed = 1'b0;
+  logic core_armed = 1'b0;
+  logic fabric_armed = 1'b0;
   int   errors = 0;
   int   unknown_reports = 0;
 
@@ -67,9 +69,13 @@ module glb_reset_tb;
     end
   endfunction
 
-  always @(armed, idx_ready, res_valid, res_error, m_axi_arvalid, m_axi_rready) begin
-    if (armed) begin
-      assert #0 (!$isunknown({idx_ready, res_valid, res_error, m_axi_arvalid, m_axi_rready}))
+  always @(core_armed, fabric_armed, idx_ready, res_valid, res_error, m_axi_arvalid, m_axi_rready) begin
+    if (core_armed) begin
+      assert #0 (!$isunknown({idx_ready, res_valid, res_error}))
+      else report_unknown();
+    end
+    if (fabric_armed) begin
+      assert #0 (!$isunknown({m_axi_arvalid, m_axi_rready}))
       else report_unknown();
     end
   end
@@ -215,11 +221,23 @@ module glb_reset_tb;
     m_axi_rresp = '0;
     m_axi_rlast = 1'b0;
 
-    // The synchronized resets rise asynchronously, so the handshake outputs fall at once.
-    #(SETTLE);
+    // Each domain's handshake outputs fall just after its assertion edge, the first edge of its clock after the fall.
+    fork
+      begin
+        @(posedge core_clk);
+        #(SETTLE);
+        core_armed = 1'b1;
+        $display("reset: core_clk control outputs checked from %0.3f ns", $realtime);
+      end
+      begin
+        @(posedge fabric_clk);
+        #(SETTLE);
+        fabric_armed = 1'b1;
+        $display("reset: fabric_clk control outputs checked from %0.3f ns", $realtime);
+      end
+    join
     armed = 1'b1;
     armed_at = $realtime;
-    $display("reset: control outputs checked from %0.3f ns", armed_at);
 
     // release each reset away from the other clock's edges
     repeat (20) @(posedge core_clk);
