@@ -126,6 +126,24 @@ The survivor of the release (``held`` of the core reset synchronizer stuck at 1)
 here, after commit 1051cf9 changed that synchronizer. Its two drawn mutants there were caught by the ``axi_error`` or
 ``fabric_reset`` run and by the ``core_reset`` run.
 
+Other benches on the new RTL
+----------------------------
+
+The four-state reset run (``make reset-check``) checked the control outputs from 0.1 ns after the reset ports fell,
+and failed on the RTL of 1051cf9 with unknown outputs at 3.1 ns. It now checks the outputs of each domain from 0.1 ns
+after that domain's assertion edge. On the RTL it passes with no unknown control output from 3.6 ns::
+
+    RESET PASS: 24 lanes in 3 groups, 16 reads, no unknown control output from 3.600 ns
+
+and ``make reset-check-variants`` still sees both variants fail (2 and 3 errors).
+
+``make b0-bench-a0`` failed the two ``random`` runs on B0. The port digest folded the ports from the first edge, where
+the outputs are now unknown until each reset's assertion edge, so every digest was unknown and all compared equal.
+Runs that set the prefetch enable were then judged as if they did not. The digest now starts when the testbench arms
+its checks (commit b08c08b), and ``make b0-bench-a0`` passes, with every run of B0 with the enable clear alike with A0
+at the ports and the ``config`` and ``random`` runs shown as setting the enable. ``make b0-bench`` (12 of 12) and
+``make b0-smoke`` pass.
+
 Weaknesses and not run
 ----------------------
 
@@ -135,7 +153,8 @@ Weaknesses and not run
 * Resets that fall within 50 ps of an edge of their own clock are moved, so that case is not simulated.
 * The B0 runs of the prefetcher around resets keep their own placement of the reset and set up no transfer for the
   assertion edge. Their resets are still held to the outcome at every port.
-* Gate-level simulation of the new RTL was not run, since no netlist of it was built here. The final testbench was run
+* The netlist runs of ``make reset-check`` were not run, since no netlist of the new RTL was built here.
+* Gate-level simulation of the new RTL was not run, for the same reason. The final testbench was run
   on the synthesized netlist of the release (old RTL) in Verilator for the ``conflict`` run only, from a random start.
   It printed the skip line above and passed.
 
