@@ -153,10 +153,19 @@ Weaknesses and not run
 * Resets that fall within 50 ps of an edge of their own clock are moved, so that case is not simulated.
 * The B0 runs of the prefetcher around resets keep their own placement of the reset and set up no transfer for the
   assertion edge. Their resets are still held to the outcome at every port.
-* The netlist runs of ``make reset-check`` were not run, since no netlist of the new RTL was built here.
-* Gate-level simulation of the new RTL was not run, for the same reason. The final testbench was run
-  on the synthesized netlist of the release (old RTL) in Verilator for the ``conflict`` run only, from a random start.
-  It printed the skip line above and passed.
+* ``make synth`` was run on the merged RTL, and ``make reset-check`` passes on that synthesized netlist (no unknown
+  control output from 3.6 ns). Its run on the placed netlist was not run, since there is no layout of the new RTL here.
+* Sign-off's gate-level check was not run. In the simulator, with the kit's cell models of ``tb/gates/kit_cells.py``
+  (flops with 20 ps from clock to output), ``fabric_reset`` and ``conflict`` pass on the synthesized netlist, and
+  ``conflict`` prints the skip line above. ``core_reset`` fails there in its phase that asserts the core reset 10 ps
+  after a ``fabric_clk`` edge, because the testbench reads the AR channel at the fall, before the flops have turned::
+
+      [   3516.198 ns] ERROR read of line 07028262e with ID 41, whose request the core reset dropped, rose at fabric_clk edge 0 after core_rst_n fell
+
+  It takes the address accepted at that edge, still on the pins, as the one left waiting, and every later read then
+  fails. This is a fault of the testbench with cells that have a delay, and stays open. Sign-off simulates netlists
+  without delays, and the RTL passes. The final testbench also passed ``conflict`` on the synthesized netlist of the
+  release in Verilator, from a random start, with the same skip line.
 
 The checks follow *Quartzite-GLB Interface*, section Resets, as commit a2005a8 gives it, and the RTL was not seen to do
 anything else.
