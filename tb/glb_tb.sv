@@ -965,6 +965,12 @@ module glb_tb;
       idx_ready_at_fall = idx_ready;
       res_valid_at_fall = res_valid;
       core_reset_pending = 1'b1;
+
+      // Read the AR channel only once the outputs of the last fabric_clk edge have turned. A netlist whose flops have
+      // a delay still shows the address just accepted for a moment after the edge.
+      if ($realtime - fabric_rise_time < RESET_EDGE_MARGIN) begin
+        #(RESET_EDGE_MARGIN - ($realtime - fabric_rise_time));
+      end
       core_reset_reaches_fabric();
     end
   end
