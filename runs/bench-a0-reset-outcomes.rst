@@ -62,7 +62,7 @@ B0                                           not run        not run             
 Transfers at the assertion edges
 --------------------------------
 
-The counts come from the final testbench (commit 863536f) in Verilator on the merged RTL and on its B0 copy. The
+The counts come from the final testbench (commit 6d4e463) in Verilator on the merged RTL and on its B0 copy. The
 mid-traffic phases must give one transfer of each kind per reset. The other phases place their resets next to the other
 clock's edges, so their transfers at the assertion edge come as the traffic falls.
 
@@ -108,9 +108,9 @@ Sign-off
 --------
 
 ``signoff run signoff/glb.toml --only lock,design,bench,coverage,mutants --out build/so-a0-final -j 4`` and the same on
-``signoff/glb_b0.toml`` (``--out build/so-b0-final``) were run on the testbench of commit 863536f with the RTL of commit
+``signoff/glb_b0.toml`` (``--out build/so-b0-final``) were run on the testbench of commit 6d4e463 with the RTL of commit
 1051cf9, and B0 built from it by ``make b0-rtl``. Both gave SIGNOFF PARTIAL with every check that was asked for passing.
-Runs on the testbench of commit f65653c, which differs only in one note, gave the same verdicts and counts.
+Earlier runs on the testbenches of commits f65653c and 863536f gave the same verdicts and counts.
 
 ============================= ======================= =======================
 Check                         A0                      B0
@@ -156,16 +156,15 @@ Weaknesses and not run
 * ``make synth`` was run on the merged RTL, and ``make reset-check`` passes on that synthesized netlist (no unknown
   control output from 3.6 ns). Its run on the placed netlist was not run, since there is no layout of the new RTL here.
 * Sign-off's gate-level check was not run. In the simulator, with the kit's cell models of ``tb/gates/kit_cells.py``
-  (flops with 20 ps from clock to output), ``fabric_reset`` and ``conflict`` pass on the synthesized netlist, and
-  ``conflict`` prints the skip line above. ``core_reset`` fails there in its phase that asserts the core reset 10 ps
-  after a ``fabric_clk`` edge, because the testbench reads the AR channel at the fall, before the flops have turned::
+  (flops with 20 ps from clock to output), all 12 runs pass on the synthesized netlist of the merged RTL, and
+  ``conflict`` prints the skip line above. Before commit 9cd5138, ``core_reset`` failed there in its phase that asserts
+  the core reset 10 ps after a ``fabric_clk`` edge::
 
       [   3516.198 ns] ERROR read of line 07028262e with ID 41, whose request the core reset dropped, rose at fabric_clk edge 0 after core_rst_n fell
 
-  It takes the address accepted at that edge, still on the pins, as the one left waiting, and every later read then
-  fails. This is a fault of the testbench with cells that have a delay, and stays open. Sign-off simulates netlists
-  without delays, and the RTL passes. The final testbench also passed ``conflict`` on the synthesized netlist of the
-  release in Verilator, from a random start, with the same skip line.
+  The testbench read the AR channel at the fall, before the flops had turned, and took the address accepted at that
+  edge, still on the pins, for the one left waiting. It now reads the channel 50 ps after the edge in that case, which
+  changes nothing on the RTL.
 
 The checks follow *Quartzite-GLB Interface*, section Resets, as commit a2005a8 gives it, and the RTL was not seen to do
 anything else.
