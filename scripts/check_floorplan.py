@@ -558,6 +558,131 @@ def check_reference(block, reference):
                f"{len(theirs[name])} shapes with {len(pins)} pin shapes in the reference, {differ} differ")
 
 
+# port buffers: limits derived in the specification, section Pins
+PORT_BUFFER_REACH = 10.0
+PORT_WIRE_CAPACITANCE = 2.0
+PORT_FREE = r"^(core_clk|fabric_clk|test_mode|scan_en)$"
+
+
+def read_layer_rc(path):
+    """Per-micron resistance (kohm) and capacitance (fF) of each layer, and each via's resistance."""
+    layers, vias = {}, {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^set_layer_rc -layer (\w+) -resistance (\S+) -capacitance (\S+)", line.strip())
+            if match:
+                layers[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+            match = re.match(r"^set_layer_rc -via (\w+) -resistance (\S+)", line.strip())
+            if match:
+                vias[match.group(1)] = float(match.group(2))
+    return layers, vias
+
+
+def wire_lengths(net, dbu):
+    """Routed length of a net on each layer in um, and the names of its vias."""
+    lengths, vias = {}, []
+    wire = net.getWire()
+    if wire is None:
+        return None, vias
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    previous = None
+    layer = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            previous = None
+            layer = decoder.getLayer()
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()[:2]
+            if previous is not None and layer is not None:
+                step = (abs(point[0] - previous[0]) + abs(point[1] - previous[1])) / dbu
+                lengths[layer.getName()] = lengths.get(layer.getName(), 0.0) + step
+            previous = point
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            cut = next((box.getTechLayer().getName() for box in via.getBoxes()
+                        if box.getTechLayer() is not None and box.getTechLayer().getType() == "CUT"), "?")
+            vias.append(cut)
+            layer = decoder.getLayer()
+    return lengths, vias
+
+
+def check_port_buffers(block, layer_rc):
+    """Every switching port meets one buffer beside its pin, over a short routed net."""
+    dbu = block.getDbUnitsPerMicron()
+    layers, via_resistance = layer_rc
+    free, unread, constant, placement, wiring = [], [], [], [], []
+    distances, wires = [], []
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        if re.match(PORT_FREE, name):
+            free.append(name)
+            continue
+        net = bterm.getNet()
+        iterms = list(net.getITerms()) if net is not None else []
+        if not iterms:
+            unread.append(name)
+            continue
+        if len(iterms) == 1 and iterms[0].getInst().getMaster().getName().startswith("TIE"):
+            constant.append(name)
+            continue
+        cell = iterms[0].getInst()
+        if len(iterms) != 1 or not re.match(r"^(BUF|HB)", cell.getMaster().getName()):
+            placement.append(f"{name} meets {len(iterms)} pins, first {cell.getName()} ({cell.getMaster().getName()})")
+            continue
+
+        # distance from the middle of the port pin to the buffer pin
+        box = bterm.getBBox()
+        found = iterms[0].getAvgXY()
+        if not found[0]:
+            placement.append(f"{name} buffer {cell.getName()} has no pin shape")
+            continue
+        distance = (abs(found[1] - (box.xMin() + box.xMax()) / 2) + abs(found[2] - (box.yMin() + box.yMax()) / 2)) / dbu
+        distances.append((distance, name, cell.getName()))
+        if distance > PORT_BUFFER_REACH:
+            placement.append(f"{name} buffer {cell.getName()} {distance:.1f} um from the pin")
+
+        # wire estimate from the per-layer values, without the buffer's own pin
+        lengths, vias = wire_lengths(net, dbu)
+        if lengths is None:
+            wiring.append(f"{name} has no routed wire")
+            continue
+        missing = [layer for layer in lengths if layer not in layers] + [cut for cut in vias if cut not in via_resistance]
+        if missing:
+            wiring.append(f"{name} routed on {missing}, which have no RC values")
+            continue
+        capacitance = sum(layers[layer][1] * length for layer, length in lengths.items())
+        resistance = sum(layers[layer][0] * length for layer, length in lengths.items()) + \
+            sum(via_resistance[cut] for cut in vias)
+        wires.append((capacitance, name, sum(lengths.values()), resistance))
+        if capacitance > PORT_WIRE_CAPACITANCE:
+            wiring.append(f"{name} wire {sum(lengths.values()):.1f} um, {capacitance:.2f} fF")
+
+    # the ports left out, then the two limits
+    print(f"check: port buffers leave out {len(free)} clock and test ports ({' '.join(sorted(free))}), "
+          f"{len(constant)} constant outputs and {len(unread)} unread inputs ({' '.join(sorted(unread)) or 'none'})")
+    distances.sort(reverse=True)
+    wires.sort(reverse=True)
+    for distance, name, cell in distances[:5]:
+        print(f"check: port buffer {distance:6.1f} um  {name} to {cell}")
+    for capacitance, name, length, resistance in wires[:5]:
+        print(f"check: port net {capacitance:6.2f} fF  {name}, {length:.1f} um, {resistance * 1000:.0f} ohm")
+    worst = distances[0] if distances else (0.0, "none", "none")
+    report("port buffers", distances and not placement,
+           f"{len(distances)} ports, largest pin to buffer {worst[0]:.1f} um ({worst[1]}), "
+           f"at most {PORT_BUFFER_REACH:.0f} um, {len(placement)} over" + (f", first {placement[0]}" if placement else ""))
+    worst = wires[0] if wires else (0.0, "none", 0.0, 0.0)
+    report("port nets", wires and not wiring,
+           f"largest wire {worst[0]:.2f} fF on {worst[1]} ({worst[2]:.1f} um, {worst[3] * 1000:.0f} ohm, "
+           f"RC {worst[3] * worst[0] / 2:.2f} ps), at most {PORT_WIRE_CAPACITANCE:.1f} fF, {len(wiring)} over"
+           + (f", first {wiring[0]}" if wiring else ""))
+
 def main():
     parser = argparse.ArgumentParser(description="hold a placed layout to the floorplan and scan targets")
     parser.add_argument("--netlist", required=True, help="DEF of the netlist handed to placement")
@@ -597,6 +722,9 @@ def main():
         print(f"check: scan chains of {args.routed}")
         _, routed = load(platform, args.routed)
         check_scan(routed, fabric_lists, " (routed)")
+
+        print(f"check: port buffers of {args.routed}")
+        check_port_buffers(routed, read_layer_rc(f"{platform}/setRC.tcl"))
 
     if failures:
         print(f"check: FAILED {len(failures)}: {', '.join(failures)}")
