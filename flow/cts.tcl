@@ -14,10 +14,74 @@ set setup_margin 5
 # keep 2 ps of hold in hand at every repair
 set hold_margin 2
 
+# Hold a buffer at every port but the clocks, which feed the tree roots, and test_mode and scan_en,
+# which are constant in both modes and keep their own buffers below.
+set held_ports {}
+set port_loads {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(core_clk|fabric_clk|test_mode|scan_en)$} [$bterm getName]]} {
+    continue
+  }
+  lappend held_ports $bterm
+  dict set port_loads [$bterm getName] [lsort [lmap iterm [[$bterm getNet] getITerms] {$iterm getId}]]
+}
+
 # Put a buffer on every port that switches, so that no port meets logic directly. Placement
 # left these out, and they go in ahead of the tree so that its repairs see them.
 buffer_ports -buffer_cell $port_buffer
+
+# buffer_ports passes over a port whose net already meets a single buffer, wherever it stands,
+# and timing-driven placement leaves such buffers up to 100 um inside. Give those ports a port
+# buffer of their own, in front of the one that placement made.
+set added 0
+foreach bterm $held_ports {
+  set net [$bterm getNet]
+  set ids [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  if {[llength $ids] == 0 || $ids ne [dict get $port_loads [$bterm getName]]} {
+    continue
+  }
+  insert_buffer -net [get_nets [list [$net getName]]] -buffer_cell $port_buffer \
+    -buffer_name port_buffer -net_name port_net
+  incr added
+}
+puts "cts: $added ports that already met a buffer given a port buffer"
+
+# Stand each port buffer at its pin and legalize, then fix it there and keep it and the port net
+# as they are, so that every later repair buffers behind it instead of replacing or moving it.
+set port_buffers {}
+set port_nets {}
+set core [$block getCoreArea]
+foreach bterm $held_ports {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[llength $iterms] != 1 || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+    error "port [$bterm getName] meets [llength $iterms] pins, first [$inst getName], not one buffer"
+  }
+  set box [$bterm getBBox]
+  set master [$inst getMaster]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict set port_buffers [$bterm getName] $inst
+  lappend port_nets [$net getName]
+}
 detailed_placement
+set farthest 0.0
+dict for {name inst} $port_buffers {
+  $inst setPlacementStatus FIRM
+  set box [[$block findBTerm $name] getBBox]
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+  set farthest [expr {max($farthest, $distance / double($dbu))}]
+}
+set_dont_touch [get_cells [lmap inst [dict values $port_buffers] {$inst getName}]]
+set_dont_touch [get_nets $port_nets]
+puts [format "cts: %d port buffers fixed at their pins, the farthest %.1f um away" [dict size $port_buffers] $farthest]
 
 # Repair slew and load behind test_mode and scan_en with their case analysis lifted, since no
 # repair looks at a net that a constant drives, and sign-off found 0.43 ns behind test_mode.
@@ -172,7 +236,15 @@ set_dont_touch [get_cells $macro_buffers]
 
 # Stitch each chain again leaf by leaf, so that most hops join two flops of one clock leaf and
 # need no hold buffer; the order by location left neighbours under different leaves.
+# The stitching moves the inputs of the scan_out buffers, which dont_touch refuses, so it is
+# lifted from those buffers for the stitching alone.
+set scan_out_buffers [get_cells [lmap {name inst} $port_buffers {
+  if {![string match scan_out* $name]} continue
+  $inst getName
+}]]
+unset_dont_touch $scan_out_buffers
 source $flow_dir/scan_reorder.tcl
+set_dont_touch $scan_out_buffers
 
 # read the constraints again, so that the port budgets follow the tree
 set ::env(CLOCK_TREE_BUILT) 1
