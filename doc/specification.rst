@@ -338,6 +338,30 @@ south clocks, resets, test controls and scan         38    gap between the bank 
 The north side is the densest, with about 0.15 um per pin, or three M5 tracks. The pin order of each side follows the logic
 behind it and is taken from the placed layout.
 
+Every port but ``core_clk``, ``fabric_clk``, ``test_mode`` and ``scan_en`` meets exactly one buffer, which is placed beside
+its pin at the clock tree stage and then fixed. The buffer and its port net are kept as they are by every later repair,
+so timing repairs buffer behind it. The clocks feed the roots of their trees, and ``test_mode`` and ``scan_en`` are
+constant in both modes and drive buffer trees of their own, which are also kept.
+
+The hand-off timing models hold a port net only as a capacitance lumped at the pin, so they miss the delay of its wire.
+That delay must stay well below the 2.0 ps by which the views check lets a model arc be optimistic, and far below the
+block's own hold margin at FF (8.1 ps in the sign-off of release 1.0). A port net is therefore allowed 0.5 ps of RC
+delay, a quarter of that bound. On M4, the worst of the pin layers at 20.3 ohm and 0.189 fF per um, a wire of length L
+(um) into the 1.2 fF input of the buffer has an RC delay of 0.0203 L (0.0947 L + 1.2) ps, which reaches 0.5 ps at about
+11 um. The limits are:
+
+============================================ =========================================================
+Item                                         Limit
+============================================ =========================================================
+pin to buffer input, Manhattan distance      10 um
+port net wire capacitance, routed            2.0 fF (10.6 um of M4)
+============================================ =========================================================
+
+``make check-floorplan FLOORPLAN_ROUTED=<routed DEF>`` gives the largest of both on the routed layout and fails above
+either limit. It estimates the capacitance from the routed length on each layer and the per-layer values that the
+flow's own estimates use (``set_layer_rc`` of the platform), without the buffer's pin. Unread inputs have no buffer
+and are listed apart.
+
 Power grid
 ==========
 
