@@ -558,7 +558,7 @@ def check_reference(block, reference):
                f"{len(theirs[name])} shapes with {len(pins)} pin shapes in the reference, {differ} differ")
 
 
-# port buffers: limits derived in the specification, section Pins
+# port buffer limits
 PORT_BUFFER_REACH = 10.0
 PORT_WIRE_CAPACITANCE = 2.0
 PORT_FREE = r"^(core_clk|fabric_clk|test_mode|scan_en)$"
@@ -682,6 +682,7 @@ def check_port_buffers(block, layer_rc):
            f"largest wire {worst[0]:.2f} fF on {worst[1]} ({worst[2]:.1f} um, {worst[3] * 1000:.0f} ohm, "
            f"RC {worst[3] * worst[0] / 2:.2f} ps), at most {PORT_WIRE_CAPACITANCE:.1f} fF, {len(wiring)} over"
            + (f", first {wiring[0]}" if wiring else ""))
+
 
 def main():
     parser = argparse.ArgumentParser(description="hold a placed layout to the floorplan and scan targets")
