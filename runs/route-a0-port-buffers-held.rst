@@ -55,10 +55,13 @@ the release B0 final DEF (``make check-floorplan`` with B0's settings and ``FLOO
 
 The release A0 fails it as well (81.5 um, 14.64 fF on ``scan_in[5]``). On the new layouts both revisions pass::
 
-    check: pass port buffers: 897 ports, largest pin to buffer 5.2 um (m_axi_arvalid), at most 10 um, 0 over        (A0)
+    check: pass port buffers: 898 ports, largest pin to buffer 5.2 um (m_axi_arvalid), at most 10 um, 0 over        (A0)
     check: pass port nets: largest wire 0.91 fF on m_axi_arvalid (5.2 um, 192 ohm, RC 0.09 ps), at most 2.0 fF, 0 over
-    check: pass port buffers: 897 ports, largest pin to buffer 4.7 um (m_axi_araddr[18]), at most 10 um, 0 over     (B0)
+    check: pass port buffers: 898 ports, largest pin to buffer 4.7 um (m_axi_araddr[18]), at most 10 um, 0 over     (B0)
     check: pass port nets: largest wire 0.79 fF on m_axi_araddr[18] (4.7 um, 200 ohm, RC 0.08 ps), at most 2.0 fF, 0 over
+
+The release counts one port fewer because ``scan_in[7]`` met an inverter there (``rebuffer9469``), which the check
+lists as a fault of its own.
 
 The port net of ``idx_index[129]`` in B0 is now 1.3 um long with 0.24 fF. All 898 port buffers are still
 BUFx4f_ASAP7_75t_SL and FIRM in both final DEFs, at the places where the tree stage left them. The other checks of
