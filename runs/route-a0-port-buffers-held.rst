@@ -144,10 +144,43 @@ hold, FF, both modes                   +8.4          +6.4          +8.1         
 Sign-off reads the same two falls as the router: the reset bound of B0, now its worst setup in both modes, and the
 scan hop of A0 at FF.
 
+Views of B0
+-----------
+
+The views of the new B0 were written and checked with ``make -j 2 views-check`` under the settings of ``b0-views-check``
+(A0's were not). The two input hold arcs that failed in the release are now pessimistic, as every input hold arc is.
+The check fails instead on the bound of ``core_rst_n`` at SS, in both modes::
+
+    views compare func FF: input  early  546 ports, model pessimism   +3.5 ps (idx_index[128]) to  +10.9 ps (idx_index[237])
+    views compare func FF PASS: no port arc optimistic by more than 2.0 ps of 1764
+    views compare func SS FAIL: core_rst_n late: block 61.5 ps, model 66.4 ps
+
+============================================ ===================== =====================
+Worst model pessimism (ps), SS / FF / TT     Release B0            B0 held
+============================================ ===================== =====================
+input hold arcs                              -2.4 / -2.6 / -2.9    +4.1 / +3.5 / +3.7
+latest arrival at ``core_rst_n``, SS         +27.9 (93.5 accepted) -4.9 (61.5 accepted)
+============================================ ===================== =====================
+
+The bound of ``core_rst_n`` is 70 ps at the top, and the flat block now accepts only 61.5 ps, because its path to
+``m_axi_rready`` (300 ps inside the block) lost 32 ps. Flat, at the router's extraction, the path runs through the held
+port buffer (19.7 ps) into ``rebuffer432``, the BUFx6f that placement had made and that was the port's first cell in
+the release, and at its end through ``rebuffer4694`` into the held output buffer::
+
+     1    1.2   12.2    3.6    3.6 ^ core_rst_n (in)
+     1    4.7   17.3   19.7   23.3 ^ port_buffer12592/Y (BUFx4f_ASAP7_75t_SL)
+     1    7.2   18.4   21.4   44.6 ^ rebuffer432/Y (BUFx6f_ASAP7_75t_SL)
+    ...
+     1    2.7   10.0   16.8  220.4 ^ rebuffer4694/Y (BUFx6f_ASAP7_75t_SL)
+     1    5.6   19.1   21.0  241.4 ^ output12303/Y (BUFx4f_ASAP7_75t_SL)
+
+So a port that placement had buffered now has two buffers in series, and the output buffer that sat inside the block
+now stands at the pin with a repeater in front. Both cost the reset bounds, whose paths end on the AXI outputs. The
+miss replaces the release's in ``signoff/pending``.
+
 Not run
 -------
 
-The views of the new layouts were not written, so the views check and the pending row ``b0-views-check`` were not
-judged on them. No GDS was merged, and neither the whole sign-off nor the project's scan, reset and equivalence checks
+The views of the new A0 were not written or checked. No GDS was merged, and neither the whole sign-off nor the project's scan, reset and equivalence checks
 were run on these layouts. The fall of the B0 reset bound was explained but not mended: the repairs aim at no margin
 above zero, and no trial with a larger port buffer on the reset ports or on ``m_axi_rready`` was made.
