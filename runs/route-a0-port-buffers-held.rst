@@ -174,13 +174,26 @@ the release, and at its end through ``rebuffer4694`` into the held output buffer
      1    2.7   10.0   16.8  220.4 ^ rebuffer4694/Y (BUFx6f_ASAP7_75t_SL)
      1    5.6   19.1   21.0  241.4 ^ output12303/Y (BUFx4f_ASAP7_75t_SL)
 
-So a port that placement had buffered now has two buffers in series, and the output buffer that sat inside the block
-now stands at the pin with a repeater in front. Both cost the reset bounds, whose paths end on the AXI outputs. The
-miss replaces the release's in ``signoff/pending``.
+A port that placement had buffered now has two buffers in series. At the other end, the release had sized the output
+buffer of ``m_axi_rready`` up to BUFx6f at the same place by the pin, which ``dont_touch`` now forbids, and a repeater
+stands in front of it instead. Two trials on B0, carried to global route only and not kept, moved the two reset bounds
+(worst slack from each reset port, at the router's estimate after repair) but restored neither:
+
+============================================================== ============== ================
+B0 at global route, repaired (ps)                              ``core_rst_n`` ``fabric_rst_n``
+============================================================== ============== ================
+as committed                                                   +60.6          +37.3
+BUFx12f as the port buffer of the two reset ports              +55.0          +46.2
+placement's own buffer moved to the pin, where it is a BUF     +36.6          +29.8
+============================================================== ============== ================
+
+Removing the second buffer made the bounds worse, so the extra stage is not the main cause, and the held size of the
+cells at both ends is the likelier one. Letting the repairs size the port buffers in place, with only the port net and
+the place held, was not tried. The miss replaces the release's in ``signoff/pending``.
 
 Not run
 -------
 
 The views of the new A0 were not written or checked. No GDS was merged, and neither the whole sign-off nor the project's scan, reset and equivalence checks
-were run on these layouts. The fall of the B0 reset bound was explained but not mended: the repairs aim at no margin
-above zero, and no trial with a larger port buffer on the reset ports or on ``m_axi_rready`` was made.
+were run on these layouts. The fall of the B0 reset bounds was not mended: the repairs aim at no margin
+above zero, and the two trials above went no further than global route.
