@@ -15,12 +15,9 @@ In the release B0, the port nets of ``idx_index[128]`` and ``idx_index[129]`` ra
 ``rebuffer443`` (BUFx2), 99.6 and 89.1 um inside the west edge. Neither cell came from a repair of the tree or routing
 stages. Both stand at the same place in the placed, tree, global route and final DEFs of the release, and both were made
 by the buffering of timing-driven global placement. ``buffer_ports`` at the tree stage then passes over every input
-whose net already drives a single buffer, wherever that buffer stands. Run again on the release B0 placement, it said
-so for 49 inputs, among them both reset ports, ``test_mode``, ``scan_en`` and ten scan inputs::
-
-    [INFO RSZ-0213] Skipping input port idx_index[128] buffering.
-    [INFO RSZ-0213] Skipping input port idx_index[129] buffering.
-    [INFO RSZ-0027] Inserted 501 BUFx4f_ASAP7_75t_SL input buffers.
+whose net already drives a single buffer, wherever that buffer stands. Run again on the release B0 placement, it passed
+over 49 inputs, among them ``idx_index[128]``, ``idx_index[129]``, both reset ports, ``test_mode``, ``scan_en`` and ten
+scan inputs, and buffered the other 501.
 
 Those ports kept the placement's buffer to the end, and nothing held the buffers of the other ports in place either.
 The release A0 had the same fault on 40 ports, at most 81.5 um (``scan_in[5]``), which stayed inside the views check's
@@ -35,8 +32,8 @@ B0: the inputs that ``buffer_ports`` passed over (47 in B0), and the 15 constant
 ``m_axi_arsize``, ``m_axi_arburst`` and the five low bits of ``m_axi_araddr``), which it leaves out. Each
 port buffer is then moved to its pin, legalized and set FIRM, and ``set_dont_touch`` is put on the 898 port buffers and
 their port nets, so that the repairs of the tree, global route and detailed route stages size and buffer behind them.
-The chain stitching of the tree stage moves the inputs of the ``scan_out`` buffers, which ``dont_touch`` refuses
-(ODB-0370 on the first attempt), so the mark is lifted from those 16 buffers for the stitching alone.
+The chain stitching of the tree stage moves the inputs of the ``scan_out`` buffers, which ``dont_touch`` refused on the
+first attempt, so the mark is lifted from those 16 buffers for the stitching alone.
 
 The two clock ports are left out, since they feed the roots of the trees. ``test_mode`` and ``scan_en`` are left out
 too: they are constant in both modes, so no model has an arc on them, and the tree stage already keeps their buffer trees
