@@ -108,9 +108,9 @@ release once routed. Two routed figures fell. The worst hold of A0 at FF is +6.3
      1    5.6   19.1   21.0  254.6 ^ output12303/Y (BUFx4f_ASAP7_75t_SL)
 
 The release reached the reset logic through three buffers, the first 15.9 um from the pin, and drove the output through
-a BUFx6f that a repair had sized up from the port buffer. The held cells are BUFx4f at both ends, so one more buffer
-stage stands behind the input (15 ps) and one in front of the output buffer (13 ps). No repair works on the path,
-since its slack is positive. The same path of A0 is unchanged (+62.3 against +62.2).
+a BUFx6f that a repair had sized up from the port buffer. Against it, the input side is now 15 ps slower and the output
+side 13 ps, with the held BUFx4f at each end (see Views of B0 for two trials). No repair works on the path, since its
+slack is positive. The same path of A0 is unchanged (+62.3 against +62.2).
 
 Sign-off
 --------
@@ -191,6 +191,6 @@ the place held, was not tried. The miss replaces the release's in ``signoff/pend
 Not run
 -------
 
-The views of the new A0 were not written or checked. No GDS was merged, and neither the whole sign-off nor the project's scan, reset and equivalence checks
-were run on these layouts. The fall of the B0 reset bounds was not mended: the repairs aim at no margin
-above zero, and the two trials above went no further than global route.
+The views of the new A0 were not written or checked. No GDS was merged, and neither the whole sign-off nor the
+project's scan, reset and equivalence checks were run on these layouts. The fall of the B0 reset bounds was not mended:
+the repairs aim at no margin above zero, and the two trials above went no further than global route.
