@@ -109,7 +109,7 @@ release once routed. Two routed figures fell. The worst hold of A0 at FF is +6.3
 
 The release reached the reset logic through three buffers, the first 15.9 um from the pin, and drove the output through
 a BUFx6f that a repair had sized up from the port buffer. Against it, the input side is now 15 ps slower and the output
-side 13 ps, with the held BUFx4f at each end (see Views of B0 for two trials). No repair works on the path, since its
+side 13 ps, with the held BUFx4f at each end (see Views for two trials). No repair works on the path, since its
 slack is positive. The same path of A0 is unchanged (+62.3 against +62.2).
 
 Sign-off
@@ -141,11 +141,18 @@ hold, FF, both modes                   +8.4          +6.4          +8.1         
 Sign-off reads the same two falls as the router: the reset bound of B0, now its worst setup in both modes, and the
 scan hop of A0 at FF.
 
-Views of B0
------------
+Views
+-----
 
-The views of the new B0 were written and checked with ``make -j 2 views-check`` under the settings of ``b0-views-check``
-(A0's were not). The two input hold arcs that failed in the release are now pessimistic, as every input hold arc is.
+The views of the new A0 were written and checked with ``make -j 2 views-check``, and pass in both modes at every
+corner, with every arc within 0.3 ps and every input hold arc pessimistic (at least +3.0 ps at FF, on ``scan_in[8]``,
+against +1.3 ps in the release)::
+
+    views compare func FF: input  early  546 ports, model pessimism   +3.0 ps (scan_in[8]) to  +11.5 ps (idx_index[32])
+    views check PASS
+
+The views of the new B0 were written and checked in the same way under the settings of ``b0-views-check``. The two
+input hold arcs that failed in the release are now pessimistic, as every input hold arc is.
 The check fails instead on the bound of ``core_rst_n`` at SS, in both modes::
 
     views compare func FF: input  early  546 ports, model pessimism   +3.5 ps (idx_index[128]) to  +10.9 ps (idx_index[237])
@@ -191,6 +198,6 @@ the place held, was not tried. The miss replaces the release's in ``signoff/pend
 Not run
 -------
 
-The views of the new A0 were not written or checked. No GDS was merged, and neither the whole sign-off nor the
-project's scan, reset and equivalence checks were run on these layouts. The fall of the B0 reset bounds was not mended:
+No GDS was merged, and neither the whole sign-off nor the project's scan, reset and equivalence checks were run on
+these layouts. The fall of the B0 reset bounds was not mended:
 the repairs aim at no margin above zero, and the two trials above went no further than global route.
