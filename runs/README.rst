@@ -146,7 +146,7 @@ figure rests on the typical-only memory views.
      - 0
      - 11,100 (B0 11,686)
    * - `route-a0-port-buffers-held <route-a0-port-buffers-held.rst>`_
-     - A0 and B0 from the release placement to the final layout with every port buffer held at its pin; sign-off slack and electrical
+     - A0 and B0 from the release placement to the final layout with every port buffer held at its pin; sign-off slack and electrical, views checks (B0 failed on the core_rst_n bound)
      - +66.4 (A0, func SS; B0 +49.8)
      - 0
      - +6.4 (FF; B0 +8.2)
