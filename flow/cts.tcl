@@ -77,6 +77,9 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_buffer $clock_buffers \
   {*}$::env(CTS_ARGS)
 
+# keep the spare flops as they are, now that the tree reaches them
+set_dont_touch [get_cells spare_*_DFF*]
+
 # Gather the leaf buffers of each clock that reach flops through buffers alone.
 proc clock_source_net {net} {
   while {[llength [$net getBTerms]] == 0} {

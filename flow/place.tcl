@@ -7,6 +7,9 @@ global_placement -timing_driven -density $place_density
 source $flow_dir/scan_chains.tcl
 global_placement -incremental -timing_driven -density $place_density
 
+# add the spare cells beside the units they serve, ahead of repair and legalization
+source $flow_dir/spares.tcl
+
 # repair slew, load and fanout, and legalize
 estimate_parasitics -placement
 repair_design
