@@ -277,6 +277,8 @@ def count(netlist, liberty_files, top):
     unknown = sorted({instance["cell"] for instance in instances if instance["cell"] not in cells})
     if unknown:
         sys.exit(f"count_cells: no Liberty view of {', '.join(unknown[:10])}")
+    spares = count_spares(instances, cells, kinds)
+    instances = [instance for instance in instances if not instance["name"].startswith(SPARE_PREFIX)]
 
     # join nets that assigns connect
     parent = {}
@@ -404,6 +406,32 @@ def count(netlist, liberty_files, top):
         **{f"{flavour.lower()}_area_um2": round(flavour_areas[flavour], 3) for flavour in sorted(flavour_areas)},
         "slvt_share_pct": share(flavour_cells["SLVT"], standard),
         "slvt_area_share_pct": share(flavour_areas["SLVT"], sum(flavour_areas.values())),
+        **spares,
+    }
+
+
+# spare cells
+
+# The layout adds spare gates and flops, with the tie cells that hold their inputs, under
+# names that begin with spare_. They are counted apart, so that the logic cells and the cell
+# area stay those of the design.
+SPARE_PREFIX = "spare_"
+
+
+def count_spares(instances, cells, kinds):
+    totals = Counter()
+    area = 0.0
+    for instance in instances:
+        if not instance["name"].startswith(SPARE_PREFIX):
+            continue
+        totals[kinds[instance["cell"]]] += 1
+        area += cells[instance["cell"]]["area"]
+    return {
+        "spare_cells": sum(totals.values()),
+        "spare_gates": sum(totals.values()) - totals["tie"] - totals["register"],
+        "spare_registers": totals["register"],
+        "spare_ties": totals["tie"],
+        "spare_area_um2": round(area, 3),
     }
 
 
