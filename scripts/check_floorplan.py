@@ -336,7 +336,7 @@ def check_scan(block, fabric_lists, label=""):
                     sequential[inst.getName()] = clock_domain(iterm.getNet(), cache)
                     break
             continue
-        if not is_flop(master):
+        if not is_flop(master) or inst.getName().startswith(SPARE_PREFIX):
             continue
         clock = inst.findITerm("CLK")
         domain = clock_domain(clock.getNet(), cache) if clock is not None and clock.getNet() else None
@@ -558,6 +558,156 @@ def check_reference(block, reference):
                f"{len(theirs[name])} shapes with {len(pins)} pin shapes in the reference, {differ} differ")
 
 
+# spare cells, as the specification gives them
+SPARE_PREFIX = "spare_"
+SPARE_GROUPS = {
+    "bank0": ("macro", ["u_bank0.u_tag.u_macro"], "core_clk"),
+    "bank1": ("macro", ["u_bank1.u_tag.u_macro"], "core_clk"),
+    "bank2": ("macro", ["u_bank2.u_tag.u_macro"], "core_clk"),
+    "bank3": ("macro", ["u_bank3.u_tag.u_macro"], "core_clk"),
+    "alloc": ("cells", ["u_input", "u_addr", "u_alloc"], "core_clk"),
+    "centre": ("cells", ["u_xbar", "u_walk", "u_fill", "u_link"], "core_clk"),
+    "result": ("cells", ["u_result"], "core_clk"),
+    "axi": ("cells", ["u_axi"], "fabric_clk"),
+}
+SPARE_MIX = {
+    "NAND2x1_ASAP7_75t_L": 10, "NOR2x1_ASAP7_75t_L": 10, "INVx2_ASAP7_75t_L": 10, "BUFx4_ASAP7_75t_L": 4,
+    "AND2x2_ASAP7_75t_L": 3, "OR2x2_ASAP7_75t_L": 3, "AO21x1_ASAP7_75t_L": 5, "OA21x2_ASAP7_75t_L": 5,
+    "AO22x1_ASAP7_75t_L": 5, "XOR2x2_ASAP7_75t_L": 4, "TIEHIx1_ASAP7_75t_L": 1, "TIELOx1_ASAP7_75t_L": 1,
+    "DFFHQNx2_ASAP7_75t_L": 4,
+}
+SPARE_SPREAD = 15.0
+SPARE_REACH = 20.0
+
+
+def distance_to_box(x, y, box):
+    dx = max(box[0] - x, 0.0, x - box[2])
+    dy = max(box[1] - y, 0.0, y - box[3])
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def unit_middle(block, units, dbu):
+    pattern = re.compile(r"^(%s)\\?\." % "|".join(units))
+    points = [inst.getLocation() for inst in block.getInsts()
+              if not inst.getMaster().isBlock() and pattern.match(inst.getName())
+              and not inst.getName().startswith(SPARE_PREFIX)]
+    if not points:
+        return None
+    return (sum(point[0] for point in points) / len(points) / dbu, sum(point[1] for point in points) / len(points) / dbu)
+
+
+def check_spares(block, netlist, label=""):
+    def report(name, passed, detail):
+        globals()["report"](name + label, passed, detail)
+
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    groups = {group: [] for group in SPARE_GROUPS}
+    ties = {group: [] for group in SPARE_GROUPS}
+    unknown = []
+    for inst in block.getInsts():
+        name = inst.getName()
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        group = name[len(SPARE_PREFIX):].split("_")[0]
+        if group not in groups:
+            unknown.append(name)
+        elif re.match(rf"^{SPARE_PREFIX}{group}_tie_\d+$", name):
+            ties[group].append(inst)
+        else:
+            groups[group].append(inst)
+    report("spare names", not unknown, f"{len(unknown)} spare cells in no group" + (f", first {unknown[0]}" if unknown else ""))
+
+    # count and mix of every group
+    expected = sum(SPARE_MIX.values())
+    wrong_mix = []
+    for group, insts in groups.items():
+        mix = {}
+        for inst in insts:
+            mix[inst.getMaster().getName()] = mix.get(inst.getMaster().getName(), 0) + 1
+        if mix != SPARE_MIX:
+            wrong_mix.append(f"{group} has {len(insts)} of {expected}")
+    report("spare mix", not wrong_mix,
+           f"{len(SPARE_GROUPS)} groups of {expected} cells each"
+           + (f", {'; '.join(wrong_mix)}" if wrong_mix else ", as specified"))
+
+    # every group placed, together and beside what it serves
+    misplaced = []
+    for group, insts in groups.items():
+        placed = [inst for inst in insts + ties[group] if inst.isPlaced()
+                  and inst.getBBox().xMin() >= core.xMin() and inst.getBBox().xMax() <= core.xMax()
+                  and inst.getBBox().yMin() >= core.yMin() and inst.getBBox().yMax() <= core.yMax()]
+        if not insts or len(placed) != len(insts) + len(ties[group]):
+            misplaced.append(f"{group}: {len(placed)} of {len(insts) + len(ties[group])} placed in the core")
+            continue
+        xs = [inst.getLocation()[0] / dbu for inst in placed]
+        ys = [inst.getLocation()[1] / dbu for inst in placed]
+        middle = (sum(xs) / len(xs), sum(ys) / len(ys))
+        spread = max(((x - middle[0]) ** 2 + (y - middle[1]) ** 2) ** 0.5 for x, y in zip(xs, ys))
+        kind, references, _ = SPARE_GROUPS[group]
+        if kind == "macro":
+            macro = block.findInst(references[0])
+            reach = distance_to_box(*middle, box_of(macro, dbu)) if macro is not None else None
+        else:
+            unit = unit_middle(block, references, dbu)
+            reach = ((middle[0] - unit[0]) ** 2 + (middle[1] - unit[1]) ** 2) ** 0.5 if unit else None
+        if spread > SPARE_SPREAD or reach is None or reach > SPARE_REACH:
+            misplaced.append(f"{group}: spread {spread:.1f} um, {reach if reach is None else round(reach, 1)} um "
+                             f"from {' '.join(references)}")
+    report("spare places", not misplaced,
+           f"every group within {SPARE_SPREAD:.0f} um of its middle and {SPARE_REACH:.0f} um of what it serves"
+           + (f"; {'; '.join(misplaced)}" if misplaced else ""))
+
+    # inputs tied by the group's own tie cells, flops on the group's clock, outputs open
+    cache = {}
+    untied = []
+    clocks = []
+    driven = []
+    for group, insts in groups.items():
+        tie_names = {inst.getName() for inst in ties[group]}
+        for inst in insts:
+            for iterm in inst.getITerms():
+                if iterm.getSigType() != "SIGNAL":
+                    continue
+                net = iterm.getNet()
+                if iterm.isOutputSignal():
+                    if net is not None:
+                        driven.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+                    continue
+                if iterm.getMTerm().getName() == "CLK":
+                    domain = clock_domain(net, cache) if net is not None else None
+                    if domain != SPARE_GROUPS[group][2]:
+                        clocks.append(f"{inst.getName()} on {domain}")
+                    continue
+                drivers = [item for item in net.getITerms() if item.isOutputSignal()] if net is not None else []
+                if (net is None or net.getBTerms() or len(drivers) != 1
+                        or drivers[0].getInst().getName() not in tie_names):
+                    untied.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+        for tie in ties[group]:
+            output = [item for item in tie.getITerms() if item.isOutputSignal()][0]
+            net = output.getNet()
+            readers = [item.getInst().getName() for item in net.getITerms() if item.isInputSignal()] if net else []
+            if not readers or any(not name.startswith(f"{SPARE_PREFIX}{group}_") for name in readers):
+                untied.append(f"{tie.getName()} drives {len(readers)} pins, not all of its group")
+    report("spare inputs", not untied, f"{len(untied)} spare inputs not held by their group's tie cells"
+           + (f", first {untied[0]}" if untied else ""))
+    report("spare clocks", not clocks, f"{len(clocks)} spare flops off their group's clock"
+           + (f", first {clocks[0]}" if clocks else ""))
+    report("spare outputs", not driven, f"{len(driven)} spare outputs connected"
+           + (f", first {driven[0]}" if driven else ""))
+
+    # utilization of the netlist with and without the spares
+    spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() / dbu / dbu
+                     for insts in list(groups.values()) + list(ties.values()) for inst in insts)
+    netlist_dbu = netlist.getDbUnitsPerMicron()
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() / netlist_dbu / netlist_dbu
+               for inst in netlist.getInsts() if not is_physical(inst.getMaster()))
+    core_area = core.dx() * core.dy() / dbu / dbu
+    count = sum(len(insts) + len(ties[group]) for group, insts in groups.items())
+    print(f"check: spares{label}: {count} cells, {spare_area:.1f} um2; utilization {100.0 * area / core_area:.2f}% "
+          f"without them and {100.0 * (area + spare_area) / core_area:.2f}% with them")
+
+
 def main():
     parser = argparse.ArgumentParser(description="hold a placed layout to the floorplan and scan targets")
     parser.add_argument("--netlist", required=True, help="DEF of the netlist handed to placement")
@@ -587,6 +737,7 @@ def main():
         fabric_lists[path] = sorted(int(item) for item in match.group(1).split()) if match else None
     check_scan(block, fabric_lists)
     check_layers(block, settings)
+    check_spares(block, netlist)
 
     if args.reference:
         print(f"check: macros and grid of {args.placed} against {args.reference}")
@@ -597,6 +748,7 @@ def main():
         print(f"check: scan chains of {args.routed}")
         _, routed = load(platform, args.routed)
         check_scan(routed, fabric_lists, " (routed)")
+        check_spares(routed, netlist, " (routed)")
 
     if failures:
         print(f"check: FAILED {len(failures)}: {', '.join(failures)}")
