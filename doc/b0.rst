@@ -152,6 +152,32 @@ The clock trees, port buffers and repair buffers of the layout are largely SLVT,
 routed netlist with ``make b0-vt-share``. In the same clean rebuild it counts 2,388 of the 66,234 cells in SLVT (3.61% of
 the cells and 2.78% of the cell area), against the limit of 28%.
 
+Spare cells
+-----------
+
+B0 carries the spare cells of A0, made by the same placement script after its first global placement. The eight groups
+have the same names, mix and flop clocks as in A0 (*Quartzite-GLB Specification*, section Spare cells). The four bank
+groups stand at the same places as in A0, since the tag macros do not move. The ``alloc``, ``centre``, ``result`` and
+``axi`` groups follow the B0 cells of their units and so lie within a few micrometres of their A0 places.
+
+============ ========================== ==========================
+Group        A0 place (um)              B0 place (um)
+============ ========================== ==========================
+``bank0``    63.5, 114.3                63.5, 114.3
+``bank1``    192.4, 114.3               192.4, 114.3
+``bank2``    63.5, 68.3                 63.5, 68.3
+``bank3``    192.4, 68.3                192.4, 68.3
+``alloc``    28.8, 78.7                 29.1, 75.4
+``centre``   134.2, 101.7               136.4, 98.1
+``result``   220.6, 93.5                222.2, 94.4
+``axi``      131.9, 158.1               133.0, 157.5
+============ ========================== ==========================
+
+These are the points at which each group was set before legalization, as the placement log prints them
+(run record *Spare cells in A0 and B0*). You can list the cells of a group as *Quartzite-GLB Integration Notes*,
+section Spare cells, shows. In the B0 placement the netlist fills 53.36% of the core and 53.48% with the spares, under the
+ceiling of 56%, which holds for the netlist alone.
+
 Build targets
 =============
 

@@ -100,6 +100,57 @@ the ``core_clk`` chains hold 1,119 or 1,120 flops. Each scan flop passes on its 
 9 to 13 in B0. The flops are ordered along each chain after the clock tree, leaf by leaf, so take the order of a chain
 from the delivered netlist ``glb.v`` and not from a placed database.
 
+Spare cells
+===========
+
+Both revisions carry 504 spare gates and flops for a late fix in the metal layers alone. They stand in eight groups of
+63, one at the pins of each bank's tag macro (``bank0`` to ``bank3``), one in the allocator at the west (``alloc``), one
+at the centre among the crossbar, walk and fill buffers (``centre``), one in the result queue at the east (``result``)
+and one on the AXI side below the north pins (``axi``). Every group holds the same mix of NAND, NOR, inverters, buffers,
+AND, OR, AND-OR, OR-AND, AO22 for a mux, XOR, a tie pair and four flops. The flops of ``axi`` are on ``fabric_clk``
+and all others on ``core_clk``. The mix and the reasons for it are given in *Quartzite-GLB Specification*, section Spare
+cells.
+
+A spare's name begins with ``spare_`` and its group, and its inputs are held low by the group's own tie cells
+(``spare_<group>_tie_<n>`` on nets ``spare_<group>_low_<n>``). Its outputs are open. You can list a group with its
+places from the final DEF in OpenROAD::
+
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    read_lef $platform/lef/fakeram7_64x256.lef
+    read_lef $platform/lef/fakeregfile_64x64.lef
+    read_def glb.def
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+      if {[string match spare_bank2_* [$inst getName]]} {
+        puts "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+      }
+    }
+
+The floorplan check (``make check-floorplan``) prints the count of the spares and holds every group to its mix, its
+place, its tied inputs and its open outputs.
+
+Metal-only fix
+--------------
+
+No tool derives the fix. You synthesize the changed RTL, compare the changed registers' input cones with the routed
+netlist, and map the difference by hand onto spares of the nearest group. Then run one session on the final database:
+
+1. Read the final database and, for timing, each corner's SPEF from the sign-off run with ``read_spef -corner``.
+2. Start with ``global_route -start_incremental``.
+3. For each spare that you use, lift its hold with ``unset_dont_touch``, disconnect its inputs from the tie net and
+   connect them and its output to the nets of the fix. Disconnect the old load pins that the fix takes over.
+4. Call ``odb::dbWire_destroy`` on the wire of every net whose pins changed, the tie nets included.
+5. Finish with ``global_route -end_incremental``, then ``detailed_route``.
+6. Write the database, DEF and netlist, extract again, and write a new GDS.
+
+No cell moves, so the base layers stay as they were. Give the sign-off configuration of the fix a ``[frozen]`` table with
+``base_layers``, so that sign-off proves that only metal changed. If ``detailed_route`` stops on a pin without an access
+point on a net that the fix did not touch, destroy that net's wire too and run it again. These steps were tried once
+on a copy of the final A0 database, with a spare input moved onto a live net and its output left open, and the router
+finished with no violation (run record *Spare cells in A0 and B0*). No real fix has been made with them yet.
+
 Hand-off views
 ==============
 

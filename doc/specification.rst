@@ -338,6 +338,75 @@ south clocks, resets, test controls and scan         38    gap between the bank 
 The north side is the densest, with about 0.15 um per pin, or three M5 tracks. The pin order of each side follows the logic
 behind it and is taken from the placed layout.
 
+Spare cells
+===========
+
+Both revisions carry spare cells, so that a late functional fix can be made in the metal layers alone. They are sized at
+about 1% of the logic cells. A0 has 52,207 logic cells (see RTL freeze), so about 520 spare gates and flops are needed.
+They stand in eight groups of 63, one beside each part of the design that a fix is likely to touch. Each group holds
+enough for a small fix of a few gates and a register or two without reaching into another group.
+
+================ ============================ ===== ===========================================================
+Kind             Cell                         Count Use in a fix
+================ ============================ ===== ===========================================================
+NAND, NOR        NAND2x1, NOR2x1              10+10 any function, in two levels
+inverter         INVx2                        10    polarity, and a small driver
+buffer           BUFx4                        4     a stronger driver for a new or longer net
+AND, OR          AND2x2, OR2x2                3+3   a new qualifier on an enable
+AND-OR, OR-AND   AO21x1, OA21x2               5+5   a set or clear term on a register's next state
+two-way mux      AO22x1                       5     with an inverter of the group on the select
+XOR              XOR2x2                       4     a compare or a parity bit
+flop             DFFHQNx2                     4     a delay stage or a new state bit, on the group's clock
+tie pair         TIEHIx1, TIELOx1             1+1   a constant for a new input
+================ ============================ ===== ===========================================================
+
+All cells are LVT (``_ASAP7_75t_L``), the flavour that synthesis uses most, in sizes of x1 to x4 that can drive a local
+net of a few tens of micrometres. The kit's cell library has no two-input mux, so AO22x1 stands in for it. Every
+input of a spare gate or flop is tied low by tie cells of its own group (one TIELOx1 for every 16 inputs, 8 a group), and
+every output is left open. Names begin with ``spare_`` and the group (``spare_bank2_NAND2x1_3``, tie cells
+``spare_bank2_tie_0`` on nets ``spare_bank2_low_0``). In all, 584 cells are added: 504 gates and flops, 16 spare tie
+cells and 64 tie cells that hold the inputs.
+
+========== ============================================================ ==============
+Group      Placed at                                                    Flop clock
+========== ============================================================ ==============
+``bank0``  beside the pins of the tag macro of bank 0, in its channel     ``core_clk``
+``bank1``  beside the pins of the tag macro of bank 1, in its channel     ``core_clk``
+``bank2``  beside the pins of the tag macro of bank 2, in its channel     ``core_clk``
+``bank3``  beside the pins of the tag macro of bank 3, in its channel     ``core_clk``
+``alloc``  middle of the input register, address and allocator cells    ``core_clk``
+``centre`` middle of the crossbar, walk, fill buffer and link cells     ``core_clk``
+``result`` middle of the result queue cells                             ``core_clk``
+``axi``    middle of the AXI manager and FIFO cells, below the AXI pins ``fabric_clk``
+========== ============================================================ ==============
+
+The places are found in the database after the first global placement, from the tag macros' pins or from the cells of
+each unit, and the group is set there as a small array that legalization then spreads. The floorplan check holds every
+group to within 15 um of its own middle and 20 um of what it serves.
+
+The spare flops are plain flops, not scan flops, and their clock pins are on the tree of their group's clock. A scan
+flop in no chain would be counted among the flops that the chains must shift, which the scan check and the floorplan
+check would fail, and a spare flop holds no state of the design that scan needs to reach. On the clock tree, each flop
+is clocked, timed and already on a leaf when a fix uses it, and the tree builder balances it with the others. A tied
+clock pin would leave a register that no clock reaches, which timing reports as unclocked. The data input tied low gives the flop a
+known value after the first edge, and its open output feeds nothing, so neither the reset check nor equivalence sees
+it. The gates and their tie nets are marked dont_touch when they are made, so that no repair resizes, buffers or removes
+them. The flops are marked once the tree stands, because the tree builder stops on a sink that is dont_touch.
+
+The spares are counted apart. ``scripts/count_cells.py`` leaves them out of the logic cells and the cell area and gives
+them on lines of their own, and the floorplan check gives the A0 utilization without and with them. The 52% target holds
+for the netlist handed to placement, without the spares.
+
+The A0 placement of run record *Spare cells in A0 and B0* gives these figures.
+
+====================================== =============================
+Figure                                 Value
+====================================== =============================
+spare cells                            584, 57.4 um2
+A0 utilization without the spares      52.28%
+A0 utilization with the spares         52.41%
+====================================== =============================
+
 Power grid
 ==========
 
