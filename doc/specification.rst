@@ -370,10 +370,10 @@ cells and 64 tie cells that hold the inputs.
 ========== ============================================================ ==============
 Group      Placed at                                                    Flop clock
 ========== ============================================================ ==============
-``bank0``  beside the pins of the tag macro of bank 0, in its channel     ``core_clk``
-``bank1``  beside the pins of the tag macro of bank 1, in its channel     ``core_clk``
-``bank2``  beside the pins of the tag macro of bank 2, in its channel     ``core_clk``
-``bank3``  beside the pins of the tag macro of bank 3, in its channel     ``core_clk``
+``bank0``  beside the pins of the tag macro of bank 0, in its channel   ``core_clk``
+``bank1``  beside the pins of the tag macro of bank 1, in its channel   ``core_clk``
+``bank2``  beside the pins of the tag macro of bank 2, in its channel   ``core_clk``
+``bank3``  beside the pins of the tag macro of bank 3, in its channel   ``core_clk``
 ``alloc``  middle of the input register, address and allocator cells    ``core_clk``
 ``centre`` middle of the crossbar, walk, fill buffer and link cells     ``core_clk``
 ``result`` middle of the result queue cells                             ``core_clk``
