@@ -145,3 +145,11 @@ figure rests on the typical-only memory views.
      - 21 gcell edges one track over the derated capacity (B0 20)
      - 0
      - 11,100 (B0 11,686)
+   * - `place-a0-spares <place-a0-spares.rst>`_
+     - release netlists with spare cells to GDS; CI placement checks, own checks and sign-off of timing and netlist groups
+     - +61.7 (A0, func SS)
+     - 0
+     - +7.8 (FF)
+     - 5 gcell edges (B0 31)
+     - 0
+     - 11,152 (B0 11,652), spares apart
