@@ -147,9 +147,9 @@ figure rests on the typical-only memory views.
      - 11,100 (B0 11,686)
    * - `place-a0-spares <place-a0-spares.rst>`_
      - release netlists with spare cells to GDS; CI placement checks, own checks and sign-off of timing and netlist groups
-     - +61.7 (A0, func SS)
+     - +61.7 (A0, func SS; B0 +68.1)
      - 0
-     - +7.8 (FF)
-     - 5 gcell edges (B0 31)
+     - +7.8 (FF; B0 +8.7)
+     - 5 gcell edges one track over the derated capacity (B0 31)
      - 0
-     - 11,152 (B0 11,652), spares apart
+     - 11,151 (B0 11,652), without the 57 of the spares

@@ -79,6 +79,7 @@ Run                                             Verdict
 =============================================== ==================================================================
 A0 ``--only slack,electrical``                  2 passed (slack 42 of 42, electrical 13 of 13)
 A0 ``--only structure,equiv,crossings``         3 passed (structure 7 of 7, equiv 6 of 6, crossings 8 of 8)
+B0 ``--only slack,electrical``                  2 passed (slack 42 of 42, electrical 13 of 13)
 B0 ``--only structure,equiv,crossings,frozen``  4 passed
 =============================================== ==================================================================
 
@@ -91,8 +92,15 @@ lines::
     slack | setup/func/SS | 0.069533 ns (at least 0), u_config.base_line[0]$_DFFE_PP_/QN to u_addr.a_same_bank[15]$_DFFE_PP_/D
     slack | hold/func/FF | 0.007783 ns (at least 0), u_fill.install_data[92]$_DFF_P_/QN to u_fill.install_data[183]$_DFF_P_/SI
 
-Against the release (+66.6 ps setup and +8.4 ps hold, run record *Sign-off of release 1.0*), A0 lost 4.9 ps of
-setup on the same reset path and 0.6 ps of hold.
+and of B0::
+
+    slack | output_setup/func/SS | 0.068145 ns (at least 0), fabric_rst_n to m_axi_rready
+    slack | setup/func/SS | 0.081138 ns (at least 0), u_config.base_line[0]$_DFFE_PP_/QN to u_addr.a_same_bank[1]$_DFFE_PP_/D
+    slack | hold/func/FF | 0.008705 ns (at least 0), u_prefetch.g_queue[1].g_slot[2].stored[15]$_DFF_P_/QN to u_prefetch.g_queue[1].g_slot[1].stored[15]$_DFF_P_/SI
+
+Against the release (run record *Sign-off of release 1.0*), A0 lost 4.9 ps of setup (+61.7 against +66.6 ps, on
+the same reset path) and 0.6 ps of hold (+7.8 against +8.4 ps). B0 lost 1.7 ps of setup (+68.1 against +69.8 ps)
+and gained 0.6 ps of hold (+8.7 against +8.1 ps).
 
 Timing
 ------
