@@ -18,10 +18,13 @@ The placement log gives each group with the point it was found at::
     spares: axi with 73 cells at (131.9, 158.1) um, from 2570 cells of u_axi, flops on fabric_clk
     spares: 552 gates and ties, 32 flops
 
-The first placement, on the release placement DEF with the groups at the middle of each unit's cells, put all
-four bank groups between x = 64 and 105 um, because the named cells of every bank lie mostly in the west half of
-the band. The bank groups were then set at the pin edge of each tag macro instead, which spreads the eight groups
-over the core.
+A first trial of the script in OpenROAD on the release placement DEF, with every group at the middle of its
+units' cells, put all four bank groups between x = 64 and 105 um, because the named cells of every bank lie mostly
+in the west half of the band. The bank groups were then set at the pin edge of each tag macro instead, which
+spreads the eight groups over the core.
+
+The tree stage (``flow/cts.tcl``) gained two lines, which mark the spare flops dont_touch once the tree is built.
+The floorplan check leaves the spare flops out of its count of plain flops, which must otherwise be zero.
 
 The cell count of the placed netlist (``make build/glb/place/counts.json``) keeps the spares apart, so the logic
 cells stay at the 52,207 of the release netlist:
