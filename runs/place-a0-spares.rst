@@ -85,7 +85,7 @@ A0 ``--only structure,equiv,crossings``            3 passed (structure 7 of 7, e
 A0 ``--only clocks,placement,routing,constrained`` 4 passed (clocks 16 of 16, placement 4 of 4, routing 6 of 6, constrained 19 of 19)
 B0 ``--only slack,electrical``                     2 passed (slack 42 of 42, electrical 13 of 13)
 B0 ``--only structure,equiv,crossings,frozen``     4 passed
-B0 ``--only clocks,placement,routing,constrained`` placement 4 of 4 and routing 6 of 6 passed; clocks and constrained had not ended when this was written
+B0 ``--only clocks,placement,routing,constrained`` 4 passed (clocks 16 of 16, placement 4 of 4, routing 6 of 6, constrained 19 of 19)
 ================================================== ======================================================================================================
 
 Structure listed no new constant output or unread input, so the open outputs and tied inputs of the spares need
