@@ -1,0 +1,50 @@
+# Constraint coverage and slack by path group
+
+CONSTRAINT_MODES := func shift
+CONSTRAINT_SDC_func := $(FUNC_SDC)
+CONSTRAINT_SDC_shift := $(SHIFT_SDC)
+
+# Check the placed netlist with ideal clocks unless given a routed one and its wires.
+CONSTRAINTS_NETLIST ?= $(BUILD)/$(TOP)/place/$(TOP).v
+CONSTRAINTS_SPEF ?=
+CONSTRAINTS_CORNER ?= SS
+CONSTRAINTS_STAGE := $(notdir $(patsubst %/,%,$(dir $(CONSTRAINTS_NETLIST))))
+CONSTRAINTS_CHECK_DIR ?= $(BUILD)/$(TOP)/constraints_check/$(CONSTRAINTS_STAGE)
+
+# Count unclocked registers, unconstrained endpoints and paths from input to output through no
+# register in mode $(1). The verdict is written only when all counts are zero.
+define constraints_check_rule
+$(CONSTRAINTS_CHECK_DIR)/$(1)/verdict.txt: scripts/check_constraints.tcl $(CONSTRAINT_SDC_$(1)) $(CONSTRAINTS_NETLIST) $(CONSTRAINTS_SPEF)
+	@mkdir -p $$(@D)
+	@echo "constraints check: $(1) on $(CONSTRAINTS_NETLIST)"
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_NETLIST=$(CONSTRAINTS_NETLIST) CHECK_SPEF=$(CONSTRAINTS_SPEF) \
+	  CHECK_MODE=$(1) CHECK_SDC=$(CONSTRAINT_SDC_$(1)) CHECK_CORNER=$(CONSTRAINTS_CORNER) CHECK_RESULT=$$(@D)/counts.txt \
+	  sta -no_init -exit scripts/check_constraints.tcl > $$(@D)/check.log 2>&1 \
+	  || { grep -E '^constraints|Error' $$(@D)/check.log | tail -20; exit 1; }
+	@grep -E '^constraints' $$(@D)/check.log | tail -3
+	@grep 'PASS' $$(@D)/check.log > $$@
+endef
+$(foreach mode,$(CONSTRAINT_MODES),$(eval $(call constraints_check_rule,$(mode))))
+
+.PHONY: constraints-check timing-groups
+
+constraints-check: $(foreach mode,$(CONSTRAINT_MODES),$(CONSTRAINTS_CHECK_DIR)/$(mode)/verdict.txt) ## every register clocked and every endpoint constrained in both modes, on CONSTRAINTS_NETLIST (and CONSTRAINTS_SPEF)
+
+# slack by path group of a routed netlist in each mode and corner
+TIMING_GROUPS_NETLIST ?= $(BUILD)/$(TOP)/final/$(TOP).v
+TIMING_GROUPS_SPEF ?= $(BUILD)/$(TOP)/final/$(TOP).spef
+TIMING_GROUPS_CORNERS := SS FF
+TIMING_GROUPS_DIR ?= $(BUILD)/$(TOP)/timing_groups
+
+define timing_groups_rule
+$(TIMING_GROUPS_DIR)/$(1)_$(2).csv: scripts/timing_groups.tcl $(CONSTRAINT_SDC_$(1)) $(TIMING_GROUPS_NETLIST) $(TIMING_GROUPS_SPEF)
+	@mkdir -p $$(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_NETLIST=$(TIMING_GROUPS_NETLIST) TIMING_SPEF=$(TIMING_GROUPS_SPEF) \
+	  TIMING_MODE=$(1) TIMING_SDC=$(CONSTRAINT_SDC_$(1)) TIMING_CORNER=$(2) TIMING_RESULT=$$@ \
+	  sta -no_init -exit scripts/timing_groups.tcl > $$(@D)/$(1)_$(2).log 2>&1 \
+	  || { grep -E '^timing groups|Error' $$(@D)/$(1)_$(2).log | tail -20; exit 1; }
+	@grep -E '^timing groups' $$(@D)/$(1)_$(2).log
+endef
+$(foreach mode,$(CONSTRAINT_MODES),$(foreach corner,$(TIMING_GROUPS_CORNERS),$(eval $(call timing_groups_rule,$(mode),$(corner)))))
+
+timing-groups: $(foreach mode,$(CONSTRAINT_MODES),$(foreach corner,$(TIMING_GROUPS_CORNERS),$(TIMING_GROUPS_DIR)/$(mode)_$(corner).csv)) ## setup and hold by clock, port group and reset, and the Gray pointers' spread, of TIMING_GROUPS_NETLIST
