@@ -80,6 +80,11 @@ set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Bound fabric_clk to core_clk paths likewise.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# Bound the Gray pointers launched on core_clk to half a core_clk period. The bits of one pointer
+# must reach the fabric_clk synchronizer within one core_clk period less its setup and uncertainty,
+# and the bound above leaves no room for the skew of their launching clocks.
+set_max_delay -ignore_clock_latency 500 -from [get_cells {u_axi.u_ar_fifo.write_gray* u_axi.u_r_fifo.read_gray*}] \
+  -to [get_clocks fabric_clk]
 # Check no hold from core_clk to fabric_clk, since the clocks have no fixed phase.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Check no hold from fabric_clk to core_clk likewise.

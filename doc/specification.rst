@@ -198,6 +198,15 @@ Both halves of both FIFOs are reset by the OR of their domain's reset and the co
 of outstanding reads is reset by ``fabric_rst_n`` alone, and an entry counts as filled only once the core has popped its
 beat. Both clocks must run while a reset is asserted and for ten cycles of the slower clock after it is released.
 
+The bits of one Gray pointer must reach their first synchronizer stage within one period of the pointer's own clock, less
+that stage's setup time and the 30 ps of setup uncertainty, so that the synchronizer never takes bits of two codes at
+once. Taking that setup time as at most 30 ps at SS (28.3 ps on the layouts of release 1.0), this allows 940 ps of
+spread for the write pointer of the AR FIFO and the read pointer of the R FIFO, which are launched on ``core_clk``, and
+1,273 ps for the two pointers launched on ``fabric_clk``. The 1.0 ns crossing bound ignores the latency of the launching
+clock. For the ``fabric_clk`` pointers it still leaves 273 ps for the skew of that clock, but for the ``core_clk`` pointers it leaves none, so the functional
+constraints bound those to 500 ps as well. The spread measured on the layouts of release 1.0 is given in run record
+*Shift-mode timing and slack by path group of release 1.0*.
+
 A core reset alone empties the entries, chains and result queue and then clears the tag macros in 64 cycles. The fabric
 side keeps running. Until the copy arrives it can still issue reads that the core requested before the reset. It takes
 and discards the R beats of every read issued before the copy arrived, and issues no new read until none of them remains.
