@@ -11,10 +11,19 @@ CONSTRAINTS_CORNER ?= SS
 CONSTRAINTS_STAGE := $(notdir $(patsubst %/,%,$(dir $(CONSTRAINTS_NETLIST))))
 CONSTRAINTS_CHECK_DIR ?= $(BUILD)/$(TOP)/constraints_check/$(CONSTRAINTS_STAGE)
 
+# Fail on a missing netlist or SPEF. The checks time what stands and never start synthesis or
+# layout, so they run on every call.
+define constraints_inputs
+	@test -f $(1) || { echo "$(3) FAIL: no netlist $(1)"; exit 1; }
+	@test -z "$(2)" || test -f $(2) || { echo "$(3) FAIL: no SPEF $(2)"; exit 1; }
+endef
+
 # Count unclocked registers, unconstrained endpoints and paths from input to output through no
 # register in mode $(1). The verdict is written only when all counts are zero.
 define constraints_check_rule
-$(CONSTRAINTS_CHECK_DIR)/$(1)/verdict.txt: scripts/check_constraints.tcl $(CONSTRAINT_SDC_$(1)) $(CONSTRAINTS_NETLIST) $(CONSTRAINTS_SPEF)
+$(CONSTRAINTS_CHECK_DIR)/$(1)/verdict.txt: scripts/check_constraints.tcl $(CONSTRAINT_SDC_$(1)) check-netlists
+	$(call constraints_inputs,$(CONSTRAINTS_NETLIST),$(CONSTRAINTS_SPEF),constraints check)
+	@rm -f $$@
 	@mkdir -p $$(@D)
 	@echo "constraints check: $(1) on $(CONSTRAINTS_NETLIST)"
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_NETLIST=$(CONSTRAINTS_NETLIST) CHECK_SPEF=$(CONSTRAINTS_SPEF) \
@@ -37,7 +46,8 @@ TIMING_GROUPS_CORNERS := SS FF
 TIMING_GROUPS_DIR ?= $(BUILD)/$(TOP)/timing_groups
 
 define timing_groups_rule
-$(TIMING_GROUPS_DIR)/$(1)_$(2).csv: scripts/timing_groups.tcl $(CONSTRAINT_SDC_$(1)) $(TIMING_GROUPS_NETLIST) $(TIMING_GROUPS_SPEF)
+$(TIMING_GROUPS_DIR)/$(1)_$(2).csv: scripts/timing_groups.tcl $(CONSTRAINT_SDC_$(1)) check-netlists
+	$(call constraints_inputs,$(TIMING_GROUPS_NETLIST),$(TIMING_GROUPS_SPEF),timing groups)
 	@mkdir -p $$(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_NETLIST=$(TIMING_GROUPS_NETLIST) TIMING_SPEF=$(TIMING_GROUPS_SPEF) \
 	  TIMING_MODE=$(1) TIMING_SDC=$(CONSTRAINT_SDC_$(1)) TIMING_CORNER=$(2) TIMING_RESULT=$$@ \
