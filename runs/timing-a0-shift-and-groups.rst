@@ -51,7 +51,10 @@ gates, so the budgets of the delivered ``glb_shift.sdc`` name ``u_input.i_index[
 ``u_resets.u_fabric_rst.returned`` as reference registers, where sign-off names
 ``u_result.g_entry[6].entry_beat[60]`` and ``u_axi.u_r_fifo.g_entry[2].stored[70]``. The views check
 moved the case analysis from the port to the ``SE`` pins of the scan flops after reading the
-constraints. That clocked the gated registers but kept the reference registers of the ungated mean.
+constraints. That clocked the gated registers but kept the reference registers of the ungated mean,
+and it left the 135 ``SE`` pins of the gates as unconstrained endpoints, since ``scan_en`` then had
+neither a value nor an input delay. On the release A0 at FF, with sign-off's SPEF, the three ways read
+the same worst hold (+8.37 ps), because that path passes no gate.
 
 The +2.4 ps of the record *Hand-off views of release 1.0* was read that way on the layout of that
 record (``build/views-a0``, before the chains were stitched by clock leaf). It is not the release
@@ -234,7 +237,17 @@ launching clock. The ``core_clk`` to ``fabric_clk`` crossing of A0 then reads +3
 instead of +712.7 ps, the slack of the pointer paths under the tighter bound. OpenSTA has no
 ``set_max_skew``, so the spread itself is measured here and not constrained.
 
-SIGNOFF_ACCEPT
+Sign-off was run on the release A0 with both new constraint files, with its own output folder::
+
+    signoff run signoff/glb.toml -D build=<release> --only timing --out build/so-timing -j 2
+
+Its timing sessions read the new bound on the eight pointer registers, and its shift sessions
+warn once per gate (``STA-1521``) as OpenSTA does. Within the run, electrical, parasitics, slack
+(42 of 42 items) and corners passed, with the worst figures of the table above in both modes. The
+checks sdc, constrained, exceptions and clocks had not reported when this record was written, so
+whether sign-off accepts ``set_logic_dc`` on the gates and the new ``set_max_delay`` is not known
+here. A first run of the same command, with the bound written with escaped brackets, was stopped
+after its functional session had warned that the pattern matched no instance.
 
 Not run or not checked
 ----------------------
@@ -245,4 +258,7 @@ Not run or not checked
   the reference registers of the ungated mean. ``make views-check`` was not run.
 - The gates' ``SE`` pins are untimed in shift mode by construction. The step from shift to capture,
   when ``scan_en`` falls, is timed in no mode of this project.
+- The functional figures were taken with the pointer bound written with escaped brackets, which
+  OpenSTA matched on the netlists (the same eight registers). Sign-off's database names carry the
+  backslashes and matched nothing, so the committed bound names the registers by a plain wildcard.
 - The figures through the memories rest on their typical-only Liberty and are estimates.
