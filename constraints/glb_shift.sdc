@@ -21,11 +21,6 @@ set_timing_derate -late -cell_delay 1.10 $memory_cells
 set_case_analysis 1 [get_ports test_mode]
 # Hold scan_en high, so every flop loads its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
-# Leave the SE pins of the clock gates unknown to the timer. With SE known high, OpenSTA proves
-# the gate's conditional CLK to GCLK arc, which carries only the falling edge, and drops the
-# other arc, so no rising edge would reach the registers behind the gates. The checks on these
-# SE pins go untimed, which shift allows, since scan_en holds still while it lasts.
-set_logic_dc [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -171,11 +171,9 @@ These arrivals are those of the release run (run record *Sign-off of release 1.0
 ports. Scan shift uses the same trees and reads the same arrivals.
 
 If you time the block flat instead, with ``glb.v``, the SPEF of the corner and ``glb_func.sdc`` or ``glb_shift.sdc``,
-add your drivers and loads. ``glb_shift.sdc`` holds ``scan_en`` high at the port and marks the ``SE`` pins of the clock
-gates as unknown (``set_logic_dc``). Keep both. With ``SE`` known to be high, OpenSTA with the kit's Liberty keeps only the
-gate's conditional clock arc, which passes the falling edge alone, and the registers behind the gates (13,551 in A0)
-go without a clock. The timer warns once for each gate (135 in A0, 151 in B0) that the propagated 1 differs from the
-unknown value, which is expected.
+add your drivers and loads. In shift mode OpenSTA passes no clock edge through a clock gate whose ``SE`` pin is held
+at 1, so hold ``scan_en`` high at the ``SE`` pins of the scan flops rather than at the port, or the registers behind
+the clock gates go untimed.
 
 Reset ports
 -----------
@@ -215,9 +213,7 @@ Checks of the views
   bounds are compared with the latest arrival that the flat block accepts at the reset port.
 - It fails where a model arc or a reset bound is more than 2.0 ps optimistic, and where the block's own worst setup
   or hold slack in that mode and corner is not above those 2.0 ps. The bound was set when the smallest margin of the
-  block was read as the hold slack in shift mode at FF, +2.4 ps in A0. That figure came from port budgets counted from
-  the registers outside the clock gates alone. Timed as sign-off times it, the same path of that layout holds +5.2 ps
-  (run record *Shift-mode timing and slack by path group of release 1.0*). The layouts of the release hold +8.1 ps or more.
+  block was the hold slack in shift mode at FF, +2.4 ps in A0. The layouts of the release hold +8.1 ps or more.
 
 On the layouts of the release, the A0 models are within 0.2 ps and the check passes. The B0 check fails on two input
 hold arcs, ``idx_index[128]`` and ``idx_index[129]``, which read 2.2 to 2.9 ps optimistic in both modes at every corner

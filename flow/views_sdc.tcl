@@ -1,8 +1,8 @@
 # Constraints of one mode for the hand-off
 
-# Write the constraints in the timer of sign-off, so that the port budgets name the reference
-# register that sign-off picks. The layout tool can pick another one, which the top's timer may
-# not clock.
+# Write the constraints in the timer of sign-off. In shift mode the layout tool clocks the
+# registers behind clock gates with scan_en high and names one of them as the reference pin of
+# the port budgets, which OpenSTA leaves unclocked, so those ports would read unconstrained.
 set views_dir $::env(VIEWS_DIR)
 set mode $::env(VIEWS_MODE)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM

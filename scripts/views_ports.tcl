@@ -94,6 +94,16 @@ if {$side in {block sdc}} {
     set_load 5 [all_outputs]
   }
   set_propagated_clock [all_clocks]
+
+  # In shift mode hold scan_en high at the scan flops instead of the port. OpenSTA passes no
+  # clock edge through a clock gate whose SE pin is held at 1, so the registers behind the
+  # gates, and the ports that reach them, would go untimed.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+    set_case_analysis 1 $scan_enables
+    puts "views ports: scan_en held at [llength $scan_enables] scan flops and left free at the clock gates"
+  }
 } else {
   # Wrap the model in a top with the same ports, drivers, loads and derates. The budgets here
   # count from the clock port, not from the mean arrival, which moves the slack of each port
