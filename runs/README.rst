@@ -146,7 +146,7 @@ figure rests on the typical-only memory views.
      - 0
      - 11,100 (B0 11,686)
    * - `timing-a0-shift-and-groups <timing-a0-shift-and-groups.rst>`_
-     - release 1.0 timed again in OpenSTA: shift constraints that clock every register, constraint check, slack by path group, Gray pointer spread
+     - release 1.0 timed again in OpenSTA: cause of the shift-mode gap, constraint check, slack by path group, Gray pointer spread; shift fix failed sign-off and was taken back
      - +66.6 (A0, func SS; B0 +69.8)
      - 0
      - +8.4 (FF; B0 +8.1)

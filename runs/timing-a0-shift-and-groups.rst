@@ -76,10 +76,10 @@ the tree and counts in the mean. The +2.4 ps was 2.9 ps pessimistic. On the rele
 delivered constraints erred the other way on the same inputs: the AXI input hold at FF reads
 +20.2 ps with the release ``glb_shift.sdc`` in OpenSTA and +14.3 ps with the budgets of the full mean.
 
-Fix
----
+Trial fix
+---------
 
-``glb_shift.sdc`` still holds ``scan_en`` at 1 at the port, and now also marks the ``SE`` pins of
+A trial ``glb_shift.sdc`` still held ``scan_en`` at 1 at the port, and also marked the ``SE`` pins of
 the clock gates (135 in A0, 151 in B0) unknown with ``set_logic_dc``. No condition of the gate's arcs is then proven,
 the unconditional arc stays, and OpenSTA clocks every register with the kit's Liberty. Its budgets
 now name the same reference registers as in func mode (``u_fill.g_data[3].data[166]`` and
@@ -241,13 +241,19 @@ Sign-off was run on the release A0 with both new constraint files, with its own 
 
     signoff run signoff/glb.toml -D build=<release> --only timing --out build/so-timing -j 2
 
-Its timing sessions read the new bound on the eight pointer registers, and its shift sessions
-warn once per gate (``STA-1521``) as OpenSTA does. Within the run, electrical, parasitics, slack
-(42 of 42 items) and corners passed, with the worst figures of the table above in both modes. The
-checks sdc, constrained, exceptions and clocks had not reported when this record was written, so
-whether sign-off accepts ``set_logic_dc`` on the gates and the new ``set_max_delay`` is not known
-here. A first run of the same command, with the bound written with escaped brackets, was stopped
-after its functional session had warned that the pattern matched no instance.
+It accepted the pointer bound (sdc, exceptions and slack passed, the bound on the eight registers),
+but failed constrained on the shift constraints::
+
+    FAIL  constrained  18 of 19 items passed, 3583 s
+            fail endpoints/shift: 135 endpoints are unconstrained: u_axi.u_ar_fifo.g_entry[0].u_gate.u_icg/SE, ...
+
+The gates' ``SE`` pins, held unknown, are endpoints without an arrival, which sign-off does not
+excuse. The shift change was therefore taken back: ``glb_shift.sdc``, the views check and the
+integration notes are as released, and the constraint check still fails the released shift
+constraints on the 13,551 registers without a clock edge. This stays open. A fix must clock every
+register in OpenSTA with the kit's Liberty and leave no endpoint without an arrival, for example by
+timing ``scan_en`` into the gates with an input delay of its own, which the crossing bounds of
+shift mode would then have to allow for.
 
 Not run or not checked
 ----------------------

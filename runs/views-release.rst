@@ -163,6 +163,5 @@ The shift-mode hold of +2.4 ps above was read with ``scan_en`` moved from the po
 after the constraints had been read, so the port budgets kept reference registers chosen from the
 registers outside the clock gates alone. On the same layout, timed as sign-off times it, the path
 of that figure (``m_axi_rdata[201]`` into an R FIFO word) holds +5.2 ps, and the block's worst hold
-in shift mode at FF is +3.95 ps. The shift constraints now leave the clock gates' ``SE`` pins
-unknown, and the check reads them as sign-off does (run record *Shift-mode timing and slack by path
-group of release 1.0*).
+in shift mode at FF is +3.95 ps. The cause and the open fix are in run record *Shift-mode timing
+and slack by path group of release 1.0*.
