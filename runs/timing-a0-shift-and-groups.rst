@@ -99,7 +99,8 @@ the clock pin (besides those that ``check_setup -no_clock`` lists), unconstraine
 ``check_setup -unconstrained_endpoints``, outputs that an input other than a clock reaches through
 no register (``find_timing_paths -from [all_inputs -no_clocks] -to [all_outputs] -unconstrained``),
 and full false paths or disabled arcs in the constraints as written back by the timer. It fails on
-any of them. Check results on the release, at SS, with the constraints of this record:
+any of them. Check results on the release, at SS, with the pointer bound in func mode and the trial
+shift constraints in shift mode (the released shift constraints fail as quoted above):
 
 ========== ========= ===== ===================== ============= =================== ========
 Revision   Netlist   Mode  Registers without     Unconstrained Outputs reached     Verdict
@@ -160,7 +161,7 @@ core_rst_n bound                 +84.8 / none    +172.8 / none   +93.5 / none   
 fabric_rst_n bound               +66.6 / none    +163.5 / none   +76.4 / none    +164.9 / none
 ================================ =============== =============== =============== ===============
 
-Shift mode:
+Shift mode, with the trial shift constraints:
 
 ================================ ================ ================ ================ ================
 Group                            A0 SS            A0 FF            B0 SS            B0 FF
@@ -187,7 +188,7 @@ Against sign-off
 
 Worst setup and hold in shift mode, in ps: sign-off's figures from its release reports
 (``timing/shift/<corner>/setup.rpt`` and ``hold.rpt`` of ``glb`` and ``glb_b0``), and this
-record's, with the release ``glb_shift.sdc`` (A0 only) and with the new one:
+record's, with the release ``glb_shift.sdc`` (A0 only) and with the trial one (new SDC):
 
 ======== ====== =============== ================== ============== ============== ================= =============
 Revision Corner Setup, sign-off Setup, release SDC Setup, new SDC Hold, sign-off Hold, release SDC Hold, new SDC
