@@ -190,3 +190,11 @@ memory views.
      - 5 gcell edges one track over the derated capacity (B0 31)
      - 0
      - 11,151 (B0 11,652), without the 57 of the spares
+   * - `timing-a0-shift-and-groups <timing-a0-shift-and-groups.rst>`_
+     - release 1.0 timed again in OpenSTA: cause of the shift-mode gap, constraint check, slack by path group, Gray pointer spread; shift fix failed sign-off and was taken back
+     - +66.6 (A0, func SS; B0 +69.8)
+     - 0
+     - +8.4 (FF; B0 +8.1)
+     - n/a
+     - n/a
+     - n/a
