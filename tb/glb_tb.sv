@@ -152,6 +152,21 @@ module glb_tb;
     end
   end
 
+  // Evidence that the design is a netlist. The RTL drives scan_out to zero, while a laid-out netlist has stitched
+  // chains, whose last flops follow the data with scan_en low. A synthesized netlist has no chains and is equal to
+  // the RTL at the ports, but sign-off's gate-level runs fill every flop and every variable of the testbench that has
+  // no initial value with ones or random bits, where RTL runs leave such a variable at zero or unknown. start_fill is
+  // a four-state variable left without an initial value for that reason, since a two-state one always starts at zero.
+  bit scan_out_seen = 1'b0;
+  logic [63:0] start_fill;
+
+  // watch the scan outputs
+  always @(posedge core_clk or posedge fabric_clk) begin
+    if ((|scan_out) === 1'b1) begin
+      scan_out_seen = 1'b1;
+    end
+  end
+
   // Reports
 
   function automatic string now();
@@ -1731,15 +1746,20 @@ module glb_tb;
     longint unsigned edges [5];
     int bank;
 
-    // The count needs the testbench's clock gate model. A netlist simulated with the kit's clock gate cell has none,
-    // and the testbench cannot tell it from an RTL run with another cell without reaching inside the design, so the
-    // phase says plainly that it was skipped.
+    // The count needs the testbench's clock gate model, which gate-level runs replace with the kit's cell. Skip
+    // only where the ports show a netlist, so that an RTL run built without the model fails.
     for (bank = 0; bank < 4; bank++) begin
       if (glb_clock_gate_count::bank_gates[bank] == 0) begin
-        note($sformatf("idle bank phase SKIPPED: no clock gate of bank %0d is the testbench's counting model (%0d counting gates in all), as in a netlist simulated with the kit's clock gate cell, so the gated clock edges of an idle bank are not counted",
-                       bank, glb_clock_gate_count::bank_gates[0] + glb_clock_gate_count::bank_gates[1]
-                       + glb_clock_gate_count::bank_gates[2] + glb_clock_gate_count::bank_gates[3]
-                       + glb_clock_gate_count::bank_gates[4]));
+        if (scan_out_seen || (start_fill !== '0 && !$isunknown(start_fill))) begin
+          note($sformatf("idle bank phase SKIPPED: no clock gate of bank %0d is the testbench's counting model, and the run is taken for a netlist (%s), whose clock gates are the kit's cell, so the gated clock edges of an idle bank cannot be counted",
+                         bank, scan_out_seen ? "a scan_out bit was 1 with scan_en low, so the scan chains are stitched"
+                         : "the testbench's variables without an initial value started filled, as in a gate-level run of sign-off"));
+        end else begin
+          fail($sformatf("idle bank phase: no clock gate of bank %0d is the testbench's counting model (%0d counting gates in all), and no scan_out bit was ever 1 and the run started from zeros or unknowns, as an RTL run built without the model does",
+                         bank, glb_clock_gate_count::bank_gates[0] + glb_clock_gate_count::bank_gates[1]
+                         + glb_clock_gate_count::bank_gates[2] + glb_clock_gate_count::bank_gates[3]
+                         + glb_clock_gate_count::bank_gates[4]));
+        end
         return;
       end
     end

@@ -1,5 +1,5 @@
 diff --git a/tb/glb_tb.sv b/tb/glb_tb.sv
-index c2e393b..fe1e369 100644
+index 677ab05..b8b16d0 100644
 --- a/tb/glb_tb.sv
 +++ b/tb/glb_tb.sv
 @@ -17,6 +17,8 @@ module glb_tb;
@@ -11,7 +11,7 @@ index c2e393b..fe1e369 100644
  
    // A group missing on four lines, one in each bank, with groups around it that each replay once, must return within
    // this bound. Without contention it returns after about 40 cycles, and the last of its four beats arrives 3 fabric
-@@ -237,10 +239,27 @@ module glb_tb;
+@@ -252,10 +254,27 @@ module glb_tb;
    // Memory bookkeeping by line
    int unsigned ar_count [line_t];
    realtime last_ar_time [line_t];
@@ -39,7 +39,7 @@ index c2e393b..fe1e369 100644
    // Index driver
    packet_t current;
    int current_tag = 0;
-@@ -308,6 +327,7 @@ module glb_tb;
+@@ -323,6 +342,7 @@ module glb_tb;
    // Memory model state, by read ID
    bit read_busy [64];
    bit read_stale [64];
@@ -47,7 +47,7 @@ index c2e393b..fe1e369 100644
    line_t read_line [64];
    longint read_due [64];
    longint read_order [64];
-@@ -872,16 +892,72 @@ module glb_tb;
+@@ -887,16 +907,72 @@ module glb_tb;
        SET_SEED: begin
          cfg_seed = index[63:32];
          layout_changes++;
@@ -120,7 +120,7 @@ index c2e393b..fe1e369 100644
    function automatic void start_group();
      int tag;
      logic [39:0] address;
-@@ -912,6 +988,11 @@ module glb_tb;
+@@ -927,6 +1003,11 @@ module glb_tb;
      group_epoch[tag] = epoch;
      group_layout[tag] = layout_changes;
      group_in_fabric_reset[tag] = !fabric_rst_n;
@@ -132,7 +132,7 @@ index c2e393b..fe1e369 100644
      if (watch_next_group) begin
        watch_next_group = 1'b0;
        watched_tag = tag;
-@@ -1022,6 +1103,7 @@ module glb_tb;
+@@ -1037,6 +1118,7 @@ module glb_tb;
      cfg_prefetch = 1'b0;
      epoch = $realtime;
      layout_changes++;
@@ -140,7 +140,7 @@ index c2e393b..fe1e369 100644
      res_hold = 1'b0;
      ready_watch = 1'b0;
      if (checks_armed) begin
-@@ -1052,8 +1134,18 @@ module glb_tb;
+@@ -1067,8 +1149,18 @@ module glb_tb;
      foreach (demanded[line]) begin
        dropped[line] = 1'b1;
      end
@@ -159,7 +159,7 @@ index c2e393b..fe1e369 100644
      if (checks_armed) begin
        note($sformatf("core_rst_n fell: %0d reads outstanding, %0d address on the AR channel", stale_outstanding,
                       carry_ar ? 1 : 0));
-@@ -1173,6 +1265,7 @@ module glb_tb;
+@@ -1188,6 +1280,7 @@ module glb_tb;
            lost_pending[id] = 1'b1;
            lost_line[id] = read_line[id];
            lost++;
@@ -167,7 +167,7 @@ index c2e393b..fe1e369 100644
          end
          read_busy[id] = 1'b0;
          read_stale[id] = 1'b0;
-@@ -1272,14 +1365,19 @@ module glb_tb;
+@@ -1287,14 +1380,19 @@ module glb_tb;
        if (offer_after_reset > last_late_edge) begin
          last_late_edge = offer_after_reset;
        end
@@ -191,7 +191,7 @@ index c2e393b..fe1e369 100644
      if (id[3:0] >= MAX_ENTRIES_PER_BANK) begin
        fail($sformatf("read ID %0d names an entry beyond %0d", id, MAX_ENTRIES_PER_BANK - 1));
      end
-@@ -1301,6 +1399,7 @@ module glb_tb;
+@@ -1316,6 +1414,7 @@ module glb_tb;
      end
      ar_count[line] = (ar_count.exists(line) ? ar_count[line] : 0) + 1;
      last_ar_time[line] = $realtime;
@@ -199,7 +199,7 @@ index c2e393b..fe1e369 100644
      ar_total++;
      if (read_busy[id]) begin
        fail($sformatf("read ID %0d issued again while its read of line %h is outstanding", id, read_line[id]));
-@@ -1308,6 +1407,7 @@ module glb_tb;
+@@ -1323,6 +1422,7 @@ module glb_tb;
      end
      read_busy[id] = 1'b1;
      read_stale[id] = stale;
@@ -207,7 +207,7 @@ index c2e393b..fe1e369 100644
      read_line[id] = line;
      read_due[id] = fabric_cycle + memory_latency;
      read_order[id] = read_sequence++;
-@@ -1331,6 +1431,9 @@ module glb_tb;
+@@ -1346,6 +1446,9 @@ module glb_tb;
      read_busy[id] = 1'b0;
      reads_outstanding--;
      r_total++;
@@ -217,7 +217,7 @@ index c2e393b..fe1e369 100644
      if (read_stale[id]) begin
        read_stale[id] = 1'b0;
        stale_outstanding--;
-@@ -1515,6 +1618,7 @@ module glb_tb;
+@@ -1530,6 +1633,7 @@ module glb_tb;
      idle_left = 0;
      stim.plan_base = '0;
      stim.plan_seed = '0;
@@ -225,7 +225,7 @@ index c2e393b..fe1e369 100644
      stim.work_resident = 1'b0;
      stim.clear_fresh_banks();
      stim.push_miss_group(PHASE_NONE);
-@@ -1639,6 +1743,615 @@ module glb_tb;
+@@ -1654,6 +1758,615 @@ module glb_tb;
      end
    endfunction
  
@@ -841,7 +841,7 @@ index c2e393b..fe1e369 100644
    // Runs
  
    // Count the R beats accepted over 1200 fabric cycles, from 100 cycles after the first beat of a miss phase.
-@@ -1668,8 +2381,13 @@ module glb_tb;
+@@ -1683,8 +2396,13 @@ module glb_tb;
      real hit_rate;
      real fill_rate;
      real spread_fill_rate;
@@ -855,7 +855,7 @@ index c2e393b..fe1e369 100644
      // conflict-free hits, one group per cycle
      note("conflict-free hits");
      for (int i = 0; i < 1200 * scale; i++) begin
-@@ -1706,9 +2424,18 @@ module glb_tb;
+@@ -1721,9 +2439,18 @@ module glb_tb;
      measure_fills("four lines in four banks", spread_fill_rate);
      drain("spread miss phase");
  
@@ -874,7 +874,7 @@ index c2e393b..fe1e369 100644
      if (hit_rate < HIT_GROUPS_PER_CYCLE) begin
        fail($sformatf("hit_groups_per_cycle %0.3f is below its bound of %0.1f", hit_rate, HIT_GROUPS_PER_CYCLE));
      end
-@@ -1920,6 +2647,12 @@ module glb_tb;
+@@ -1940,6 +2667,12 @@ module glb_tb;
          drain($sformatf("sequence with gap %0d, offset %0d", gap, offset));
        end
      end
@@ -887,7 +887,7 @@ index c2e393b..fe1e369 100644
    endtask
  
    // A group whose eight lanes hit one resident line of bank 0 is offered while the memory holds the reads of every
-@@ -2075,6 +2808,10 @@ module glb_tb;
+@@ -2095,6 +2828,10 @@ module glb_tb;
        end
        drain($sformatf("record round %0d", round));
      end
@@ -898,7 +898,7 @@ index c2e393b..fe1e369 100644
    endtask
  
    task automatic test_backpressure();
-@@ -2224,6 +2961,13 @@ module glb_tb;
+@@ -2244,6 +2981,13 @@ module glb_tb;
      end
      stim.push_config(SET_PREFETCH, 40'h0);
      drain("prefetch enable");
@@ -912,7 +912,7 @@ index c2e393b..fe1e369 100644
    endtask
  
    // Hold m_axi_arready low with an address on the AR channel and assert core_rst_n alone. The address must stay
-@@ -2402,6 +3146,7 @@ module glb_tb;
+@@ -2422,6 +3166,7 @@ module glb_tb;
      idle_left = 0;
      stim.plan_base = '0;
      stim.plan_seed = '0;
@@ -920,7 +920,7 @@ index c2e393b..fe1e369 100644
      stim.work_resident = 1'b0;
      stim.clear_fresh_banks();
      stim.push_miss_group(PHASE_NONE);
-@@ -2414,6 +3159,9 @@ module glb_tb;
+@@ -2434,6 +3179,9 @@ module glb_tb;
      end
      drain("after the test mode resets");
      test_mode = 1'b0;
@@ -930,7 +930,7 @@ index c2e393b..fe1e369 100644
    endtask
  
    task automatic test_fabric_reset();
-@@ -2519,6 +3267,9 @@ module glb_tb;
+@@ -2539,6 +3287,9 @@ module glb_tb;
  
      // a long fabric reset under hits, with misses that use up the entries of bank 0
      fabric_reset_held();
@@ -940,7 +940,7 @@ index c2e393b..fe1e369 100644
    endtask
  
    // Hold fabric_rst_n while hit groups go on and every ninth group misses on a new line of bank 0. No group replays,
-@@ -2617,6 +3368,9 @@ module glb_tb;
+@@ -2637,6 +3388,9 @@ module glb_tb;
        end
      end
      drain("failing merges");
@@ -950,7 +950,7 @@ index c2e393b..fe1e369 100644
    endtask
  
    task automatic test_random();
-@@ -2678,6 +3432,7 @@ module glb_tb;
+@@ -2698,6 +3452,7 @@ module glb_tb;
            idle_left = 0;
            stim.plan_base = '0;
            stim.plan_seed = '0;
@@ -958,7 +958,7 @@ index c2e393b..fe1e369 100644
            stim.clear_fresh_banks();
            stim.push_miss_group(PHASE_NONE);
            set_plan(40'h00_0140_0000, stim.rand32());
-@@ -2943,6 +3698,7 @@ module glb_tb;
+@@ -2963,6 +3718,7 @@ module glb_tb;
      note($sformatf("%0d beats, %0d reads, %0d R beats, %0d core resets, %0d fabric resets, %0d invalidates", beats,
                     ar_total, r_total, core_resets, fabric_resets, invalidates));
      note($sformatf("max hit latency %0d cycles over %0d measured lanes", max_hit_latency, measured_lanes));
