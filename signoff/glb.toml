@@ -110,7 +110,7 @@ reason = "each reset port is released through a two-flop reset synchronizer in e
 scheme = "other"
 modes = ["func"]
 from = ["core_rst_n", "fabric_rst_n"]
-reason = "reset assertion reaches the synchronous resets of its own domain through the synchronizers' asynchronous set, and every flop it reaches there stays in reset for at least two more edges; the other domain sees it only through two plain flops of the reset copy"
+reason = "reset assertion sets the first two flops of each reset synchronizer and reset copy asynchronously; its own domain takes it from the reset root, a plain flop on that clock that also gates the handshake outputs, and the other domain only through the two plain flops of the copy"
 
 # fixed fields of the single-beat line reads
 [[allow]]
