@@ -51,7 +51,7 @@ Port               Dir   Width Clock          Meaning
 ``m_axi_rlast``    in    1     ``fabric_clk`` last beat, not used
 ================== ===== ===== ============== ================================================================
 
-Every output is driven from flops and never depends combinationally on a data or handshake input.
+Every output is driven from flops and never depends combinationally on an input, the reset ports included.
 
 Index port
 ==========
@@ -271,13 +271,17 @@ Resets
 Each reset port is taken into its own domain by a flop on that domain's clock. The first rising edge of the domain's
 clock at which that flop sees the port low is the assertion edge of the reset. A port that falls at least 500 ps (the
 reset setup time) before a rising edge at the clock pin is seen at that edge, and one that falls later is seen at that
-edge or the next. In a simulation of the RTL, which has no delays, a port that falls at any time before an edge is seen
-at that edge.
+edge or the next. A port that falls within the reset hold time after an edge can still be seen at that edge (see Reset
+timing). In a simulation of the RTL, which has no delays, a port that falls at any time before an edge is seen at that
+edge.
+
+Each reset port must stay low for at least two cycles of its own clock: 2.0 ns for ``core_rst_n`` and 2.667 ns for
+``fabric_rst_n``. The end of a reset is the rise of its port. The domain leaves the reset some cycles later, once the
+release has passed to the other domain and back, and the bounds below count from the rise of the port.
 
 A transfer at the assertion edge completes. The handshake outputs of the domain are low from just after that edge until
-the reset has ended, so no later transfer completes in between. An output that is valid at the assertion edge without a
-transfer is withdrawn, which is the one exception to the holding rule above. No reset port reaches an output without
-passing a flop.
+the domain leaves the reset, so no later transfer completes in between. An output that is valid at the assertion edge
+without a transfer is withdrawn, which is the one exception to the holding rule above.
 
 ====================================== ================================================ =================================================
 Port and reset                         Transfer at the assertion edge                   After the assertion edge
@@ -286,16 +290,53 @@ index port, ``core_rst_n``             The group or packet is taken and discarde
                                        lane of it is ever returned.                     (see Core reset alone).
 result port, ``core_rst_n``            The beat is delivered as it stands and its       ``res_valid`` is low, and no further lane of the
                                        lanes count as returned.                         groups in flight is returned.
-AXI read address, ``fabric_rst_n``     The read is issued and then abandoned, like      ``m_axi_arvalid`` is low.
-                                       every outstanding read, and issued again after
-                                       the release.
+AXI read address, ``fabric_rst_n``     The block counts the read as issued, but the     ``m_axi_arvalid`` is low.
+                                       memory side, already in reset, may ignore it.
+                                       The read is abandoned with every outstanding
+                                       read and issued again after the release.
 AXI read data, ``fabric_rst_n``        The beat is taken and lost, like the beats still ``m_axi_rready`` is low.
                                        in the FIFOs.
 ====================================== ================================================ =================================================
 
+The handshake outputs fall at the assertion edge and not when the port falls, because no reset port reaches an output
+without passing a flop. ``m_axi_arvalid`` can therefore stay high while the AXI link is already in reset, up to just
+after the second ``fabric_clk`` edge after ``fabric_rst_n`` falls, where AXI4 expects ARVALID low. This deviation is
+deliberate, since a gate straight from the port would give the chip top a path from the reset pin to an output. The
+memory side is reset by the same ``fabric_rst_n`` and must ignore the AR channel while that reset is asserted. No data
+is lost either way, because both sides drop every outstanding read.
+
 At power-on you assert both resets, and they may be released in any order. The outputs of each domain are undefined
-until its assertion edge. Both resets together discard all traffic and all outstanding reads. With ``test_mode`` high the reset ports bypass their synchronizers, and each is seen at the
-next edge of each clock.
+until its assertion edge. Both resets together discard all traffic and all outstanding reads. With ``test_mode`` high
+the reset ports bypass their synchronizers, and each is seen at the next edge of each clock, with the setup and hold
+times of Reset timing.
+
+Reset timing
+------------
+
+The reset setup time is the 500 ps that ``glb_views_resets.sdc`` leaves to the top, and the rest of the 1 ns bound of
+*Quartzite-GLB Specification*, section Clocks and resets, is the block's own. The hold time is the time after an edge at
+the clock pin during which a falling port can still be seen at that edge. It is the clock latency at the flops that take
+the port, plus their hold time, less the shortest delay from the port to them, and comes from the routed layout of
+commit 1051cf9:
+
+================ ======== ====================================== ========== ==========
+Port             Mode     Flop                                   Hold at SS Hold at FF
+================ ======== ====================================== ========== ==========
+``core_rst_n``   function core reset root                        -22.3 ps   23.6 ps
+``fabric_rst_n`` function fabric reset root                      -12.1 ps   13.4 ps
+``core_rst_n``   test     core reset root                        38.8 ps    56.5 ps
+``core_rst_n``   test     last flop of its copy (``fabric_clk``) 124.7 ps   85.1 ps
+``fabric_rst_n`` test     fabric reset root                      69.4 ps    58.2 ps
+``fabric_rst_n`` test     last flop of its copy (``core_clk``)   110.1 ps   84.4 ps
+================ ======== ====================================== ========== ==========
+
+The figures were timed with the clocks propagated from their ports, the extracted parasitics and no derate. A negative
+hold time means that a port which falls that close before the edge is already left to the next edge. In function mode
+the copy takes the port through two flops at any edge, so it has no hold time.
+
+A reset launched from a flop on the same clock is seen at the next edge when its clock-to-output delay, less the skew
+by which the block's clock arrives later than the source's, exceeds the hold time. Otherwise it can be seen at the
+launching edge or the next, which the rules above allow.
 
 Core reset alone
 ----------------
@@ -303,8 +344,9 @@ Core reset alone
 * ``idx_ready`` and ``res_valid`` are low from just after the assertion edge. Inputs on the index port are ignored.
 * The groups in flight, a group taken at the assertion edge among them, are discarded, and their lanes that have not
   been transferred are not returned. The cache is emptied, and base, seed and prefetch enable return to 0.
-* After ``core_rst_n`` rises the tags are cleared, and ``idx_ready`` rises within 80 ``core_clk`` cycles. A group offered
-  from the first cycle after the release is accepted then, and served normally.
+* After ``core_rst_n`` rises the tags are cleared, and ``idx_ready`` rises within 80 ``core_clk`` cycles of the rise. A
+  group offered from the first cycle after the rise waits with its valid high and is accepted at the first edge at
+  which ``idx_ready`` is high, and served normally.
 * The AXI port keeps running. An address that is on ``m_axi_ar*`` when the reset is asserted stays valid until it is
   accepted. Up to the third ``fabric_clk`` edge after ``core_rst_n`` falls, ``m_axi_arvalid`` can still rise for a read
   that the core requested before the reset. The beats of all these reads are accepted and discarded. No further read is
@@ -315,11 +357,12 @@ Fabric reset alone
 
 * ``m_axi_arvalid`` and ``m_axi_rready`` are low from just after the assertion edge.
 * Outstanding reads are abandoned, and beats not yet taken into the core are lost, a beat taken at the assertion edge
-  among them. You must reset the memory side with the same ``fabric_rst_n``, so that no beat of a read issued before the
-  reset arrives after it.
+  among them. You must reset the memory side with the same ``fabric_rst_n`` and have it act on every pulse of the
+  minimum width, so that no beat of a read issued before the reset arrives after it.
 * Groups in flight are not lost. Hits go on, and each lane is still returned once. Each read whose beat was lost is issued
   again after the release, with the same address and ID. Hits go on while ``idx_ready`` is high. Misses keep
   their entries until their reads have been answered after the release, so ``idx_ready`` falls once a bank has fewer than three free
   entries and no group is being replayed, and rises again after the release.
-* The AXI port takes transfers again within 10 ``fabric_clk`` cycles after ``fabric_rst_n`` rises, once the release
-  has passed to the core and back.
+* Counting the ``fabric_clk`` edges after ``fabric_rst_n`` rises, ``m_axi_rready`` rises after edge 6 at the earliest and
+  after edge 9 at the latest, so a beat can be taken from edge 10 on. The first read issued again is offered on
+  ``m_axi_arvalid`` after edge 10 at the earliest and edge 13 at the latest.
