@@ -243,13 +243,16 @@ instance, ignoring clock latency, and removes its hold check:
 ================ =========== ======================================================================================
 Pin              Bound (ps)  Tightest path inside the block, A0 at SS
 ================ =========== ======================================================================================
-``core_rst_n``   70          to ``m_axi_rready``, whose output delay of 700 ps counts against the same 1 ns
-``fabric_rst_n`` 50          to ``m_axi_araddr``, likewise
+``core_rst_n``   500         to the D input of the core reset root, through the asynchronous set of its synchronizer
+``fabric_rst_n`` 500         to the D input of the fabric reset root, likewise
 ================ =========== ======================================================================================
 
-The resets gate the AXI and result outputs inside the block, and those paths with their output delays take most of
-the 1 ns. The bounds are therefore short, and a reset source on a register with its own clock-to-output will not meet
-them at SS unless it sits next to the block.
+Each reset port ends at flops of the reset logic, and no output depends on it combinationally, so the block needs
+only part of the 1 ns. The routed layout of commit 1051cf9 leaves 693.7 ps of it on ``core_rst_n`` and 735.2 ps on
+``fabric_rst_n`` in the functional mode, and the least room of the placed and routed layouts in both modes is 648.0 ps
+(*Quartzite-GLB Specification*, section Clocks and resets). The 500 ps bound keeps a margin below that, and it is also
+the reset setup time of *Quartzite-GLB Interface*, section Resets, which gives the hold time and the minimum low time
+of each port too.
 
 Checks of the views
 -------------------
