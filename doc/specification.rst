@@ -175,17 +175,21 @@ asynchronous reset. Two rules follow from that.
 * The root takes the reset at the first edge at which it sees it, the assertion edge, and the logic behind it clears at
   the next edge. The handshake outputs (``idx_ready``, ``res_valid``, ``m_axi_arvalid``, ``m_axi_rready``) are gated
   with the root, so they fall just after the assertion edge. A transfer at the assertion edge completes and is then
-  cleared with the logic, and no later transfer completes until the reset has ended. What you see at each port is given
-  in *Quartzite-GLB Interface*, section Resets.
+  cleared with the logic, and no later transfer completes until the domain leaves the reset. What you see at each port
+  is given in *Quartzite-GLB Interface*, section Resets.
 * Every clock gate's enable is forced on while its domain is in reset, so gated flops are reset too. The gates of the FIFO
   words are the exception (see below).
 
 Every output is therefore a function of flops alone, and each reset port ends at flops of the reset logic (the
 synchronizers, the roots, the copies and the flops that hold a reset, see below). The root samples the asynchronous
 assertion, so when the port falls inside its setup window the whole domain sees the reset one edge later, at the same
-edge everywhere. The root also delays by one edge the release that the logic sees. The ``idx_ready`` bound and the AXI
-restart bound of *Quartzite-GLB Interface*, section Resets, still hold with that edge: the testbench on the RTL of commit
-1051cf9 measures 75 of 80 core cycles and 8 of 10 fabric cycles, against 74 and 7 on that of release 1.0.
+edge everywhere. The root can go metastable there, and the setup slack of its fan-out is the time it has to settle
+before any flop or output budget sees a late value. On the routed layout of commit 1051cf9 at SS with 5% OCV, timed from
+the root with the functional constraints, that slack is 167.0 ps for the core root (204.2 ps to ``idx_ready`` and
+273.3 ps to ``res_valid``) and 398.4 ps for the fabric root (398.4 ps to ``m_axi_rready`` and 435.6 ps to
+``m_axi_arvalid``). The kit gives no metastability data for its flops, so no failure rate is derived. The shorter
+figure is more than twice the root's own clock-to-output delay of 65.2 ps. The root also delays by one edge the release
+that the logic sees.
 
 The other domain keeps running, so it must see the reset change on its own clock edges. A reset that rose there between
 edges would reach the enables of flops that it does not reset, such as the fabric side's count of outstanding reads or the
@@ -194,20 +198,39 @@ reset copy: the same two asynchronously set flops, followed by two plain flops o
 the second or third edge of that clock after the port falls, and falls on the fourth or fifth after the port rises.
 
 The FIFO halves of the domain being reset clear their pointers at the edge after the assertion edge, while the other half
-still runs until the copy arrives. Three rules keep the pointers in step:
+still runs until the copy arrives. Four rules keep the pointers in step:
 
-* A write pointer crosses through three flops, one more than the copy, so a pointer that moves or clears as the writer's
-  reset rises reaches the reader no earlier than the copy that stops it. A read pointer crosses through two flops, since
-  the writer only uses it to decide whether a slot is free. The root of the writer's domain moves its last push to the
-  assertion edge and its clear one edge later, which only adds room.
+* A write pointer crosses through three flops, one more than the copy, so a push at the writer's assertion edge reaches
+  the reader no earlier than the copy that stops it. A read pointer crosses through two flops, since the writer only
+  uses it to decide whether a slot is free.
+* The pointer synchronizers of each half are reset with the half, by the same OR. A reader half that leaves the reset
+  therefore holds zero in every synchronizer flop and samples the writer's pointer afresh, so the writer must have
+  cleared its pointer before that edge. The writer clears at the edge after its assertion edge, which is less than
+  500 ps plus two cycles of its clock after the port falls (3.17 ns for a fabric reset, 2.5 ns for a core reset). The
+  reader half takes the copy at the second or third edge of its clock and, even for a pulse far shorter than a cycle,
+  is held through the fourth, so its first edge out of the reset is the fifth or later (more than 4.0 ns on
+  ``core_clk`` and 5.33 ns on ``fabric_clk``). The clear leads by at least 0.83 ns.
 * A reset does not open the clock gates of the FIFO words, so the words that the other side may still pop are kept.
 * Each copy is synchronized back into the domain that it came from, and that domain stays in reset until its copy has
-  risen and fallen again there. A short pulse on a reset port therefore cannot end before the other side has stopped and
-  cleared its halves.
+  risen and fallen again there, so the domain that was reset runs again only after the other side has stopped, cleared
+  its halves and left them again.
 
 Both halves of both FIFOs are reset by the OR of their domain's reset and the copy of the other one. The fabric side's count
 of outstanding reads is reset by ``fabric_rst_n`` alone, and an entry counts as filled only once the core has popped its
 beat. Both clocks must run while a reset is asserted and for ten cycles of the slower clock after it is released.
+
+The release takes a fixed number of stages, and its bounds follow from their count. After a fabric reset the copy in
+the core falls after the fourth or fifth ``core_clk`` edge (by 5.0 ns). The two flops that return it sample it at the
+third to fifth ``fabric_clk`` edge, or one edge later when the first of them settles late. The flop that holds the reset
+clears one edge after the returned copy falls and the root one edge after that, so the root falls after fabric edge 6 at
+the earliest and edge 9 at the latest, and ``m_axi_rready`` rises with it. The core pushes the reads that it requests
+again at its first edge after its copy falls (by 6.0 ns), long before the AR FIFO's fabric half leaves the reset with the
+root. That half's three pointer flops then take three edges, and the AXI output register one more, so ``m_axi_arvalid``
+rises after fabric edge 10 at the earliest and edge 13 at the latest. After a core reset the copy in the fabric falls by
+6.67 ns, and the core root falls after core edge 11, or 12 when the first return flop settles late. The tag clear then
+writes the 64 sets at the next 64 edges, and ``idx_ready`` rises one edge later, after edge 77 at the latest, within the
+bound of 80. The testbench on the RTL of commit 1051cf9 measures at most 75 core cycles and 8 fabric cycles to the first
+AXI transfer, against 74 and 7 on the RTL of release 1.0.
 
 A core reset alone empties the entries, chains and result queue and then clears the tag macros in 64 cycles. The fabric
 side keeps running. Until the copy arrives it can still issue reads that the core requested before the reset. It takes
@@ -249,11 +272,11 @@ shift ``test_mode`` 1, ``scan_en`` 1   ``core_clk`` and ``fabric_clk`` 10 ns (sc
 ===== ================================ ==================================================================
 
 The design has full scan with 16 chains. No chain mixes the two clock domains, so no lockup latches are needed. The
-chains are split between the domains in proportion to their flops and balanced within each. The A0 netlist of the RTL
-with the reset copies has 14,861 scan flops on ``core_clk`` and 2,196 on ``fabric_clk``, which gives 14 chains of 1,061 or
-1,062 flops to ``core_clk`` and chains 14 and 15, of 1,098 flops, to ``fabric_clk`` (run record *Sign-off of A0 with the
-reset copies*). The 8 asynchronously set flops of the reset synchronizers and reset copies have no scan twin and stay
-off the chains.
+chains are split between the domains in proportion to their flops and balanced within each. The placed A0 netlist of
+the RTL with the reset roots (commit 1051cf9) has 14,862 scan flops on ``core_clk`` and 2,197 on ``fabric_clk``, which
+gives chains 0 to 7 of 1,062 flops and 8 to 13 of 1,061 flops to ``core_clk``, and chain 14 of 1,099 flops and chain 15
+of 1,098 to ``fabric_clk`` (scan shift check, run record *Registered handshake gates and reset roots*). The 8
+asynchronously set flops of the reset synchronizers and reset copies have no scan twin and stay off the chains.
 The RTL drives ``scan_out`` to zero and the chains are stitched in the layout, twice. Placement stitches them by
 location, so that the placer sees short chains. Once the clock trees stand, each chain is stitched again with the same
 flops per domain, the same chain lengths and the same ``scan_in`` and ``scan_out`` pins, but clock leaf by clock leaf:
@@ -715,13 +738,20 @@ Figure                                 Bound    Measured
 ``max_hit_latency_cycles``             <= 10    9
 ====================================== ======== ========
 
-Coverage reaches 851 of 851 lines and 291 of 291 branches in A0 (B0: 908 and 305). The mutant check catches 29 of 30
-mutants over the whole design (bar 26) and 20 of 20 in control logic (bar 14), in both revisions (sign-off runs
-``--only bench,coverage,mutants`` on the testbench of commit ffae789, run record *Testbench, coverage and mutants of A0*, section The last three
-survivors). The one survivor is ``held`` of the core reset synchronizer held at 1, which differs from the design only
-before the first reset, a state that the specification leaves undefined. The clock-gate enable of bank 1 held on is
-caught by the ``conflict`` run, which counts the gated clock edges of each bank in the testbench's clock-gate model and
-requires none on a bank that no lookup or fill reaches. This count needs that model, so on a netlist simulated with
-the kit's clock-gate model the phase reports that it cannot count and asserts nothing. An inverted bit of the walk's
-``last_buffer`` is caught by the ``walk_stream`` run, which holds a long chain at the head of the walk and requires the
+On the RTL with the reset roots (commit 1051cf9) coverage reaches 850 of 850 lines and 289 of 289 branches in A0 (B0:
+907 and 303), and the mutant check caught 30 of 30 mutants over the whole design (bar 26) and 20 of 20 in control logic
+(bar 14), in both revisions (sign-off runs ``--only lock,design,bench,coverage,mutants`` on the testbench of commit
+6d4e463, run record *Reset outcomes at the ports of A0 and B0*, section Sign-off). The same runs on the testbench of commit 5a1f824
+give the same mutant counts and the coverage above (run record *Idle-bank phase on RTL without the counting model*).
+The RTL change moved the
+draw in the core reset synchronizer, and the survivor of release 1.0, ``held`` of that synchronizer stuck at 1, was not
+drawn, so these runs neither catch it nor show it harmless. In release 1.0 it survived, and it differs from the design
+only before the first reset, a state that the specification leaves undefined (run record *Testbench, coverage and
+mutants of A0*, section The last three survivors). The clock-gate enable of bank 1 held on is caught by the
+``conflict`` run, which counts the gated clock edges of each bank in the testbench's clock-gate model and requires none
+on a bank that no lookup or fill reaches. A netlist carries the kit's clock gate instead of that model, so the count
+is only made on the RTL. The phase prints that it was skipped, and why, when the run shows a netlist: a ``scan_out``
+bit at 1, which only stitched chains give, or the testbench's variables without an initial value found filled, as
+sign-off's gate-level runs start them. An RTL run without the model shows neither and fails (run record *Idle-bank
+phase on RTL without the counting model*). An inverted bit of the walk's ``last_buffer`` is caught by the ``walk_stream`` run, which holds a long chain at the head of the walk and requires the
 chains behind it to be walked round robin over the fill buffers.
