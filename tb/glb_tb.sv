@@ -1745,15 +1745,21 @@ module glb_tb;
     longint unsigned start_edges [5];
     longint unsigned edges [5];
     int bank;
+    string evidence;
 
     // The count needs the testbench's clock gate model, which gate-level runs replace with the kit's cell. Skip
     // only where the ports show a netlist, so that an RTL run built without the model fails.
     for (bank = 0; bank < 4; bank++) begin
       if (glb_clock_gate_count::bank_gates[bank] == 0) begin
         if (scan_out_seen || (start_fill !== '0 && !$isunknown(start_fill))) begin
+          // name the evidence
+          if (scan_out_seen) begin
+            evidence = "a scan_out bit was 1 with scan_en low, so the scan chains are stitched";
+          end else begin
+            evidence = "the testbench's variables without an initial value started filled, as in a gate-level run of sign-off";
+          end
           note($sformatf("idle bank phase SKIPPED: no clock gate of bank %0d is the testbench's counting model, and the run is taken for a netlist (%s), whose clock gates are the kit's cell, so the gated clock edges of an idle bank cannot be counted",
-                         bank, scan_out_seen ? "a scan_out bit was 1 with scan_en low, so the scan chains are stitched"
-                         : "the testbench's variables without an initial value started filled, as in a gate-level run of sign-off"));
+                         bank, evidence));
         end else begin
           fail($sformatf("idle bank phase: no clock gate of bank %0d is the testbench's counting model (%0d counting gates in all), and no scan_out bit was ever 1 and the run started from zeros or unknowns, as an RTL run built without the model does",
                          bank, glb_clock_gate_count::bank_gates[0] + glb_clock_gate_count::bank_gates[1]

@@ -1,5 +1,5 @@
 diff --git a/tb/glb_tb.sv b/tb/glb_tb.sv
-index 677ab05..b8b16d0 100644
+index 6349c46..cd6d9ab 100644
 --- a/tb/glb_tb.sv
 +++ b/tb/glb_tb.sv
 @@ -17,6 +17,8 @@ module glb_tb;
@@ -874,7 +874,7 @@ index 677ab05..b8b16d0 100644
      if (hit_rate < HIT_GROUPS_PER_CYCLE) begin
        fail($sformatf("hit_groups_per_cycle %0.3f is below its bound of %0.1f", hit_rate, HIT_GROUPS_PER_CYCLE));
      end
-@@ -1940,6 +2667,12 @@ module glb_tb;
+@@ -1946,6 +2673,12 @@ module glb_tb;
          drain($sformatf("sequence with gap %0d, offset %0d", gap, offset));
        end
      end
@@ -887,7 +887,7 @@ index 677ab05..b8b16d0 100644
    endtask
  
    // A group whose eight lanes hit one resident line of bank 0 is offered while the memory holds the reads of every
-@@ -2095,6 +2828,10 @@ module glb_tb;
+@@ -2101,6 +2834,10 @@ module glb_tb;
        end
        drain($sformatf("record round %0d", round));
      end
@@ -898,7 +898,7 @@ index 677ab05..b8b16d0 100644
    endtask
  
    task automatic test_backpressure();
-@@ -2244,6 +2981,13 @@ module glb_tb;
+@@ -2250,6 +2987,13 @@ module glb_tb;
      end
      stim.push_config(SET_PREFETCH, 40'h0);
      drain("prefetch enable");
@@ -912,7 +912,7 @@ index 677ab05..b8b16d0 100644
    endtask
  
    // Hold m_axi_arready low with an address on the AR channel and assert core_rst_n alone. The address must stay
-@@ -2422,6 +3166,7 @@ module glb_tb;
+@@ -2428,6 +3172,7 @@ module glb_tb;
      idle_left = 0;
      stim.plan_base = '0;
      stim.plan_seed = '0;
@@ -920,7 +920,7 @@ index 677ab05..b8b16d0 100644
      stim.work_resident = 1'b0;
      stim.clear_fresh_banks();
      stim.push_miss_group(PHASE_NONE);
-@@ -2434,6 +3179,9 @@ module glb_tb;
+@@ -2440,6 +3185,9 @@ module glb_tb;
      end
      drain("after the test mode resets");
      test_mode = 1'b0;
@@ -930,7 +930,7 @@ index 677ab05..b8b16d0 100644
    endtask
  
    task automatic test_fabric_reset();
-@@ -2539,6 +3287,9 @@ module glb_tb;
+@@ -2545,6 +3293,9 @@ module glb_tb;
  
      // a long fabric reset under hits, with misses that use up the entries of bank 0
      fabric_reset_held();
@@ -940,7 +940,7 @@ index 677ab05..b8b16d0 100644
    endtask
  
    // Hold fabric_rst_n while hit groups go on and every ninth group misses on a new line of bank 0. No group replays,
-@@ -2637,6 +3388,9 @@ module glb_tb;
+@@ -2643,6 +3394,9 @@ module glb_tb;
        end
      end
      drain("failing merges");
@@ -950,7 +950,7 @@ index 677ab05..b8b16d0 100644
    endtask
  
    task automatic test_random();
-@@ -2698,6 +3452,7 @@ module glb_tb;
+@@ -2704,6 +3458,7 @@ module glb_tb;
            idle_left = 0;
            stim.plan_base = '0;
            stim.plan_seed = '0;
@@ -958,7 +958,7 @@ index 677ab05..b8b16d0 100644
            stim.clear_fresh_banks();
            stim.push_miss_group(PHASE_NONE);
            set_plan(40'h00_0140_0000, stim.rand32());
-@@ -2963,6 +3718,7 @@ module glb_tb;
+@@ -2969,6 +3724,7 @@ module glb_tb;
      note($sformatf("%0d beats, %0d reads, %0d R beats, %0d core resets, %0d fabric resets, %0d invalidates", beats,
                     ar_total, r_total, core_resets, fabric_resets, invalidates));
      note($sformatf("max hit latency %0d cycles over %0d measured lanes", max_hit_latency, measured_lanes));
