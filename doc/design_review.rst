@@ -76,12 +76,19 @@ testbench does and checks every lane's data, but is not part of the repository.
      - With synchronous resets a transfer completes at the first edge of a reset, ``m_axi_arvalid`` stays high into a
        fabric reset, and flops behind clock gates never see the reset, so entries stay busy while the credits say free.
      - high
-     - The handshake outputs are gated with the synchronized reset, which falls asynchronously. Every clock gate is
-       forced on while its domain is in reset.
-     - ``+test=core_reset`` and ``+test=fabric_reset`` with the reset asserted during a transfer, the four-state reset
-       simulation, the gate-level runs from an all-ones start
-     - Both runs pass. The four-state simulation passed at 90e7b01 (run record *Scan shift and reset checks of the A0
-       netlists*). Gate-level runs planned.
+     - The handshake outputs are gated with the reset root, a flop on the domain's clock (commit 1051cf9). They fall
+       just after the assertion edge, a transfer at that edge completes and is cleared with the logic, and none follows
+       until the domain leaves the reset. ``m_axi_arvalid`` can therefore stay high into the AXI link's reset for up to
+       two ``fabric_clk`` edges, which the interface states as a deviation (RR2). Every clock gate except those of the
+       FIFO words is forced on while its domain is in reset.
+     - ``+test=core_reset`` and ``+test=fabric_reset``, which count the transfers at each assertion edge and fail a
+       handshake output that is high at a later edge of the reset, the four-state reset simulation, the gate-level runs
+       of sign-off from random and all-ones starts
+     - Both runs pass (sign-off at 5a1f824, both revisions). The four-state simulation passes on the RTL and the synthesized netlist of
+       1051cf9 (run record *Reset outcomes at the ports of A0 and B0*).
+       Sign-off's gate-level check (testbench of 5a1f824) passes 11 of the 12 runs on the synthesized and the routed
+       netlist of 1051cf9 from random and all-ones starts. ``core_reset`` fails on both from every start, in its
+       test-mode phase before either reset is asserted there, and stands open in ``signoff/pending``.
    * - DR6
      - In B0 a probe takes the last free entry of a bank outside the credit count. A demand miss already issued against
        that credit finds no entry at stage C and loses its lanes.
@@ -249,3 +256,107 @@ testbench does and checks every lane's data, but is not part of the repository.
        check of every run fails a valid that falls or a payload that changes before arready.
      - pass at 52ffe3e and at 7674469. The address stays valid and unchanged until arready, is accepted once, its beat
        is dropped, and no later read comes before it returns.
+
+Review of the reset change after freeze
+=======================================
+
+The change that gave each domain a reset root after RTL freeze (commit 1051cf9) was reviewed in the same way. The
+reviewer had no part in it and read only the requirements and the changed sections (*Quartzite-GLB Interface*, section
+Resets, and *Quartzite-GLB Specification*, section Clocks and resets and its RTL freeze paragraph). Each case was then
+worked against the RTL. None of them is a fault of the design, so the RTL is unchanged. All seven were faults or gaps of
+the text, which has been fixed in both documents. The runs are those of sign-off at 5a1f824 (lock, design, bench,
+coverage and mutants, both revisions) and the timing of the routed layout of 1051cf9 named in each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 26 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - RR1
+     - ``fabric_rst_n`` is low for 50 ps while the R FIFO holds beats. The review assumed that the pointer synchronizers
+       keep running, so the core half would leave its reset at 4.6 ns with the old write pointer in its third flop and pop
+       stale beats. The mirror case with a core pulse and the AR FIFO restarts the fabric half at 5.43 ns the same way.
+     - high
+     - None needed in the design. Each pointer synchronizer is reset with its half, by the same OR, so the core half
+       holds zero in all three flops through 3.6 ns and samples the write pointer again at 4.6 ns, which has been zero
+       since 1.83 ns. The text did not say so and bounded only how early a pointer may arrive. Clocks and resets now
+       states the synchronizer reset and the order that matters: the writer clears less than 3.17 ns after the fall,
+       and the reader samples again no earlier than 4.0 ns (5.33 ns on ``fabric_clk``), for any pulse width.
+     - Not tested. The testbench holds every reset for three cycles or more, and a pulse shorter than a cycle is outside
+       the minimum low time (RR4). The reset runs have reads outstanding and beats in both FIFOs.
+     - text fixed. A pulse shorter than one cycle is not simulated.
+   * - RR2
+     - ``fabric_rst_n`` falls 0.4 ns before a ``fabric_clk`` edge, inside the 500 ps window. The root takes it only at the
+       next edge, so ``m_axi_arvalid`` stays high for about 1.8 ns while the AXI link is in reset, where AXI4 wants ARVALID
+       low. The AR row also counted a read as issued at an edge at which the memory is already in reset.
+     - high (port rule, no data lost)
+     - The registered gate stays, because a gate straight from the port would give the top a path from the reset pin to
+       an output. The interface states the deviation (high up to just after the second ``fabric_clk`` edge after the
+       fall) and requires the memory side, reset by the same ``fabric_rst_n``, to ignore the AR channel while in reset.
+       The AR row now says that the read may not reach the memory and is issued again after the release.
+     - ``+test=fabric_reset``: an AR transfer at each assertion edge, whose read must be issued again with its ID and line
+     - pass (sign-off at 5a1f824, both revisions)
+   * - RR3
+     - The AXI restart bound of 10 ``fabric_clk`` cycles was taken from one measured phase. With the pointer
+       synchronizers reset with their half, ``m_axi_arvalid`` of the first read issued again rises after edge 11 or 12,
+       beyond the bound, and the text did not say which signal the bound is for.
+     - medium
+     - Clocks and resets derives the bounds from the stage counts at the worst phase, with one edge for a late-settling
+       flop. The root falls after fabric edge 6 to 9, so ``m_axi_rready`` rises then and a beat can be taken by edge 10.
+       ``m_axi_arvalid`` of the first read issued again rises after edge 10 to 13, three pointer flops and the output
+       register later. The core root falls after core edge 11 or 12, and ``idx_ready`` rises after edge 77 at the latest,
+       within 80. The interface gives the two AXI figures separately.
+     - ``+test=fabric_reset`` fails unless ``m_axi_rready`` or an AR transfer comes within 10 edges, and
+       ``+test=core_reset`` unless ``idx_ready`` rises within 80 cycles
+     - pass (sign-off at 5a1f824, both revisions), at 8 fabric and 75 core cycles. Not tested: the AR figure alone and a sweep of the clock
+       phases, and no zero-delay run shows a late-settling flop.
+   * - RR4
+     - No minimum low time was given. A 0.2 ns pulse on ``fabric_rst_n`` between two edges is caught by the block, which
+       issues its reads again, while a memory side that samples its reset on ``fabric_clk`` misses it and still returns
+       the old reads, so one ID is outstanding twice. A runt that sets the synchronizer's flops but not the copy's leaves
+       the domain in reset until the next full pulse.
+     - medium
+     - The interface requires each reset port to stay low for two cycles of its own clock (2.0 ns for ``core_rst_n``,
+       2.667 ns for ``fabric_rst_n``) and the memory side to act on every pulse of that width. A port low that long is
+       seen at an edge with the full setup time, and it sets every asynchronous flop of the synchronizer and the copy.
+       The runt case is outside the rule, and the design is not changed for it.
+     - Not tested at exactly the minimum width. The reset runs hold ``core_rst_n`` for 3 to 20 cycles and
+       ``fabric_rst_n`` for 10 to 90 cycles.
+     - text fixed. The runt stays a weakness of the design outside the rule.
+   * - RR5
+     - The root samples an asynchronous event. It can settle late after an assertion inside its aperture, and it drives
+       the handshake gates and every synchronous reset of its domain, so an output can carry a runt or the flops behind
+       it can split between two edges. The text gave no settling time.
+     - low
+     - Clocks and resets gives the setup slack of each root's fan-out at SS with 5% OCV on the routed layout of 1051cf9:
+       167.0 ps for the core root (204.2 ps to ``idx_ready``) and 398.4 ps for the fabric root (398.4 ps to
+       ``m_axi_rready``), more than twice the root's clock-to-output delay of 65.2 ps. The kit gives no metastability
+       data, so no failure rate is stated, and no second flop is added.
+     - ``report_checks`` from both roots on the routed layout of 1051cf9 with the functional constraints
+     - met, as above
+   * - RR6
+     - "A group offered from the first cycle after the release is accepted then" cannot hold, because ``idx_ready`` stays
+       low for at least the 64 cycles of the tag clear, and "the release" could mean the port or the root.
+     - low
+     - The interface defines the end of a reset as the rise of its port. A group offered from the first cycle after the
+       rise waits with its valid high and is accepted at the first edge at which ``idx_ready`` is high, within 80
+       ``core_clk`` cycles of the rise.
+     - ``+test=core_reset`` queues two miss groups for the first cycle after each core reset, and ``+test=fabric_reset``
+       offers one after each fabric reset, and both require them served
+     - pass (sign-off at 5a1f824, both revisions)
+   * - RR7
+     - Only the setup side of the reset timing was given. A port that falls shortly after an edge at the clock pin can
+       still be seen at that edge when the clock reaches the root later than the port reaches its D input, also in
+       test mode, where the port is the D input of the root and of the copy's last flop.
+     - low
+     - The interface gives the hold time of each port, in function and test mode at SS and FF, from the routed layout.
+       The constraints handed to the top keep no hold check on the reset pins, because the interface allows either
+       edge.
+     - timing of the ports to the flops that take them on the routed layout of 1051cf9, with propagated clocks and
+       extracted parasitics
+     - given in *Quartzite-GLB Interface*, section Reset timing. Not simulated, since a zero-delay run has no such window.
