@@ -1,0 +1,92 @@
+Idle-bank phase on RTL without the counting model
+=================================================
+
+The ``conflict`` run counts the gated clock edges of each bank in the testbench's clock-gate model and requires none on
+a bank that no lookup or fill reaches. Until commit 5a1f824 the phase printed a skip line whenever no clock gate of a
+bank was that model, so an RTL run built with another clock-gate cell passed without counting anything.
+
+Cause
+-----
+
+A netlist carries the kit's clock gate, and the testbench may neither bind into the design nor reach inside it, so it
+must tell a netlist from the RTL by what it sees. ``scan_out`` alone does not do it. The laid-out netlist has stitched
+chains, whose last flops follow the data with ``scan_en`` low, but the synthesized netlist has no chains and ties
+``scan_out`` to zero as the RTL does. Sign-off's gate-level check runs both netlists (``files.synth`` and the final
+netlist). Its build of the synthesized netlist in ``build/so-a0-gatesim-probe`` flattens every clock gate into a latch
+from the Liberty function, for example::
+
+    logic _s36675_t; always_latch if ((((1'b1 & ~n_so2) & ~n_so5544) & ~n_so7)) _s36675_t = 1'b0; ...  // u_axi.u_ar_fifo.g_entry[0].u_gate.u_icg
+
+and compiles ``tb/models/ICGx1_ASAP7_75t_L.sv`` without using it, so the counting model is absent there too and the
+ports are the same as those of an RTL run without the model. What differs is the start: gate-level runs begin from
+random values and from all ones, which sign-off also writes into the testbench's variables that have no initial value.
+
+Fix
+---
+
+The phase now skips only when a ``scan_out`` bit was 1 at some clock edge, or when ``start_fill``, a four-state
+testbench variable with no initial value, started known and non-zero. Otherwise it fails. A two-state variable does not
+serve, because it always starts at zero. The B0 testbench patch was refreshed so that it applies without offsets.
+
+Runs
+----
+
+The testbench was built in the simulator with the options of sign-off's bench check, once as it stands and once with
+a plain clock-gate cell without counting placed ahead of the model (``build/idle-rule``):
+
+========================================= ======================= =====================================================
+Build and start                           Before (commit 9d26ec5) After (commit 5a1f824)
+========================================= ======================= =====================================================
+RTL with the model, zeros                 counts, passes          counts, passes (edges by bank 0 1044 1048 1032 first)
+RTL without the model, zeros              skips, passes           fails
+RTL without the model, all ones or random skips (not run)         skips, passes
+========================================= ======================= =====================================================
+
+The failing case before the change is the run of the earlier record (*Reset outcomes at the ports of A0 and B0*,
+section Idle-bank phase of the conflict run).
+
+The failing run prints::
+
+    [  10367.500 ns] ERROR idle bank phase: no clock gate of bank 0 is the testbench's counting model (0 counting gates in all), and no scan_out bit was ever 1 and the run started from zeros or unknowns, as an RTL run built without the model does
+    BENCH FAIL
+
+and a filled start prints::
+
+    [  10367.500 ns] conflict: idle bank phase SKIPPED: no clock gate of bank 0 is the testbench's counting model, and the run is taken for a netlist (the testbench's variables without an initial value started filled, as in a gate-level run of sign-off), whose clock gates are the kit's cell, so the gated clock edges of an idle bank cannot be counted
+
+``signoff run signoff/glb.toml --only lock,design,bench,coverage,mutants --out build/so-a0 -j 4`` on commit 5a1f824
+gives SIGNOFF PARTIAL with every check asked for passing: bench 16 of 16 items, coverage 850 of 850 lines and 289 of
+289 branches, mutants 30 of 30 and 20 of 20. The same on ``signoff/glb_b0.toml`` (``--out build/so-b0``,
+B0 made by ``make b0-rtl`` with the refreshed patch) gives the same verdict: bench 16 of 16, coverage 907 of 907 lines
+and 303 of 303 branches, mutants 30 of 30 and 20 of 20. All 12 runs also pass in the simulator on the RTL, and
+``conflict`` counts the edges there as above.
+
+``signoff run signoff/glb.toml --only gatesim --out build/so-a0-gatesim -D build=build -j 4``, with the synthesized and
+routed A0 of the RTL of 1051cf9 copied into the build folder, ran the testbench of commit 5a1f824 on both netlists from
+three random starts and all ones. ``conflict`` passes from every start on both, and skips the phase with the reason
+each time: on the synthesized netlist because the variables started filled, and on the routed netlist because a
+``scan_out`` bit was 1. The check fails with 22 of 24 items::
+
+    FAIL  gatesim      22 of 24 items passed, 540 s
+            fail synth/test=core_reset: fails from seed1, seed2, seed3, ones: BENCH FAIL, ...
+            fail final/test=core_reset: fails from seed1, seed2, seed3, ones: BENCH FAIL, ...
+
+``core_reset`` fails in the same way on both netlists from every start, in its phase of both resets in test mode,
+15 ns after ``test_mode`` rises and before either reset is asserted there::
+
+    [   6988.500 ns] ERROR beat for tag 15, which has no lookup group in flight
+    [   6991.329 ns] ERROR read ID 3 issued again while its read of line 054104735 is outstanding
+
+The RTL passes that run from zeros, all ones and random starts in the same simulator, and the synthesized netlist is
+proved equal to the RTL, so a race of the zero-delay netlist around ``test_mode`` is suspected. It was not diagnosed
+and stands in ``signoff/pending``. The padding of the skip line's reason (commit ca99e5e) came after this run.
+
+Weaknesses
+----------
+
+* An RTL run started from ones or random values without the model is taken for a netlist and skips. Every RTL run of
+  sign-off starts from zeros.
+* A four-state netlist run from unknowns of the synthesized netlist, outside sign-off, shows neither sign and fails the
+  phase. Such a run needs a random start of the testbench's variables too.
+* No netlist run counts the gated edges. Listing the model under ``[sim] models`` would make the netlists count, but
+  that table is meant for delay lines, oscillators and the project's own cells, and the configuration was not changed.
