@@ -298,9 +298,9 @@ AXI read data, ``fabric_rst_n``        The beat is taken and lost, like the beat
                                        in the FIFOs.
 ====================================== ================================================ =================================================
 
-The handshake outputs fall at the assertion edge and not when the port falls, because no reset port reaches an output
-without passing a flop. ``m_axi_arvalid`` can therefore stay high while the AXI link is already in reset, up to just
-after the second ``fabric_clk`` edge after ``fabric_rst_n`` falls, where AXI4 expects ARVALID low. This deviation is
+The handshake outputs fall just after the assertion edge and not when the port falls, because no reset port reaches
+an output without passing a flop. ``m_axi_arvalid`` can therefore stay high while the AXI link is already in reset, up to
+just after the second ``fabric_clk`` edge after ``fabric_rst_n`` falls, where AXI4 expects ARVALID low. This deviation is
 deliberate, since a gate straight from the port would give the chip top a path from the reset pin to an output. The
 memory side is reset by the same ``fabric_rst_n`` and must ignore the AR channel while that reset is asserted. No data
 is lost either way, because both sides drop every outstanding read.
