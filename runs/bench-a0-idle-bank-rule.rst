@@ -59,7 +59,9 @@ gives SIGNOFF PARTIAL with every check asked for passing: bench 16 of 16 items, 
 289 branches, mutants 30 of 30 and 20 of 20. The same on ``signoff/glb_b0.toml`` (``--out build/so-b0``,
 B0 made by ``make b0-rtl`` with the refreshed patch) gives the same verdict: bench 16 of 16, coverage 907 of 907 lines
 and 303 of 303 branches, mutants 30 of 30 and 20 of 20. All 12 runs also pass in the simulator on the RTL, and
-``conflict`` counts the edges there as above.
+``conflict`` counts the edges there as above. Both sign-off runs were repeated on commit ca99e5e (``--out
+build/so-a0-final`` and ``build/so-b0-final``) and gave the same verdicts and counts in both
+revisions.
 
 ``signoff run signoff/glb.toml --only gatesim --out build/so-a0-gatesim -D build=build -j 4``, with the synthesized and
 routed A0 of the RTL of 1051cf9 copied into the build folder, ran the testbench of commit 5a1f824 on both netlists from
@@ -77,9 +79,17 @@ each time: on the synthesized netlist because the variables started filled, and 
     [   6988.500 ns] ERROR beat for tag 15, which has no lookup group in flight
     [   6991.329 ns] ERROR read ID 3 issued again while its read of line 054104735 is outstanding
 
-The RTL passes that run from zeros, all ones and random starts in the same simulator, and the synthesized netlist is
-proved equal to the RTL, so a race of the zero-delay netlist around ``test_mode`` is suspected. It was not diagnosed
-and stands in ``signoff/pending``. The padding of the skip line's reason (commit ca99e5e) came after this run.
+In the same gate-level build the index port stays closed from the edge after ``test_mode`` rises, where the RTL
+accepts a group at once, and the core then issues reads again that are still outstanding and repeats its last result
+beat, as if the copy of the fabric reset had risen in the core. The RTL passes that run from zeros, all ones and random
+starts in the same simulator, the synthesized netlist is proved equal to the RTL, and the same synthesized netlist
+passes ``core_reset`` in the project's simulator from a random start with the kit's cell models (``--two-state=random:7``,
+``build/idle-rule/poppy_synth_core``). The difference therefore lies in the gate-level check's cell models or its
+scheduling of the flattened netlist. It was not diagnosed further and stands in ``signoff/pending``. The padding of the
+skip line's reason (commit ca99e5e) came after this run.
+
+In the project's simulator the synthesized netlist from a random start also passes ``conflict``, with the skip line
+for the filled variables. A four-state run from unknowns was not made.
 
 Weaknesses
 ----------
