@@ -2413,7 +2413,11 @@ module glb_tb;
     drain("after the resets");
 
     // both resets straight from the ports in test mode, under traffic
+    // Change test_mode between edges of both clocks. The reset roots and the last flops of the reset copies take it
+    // at every edge, and a zero-delay netlist can catch a glitch of their inputs at an edge that changes it.
     note("both resets in test mode");
+    #(core_period_ns * 0.3);
+    clear_of_edges(1'b1);
     test_mode = 1'b1;
     for (int i = 0; i < 100 * scale; i++) begin
       stim.push_random_group();
@@ -2439,6 +2443,8 @@ module glb_tb;
       stim.push_mixed_group(i % 4 == 0 ? 1 : 0, PHASE_NONE);
     end
     drain("after the test mode resets");
+    #(core_period_ns * 0.3);
+    clear_of_edges(1'b1);
     test_mode = 1'b0;
   endtask
 

@@ -1,5 +1,5 @@
 diff --git a/tb/glb_tb.sv b/tb/glb_tb.sv
-index 6349c46..cd6d9ab 100644
+index dce88ae..41e25e1 100644
 --- a/tb/glb_tb.sv
 +++ b/tb/glb_tb.sv
 @@ -17,6 +17,8 @@ module glb_tb;
@@ -912,7 +912,7 @@ index 6349c46..cd6d9ab 100644
    endtask
  
    // Hold m_axi_arready low with an address on the AR channel and assert core_rst_n alone. The address must stay
-@@ -2428,6 +3172,7 @@ module glb_tb;
+@@ -2432,6 +3176,7 @@ module glb_tb;
      idle_left = 0;
      stim.plan_base = '0;
      stim.plan_seed = '0;
@@ -920,9 +920,9 @@ index 6349c46..cd6d9ab 100644
      stim.work_resident = 1'b0;
      stim.clear_fresh_banks();
      stim.push_miss_group(PHASE_NONE);
-@@ -2440,6 +3185,9 @@ module glb_tb;
-     end
-     drain("after the test mode resets");
+@@ -2446,6 +3191,9 @@ module glb_tb;
+     #(core_period_ns * 0.3);
+     clear_of_edges(1'b1);
      test_mode = 1'b0;
 +
 +    // core reset with probes
@@ -930,7 +930,7 @@ index 6349c46..cd6d9ab 100644
    endtask
  
    task automatic test_fabric_reset();
-@@ -2545,6 +3293,9 @@ module glb_tb;
+@@ -2551,6 +3299,9 @@ module glb_tb;
  
      // a long fabric reset under hits, with misses that use up the entries of bank 0
      fabric_reset_held();
@@ -940,7 +940,7 @@ index 6349c46..cd6d9ab 100644
    endtask
  
    // Hold fabric_rst_n while hit groups go on and every ninth group misses on a new line of bank 0. No group replays,
-@@ -2643,6 +3394,9 @@ module glb_tb;
+@@ -2649,6 +3400,9 @@ module glb_tb;
        end
      end
      drain("failing merges");
@@ -950,7 +950,7 @@ index 6349c46..cd6d9ab 100644
    endtask
  
    task automatic test_random();
-@@ -2704,6 +3458,7 @@ module glb_tb;
+@@ -2710,6 +3464,7 @@ module glb_tb;
            idle_left = 0;
            stim.plan_base = '0;
            stim.plan_seed = '0;
@@ -958,7 +958,7 @@ index 6349c46..cd6d9ab 100644
            stim.clear_fresh_banks();
            stim.push_miss_group(PHASE_NONE);
            set_plan(40'h00_0140_0000, stim.rand32());
-@@ -2969,6 +3724,7 @@ module glb_tb;
+@@ -2975,6 +3730,7 @@ module glb_tb;
      note($sformatf("%0d beats, %0d reads, %0d R beats, %0d core resets, %0d fabric resets, %0d invalidates", beats,
                     ar_total, r_total, core_resets, fabric_resets, invalidates));
      note($sformatf("max hit latency %0d cycles over %0d measured lanes", max_hit_latency, measured_lanes));
