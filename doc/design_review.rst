@@ -84,11 +84,11 @@ testbench does and checks every lane's data, but is not part of the repository.
      - ``+test=core_reset`` and ``+test=fabric_reset``, which count the transfers at each assertion edge and fail a
        handshake output that is high at a later edge of the reset, the four-state reset simulation, the gate-level runs
        of sign-off from random and all-ones starts
-     - Both runs pass (sign-off at 5a1f824, both revisions). The four-state simulation passes on the RTL and the synthesized netlist of
-       1051cf9 (run record *Reset outcomes at the ports of A0 and B0*).
-       Sign-off's gate-level check (testbench of 5a1f824) passes 11 of the 12 runs on the synthesized and the routed
-       netlist of 1051cf9 from random and all-ones starts. ``core_reset`` fails on both from every start, in its
-       test-mode phase before either reset is asserted there, and stands open in ``signoff/pending``.
+     - Both runs pass (sign-off at 5a1f824 and b1c7fac, both revisions). The four-state simulation passes on the RTL
+       and the synthesized netlist of 1051cf9 (run record *Reset outcomes at the ports of A0 and B0*). Sign-off's
+       gate-level check passes all 12 runs on the synthesized and the routed netlist of 1051cf9 from random
+       and all-ones starts, on the testbench of b1c7fac, which changes ``test_mode`` between clock edges (run record
+       *Idle-bank phase on RTL without the counting model*).
    * - DR6
      - In B0 a probe takes the last free entry of a bank outside the credit count. A demand miss already issued against
        that credit finds no entry at stage C and loses its lanes.
@@ -264,8 +264,8 @@ The change that gave each domain a reset root after RTL freeze (commit 1051cf9) 
 reviewer had no part in it and read only the requirements and the changed sections (*Quartzite-GLB Interface*, section
 Resets, and *Quartzite-GLB Specification*, section Clocks and resets and its RTL freeze paragraph). Each case was then
 worked against the RTL. None of them is a fault of the design, so the RTL is unchanged. All seven were faults or gaps of
-the text, which has been fixed in both documents. The runs are those of sign-off at 5a1f824 (lock, design, bench,
-coverage and mutants, both revisions) and the timing of the routed layout of 1051cf9 named in each row.
+the text, which has been fixed in both documents. The runs are those of sign-off at 5a1f824 and again at b1c7fac (lock, design,
+bench, coverage and mutants, both revisions) and the timing of the routed layout of 1051cf9 named in each row.
 
 .. list-table::
    :header-rows: 1

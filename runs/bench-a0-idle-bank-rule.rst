@@ -81,12 +81,40 @@ each time: on the synthesized netlist because the variables started filled, and 
 
 In the same gate-level build the index port stays closed from the edge after ``test_mode`` rises, where the RTL
 accepts a group at once, and the core then issues reads again that are still outstanding and repeats its last result
-beat, as if the copy of the fabric reset had risen in the core. The RTL passes that run from zeros, all ones and random
-starts in the same simulator, the synthesized netlist is proved equal to the RTL, and the same synthesized netlist
-passes ``core_reset`` in the project's simulator from a random start with the kit's cell models (``--two-state=random:7``,
-``build/idle-rule/poppy_synth_core``). The difference therefore lies in the gate-level check's cell models or its
-scheduling of the flattened netlist. It was not diagnosed further and stands in ``signoff/pending``. The padding of the
-skip line's reason (commit ca99e5e) came after this run.
+beat. The same synthesized netlist passes ``core_reset`` in the project's simulator from a random start with the kit's
+cell models (``--two-state=random:7``, ``build/idle-rule/poppy_synth_core``). A probe of the reset flops, compiled into a
+copy of the gate-level build for this diagnosis only, showed the core root and the copy of the fabric reset in the core
+asserted for one cycle after the edge at which ``test_mode`` rose::
+
+    6973.500 core root 1 fabric root 1 core_rst_fabric 1 fabric_rst_core 1 test_mode 1 ...
+    6974.500 core root 0 fabric root 1 core_rst_fabric 1 fabric_rst_core 0 test_mode 1 ...
+    6975.500 core root 1 fabric root 1 core_rst_fabric 1 fabric_rst_core 1 test_mode 1 ...
+
+(the netlist holds these flops inverted, so 0 is the reset). The testbench raised ``test_mode`` in the time step of a
+``core_clk`` edge, at which both flops take it, and the zero-delay netlist caught a glitch of their inputs there. The
+design itself needs ``test_mode`` to be static around the edges, as any mode pin. Commit b1c7fac changes ``test_mode``
+0.3 of a core cycle after an edge and clear of ``fabric_clk`` edges, in both directions. The padding of the skip
+line's reason (commit ca99e5e) also came after the first run.
+
+``signoff run signoff/glb.toml --only gatesim --out build/so-a0-gatesim-tm -D build=build -j 4`` on commit b1c7fac
+passes all 24 run items, 12 runs on each netlist from all four starts, ``core_reset`` among them, and ``conflict``
+skips the phase with its reason on both. Its one failing item was the row that the first run had put into
+``signoff/pending``, under which nothing failed any more, and the row has been removed::
+
+    FAIL  gatesim      24 of 25 items passed, 506 s
+            fail pending/*/test=core_reset: nothing fails under the pending row glb:gatesim:*/test=core_reset: remove the row
+
+The lock, design, bench, coverage and mutant checks of both revisions on that commit (``--out build/so-a0-tm`` and
+``build/so-b0-tm``) give the same verdicts and counts as above.
+
+================================== ============================== ===============================
+Gate-level check (A0, 1051cf9)     testbench of 5a1f824           testbench of b1c7fac
+================================== ============================== ===============================
+synthesized netlist                11 of 12 runs, ``core_reset``  12 of 12 runs
+                                   fails from every start
+routed netlist                     11 of 12 runs, the same        FINAL_TM
+``conflict``, idle-bank phase      skipped with its reason        skipped with its reason
+================================== ============================== ===============================
 
 In the project's simulator the synthesized netlist from a random start also passes ``conflict``, with the skip line
 for the filled variables. A four-state run from unknowns was not made.
