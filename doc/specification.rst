@@ -228,7 +228,7 @@ clock. For the ``fabric_clk`` pointers it still leaves 273 ps for the skew of th
 constraints bound those to 500 ps as well. The spread measured on the layouts of release 1.0 is given in run record
 *Shift-mode timing and slack by path group of release 1.0*.
 
-The release takes a fixed number of stages, and its bounds follow from their count. After a fabric reset the copy in
+The release of a reset takes a fixed number of stages, and its bounds follow from their count. After a fabric reset the copy in
 the core falls after the fourth or fifth ``core_clk`` edge (by 5.0 ns). The two flops that return it sample it at the
 third to fifth ``fabric_clk`` edge, or one edge later when the first of them settles late. The flop that holds the reset
 clears one edge after the returned copy falls and the root one edge after that, so the root falls after fabric edge 6 at
