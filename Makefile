@@ -30,6 +30,14 @@ MACROS := fakeram7_64x256 fakeregfile_64x64
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 SLOW_LIBS := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS) $(MACRO_LIBS)
 FAST_LIBS := $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) $(MACRO_LIBS)
+
+# Give the project's own timer sessions copies of the sequential cells whose clock gates carry no
+# when on CLK to GCLK. With scan_en held at 1, OpenSTA otherwise drops the gate's unconditional arc
+# and passes no rising edge to the registers behind it, which the router and sign-off both clock.
+TIMER_LIB_DIR := $(BUILD)/liberty
+timer_libs = $(subst $(LIB_DIR)/asap7sc7p5t_SEQ_,$(TIMER_LIB_DIR)/asap7sc7p5t_SEQ_,$(call cell_libs,LVT,$(1)) \
+  $(call cell_libs,SLVT,$(1))) $(MACRO_LIBS)
+
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)

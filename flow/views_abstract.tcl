@@ -7,16 +7,8 @@ set report_dir $::env(REPORT_DIR)
 file mkdir $views_dir $report_dir
 
 # read the slow corner of the cells, and the memories' typical view
-set lib_dir $platform_dir/lib/NLDM
-foreach vt $vt_tags {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] {
-      read_liberty $lib
-    }
-  }
-}
-foreach macro {fakeram7_64x256 fakeregfile_64x64} {
-  read_liberty $lib_dir/$macro.lib
+foreach lib $::env(TIMER_LIBS) {
+  read_liberty $lib
 }
 
 # load the final layout

@@ -1,22 +1,14 @@
 # Constraints of one mode for the hand-off
 
-# Write the constraints in the timer of sign-off. In shift mode the layout tool clocks the
-# registers behind clock gates with scan_en high and names one of them as the reference pin of
-# the port budgets, which OpenSTA leaves unclocked, so those ports would read unconstrained.
+# Write the constraints in the timer of sign-off, from the Liberty copies whose clock gates pass
+# both edges with scan_en high. The port budgets then count from the mean clock arrival over
+# every register, the gated ones included, as in the router and in sign-off.
 set views_dir $::env(VIEWS_DIR)
 set mode $::env(VIEWS_MODE)
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 # read the slow corner and the memories' typical view
-foreach vt {L SL} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] {
-      read_liberty $lib
-    }
-  }
-}
-foreach macro {fakeram7_64x256 fakeregfile_64x64} {
-  read_liberty $lib_dir/$macro.lib
+foreach lib $::env(TIMER_LIBS) {
+  read_liberty $lib
 }
 
 # load the routed netlist and its wires

@@ -10,16 +10,8 @@ file mkdir $views_dir $report_dir
 
 # Read this corner alone, with the memories' typical view. With several corners loaded, the
 # fast model took the slow corner's clock-to-output, which hides hold misses at the top.
-set lib_dir $platform_dir/lib/NLDM
-foreach vt $vt_tags {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*] {
-      read_liberty $lib
-    }
-  }
-}
-foreach macro {fakeram7_64x256 fakeregfile_64x64} {
-  read_liberty $lib_dir/$macro.lib
+foreach lib $::env(TIMER_LIBS) {
+  read_liberty $lib
 }
 
 # load the final layout

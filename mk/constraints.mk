@@ -21,12 +21,13 @@ endef
 # Count unclocked registers, unconstrained endpoints and paths from input to output through no
 # register in mode $(1). The verdict is written only when all counts are zero.
 define constraints_check_rule
-$(CONSTRAINTS_CHECK_DIR)/$(1)/verdict.txt: scripts/check_constraints.tcl $(CONSTRAINT_SDC_$(1)) check-netlists
+$(CONSTRAINTS_CHECK_DIR)/$(1)/verdict.txt: scripts/check_constraints.tcl $(CONSTRAINT_SDC_$(1)) \
+    $(call timer_libs,$(CONSTRAINTS_CORNER)) check-netlists
 	$(call constraints_inputs,$(CONSTRAINTS_NETLIST),$(CONSTRAINTS_SPEF),constraints check)
 	@rm -f $$@
 	@mkdir -p $$(@D)
 	@echo "constraints check: $(1) on $(CONSTRAINTS_NETLIST)"
-	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_NETLIST=$(CONSTRAINTS_NETLIST) CHECK_SPEF=$(CONSTRAINTS_SPEF) \
+	TIMER_LIBS="$(call timer_libs,$(CONSTRAINTS_CORNER))" CHECK_NETLIST=$(CONSTRAINTS_NETLIST) CHECK_SPEF=$(CONSTRAINTS_SPEF) \
 	  CHECK_MODE=$(1) CHECK_SDC=$(CONSTRAINT_SDC_$(1)) CHECK_CORNER=$(CONSTRAINTS_CORNER) CHECK_RESULT=$$(@D)/counts.txt \
 	  sta -no_init -exit scripts/check_constraints.tcl > $$(@D)/check.log 2>&1 \
 	  || { grep -E '^constraints|Error' $$(@D)/check.log | tail -20; exit 1; }
@@ -46,10 +47,10 @@ TIMING_GROUPS_CORNERS := SS FF
 TIMING_GROUPS_DIR ?= $(BUILD)/$(TOP)/timing_groups
 
 define timing_groups_rule
-$(TIMING_GROUPS_DIR)/$(1)_$(2).csv: scripts/timing_groups.tcl $(CONSTRAINT_SDC_$(1)) check-netlists
+$(TIMING_GROUPS_DIR)/$(1)_$(2).csv: scripts/timing_groups.tcl $(CONSTRAINT_SDC_$(1)) $(call timer_libs,$(2)) check-netlists
 	$(call constraints_inputs,$(TIMING_GROUPS_NETLIST),$(TIMING_GROUPS_SPEF),timing groups)
 	@mkdir -p $$(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_NETLIST=$(TIMING_GROUPS_NETLIST) TIMING_SPEF=$(TIMING_GROUPS_SPEF) \
+	TIMER_LIBS="$(call timer_libs,$(2))" TIMING_NETLIST=$(TIMING_GROUPS_NETLIST) TIMING_SPEF=$(TIMING_GROUPS_SPEF) \
 	  TIMING_MODE=$(1) TIMING_SDC=$(CONSTRAINT_SDC_$(1)) TIMING_CORNER=$(2) TIMING_RESULT=$$@ \
 	  sta -no_init -exit scripts/timing_groups.tcl > $$(@D)/$(1)_$(2).log 2>&1 \
 	  || { grep -E '^timing groups|Error' $$(@D)/$(1)_$(2).log | tail -20; exit 1; }

@@ -18,11 +18,11 @@ VIEWS_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _pins.csv _resets.sdc) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef) $(VIEWS_MODELS)
 
-# Run views script $(1) with the log $(2) and more settings $(3).
+# Run views script $(1) with the log $(2), more settings $(3) and the cells of corner $(4).
 define views_session
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_REPORT_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) START_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) REPORT_DIR=$(VIEWS_REPORT_DIR) \
-	  $(3) $(call pnr_stage,$(1),$(2))
+	  TIMER_LIBS="$(call timer_libs,$(4))" $(3) $(call pnr_stage,$(1),$(2))
 endef
 
 VIEWS_MODEL_DIR := $(VIEWS_REPORT_DIR)/models
@@ -31,16 +31,17 @@ VIEWS_MODEL_DIR := $(VIEWS_REPORT_DIR)/models
 # one's model. The functional session of the full model extracts the corner's parasitics.
 define views_timing_rule
 $(VIEWS_MODEL_DIR)/$(TOP)_$(1)_$(2)_full.lib $(if $(filter func,$(1)),$(VIEWS_DIR)/$(TOP)_$(2).spef) &: flow/views_timing.tcl \
-    flow/settings.tcl $(VIEWS_SDC_$(1)) $(MODE_SDC_$(1)) $(VIEWS_DB) $(if $(filter func,$(1)),,$(VIEWS_DIR)/$(TOP)_$(2).spef)
+    flow/settings.tcl $(VIEWS_SDC_$(1)) $(MODE_SDC_$(1)) $(VIEWS_DB) $(if $(filter func,$(1)),,$(VIEWS_DIR)/$(TOP)_$(2).spef) \
+    $(call timer_libs,$(2))
 	@mkdir -p $(VIEWS_MODEL_DIR)
 	$$(call views_session,flow/views_timing.tcl,$(VIEWS_REPORT_DIR)/timing_$(1)_$(2)_full.log,VIEWS_CORNER=$(2) VIEWS_MODE=$(1) \
 	  VIEWS_SDC=$(VIEWS_SDC_$(1)) VIEWS_ARCS=full VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
-	  VIEWS_MODEL=$(VIEWS_MODEL_DIR)/$(TOP)_$(1)_$(2)_full.lib $(if $(filter func,$(1)),VIEWS_EXTRACT=1))
+	  VIEWS_MODEL=$(VIEWS_MODEL_DIR)/$(TOP)_$(1)_$(2)_full.lib $(if $(filter func,$(1)),VIEWS_EXTRACT=1),$(2))
 
 $(VIEWS_MODEL_DIR)/$(TOP)_$(1)_$(2)_hold.lib: flow/views_timing.tcl flow/settings.tcl $(VIEWS_SDC_$(1)) $(MODE_SDC_$(1)) \
-    $(VIEWS_DB) $(VIEWS_MODEL_DIR)/$(TOP)_$(2)_short.spef
+    $(VIEWS_DB) $(VIEWS_MODEL_DIR)/$(TOP)_$(2)_short.spef $(call timer_libs,$(2))
 	$$(call views_session,flow/views_timing.tcl,$(VIEWS_REPORT_DIR)/timing_$(1)_$(2)_hold.log,VIEWS_CORNER=$(2) VIEWS_MODE=$(1) \
-	  VIEWS_SDC=$(VIEWS_SDC_$(1)) VIEWS_ARCS=hold VIEWS_SPEF=$(VIEWS_MODEL_DIR)/$(TOP)_$(2)_short.spef VIEWS_MODEL=$$@)
+	  VIEWS_SDC=$(VIEWS_SDC_$(1)) VIEWS_ARCS=hold VIEWS_SPEF=$(VIEWS_MODEL_DIR)/$(TOP)_$(2)_short.spef VIEWS_MODEL=$$@,$(2))
 
 $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: flow/views_merge.py $(VIEWS_MODEL_DIR)/$(TOP)_$(1)_$(2)_full.lib \
     $(VIEWS_MODEL_DIR)/$(TOP)_$(1)_$(2)_hold.lib
@@ -57,13 +58,14 @@ $(VIEWS_MODEL_DIR)/$(TOP)_%_short.spef: flow/views_port_nets.py $(VIEWS_DIR)/$(T
 	@mkdir -p $(@D)
 	$(PYTHON) $^ $@ --keep core_clk --keep fabric_clk
 
-$(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _pins.csv) &: flow/views_abstract.tcl flow/pin_order.tcl flow/settings.tcl $(VIEWS_DB)
-	$(call views_session,flow/views_abstract.tcl,$(VIEWS_REPORT_DIR)/abstract.log,)
+$(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _pins.csv) &: flow/views_abstract.tcl flow/pin_order.tcl flow/settings.tcl $(VIEWS_DB) \
+    $(call timer_libs,SS)
+	$(call views_session,flow/views_abstract.tcl,$(VIEWS_REPORT_DIR)/abstract.log,,SS)
 
 # constraints of each mode, written by the timer of sign-off on the routed netlist
 $(VIEWS_DIR)/$(TOP)_%.sdc: flow/views_sdc.tcl $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_SS.spef $(MODE_SDC_func) $(MODE_SDC_shift) \
-    $(VIEWS_SDC_func) $(VIEWS_SDC_shift)
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$* VIEWS_SDC=$(VIEWS_SDC_$*) \
+    $(VIEWS_SDC_func) $(VIEWS_SDC_shift) $(call timer_libs,SS)
+	TIMER_LIBS="$(call timer_libs,SS)" VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$* VIEWS_SDC=$(VIEWS_SDC_$*) \
 	  sta -no_init -exit flow/views_sdc.tcl > $(VIEWS_REPORT_DIR)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_REPORT_DIR)/sdc_$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(TOP)_resets.sdc: $(VIEWS_RESETS_SDC)
@@ -85,8 +87,8 @@ VIEWS_TOLERANCE := 2.0
 # Hold scan_en in the flat shift sessions at the scan flops (flops) or at the port (port).
 VIEWS_SCAN_EN_HELD ?= flops
 
-views_ports_env = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) SCAN_EN_HELD=$(VIEWS_SCAN_EN_HELD) \
-  MODE_SDC=$(MODE_SDC_$(1))
+views_ports_env = TIMER_LIBS="$(call timer_libs,$(2))" VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) \
+  SCAN_EN_HELD=$(VIEWS_SCAN_EN_HELD) MODE_SDC=$(MODE_SDC_$(1))
 
 # Time side $(3) of mode $(1) at corner $(2) into its ports file, with more settings $(4).
 define views_ports
@@ -103,15 +105,15 @@ views_compare = $(PYTHON) scripts/compare_views.py --mode $(1) --corner $(2) --t
 
 define views_check_rule
 $(VIEWS_CHECK_DIR)/ports_block_$(1)_$(2).csv $(VIEWS_CHECK_DIR)/slack_block_$(1)_$(2).txt &: scripts/views_ports.tcl \
-    $(MODE_SDC_$(1)) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(2).spef
+    $(MODE_SDC_$(1)) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(2).spef $(call timer_libs,$(2))
 	$$(call views_ports,$(1),$(2),block,SLACK_FILE=$(VIEWS_CHECK_DIR)/slack_block_$(1)_$(2).txt)
 
 $(VIEWS_CHECK_DIR)/ports_sdc_$(1)_$(2).csv: scripts/views_ports.tcl $(VIEWS_DIR)/$(TOP)_$(1).sdc \
-    $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(2).spef
+    $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(2).spef $(call timer_libs,$(2))
 	$$(call views_ports,$(1),$(2),sdc,)
 
 $(VIEWS_CHECK_DIR)/ports_model_$(1)_$(2).csv: scripts/views_ports.tcl $(VIEWS_DIR)/$(TOP).v \
-    $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib $(VIEWS_DIR)/$(TOP)_resets.sdc
+    $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib $(VIEWS_DIR)/$(TOP)_resets.sdc $(call timer_libs,$(2))
 	$$(call views_ports,$(1),$(2),model,WRAPPER_FILE=$(VIEWS_CHECK_DIR)/glb_wrapper_$(1)_$(2).v)
 
 $(VIEWS_CHECK_DIR)/compare_$(1)_$(2).csv: scripts/compare_views.py $(VIEWS_CHECK_DIR)/ports_block_$(1)_$(2).csv \

@@ -6,19 +6,11 @@ set mode $::env(CHECK_MODE)
 set sdc $::env(CHECK_SDC)
 set corner $::env(CHECK_CORNER)
 set result_file $::env(CHECK_RESULT)
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set label "constraints $mode"
 
 # read the cells of this corner and the memories' typical view
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
-      read_liberty $lib
-    }
-  }
-}
-foreach macro {fakeram7_64x256 fakeregfile_64x64} {
-  read_liberty $lib_dir/$macro.lib
+foreach lib $::env(TIMER_LIBS) {
+  read_liberty $lib
 }
 
 # Load the netlist. A routed one comes with its wires and a built tree, a placed one with

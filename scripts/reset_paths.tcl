@@ -1,21 +1,13 @@
 # Reset budgets and port-to-port paths
 
 set platform_dir $::env(PLATFORM_DIR)
-set lib_dir $platform_dir/lib/NLDM
 set mode $::env(PATHS_MODE)
 set minimum_budget $::env(PATHS_MIN_BUDGET)
 set failures 0
 
 # read the slow corner of both flavours, macros last
-foreach vt {L SL} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] {
-      read_liberty $lib
-    }
-  }
-}
-foreach macro {fakeram7_64x256 fakeregfile_64x64} {
-  read_liberty $lib_dir/$macro.lib
+foreach lib $::env(TIMER_LIBS) {
+  read_liberty $lib
 }
 
 # load the placed layout, or a netlist without wires

@@ -6,19 +6,11 @@ set mode $::env(TIMING_MODE)
 set sdc $::env(TIMING_SDC)
 set corner $::env(TIMING_CORNER)
 set result_file $::env(TIMING_RESULT)
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set label "timing groups $mode $corner"
 
 # read the cells of this corner and the memories' typical view
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
-      read_liberty $lib
-    }
-  }
-}
-foreach macro {fakeram7_64x256 fakeregfile_64x64} {
-  read_liberty $lib_dir/$macro.lib
+foreach lib $::env(TIMER_LIBS) {
+  read_liberty $lib
 }
 
 # load the routed netlist, its wires and the constraints on the built tree

@@ -6,15 +6,10 @@
 set corner $::env(VIEWS_CORNER)
 set views_dir $::env(VIEWS_DIR)
 set output_file $::env(PORTS_FILE)
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
-# read the cells of this corner
-foreach vt {L SL} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*] {
-      read_liberty $lib
-    }
-  }
+# read the cells of this corner and the memories' typical view
+foreach lib $::env(TIMER_LIBS) {
+  read_liberty $lib
 }
 
 # Read the port declarations of the netlist, one bit a row.
@@ -42,9 +37,6 @@ set mode $::env(VIEWS_MODE)
 set side $::env(VIEWS_SIDE)
 if {$side in {block sdc}} {
   # time the routed block flat
-  foreach macro {fakeram7_64x256 fakeregfile_64x64} {
-    read_liberty $lib_dir/$macro.lib
-  }
   read_verilog $views_dir/glb.v
   link_design glb
   read_spef $views_dir/glb_$corner.spef
