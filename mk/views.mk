@@ -84,11 +84,8 @@ VIEWS_CHECK_DIR := $(BUILD)/$(TOP)/views_check
 # slack in every mode and corner.
 VIEWS_TOLERANCE := 2.0
 
-# Hold scan_en in the flat shift sessions at the scan flops (flops) or at the port (port).
-VIEWS_SCAN_EN_HELD ?= flops
-
 views_ports_env = TIMER_LIBS="$(call timer_libs,$(2))" VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) \
-  SCAN_EN_HELD=$(VIEWS_SCAN_EN_HELD) MODE_SDC=$(MODE_SDC_$(1))
+  MODE_SDC=$(MODE_SDC_$(1))
 
 # Time side $(3) of mode $(1) at corner $(2) into its ports file, with more settings $(4).
 define views_ports

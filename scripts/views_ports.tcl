@@ -86,22 +86,6 @@ if {$side in {block sdc}} {
     set_load 5 [all_outputs]
   }
   set_propagated_clock [all_clocks]
-
-  # In shift mode hold scan_en high at the scan flops instead of the port, unless SCAN_EN_HELD
-  # says port. OpenSTA passes no clock edge through a clock gate whose SE pin is held at 1, so
-  # the registers behind the gates, and the ports that reach them, would go untimed.
-  set scan_en_held [expr {[info exists ::env(SCAN_EN_HELD)] ? $::env(SCAN_EN_HELD) : "flops"}]
-  if {$scan_en_held ni {flops port}} {
-    error "views ports: SCAN_EN_HELD is $scan_en_held, not flops or port"
-  }
-  if {$mode eq "shift" && $scan_en_held eq "port"} {
-    puts "views ports: scan_en held at the port, as the constraints of the mode give it"
-  } elseif {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
-    set_case_analysis 1 $scan_enables
-    puts "views ports: scan_en held at [llength $scan_enables] scan flops and left free at the clock gates"
-  }
 } else {
   # Wrap the model in a top with the same ports, drivers, loads, uncertainty and derates, and
   # no derate or margin of its own on the instance. The budgets here
