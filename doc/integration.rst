@@ -279,9 +279,12 @@ release 1.0*). The hold arcs are therefore pessimistic by the delay of that wire
 far from its pin, such as ``idx_index[129]`` of B0.
 
 If you time the block flat instead, with ``glb.v``, the SPEF of the corner and ``glb_func.sdc`` or ``glb_shift.sdc``,
-add your drivers and loads. In shift mode OpenSTA passes no clock edge through a clock gate whose ``SE`` pin is held
-at 1, so hold ``scan_en`` high at the ``SE`` pins of the scan flops rather than at the port, or the registers behind
-the clock gates go untimed.
+add your drivers and loads. In shift mode hold ``scan_en`` high at the port, as ``glb_shift.sdc`` does. With the kit's
+sequential Liberty, OpenSTA then passes no rising edge through the clock gates (``ICGx*_ASAP7_75t_*``), because the
+condition of their falling ``CLK`` to ``GCLK`` arc holds and the unconditional arc is dropped, which leaves the
+registers behind the gates untimed. Time the block with a copy of that Liberty whose clock gate arcs carry no ``when``
+or ``sdf_cond``, as the block's own timing and its sign-off do. The gate passes both edges with ``SE`` at 1, so the
+copy describes the cell in this mode. ``flow/liberty_gates.py`` writes such a copy from the kit's file.
 
 Reset ports
 -----------

@@ -269,3 +269,102 @@ Not run or not checked
   OpenSTA matched on the netlists (the same eight registers). Sign-off's database names carry the
   backslashes and matched nothing, so the committed bound names the registers by a plain wildcard.
 - The figures through the memories rest on their typical-only Liberty and are estimates.
+
+Liberty copies for the clock gates
+----------------------------------
+
+The open shift fix was taken up in the Liberty instead of the constraints. ``glb_shift.sdc`` is
+unchanged and still holds ``scan_en`` at 1 at the port, so the layout flow reads the same file as
+before. Every timer session of the project that reads the standard cells (the constraint check,
+the slack by path group, the reset paths, the views writers and the flat sessions of the views
+check) now reads the list ``timer_libs`` of the ``Makefile``. It names the kit's cells, except that
+the sequential files are copies that ``flow/liberty_gates.py`` writes into ``build/liberty``. In
+those copies the two falling ``CLK`` to ``GCLK`` arcs of each ``ICGx*`` cell carry no ``when`` and
+no ``sdf_cond``. None of the gate's arcs is then conditional, so OpenSTA keeps the arc with both
+edges and clocks the registers behind the gates, as the router's timer and sign-off do. The gate
+passes both edges with ``SE`` at 1, so the copy describes the cell in shift mode. Each copy is
+made once per build folder::
+
+    liberty gates: ICGx1_ASAP7_75t_L: 2 CLK to GCLK arcs made unconditional
+    liberty gates: 10 cells changed, written to build/liberty/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+The script fails where it finds no such arc, as it did when it was given the kit's INVBUF file
+(``liberty gates FAIL: no conditional CLK to GCLK arc of an ICG cell``). The views check's flat
+shift sessions no longer move the case analysis from the port to the scan flops, so the views
+check, the delivered ``glb_shift.sdc`` and sign-off read the same constraints.
+
+Constraint check, at SS, on the release netlists (``make constraints-check`` with
+``CONSTRAINTS_NETLIST`` and, for the routed ones, ``CONSTRAINTS_SPEF`` of the layout), and on the
+placed and routed netlists of the reset RTL, in which the reset ports no longer reach the outputs:
+
+========== ======= ===== ================= ============== =============== =======
+Design     Netlist Mode  Registers without Unconstrained  Outputs reached Verdict
+                         a clock edge      endpoints      from an input
+========== ======= ===== ================= ============== =============== =======
+A0 release placed  func  0                 0              319             FAIL
+A0 release placed  shift 0                 0              319             FAIL
+A0 release routed  func  0                 0              319             FAIL
+A0 release routed  shift 0 (was 13,551)    0 (was 19,289) 319             FAIL
+B0 release placed  func  0                 0              319             FAIL
+B0 release placed  shift 0                 0              319             FAIL
+B0 release routed  func  0                 0              319             FAIL
+B0 release routed  shift 0                 0              319             FAIL
+reset RTL  placed  func  0                 0              0               PASS
+reset RTL  placed  shift 0                 4              0               FAIL
+reset RTL  routed  func  0                 0              0               PASS
+reset RTL  routed  shift 0                 4              0               FAIL
+========== ======= ===== ================= ============== =============== =======
+
+Every register is now clocked in shift mode: 17,078 clock pins in A0, 17,892 in B0 and 17,080 with
+the reset RTL. The release netlists still fail on the reset ports only, as above. With the reset
+RTL, shift mode fails on four ``D`` pins of the reset synchronizers::
+
+    constraints shift: unconstrained_endpoints: u_resets.u_core_rst.reset$_DFF_P_/D
+    constraints shift: unconstrained_endpoints: u_resets.u_core_rst_fabric.sync_stage2$_DFF_P_/D
+    constraints shift: unconstrained_endpoints: u_resets.u_fabric_rst.reset$_DFF_P_/D
+    constraints shift: unconstrained_endpoints: u_resets.u_fabric_rst_core.sync_stage2$_DFF_P_/D
+
+With ``test_mode`` high, these flops load ``!reset_n`` straight from the port
+(``rtl/glb_reset_sync.sv`` and ``rtl/glb_reset_copy.sv``). The only constraint on that path is the
+1 ns bound of the reset ports, which OpenSTA does time (``core_rst_n`` to
+``u_resets.u_core_rst.reset`` meets it with +900.9 ps on the placed netlist), but the arrival carries
+no clock, so ``check_setup`` counts the pin as unconstrained. It has nothing to do with the clock
+gates and is left open. The check was seen to fail on a copy of ``glb_shift.sdc`` without the input
+delays of the AXI inputs, on the routed A0: 2,104 unconstrained endpoints, such as
+``u_axi.u_r_fifo.g_entry[0].stored[102]/D``.
+
+Views check on the release A0 (``make views-check BUILD=build/views-rel-a0
+VIEWS_DB=<release>/glb/final/glb.odb``), which wrote every view again with the copies. The
+delivered ``glb_shift.sdc`` now takes its port budgets from the same reference registers as
+``glb_func.sdc`` (``u_fill.g_data[3].data[166]`` for ``core_clk`` and
+``u_axi.u_r_fifo.g_entry[2].stored[12]`` for ``fabric_clk``), where the release file named
+``u_input.i_index[131]`` and ``u_resets.u_fabric_rst.returned``. Shift mode, from the check's
+compare reports:
+
+====== ============= =========== ========================= ============
+Corner Block setup   Block hold  Delivered SDC against own Hold, sign-off
+====== ============= =========== ========================= ============
+SS     +65.2 ps      +20.5 ps    0.0 ps                    +20.5 ps
+FF     +163.1 ps     +8.3 ps     0.0 ps                    +8.4 ps
+TT     +128.5 ps     +13.2 ps    0.1 ps                    not compared
+====== ============= =========== ========================= ============
+
+The check reads the SPEF of the layout's extraction, and the 0.1 ps against sign-off's FF hold
+comes from that SPEF. Every port arc of the six models is within the 2.0 ps bound. The check
+still fails, in every mode and corner, on the reset bounds alone, because ``glb_views_resets.sdc``
+now hands the top 500 ps of each reset pin and the release layout's reset-to-output paths leave it
+far less::
+
+    views compare shift FF FAIL: core_rst_n late: block 171.9 ps, model 495.2 ps
+    views compare shift FF FAIL: fabric_rst_n late: block 163.1 ps, model 494.9 ps
+
+Because of that failure, the step that feeds the check a broken model and a broken reset budget did
+not run. The structure check passed and failed on its broken pin order as it should.
+
+Not run with the copies:
+
+- No layout was built again. The layout flow reads the kit's Liberty and ``glb_shift.sdc`` as
+  before, so it is not affected.
+- The views check of B0, ``make reset-paths`` and sign-off were not run. Of ``make timing-groups``
+  only the shift session at FF of the routed A0 was run (below).
+- The four reset synchronizer inputs of the reset RTL in shift mode remain open.
