@@ -361,6 +361,16 @@ far less::
 Because of that failure, the step that feeds the check a broken model and a broken reset budget did
 not run. The structure check passed and failed on its broken pin order as it should.
 
+The slack by path group of the routed A0 in shift mode at FF, with sign-off's SPEF and the released
+``glb_shift.sdc`` (``make timing-groups`` with ``TIMING_GROUPS_SPEF`` of sign-off), now reads what the
+trial constraints gave above, and the worst hold equals sign-off's::
+
+    timing groups shift FF: core_clk core_clk                 setup    9397.5 ps  hold       8.4 ps
+    timing groups shift FF: input    axi                      setup    9076.2 ps  hold      14.3 ps
+
+The AXI input hold of +14.3 ps is the figure of the budgets from the full mean, against +20.2 ps with
+the kit's Liberty.
+
 Not run with the copies:
 
 - No layout was built again. The layout flow reads the kit's Liberty and ``glb_shift.sdc`` as
