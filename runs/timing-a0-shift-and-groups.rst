@@ -359,7 +359,9 @@ far less::
     views compare shift FF FAIL: fabric_rst_n late: block 163.1 ps, model 494.9 ps
 
 Because of that failure, the step that feeds the check a broken model and a broken reset budget did
-not run. The structure check passed and failed on its broken pin order as it should.
+not run. The same comparison was run by hand on the shift ports at FF with a model whose
+``idx_ready`` is 5 ps earlier than the block's, and it failed on that port (``idx_ready late: block
+352.2 ps, model 347.2 ps``). The structure check passed, and failed on its broken pin order.
 
 The slack by path group of the routed A0 in shift mode at FF, with sign-off's SPEF and the released
 ``glb_shift.sdc`` (``make timing-groups`` with ``TIMING_GROUPS_SPEF`` of sign-off), now reads what the
