@@ -290,8 +290,9 @@ made once per build folder::
 
 The script fails where it finds no such arc, as it did when it was given the kit's INVBUF file
 (``liberty gates FAIL: no conditional CLK to GCLK arc of an ICG cell``). The views check's flat
-shift sessions no longer move the case analysis from the port to the scan flops, so the views
-check, the delivered ``glb_shift.sdc`` and sign-off read the same constraints.
+shift sessions and ``scripts/reset_paths.tcl`` no longer move the case analysis from the port to
+the scan flops, so the views check, the reset paths, the delivered ``glb_shift.sdc`` and sign-off
+read the same constraints.
 
 Constraint check, at SS, on the release netlists (``make constraints-check`` with
 ``CONSTRAINTS_NETLIST`` and, for the routed ones, ``CONSTRAINTS_SPEF`` of the layout), and on the
@@ -377,6 +378,9 @@ Not run with the copies:
 
 - No layout was built again. The layout flow reads the kit's Liberty and ``glb_shift.sdc`` as
   before, so it is not affected.
-- The views check of B0, ``make reset-paths`` and sign-off were not run. Of ``make timing-groups``
-  only the shift session at FF of the routed A0 was run (below).
+- The views check of B0 and sign-off were not run. Of ``make timing-groups`` only the shift
+  session at FF of the routed A0 was run (above). ``make reset-paths`` was not run. Its script was
+  run by hand in shift mode on the routed layout of the reset RTL, and it passed with the figures
+  that it gave with the case analysis at the scan flops (756.8 ps left to the top on
+  ``core_rst_n`` and 791.2 ps on ``fabric_rst_n``, no path from an input to an output).
 - The four reset synchronizer inputs of the reset RTL in shift mode remain open.

@@ -40,17 +40,6 @@ if {[info exists ::env(PATHS_SPEF)]} {
 }
 puts "reset paths: $design in $mode with $::env(PATHS_SDC)"
 
-# In shift mode hold scan_en at the scan flops only. A clock gate whose SE pin is held at 1
-# passes no clock edge in the timer, which would leave the flops behind it out of the budgets.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
-  if {[llength $scan_enables]} {
-    set_case_analysis 1 $scan_enables
-  }
-  puts "reset paths: scan_en held at [llength $scan_enables] scan flops and left free at the clock gates"
-}
-
 # The timer passes no path through an asynchronous set by default, as sign-off times it. With
 # those arcs on, the path of the assertion through the synchronizer into the root flop is timed.
 if {[info exists ::env(PATHS_ASYNC_ARCS)] && $::env(PATHS_ASYNC_ARCS)} {
