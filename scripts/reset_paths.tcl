@@ -1,21 +1,13 @@
 # Reset budgets and port-to-port paths
 
 set platform_dir $::env(PLATFORM_DIR)
-set lib_dir $platform_dir/lib/NLDM
 set mode $::env(PATHS_MODE)
 set minimum_budget $::env(PATHS_MIN_BUDGET)
 set failures 0
 
 # read the slow corner of both flavours, macros last
-foreach vt {L SL} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] {
-      read_liberty $lib
-    }
-  }
-}
-foreach macro {fakeram7_64x256 fakeregfile_64x64} {
-  read_liberty $lib_dir/$macro.lib
+foreach lib $::env(TIMER_LIBS) {
+  read_liberty $lib
 }
 
 # load the placed layout, or a netlist without wires
@@ -47,17 +39,6 @@ if {[info exists ::env(PATHS_SPEF)]} {
   estimate_parasitics -placement
 }
 puts "reset paths: $design in $mode with $::env(PATHS_SDC)"
-
-# In shift mode hold scan_en at the scan flops only. A clock gate whose SE pin is held at 1
-# passes no clock edge in the timer, which would leave the flops behind it out of the budgets.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
-  if {[llength $scan_enables]} {
-    set_case_analysis 1 $scan_enables
-  }
-  puts "reset paths: scan_en held at [llength $scan_enables] scan flops and left free at the clock gates"
-}
 
 # The timer passes no path through an asynchronous set by default, as sign-off times it. With
 # those arcs on, the path of the assertion through the synchronizer into the root flop is timed.

@@ -6,15 +6,10 @@
 set corner $::env(VIEWS_CORNER)
 set views_dir $::env(VIEWS_DIR)
 set output_file $::env(PORTS_FILE)
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
-# read the cells of this corner
-foreach vt {L SL} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*] {
-      read_liberty $lib
-    }
-  }
+# read the cells of this corner and the memories' typical view
+foreach lib $::env(TIMER_LIBS) {
+  read_liberty $lib
 }
 
 # Read the port declarations of the netlist, one bit a row.
@@ -42,9 +37,6 @@ set mode $::env(VIEWS_MODE)
 set side $::env(VIEWS_SIDE)
 if {$side in {block sdc}} {
   # time the routed block flat
-  foreach macro {fakeram7_64x256 fakeregfile_64x64} {
-    read_liberty $lib_dir/$macro.lib
-  }
   read_verilog $views_dir/glb.v
   link_design glb
   read_spef $views_dir/glb_$corner.spef
@@ -94,22 +86,6 @@ if {$side in {block sdc}} {
     set_load 5 [all_outputs]
   }
   set_propagated_clock [all_clocks]
-
-  # In shift mode hold scan_en high at the scan flops instead of the port, unless SCAN_EN_HELD
-  # says port. OpenSTA passes no clock edge through a clock gate whose SE pin is held at 1, so
-  # the registers behind the gates, and the ports that reach them, would go untimed.
-  set scan_en_held [expr {[info exists ::env(SCAN_EN_HELD)] ? $::env(SCAN_EN_HELD) : "flops"}]
-  if {$scan_en_held ni {flops port}} {
-    error "views ports: SCAN_EN_HELD is $scan_en_held, not flops or port"
-  }
-  if {$mode eq "shift" && $scan_en_held eq "port"} {
-    puts "views ports: scan_en held at the port, as the constraints of the mode give it"
-  } elseif {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
-    set_case_analysis 1 $scan_enables
-    puts "views ports: scan_en held at [llength $scan_enables] scan flops and left free at the clock gates"
-  }
 } else {
   # Wrap the model in a top with the same ports, drivers, loads, uncertainty and derates, and
   # no derate or margin of its own on the instance. The budgets here
