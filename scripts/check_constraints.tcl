@@ -119,17 +119,38 @@ while {[gets $handle part] >= 0} {
 close $handle
 puts "$label: [llength $untimed] full false paths and disabled arcs, [dict size $unknown_pins] pins held unknown"
 
-# count the endpoints without a check
+# Return the slack of the worst late path into a pin, or an empty string where none is timed.
+proc bound_slack {name} {
+  set path_ends [find_timing_paths -to [get_pins $name] -path_delay max -group_path_count 1]
+  if {[llength $path_ends] == 0} {
+    return ""
+  }
+  set slack [[lindex $path_ends 0] slack]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    return ""
+  }
+  return [format %.1f [sta::time_sta_ui $slack]]
+}
+
+# Count the endpoints without a check. check_setup also lists a pin whose only requirement is a
+# set_max_delay from a port without a clock, such as the synchronizer inputs that the raw reset
+# ports load in test mode; such a pin is timed, so it is listed with its slack and not counted.
 set unconstrained {}
 set held_unknown {}
+set bounded {}
 foreach name [listed_pins -unconstrained_endpoints] {
   if {[dict exists $unknown_pins $name]} {
     lappend held_unknown $name
+  } elseif {[set slack [bound_slack $name]] ne ""} {
+    lappend bounded "$name $slack ps"
   } else {
     lappend unconstrained $name
   }
 }
-puts "$label: [llength $unconstrained] unconstrained endpoints, and [llength $held_unknown] more on pins that the constraints hold unknown"
+puts "$label: [llength $unconstrained] unconstrained endpoints, [llength $bounded] more timed by a path delay bound alone, and [llength $held_unknown] more on pins that the constraints hold unknown"
+foreach item $bounded {
+  puts "$label: timed by a path delay bound alone, slack: $item"
+}
 foreach name [lrange $held_unknown 0 2] {
   puts "$label: held unknown, not counted: $name"
 }
