@@ -79,14 +79,14 @@ reason = "scan flops are swapped in and the chains stitched by location after pl
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_axi.u_ar_fifo.read_gray", "u_axi.u_r_fifo.read_gray"]
-gated_by = ["u_resets.u_core_rst.held", "u_resets.u_fabric_rst.held", "u_resets.u_core_rst_fabric.sync_stage2", "u_resets.u_fabric_rst_core.sync_stage2"]
+gated_by = ["u_resets.u_core_rst.reset", "u_resets.u_fabric_rst.reset", "u_resets.u_core_rst_fabric.sync_stage2", "u_resets.u_fabric_rst_core.sync_stage2"]
 reason = "Gray-coded FIFO read pointers, one bit changes per pop"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_axi.u_ar_fifo.write_gray", "u_axi.u_r_fifo.write_gray"]
 stages = 3
-gated_by = ["u_resets.u_core_rst.held", "u_resets.u_fabric_rst.held", "u_resets.u_core_rst_fabric.sync_stage2", "u_resets.u_fabric_rst_core.sync_stage2"]
+gated_by = ["u_resets.u_core_rst.reset", "u_resets.u_fabric_rst.reset", "u_resets.u_core_rst_fabric.sync_stage2", "u_resets.u_fabric_rst_core.sync_stage2"]
 reason = "Gray-coded FIFO write pointers, one bit changes per push; three stages so that the reset copy stops the reader first"
 
 [[crossing]]
@@ -105,12 +105,6 @@ modes = ["func"]
 from = ["core_rst_n", "fabric_rst_n"]
 to = ["u_resets.*.reset_stage1", "u_resets.*.reset_stage2"]
 reason = "each reset port is released through a two-flop reset synchronizer in each domain"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["core_rst_n", "fabric_rst_n"]
-reason = "reset assertion sets the first two flops of each reset synchronizer and reset copy asynchronously; its own domain takes it from the reset root, a plain flop on that clock that also gates the handshake outputs, and the other domain only through the two plain flops of the copy"
 
 # fixed fields of the single-beat line reads
 [[allow]]
