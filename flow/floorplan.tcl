@@ -90,31 +90,83 @@ foreach inst [dict values $macros] {
   $inst setPlacementStatus FIRM
 }
 
-# pins by side: indices west, results east, AXI north, clocks, resets and test south
-set band_low [expr {$band_bottom + $macro_halo}]
-set band_high [expr {$band_top - $macro_halo}]
-set gap_low [expr {$core_margin + $pair_width + $macro_halo}]
-set gap_high [expr {$core_right - $pair_width - $macro_halo}]
-set pin_sides [list \
-  left:$band_low-$band_high {idx_*} \
-  right:$band_low-$band_high {res_*} \
-  top:$gap_low-$gap_high {m_axi_*} \
-  bottom:$gap_low-$gap_high {*_clk *_rst_n test_mode scan_*}]
-foreach {region patterns} $pin_sides {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_name $port]
+# Place the pins where the committed pin order puts them. The neighbours hold that order since
+# release 1.0, so a change of the netlist must not move them; with PIN_ORDER_FILE empty the pins
+# are placed afresh by side, as they first were.
+set pin_order_file [expr {[info exists ::env(PIN_ORDER_FILE)] ? $::env(PIN_ORDER_FILE) : ""}]
+if {$pin_order_file ne ""} {
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  set placed 0
+  set handle [open $pin_order_file]
+  while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string match "port,*" $line] || $line eq ""} {
+      continue
     }
-  }
-  set_io_pin_constraint -pin_names $names -region $region
-}
+    lassign [split $line ,] name direction side layer_name position x y
 
-# keep each wide bus in bit order along its edge
-foreach bus {idx_index res_data m_axi_rdata m_axi_araddr scan_in scan_out} {
-  set_io_pin_constraint -pin_names [get_ports $bus*] -group -order
+    # leave the supply pins to the grid
+    if {$side eq "area"} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin order names $name, which the netlist does not have"
+    }
+    if {![dict exists $pin_shapes $layer_name]} {
+      error "pin order puts $name on $layer_name, which has no pin shape"
+    }
+    # Take the place along the edge from the pin order and set the shape against the die edge,
+    # since the order gives shape centres to 1 nm and some shapes are one unit off centre.
+    lassign [dict get $pin_shapes $layer_name] left bottom right top
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    switch $side {
+      west {set x [expr {[$die xMin] - $left}]}
+      east {set x [expr {[$die xMax] - $right}]}
+      south {set y [expr {[$die yMin] - $bottom}]}
+      north {set y [expr {[$die yMax] - $top}]}
+      default {error "pin order puts $name on side $side"}
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] [expr {$x + $left}] [expr {$y + $bottom}] \
+      [expr {$x + $right}] [expr {$y + $top}]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  close $handle
+  set ports [llength [$block getBTerms]]
+  if {$placed != $ports} {
+    error "pin order places $placed pins of $ports ports"
+  }
+  puts "floorplan: $placed pins placed as $pin_order_file gives them"
+} else {
+  # pins by side: indices west, results east, AXI north, clocks, resets and test south
+  set band_low [expr {$band_bottom + $macro_halo}]
+  set band_high [expr {$band_top - $macro_halo}]
+  set gap_low [expr {$core_margin + $pair_width + $macro_halo}]
+  set gap_high [expr {$core_right - $pair_width - $macro_halo}]
+  set pin_sides [list \
+    left:$band_low-$band_high {idx_*} \
+    right:$band_low-$band_high {res_*} \
+    top:$gap_low-$gap_high {m_axi_*} \
+    bottom:$gap_low-$gap_high {*_clk *_rst_n test_mode scan_*}]
+  foreach {region patterns} $pin_sides {
+    set names {}
+    foreach pattern $patterns {
+      foreach port [get_ports $pattern] {
+        lappend names [get_name $port]
+      }
+    }
+    set_io_pin_constraint -pin_names $names -region $region
+  }
+
+  # keep each wide bus in bit order along its edge
+  foreach bus {idx_index res_data m_axi_rdata m_axi_araddr scan_in scan_out} {
+    set_io_pin_constraint -pin_names [get_ports $bus*] -group -order
+  }
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 # cut the rows around the macros and place taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -23,6 +23,8 @@ set mouth_gap 4.32
 # pins
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
+# Draw frozen pins as the pin placer draws them, in database units around the pin's place.
+set pin_shapes {M4 {-42 -12 42 12} M5 {-12 -42 12 42} M6 {-34 -16 35 16} M7 {-16 -34 16 35}}
 
 # routing
 set signal_layers M2-M7

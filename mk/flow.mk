@@ -4,7 +4,8 @@ LAYOUT_DIR := $(BUILD)/$(TOP)/place
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(FUNC_SDC)
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST_FILE=$(LAYOUT_NETLIST) \
-  SDC_FILE=$(LAYOUT_SDC) RESULTS_DIR=$(LAYOUT_DIR) $(if $(FLOORPLAN_DEF),FLOORPLAN_DEF=$(FLOORPLAN_DEF))
+  SDC_FILE=$(LAYOUT_SDC) RESULTS_DIR=$(LAYOUT_DIR) $(if $(FLOORPLAN_DEF),FLOORPLAN_DEF=$(FLOORPLAN_DEF)) \
+  PIN_ORDER_FILE=$(PIN_ORDER_FILE)
 LAYOUT_COMMON := flow/run.tcl flow/setup.tcl flow/settings.tcl $(LAYOUT_SDC)
 
 # Run steps $(2) as stage $(1), from the database of stage $(3); without a stage name
@@ -20,7 +21,10 @@ FLOORPLAN_STEP ?= floorplan
 FLOORPLAN_DEF ?=
 FLOORPLAN_REVISION ?= A0
 
-$(LAYOUT_DIR)/1_floorplan.odb: flow/$(FLOORPLAN_STEP).tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(FLOORPLAN_DEF)
+# The pins stand as the committed pin order gives them; PIN_ORDER_FILE= places them afresh.
+PIN_ORDER_FILE ?= doc/glb_pin_order.csv
+
+$(LAYOUT_DIR)/1_floorplan.odb: flow/$(FLOORPLAN_STEP).tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(FLOORPLAN_DEF) $(PIN_ORDER_FILE)
 	$(call layout_stage,1_floorplan,$(FLOORPLAN_STEP))
 
 $(LAYOUT_DIR)/2_grid.odb: flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/1_floorplan.odb
