@@ -87,7 +87,7 @@ treat them as black boxes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing (`.ci/run` calls it): testbench, coverage and mutants, flow through placement, floorplan check, equivalence of the placed netlist, reset-crossing check, early sign-off, and the B0 testbench and coverage |
+| `make ci` | the checks of every landing (`.ci/run` calls it): testbench, coverage and mutants, flow through placement, floorplan check, equivalence of the placed netlist, reset-crossing check, constraint check and reset paths of the placed netlist, early sign-off, and the B0 testbench and coverage |
 | `make signoff` | rebuild A0 and B0 from the RTL to GDS with their views, then run `signoff run --release` and the project's own checks on both (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` instead) |
 | `make synth` | synthesis and the logic cell count |
 | `make place` | floorplan, power grid, scan, placement with stitched chains |
@@ -96,6 +96,8 @@ treat them as black boxes.
 | `make views-check`, `make b0-views-check` | hand-off views of the routed A0 or B0 in both modes, read back and timed against the routed block |
 | `make model` | the two protocol models (outside CI) |
 | `make scan-check reset-check` | the scan shift simulation and the four-state reset simulation |
+| `make constraints-check` | every register clocked, every endpoint constrained and no path from an input to an output through no register, in both modes (placed netlist, or `CONSTRAINTS_NETLIST` and `CONSTRAINTS_SPEF`) |
+| `make timing-groups`, `make reset-paths-routed` | setup and hold of the routed block by clock, crossing, port group and reset bound, and the room left to the top on each reset pin |
 | `make` | the list of targets |
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off, and
