@@ -101,9 +101,12 @@ foreach domain $domains {
     }
   }
 }
+# Keep the inner stages of every synchronizer off the chain ends too, since each of them may
+# feed only the next stage: a three-stage pointer synchronizer failed the crossing check with
+# its second stage at the end of a chain.
 foreach domain $domains {
   foreach inst [dict get $members $domain] {
-    if {[string match *sync_stage1* [$inst getName]]} {
+    if {[string match *sync_stage1* [$inst getName]] || [string match *sync_stage2* [$inst getName]]} {
       dict set receivers [$inst getName] 1
     }
   }

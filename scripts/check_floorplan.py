@@ -354,8 +354,8 @@ def check_scan(block, fabric_lists, label=""):
     unclocked = [name for name, domain in domain_of.items() if domain not in DOMAINS]
     report("scan clocks", not unclocked, f"{len(unclocked)} scan flops off core_clk and fabric_clk")
 
-    # flops that sample the other domain, which no chain may end on
-    receivers = set(name for name in domain_of if "sync_stage1" in name)
+    # flops that sample the other domain and inner synchronizer stages, which no chain may end on
+    receivers = set(name for name in domain_of if "sync_stage1" in name or "sync_stage2" in name)
     for domain in DOMAINS:
         queue = []
         for name, source in sequential.items():
