@@ -133,8 +133,7 @@ static drop, worst rail                          1.373%                      1.3
 For B0 you must therefore:
 
 - balance your clock tree to B0's arrivals, which are listed for every corner under Timing the models,
-- load B0's models (``make b0-views``) and add 3 ps of hold margin on ``idx_index[128]`` and ``idx_index[129]``, or
-  time them flat,
+- load B0's models (``make b0-views``), whose arcs differ from A0's,
 - take the chain lengths and inversions from B0's ``glb.v`` and generate the scan patterns again.
 
 The power and drop of B0 stay within the share of the drop given under Power.
@@ -332,9 +331,10 @@ Checks of the views
 
 On the layouts of the release, the models of both revisions pass in both modes at SS, FF and TT. No arc is more than
 0.5 ps optimistic, and the input hold arcs are pessimistic by 0.6 ps or less at the median and by at most 18.3 ps, at
-``idx_index[129]`` of B0 (run record *Hand-off models without the instance derate*). A setup repair moved the buffers of
-``idx_index[128]`` and ``idx_index[129]`` of B0 far into the block (89 um for ``idx_index[129]``), so the hold arcs of
-these two ports carry the most pessimism. A pessimistic arc costs you margin only, and the check does not bound it.
+``idx_index[129]`` of B0 (run record *Hand-off models without the instance derate*). In release 1.0 the timing-driven
+placement had left the buffers of ``idx_index[128]`` and ``idx_index[129]`` of B0 far inside the block (89 um for
+``idx_index[129]``), so the hold arcs of these two ports carried the most pessimism. Since release 1.1 every port's
+buffer is placed beside its pin and kept there (run record *Port buffers held at their pins*). A pessimistic arc costs you margin only, and the check does not bound it.
 
 Not checked
 -----------

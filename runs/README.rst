@@ -198,3 +198,35 @@ memory views.
      - n/a
      - n/a
      - n/a
+   * - `checks-a0-scan-reset <checks-a0-scan-reset.rst>`_
+     - scan shift and four-state reset checks of the synthesized and placed A0 netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `bench-a0-reset-outcomes <bench-a0-reset-outcomes.rst>`_
+     - testbench: the transfer at the assertion edge of each port for each reset alone, failing on the RTL of release 1.0 and passing on the reset roots
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `bench-a0-idle-bank-rule <bench-a0-idle-bank-rule.rst>`_
+     - testbench: the idle-bank clock edge count fails on RTL without the counting model and is skipped with its reason on netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `signoff-1.1-record <signoff-1.1-record.rst>`_
+     - figures of release 1.1 recorded from the sign-off groups that make them; B0 crossing check failed on a chain ending on a synchronizer's second stage
+     - +46.7 (A0, func SS; B0 +99.0)
+     - 0
+     - +7.9 (FF; B0 +8.9)
+     - n/a
+     - 0 (router)
+     - 11,339 (B0 11,775)
