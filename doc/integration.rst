@@ -113,21 +113,20 @@ Revision B0 in an A0 slot
 =========================
 
 B0 is built in the A0 floorplan, and its sign-off holds its pins, pin order and outline to the A0 layout. Its logic,
-clock trees and scan chains are its own, so the figures below differ. They are those of the release run (run record
-*Sign-off of release 1.0*).
+clock trees and scan chains are its own, so the figures below differ. They are those of the release run of release 1.1
+(run record *Sign-off of release 1.1*).
 
 ================================================ =========================== ===========================
 Item                                             A0                          B0
 ================================================ =========================== ===========================
-``core_clk`` mean arrival at SS                  214.6 ps                    210.0 ps
-``fabric_clk`` mean arrival at SS                185.9 ps                    186.6 ps
-``core_clk`` insertion delay and skew at SS      224 ps and 22 ps            231 ps and 41 ps
-worst optimism of a model arc                    0.2 ps                      2.9 ps (``idx_index[129]``)
+``core_clk`` mean arrival at SS                  216.2 ps                    210.1 ps
+``fabric_clk`` mean arrival at SS                190.7 ps                    184.3 ps
+``core_clk`` insertion delay and skew at SS      227 ps and 28 ps            222 ps and 42 ps
+worst optimism of a model arc                    under 2.0 ps                under 2.0 ps
 flops of the ``core_clk`` chains 0 to 13         1,061 or 1,062              1,119 or 1,120
-flops of the ``fabric_clk`` chains 14 and 15     1,098                       1,098
-chains that invert                               7 to 13                     9 to 13
-power of the workload                            129.9 mW                    130.8 mW
-static drop, worst rail                          1.373%                      1.372%
+flops of the ``fabric_clk`` chains 14 and 15     1,098 or 1,099              1,098 or 1,099
+power of the workload                            130.1 mW                    130.8 mW
+static drop, worst rail                          1.375%                      1.396%
 ================================================ =========================== ===========================
 
 For B0 you must therefore:
@@ -144,9 +143,10 @@ Scan
 The block has 16 scan chains on ``scan_in`` and ``scan_out``. Each chain lies in one clock domain, and the split between the
 domains is given in *Quartzite-GLB Specification*, section Modes, scan and clock gating. Raise ``test_mode`` and ``scan_en`` to shift, with both clocks at 100 MHz.
 In ``test_mode`` the reset ports act directly, without their synchronizers. Chains 0 to 13 are on ``core_clk`` and chains 14 and
-15 on ``fabric_clk``. In A0 the ``core_clk`` chains hold 1,061 or 1,062 flops and the ``fabric_clk`` chains 1,098; in B0
-the ``core_clk`` chains hold 1,119 or 1,120 flops. Each scan flop passes on its inverted output, so a chain with an odd number of flops inverts: chains 7 to 13 in A0 and
-9 to 13 in B0. The flops are ordered along each chain after the clock tree, leaf by leaf, so take the order of a chain
+15 on ``fabric_clk``. In A0 the ``core_clk`` chains hold 1,061 or 1,062 flops and the ``fabric_clk`` chains 1,098 or
+1,099; in B0 the ``core_clk`` chains hold 1,119 or 1,120 flops. Each scan flop passes on its inverted output, so a chain
+with an odd number of flops inverts. Take the length and the inversion of each chain from the delivered ``glb.v`` of
+the revision (in release 1.0, chains 7 to 13 of A0 and 9 to 13 of B0 inverted). The flops are ordered along each chain after the clock tree, leaf by leaf, so take the order of a chain
 from the delivered netlist ``glb.v`` and not from a placed database.
 
 Spare cells
@@ -260,13 +260,13 @@ Time each model with the following at the top:
 ============ ============================== ==============================
 Corner       ``core_clk`` mean, A0 / B0     ``fabric_clk`` mean, A0 / B0
 ============ ============================== ==============================
-SS           214.6 / 210.0 ps               185.9 / 186.6 ps
-TT           167.0 / 162.6 ps               146.2 / 146.6 ps
-FF           141.9 / 137.9 ps               125.6 / 125.8 ps
+SS           216.2 / 210.1 ps               190.7 / 184.3 ps
+TT           168.2 / 164.2 ps               149.6 / 144.4 ps
+FF           143.0 / 140.5 ps               128.1 / 123.7 ps
 ============ ============================== ==============================
 
-These arrivals are those of the release run (run record *Sign-off of release 1.0*), without a driver on the clock
-ports. Scan shift uses the same trees and reads the same arrivals.
+These arrivals are those of the release run of release 1.1 (run record *Sign-off of release 1.1*), without a driver
+on the clock ports. Scan shift uses the same trees and reads the same arrivals.
 
 The setup and hold arcs of an input treat the wire inside the block, from the pin to the first cell, in two ways. Your
 timer drives the whole capacitance of that wire at the pin, so it cannot see the wire's own delay. The setup arcs add
