@@ -230,3 +230,11 @@ memory views.
      - n/a
      - 0 (router)
      - 11,339 (B0 11,775)
+   * - `signoff-release-1.1 <signoff-release-1.1.rst>`_
+     - release 1.1 (2ba8579): one make signoff from a clean checkout; SIGNOFF PASS of both with --release, every own check and both views checks passed
+     - +46.7 (A0, func SS; B0 +94.3)
+     - 0
+     - +7.9 (FF; B0 +9.0)
+     - n/a
+     - 0
+     - 11,339 (A0)

@@ -12,76 +12,115 @@ prefetcher.
 
 The routed A0 above and B0 in `doc/images/glb_b0.png` are drawn from the layouts of the release run by `make readme-picture` and `flow/picture.tcl`.
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 hands both routed revisions to chip integration from commit `9c8cd4e`: the
-databases, GDS, sign-off results, the hand-off views of both modes, the pin order
-(`doc/glb_pin_order.csv`) and the integration notes (`doc/integration.rst`). The figures below come
-from the release run on that commit (`runs/signoff-release.rst`): a clean checkout with an empty
-build folder, one `make signoff THREADS=8` in 82 minutes, which rebuilt A0 and B0 from the RTL to
+Release 1.1 hands both routed revisions to chip integration from commit `2ba8579`: the databases,
+GDS, sign-off results, the hand-off views of both modes, the pin order (`doc/glb_pin_order.csv`,
+unchanged since release 1.0) and the integration notes (`doc/integration.rst`). The figures below
+come from the release run on that commit (`runs/signoff-release-1.1.rst`): a clean checkout with an
+empty build folder, one `make signoff THREADS=8` in 106 min 40 s, which rebuilt A0 and B0 from the RTL to
 GDS, wrote and checked their views, ran `signoff run --release` on both configurations and ran the
-project's own checks. Later commits add only documents, run records and `signoff/pending`.
+project's own checks.
 
-- A0 (RTL of `52ffe3e`) gave SIGNOFF PASS as a release: 30 checks passed, 4 not applicable.
-- B0 (A0 with `eco/b0/rtl.patch` and `eco/b0/tb.patch`, built in the A0 floorplan with the A0 pins,
-  held by the frozen check to the A0 final DEF) gave SIGNOFF PASS as a release: 31 checks passed, 3
-  not applicable.
-- The project's own checks passed on both: scan shift through all 16 chains, the four-state reset
-  simulation on RTL, synthesized and routed netlists, the reset-crossing check, the floorplan check
-  with the routed chains and, for B0, the A0 macros and grid, and the SLVT share. The views check
-  passed for A0 (worst arc 0.2 ps optimistic) and failed for B0, whose models read the input hold
-  arcs of `idx_index[128]` and `idx_index[129]` 2.2 to 2.9 ps optimistic against the check's bound
-  of 2.0 ps. That miss stands in `signoff/pending`, and the release goes out with it.
+Both revisions are signed off. A0 gave SIGNOFF PASS as a release (30 checks passed, 4 not
+applicable) and B0 gave SIGNOFF PASS as a release (31 passed, 3 not applicable), each with its main
+figures within the record of `runs/signoff.csv`, the locked limits compared and the built pin order
+equal to the committed one. The project's own checks passed on both: scan shift through all 16
+chains, the four-state reset simulation on RTL, synthesized and routed netlists, the reset-crossing
+check, the floorplan check with the routed chains, port buffers and spare cells (and, for B0, the A0
+macros and grid), the SLVT share, the constraint check of both modes on the routed netlist, the reset
+paths, and the views check of both revisions in both modes at SS, FF and TT. `signoff/pending` is
+empty at the release commit.
 
-Closed in this release: hold on the scan paths at its cause (chains stitched again by clock leaf
-after the tree, `runs/scan-a0-leaf-order.rst`), the static IR drop with a grid of its own over the
-register files (`runs/grid-a0-ir.rst`), the south-centre hot spot found to come from the crossbar's
-word select fed by banks 2 and 3, with no placement guide kept (`runs/place-a0-hotspot.rst`), B0's
-own goals and checks, two of the three surviving mutants, models of both modes with the block's
-derates, the reset bounds for the top, and the committed pin order.
+Closed in this release, each at its cause and in both revisions:
+
+- Resets: each reset now reaches its domain through a registered reset root, which also gates the
+  handshake outputs, so no input reaches an output without a flop in either mode. The top gets
+  500 ps of the 1 ns bound on each reset pin, where release 1.0 left it 70 ps and 50 ps. The
+  outcome of a transfer at the assertion edge is specified at every port and checked by the
+  testbench for each reset alone in mid-traffic. The change after freeze was reviewed against the
+  requirements alone, and its seven rows stand in `doc/design_review.rst`.
+- Port buffers: every data, reset and scan port meets one buffer placed beside its pin and kept
+  through every repair. The floorplan check holds the largest pin-to-buffer distance and port net
+  capacitance to limits that the specification derives.
+- Timing models: the hold arcs are written from port nets without resistance, so the models read
+  pessimistic with the specification's derates alone. The top needs no instance derate and no
+  per-port margin. The views check passes on both revisions in both modes at SS, FF and TT.
+- Shift mode: the project's own timing sessions read Liberty copies whose clock gates pass both
+  edges, so they, the layout flow and the sign-off time all 17,000 and more registers in shift mode.
+  A constraint check counts unclocked registers, unconstrained endpoints and input-to-output paths in
+  both modes, on the placed netlist in CI and on the routed netlist in `make signoff`.
+- Spare cells: 8 groups of 63 gates and flops (584 cells with their tie cells) stand beside each bank,
+  the allocator, the crossbar, the result queue and the AXI side, tied and kept from every repair.
+- The specification now describes the placement that the flow makes, the Gray pointers launched on
+  `core_clk` are bounded to 500 ps, and the integration notes were corrected.
 
 Open items:
-- The B0 views check above. A setup repair moved the buffer of each of the two ports far from its
-  pin, and a model holds the port net only as a lumped capacitance. The integration notes give the
-  top 3 ps of hold margin on these inputs; a model written without the port nets, with a boundary
-  SPEF for the top, removed the optimism in a trial at FF and is not in this release.
-- One mutant survives in both revisions: `held` of the core reset synchronizer stuck at 1, which
-  differs from the design only before the first reset (argued in `runs/bench-a0-function.rst`).
-- The idle-bank clock edge count of the `conflict` run needs the testbench's clock-gate model, so
-  on a netlist simulated with the kit's model that phase reports that it cannot count and asserts
-  nothing.
-- The timing models carry the block's derates, but the top must still raise their hold arcs by 5%
-  on the instance, since without it input hold arcs read several ps optimistic (`runs/views-release.rst`);
-  the two B0 ports above trace such optimism to port nets that the models lump. The reset bounds for the top are short (50 and 70 ps).
-- The hot spot still holds 21 gcell edges one track over capacity at global route in A0, which
+
+- In the run that recorded the figures, B0's static drop read 1.842%, at a clock buffer beside the
+  tag macro of bank 2, on a layout whose only difference was the end of one scan chain; the release
+  layout reads 1.396%. The cause of that spread was not analysed (`runs/signoff-1.1-record.rst`).
+- A reset pulse shorter than the minimum low time that the interface now states, and a pulse below
+  one clock period in mid-traffic, are not tested (design review rows RR1 and RR4). A runt pulse
+  that sets a synchronizer but not the reset copy can leave a domain in reset, which the interface
+  forbids but the design does not prevent. The root settling slack and the reset hold window in the
+  interface come from timing sessions that are not committed as scripts.
+- The idle-bank clock edge count of the `conflict` run fails on RTL without the counting model only
+  when the run starts from zeros; from ones or a random start such a run skips the phase with its
+  reason, as the gate-level runs do (`runs/bench-a0-idle-bank-rule.rst`). On both netlists the phase
+  is skipped and says why.
+- A mutant of `held` in the core reset synchronizer stuck at 1 differs from the design only before
+  the first reset. It was not drawn in this release's runs and stays listed
+  (`runs/bench-a0-function.rst`).
+- A top that times the block flat in shift mode with OpenSTA must read a Liberty whose clock gates
+  pass both edges, as the project's own sessions do (`flow/liberty_gates.py`); with the kit's files
+  it leaves the registers behind the gates untimed (`doc/integration.rst`, Timing the models).
+- The spare cells have been used only in a trial connection on a copy of the routed A0; no
+  functional ECO has been made with them.
+- The grid above the block was not analysed for the 0.6% of drop that the block's share leaves it.
+- The hot spot south of the centre still overflows a few gcell edges at global route, which
   detailed routing clears.
 - Every figure through the memories is an estimate: their Liberty is typical only, and their power
   is Liberty plus the specification's share.
 
 | Target | Bound | A0 | B0 | Run |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, worst of both clocks | slack >= 0 | +66.6 ps (func), +66.7 ps (shift) | +69.8 ps (func), +76.5 ps (shift) | release |
-| Hold at FF and SS, both modes | slack >= 0 | +8.4 ps at FF, +20.5 ps at SS | +8.1 ps at FF, +23.0 ps at SS | release |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, worst of sign-off, functional mode | slack >= 0 | +46.7 ps (`res_ready` to the result register) | +94.3 ps (`u_link.free`) | release |
+| Setup, shift mode at SS | slack >= 0 | +633.5 ps | +473.3 ps | release |
+| Setup by group, func SS (`make timing-groups`) | slack >= 0 | core_clk registers +41.7, fabric_clk registers +669.2, crossings +342.7 and +622.0, index inputs +93.9, `res_ready` +39.3, AXI inputs +268.4, `idx_ready` +207.3, result outputs +139.5, AXI outputs +337.8 ps | see `runs/signoff-release-1.1.rst` | release |
+| Reset pins: room inside the 1 ns bound left to the top | at least 500 ps | core_rst_n 646.0 ps, fabric_rst_n 698.9 ps (func); 713.6 and 736.4 ps (shift) | 714.9 and 780.9 ps (func) | release, `make reset-paths-routed`; the top is given 500 ps on each |
+| Hold at FF and SS, both modes | slack >= 0 | +7.9 ps at FF, +26.8 ps at SS | +9.0 ps at FF | release |
 | core_clk and fabric_clk periods | 1.0 ns and 1.333 ns | met | met | release |
 | Scan shift | 10 ns, both clocks | met | met | release |
-| Logic cells (project's count / sign-off's) | about 48,000 (A0), about 8% more (B0) | 52,207 / 52,215 at INFLIGHT_PER_BANK = 11 | 54,752 / 54,758 (4.9% more) | synthesis, release |
-| SLVT share of the routed netlist | at most 28% | 4.19% of the cells | 3.61% | make vt-share, release |
-| Utilization of the netlist handed to placement | 52% (A0), at most 56% (B0) | 52.28% | 53.36% | make check-floorplan, release |
+| Logic cells (sign-off's count) | about 48,000 (A0), about 8% more (B0) | 53,304 at INFLIGHT_PER_BANK = 11 | 55,803 | release |
+| Spare cells | about 1% of the logic cells | 584 (504 gates and flops in 8 groups, with their tie cells) | 584 | release, `make check-floorplan` |
+| SLVT share of the routed netlist | at most 28% | 3.29% of the cells | 2.86% | release, `make vt-share` |
+| Utilization of the netlist handed to placement | 52% (A0), at most 56% (B0) | 52.38% (52.51% with the spares) | 53.50% (53.63%) | release, `make check-floorplan` |
+| Port buffers | within 10 um of the pin, port wire at most 2.0 fF | 4.7 um, 0.84 fF | 4.6 um, 0.81 fF | release, `make check-floorplan` |
 | Die and outline | 46,708 um2, about 1.4:1 | 255.906 x 182.520 um, core ratio 1.407 | the same outline, pins and pin order | release |
+| Pins and pin order | unchanged since release 1.0 | `doc/glb_pin_order.csv` equals the built order | the same | release (rebuilt check) |
 | Signals on M1 to M7, supply on M8 and M9 | | signals M2 to M7, supply pins on M9 | the same | release |
-| Static IR drop per rail | at most 2% | 1.373% | 1.372% | release |
-| Power of the workload | none | 129.9 mW | 130.8 mW | release |
+| Static IR drop per rail | at most 2% | 1.375% | 1.396% | release |
+| Power of the workload | none | 130.1 mW | 130.8 mW | release |
 | Hit groups per cycle | at least 1.0 | 1.000 | 1.000 (prefetch enabled) | release, workload run |
 | Fills per fabric cycle | at least 1.0 | 1.000 (and 1.000 with four lines a group) | 1.000 (and 1.000) | release, workload run |
 | Hit latency | at most 10 cycles | 9 | 9 | release, workload run |
 | Prefetcher's share of first requests | at least 0.01 (B0) | n/a | 0.023 | release, workload run |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | release |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | release |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | release |
 | DRC, LVS | no error beyond a stock block's | 0, pass | 0, pass | release |
 
-Timing through the SRAM macros rests on their typical-only Liberty with a 10% derate, so every
-timing figure through them is an estimate. The macros have no layout in the kit, so DRC and LVS
-treat them as black boxes.
+The setup figures by group come from `make timing-groups` on the routed netlist with the layout's
+own parasitics, so they differ from the sign-off's worst figure by a few ps. Timing through the SRAM
+macros rests on their typical-only Liberty with a 10% derate, so every timing figure through them is
+an estimate. The macros have no layout in the kit, so DRC and LVS treat them as black boxes.
+
+### Building release 1.0
+
+Release 1.0 is commit `9c8cd4e`. To rebuild it, check out that commit in a clean clone with an empty
+build folder and run `make signoff THREADS=8`, as for this release. It needs the same installed tools
+and the installed `signoff` command. Its run took 82 minutes and peaked at 43.3 GB while the two
+sign-offs ran side by side (`runs/signoff-release.rst`).
 
 ## Using the repository
 
