@@ -14,6 +14,8 @@ module glb_resets (
 
   logic core_rst_seen;
   logic fabric_rst_seen;
+  logic core_rst_request;
+  logic fabric_rst_request;
 
   // each reset in its own domain
   glb_reset_sync u_core_rst (
@@ -21,6 +23,7 @@ module glb_resets (
     .reset_n     (core_rst_n),
     .test_mode   (test_mode),
     .acknowledge (core_rst_seen),
+    .request     (core_rst_request),
     .reset       (core_rst)
   );
 
@@ -29,12 +32,14 @@ module glb_resets (
     .reset_n     (fabric_rst_n),
     .test_mode   (test_mode),
     .acknowledge (fabric_rst_seen),
+    .request     (fabric_rst_request),
     .reset       (fabric_rst)
   );
 
-  // each reset in the other domain
+  // each reset in the other domain, raised by its request
   glb_reset_copy u_core_rst_fabric (
     .clk       (fabric_clk),
+    .request   (core_rst_request),
     .reset_n   (core_rst_n),
     .test_mode (test_mode),
     .reset     (core_rst_fabric)
@@ -42,6 +47,7 @@ module glb_resets (
 
   glb_reset_copy u_fabric_rst_core (
     .clk       (core_clk),
+    .request   (fabric_rst_request),
     .reset_n   (fabric_rst_n),
     .test_mode (test_mode),
     .reset     (fabric_rst_core)

@@ -108,6 +108,11 @@ reason = "Gray-coded FIFO write pointers, one bit changes per push; three stages
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_resets.u_core_rst.request", "u_resets.u_fabric_rst.request"]
+reason = "each reset reaches the other domain only as its request, which holds until the copy has come back"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_resets.u_core_rst_fabric.sync_stage2", "u_resets.u_fabric_rst_core.sync_stage2"]
 reason = "each reset copy returns to its own domain, which stays in reset until the copy has risen and fallen there"
 
@@ -120,8 +125,8 @@ reason = "FIFO words are read only after the synchronized write pointer has pass
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "fabric_rst_n"]
-to = ["u_resets.*.reset_stage1", "u_resets.*.reset_stage2"]
-reason = "each reset port is released through a two-flop reset synchronizer in each domain"
+to = ["u_resets.*.reset_stage1", "u_resets.*.reset_stage2", "u_resets.*.request"]
+reason = "each reset port is released through a two-flop reset synchronizer in its own domain, and its request to the other domain is released with it"
 
 # fixed fields of the single-beat line reads
 [[allow]]
