@@ -125,7 +125,7 @@ reset-check: $(RESET_RESULTS) ## no unknown control output after reset: RTL, syn
 reset-check-variants: $(foreach variant,$(RESET_VARIANTS),$(RESET_DIR)/variant-$(variant)/result.txt) ## see reset-check fail with a reset left out
 	@echo "reset-check-variants PASS: $(words $^) variants caught"
 
-# reset copies into the running domain, on the synthesized netlist and SCAN_NETLIST
+# resets into the running domain, on the synthesized netlist and SCAN_NETLIST
 RESET_CROSSING_DIR := $(CHECK_DIR)/reset_crossing
 RESET_DOMAINS := core_rst_n core_clk fabric_rst_n fabric_clk
 
@@ -143,7 +143,7 @@ $(RESET_CROSSING_DIR)/variant/$(TOP).v: $(RESET_CROSSING_DIR)/synth/$(TOP).v scr
 define reset_crossing_run
 	CHECK_NETLIST=$(1) CHECK_TOP=$(TOP) CHECK_RESET_DOMAINS="$(RESET_DOMAINS)" CHECK_LIBS="$(SLOW_LIBS)" \
 	  $(call pnr_stage,scripts/check_reset_crossing.tcl,$(2)) > /dev/null 2>&1 || true
-	@grep -E "^reset crossing: (FAIL|.* feeds only)" $(2) | head -6
+	@grep -E "^reset crossing: (FAIL|.* only at)" $(2) | head -6
 endef
 
 $(RESET_CROSSING_DIR)/synth/result.txt $(RESET_CROSSING_DIR)/$(SCAN_STAGE)/result.txt: $(RESET_CROSSING_DIR)/%/result.txt: \
@@ -159,5 +159,5 @@ $(RESET_CROSSING_DIR)/variant/result.txt: $(RESET_CROSSING_DIR)/variant/$(TOP).v
 
 .PHONY: reset-crossing-check
 reset-crossing-check: $(RESET_CROSSING_DIR)/synth/result.txt $(RESET_CROSSING_DIR)/$(SCAN_STAGE)/result.txt \
-  $(RESET_CROSSING_DIR)/variant/result.txt ## reset copies reach the running domain only through a plain flop, and a broken netlist fails
+  $(RESET_CROSSING_DIR)/variant/result.txt ## each reset reaches the running domain only through one plain flop, and a broken netlist fails
 	@echo "reset-crossing-check PASS: $(SYNTH_NETLIST) and $(SCAN_NETLIST), and the broken variant was caught"

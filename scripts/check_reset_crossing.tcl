@@ -1,9 +1,9 @@
 # Reset copies into the other domain
 
-# A reset copy rises asynchronously in the domain that keeps running. This check holds every
-# asynchronously set or cleared flop of a reset port, clocked in the other domain, to feeding
-# one plain flop of its own clock and nothing else, so that the running domain sees the copy
-# change on its own edges only.
+# A reset reaches the other domain through a flop that the port sets or clears asynchronously,
+# and that domain keeps running. This check holds every such flop, wherever it is clocked, to
+# reaching a domain other than the port's own at exactly one plain flop of that domain's clock
+# and nothing else, so that the running domain sees the reset change on its own edges only.
 
 set netlist $::env(CHECK_NETLIST)
 set top $::env(CHECK_TOP)
@@ -96,13 +96,10 @@ foreach cell $asynchronous {
     finding "$name: clocked from '$clock', which is no domain's clock"
     continue
   }
-  if {$clock eq [dict get $domains $reset]} {
-    continue
-  }
 
-  # A copy stage may feed the next stage of its chain and one plain flop of its clock.
-  incr checked
-  set plain {}
+  # Sort the endpoints by clock. Flops of the port's own domain and further asynchronous flops
+  # are free; any other domain may take the flop at one plain flop only.
+  set foreign {}
   foreach end [get_fanout -from [get_pins $name/QN] -endpoints_only -flat] {
     if {[get_property $end is_port]} {
       finding "$name ($reset on $clock) reaches port [get_full_name $end]"
@@ -113,27 +110,34 @@ foreach cell $asynchronous {
     if {[string match DFFASR* [get_property $end_cell ref_name]]} {
       continue
     }
-    set end_pin [get_property $end lib_pin_name]
-    if {$end_pin ne "D"} {
-      finding "$name ($reset on $clock) reaches pin $end_pin of $end_name"
+    set end_clock [clock_port [get_pins $end_name/CLK]]
+    if {$end_clock eq [dict get $domains $reset]} {
       continue
     }
-    lappend plain $end_name
+    set end_pin [get_property $end lib_pin_name]
+    if {$end_pin ne "D"} {
+      finding "$name ($reset on $clock) reaches pin $end_pin of $end_name on $end_clock"
+      continue
+    }
+    dict lappend foreign $end_clock $end_name
   }
-  set plain [lsort -unique $plain]
-  if {[llength $plain] > 1} {
-    finding "$name ($reset on $clock) reaches [llength $plain] flops, for example [lrange $plain 0 2]"
-  } elseif {[llength $plain] == 1} {
-    puts "reset crossing: $name ($reset on $clock) feeds only [lindex $plain 0]"
+  dict for {end_clock flops} $foreign {
+    incr checked
+    set flops [lsort -unique $flops]
+    if {[llength $flops] > 1} {
+      finding "$name ($reset on $clock) reaches [llength $flops] flops on $end_clock, for example [lrange $flops 0 2]"
+    } else {
+      puts "reset crossing: $name ($reset on $clock) reaches $end_clock only at [lindex $flops 0]"
+    }
   }
 }
 
 # verdict
 if {$checked == 0} {
-  finding "no copy of a reset into another domain was found"
+  finding "no reset crossing into another domain was found"
 }
 if {$failures == 0} {
-  puts "RESET CROSSING PASS: $checked copy flops each feed one plain flop of their own clock"
+  puts "RESET CROSSING PASS: $checked crossings of an asynchronously set flop, each into one plain flop of the other clock"
 } else {
-  puts "RESET CROSSING FAIL: $failures findings over $checked copy flops"
+  puts "RESET CROSSING FAIL: $failures findings over $checked crossings"
 }
