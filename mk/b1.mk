@@ -12,7 +12,7 @@ B1_TB_PATCH := eco/b1/tb.patch
 B1_TB_MARK := $(B1_DIR)/tb/.patched
 B1_BENCH_FILES := $(addprefix $(B1_DIR)/,$(BENCH_FILES))
 
-.PHONY: b1-rtl b1-synth b1-lint b1-edit b1-patch
+.PHONY: b1-rtl b1-synth b1-cone b1-lint b1-edit b1-patch
 
 b1-rtl: $(B1_DIR)/design.json ## copy the RTL and the testbench and apply the B0 and B1 patches to the copies
 
@@ -55,6 +55,18 @@ $(B1_BENCH_FILES): $(B1_TB_MARK) ;
 
 $(B1_SYNTH_DIR)/$(TOP).v: $(B1_DIR)/design.json $(FUNC_SDC) $(SYNTH_SCRIPT)
 	$(call synthesize,$(@D),$(B1_RTL_FILES))
+
+# List the gates of the synthesized B1 that feed the changed registers from leaves that B0's
+# cone of the same register does not read. These are what the change adds to the B0 netlist.
+B1_CHANGED_REGISTERS := u_bank*.offer_valid*
+
+$(B1_SYNTH_DIR)/cone.txt: $(B0_SYNTH_DIR)/$(TOP).v $(B1_SYNTH_DIR)/$(TOP).v scripts/register_cone.py
+	$(PYTHON) scripts/register_cone.py $(B0_SYNTH_DIR)/$(TOP).v $(B1_SYNTH_DIR)/$(TOP).v --top $(TOP) \
+	  $(addprefix --register ,$(B1_CHANGED_REGISTERS)) $(addprefix --lib ,$(SLOW_LIBS)) > $@.part
+	mv $@.part $@
+
+b1-cone: $(B1_SYNTH_DIR)/cone.txt ## gates that B1 adds to the cone of each changed register, against B0
+	@cat $<
 
 # Edit B1 on a pair of copies: b1-edit puts the B0 RTL into a/ and the B1 copy into b/,
 # and b1-patch writes the B1 patch from the pair after b/ has been edited.
