@@ -12,7 +12,7 @@ B1_TB_PATCH := eco/b1/tb.patch
 B1_TB_MARK := $(B1_DIR)/tb/.patched
 B1_BENCH_FILES := $(addprefix $(B1_DIR)/,$(BENCH_FILES))
 
-.PHONY: b1-rtl b1-synth b1-cone b1-bench b1-bench-on-b0 b1-bench-b0 b1-lint b1-edit b1-patch b1-bench-edit b1-bench-patch
+.PHONY: b1-rtl b1-synth b1-cone b1-bench b1-bench-on-b0 b1-bench-b0 b1-function b1-lint b1-edit b1-patch b1-bench-edit b1-bench-patch
 
 b1-rtl: $(B1_DIR)/design.json ## copy the RTL and the testbench and apply the B0 and B1 patches to the copies
 
@@ -168,6 +168,36 @@ b1-bench-b0: $(B1_BENCH_B0_RESULTS) ## run the B0 testbench on B1 and compare it
 	    printf "%-26s %-6s %-6s %-10s %s\n", $$1, $$2, $$6, $$4, note } \
 	  END { if (bad) { print "b1-bench-b0 FAIL: " bad " of " NR " runs"; exit 1 } print "b1-bench-b0 PASS: " NR " runs" }' \
 	  | tee $(B1_BENCH_DIR)/summary.txt
+
+# Sign-off's function checks on the B1 copy, from a configuration written here that holds
+# the design description, the locked limits, the macro models and the bench goals of B1. It
+# names no netlist or layout, so its goals are judged only in a run with the layout.
+B1_FUNCTION_CONFIG := $(B1_DIR)/glb_b1_function.toml
+B1_FUNCTION_CHECKS ?= design,bench
+B1_FUNCTION_OUT ?= build/signoff/b1-function
+
+$(B1_FUNCTION_CONFIG): mk/b1.mk
+	@mkdir -p $(@D)
+	@{ echo '# Gather line buffer, revision B1, function checks alone (written by mk/b1.mk)'; \
+	  echo 'include = "signoff/glb.limits.toml"'; \
+	  echo 'name = "glb_b1_function"'; \
+	  echo 'design = "$$build/b1/design.json"'; \
+	  echo ''; \
+	  echo '[vars]'; \
+	  echo 'build = "$(BUILD)"'; \
+	  echo ''; \
+	  echo '# the prefetcher must still serve first requests, and no read may reach an unmapped page'; \
+	  echo '[[goal]]'; echo 'figure = "bench_prefetch_hit_share"'; echo 'min = 0.01'; echo ''; \
+	  echo '[[goal]]'; echo 'figure = "bench_unmapped_reads"'; echo 'max = 0'; echo ''; \
+	  echo '# the kit ships no usable model of either macro'; \
+	  $(foreach macro,$(MACROS),echo '[[macro]]'; echo 'name = "$(macro)"'; echo 'model = ["tb/models/$(macro).sv"]'; echo '';) \
+	} > $@
+	signoff validate $@
+
+b1-function: $(B1_DIR)/design.json $(B1_FUNCTION_CONFIG) ## sign-off's design and bench checks on the B1 copy, with its bench figures
+	signoff run $(B1_FUNCTION_CONFIG) --only $(B1_FUNCTION_CHECKS) --out $(B1_FUNCTION_OUT) -j $(THREADS)
+	@$(PYTHON) -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; print("\n".join("%s %s" % (key, figures[key]) for key in sorted(figures) if key.startswith("bench_")))' \
+	  $(B1_FUNCTION_OUT)/report.json
 
 # Lint B0 and B1 with every warning on, and fail on any warning of B1 that B0 does not give.
 B1_LINT_DIR := $(B1_DIR)/lint
