@@ -61,10 +61,13 @@ fi
 # B0: patch a copy of the RTL and testbench, then its testbench and coverage
 run_check b0_function bash -c "make b0-rtl && signoff run signoff/glb_b0.toml --only lock,design,bench,coverage --out build/signoff/ci-b0-function -j $threads"
 
+# B1: its testbench and coverage on its copy, then the B0 testbench on B1 against B0 port for port
+run_check b1_function bash -c "make b1-rtl && make b1-function B1_FUNCTION_CHECKS=design,bench,coverage B1_FUNCTION_OUT=build/signoff/ci-b1-function && make b1-bench-b0"
+
 # collect the testbench checks
 wait "$function_job"
 count_result function $?
-grep -E "^(PASS|FAIL|OPEN) |^SIGNOFF" "$log_dir/function.log" "$log_dir/b0_function.log" "$log_dir/early.log" 2>/dev/null
+grep -E "^(PASS|FAIL|OPEN) |^SIGNOFF" "$log_dir/function.log" "$log_dir/b0_function.log" "$log_dir/b1_function.log" "$log_dir/early.log" 2>/dev/null
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
