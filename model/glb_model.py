@@ -14,6 +14,11 @@ INFLIGHT_PER_BANK = 8
 ADDRESS_BITS = 40
 LINE_BITS = 35
 
+# next-line probes of B0 and B1
+REVISIONS = ("A0", "B0", "B1")
+ENTRY_RESERVE = 3
+PAGE_LINE_BITS = 7
+
 CMD_SET_BASE = 0
 CMD_SET_SEED = 1
 CMD_SET_PREFETCH = 2
@@ -35,6 +40,15 @@ def bank_of(line, seed):
     for shift in range(0, 34, 2):
         bank ^= (x >> shift) & 3
     return bank ^ ((x >> 34) & 1)
+
+
+def probe_target(line, revision):
+    """The line that a demand miss on line offers to the probes, or None."""
+    if revision == "A0":
+        return None
+    if revision == "B1" and line % (1 << PAGE_LINE_BITS) == (1 << PAGE_LINE_BITS) - 1:
+        return None
+    return (line + 1) % (1 << LINE_BITS)
 
 
 def element_value(address):
@@ -73,6 +87,7 @@ class BankCounts:
     allocate: int = 0
     hit_lanes: int = 0
     miss_lanes: int = 0
+    probes: int = 0
 
 
 @dataclass
@@ -92,6 +107,17 @@ class Bank:
             return "hit"
         if any(entry_line == line for entry_line, _ in self.inflight):
             return "merge"
+        self.requests.append(line)
+        return "allocate"
+
+    def probe(self, line):
+        """A probe reads the line unless it is present or in flight, and leaves the LRU bit alone."""
+        if line // SETS in self.tags[line % SETS]:
+            return "present"
+        if any(entry_line == line for entry_line, _ in self.inflight):
+            return "in flight"
+        if INFLIGHT_PER_BANK - len(self.inflight) <= ENTRY_RESERVE:
+            return "reserve"
         self.requests.append(line)
         return "allocate"
 
@@ -118,10 +144,16 @@ class GlbModel:
 
     Fills install in the order of their AR requests within a bank. With a
     latency they install that many allocator cycles after the request, else
-    only at a drain or when their bank has no free entry.
+    only at a drain or when their bank has no free entry. A0 stores the
+    prefetch enable and does nothing with it. B0 and B1 probe the next line
+    after each cycle's demand misses, as far as the entries allow, and B1
+    never probes from the last line of a page.
     """
 
-    def __init__(self, latency=None, error_lines=()):
+    def __init__(self, latency=None, error_lines=(), revision="A0"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
         self.base = 0
         self.seed = 0
         self.prefetch_enable = 0
@@ -171,6 +203,7 @@ class GlbModel:
         schedule = allocate(lines, banks)
         for issued in schedule:
             self._install_due()
+            offers = []
             for bank_number, (line, mask) in issued.items():
                 bank = self.banks[bank_number]
 
@@ -190,7 +223,19 @@ class GlbModel:
                 if outcome == "allocate":
                     due = None if self.latency is None else self.cycle + self.latency
                     bank.inflight.append((line, due))
+                if outcome != "hit" and self.prefetch_enable:
+                    offers.append(probe_target(line, self.revision))
                 outcomes.append((bank_number, line, mask, outcome))
+
+            # probes of the next lines, in the bank of each under the seed in force
+            for target in offers:
+                if target is None:
+                    continue
+                bank = self.banks[bank_of(target, self.seed)]
+                if bank.probe(target) == "allocate":
+                    bank.counts.probes += 1
+                    due = None if self.latency is None else self.cycle + self.latency
+                    bank.inflight.append((target, due))
             self.cycle += 1
         self.groups += 1
         data = [element_value(element_address(self.base, index)) for index in indices]
@@ -202,7 +247,7 @@ class GlbModel:
             counts = bank.counts
             lines.append(
                 f"bank {number}: hit {counts.hit}, merge {counts.merge}, allocate {counts.allocate}, "
-                f"hit lanes {counts.hit_lanes}, miss lanes {counts.miss_lanes}")
+                f"hit lanes {counts.hit_lanes}, miss lanes {counts.miss_lanes}, probes {counts.probes}")
         for number, bank in enumerate(self.banks):
             stream = " ".join(f"0x{line:09x}" for line in bank.requests)
             lines.append(f"bank {number} AR lines: {stream}")
@@ -354,6 +399,7 @@ def main(arguments=None):
     run.add_argument("--latency", type=int, help="allocator cycles from AR request to install")
     run.add_argument("--error-line", type=parse_number, action="append", default=[],
                      help="line answered with an error response")
+    run.add_argument("--revision", choices=REVISIONS, default="A0")
     run.add_argument("--verbose", action="store_true")
     cases = commands.add_parser("cases", help="write the project's test cases")
     cases.add_argument("directory")
@@ -361,7 +407,7 @@ def main(arguments=None):
     options = parser.parse_args(arguments)
 
     if options.command == "replay":
-        model = GlbModel(options.latency, options.error_line)
+        model = GlbModel(options.latency, options.error_line, options.revision)
         replay(options.stimulus, model, options.verbose)
         print(model.report())
         return 0

@@ -128,6 +128,62 @@ class CacheTest(unittest.TestCase):
         self.assertEqual(glb.group(1, group_on([0x200])).outcomes[0][3], "allocate")
 
 
+class ProbeTest(unittest.TestCase):
+    def requested(self, glb):
+        return [line for bank in glb.banks for line in bank.requests]
+
+    def probe_after_miss(self, revision, line, enable=1):
+        glb = model.GlbModel(revision=revision)
+        glb.configure(model.CMD_SET_BASE, line * 32)
+        glb.configure(model.CMD_SET_PREFETCH, enable)
+        glb.group(0, list(range(model.LANES)))
+        return self.requested(glb)
+
+    def test_next_line_inside_a_page(self):
+        line = 0x2468 * 128 + 5
+        self.assertEqual(self.probe_after_miss("A0", line), [line])
+        self.assertEqual(sorted(self.probe_after_miss("B0", line)), [line, line + 1])
+        self.assertEqual(sorted(self.probe_after_miss("B1", line)), [line, line + 1])
+        self.assertEqual(self.probe_after_miss("B1", line, enable=0), [line])
+
+    def test_no_probe_from_the_last_line_of_a_page(self):
+        line = 0x2468 * 128 + 127
+        self.assertEqual(sorted(self.probe_after_miss("B0", line)), [line, line + 1])
+        self.assertEqual(self.probe_after_miss("B1", line), [line])
+        self.assertEqual(sorted(self.probe_after_miss("B1", line - 1)), [line - 1, line])
+
+    def test_last_line_of_the_address_space(self):
+        last = (1 << model.LINE_BITS) - 1
+        self.assertEqual(sorted(self.probe_after_miss("B0", last)), [0, last])
+        self.assertEqual(self.probe_after_miss("B1", last), [last])
+
+    def test_present_line_is_not_probed_and_keeps_its_age(self):
+        glb = model.GlbModel(revision="B1")
+        glb.group(0, group_on([0x201]))
+        glb.drain()
+        bank = glb.banks[model.bank_of(0x201, 0)]
+        age = bank.lru[0x201 % model.SETS]
+        glb.configure(model.CMD_SET_PREFETCH, 1)
+        glb.group(1, group_on([0x200]))
+        self.assertEqual(self.requested(glb).count(0x201), 1)
+        self.assertEqual(bank.lru[0x201 % model.SETS], age)
+
+    def test_probe_leaves_the_reserve(self):
+        glb = model.GlbModel(revision="B1")
+        glb.configure(model.CMD_SET_PREFETCH, 1)
+        lines = [line for line in range(0x4000, 0x8000)
+                 if model.bank_of(line, 0) == 0 and model.bank_of(line + 1, 0) == 0][:5]
+        self.assertEqual(len(lines), 5)
+        probes = []
+        for tag, line in enumerate(lines):
+            glb.group(tag, group_on([line]))
+            probes.append(glb.banks[0].counts.probes)
+
+        # two demand misses and two probes leave four entries free, so the next probes meet the reserve
+        self.assertEqual(probes, [1, 2, 2, 2, 2])
+        self.assertEqual(len(glb.banks[0].inflight), 7)
+
+
 class CasesTest(unittest.TestCase):
     def test_cases_match_the_generator(self):
         self.assertEqual(model.write_cases(CASES, check=True), 0)
