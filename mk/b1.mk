@@ -12,7 +12,7 @@ B1_TB_PATCH := eco/b1/tb.patch
 B1_TB_MARK := $(B1_DIR)/tb/.patched
 B1_BENCH_FILES := $(addprefix $(B1_DIR)/,$(BENCH_FILES))
 
-.PHONY: b1-rtl b1-synth b1-cone b1-bench b1-bench-on-b0 b1-bench-b0 b1-function b1-lint b1-edit b1-patch b1-bench-edit b1-bench-patch
+.PHONY: b1-rtl b1-synth b1-cone b1-bench b1-bench-on-b0 b1-bench-b0 b1-function b1-smoke b1-lint b1-edit b1-patch b1-bench-edit b1-bench-patch
 
 b1-rtl: $(B1_DIR)/design.json ## copy the RTL and the testbench and apply the B0 and B1 patches to the copies
 
@@ -198,6 +198,16 @@ b1-function: $(B1_DIR)/design.json $(B1_FUNCTION_CONFIG) ## sign-off's design an
 	signoff run $(B1_FUNCTION_CONFIG) --only $(B1_FUNCTION_CHECKS) --out $(B1_FUNCTION_OUT) -j $(THREADS)
 	@$(PYTHON) -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; print("\n".join("%s %s" % (key, figures[key]) for key in sorted(figures) if key.startswith("bench_")))' \
 	  $(B1_FUNCTION_OUT)/report.json
+
+# directed run of the B0 probes on the B1 copy, none of which starts at a page end
+B1_SMOKE_DIR := $(B1_DIR)/smoke
+
+$(B1_SMOKE_DIR)/result.txt: $(B1_DIR)/design.json $(B0_SMOKE_TB) $(LINT_MODELS)
+	@mkdir -p $(@D)
+	$(call check_run,glb_prefetch_smoke_tb,check_sim,$(B0_SMOKE_TB) $(LINT_MODELS) $(B1_RTL_FILES),$(@D),SMOKE)
+
+b1-smoke: $(B1_SMOKE_DIR)/result.txt ## directed run of the B0 probes on the B1 copy
+	@cat $<
 
 # Lint B0 and B1 with every warning on, and fail on any warning of B1 that B0 does not give.
 B1_LINT_DIR := $(B1_DIR)/lint
