@@ -34,6 +34,10 @@ allocates an in-flight entry or merges into one. One cycle after the miss leaves
 2^35) is offered to the probe queue of the bank that the line maps to. The bank is computed as in *Quartzite-GLB
 Interface*, section Addresses and banks, with the hash seed in force when the offer is made.
 
+B0 makes this offer at the end of a 4 KB page too. A miss on the last line of a page (line bits 6 to 0 all ones) offers
+the first line of the next page, and a miss on line 2^35 - 1 offers line 0. The system may not have mapped that page, so
+B1 makes no such offer (section Revision B1).
+
 Each bank has a probe queue of ``PREFETCH_DEPTH`` entries, served oldest first. A queue takes at most one offer a cycle.
 An offer is dropped when:
 
@@ -91,6 +95,7 @@ Figure                                                  Value
 ``PREFETCH_DEPTH``, probes queued per bank              4 (the RTL accepts 2 or 4)
 offers a queue takes per cycle                          1, from the lowest-numbered offering bank
 free entry credits a bank needs for a claim             4 or more (more than the admission reserve of 3)
+offers from the last line of a 4 KB page                one, of the first line of the next page (B1: none)
 probe read after the demand read, idle block            4 core cycles apart leaving the core, at most 6 ns apart on
                                                         ``m_axi_ar`` with ``m_axi_arready`` high
 result beats of a probe                                 none
@@ -266,3 +271,123 @@ evict a line that must hit.
 
 The workload run sets the enable after it has made its working set resident and prints the A0 figures in their form, with
 ``FIGURE prefetch_hit_share``, the share of the lines asked for a first time that a probe had already read and returned.
+
+Revision B1
+===========
+
+B1 is the stepping of B0 for release 1.3. The accelerator's system translates addresses in 4 KB pages of 128 lines, and
+the read that B0 issues for the first line of the next page after a miss on the last line of a page asks for a page that
+no program touched. If that page is not mapped, the read returns an error response and can raise a translation fault in
+the system. B1 therefore offers no probe for a line in another page than the demand miss that offered it:
+
+* A demand miss on a line whose bits 6 to 0 are all ones offers nothing. This includes line 2^35 - 1, whose next line
+  is line 0.
+* Every other demand miss offers line + 1 as in B0, and the probe queues, claims, probe entries, invalidate and resets
+  behave as in B0.
+
+Demand misses and everything else at the ports are those of B0. With the enable clear B1 is therefore A0 cycle for
+cycle, as B0 is.
+
+Metal-only change
+-----------------
+
+B1 starts from the routed B0 of release 1.2 and keeps its base layers, so the outline, pins, pin order, macros, cells and
+cell places are those of B0. The logic that B1 adds is made from the spare cells already placed beside each bank (section
+Spare cells), and no register is added. B1's RTL is ``eco/b1/rtl.patch``, which the build applies after the B0 patch to
+a copy of ``rtl/``. It changes one module:
+
+============ ================= ===================================== =================================================
+Module       Signal            B0                                    B1
+============ ================= ===================================== =================================================
+``glb_bank`` ``c_page_end``    none                                  ``&c_line[6:0]``, the stage C line is the last of
+                                                                     its page
+``glb_bank`` ``offer_valid``   data input ``demand_miss &            ``demand_miss & c_prefetch & ~c_page_end``
+                               c_prefetch``
+============ ================= ===================================== =================================================
+
+Each of the four banks (``u_bank0`` to ``u_bank3``) has its own ``offer_valid`` flop, so the change is made four
+times, each time from the seven ``c_line`` flops of stage C of that bank to the data input of its ``offer_valid``. The
+flops of the routed B0 give ``c_line`` on their inverted outputs, so ``~c_page_end`` is the OR of those seven outputs.
+One way that fits the mix of one bank group is three NOR2, two NAND2, one inverter and one OA21 per bank, where the OA21
+takes the old data input of ``offer_valid`` as its B input.
+
+``make b1-cone`` lists what the synthesized B1 adds to the cone of each ``offer_valid`` against the synthesized B0:
+10 to 14 gates per bank, all of them on ``c_line[6:0]`` and the final gate at the flop (run record *The page rule of B1
+in the testbench*, section Netlist). The rest of that cone is the B0 logic of ``demand_miss``, which synthesis laid out
+again in B1 but which is not changed.
+
+Test plan
+---------
+
+The B1 testbench is ``eco/b1/tb.patch`` on the B0 testbench, in the same twelve runs. Its scoreboard accepts a read of
+L + 1 only for a line L that is not the last of its page, and its memory model can leave pages unmapped. A read of an
+unmapped page gets an error response, is counted, and fails the run if no group asked for the line. While the enable is
+set, the stimulus also draws lines of set 63 that are the last of their page, since their next line is never read.
+
+============================ ====================================================================== =====================
+Case                         What it checks                                                         Run, phase
+============================ ====================================================================== =====================
+page end                     for four pages whose last lines fall in the four banks, each followed  workload, page end
+                             by an unmapped page: a miss two lines before the end probes the next
+                             line, which then hits, and one group missing on the last line and on
+                             a line inside the page reads the probe of the inner line and nothing
+                             of the unmapped page
+line wrap                    a miss on line 2^35 - 1 reads nothing of line 0, and a group on line 0 config, line wrap
+                             then misses and reads it
+error response               the line before the error region, now in mid-page, probes a failing    axi_error, probes
+                             line of its own page
+page ends in traffic         no read of a line after the last line of a page in any run             every run
+B0 behaviour elsewhere       every run of the B0 testbench without a miss at a page end gives the   ``b1-bench-b0``
+                             ports of B0, cycle for cycle
+workload                     the figures of B0, with ``FIGURE unmapped_reads``                      workload
+============================ ====================================================================== =====================
+
+The workload run prints ``FIGURE unmapped_reads``, which sign-off takes as ``bench_unmapped_reads``. B1's goals are that
+figure at 0 and ``bench_prefetch_hit_share`` at 0.01 or more, as for B0.
+
+``make b1-bench-b0`` runs the B0 testbench on B0 and on B1 with the port digest of ``b0-bench-a0`` and a watch of the index
+port, which follows the base and the enable and counts the lanes on the last line of a page in groups accepted with the
+enable set. A run with no such lane must pass on B1 with the digest of B0. A run with one is shown and not judged,
+because the B0 testbench expects the probe that B1 leaves out.
+
+Build targets
+-------------
+
+Every B1 target takes ``BUILD=`` like the others and works in ``$(BUILD)/b1``.
+
+====================== ========================================================================================
+Target                 What it does
+====================== ========================================================================================
+``b1-rtl``             copies ``rtl/`` and applies the B0 and the B1 patch without fuzz, and the same to ``tb/``
+``b1-lint``            lints B0 and B1 with every warning on, and fails on a warning that B0 does not give
+``b1-synth``           synthesizes the copy and counts its cells
+``b1-cone``            lists the gates that the synthesized B1 adds to the cone of each ``offer_valid``
+``b1-bench``           runs the twelve runs of the B1 testbench on B1
+``b1-bench-on-b0``     runs the B1 testbench on B0, which must fail it
+``b1-bench-b0``        runs the B0 testbench on B0 and B1 and compares their ports where no page end is missed
+``b1-smoke``           runs the directed probe run of B0 on B1
+``b1-function``        writes a sign-off configuration of B1's design and bench and runs those checks
+``b1-edit``            puts the B0 and the B1 RTL side by side for editing, and ``b1-patch`` writes the patch
+``b1-bench-edit``      does the same for the testbench, and ``b1-bench-patch`` writes its patch
+====================== ========================================================================================
+
+Figures
+-------
+
+All from the runs of the run record *The page rule of B1 in the testbench*:
+
+============================================ ============== ==============
+Figure                                       B0             B1
+============================================ ============== ==============
+``unmapped_reads``, B1 testbench             4              0
+``prefetch_hit_share``                       0.023          0.024
+``hit_groups_per_cycle``                     1.000          1.000
+``fills_per_fabric_cycle``                   1.000          1.000
+``max_hit_latency_cycles``                   9              9
+runs of the B1 testbench that pass           8 of 12        12 of 12
+logic cells, synthesis                       55,671         55,853
+============================================ ============== ==============
+
+The B0 column of the first and second-last rows is B0 under the B1 testbench, and the other B0 figures come from the B0
+testbench on B0. The synthesized cell counts differ by more than the change, because synthesis lays out the ``demand_miss``
+logic afresh. What counts for B1 is the number of spare cells used, which the layout of B1 gives.

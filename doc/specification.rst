@@ -13,7 +13,8 @@ requester follow R. Egawa et al., *Design and Early Evaluation of a 3-D Die Stac
 III (CMVP: a chip multi-vector processor).
 
 Two revisions are built from one floorplan. A0 is the first tape-out. B0 adds a next-line prefetcher and is placed and
-routed in the A0 outline with the same pins.
+routed in the A0 outline with the same pins. B1 is a metal-only stepping of B0 that keeps every probe inside its 4 KB
+page.
 
 The ports, the configuration commands, the address rules and everything that you can observe at the pins are given in
 *Quartzite-GLB Interface*. The units and their handshakes are described in *Quartzite-GLB Microarchitecture*.
@@ -740,10 +741,30 @@ A0 builds that counter with a second decrement input tied off, so the B0 change 
 prefetch enable is stored in A0 but has no effect there. An entry allocated by a probe has an empty chain, so B0 must
 release it without a walk once it is filled and no append to it is pending.
 
+The following line of the last line of a 4 KB page (line bits 6 to 0 all ones) is the first line of the next page, and
+B0 probes and reads it like any other. B1 does not (section B1).
+
 The frozen A0 RTL and scripts stay as they are. B0's RTL and test changes are patches in ``eco/`` that the build applies
 to a copy. B0 is placed and routed in the A0 floorplan database (outline, pins, macro placement and grid) with a separate
 sign-off configuration, a frozen table on pins, pin order and outline, and a utilization target of its own.
 The behaviour of B0, its build targets and its test plan are given in *Quartzite-GLB Revision B0*.
+
+B1
+==
+
+B1 is the stepping of B0 for release 1.3. The accelerator's system translates addresses in 4 KB pages, so a page holds
+128 lines and line bits 34 to 7 name it. A program that misses on the last line of a page has asked for nothing in the
+next page, which may not be mapped. A read of an unmapped page returns an error response and can raise a translation
+fault in the system. B1 offers no probe for a line in another page than the demand miss that offered it, so a demand
+miss on the last line of a page probes nothing. Probes within a page, demand misses and every other behaviour are those
+of B0.
+
+B1 is a metal-only change. It starts from the routed B0 of release 1.2 and keeps its base layers, so it has the outline,
+pins, pin order, macros and cell places of B0, and the few gates that it adds are spare cells of the bank groups
+(section Spare cells). The RTL change is one term in the offer of each bank, with no new register. B1's RTL and test
+changes are patches in ``eco/b1/`` that the build applies after the B0 patches, and the frozen A0 and B0 sources stay as
+they are. The rule, the change, its build targets and its test plan are given in *Quartzite-GLB Revision B0*, section
+Revision B1.
 
 Protocol models
 ===============
