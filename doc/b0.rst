@@ -328,10 +328,10 @@ set, the stimulus also draws lines of set 63 that are the last of their page, si
 Case                         What it checks                                                         Run, phase
 ============================ ====================================================================== =====================
 page end                     for four pages whose last lines fall in the four banks, each followed  workload, page end
-                             by an unmapped page: a miss two lines before the end probes the next
-                             line, which then hits, and one group missing on the last line and on
-                             a line inside the page reads the probe of the inner line and nothing
-                             of the unmapped page
+                             by an unmapped page: misses on lines 63 and 126 of the page probe
+                             lines 64 and 127, line 127 then hits, and after an invalidate one
+                             group missing on line 127 and on a line inside the page reads the
+                             probe of the inner line and nothing of the unmapped page
 line wrap                    a miss on line 2^35 - 1 reads nothing of line 0, and a group on line 0 config, line wrap
                              then misses and reads it
 error response               the line before the error region, now in mid-page, probes a failing    axi_error, probes

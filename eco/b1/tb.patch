@@ -1,5 +1,5 @@
 diff --git a/tb/glb_tb.sv b/tb/glb_tb.sv
-index 41e25e1..45c74a0 100644
+index 41e25e1..70ae3f4 100644
 --- a/tb/glb_tb.sv
 +++ b/tb/glb_tb.sv
 @@ -261,12 +261,13 @@ module glb_tb;
@@ -56,7 +56,7 @@ index 41e25e1..45c74a0 100644
      note("prefetch: next line of the last line");
      memory_latency = 12;
      last = '1;
-@@ -2165,16 +2175,72 @@ module glb_tb;
+@@ -2165,16 +2175,79 @@ module glb_tb;
      set_prefetch(1'b1);
      drain("");
      reads_before = reads_of_line('0);
@@ -74,8 +74,9 @@ index 41e25e1..45c74a0 100644
      drain("line wrap");
    endtask
  
-+  // Each page here is followed by an unmapped page, and its last line lies in another bank for each page. Misses near
-+  // the end of the page probe their next lines as before, and a miss on the last line probes nothing.
++  // Each page here is followed by an unmapped page, and its last line lies in another bank for each page. Misses inside
++  // the page probe their next lines as before, also from the line that ends the first half of the page and from the
++  // line before the last, and a miss on the last line probes nothing.
 +  task automatic prefetch_page_end();
 +    line_t first;
 +    line_t last;
@@ -91,33 +92,39 @@ index 41e25e1..45c74a0 100644
 +      first[PAGE_LINE_BITS-1:0] = '0;
 +      last = first + PAGE_LINES - 1;
 +      inner = first + 40;
-+      if (covered[bank_of(last, stim.plan_seed)] || stim.planned.exists(last) || stim.planned.exists(last - 2)) begin
++      if (covered[bank_of(last, stim.plan_seed)] || stim.planned.exists(first + 63) || stim.planned.exists(last - 1)
++          || stim.planned.exists(inner)) begin
 +        continue;
 +      end
 +      covered[bank_of(last, stim.plan_seed)] = 1'b1;
 +      pages++;
 +      stim.unmapped[(last + 1) >> PAGE_LINE_BITS] = 1'b1;
-+      for (line_t line = last - 2; line <= last + 1; line++) begin
-+        stim.planned[line] = 1'b1;
++      for (int offset = -1; offset <= 1; offset++) begin
++        stim.planned[first + 64 + offset] = 1'b1;
++        stim.planned[last + offset] = 1'b1;
++        stim.planned[inner + 1 + offset] = 1'b1;
 +      end
-+      stim.planned[inner] = 1'b1;
-+      stim.planned[inner + 1] = 1'b1;
 +      note($sformatf("page of lines %h to %h, last line in bank %0d, next page unmapped", first, last,
 +                     bank_of(last, stim.plan_seed)));
 +
-+      // miss two lines before the end, whose probe stays in the page
-+      push_one_line(last - 2, 1'b0);
++      // miss the line that ends the first half of the page, whose next line lies in set 0 of the same page
++      push_one_line(first + 63, 1'b0);
 +      drain("");
-+      expect_reads("page end", last - 2, 1);
-+      expect_reads("probe inside the page", last - 1, 1);
-+      push_one_line(last - 1, 1'b1);
-+      drain("");
-+      expect_reads("hit on the probed line", last - 1, 1);
++      expect_reads("probe inside the page", first + 64, 1);
 +
-+      // miss the last line and a line inside the page in one group
++      // miss the line before the last, whose probe reads the last line, which then hits
++      push_one_line(last - 1, 1'b0);
++      drain("");
++      expect_reads("probe of the last line", last, 1);
++      push_one_line(last, 1'b1);
++      drain("");
++      expect_reads("hit on the last line", last, 1);
++
++      // miss the last line and a line inside the page in one group, once the invalidate has removed the last line
++      stim.push_config(INVALIDATE, '0);
 +      push_two_lines(last, inner, 8'h00);
 +      drain("");
-+      expect_reads("last line of the page", last, 1);
++      expect_reads("last line of the page", last, 2);
 +      expect_reads("probe inside the page", inner + 1, 1);
 +      expect_reads("first line of the unmapped page", last + 1, 0);
 +    end
@@ -131,7 +138,7 @@ index 41e25e1..45c74a0 100644
    // An invalidate behind misses waits for their probes, which read their lines, and clears those lines with the
    // rest, so groups after it read them again.
    task automatic prefetch_invalidate();
-@@ -2444,10 +2510,14 @@ module glb_tb;
+@@ -2444,10 +2517,14 @@ module glb_tb;
      note($sformatf("%0d lines asked for a first time: %0d already read and returned by a probe, %0d with the probe read outstanding; %0d probe reads",
                     first_asks, first_asks_filled, first_asks_in_flight, probe_reads));
  
@@ -146,7 +153,7 @@ index 41e25e1..45c74a0 100644
      if (first_asks_filled == 0) begin
        fail("the prefetcher turned no miss of the workload into a hit");
      end
-@@ -3358,7 +3428,8 @@ module glb_tb;
+@@ -3358,7 +3435,8 @@ module glb_tb;
      stim.error_enable = 1'b1;
      stim.exokay_enable = 1'b1;
      start_traffic(40'h0c_0000_0000, 32'h0e44_0e44);
@@ -156,7 +163,7 @@ index 41e25e1..45c74a0 100644
      stim.error_high = stim.error_low + ERROR_LINES;
  
      note("groups on failing lines only");
-@@ -3731,6 +3802,7 @@ module glb_tb;
+@@ -3731,6 +3809,7 @@ module glb_tb;
                     ar_total, r_total, core_resets, fabric_resets, invalidates));
      note($sformatf("max hit latency %0d cycles over %0d measured lanes", max_hit_latency, measured_lanes));
      note($sformatf("%0d reads of lines that only a probe asked for", probe_reads));
