@@ -238,3 +238,11 @@ memory views.
      - n/a
      - 0
      - 11,339 (A0)
+   * - `bench-b1-page-rule <bench-b1-page-rule.rst>`_
+     - testbench: B1's page rule; the B1 testbench fails 4 of 12 runs on B0 with 4 reads of unmapped pages and passes all 12 on B1 with none; synthesis of B1
+     - +4 (estimate)
+     - 0 (estimate)
+     - not timed
+     - n/a
+     - n/a
+     - 9,577 (synthesis, 55,853 logic cells)
