@@ -40,15 +40,14 @@ $(B1_DIR)/design.json: design.json $(B0_PATCH) $(B1_PATCH) $(RTL_FILES) $(B1_TB_
 
 $(B1_RTL_FILES): $(B1_DIR)/design.json ;
 
-# Copy the A0 testbench and apply the B0 testbench patch, then the B1 one. Until the B1
-# testbench patch exists, the copy is the B0 testbench.
-$(B1_TB_MARK): $(BENCH_FILES) $(B0_TB_PATCH) $(wildcard $(B1_TB_PATCH))
-	@echo "b1: copying the testbench into $(B1_DIR)/tb and applying the testbench patches"
+# Copy the A0 testbench and apply the B0 testbench patch, then the B1 one.
+$(B1_TB_MARK): $(BENCH_FILES) $(B0_TB_PATCH) $(B1_TB_PATCH)
+	@echo "b1: copying the testbench into $(B1_DIR)/tb and applying $(B0_TB_PATCH) and $(B1_TB_PATCH)"
 	rm -rf $(B1_DIR)/tb
 	@mkdir -p $(B1_DIR)
 	cp -r tb $(B1_DIR)/tb
 	$(call apply_patch,$(B1_DIR),$(B0_TB_PATCH))
-	$(if $(wildcard $(B1_TB_PATCH)),$(call apply_patch,$(B1_DIR),$(B1_TB_PATCH)))
+	$(call apply_patch,$(B1_DIR),$(B1_TB_PATCH))
 	touch $@
 
 $(B1_BENCH_FILES): $(B1_TB_MARK) ;
@@ -83,6 +82,23 @@ b1-patch: ## write the B1 patch from the edited copy
 	cd $(B1_EDIT_DIR) && { git diff --no-index --no-color --src-prefix= --dst-prefix= a/rtl b/rtl || true; } \
 	  | sed -E 's#^diff --git b/rtl/(.*) b/rtl/#diff --git a/rtl/\1 b/rtl/#' > $(abspath $(B1_PATCH))
 	grep -q '^+++ b/rtl/' $(B1_PATCH)
+
+# The same pair for the testbench: b1-bench-edit puts the B0 testbench into a/ and the B1
+# copy into b/, and b1-bench-patch writes the B1 testbench patch from the pair.
+B1_BENCH_EDIT_DIR := $(B1_DIR)/bench-edit
+
+b1-bench-edit: $(B0_DIR)/design.json $(B1_DIR)/design.json ## copy the B0 and the B1 testbench side by side for editing
+	rm -rf $(B1_BENCH_EDIT_DIR)
+	@mkdir -p $(B1_BENCH_EDIT_DIR)/a $(B1_BENCH_EDIT_DIR)/b
+	cp -r $(B0_DIR)/tb $(B1_BENCH_EDIT_DIR)/a/tb
+	cp -r $(B1_DIR)/tb $(B1_BENCH_EDIT_DIR)/b/tb
+	rm -f $(B1_BENCH_EDIT_DIR)/a/tb/.patched $(B1_BENCH_EDIT_DIR)/b/tb/.patched
+
+b1-bench-patch: ## write the B1 testbench patch from the edited copy
+	test -d $(B1_BENCH_EDIT_DIR)/b/tb
+	cd $(B1_BENCH_EDIT_DIR) && { git diff --no-index --no-color --src-prefix= --dst-prefix= a/tb b/tb || true; } \
+	  | sed -E 's#^diff --git b/tb/(.*) b/tb/#diff --git a/tb/\1 b/tb/#' > $(abspath $(B1_TB_PATCH))
+	grep -q '^+++ b/tb/' $(B1_TB_PATCH)
 
 # Run every run of the B1 testbench on the B1 copy, one line per run with its verdict and
 # time. A run passes on exit 0 with BENCH PASS and no BENCH FAIL.
@@ -174,7 +190,7 @@ b1-bench-b0: $(B1_BENCH_B0_RESULTS) ## run the B0 testbench on B1 and compare it
 # names no netlist or layout, so its goals are judged only in a run with the layout.
 B1_FUNCTION_CONFIG := $(B1_DIR)/glb_b1_function.toml
 B1_FUNCTION_CHECKS ?= design,bench
-B1_FUNCTION_OUT ?= build/signoff/b1-function
+B1_FUNCTION_OUT ?= $(BUILD)/signoff/b1-function
 
 $(B1_FUNCTION_CONFIG): mk/b1.mk
 	@mkdir -p $(@D)
@@ -223,20 +239,3 @@ b1-lint: $(B0_DIR)/design.json $(B1_DIR)/design.json ## lint the B1 copy against
 	@echo "b1-lint: $$(wc -l < $(B1_LINT_DIR)/b0.txt) warnings in B0, $$(wc -l < $(B1_LINT_DIR)/b1.txt) in B1, $$(wc -l < $(B1_LINT_DIR)/new.txt) new"
 	@if [ -s $(B1_LINT_DIR)/new.txt ]; then cat $(B1_LINT_DIR)/new.txt; echo "b1-lint FAIL"; exit 1; fi
 	@echo "b1-lint PASS"
-
-# The same pair for the testbench: b1-bench-edit puts the B0 testbench into a/ and the B1
-# copy into b/, and b1-bench-patch writes the B1 testbench patch from the pair.
-B1_BENCH_EDIT_DIR := $(B1_DIR)/bench-edit
-
-b1-bench-edit: $(B0_DIR)/design.json $(B1_DIR)/design.json ## copy the B0 and the B1 testbench side by side for editing
-	rm -rf $(B1_BENCH_EDIT_DIR)
-	@mkdir -p $(B1_BENCH_EDIT_DIR)/a $(B1_BENCH_EDIT_DIR)/b
-	cp -r $(B0_DIR)/tb $(B1_BENCH_EDIT_DIR)/a/tb
-	cp -r $(B1_DIR)/tb $(B1_BENCH_EDIT_DIR)/b/tb
-	rm -f $(B1_BENCH_EDIT_DIR)/a/tb/.patched $(B1_BENCH_EDIT_DIR)/b/tb/.patched
-
-b1-bench-patch: ## write the B1 testbench patch from the edited copy
-	test -d $(B1_BENCH_EDIT_DIR)/b/tb
-	cd $(B1_BENCH_EDIT_DIR) && { git diff --no-index --no-color --src-prefix= --dst-prefix= a/tb b/tb || true; } \
-	  | sed -E 's#^diff --git b/tb/(.*) b/tb/#diff --git a/tb/\1 b/tb/#' > $(abspath $(B1_TB_PATCH))
-	grep -q '^+++ b/tb/' $(B1_TB_PATCH)
