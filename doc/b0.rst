@@ -306,10 +306,10 @@ Module       Signal            B0                                    B1
 ============ ================= ===================================== =================================================
 
 Each of the four banks (``u_bank0`` to ``u_bank3``) has its own ``offer_valid`` flop, so the change is made four
-times, each time from the seven ``c_line`` flops of stage C of that bank to the data input of its ``offer_valid``. The
-flops of the routed B0 give ``c_line`` on their inverted outputs, so ``~c_page_end`` is the OR of those seven outputs.
-One way that fits the mix of one bank group is three NOR2, two NAND2, one inverter and one OA21 per bank, where the OA21
-takes the old data input of ``offer_valid`` as its B input.
+times, each time from the seven ``c_line`` flops of stage C of that bank to the data input of its ``offer_valid``. In the
+synthesized B0 these flops have an inverted output alone, so ``~c_page_end`` is the OR of the seven outputs. With such
+flops, one way that fits the mix of one bank group is three NOR2, two NAND2, one inverter and one OA21 per bank, where
+the OA21 takes the old data input of ``offer_valid`` as its B input. The routed B0 was not read for this.
 
 ``make b1-cone`` lists what the synthesized B1 adds to the cone of each ``offer_valid`` against the synthesized B0:
 10 to 14 gates per bank, all of them on ``c_line[6:0]`` and the final gate at the flop (run record *The page rule of B1
