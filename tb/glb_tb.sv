@@ -12,11 +12,17 @@ module glb_tb;
   localparam real FILLS_PER_FABRIC_CYCLE = 1.0;
   localparam int CLEAR_CYCLES = 64;
   localparam int READY_AFTER_RESET = 80;
+
+  // The core root falls by the 11th core_clk edge after a port pulse of any width ends. The tag clear writes at the
+  // next 64 edges, and idx_ready rises after the edge behind them, so it is high at edge 77.
+  localparam int READY_AFTER_RELEASE = core_root_edges(REACH_PORT) + CLEAR_CYCLES + 2;
   localparam int MAX_ENTRIES_PER_BANK = 12;
   localparam int ENTRIES_PER_BANK = 11;
   localparam int ENTRY_RESERVE = 3;
   localparam int LATE_READ_EDGES = 3;
-  localparam int FABRIC_RESTART_CYCLES = 10;
+  // The fabric root falls by the 9th fabric_clk edge after a port pulse of any width ends, and m_axi_rready rises
+  // with it.
+  localparam int FABRIC_RESTART_CYCLES = fabric_root_edges(REACH_PORT) + 1;
 
   // A group missing on four lines, one in each bank, with groups around it that each replay once, must return within
   // this bound. Without contention it returns after about 40 cycles, and the last of its four beats arrives 3 fabric
@@ -35,6 +41,12 @@ module glb_tb;
   // A reset port that falls this close to an edge of its own clock would race that edge in a simulation without
   // delays, so the testbench keeps every fall at least this far from one.
   localparam real RESET_EDGE_MARGIN = 0.05;
+
+  // pulses shorter than a period of either clock, and the sweep of their phase
+  localparam real PULSE_WIDTH_NS = 0.3;
+  localparam real SWEEP_SPAN_NS = 4.0;
+  localparam int SWEEP_STEPS = 16;
+  localparam int REACH_STEPS = 40;
 
   // clocks and resets
   real core_period_ns = 1.0;
@@ -287,10 +299,25 @@ module glb_tb;
   longint core_release_cycle = 0;
   bit ready_watch = 1'b0;
   int last_ready_delay = 0;
+  int max_ready_delay = 0;
+  int ready_limit = READY_AFTER_RELEASE;
+
+  // Pulses that set reset flops, which glb_reset_reach_tb serves from outside
+  bit reach_served = 1'b0;
+  string reach_skip [2][REACH_CASES];
+  event reach_go;
+  bit reach_fabric = 1'b0;
+  reach_t reach_case = REACH_PORT;
+  bit reach_holds_watch = 1'b0;
+  int reach_sets = 0;
+  int reach_skipped = 0;
 
   // Fabric reset tracking
   longint fabric_release_cycle = 0;
   int fabric_restart_edges = -1;
+  int max_restart_edges = 0;
+  int restart_limit = FABRIC_RESTART_CYCLES;
+  bit fabric_reset_pending = 1'b0;
 
   // Assertion edges, the first edge of a domain's clock at which its reset is seen. The handshake outputs are sampled
   // when the reset port falls, and the transfers that the testbench set up for that edge are armed.
@@ -413,6 +440,7 @@ module glb_tb;
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "axi_error": test_axi_error();
+      "reset_reach": test_reset_reach();
       "random": test_random();
       "walk_stream": test_walk_stream();
       default: fail($sformatf("unknown test '%s'", test_name));
@@ -453,7 +481,7 @@ module glb_tb;
   always @(posedge core_clk) begin
     core_cycle++;
     core_rise_time = $realtime;
-    core_assertion_edge = core_reset_pending && !core_rst_n;
+    core_assertion_edge = core_reset_pending;
     core_reset_pending = 1'b0;
     if (abort_run && !finishing) begin
       note("stopping after the errors above");
@@ -554,6 +582,13 @@ module glb_tb;
         if (last_ready_delay < CLEAR_CYCLES) begin
           fail($sformatf("idx_ready rose %0d cycles after the core reset, before the %0d-cycle tag clear",
                          last_ready_delay, CLEAR_CYCLES));
+        end
+        if (last_ready_delay > max_ready_delay) begin
+          max_ready_delay = last_ready_delay;
+        end
+        if (last_ready_delay > ready_limit) begin
+          fail($sformatf("idx_ready rose %0d cycles after the core reset ended, later than the release bound of %0d",
+                         last_ready_delay, ready_limit));
         end
       end else if (core_cycle - core_release_cycle > READY_AFTER_RESET) begin
         ready_watch = 1'b0;
@@ -994,6 +1029,7 @@ module glb_tb;
     if (run_started) begin
       arvalid_at_fall = m_axi_arvalid;
       rready_at_fall = m_axi_rready;
+      fabric_reset_pending = 1'b1;
     end
   end
 
@@ -1038,7 +1074,9 @@ module glb_tb;
     epoch = $realtime;
     layout_changes++;
     res_hold = 1'b0;
-    ready_watch = 1'b0;
+
+    // A pulse shorter than a cycle has already ended, and its release is timed from its rise before this edge.
+    ready_watch = checks_armed && core_rst_n && !reach_holds_watch;
     if (checks_armed) begin
       core_resets++;
       note($sformatf("assertion edge of the core reset: %0d groups discarded", lost));
@@ -1109,7 +1147,13 @@ module glb_tb;
       $display("%s fabric %0d: AR %b%b id %0d line %h | R %b%b id %0d resp %0d", now(), fabric_cycle, m_axi_arvalid,
                m_axi_arready, m_axi_arid, m_axi_araddr[39:5], m_axi_rvalid, m_axi_rready, m_axi_rid, m_axi_rresp);
     end
-    if (!fabric_rst_n) begin
+    if (fabric_restart_edges >= 0) begin
+      fabric_restart_edges++;
+    end
+
+    // A pulse that ended before this edge is still seen here, as the block's synchronizer catches it.
+    if (!fabric_rst_n || fabric_reset_pending) begin
+      fabric_reset_pending = 1'b0;
       if (!memory_in_reset) begin
         fabric_assertion_edge();
       end else if (checks_armed) begin
@@ -1212,13 +1256,19 @@ module glb_tb;
     if (fabric_restart_edges < 0) begin
       return;
     end
-    fabric_restart_edges++;
+    if (m_axi_arvalid && !m_axi_rready) begin
+      fail($sformatf("m_axi_arvalid is high at the fabric_clk edge %0d after fabric_rst_n rose, before m_axi_rready",
+                     fabric_restart_edges));
+    end
     if (m_axi_rready || (m_axi_arvalid && m_axi_arready)) begin
       note($sformatf("AXI port ready at the fabric_clk edge %0d after fabric_rst_n rose", fabric_restart_edges));
+      if (fabric_restart_edges > max_restart_edges) begin
+        max_restart_edges = fabric_restart_edges;
+      end
       fabric_restart_edges = -1;
-    end else if (fabric_restart_edges >= FABRIC_RESTART_CYCLES) begin
+    end else if (fabric_restart_edges >= restart_limit) begin
       fail($sformatf("the AXI port took no transfer in the %0d fabric_clk cycles after fabric_rst_n rose",
-                     FABRIC_RESTART_CYCLES));
+                     restart_limit));
       fabric_restart_edges = -1;
     end
   endfunction
@@ -1522,6 +1572,204 @@ module glb_tb;
     #(FABRIC_PERIOD_NS * 0.45);
     fabric_rst_n = 1'b1;
     note("fabric reset released");
+  endtask
+
+  // Pull core_rst_n low for a pulse shorter than the rest of the cycle, a quarter period after an edge at which both
+  // core ports will transfer at the next edge. The pulse has ended by that edge, which is still its assertion edge.
+  task automatic core_pulse_in_transfer(real width_ns);
+    int tries;
+    tries = 0;
+    forever begin
+      @(posedge core_clk);
+      #(core_period_ns * 0.25);
+      if (idx_ready && next_idx_valid && res_valid && next_res_ready) begin
+        break;
+      end
+      tries++;
+      if (tries > 2000) begin
+        fail("no cycle with a transfer on both core ports to put the core pulse in");
+        break;
+      end
+    end
+    index_armed = idx_ready && next_idx_valid;
+    result_armed = res_valid && next_res_ready;
+    core_rst_n = 1'b0;
+    #(width_ns);
+    core_rst_n = 1'b1;
+    note($sformatf("core_rst_n pulsed low for %0d ps before a transfer (index transfer %b, result transfer %b)",
+                   int'(width_ns * 1000.0), index_armed, result_armed));
+  endtask
+
+  // The same on fabric_rst_n, before an edge at which the AXI channels asked for will transfer.
+  task automatic fabric_pulse_in_transfer(bit want_address, bit want_read_data, real width_ns);
+    int tries;
+    tries = 0;
+    forever begin
+      @(posedge fabric_clk);
+      #(FABRIC_PERIOD_NS * 0.25);
+      if ((!want_address || (m_axi_arvalid && next_arready)) && (!want_read_data || (m_axi_rready && next_rvalid))) begin
+        break;
+      end
+      tries++;
+      if (tries > 2000) begin
+        fail("no cycle with the AXI transfers asked for to put the fabric pulse in");
+        break;
+      end
+    end
+    address_armed = m_axi_arvalid && next_arready;
+    read_data_armed = m_axi_rready && next_rvalid;
+    fabric_rst_n = 1'b0;
+    #(width_ns);
+    fabric_rst_n = 1'b1;
+    note($sformatf("fabric_rst_n pulsed low for %0d ps before a transfer (AR transfer %b, R transfer %b, %0d reads outstanding)",
+                   int'(width_ns * 1000.0), address_armed, read_data_armed, reads_outstanding));
+  endtask
+
+  // Wait for the fabric_clk edge that lies less than a third of a core period after a core_clk edge. One fabric edge
+  // in three does, so offsets of 0 to 4 ns from it meet every phase of both clocks.
+  task automatic wait_phase_origin();
+    do begin
+      @(posedge fabric_clk);
+    end while ($realtime - core_rise_time >= core_period_ns / 3.0);
+  endtask
+
+  // Move a time off the edges of both clocks.
+  function automatic real clear_of_both(real time_ns);
+    real moved;
+    moved = time_ns;
+    while (edge_distance(moved, 1'b0) < RESET_EDGE_MARGIN || edge_distance(moved, 1'b1) < RESET_EDGE_MARGIN
+           || edge_distance(moved + PULSE_WIDTH_NS, 1'b0) < RESET_EDGE_MARGIN
+           || edge_distance(moved + PULSE_WIDTH_NS, 1'b1) < RESET_EDGE_MARGIN) begin
+      moved += 0.02;
+    end
+    return moved;
+  endfunction
+
+  // One pulse of PULSE_WIDTH_NS on a reset, on the port or on the flops that reach names. A wrapper around this
+  // testbench sets the flops, since only it may name them. The block must then be idle, because the edge at which
+  // its root takes the reset is not seen at the ports, and the pulse must close the port of its domain within three
+  // edges of its own clock.
+  task automatic reset_pulse(bit fabric, reach_t reach);
+    longint start_cycle;
+    if (reach == REACH_PORT) begin
+      if (fabric) begin
+        fabric_rst_n = 1'b0;
+        #(PULSE_WIDTH_NS);
+        fabric_rst_n = 1'b1;
+      end else begin
+        core_rst_n = 1'b0;
+        #(PULSE_WIDTH_NS);
+        core_rst_n = 1'b1;
+      end
+      return;
+    end
+
+    reach_fabric = fabric;
+    reach_case = reach;
+    reach_sets++;
+    if (fabric) begin
+      arvalid_at_fall = m_axi_arvalid;
+      rready_at_fall = m_axi_rready;
+      fabric_reset_pending = 1'b1;
+    end else begin
+      idx_ready_at_fall = idx_ready;
+      res_valid_at_fall = res_valid;
+      core_reset_pending = 1'b1;
+      reach_holds_watch = 1'b1;
+      core_reset_reaches_fabric();
+    end
+    -> reach_go;
+    #(PULSE_WIDTH_NS);
+
+    // time the release from the end of the pulse, once the port of the domain has closed
+    if (fabric) begin
+      start_cycle = fabric_cycle;
+      for (int edges = 0; m_axi_rready; edges++) begin
+        if (edges == 3) begin
+          fail($sformatf("m_axi_rready still high 3 fabric_clk edges after %s of fabric_rst_n was set",
+                         reach_name(reach)));
+          return;
+        end
+        @(posedge fabric_clk);
+        #0.1;
+      end
+      restart_limit = fabric_root_edges(reach) + 1;
+      fabric_restart_edges = int'(fabric_cycle - start_cycle);
+    end else begin
+      start_cycle = core_cycle;
+      for (int edges = 0; idx_ready; edges++) begin
+        if (edges == 3) begin
+          fail($sformatf("idx_ready still high 3 core_clk edges after %s of core_rst_n was set",
+                         reach_name(reach)));
+          reach_holds_watch = 1'b0;
+          return;
+        end
+        @(posedge core_clk);
+        #0.1;
+      end
+      reach_holds_watch = 1'b0;
+      ready_limit = core_root_edges(reach) + CLEAR_CYCLES + 2;
+      core_release_cycle = start_cycle;
+      ready_watch = checks_armed;
+    end
+  endtask
+
+  // Sweep pulses of one kind over the phases of both clocks, each from the phase origin plus an offset. Port pulses
+  // fall among misses in flight, and the misses behind them must be served. Flop pulses need an idle block.
+  task automatic pulse_sweep(bit fabric, reach_t reach, int steps);
+    real offset;
+    real fire;
+    int pulses_before;
+    string what;
+    what = $sformatf("pulses on %s of %s", reach_name(reach), reset_port(fabric));
+    if (reach_skip[fabric][reach] != "") begin
+      note($sformatf("SKIPPED %s: %s", what, reach_skip[fabric][reach]));
+      reach_skipped++;
+      return;
+    end
+    note($sformatf("%s, %0d offsets over %0.1f ns", what, steps, SWEEP_SPAN_NS));
+    max_ready_delay = 0;
+    max_restart_edges = 0;
+    pulses_before = fabric ? fabric_resets : core_resets;
+    for (int step = 0; step < steps; step++) begin
+      drain("");
+      if (reach == REACH_PORT) begin
+        stim.push_miss_group(PHASE_NONE);
+        stim.push_miss_group(PHASE_NONE);
+        for (int cycle = 0; reads_outstanding == 0 && cycle < 200; cycle++) begin
+          @(posedge core_clk);
+        end
+      end
+
+      // place the pulse, off the edges of both clocks
+      wait_phase_origin();
+      offset = SWEEP_SPAN_NS * step / steps;
+      fire = clear_of_both($realtime + offset);
+      #(fire - $realtime);
+      reset_pulse(fabric, reach);
+      if (fabric) begin
+        stim.push_miss_group(PHASE_NONE);
+      end else begin
+        queue_after_core_reset();
+      end
+      drain("");
+      if (lost_outstanding != 0) begin
+        fail($sformatf("%s: %0d reads lost to the pulse were never issued again", what, lost_outstanding));
+      end
+    end
+    if ((fabric ? fabric_resets : core_resets) - pulses_before != steps) begin
+      fail($sformatf("%s: %0d of %0d pulses seen as resets", what, (fabric ? fabric_resets : core_resets) - pulses_before,
+                     steps));
+    end
+    if (fabric) begin
+      note($sformatf("%s: AXI port ready by fabric_clk edge %0d after the pulse at the latest, bound %0d", what,
+                     max_restart_edges, restart_limit));
+    end else begin
+      note($sformatf("%s: idx_ready high by core_clk edge %0d after the pulse at the latest, bound %0d", what,
+                     max_ready_delay, ready_limit));
+    end
+    restart_limit = FABRIC_RESTART_CYCLES;
+    ready_limit = READY_AFTER_RELEASE;
   endtask
 
   // Drop the traffic not yet sent and queue two groups for the first cycle after the core reset.
@@ -2375,6 +2623,35 @@ module glb_tb;
     check_assertion_edges("core reset in mid-traffic", index_at_reset - index_before, result_at_reset - result_before,
                           "packets taken and discarded", "result beats delivered", 3 * scale);
 
+    // pulses shorter than a cycle in mid-traffic
+    index_before = index_at_reset;
+    result_before = result_at_reset;
+    for (int rep = 0; rep < 3; rep++) begin
+      start_traffic(40'h0a_4000_0000 + 40'(rep) * 40'h0100_0000, 32'h0c0d_5e00 + rep);
+      memory_latency = rep == 2 ? 60 : 12;
+      memory_reorder = rep == 2;
+      res_ready_percent = rep == 1 ? 30 : 100;
+      for (int i = 0; i < 200; i++) begin
+        if (i % 3 == 0) begin
+          stim.push_miss_group(PHASE_NONE);
+        end else begin
+          stim.push_hit_group(PHASE_NONE, 1'b0);
+        end
+      end
+      wait_core(rep == 2 ? 60 : 120);
+      core_pulse_in_transfer(PULSE_WIDTH_NS);
+      queue_after_core_reset();
+      res_ready_percent = 100;
+      drain($sformatf("core pulse %0d", rep));
+      memory_reorder = 1'b0;
+    end
+    memory_latency = 12;
+    check_assertion_edges("core pulses in mid-traffic", index_at_reset - index_before,
+                          result_at_reset - result_before, "packets taken and discarded", "result beats delivered", 3);
+
+    // pulses over the phases of both clocks
+    pulse_sweep(1'b0, REACH_PORT, SWEEP_STEPS);
+
     // core reset close to a fabric_clk edge that accepts an address, then one that accepts an R beat
     for (int rep = 0; rep < 8; rep++) begin
       start_traffic(40'h0e_0000_0000 + 40'(rep) * 40'h0100_0000, 32'h0ed9_e000 + rep);
@@ -2517,6 +2794,33 @@ module glb_tb;
                           read_data_at_reset - read_data_before, "addresses issued and abandoned",
                           "R beats taken and lost", 3 * scale);
 
+    // pulses shorter than a cycle in mid-traffic, each followed by a miss
+    address_before = address_at_reset;
+    read_data_before = read_data_at_reset;
+    for (int rep = 0; rep < 3; rep++) begin
+      start_traffic(40'h0b_4000_0000 + 40'(rep) * 40'h0100_0000, 32'hfab0_5e00 + rep);
+      memory_latency = rep == 2 ? 30 : 12;
+      memory_reorder = rep == 2;
+      for (int i = 0; i < 120; i++) begin
+        stim.push_mixed_group(i % 2 == 0 ? 2 : 0, PHASE_NONE);
+      end
+      wait_core(120);
+      fabric_pulse_in_transfer(1'b1, 1'b1, PULSE_WIDTH_NS);
+      stim.push_miss_group(PHASE_NONE);
+      drain($sformatf("fabric pulse %0d", rep));
+      if (lost_outstanding != 0) begin
+        fail($sformatf("%0d reads lost to the fabric pulse were never issued again", lost_outstanding));
+      end
+      memory_reorder = 1'b0;
+    end
+    memory_latency = 12;
+    check_assertion_edges("fabric pulses in mid-traffic", address_at_reset - address_before,
+                          read_data_at_reset - read_data_before, "addresses issued and abandoned",
+                          "R beats taken and lost", 3);
+
+    // pulses over the phases of both clocks
+    pulse_sweep(1'b1, REACH_PORT, SWEEP_STEPS);
+
     // fabric reset close to a core_clk edge while misses push reads and fills pop
     start_traffic(40'h0b_8000_0000, 32'hfab0_0e00);
     memory_latency = 12;
@@ -2599,6 +2903,29 @@ module glb_tb;
     end
     release_fabric_reset();
     drain("held fabric reset");
+  endtask
+
+  // Pulses on the ports and on parts of the reset flops, swept over the phases of both clocks
+  task automatic test_reset_reach();
+    string only;
+    if (!reach_served) begin
+      fail("+test=reset_reach sets reset flops, which only glb_reset_reach_tb around this testbench can do");
+      return;
+    end
+    if (!$value$plusargs("reach_only=%s", only)) begin
+      only = "";
+    end
+    start_traffic(40'h0a_2000_0000, 32'h0ea0_0001);
+    for (int fabric = 0; fabric < 2; fabric++) begin
+      if (only != "" && only != (fabric ? "fabric" : "core")) begin
+        continue;
+      end
+      for (int reach = 0; reach < REACH_CASES; reach++) begin
+        pulse_sweep(fabric, reach_t'(reach), REACH_STEPS);
+      end
+    end
+    note($sformatf("%0d pulses set reset flops, %0d of %0d kinds skipped", reach_sets, reach_skipped,
+                   2 * REACH_CASES));
   endtask
 
   task automatic test_axi_error();

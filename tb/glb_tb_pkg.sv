@@ -31,6 +31,54 @@ package glb_tb_pkg;
 
   typedef logic [34:0] line_t;
 
+  // flops of one reset's synchronizer that a pulse reaches
+  typedef enum int {
+    REACH_PORT,
+    REACH_PAIR,
+    REACH_REQUEST,
+    REACH_STAGE1,
+    REACH_STAGE2
+  } reach_t;
+
+  localparam int REACH_CASES = 5;
+
+  function automatic string reach_name(reach_t reach);
+    case (reach)
+      REACH_PORT: return "the port";
+      REACH_PAIR: return "both stage flops";
+      REACH_REQUEST: return "the request flop";
+      REACH_STAGE1: return "the first stage flop";
+      default: return "the second stage flop";
+    endcase
+  endfunction
+
+  function automatic string reset_port(bit fabric);
+    if (fabric) begin
+      return "fabric_rst_n";
+    end
+    return "core_rst_n";
+  endfunction
+
+  // Release bounds of a pulse that has ended, in edges of each clock after its end. Each crossing of the handshake
+  // takes at most two periods of the sampling clock plus one of the sampling edge's own phase, and the request
+  // rises at the pulse, or one edge later when only the second stage flop was set, or two when only the first was.
+  // The root falls after the second edge behind the fall of the returned copy.
+  function automatic int core_root_edges(reach_t reach);
+    return reach == REACH_STAGE1 ? 12 : 11;
+  endfunction
+
+  function automatic int core_copy_edges(reach_t reach);
+    return reach == REACH_STAGE1 ? 8 : 7;
+  endfunction
+
+  function automatic int fabric_root_edges(reach_t reach);
+    return reach == REACH_STAGE1 ? 10 : 9;
+  endfunction
+
+  function automatic int fabric_copy_edges(reach_t reach);
+    return reach == REACH_STAGE1 ? 10 : 9;
+  endfunction
+
   typedef struct packed {
     logic [1:0] kind;
     logic [255:0] index;
