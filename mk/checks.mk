@@ -125,6 +125,38 @@ reset-check: $(RESET_RESULTS) ## no unknown control output after reset: RTL, syn
 reset-check-variants: $(foreach variant,$(RESET_VARIANTS),$(RESET_DIR)/variant-$(variant)/result.txt) ## see reset-check fail with a reset left out
 	@echo "reset-check-variants PASS: $(words $^) variants caught"
 
+# reset pulses on parts of the reset flops, on the RTL, the synthesized netlist and SCAN_NETLIST
+REACH_TB := tb/reset/glb_reset_reach_tb.sv
+REACH_DIR := $(CHECK_DIR)/reach
+REACH_BENCH := tb/models/ICGx1_ASAP7_75t_L.sv tb/glb_tb_pkg.sv tb/glb_tb.sv $(REACH_TB)
+REACH_ARGS := +test=reset_reach +period_ns=1
+REACH_RESULTS := $(REACH_DIR)/rtl/result.txt $(REACH_DIR)/synth/result.txt $(REACH_DIR)/$(SCAN_STAGE)/result.txt
+
+$(REACH_DIR)/rtl/reset_flops.svh: tb/reset/reset_flops.py rtl/glb_reset_sync.sv
+	$(PYTHON) tb/reset/reset_flops.py --rtl rtl --output $@
+
+$(REACH_DIR)/synth/$(TOP).v: check-netlists
+	$(call take_netlist,$(SYNTH_NETLIST))
+
+$(REACH_DIR)/$(SCAN_STAGE)/$(TOP).v: check-netlists
+	$(call take_netlist,$(SCAN_NETLIST))
+
+$(REACH_DIR)/%/reset_flops.svh: $(REACH_DIR)/%/$(TOP).v tb/reset/reset_flops.py
+	$(PYTHON) tb/reset/reset_flops.py --netlist $< --output $@
+
+$(REACH_DIR)/rtl/result.txt: $(REACH_DIR)/rtl/reset_flops.svh $(REACH_BENCH) $(RTL_FILES) $(RTL_MODELS)
+	$(call check_run,glb_reset_reach_tb,check_sim,$(REACH_BENCH) $(RTL_FILES) $(MACRO_MODELS) $(REACH_ARGS),$(@D),REACH)
+
+# The testbench's clock gate model comes first, so that the kit's cell, declared again later, stands.
+$(REACH_DIR)/synth/result.txt $(REACH_DIR)/$(SCAN_STAGE)/result.txt: $(REACH_DIR)/%/result.txt: \
+  $(REACH_DIR)/%/reset_flops.svh $(REACH_BENCH) $(CELL_MODELS) $(MACRO_MODELS)
+	$(call check_run,glb_reset_reach_tb,gate_check_sim,$(REACH_BENCH) $(@D)/$(TOP).v $(CELL_MODELS) $(MACRO_MODELS) $(REACH_ARGS),$(@D),REACH)
+
+.PHONY: reset-reach-check
+reset-reach-check: $(REACH_RESULTS) ## reset pulses on the port and on parts of the reset flops: RTL, synthesized and SCAN_NETLIST
+	@cat $^
+	@echo "reset-reach-check PASS: $(words $^) runs"
+
 # reset copies into the running domain, on the synthesized netlist and SCAN_NETLIST
 RESET_CROSSING_DIR := $(CHECK_DIR)/reset_crossing
 RESET_DOMAINS := core_rst_n core_clk fabric_rst_n fabric_clk

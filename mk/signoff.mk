@@ -37,7 +37,7 @@ signoff-command: ## the sign-off command on the built A0 layout
 # The scan and reset checks read the routed netlist; the floorplan check reads the placement
 # and the routed chains. The constraint, reset path and path group reports time the routed netlist.
 signoff-own: ## the project's own checks on the built A0 layout
-	$(MAKE) scan-check reset-check reset-crossing-check SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) scan-check reset-check reset-crossing-check reset-reach-check SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) check-floorplan FLOORPLAN_ROUTED=$(BUILD)/$(TOP)/final/$(TOP).def
 	$(MAKE) vt-share
 	$(MAKE) constraints-check CONSTRAINTS_NETLIST=$(FINAL_NETLIST) CONSTRAINTS_SPEF=$(BUILD)/$(TOP)/final/$(TOP).spef

@@ -48,11 +48,12 @@ if [ -f build/glb/place/4_place.def ]; then
   run_check floorplan make check-floorplan THREADS="$threads"
   run_check equivalence make equiv-scan THREADS="$threads"
   run_check reset_crossing make reset-crossing-check THREADS="$threads"
+  run_check reset_reach make reset-reach-check THREADS="$threads"
   run_check constraints make constraints-check THREADS="$threads"
   run_check reset_paths make reset-paths THREADS="$threads"
   run_check early signoff run signoff/glb.toml --early build/glb/place/4_place.def --out build/signoff/ci-early -j "$threads"
 else
-  for name in floorplan equivalence reset_crossing constraints reset_paths early; do
+  for name in floorplan equivalence reset_crossing reset_reach constraints reset_paths early; do
     echo "no placed design" > "$log_dir/$name.log"
     count_result "$name" 1
   done
