@@ -287,9 +287,9 @@ bench, coverage and mutants, both revisions) and the timing of the routed layout
        since 1.83 ns. The text did not say so and bounded only how early a pointer may arrive. Clocks and resets now
        states the synchronizer reset and the order that matters: the writer clears less than 3.17 ns after the fall,
        and the reader samples again no earlier than 4.0 ns (5.33 ns on ``fabric_clk``), for any pulse width.
-     - Not tested. The testbench holds every reset for three cycles or more, and a pulse shorter than a cycle is outside
-       the minimum low time (RR4). The reset runs have reads outstanding and beats in both FIFOs.
-     - text fixed. A pulse shorter than one cycle is not simulated.
+     - ``+test=core_reset`` and ``+test=fabric_reset``: pulses of 0.3 ns in mid-traffic and at 16 phases of both
+       clocks, with reads outstanding, and the misses behind them must be served
+     - text fixed. Pass on the RTL of 682e05a, run record *Reset pulses of any width on A0*.
    * - RR2
      - ``fabric_rst_n`` falls 0.4 ns before a ``fabric_clk`` edge, inside the 500 ps window. The root takes it only at the
        next edge, so ``m_axi_arvalid`` stays high for about 1.8 ns while the AXI link is in reset, where AXI4 wants ARVALID
@@ -325,9 +325,10 @@ bench, coverage and mutants, both revisions) and the timing of the routed layout
        2.667 ns for ``fabric_rst_n``) and the memory side to act on every pulse of that width. A port low that long is
        seen at an edge with the full setup time, and it sets every asynchronous flop of the synchronizer and the copy.
        The runt case is outside the rule, and the design is not changed for it.
-     - Not tested at exactly the minimum width. The reset runs hold ``core_rst_n`` for 3 to 20 cycles and
-       ``fabric_rst_n`` for 10 to 90 cycles.
-     - text fixed. The runt stays a weakness of the design outside the rule.
+     - ``make reset-reach-check``: pulses on both stage flops, the request flop or one stage flop of each
+       synchronizer, on the RTL and the three netlists. Not tested at exactly the minimum width.
+     - text fixed. The runt that left a domain in reset was removed by 682e05a and fails on the RTL of 3f551f0,
+       run record *Reset pulses of any width on A0*.
    * - RR5
      - The root samples an asynchronous event. It can settle late after an assertion inside its aperture, and it drives
        the handshake gates and every synchronous reset of its domain, so an output can carry a runt or the flops behind

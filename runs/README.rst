@@ -222,6 +222,14 @@ memory views.
      - n/a
      - n/a
      - n/a
+   * - `bench-a0-reset-pulses <bench-a0-reset-pulses.rst>`_
+     - testbench: 0.3 ns reset pulses in mid-traffic and over the clock phases, and pulses on parts of the reset flops on the RTL and all three netlists; release bounds derived and met, stuck reset on the RTL of 3f551f0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `signoff-1.1-record <signoff-1.1-record.rst>`_
      - figures of release 1.1 recorded from the sign-off groups that make them; B0 crossing check failed on a chain ending on a synchronizer's second stage
      - +46.7 (A0, func SS; B0 +99.0)

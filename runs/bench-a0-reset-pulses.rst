@@ -1,0 +1,151 @@
+Reset pulses of any width on A0
+===============================
+
+Commit 682e05a changed the reset synchronizers. The other domain's copy of each reset now rises only from the request
+flop of its own synchronizer, which the port sets together with the two stage flops, and the request holds until the
+copy has come back. The domain stays in reset until the copy has fallen again. Before it, the copy had a stage pair of
+its own set by the port, so a pulse that set the synchronizer's pair and not the copy's left the domain in reset until
+the next full reset (design review rows RR1 and RR4). These runs test pulses shorter than a cycle and pulses that set
+only part of the flops, and measure how soon both domains leave the reset.
+
+What is run
+-----------
+
+The testbench now takes a pulse that has ended before the next edge of its clock as a reset at that edge, since the
+synchronizer has caught it, and times the release from the end of the pulse. Its memory side acts on such a pulse as the
+block does. All pulses are 0.3 ns wide, shorter than a period of either clock.
+
+======================= ================================================================================================
+Run                     Pulses
+======================= ================================================================================================
+``core_reset``          3 on ``core_rst_n`` in mid-traffic, with a transfer on both core ports at the assertion edge, then
+                        16 at offsets of 0 to 4 ns from a common phase of both clocks, with misses in flight
+``fabric_reset``        the same on ``fabric_rst_n``, with an AR and an R transfer at the assertion edge
+``reset_reach``         for each reset, 40 offsets of each of five kinds: the port, both stage flops, the request flop,
+                        the first stage flop, the second stage flop
+======================= ================================================================================================
+
+The first two runs are among the 12 runs of sign-off's bench, so they also run on the synthesized and final netlists in
+its gate-level check. ``reset_reach`` sets flops inside the block, which the sign-off bench may not do, so it runs only
+under ``tb/reset/glb_reset_reach_tb.sv``, a wrapper around the testbench, with ``make reset-reach-check``. The wrapper
+forces the flop (in a netlist, the inverted set input inside the kit's cell model) for the width of the pulse, reads
+back that exactly the chosen flops were set, and watches the root of the reset's domain and the copy in the other
+domain. Both must rise and fall again, and each must fall within its bound, or the run fails. The flop names come from
+``tb/reset/reset_flops.py``, which reads them from the RTL or from each netlist. A flop that a netlist lacks is skipped
+and printed as ``SKIPPED`` with the reason. Behind every pulse the testbench offers misses, which must be served.
+
+The checks used the RTL of 682e05a and a synthesis, placement and route of it in this build folder
+(``make synth``, ``place`` and ``gds``). ``reset-reach-check`` passed on the RTL, the synthesized, the placed and the
+routed netlists, and ``signoff run --only design,bench,coverage`` passed with 100% of lines and branches.
+
+Bound of the release
+--------------------
+
+Each crossing of the handshake is two plain flops on the sampling clock, so a change arrives at the second sampling
+edge after it, more than one and at most two periods of that clock later. The request falls at the first edge of its
+own clock at which the returned copy (the acknowledge) is high and the second stage is clear, and the root falls one
+edge after the acknowledge has fallen. Counting edges of the reset's own clock after the edge at which the request
+rose, the acknowledge flops take the copy at most 3 core edges or 2 fabric edges after it, so the request falls by
+edge 5 (core) or 4 (fabric), and the root by edge 10 or 8.
+
+The port and the request flop set the request at the start of the pulse, the second stage flop sets it at the first
+edge after the pulse, and the first stage flop at the second edge. A pulse that has ended before the copy arrives gives
+the latest release. A port held low until the acknowledge has come back (more than 4.67 ns, 5 core or 4 fabric cycles)
+releases earliest, when the second stage clears, and a pulse between the minimum low time and that lies between the
+first two rows. The copy in the other domain falls two of that domain's edges after the request falls. This gives, in
+edges of each clock after the end of the pulse:
+
+============================== ================ ================ ================ ================
+Pulse                          core root        core copy        fabric root      fabric copy
+                               (``core_clk``)   (``fabric_clk``) (``fabric_clk``) (``core_clk``)
+============================== ================ ================ ================ ================
+port, low 5 (4) cycles or more 8                5                7                6
+port, shorter than a cycle     11               7                9                9
+request flop                   11               7                9                9
+both stage flops               11               7                9                9
+second stage flop              11               7                9                9
+first stage flop               12               8                10               10
+============================== ================ ================ ================ ================
+
+``idx_ready`` rises after the edge that follows the 64 edges of the tag clear, so the testbench sees it high at edge 77
+after a port pulse of any width (78 for the first stage flop alone). ``m_axi_rready`` rises with the fabric root, so a
+beat can be taken at edge 10 (11). The testbench asserts these two, and the wrapper asserts the table. A synchronizer
+flop that settles late adds an edge at each crossing, which a simulation without delays cannot show.
+
+Measured releases
+-----------------
+
+Worst over the offsets, ``reset_reach`` run in the simulator under the wrapper, and the long port pulses of the
+``core_reset`` and ``fabric_reset`` runs under the same wrapper on the RTL:
+
+============================== ============ ============ ============ ============ =================
+Pulse                          core root    core copy    fabric root  fabric copy  design
+============================== ============ ============ ============ ============ =================
+port, 3 cycles or more         8            4            7            6            RTL
+port, 0.3 ns                   11           6            8            7            RTL, all netlists
+request flop                   11           6            8 (9)        7 (8)        RTL (netlists)
+both stage flops               11           7            9            8 (9)        RTL (netlists)
+second stage flop              11           7            9            8 (9)        RTL (netlists)
+first stage flop               12           7            10           9 (10)       RTL (netlists)
+============================== ============ ============ ============ ============ =================
+
+The netlists' flops have a clock-to-output delay of 20 ps in the check's cell models, which moves some samples at the
+crossings by one edge. Every root reaches its bound on some design, except the fabric root after a 0.3 ns port pulse
+(8 of 9), and so do the copies after pulses on the stage flops and after long pulses on the fabric port. The copies
+after port and request pulses stay one or two edges below. The testbench's clocks keep a fixed ratio and phase, so a
+sweep meets fewer phase pairs than two free clocks would, and the bounds are not lowered to the measurement. At the ports, the sign-off runs saw
+``idx_ready`` high by edge 77 and the AXI port ready by edge 9 after the 0.3 ns pulses::
+
+    [   6163.500 ns] core_reset: pulses on the port of core_rst_n: idx_ready high by core_clk edge 77 after the pulse at the latest, bound 77
+    [   5170.500 ns] fabric_reset: pulses on the port of fabric_rst_n: AXI port ready by fabric_clk edge 9 after the pulse at the latest, bound 10
+
+The first version of the testbench held ``idx_ready`` to edge 76, counting one edge too few for the flop behind the tag
+clear, and one sweep offset failed with 77. The bound was corrected from the handshake, not from the measurement.
+
+Failure on the RTL before the change
+------------------------------------
+
+The same testbench and wrapper were run on the RTL of commit 3f551f0, whose synchronizer has no request flop, so the
+request cases were skipped. Setting both stage flops of either synchronizer, and not the copy's pair, left the domain
+in reset::
+
+    [   6542.000 ns] ERROR pulse on both stage flops of core_rst_n: root still high, copy never rose 40 edges after the pulse
+    [   6581.500 ns] ERROR idx_ready still low 80 cycles after the core reset ended
+    [  26503.500 ns] ERROR : not drained after 20000 cycles (0 groups, 0 reads outstanding)
+    REACH core_rst_n, the request flop: SKIPPED, the RTL of glb_reset_sync has no flop named request
+    REACH FAIL (1 errors here, 3 in the testbench)
+
+    [   4092.054 ns] ERROR the AXI port took no transfer in the 10 fabric_clk cycles after fabric_rst_n rose
+    [   4094.500 ns] ERROR beat for tag 38, which has no lookup group in flight
+    [   4134.000 ns] ERROR pulse on both stage flops of fabric_rst_n: root still high, copy never rose 40 edges after the pulse
+
+After that the core returned beats for a tag that had no group in flight, which was not analysed further. The 0.3 ns
+port pulses passed on that RTL, because in a simulation without delays the port sets the copy's pair as well.
+
+=============================== ===================== =====================
+``reset_reach``                 RTL of 3f551f0        RTL of 682e05a
+=============================== ===================== =====================
+port pulses                     pass                  pass
+both stage flops                fail, stuck in reset  pass
+one stage flop                  not reached           pass
+request flop                    skipped, no such flop pass
+=============================== ===================== =====================
+
+To repeat it, copy the files that ``design.json`` of 3f551f0 lists into a folder, write the names with
+``tb/reset/reset_flops.py --rtl FOLDER --output FOLDER/reset_flops.svh`` and run the wrapper as ``make
+reset-reach-check`` does, with ``+reach_only=core`` or ``+reach_only=fabric`` to reach each reset.
+
+What is not covered
+-------------------
+
+* The flop-level cases never run in sign-off's own gate-level check, which runs the bench with cell models made from
+  Liberty and forbids a bench that reaches inside the design. They run on the synthesized, placed and routed netlists
+  with the kit's cell models in the project's check. In a netlist the wrapper forces a net inside the kit's model of
+  the flop, so a netlist whose reset flops are other cells is skipped with its reason.
+* No pulse sets the copy's own flops, the acknowledge flops or the ``pending`` flop, and no second pulse falls while
+  the copy is still falling, which is the case that ``pending`` serves.
+* Metastability and the late-settling edge at each crossing are not simulated, and neither are pulses so short that
+  they set a flop only partly.
+* The B0 copy runs the sign-off runs with the pulses, but ``reset-reach-check`` runs on A0 alone.
+* Clocks and resets in *Quartzite-GLB Specification* and Reset timing in *Quartzite-GLB Interface* still describe the
+  copy with its own stage pair and give the release counts of commit 1051cf9; the table above is not yet in them.

@@ -60,11 +60,13 @@ Open items:
 - In the run that recorded the figures, B0's static drop read 1.842%, at a clock buffer beside the
   tag macro of bank 2, on a layout whose only difference was the end of one scan chain; the release
   layout reads 1.396%. The cause of that spread was not analysed (`runs/signoff-1.1-record.rst`).
-- A reset pulse shorter than the minimum low time that the interface now states, and a pulse below
-  one clock period in mid-traffic, are not tested (design review rows RR1 and RR4). A runt pulse
-  that sets a synchronizer but not the reset copy can leave a domain in reset, which the interface
-  forbids but the design does not prevent. The root settling slack and the reset hold window in the
-  interface come from timing sessions that are not committed as scripts.
+- After this release the reset copies were changed (682e05a) so that a pulse which sets any reset
+  flop ends in one full handshake. Pulses of 0.3 ns on each reset, in mid-traffic and over the
+  phases of both clocks, and pulses on parts of the synchronizer flops are now tested on the RTL and
+  the synthesized, placed and routed netlists, with release bounds derived from the handshake
+  (`runs/bench-a0-reset-pulses.rst`). The specification and the interface still describe the copy
+  of release 1.1. The root settling slack and the reset hold window in the interface come from
+  timing sessions that are not committed as scripts.
 - The idle-bank clock edge count of the `conflict` run fails on RTL without the counting model only
   when the run starts from zeros; from ones or a random start such a run skips the phase with its
   reason, as the gate-level runs do (`runs/bench-a0-idle-bank-rule.rst`). On both netlists the phase
@@ -126,7 +128,7 @@ sign-offs ran side by side (`runs/signoff-release.rst`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing (`.ci/run` calls it): testbench, coverage and mutants, flow through placement, floorplan check, equivalence of the placed netlist, reset-crossing check, constraint check and reset paths of the placed netlist, early sign-off, and the B0 testbench and coverage |
+| `make ci` | the checks of every landing (`.ci/run` calls it): testbench, coverage and mutants, flow through placement, floorplan check, equivalence of the placed netlist, reset-crossing check, reset pulse check, constraint check and reset paths of the placed netlist, early sign-off, and the B0 testbench and coverage |
 | `make signoff` | rebuild A0 and B0 from the RTL to GDS with their views, then run `signoff run --release` and the project's own checks on both (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` instead) |
 | `make synth` | synthesis and the logic cell count |
 | `make place` | floorplan, power grid, scan, placement with stitched chains |
@@ -135,6 +137,7 @@ sign-offs ran side by side (`runs/signoff-release.rst`).
 | `make views-check`, `make b0-views-check` | hand-off views of the routed A0 or B0 in both modes, read back and timed against the routed block |
 | `make model` | the two protocol models (outside CI) |
 | `make scan-check reset-check` | the scan shift simulation and the four-state reset simulation |
+| `make reset-reach-check` | reset pulses on the ports and on parts of the reset flops, on the RTL, the synthesized netlist and `SCAN_NETLIST` |
 | `make constraints-check` | every register clocked, every endpoint constrained and no path from an input to an output through no register, in both modes (placed netlist, or `CONSTRAINTS_NETLIST` and `CONSTRAINTS_SPEF`) |
 | `make timing-groups`, `make reset-paths-routed` | setup and hold of the routed block by clock, crossing, port group and reset bound, and the room left to the top on each reset pin |
 | `make` | the list of targets |
