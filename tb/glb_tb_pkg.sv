@@ -59,10 +59,9 @@ package glb_tb_pkg;
     return "core_rst_n";
   endfunction
 
-  // Release bounds of a pulse that has ended, in edges of each clock after its end. Each crossing of the handshake
-  // takes at most two periods of the sampling clock plus one of the sampling edge's own phase, and the request
-  // rises at the pulse, or one edge later when only the second stage flop was set, or two when only the first was.
-  // The root falls after the second edge behind the fall of the returned copy.
+  // Release bounds, in edges of each clock after a pulse ends. Each crossing of the handshake is two plain flops, so
+  // it takes at most two periods of the sampling clock. The request rises with the pulse, or one edge after it when
+  // only the second stage flop was set, or two when only the first was.
   function automatic int core_root_edges(reach_t reach);
     return reach == REACH_STAGE1 ? 12 : 11;
   endfunction

@@ -967,10 +967,10 @@ index dd0b04f..5c6968e 100644
        note($sformatf("max hit latency %0d cycles over %0d hit lanes of groups that the latency rule covers",
                       max_bounded_latency, bounded_lanes));
 diff --git a/tb/glb_tb_pkg.sv b/tb/glb_tb_pkg.sv
-index abfc10d..81109ad 100644
+index 3c70a2f..cdad10f 100644
 --- a/tb/glb_tb_pkg.sv
 +++ b/tb/glb_tb_pkg.sv
-@@ -155,6 +155,7 @@ package glb_tb_pkg;
+@@ -154,6 +154,7 @@ package glb_tb_pkg;
      bit planned [line_t];
      line_t forced_line [4];
      bit forced_valid [4];
@@ -978,7 +978,7 @@ index abfc10d..81109ad 100644
      int reach_errors = 0;
      int bench_errors = 0;
      logic [63:0] rng = 64'h0;
-@@ -275,7 +276,10 @@ package glb_tb_pkg;
+@@ -274,7 +275,10 @@ package glb_tb_pkg;
            work_resident = 1'b0;
            clear_fresh_banks();
          end
@@ -990,7 +990,7 @@ index abfc10d..81109ad 100644
          default: work_resident = 1'b0;
        endcase
        push_packet(packet);
-@@ -295,13 +299,14 @@ package glb_tb_pkg;
+@@ -294,13 +298,14 @@ package glb_tb_pkg;
        end
      endfunction
  
@@ -1007,7 +1007,7 @@ index abfc10d..81109ad 100644
        planned[line] = 1'b1;
        return line;
      endfunction
-@@ -320,7 +325,40 @@ package glb_tb_pkg;
+@@ -319,7 +324,40 @@ package glb_tb_pkg;
      endfunction
  
      function line_t error_line();
@@ -1049,7 +1049,7 @@ index abfc10d..81109ad 100644
      endfunction
  
      // Up to two lines of the working set share a set of one bank, so all of them stay resident.
-@@ -542,7 +580,7 @@ package glb_tb_pkg;
+@@ -541,7 +579,7 @@ package glb_tb_pkg;
        line_t line;
        if (recent_lines.size() > 0) begin
          line = recent_lines[rand_below(recent_lines.size())];
