@@ -36,7 +36,29 @@ and printed as ``SKIPPED`` with the reason. Behind every pulse the testbench off
 
 The checks used the RTL of 682e05a and a synthesis, placement and route of it in this build folder
 (``make synth``, ``place`` and ``gds``). ``reset-reach-check`` passed on the RTL, the synthesized, the placed and the
-routed netlists, and ``signoff run --only design,bench,coverage`` passed with 100% of lines and branches.
+routed netlists. ``signoff run --only design,bench,coverage`` passed with 100% of lines and branches, on A0 and on the
+B0 copy, and ``make b0-bench`` passed its 12 runs. The ``core_reset`` and ``fabric_reset`` runs also passed on the
+synthesized and routed netlists in the project's gate-level simulation.
+
+``signoff run --only mutants`` caught 30 of 30 mutants and 18 of 20 in control logic. Both survivors are in the
+core synchronizer:
+
+.. code-block:: text
+
+    survivor 100 (control): rtl/glb_reset_sync.sv:36: 'acknowledge & ~reset_stage2' stuck at 1 in '~(acknowledge & ~reset_stage2)', in the logic of u_resets.u_core_rst.request
+    survivor 103 (control): rtl/glb_reset_sync.sv:17: u_resets.u_core_rst.reset_stage2 is never reset
+
+Mutant 100 lets the request fall with the second stage, before the copy has come back. A port pulse still holds it
+for two edges, which the copy always catches in a simulation without delays, so no port pulse shows it. Applied by
+hand to a copy of the RTL, it fails ``reset_reach`` at the first pulse on the request flop alone, because that
+request ends at the next edge and the copy never rises::
+
+    [  12030.000 ns] ERROR pulse on the request flop of core_rst_n: root fell, copy never rose 40 edges after the pulse
+
+Sign-off's mutant check runs only the 12 sign-off runs, so it cannot count this. Mutant 103, written by hand as a
+second stage that takes the first at every edge, also passed ``reset_reach``, with the same releases as the design.
+The request, which the port sets too, holds the root and starts the handshake, so the second stage's own set changes
+no count, and it stays a survivor.
 
 Bound of the release
 --------------------
