@@ -37,8 +37,9 @@ and printed as ``SKIPPED`` with the reason. Behind every pulse the testbench off
 The checks used the RTL of 682e05a and a synthesis, placement and route of it in this build folder
 (``make synth``, ``place`` and ``gds``). ``reset-reach-check`` passed on the RTL, the synthesized, the placed and the
 routed netlists. ``signoff run --only design,bench,coverage`` passed with 100% of lines and branches, on A0 and on the
-B0 copy, and ``make b0-bench`` passed its 12 runs. The ``core_reset`` and ``fabric_reset`` runs also passed on the
-synthesized and routed netlists in the project's gate-level simulation.
+B0 copy, and ``make b0-bench`` passed its 12 runs. ``signoff run --only gatesim`` passed all 12 runs on the
+synthesized and the routed netlist of this build, from three random starts and from ones (24 of 24 items, 590 s), so
+the 0.3 ns port pulses of ``core_reset`` and ``fabric_reset`` pass at gate level too.
 
 ``signoff run --only mutants`` caught 30 of 30 mutants and 18 of 20 in control logic. Both survivors are in the
 core synchronizer:
