@@ -31,6 +31,53 @@ package glb_tb_pkg;
 
   typedef logic [34:0] line_t;
 
+  // flops of one reset's synchronizer that a pulse reaches
+  typedef enum int {
+    REACH_PORT,
+    REACH_PAIR,
+    REACH_REQUEST,
+    REACH_STAGE1,
+    REACH_STAGE2
+  } reach_t;
+
+  localparam int REACH_CASES = 5;
+
+  function automatic string reach_name(reach_t reach);
+    case (reach)
+      REACH_PORT: return "the port";
+      REACH_PAIR: return "both stage flops";
+      REACH_REQUEST: return "the request flop";
+      REACH_STAGE1: return "the first stage flop";
+      default: return "the second stage flop";
+    endcase
+  endfunction
+
+  function automatic string reset_port(bit fabric);
+    if (fabric) begin
+      return "fabric_rst_n";
+    end
+    return "core_rst_n";
+  endfunction
+
+  // Release bounds, in edges of each clock after a pulse ends. Each crossing of the handshake is two plain flops, so
+  // it takes at most two periods of the sampling clock. The request rises with the pulse, or one edge after it when
+  // only the second stage flop was set, or two when only the first was.
+  function automatic int core_root_edges(reach_t reach);
+    return reach == REACH_STAGE1 ? 12 : 11;
+  endfunction
+
+  function automatic int core_copy_edges(reach_t reach);
+    return reach == REACH_STAGE1 ? 8 : 7;
+  endfunction
+
+  function automatic int fabric_root_edges(reach_t reach);
+    return reach == REACH_STAGE1 ? 10 : 9;
+  endfunction
+
+  function automatic int fabric_copy_edges(reach_t reach);
+    return reach == REACH_STAGE1 ? 10 : 9;
+  endfunction
+
   typedef struct packed {
     logic [1:0] kind;
     logic [255:0] index;
