@@ -175,7 +175,7 @@ $(RESET_CROSSING_DIR)/variant/$(TOP).v: $(RESET_CROSSING_DIR)/synth/$(TOP).v scr
 define reset_crossing_run
 	CHECK_NETLIST=$(1) CHECK_TOP=$(TOP) CHECK_RESET_DOMAINS="$(RESET_DOMAINS)" CHECK_LIBS="$(SLOW_LIBS)" \
 	  $(call pnr_stage,scripts/check_reset_crossing.tcl,$(2)) > /dev/null 2>&1 || true
-	@grep -E "^reset crossing: (FAIL|.* only at)" $(2) | head -6
+	@grep -E "^reset crossing: (FAIL|[0-9]+ flops)" $(2) | head -6
 endef
 
 $(RESET_CROSSING_DIR)/synth/result.txt $(RESET_CROSSING_DIR)/$(SCAN_STAGE)/result.txt: $(RESET_CROSSING_DIR)/%/result.txt: \
@@ -191,5 +191,5 @@ $(RESET_CROSSING_DIR)/variant/result.txt: $(RESET_CROSSING_DIR)/variant/$(TOP).v
 
 .PHONY: reset-crossing-check
 reset-crossing-check: $(RESET_CROSSING_DIR)/synth/result.txt $(RESET_CROSSING_DIR)/$(SCAN_STAGE)/result.txt \
-  $(RESET_CROSSING_DIR)/variant/result.txt ## each reset reaches the running domain only through one plain flop, and a broken netlist fails
+  $(RESET_CROSSING_DIR)/variant/result.txt ## no asynchronously set reset flop reaches another domain, and a broken netlist fails
 	@echo "reset-crossing-check PASS: $(SYNTH_NETLIST) and $(SCAN_NETLIST), and the broken variant was caught"

@@ -11,7 +11,6 @@ module glb_reset_sync (
 
   logic reset_stage1;
   logic reset_stage2;
-  logic pending;
 
   // assert at once, release after two edges
   always_ff @(posedge clk or negedge reset_n) begin
@@ -25,20 +24,12 @@ module glb_reset_sync (
   end
 
   // The other domain's copy of this reset is raised from this request alone, never from the
-  // port, so a pulse that sets any of these flops always completes one full handshake. The
-  // request is set by the port like the synchronizer, holds until the copy has come back and
-  // the local reset has ended, and is raised again only once the copy has fallen. A reset seen
-  // while the copy is still falling waits as pending for the next round.
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      request <= 1'b1;
-    end else begin
-      request <= ((reset_stage2 | pending) & ~acknowledge) | (request & ~(acknowledge & ~reset_stage2));
-    end
-  end
-
+  // port. The request follows the second stage, so a pulse that sets either stage flop always
+  // completes one full handshake, and it holds until the copy has come back and the local reset
+  // has ended. A reset seen again before the returned copy has fallen only keeps the domain in
+  // reset for longer.
   always_ff @(posedge clk) begin
-    pending <= ((reset_stage2 & acknowledge) | (pending & acknowledge)) & ~request;
+    request <= reset_stage2 | (request & ~acknowledge);
   end
 
   // Register the reset at the root of its distribution, so the port's own path ends at this
@@ -46,7 +37,7 @@ module glb_reset_sync (
   // stays in reset until the handshake is over. The raw port replaces all of this in test
   // mode, so scan controls the reset directly.
   always_ff @(posedge clk) begin
-    reset <= test_mode ? !reset_n : (reset_stage2 | request | pending | acknowledge);
+    reset <= test_mode ? !reset_n : (reset_stage2 | request | acknowledge);
   end
 
 endmodule

@@ -1,15 +1,16 @@
 # Reset copies into the other domain
 
-# A reset reaches the other domain through a flop that the port sets or clears asynchronously,
-# and that domain keeps running. This check holds every such flop, wherever it is clocked, to
-# reaching a domain other than the port's own at exactly one plain flop of that domain's clock
-# and nothing else, so that the running domain sees the reset change on its own edges only.
+# Each reset reaches the other domain only as the request of its synchronizer, a plain flop of
+# the port's own clock, so that the running domain sees the reset change on its own edges only.
+# This check holds every flop that the port sets or clears asynchronously, wherever it is
+# clocked, to reaching no flop or port outside the port's own domain.
 
 set netlist $::env(CHECK_NETLIST)
 set top $::env(CHECK_TOP)
 set domains $::env(CHECK_RESET_DOMAINS)
 set failures 0
 set checked 0
+set seen {}
 
 # Report one finding and count it.
 proc finding {message} {
@@ -89,6 +90,7 @@ foreach cell $asynchronous {
     continue
   }
   set reset [lindex $resets 0]
+  dict incr seen $reset
 
   # name the clock port
   set clock [clock_port [get_pins $name/CLK]]
@@ -97,9 +99,7 @@ foreach cell $asynchronous {
     continue
   }
 
-  # Sort the endpoints by clock. Flops of the port's own domain and further asynchronous flops
-  # are free; any other domain may take the flop at one plain flop only.
-  set foreign {}
+  # Flops of the port's own domain and further asynchronous flops are free.
   foreach end [get_fanout -from [get_pins $name/QN] -endpoints_only -flat] {
     if {[get_property $end is_port]} {
       finding "$name ($reset on $clock) reaches port [get_full_name $end]"
@@ -111,33 +111,23 @@ foreach cell $asynchronous {
       continue
     }
     set end_clock [clock_port [get_pins $end_name/CLK]]
-    if {$end_clock eq [dict get $domains $reset]} {
-      continue
-    }
-    set end_pin [get_property $end lib_pin_name]
-    if {$end_pin ne "D"} {
-      finding "$name ($reset on $clock) reaches pin $end_pin of $end_name on $end_clock"
-      continue
-    }
-    dict lappend foreign $end_clock $end_name
-  }
-  dict for {end_clock flops} $foreign {
     incr checked
-    set flops [lsort -unique $flops]
-    if {[llength $flops] > 1} {
-      finding "$name ($reset on $clock) reaches [llength $flops] flops on $end_clock, for example [lrange $flops 0 2]"
-    } else {
-      puts "reset crossing: $name ($reset on $clock) reaches $end_clock only at [lindex $flops 0]"
+    if {$end_clock ne [dict get $domains $reset]} {
+      finding "$name ($reset on $clock) reaches [get_property $end lib_pin_name] of $end_name on $end_clock"
     }
   }
 }
 
-# verdict
-if {$checked == 0} {
-  finding "no reset crossing into another domain was found"
+# Every reset port must have set some flop, or the check looked at the wrong netlist.
+dict for {port port_clock} $domains {
+  if {![dict exists $seen $port]} {
+    finding "no flop set or cleared asynchronously by $port was found"
+  }
 }
+
+# verdict
 if {$failures == 0} {
-  puts "RESET CROSSING PASS: $checked crossings of an asynchronously set flop, each into one plain flop of the other clock"
+  puts "RESET CROSSING PASS: [llength $asynchronous] asynchronously set flops reach $checked endpoints, all in the domain of their reset port"
 } else {
-  puts "RESET CROSSING FAIL: $failures findings over $checked crossings"
+  puts "RESET CROSSING FAIL: $failures findings over $checked endpoints"
 }

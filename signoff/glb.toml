@@ -108,8 +108,8 @@ reason = "FIFO words are read only after the synchronized write pointer has pass
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "fabric_rst_n"]
-to = ["u_resets.*.reset_stage1", "u_resets.*.reset_stage2", "u_resets.*.request"]
-reason = "each reset port is released through a two-flop reset synchronizer in its own domain, and its request to the other domain is released with it"
+to = ["u_resets.*.reset_stage1", "u_resets.*.reset_stage2"]
+reason = "each reset port is released through a two-flop reset synchronizer in its own domain, and reaches the other domain only through its request"
 
 # fixed fields of the single-beat line reads
 [[allow]]

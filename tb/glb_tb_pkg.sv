@@ -60,8 +60,8 @@ package glb_tb_pkg;
   endfunction
 
   // Release bounds, in edges of each clock after a pulse ends. Each crossing of the handshake is two plain flops, so
-  // it takes at most two periods of the sampling clock. The request rises with the pulse, or one edge after it when
-  // only the second stage flop was set, or two when only the first was.
+  // it takes at most two periods of the sampling clock. The request rises one edge after the second stage flop is set,
+  // so one edge after the pulse, or two when only the first stage flop was set.
   function automatic int core_root_edges(reach_t reach);
     return reach == REACH_STAGE1 ? 12 : 11;
   endfunction

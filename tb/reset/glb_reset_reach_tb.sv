@@ -28,7 +28,7 @@ module glb_reset_reach_tb;
       REACH_REQUEST: return REQUEST;
       REACH_STAGE1: return STAGE1;
       REACH_STAGE2: return STAGE2;
-      default: return STAGE1 | STAGE2 | REQUEST;
+      default: return STAGE1 | STAGE2;
     endcase
   endfunction
 

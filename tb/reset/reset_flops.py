@@ -7,7 +7,8 @@ import re
 import sys
 
 DOMAINS = {"CORE": "u_core_rst", "FABRIC": "u_fabric_rst"}
-FLOPS = {"STAGE1": "reset_stage1", "STAGE2": "reset_stage2", "REQUEST": "request"}
+FLOPS = {"STAGE1": "reset_stage1", "STAGE2": "reset_stage2"}
+UNSET = {"REQUEST": "no port sets the request, a plain flop that follows the second stage"}
 WATCHED = {
     "CORE_ROOT": ("u_resets.u_core_rst.reset", "core_rst"),
     "FABRIC_ROOT": ("u_resets.u_fabric_rst.reset", "fabric_rst"),
@@ -29,6 +30,8 @@ def rtl_macros(folder):
                 lines += [f"`define {macro}_SET {path}", f"`define {macro}_VALUE {path}"]
             else:
                 lines.append(f'`define {macro}_MISSING "the RTL of glb_reset_sync has no flop named {name}"')
+        for flop, reason in UNSET.items():
+            lines.append(f'`define {domain}_{flop}_MISSING "{reason}"')
     for macro, (_, net) in WATCHED.items():
         lines.append(f"`define {macro} {DUT}.{net}")
     return lines
@@ -85,6 +88,8 @@ def netlist_macros(path):
                 else ("int_fwire_s", f"{escaped(found)}.QN")
             lines += [f"`define {macro}_SET {escaped(found)}.{node}", f"`define {macro}_VALUE {value}"]
             print(f"{macro}: {found} ({cell}), set through {active[0]}")
+        for flop, reason in UNSET.items():
+            lines.append(f'`define {domain}_{flop}_MISSING "{reason}"')
     for macro, (rtl_path, _) in WATCHED.items():
         found = find_flop(cells, rtl_path)
         if found is None:
