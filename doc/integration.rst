@@ -67,8 +67,16 @@ corner is listed under Hand-off views.
 Resets
 ======
 
-Both resets are active low and may be asserted asynchronously. Each may be asserted alone, at any time, and released in
-any order. At power-on assert both. The block synchronizes their release itself.
+Both resets are active low, and each may be asserted alone, at any time, and released in any order. At power-on assert
+both. The block takes each reset at an edge of its own domain's clock, so a port may fall at any time, and it
+synchronizes the release itself. A pulse of any width either resets the domain fully or has no effect.
+
+Both clocks must run while a reset is asserted and for 20 ns after it is released, since each domain leaves
+the reset only after its copy has passed through the other domain and back. While a domain's clock is stopped, its
+handshake outputs (``idx_ready`` and ``res_valid`` on ``core_clk``, ``m_axi_arvalid`` and ``m_axi_rready`` on
+``fabric_clk``) keep the values they had at its last edge, even with its reset asserted. While the other clock is
+stopped, a domain that was reset keeps its handshake outputs low. *Quartzite-GLB Interface*, section Resets, gives the
+timing at each port.
 
 You must reset the memory side of the AXI port with the same ``fabric_rst_n``. After a fabric reset the block issues again
 the reads that were lost, with the same IDs, so a beat of a read issued before the reset must never arrive after it.

@@ -19,8 +19,8 @@ Port               Dir   Width Clock          Meaning
 ================== ===== ===== ============== ================================================================
 ``core_clk``       in    1                    core clock, 1.0 GHz
 ``fabric_clk``     in    1                    fabric clock, 750 MHz, asynchronous to ``core_clk``
-``core_rst_n``     in    1                    core reset, active low, asserted asynchronously
-``fabric_rst_n``   in    1                    fabric reset, active low, asserted asynchronously
+``core_rst_n``     in    1                    core reset, active low, taken at a ``core_clk`` edge (see Resets)
+``fabric_rst_n``   in    1                    fabric reset, active low, taken at a ``fabric_clk`` edge (see Resets)
 ``test_mode``      in    1                    1 in scan test, 0 in operation
 ``scan_en``        in    1                    scan shift enable
 ``scan_in``        in    16                   scan chain inputs
@@ -275,9 +275,19 @@ edge or the next. A port that falls within the reset hold time after an edge can
 timing). In a simulation of the RTL, which has no delays, a port that falls at any time before an edge is seen at that
 edge.
 
-Each reset port must stay low for at least two cycles of its own clock: 2.0 ns for ``core_rst_n`` and 2.667 ns for
-``fabric_rst_n``. The end of a reset is the rise of its port. The domain leaves the reset some cycles later, once the
-release has passed to the other domain and back, and the bounds below count from the rise of the port.
+A pulse of at least two cycles of the port's own clock (2.0 ns on ``core_rst_n``, 2.667 ns on ``fabric_rst_n``) is
+always seen. A shorter pulse, down to a runt, is either seen as a full reset of the domain or has no effect at all, and
+it never leaves a domain in reset. The end of a reset is the rise of its port. The domain leaves the reset some cycles
+later, once the reset has passed to the other domain and back, and the bounds below count from the rise of the port.
+Whatever the width of the pulse, both domains have left the reset by 20 ns after the port rises.
+
+Both clocks must run while a reset port is low and for 20 ns after it rises, because the domain that was
+reset leaves the reset only once its copy has passed through the other domain and back. A domain whose own clock is
+stopped takes no reset: its flops, its handshake outputs among them, keep their values until its clock runs again, and
+the reset is then seen at its first edge if the port is still low. A pulse that ends while the domain's clock is stopped
+is still held by the synchronizer's flops, which the port sets without a clock, and is seen at the first edge. While the
+other clock is stopped, a domain that was reset stays in the reset, with its handshake outputs low, until that clock has
+run for the bound.
 
 A transfer at the assertion edge completes. The handshake outputs of the domain are low from just after that edge until
 the domain leaves the reset, so no later transfer completes in between. An output that is valid at the assertion edge
@@ -344,7 +354,8 @@ Core reset alone
 * ``idx_ready`` and ``res_valid`` are low from just after the assertion edge. Inputs on the index port are ignored.
 * The groups in flight, a group taken at the assertion edge among them, are discarded, and their lanes that have not
   been transferred are not returned. The cache is emptied, and base, seed and prefetch enable return to 0.
-* After ``core_rst_n`` rises the tags are cleared, and ``idx_ready`` rises within 80 ``core_clk`` cycles of the rise. A
+* After ``core_rst_n`` rises the tags are cleared, and ``idx_ready`` is high within 83 ``core_clk`` cycles of the rise
+  (77 when no synchronizer flop settles late, as in simulation). A
   group offered from the first cycle after the rise waits with its valid high and is accepted at the first edge at
   which ``idx_ready`` is high, and served normally.
 * The AXI port keeps running. An address that is on ``m_axi_ar*`` when the reset is asserted stays valid until it is
@@ -363,6 +374,6 @@ Fabric reset alone
   again after the release, with the same address and ID. Hits go on while ``idx_ready`` is high. Misses keep
   their entries until their reads have been answered after the release, so ``idx_ready`` falls once a bank has fewer than three free
   entries and no group is being replayed, and rises again after the release.
-* Counting the ``fabric_clk`` edges after ``fabric_rst_n`` rises, ``m_axi_rready`` rises after edge 6 at the earliest and
-  after edge 9 at the latest, so a beat can be taken from edge 10 on. The first read issued again is offered on
-  ``m_axi_arvalid`` after edge 10 at the earliest and edge 13 at the latest.
+* Counting the ``fabric_clk`` edges after ``fabric_rst_n`` rises, ``m_axi_rready`` rises with the fabric root, after
+  edge 7 at the earliest and edge 9 at the latest (13 with late settling), so a beat can be taken from edge 10 on at the
+  latest. The first read issued again is offered on ``m_axi_arvalid`` four edges after ``m_axi_rready`` rises.

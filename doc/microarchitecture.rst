@@ -48,19 +48,18 @@ Wrapper                 Contains                  Instances or use
 ``glb_data_ram``        fakeram7_64x256           ``u_bankN.u_data0.u_macro`` (way 0) and ``u_bankN.u_data1.u_macro``
 ``glb_link_ram``        fakeregfile_64x64         ``u_link.u_ram.u_macro``
 ``glb_clock_gate``      ICGx1_ASAP7_75t_L         enable ORed with the reset, SE on ``scan_en``
-``glb_reset_sync``      two flops, two plain      asynchronous assertion, release after two edges and after the
-                        flops                     copy's return, a second output for the handshake gating,
-                                                  ``test_mode`` bypass
-``glb_reset_copy``      four flops                asynchronous capture, then two plain flops on the other clock,
-                                                  ``test_mode`` bypass
+``glb_reset_sync``      two set, two plain        two flops set by the port and released after two edges, the request
+                                                  to the other domain (raised by the second stage, held until the copy
+                                                  has come back), the registered root, ``test_mode`` bypass
+``glb_reset_copy``      two plain flops           two flops on the other clock that follow the request, ``test_mode``
+                                                  bypass at the second
 ``glb_sync``            two or three flops        two for control and read pointers, three for write pointers
 ======================= ========================= ====================================================================
 
 Inside the core domain the resets are active high and used synchronously. ``core_rst`` is the core reset and
-``fabric_rst_core`` is the fabric reset seen in the core domain. All other reset names end in ``_rst`` as well, except
-``core_rst_handshake`` and ``fabric_rst_handshake``. These are the second flops of the synchronizers, which assert with
-the port and release two edges after it, and they gate only ``idx_ready``, ``res_valid``, ``m_axi_arvalid`` and
-``m_axi_rready``. The registers behind those outputs are cleared by the full reset for as long as it is held.
+``fabric_rst_core`` is the fabric reset seen in the core domain. All other reset names end in ``_rst`` as well. Each
+reset is the output of a registered root, so the handshake outputs and the logic take it from a flop at a clock edge.
+The root stays set until the copy of the reset in the other domain has risen, returned, and fallen again.
 
 Stage by stage
 ==============

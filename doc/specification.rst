@@ -168,10 +168,10 @@ Clocks and resets
 ``core_clk`` runs at 1.0 GHz and ``fabric_clk`` at 750 MHz. They are asynchronous to each other. Everything runs on
 ``core_clk`` except the fabric side of the AXI manager and the fabric halves of the two FIFOs.
 
-Each reset port is active low and asserted asynchronously. In its own domain it goes through a reset synchronizer of two
-flops, which assert at once and release after two edges, and then through one plain flop, the reset root, from which the
-whole domain takes its reset. All other flops have synchronous resets, because the kit has no scan flop with an
-asynchronous reset. Two rules follow from that.
+Each reset port is active low. In its own domain it goes through a reset synchronizer of two flops, which the port sets
+at once and which release after two edges, and then through one plain flop, the reset root, from which the whole domain
+takes its reset. Assertion is therefore synchronous: the domain sees the reset at a clock edge of its own. All other
+flops have synchronous resets, because the kit has no scan flop with an asynchronous reset. Two rules follow from that.
 
 * The root takes the reset at the first edge at which it sees it, the assertion edge, and the logic behind it clears at
   the next edge. The handshake outputs (``idx_ready``, ``res_valid``, ``m_axi_arvalid``, ``m_axi_rready``) are gated
@@ -181,8 +181,9 @@ asynchronous reset. Two rules follow from that.
 * Every clock gate's enable is forced on while its domain is in reset, so gated flops are reset too. The gates of the FIFO
   words are the exception (see below).
 
-Every output is therefore a function of flops alone, and each reset port ends at flops of the reset logic (the
-synchronizers, the roots, the copies and the flops that hold a reset, see below). The root samples the asynchronous
+Every output is therefore a function of flops alone, and each reset port ends at flops of its own synchronizer (the two
+stage flops and the request, which it sets, and the root, which samples it). In ``test_mode`` it ends at the root and at
+the second flop of its copy (see below). The root samples the asynchronous
 assertion, so when the port falls inside its setup window the whole domain sees the reset one edge later, at the same
 edge everywhere. The root can go metastable there, and the setup slack of its fan-out is the time it has to settle
 before any flop or output budget sees a late value. On the routed layout of commit 1051cf9 at SS with 5% OCV, timed from
@@ -195,8 +196,17 @@ that the logic sees.
 The other domain keeps running, so it must see the reset change on its own clock edges. A reset that rose there between
 edges would reach the enables of flops that it does not reset, such as the fabric side's count of outstanding reads or the
 core's in-flight entry states, inside their setup window. Each reset is therefore brought into the other domain by a
-reset copy: the same two asynchronously set flops, followed by two plain flops on that domain's clock. The copy rises on
-the second or third edge of that clock after the port falls, and falls on the fourth or fifth after the port rises.
+reset copy of two plain flops on that domain's clock. The copy follows a request flop of the reset's own synchronizer and
+never the port. The request rises at the first edge at which the synchronizer's second stage is set, which is the
+assertion edge, and holds until the copy has come back through two more plain flops (the return) and the second stage
+has cleared. The root stays set while the second stage, the request or the returned copy is set. A reset that arrives
+again before the returned copy has fallen raises the request once more and keeps the domain in the reset for longer.
+
+A pulse of any width therefore ends in exactly one of two ways. If it sets neither stage flop, nothing happens. If it sets
+either of them, the second stage raises the request, the copy rises and falls once in the other domain, and both domains
+leave the reset within the bounds below. No domain can wait for a copy that was never raised, however the pulse reaches
+the flops. The copy rises at the second or third edge of its clock after the request rises, and falls at the second or
+third edge after the request falls.
 
 The FIFO halves of the domain being reset clear their pointers at the edge after the assertion edge, while the other half
 still runs until the copy arrives. Four rules keep the pointers in step:
@@ -218,7 +228,7 @@ still runs until the copy arrives. Four rules keep the pointers in step:
 
 Both halves of both FIFOs are reset by the OR of their domain's reset and the copy of the other one. The fabric side's count
 of outstanding reads is reset by ``fabric_rst_n`` alone, and an entry counts as filled only once the core has popped its
-beat. Both clocks must run while a reset is asserted and for ten cycles of the slower clock after it is released.
+beat. Both clocks must run while a reset is asserted and for 20 ns after it is released, the bound derived below.
 
 The bits of one Gray pointer must reach their first synchronizer stage within one period of the pointer's own clock, less
 that stage's setup time and the 30 ps of setup uncertainty, so that the synchronizer never takes bits of two codes at
@@ -229,18 +239,35 @@ clock. For the ``fabric_clk`` pointers it still leaves 273 ps for the skew of th
 constraints bound those to 500 ps as well. The spread measured on the layouts of release 1.0 is given in run record
 *Shift-mode timing and slack by path group of release 1.0*.
 
-The release of a reset takes a fixed number of stages, and its bounds follow from their count. After a fabric reset the copy in
-the core falls after the fourth or fifth ``core_clk`` edge (by 5.0 ns). The two flops that return it sample it at the
-third to fifth ``fabric_clk`` edge, or one edge later when the first of them settles late. The flop that holds the reset
-clears one edge after the returned copy falls and the root one edge after that, so the root falls after fabric edge 6 at
-the earliest and edge 9 at the latest, and ``m_axi_rready`` rises with it. The core pushes the reads that it requests
-again at its first edge after its copy falls (by 6.0 ns), long before the AR FIFO's fabric half leaves the reset with the
-root. That half's three pointer flops then take three edges, and the AXI output register one more, so ``m_axi_arvalid``
-rises after fabric edge 10 at the earliest and edge 13 at the latest. After a core reset the copy in the fabric falls by
-6.67 ns, and the core root falls after core edge 11, or 12 when the first return flop settles late. The tag clear then
-writes the 64 sets at the next 64 edges, and ``idx_ready`` rises one edge later, after edge 77 at the latest, within the
-bound of 80. The testbench on the RTL of commit 1051cf9 measures at most 75 core cycles and 8 fabric cycles to the first
-AXI transfer, against 74 and 7 on the RTL of release 1.0.
+The release of a reset takes a fixed number of stages, and its bounds follow from their count. Each crossing of the
+handshake is two plain flops on the sampling clock, so a change arrives at the second sampling edge after it, or one edge
+later when the first flop settles late. The request falls at the first edge of its own clock at which the returned copy
+is high and the second stage is clear, and the root falls one edge after the returned copy has fallen. Counted in edges
+of each clock after the end of the pulse, and without late settling, this gives:
+
+================================== ================ ================ ================ ================
+Pulse                              core root        core copy        fabric root      fabric copy
+                                   (``core_clk``)   (``fabric_clk``) (``fabric_clk``) (``core_clk``)
+================================== ================ ================ ================ ================
+port low 5 (core) or 4 (fabric)    8                5                7                6
+cycles or more
+port shorter than a cycle, or      11               7                9                9
+both or the second stage flop
+first stage flop alone             12               8                10               10
+================================== ================ ================ ================ ================
+
+Late settling adds at most one edge at each of the four crossings of a round, two of each clock, which is 4.67 ns. Every
+domain has therefore left the reset 12 core edges plus 4.67 ns (16.7 ns) after a core reset ends, and 10 fabric edges
+plus 4.67 ns (18.0 ns) after a fabric reset ends. *Quartzite-GLB Interface*, section Resets, rounds both up to 20 ns.
+After a core reset the tag clear writes the 64 sets at the next 64 edges after the root falls, and ``idx_ready`` is high
+at the edge after that, by edge 77 after a port pulse (78 for the first stage flop alone), or by edge 83 with late
+settling. After a fabric reset ``m_axi_rready`` rises with the root, so a beat can be taken from edge 10 on (11 for the
+first stage alone, 14 with late settling). The core pushes the reads that it requests again at its first edge after
+its copy falls. The AR FIFO's fabric half leaves the reset with the root, its three pointer flops then take three edges
+and the AXI output register one more, so the first read is offered four fabric edges after the root falls. The
+testbench holds ``idx_ready`` and the AXI port to these bounds, and ``make reset-reach-check`` holds both roots and both
+copies to the table for pulses on the port and on each of the flops that the port sets (run record *Reset pulses of any
+width on A0*).
 
 A core reset alone empties the entries, chains and result queue and then clears the tag macros in 64 cycles. The fabric
 side keeps running. Until the copy arrives it can still issue reads that the core requested before the reset. It takes
