@@ -188,6 +188,104 @@ set macro_pins {}
 foreach {iterm root} $macro_clock_pins {
   dict lappend macro_pins [list [$iterm getInst] $root] $iterm
 }
+
+# collect the via stacks from the M2 rails up to the M5 straps, by supply and rail
+set rail_stacks {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M2"} {
+        continue
+      }
+      lassign [$sbox getViaXY] x y
+      dict lappend rail_stacks $supply,$y $x
+    }
+  }
+}
+
+# collect the fixed cells of each row
+set fixed_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# Return the legal place nearest x, y at which a cell of the master has a via stack of each
+# supply on its own rails, clear of fixed cells, as x, y and orientation.
+proc stack_site {master x y} {
+  global block rail_stacks fixed_spans
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set pair [expr {[$block getDbUnitsPerMicron] * 3 / 10}]
+  set best ""
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {abs($row_y - $y) > 4 * $height} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set row_end [expr {$row_x + [$row getSiteCount] * $site}]
+    if {[$row getOrient] eq "R0"} {
+      set ground_y $row_y
+      set power_y [expr {$row_y + $height}]
+    } else {
+      set power_y $row_y
+      set ground_y [expr {$row_y + $height}]
+    }
+    if {![dict exists $rail_stacks VSS,$ground_y] || ![dict exists $rail_stacks VDD,$power_y]} {
+      continue
+    }
+    foreach ground_x [dict get $rail_stacks VSS,$ground_y] {
+      foreach power_x [dict get $rail_stacks VDD,$power_y] {
+        if {abs($power_x - $ground_x) > $pair} {
+          continue
+        }
+        set left [expr {$row_x + round(($ground_x + $power_x - $width) / 2.0 / $site - $row_x / double($site)) * $site}]
+        if {$left < $row_x || $left + $width > $row_end} {
+          continue
+        }
+        set clear 1
+        if {[dict exists $fixed_spans $row_y]} {
+          foreach span [dict get $fixed_spans $row_y] {
+            if {[lindex $span 0] < $left + $width && [lindex $span 1] > $left} {
+              set clear 0
+              break
+            }
+          }
+        }
+        set distance [expr {abs($left - $x) + abs($row_y - $y)}]
+        if {$clear && ($best eq "" || $distance < [lindex $best 0])} {
+          set best [list $distance $left $row_y [$row getOrient]]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no via stacks of both supplies near ($x, $y)"
+  }
+  return [lrange $best 1 end]
+}
+
+# Stand a macro clock buffer on the via stacks nearest x, y and fix it there. A rail ends in a
+# stub of up to 5.4 um beside each macro halo, fed from one end only, and a buffer at its far
+# end read the worst drop of the block.
+proc stand_on_stacks {inst x y} {
+  global fixed_spans
+  set master [$inst getMaster]
+  lassign [stack_site $master $x $y] x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  dict lappend fixed_spans $y [list $x [expr {$x + [$master getWidth]}]]
+}
+
 set macro_buffers {}
 dict for {key iterms} $macro_pins {
   lassign $key inst root
@@ -216,9 +314,7 @@ dict for {key iterms} $macro_pins {
   foreach iterm $iterms {
     $iterm connect $pin_net
   }
-  lassign [$parent getLocation] x y
-  $first setLocation $x $y
-  $first setPlacementStatus PLACED
+  stand_on_stacks $first {*}[$parent getLocation]
 
   # stand the second buffer just outside the pin edge, on the channel side
   set box [$inst getBBox]
@@ -228,11 +324,12 @@ dict for {key iterms} $macro_pins {
   } else {
     set x [expr {[$box xMax] + round($macro_halo * $dbu)}]
   }
-  $second setLocation $x [expr {min(max($pin_y, [$box yMin]), [$box yMax] - [$macro_buffer_master getHeight])}]
-  $second setPlacementStatus PLACED
+  stand_on_stacks $second $x [expr {min(max($pin_y, [$box yMin]), [$box yMax] - [$macro_buffer_master getHeight])}]
   lappend macro_buffers [$first getName] [$second getName]
-  puts [format "cts: %s on %s beside %s, %.1f um from its pins" $name [$tap_net getName] \
-    [$parent getName] [expr {$best_distance / double($dbu)}]]
+  lassign [$second getLocation] x y
+  puts [format "cts: %s on %s beside %s, %.1f um from its pins, buffer at (%.3f, %.3f) on the via stacks" \
+    $name [$tap_net getName] [$parent getName] [expr {$best_distance / double($dbu)}] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 detailed_placement
 set_dont_touch [get_cells $macro_buffers]
