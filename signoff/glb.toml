@@ -12,6 +12,11 @@ synth = "$build/glb/synth/glb.v"
 def = "$build/glb/final/glb.def"
 gds = "$build/glb/final/glb.gds"
 
+# the block's share of the 2% static drop, derived in the specification; the grid above takes the rest
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.65
+
 # the pin order that the neighbours design to, committed, against the one the views just wrote
 [[rebuilt]]
 committed = "doc/glb_pin_order.csv"

@@ -29,6 +29,11 @@ min = 0.01
 figure = "b0_cells_over_estimate"
 value = "synth_cells / 52000"
 
+# the block's share of the 2% static drop, derived in the specification; the grid above takes the rest
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.65
+
 # the pin order that the neighbours design to, committed, against the one the views just wrote
 [[rebuilt]]
 committed = "doc/glb_pin_order.csv"
