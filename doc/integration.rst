@@ -103,11 +103,12 @@ Power
 =====
 
 The supply pins are the M9 straps of the block's grid. The specification limits the static IR drop to 2% of the supply
-on each rail, from the supply to the cells, and the drops of the block and of the grid above add. The release run
-measured the block's own drop from its M9 pins at 1.373% (9.6 mV) on VSS and 1.365% on VDD in A0, and at 1.372% and
-1.371% in B0. The block's share is therefore 1.4% (9.8 mV of the 0.7 V at which power is computed), and your grid may
-drop at most 0.6% (4.2 mV) on each rail between its supply and the block's M9 pins, at the block's current of about
-187 mA per rail. The share is derived in *Quartzite-GLB Specification*, section Power grid.
+on each rail, from the supply to the cells, and the drops of the block and of the grid above add. The block takes 1.65%
+(11.55 mV of the 0.7 V at which power is computed), a share derived from the block's grid and its specified currents in
+*Quartzite-GLB Specification*, section Power grid. Your grid may therefore drop at most 0.35% (2.45 mV) on each rail
+between its supply and the block's M9 pins, at the block's 185 mA per rail, which is a resistance of at most 13 mohm
+from your supply to the 12 pins of each net. The sign-off of each revision fails when the block's own drop exceeds its
+share.
 
 At the activity of the workload run, on the routed netlist with its parasitics, the block draws about 130 mW in either
 revision (the figures of the release run are in the README). The memories count twice over in that figure. Their Liberty

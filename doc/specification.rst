@@ -701,25 +701,78 @@ B0         present 1.371% (9.6 mV)      1.372% (9.6 mV)      link macro (VDD), t
 
 B0 is placed in the A0 floorplan and runs the same grid script, so its grid is that of A0.
 
+In the record run of release 1.1, B0 read 1.842% at the clock buffer of bank 2's tag memory, which stood at the open
+end of a rail stub (Rail ends) with two more clock buffers. With every memory clock buffer on the via stacks, A0 reads
+1.377% (9.64 mV, link memory, VDD) and B0 1.378% (9.65 mV, tag memory of bank 1, VSS), and no memory clock buffer more
+than 5.0 mV (run record *Static drop at the memory clock buffers*).
+
 You can draw the map of a sign-off run's drop with ``flow/drop_map.py``, which reads the voltage tables that the IR check
 leaves in its ``ir`` folder, and the final DEF for the macros' outlines.
+
+Rail ends
+---------
+
+A cell draws its current along the M1 and M2 rails of its row to the nearest via stack up to an M5 strap. Between two
+stacks 5.4 um apart, a cell at the middle is fed from both sides. Beside each macro the rows stop at the 2 um halo, and the
+core's M5 straps that fall into the halo do not meet the rails. A rail therefore ends in a stub of up to 5.4 um past its
+last stack, fed from one end only, and a stub of one supply can lie beside a stack of the other.
+
+=========================================================== ==================
+Path below an M5 strap                                      Resistance (ohm)
+=========================================================== ==================
+via stack from an M2 rail to an M5 strap                    20.2
+M1 and M2 rail in parallel, per um                          27.9
+cell in the middle between two stacks                       47.8
+cell at the open end of a 5.4 um stub                       171
+=========================================================== ==================
+
+The strongest single cells are the BUFx12f buffers of the clock trees. A memory's clock buffer drives the two 25 fF clock
+pins of a register file. It takes 3.4 fJ inside the cell and 26 fJ in its load each cycle, or 42 uA at 1.0 GHz, which
+at the end of a stub is 7.2 mV alone. The clock tree stage therefore stands each memory's pair of clock buffers on a via stack of
+each supply and fixes them there (section Clock trees), which leaves 0.8 mV in the stack. A leaf buffer of the tree,
+with about 30 fF of clock pins and wire, draws 26 uA and can still stand anywhere.
 
 Share of the drop in the chip
 -----------------------------
 
 The limit of 2% per rail holds from the chip's supply to the cells, and in the chip the drop of the block's grid adds to
-that of the grid above it. Sign-off measures the block alone, fed at its M9 pins, and the release run gives 1.373%
-(9.6 mV) on VSS and 1.365% on VDD in A0, and 1.372% and 1.371% in B0 (run record *Sign-off of release 1.0*). The block's
-share is set at 1.4% (9.8 mV), its worst measured drop rounded up, which leaves 0.6% (4.2 mV) on each rail to the grid
-above, from its supply to the block's M9 pins, while it carries the block's 187 mA per rail (130.8 mW of B0 at 0.7 V).
-A later change of the block must keep its own drop within that 1.4%, or take the difference from the grid above.
+that of the grid above it. The block's share is set from the grid's design and the currents of the table under Currents,
+before any layout is built. It is the worst drop from an M9 pin to a macro's pins or to a cell's rail, with room for
+changes of placement and activity and for a later metal-only change.
+
+The mesh from the M9 pins down to the M5 straps is solved on the grid of the floorplan alone, with each macro at its
+power in the table and the 21.2 mW of the cells spread evenly over the 5,841 tap and boundary cells, which stand in every
+row at most 25 um apart (``flow/grid_drop.tcl`` on the grid stage's DEF, run record *Static drop at the memory clock
+buffers*). No cell is placed for it. It gives 9.5 mV at the register files and at most 5.2 mV at the rail ends beside
+them. Below the M5 straps the paths of Rail ends apply.
+
+========================================================================= ==========
+Item                                                                      Drop (mV)
+========================================================================= ==========
+mesh to a register file's pins                                            9.5
+mesh to a rail end beside a register file                                 5.2
+leaf buffer at the open end of that stub, 26 uA through 171 ohm           4.4
+worst place, the rail end with its leaf buffer                            9.6
+placement and activity, 10% more current everywhere                       1.0
+metal-only change, a spare flop of 4 uA put on that stub                  0.7
+sum                                                                       11.3
+block's share, 1.65% of 0.7 V                                             11.55
+========================================================================= ==========
+
+The block's share is therefore 1.65% (11.55 mV) on each rail, and the grid above the block gets the other 0.35% (2.45 mV)
+from its supply to the block's M9 pins, at the block's 185 mA per rail. Sign-off holds each revision's own drop to the
+share as a goal on ``ir_drop_pct``, so a layout over 1.65% fails. A change of the block must keep its drop within the
+share, or take the difference from the grid above.
 
 Clock trees
 ===========
 
 The ``core_clk`` root enters at the south centre and runs to the centre of the die. From there the four banks and the east
 and west regions are reached at equal depth. The ``fabric_clk`` domain sits at the north centre, so its trunk runs up the
-middle of the die to it. The macros' clock pins are sinks of the register tree, not of a separate macro tree.
+middle of the die to it. The macros' clock pins are sinks of the register tree, not of a separate macro tree. Each macro
+gets a pair of BUFx12f buffers in place of the last two levels of the tree. The first stands near the parent of the
+nearest leaf buffer and the second beside the macro's clock pins, each with its rails on a via stack of both supplies,
+fixed there so that no later repair or legalization moves it (section Power grid, Rail ends).
 
 Timing budgets
 ==============

@@ -254,3 +254,11 @@ memory views.
      - n/a
      - n/a
      - 9,577 (synthesis, 55,853 logic cells)
+   * - `grid-b0-clock-buffer-drop <grid-b0-clock-buffer-drop.rst>`_
+     - A0 and B0 routed with the memory clock buffers on the via stacks; sign-off power, IR and the drop goal
+     - +108.8 (flow, core_clk, func SS; B0 +64.7)
+     - 0
+     - +6.3 (flow, FF; B0 +9.5)
+     - 7 gcell edges over (B0 19)
+     - 0 (router)
+     - 11,539 (B0 11,989)

@@ -58,8 +58,12 @@ Closed in this release, each at its cause and in both revisions:
 Open items:
 
 - In the run that recorded the figures, B0's static drop read 1.842%, at a clock buffer beside the
-  tag macro of bank 2, on a layout whose only difference was the end of one scan chain; the release
-  layout reads 1.396%. The cause of that spread was not analysed (`runs/signoff-1.1-record.rst`).
+  tag macro of bank 2, against 1.396% in the release layout. The buffer stood at the open end of a
+  rail stub with two more clock buffers, which the release layout did not put there
+  (`runs/grid-b0-clock-buffer-drop.rst`). After the release, the clock tree stage stands every
+  memory clock buffer on the via stacks of both supplies, and both sign-off configurations hold
+  the drop to the block's share of 1.65% that the specification now derives from the grid; the
+  release layouts were not rebuilt with that change.
 - After this release the reset copies were changed (682e05a) so that a pulse which sets any reset
   flop ends in one full handshake. Pulses of 0.3 ns on each reset, in mid-traffic and over the
   phases of both clocks, and pulses on parts of the synchronizer flops are now tested on the RTL and
@@ -79,7 +83,8 @@ Open items:
   it leaves the registers behind the gates untimed (`doc/integration.rst`, Timing the models).
 - The spare cells have been used only in a trial connection on a copy of the routed A0; no
   functional ECO has been made with them.
-- The grid above the block was not analysed for the 0.6% of drop that the block's share leaves it.
+- The grid above the block was not analysed for the 0.35% of drop that the block's share leaves it
+  (`runs/grid-b0-clock-buffer-drop.rst`).
 - The hot spot south of the centre still overflows a few gcell edges at global route, which
   detailed routing clears.
 - Every figure through the memories is an estimate: their Liberty is typical only, and their power
