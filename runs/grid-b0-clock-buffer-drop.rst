@@ -62,7 +62,7 @@ end of a rail stub, and not from the grid or the chain end.
 Change
 ------
 
-Commit 00b0838 changes ``flow/cts.tcl``. Each buffer of a memory's clock pair now stands at the legal site nearest its
+Commit 1020acc changes ``flow/cts.tcl``. Each buffer of a memory's clock pair now stands at the legal site nearest its
 former place at which a VSS stack and a VDD stack lie under its own rails, clear of fixed cells, and is fixed there
 (``FIRM``), so that legalization and the repairs move other cells around it. The second buffer of a west tag memory moves
 4.8 um east and that of an east tag memory 3.9 um west, to the next pair of straps, and the others move by 0.6 to
@@ -72,8 +72,10 @@ The grid is unchanged, so B0 keeps the grid of A0. A stronger grid at the rail e
 Runs after the change
 ---------------------
 
-Both revisions were built at commit 00b0838 on top of 682e05a, which also changes the reset RTL, so the timing and
-wire figures below do not come from the buffers alone::
+Both revisions were built with the change as commit 00b0838, on top of 682e05a, which also changes the reset RTL, so
+the timing and wire figures below do not come from the buffers alone. The branch was then moved onto a870d55 and
+165e09e, which change the reset RTL again, as commit 1020acc with the same ``flow/cts.tcl``. The layouts of that RTL
+were not built::
 
     make place THREADS=4 PNR_THREADS=4
     make gds layout-pictures THREADS=4 PNR_THREADS=4
