@@ -69,10 +69,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# Bound the reset ports to one core_clk period, because both are asserted asynchronously
-# and released through two-flop synchronizers.
+# reset ports
+# Bound each reset port to the 1 ns of the specification, ignoring clock latency. Here a port
+# reaches only the asynchronous set pins of its synchronizer flops (reset_stage1, reset_stage2 and
+# request), and the reset root takes the assertion from them at the next edge of its clock.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n fabric_rst_n}]
-# Check no hold on the reset ports, since the synchronizers take their release at any time.
+# Check no hold on the reset ports, because they end only at asynchronous set pins, whose
+# release the synchronizer takes through two flops at any time.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # Bound core_clk to fabric_clk paths to one core_clk period. The clocks are asynchronous, and these

@@ -69,11 +69,24 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# Bound the reset ports to one core_clk period, because both are asserted asynchronously
-# and released through two-flop synchronizers.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n fabric_rst_n}]
-# Check no hold on the reset ports, since the synchronizers take their release at any time.
-set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+# reset ports, driven by the tester like the scan inputs
+# In test mode each reset port is a D input of its own domain's reset root and of the last flop
+# of its copy in the other domain, so it takes the scan budget on both clocks.
+foreach reset {core_rst_n fabric_rst_n} {
+  set_input_delay {*}$core_clock -max 4000 [get_ports $reset]
+  set_input_delay {*}$core_clock -min 0 [get_ports $reset]
+  set_input_delay {*}$fabric_clock -max 4000 -add_delay [get_ports $reset]
+  set_input_delay {*}$fabric_clock -min 0 -add_delay [get_ports $reset]
+}
+# Check no setup from a reset port launched on one clock into the flops of the other. Each flop
+# is timed against the budget on its own clock, and the crossing bound below would otherwise
+# count the 4 ns budget against 1 ns.
+set_false_path -setup -from [get_clocks core_clk] -through [get_ports {core_rst_n fabric_rst_n}] -to [get_clocks fabric_clk]
+set_false_path -setup -from [get_clocks fabric_clk] -through [get_ports {core_rst_n fabric_rst_n}] -to [get_clocks core_clk]
+# Check no removal at the asynchronous set pins of the synchronizer flops. The ports still set
+# those flops in test mode, but the roots and the copies take the ports themselves here, so the
+# release of the synchronizers is never used.
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}] -to [all_registers -async_pins]
 
 # Bound core_clk to fabric_clk paths to one core_clk period. The clocks are asynchronous, and these
 # paths end in Gray-pointer synchronizers or in FIFO words that a synchronized pointer releases.

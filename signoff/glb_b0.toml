@@ -76,6 +76,12 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# in test mode the reset ports are D inputs of the reset roots and copies, driven like the chains
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
 # the kit ships no usable model of either macro
 [[macro]]
 name = "fakeram7_64x256"
