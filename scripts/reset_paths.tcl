@@ -51,8 +51,31 @@ if {[info exists ::env(PATHS_ASYNC_ARCS)] && $::env(PATHS_ASYNC_ARCS)} {
 set memory_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*" *] -filter "direction == input"]
 set endpoints [concat [all_registers -data_pins] [all_registers -async_pins] $memory_inputs [all_outputs]]
 
-# time each reset port to every endpoint that it reaches
+# Time each reset port to every endpoint that it reaches. In func mode a port has only its bound,
+# and its slack is the room left to the top. In shift mode it is a test input with the scan
+# budget on both clocks, and its setup and hold slack must not be negative.
 foreach reset {core_rst_n fabric_rst_n} {
+  if {$mode ne "func"} {
+    foreach side {max min} {
+      set path_ends [find_timing_paths -from [get_ports $reset] -to $endpoints -path_delay $side -group_path_count 1]
+      if {![llength $path_ends]} {
+        puts "reset paths: FAIL $reset has no timed [expr {$side eq "max" ? "setup" : "hold"}] path"
+        incr failures
+        continue
+      }
+      set worst [lindex [lsort -real -index 0 [lmap path_end $path_ends {
+        list [sta::time_sta_ui [$path_end slack]] [get_full_name [$path_end pin]]}]] 0]
+      lassign $worst slack endpoint
+      set check [expr {$side eq "max" ? "setup" : "hold"}]
+      puts [format "reset paths: %s %s %s slack %.1f ps to %s" $mode $reset $check $slack $endpoint]
+      report_checks -from [get_ports $reset] -to $endpoints -path_delay $side -fields {fanout} -digits 1
+      if {$slack < 0} {
+        puts [format "reset paths: FAIL %s misses %s by %.1f ps" $reset $check [expr {-$slack}]]
+        incr failures
+      }
+    }
+    continue
+  }
   set path_ends [find_timing_paths -from [get_ports $reset] -to $endpoints -path_delay max -group_path_count 1]
   if {![llength $path_ends]} {
     puts "reset paths: FAIL $reset reaches no timed endpoint"
