@@ -4,6 +4,11 @@ CONSTRAINT_MODES := func shift
 CONSTRAINT_SDC_func := $(FUNC_SDC)
 CONSTRAINT_SDC_shift := $(SHIFT_SDC)
 
+# Endpoints that a path delay bound alone may time, as glob patterns of pin names, in each mode.
+# None is left since the shift constraints give the reset ports the scan budget.
+CONSTRAINT_BOUNDED_func ?=
+CONSTRAINT_BOUNDED_shift ?=
+
 # Check the placed netlist with ideal clocks unless given a routed one and its wires.
 CONSTRAINTS_NETLIST ?= $(BUILD)/$(TOP)/place/$(TOP).v
 CONSTRAINTS_SPEF ?=
@@ -28,7 +33,7 @@ $(CONSTRAINTS_CHECK_DIR)/$(1)/verdict.txt: scripts/check_constraints.tcl $(CONST
 	@mkdir -p $$(@D)
 	@echo "constraints check: $(1) on $(CONSTRAINTS_NETLIST)"
 	TIMER_LIBS="$(call timer_libs,$(CONSTRAINTS_CORNER))" CHECK_NETLIST=$(CONSTRAINTS_NETLIST) CHECK_SPEF=$(CONSTRAINTS_SPEF) \
-	  CHECK_MODE=$(1) CHECK_SDC=$(CONSTRAINT_SDC_$(1)) CHECK_CORNER=$(CONSTRAINTS_CORNER) CHECK_RESULT=$$(@D)/counts.txt \
+	  CHECK_MODE=$(1) CHECK_SDC=$(CONSTRAINT_SDC_$(1)) CHECK_BOUNDED='$(CONSTRAINT_BOUNDED_$(1))' CHECK_CORNER=$(CONSTRAINTS_CORNER) CHECK_RESULT=$$(@D)/counts.txt \
 	  sta -no_init -exit scripts/check_constraints.tcl > $$(@D)/check.log 2>&1 \
 	  || { grep -E '^constraints|Error' $$(@D)/check.log | tail -20; exit 1; }
 	@grep -E '^constraints' $$(@D)/check.log | tail -3
@@ -59,3 +64,4 @@ endef
 $(foreach mode,$(CONSTRAINT_MODES),$(foreach corner,$(TIMING_GROUPS_CORNERS),$(eval $(call timing_groups_rule,$(mode),$(corner)))))
 
 timing-groups: $(foreach mode,$(CONSTRAINT_MODES),$(foreach corner,$(TIMING_GROUPS_CORNERS),$(TIMING_GROUPS_DIR)/$(mode)_$(corner).csv)) ## setup and hold by clock, port group and reset, and the Gray pointers' spread, of TIMING_GROUPS_NETLIST
+

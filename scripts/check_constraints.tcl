@@ -133,23 +133,33 @@ proc bound_slack {name} {
 }
 
 # Count the endpoints without a check. check_setup also lists a pin whose only requirement is a
-# set_max_delay from a port without a clock, such as the synchronizer inputs that the raw reset
-# ports load in test mode; such a pin is timed, so it is listed with its slack and not counted.
+# set_max_delay from a port without a clock. Such a pin passes only when CHECK_BOUNDED names it
+# (glob patterns), so that a new one is counted, and each is listed with its slack.
+set bounded_names [expr {[info exists ::env(CHECK_BOUNDED)] ? $::env(CHECK_BOUNDED) : ""}]
 set unconstrained {}
 set held_unknown {}
 set bounded {}
+set bounded_unnamed {}
 foreach name [listed_pins -unconstrained_endpoints] {
   if {[dict exists $unknown_pins $name]} {
     lappend held_unknown $name
-  } elseif {[set slack [bound_slack $name]] ne ""} {
+  } elseif {[set slack [bound_slack $name]] eq ""} {
+    lappend unconstrained $name
+  } elseif {[llength [lmap pattern $bounded_names {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
     lappend bounded "$name $slack ps"
   } else {
+    lappend bounded_unnamed "$name $slack ps"
     lappend unconstrained $name
   }
 }
-puts "$label: [llength $unconstrained] unconstrained endpoints, [llength $bounded] more timed by a path delay bound alone, and [llength $held_unknown] more on pins that the constraints hold unknown"
+puts "$label: [llength $unconstrained] unconstrained endpoints ([llength $bounded_unnamed] of them timed by a path delay bound alone\
+  and not named), [llength $bounded] more named and timed by a bound alone, and [llength $held_unknown] more on pins that the\
+  constraints hold unknown"
 foreach item $bounded {
-  puts "$label: timed by a path delay bound alone, slack: $item"
+  puts "$label: named, timed by a path delay bound alone, slack: $item"
+}
+foreach item $bounded_unnamed {
+  puts "$label: not named, timed by a path delay bound alone, slack: $item"
 }
 foreach name [lrange $held_unknown 0 2] {
   puts "$label: held unknown, not counted: $name"
