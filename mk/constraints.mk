@@ -65,3 +65,24 @@ $(foreach mode,$(CONSTRAINT_MODES),$(foreach corner,$(TIMING_GROUPS_CORNERS),$(e
 
 timing-groups: $(foreach mode,$(CONSTRAINT_MODES),$(foreach corner,$(TIMING_GROUPS_CORNERS),$(TIMING_GROUPS_DIR)/$(mode)_$(corner).csv)) ## setup and hold by clock, port group and reset, and the Gray pointers' spread, of TIMING_GROUPS_NETLIST
 
+# scan_en against the shift period, which the shift constraints hold at 1
+SCAN_ENABLE_NETLIST ?= $(BUILD)/$(TOP)/final/$(TOP).v
+SCAN_ENABLE_SPEF ?= $(BUILD)/$(TOP)/final/$(TOP).spef
+SCAN_ENABLE_DIR ?= $(BUILD)/$(TOP)/scan_enable
+
+define scan_enable_rule
+$(SCAN_ENABLE_DIR)/$(1).csv: scripts/scan_enable.tcl $(SHIFT_SDC) $(call timer_libs,$(1)) check-netlists
+	$(call constraints_inputs,$(SCAN_ENABLE_NETLIST),$(SCAN_ENABLE_SPEF),scan enable)
+	@test -n "$(SCAN_ENABLE_SPEF)" || { echo "scan enable FAIL: no SPEF given"; exit 1; }
+	@mkdir -p $$(@D)
+	TIMER_LIBS="$(call timer_libs,$(1))" TIMING_NETLIST=$(SCAN_ENABLE_NETLIST) TIMING_SPEF=$(SCAN_ENABLE_SPEF) \
+	  TIMING_SDC=$(SHIFT_SDC) TIMING_CORNER=$(1) TIMING_RESULT=$$@ \
+	  sta -no_init -exit scripts/scan_enable.tcl > $$(@D)/$(1).log 2>&1 \
+	  || { grep -E '^scan enable|Error' $$(@D)/$(1).log | tail -20; rm -f $$@; exit 1; }
+	@grep -E '^scan enable' $$(@D)/$(1).log
+endef
+$(foreach corner,SS FF,$(eval $(call scan_enable_rule,$(corner))))
+
+.PHONY: scan-enable
+
+scan-enable: $(SCAN_ENABLE_DIR)/SS.csv $(SCAN_ENABLE_DIR)/FF.csv ## setup and hold of scan_en at the SE pins of the scan flops and clock gates of SCAN_ENABLE_NETLIST, against the shift period
