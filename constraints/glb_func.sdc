@@ -71,8 +71,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
 
 # reset ports
 # Bound each reset port to the 1 ns of the specification, ignoring clock latency. Here a port
-# reaches only the asynchronous set pins of its synchronizer flops (reset_stage1, reset_stage2 and
-# request), and the reset root takes the assertion from them at the next edge of its clock.
+# reaches only the asynchronous set pins of the two stage flops of its synchronizer, and the
+# reset root and the request take the assertion from them at the next edge of its clock.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n fabric_rst_n}]
 # Check no hold on the reset ports, because they end only at asynchronous set pins, whose
 # release the synchronizer takes through two flops at any time.
