@@ -59,7 +59,9 @@ request ends at the next edge and the copy never rises::
 Sign-off's mutant check runs only the 12 sign-off runs, so it cannot count this. Mutant 103, written by hand as a
 second stage that takes the first at every edge, also passed ``reset_reach``, with the same releases as the design.
 The request, which the port sets too, holds the root and starts the handshake, so the second stage's own set changes
-no count, and it stays a survivor.
+no count, and it stays a survivor. After commit a870d55 (below) the request follows the second stage, so
+the expression of mutant 100 no longer exists, and a second stage that is never set leaves a port pulse to the first
+stage alone, one edge later.
 
 Bound of the release
 --------------------
@@ -158,6 +160,24 @@ To repeat it, copy the files that ``design.json`` of 3f551f0 lists into a folder
 ``tb/reset/reset_flops.py --rtl FOLDER --output FOLDER/reset_flops.svh`` and run the wrapper as ``make
 reset-reach-check`` does, with ``+reach_only=core`` or ``+reach_only=fabric`` to reach each reset.
 
+Request raised by the second stage
+----------------------------------
+
+Sign-off's crossing check reads a flop that a reset port sets as a stage of a reset synchronizer, and a stage before the
+last must feed only the next one. The request of 682e05a, which the port set too, fed the root, the pending flop, itself
+and the copy, so commit a870d55 raises the request from the second stage at the next edge instead and drops the pending
+flop. The port now sets only the two stage flops. A port pulse raises the request one edge after the pulse, as a pulse
+on the second stage alone did before, so the bounds in the table above are unchanged.
+
+``tb/reset/reset_flops.py`` now declares the request a flop that no port sets, so ``reset_reach`` prints its pulses on
+the request flop as skipped with that reason and runs the other four kinds. On the RTL of a870d55 and on its synthesized
+and placed netlists (``make place`` into the project's build folder), ``make reset-reach-check`` passed with the two
+request kinds skipped, and ``make reset-check``, ``reset-crossing-check`` and ``equiv-scan`` passed.
+``signoff run --only design,structure,crossings,bench,coverage,mutants,rtl`` on that RTL passed the bench (16 of 16),
+coverage (100% of lines and branches) and mutants (30 of 30, and 20 of 20 in control logic, a different draw from the
+one above). Its crossing and rtl checks read the final netlist of the layout of 682e05a, which was older than the RTL,
+so both failed there, and both are repeated on the release layouts.
+
 What is not covered
 -------------------
 
@@ -165,10 +185,8 @@ What is not covered
   Liberty and forbids a bench that reaches inside the design. They run on the synthesized, placed and routed netlists
   with the kit's cell models in the project's check. In a netlist the wrapper forces a net inside the kit's model of
   the flop, so a netlist whose reset flops are other cells is skipped with its reason.
-* No pulse sets the copy's own flops, the acknowledge flops or the ``pending`` flop, and no second pulse falls while
-  the copy is still falling, which is the case that ``pending`` serves.
+* No pulse sets the copy's own flops or the acknowledge flops, and no second pulse falls while the copy is still
+  falling.
 * Metastability and the late-settling edge at each crossing are not simulated, and neither are pulses so short that
   they set a flop only partly.
 * The B0 copy runs the sign-off runs with the pulses, but ``reset-reach-check`` runs on A0 alone.
-* Clocks and resets in *Quartzite-GLB Specification* and Reset timing in *Quartzite-GLB Interface* still describe the
-  copy with its own stage pair and give the release counts of commit 1051cf9; the table above is not yet in them.
