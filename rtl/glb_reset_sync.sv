@@ -33,11 +33,13 @@ module glb_reset_sync (
   end
 
   // Register the reset at the root of its distribution, so the port's own path ends at this
-  // flop and the logic and the handshake outputs see the reset from flops only. The domain
-  // stays in reset until the handshake is over. The raw port replaces all of this in test
-  // mode, so scan controls the reset directly.
+  // flop and the logic and the handshake outputs see the reset from flops only. The root takes
+  // the reset from the request alone and never from the second stage, so only one flop samples
+  // the stage and a runt cannot reset this domain without raising the copy. The domain stays in
+  // reset until the handshake is over. The raw port replaces all of this in test mode, so scan
+  // controls the reset directly.
   always_ff @(posedge clk) begin
-    reset <= test_mode ? !reset_n : (reset_stage2 | request | acknowledge);
+    reset <= test_mode ? !reset_n : (request | acknowledge);
   end
 
 endmodule
