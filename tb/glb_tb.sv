@@ -44,6 +44,7 @@ module glb_tb;
 
   // pulses shorter than a period of either clock, and the sweep of their phase
   localparam real PULSE_WIDTH_NS = 0.3;
+  localparam int INDEX_REPEATS = 8;
   localparam real SWEEP_SPAN_NS = 4.0;
   localparam int SWEEP_STEPS = 16;
   localparam int REACH_STEPS = 40;
@@ -272,6 +273,7 @@ module glb_tb;
   packet_t current;
   int current_tag = 0;
   bit presenting = 1'b0;
+  longint present_cycle = 0;
   int idle_left = 0;
   bit idle_junk = 1'b0;
   logic next_idx_valid = 1'b0;
@@ -317,17 +319,26 @@ module glb_tb;
   int fabric_restart_edges = -1;
   int max_restart_edges = 0;
   int restart_limit = FABRIC_RESTART_CYCLES;
-  bit fabric_reset_pending = 1'b0;
+  int fabric_reset_edges = 0;
+  bit fabric_request_edge = 1'b0;
+  bit fabric_assertion = 1'b0;
 
-  // Assertion edges, the first edge of a domain's clock at which its reset is seen. The handshake outputs are sampled
-  // when the reset port falls, and the transfers that the testbench set up for that edge are armed.
-  bit core_reset_pending = 1'b0;
+  // Assertion edges. The first edge of a domain's clock at which its synchronizer is seen set is the request edge, a
+  // normal edge. The root takes the reset from the request at the next edge, the assertion edge, and the handshake
+  // outputs are low after it. The reset_edges counts run down to the assertion edge, the outputs are sampled when the
+  // port falls and between the edges up to it, and the transfers that the testbench set up for it are armed.
+  int core_reset_edges = 0;
+  bit core_request_edge = 1'b0;
   bit core_assertion_edge = 1'b0;
   realtime core_rise_time = 0.0;
-  logic idx_ready_at_fall = 1'b0;
-  logic res_valid_at_fall = 1'b0;
-  logic arvalid_at_fall = 1'b0;
-  logic rready_at_fall = 1'b0;
+  logic idx_ready_seen = 1'b0;
+  logic res_valid_seen = 1'b0;
+  logic arvalid_seen = 1'b0;
+  logic rready_seen = 1'b0;
+  bit idx_valid_forced = 1'b0;
+  bit res_ready_forced = 1'b0;
+  bit arready_forced = 1'b0;
+  bit rvalid_forced = 1'b0;
   bit index_armed = 1'b0;
   bit result_armed = 1'b0;
   bit address_armed = 1'b0;
@@ -481,8 +492,11 @@ module glb_tb;
   always @(posedge core_clk) begin
     core_cycle++;
     core_rise_time = $realtime;
-    core_assertion_edge = core_reset_pending;
-    core_reset_pending = 1'b0;
+    core_assertion_edge = core_reset_edges == 1;
+    core_request_edge = core_reset_edges > 1;
+    if (core_reset_edges > 0) begin
+      core_reset_edges--;
+    end
     if (abort_run && !finishing) begin
       note("stopping after the errors above");
       final_report();
@@ -509,6 +523,10 @@ module glb_tb;
     logic [1:0] resets_before;
     outputs_before = {idx_ready, res_valid, res_tag, res_mask, res_data, res_error};
     resets_before = {core_rst_n, fabric_rst_n};
+    if (core_reset_edges > 0) begin
+      idx_ready_seen = idx_ready;
+      res_valid_seen = res_valid;
+    end
     idx_valid = next_idx_valid;
     idx_type = next_idx_type;
     idx_tag = next_idx_tag;
@@ -545,13 +563,18 @@ module glb_tb;
       return;
     end
 
-    // check the assertion edge, whose transfers complete
-    if (core_assertion_edge) begin
-      if (idx_ready_at_fall && !idx_ready) begin
-        fail("idx_ready fell between the fall of core_rst_n and the assertion edge");
+    // check the edges up to the assertion edge, whose transfers complete
+    if (core_request_edge || core_assertion_edge) begin
+      if (idx_ready_seen && !idx_ready) begin
+        fail($sformatf("idx_ready fell between the fall of core_rst_n and the %s edge",
+                       core_request_edge ? "request" : "assertion"));
       end
-      if (res_valid_at_fall && !res_valid) begin
-        fail("res_valid fell between the fall of core_rst_n and the assertion edge");
+      if (res_valid_seen && !res_valid) begin
+        fail($sformatf("res_valid fell between the fall of core_rst_n and the %s edge",
+                       core_request_edge ? "request" : "assertion"));
+      end
+      if (core_request_edge) begin
+        return;
       end
       if (index_armed && !(idx_valid && idx_ready)) begin
         fail($sformatf("no index transfer at the assertion edge of the core reset (idx_valid %b, idx_ready %b)",
@@ -624,7 +647,7 @@ module glb_tb;
       end
     end
     watch_offer();
-    res_hold = res_valid && !res_ready && core_rst_n;
+    res_hold = res_valid && !res_ready && (core_rst_n || core_request_edge);
     hold_tag = res_tag;
     hold_mask = res_mask;
     hold_data = res_data;
@@ -844,12 +867,17 @@ module glb_tb;
     if (checks_armed && idx_valid && idx_ready) begin
       if (core_assertion_edge) begin
         discard_packet();
+      end else if (core_request_edge) begin
+        note("packet taken at the request edge of the core reset");
+        accept_packet();
       end else begin
         accept_packet();
       end
       presenting = 1'b0;
     end
     if (presenting) begin
+      next_idx_valid = next_idx_valid || idx_valid_forced;
+      idx_valid_forced = 1'b0;
       return;
     end
     next_idx_valid = 1'b0;
@@ -880,6 +908,7 @@ module glb_tb;
       tag_busy[tag] = 1'b1;
     end
     presenting = 1'b1;
+    present_cycle = core_cycle;
     next_idx_valid = 1'b1;
     next_idx_type = current.kind == CONFIG;
     next_idx_tag = tag;
@@ -888,7 +917,7 @@ module glb_tb;
 
   function automatic void accept_packet();
     last_progress = core_cycle;
-    if (core_cycle - core_release_cycle < CLEAR_CYCLES) begin
+    if (!core_request_edge && core_cycle - core_release_cycle < CLEAR_CYCLES) begin
       fail($sformatf("a packet was accepted %0d cycles after the core reset, before the tag clear",
                      core_cycle - core_release_cycle));
     end
@@ -993,7 +1022,10 @@ module glb_tb;
   endfunction
 
   function automatic void drive_res_ready();
-    if (res_ready_low) begin
+    if (res_ready_forced) begin
+      res_ready_forced = 1'b0;
+      next_res_ready = 1'b1;
+    end else if (res_ready_low) begin
       next_res_ready = 1'b0;
     end else if (res_stall_left > 0) begin
       res_stall_left--;
@@ -1012,9 +1044,7 @@ module glb_tb;
 
   always @(negedge core_rst_n) begin
     if (run_started) begin
-      idx_ready_at_fall = idx_ready;
-      res_valid_at_fall = res_valid;
-      core_reset_pending = 1'b1;
+      start_core_reset(assertion_edges(REACH_PORT));
 
       // Read the AR channel only once the outputs of the last fabric_clk edge have turned. A netlist whose flops have
       // a delay still shows the address just accepted for a moment after the edge.
@@ -1027,11 +1057,26 @@ module glb_tb;
 
   always @(negedge fabric_rst_n) begin
     if (run_started) begin
-      arvalid_at_fall = m_axi_arvalid;
-      rready_at_fall = m_axi_rready;
-      fabric_reset_pending = 1'b1;
+      start_fabric_reset(assertion_edges(REACH_PORT));
     end
   end
+
+  // A reset seen again before its assertion edge keeps that edge, as the root follows the first request.
+  function automatic void start_core_reset(int edges);
+    if (core_reset_edges == 0) begin
+      idx_ready_seen = idx_ready;
+      res_valid_seen = res_valid;
+      core_reset_edges = edges;
+    end
+  endfunction
+
+  function automatic void start_fabric_reset(int edges);
+    if (fabric_reset_edges == 0) begin
+      arvalid_seen = m_axi_arvalid;
+      rready_seen = m_axi_rready;
+      fabric_reset_edges = edges;
+    end
+  endfunction
 
   always @(posedge core_rst_n) begin
     if (run_started) begin
@@ -1075,6 +1120,9 @@ module glb_tb;
     layout_changes++;
     res_hold = 1'b0;
 
+    // Drop the lines of groups taken at the request edge, whose reads must never be issued.
+    drop_demanded();
+
     // A pulse shorter than a cycle has already ended, and its release is timed from its rise before this edge.
     ready_watch = checks_armed && core_rst_n && !reach_holds_watch;
     if (checks_armed) begin
@@ -1102,15 +1150,19 @@ module glb_tb;
     core_drain = stale_outstanding > 0 || carry_ar;
 
     // From here on a read is either the address left on the AR channel or one for a group accepted after the reset.
+    drop_demanded();
+    if (checks_armed) begin
+      note($sformatf("core_rst_n fell: %0d reads outstanding, %0d address on the AR channel", stale_outstanding,
+                     carry_ar ? 1 : 0));
+    end
+  endfunction
+
+  function automatic void drop_demanded();
     foreach (demanded[line]) begin
       dropped[line] = 1'b1;
     end
     demanded.delete();
     demanded_banks.delete();
-    if (checks_armed) begin
-      note($sformatf("core_rst_n fell: %0d reads outstanding, %0d address on the AR channel", stale_outstanding,
-                     carry_ar ? 1 : 0));
-    end
   endfunction
 
   // Memory side: AXI4 read subordinate on fabric_clk
@@ -1127,6 +1179,10 @@ module glb_tb;
     outputs_before = {m_axi_arvalid, m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst,
                       m_axi_rready};
     resets_before = {core_rst_n, fabric_rst_n};
+    if (fabric_reset_edges > 0) begin
+      arvalid_seen = m_axi_arvalid;
+      rready_seen = m_axi_rready;
+    end
     m_axi_arready = next_arready;
     m_axi_rvalid = next_rvalid;
     m_axi_rid = next_rid;
@@ -1143,6 +1199,7 @@ module glb_tb;
 
   function automatic void memory_step();
     bit r_taken;
+    bit reset_seen;
     if ($realtime >= trace_from && $realtime <= trace_to && (m_axi_arvalid || m_axi_rvalid)) begin
       $display("%s fabric %0d: AR %b%b id %0d line %h | R %b%b id %0d resp %0d", now(), fabric_cycle, m_axi_arvalid,
                m_axi_arready, m_axi_arid, m_axi_araddr[39:5], m_axi_rvalid, m_axi_rready, m_axi_rid, m_axi_rresp);
@@ -1151,10 +1208,20 @@ module glb_tb;
       fabric_restart_edges++;
     end
 
-    // A pulse that ended before this edge is still seen here, as the block's synchronizer catches it.
-    if (!fabric_rst_n || fabric_reset_pending) begin
-      fabric_reset_pending = 1'b0;
-      if (!memory_in_reset) begin
+    // A pulse that ended before the request edge is still seen, as the block's synchronizer catches it. The memory
+    // runs on through the request edge and is reset with the block at the assertion edge, so the AR and R handshakes
+    // complete up to and including that edge.
+    fabric_assertion = fabric_reset_edges == 1;
+    fabric_request_edge = fabric_reset_edges > 1 && !memory_in_reset;
+    reset_seen = fabric_reset_edges > 0 || !fabric_rst_n;
+    if (fabric_reset_edges > 0) begin
+      fabric_reset_edges--;
+    end
+    if (fabric_request_edge && checks_armed) begin
+      check_fabric_outputs_held("request");
+    end
+    if (reset_seen && !fabric_request_edge) begin
+      if (fabric_assertion && !memory_in_reset) begin
         fabric_assertion_edge();
       end else if (checks_armed) begin
         if (m_axi_arvalid) begin
@@ -1185,19 +1252,16 @@ module glb_tb;
       fill_window_beats += r_taken ? 1 : 0;
     end
     offer_read(r_taken);
-    next_arready = !arready_hold && (arready_percent >= 100 || stim.rand_below(100) < arready_percent);
+    next_arready = arready_forced || (!arready_hold && (arready_percent >= 100 || stim.rand_below(100) < arready_percent));
+    arready_forced = 1'b0;
+    rvalid_forced = 1'b0;
   endfunction
 
   // An address taken at the assertion edge of a fabric reset is issued and then abandoned with the other reads, and a
   // beat taken there is lost with the beats in the FIFOs, so its read stays outstanding until it is abandoned.
   function automatic void fabric_assertion_edge();
     if (checks_armed) begin
-      if (arvalid_at_fall && !m_axi_arvalid) begin
-        fail("m_axi_arvalid fell between the fall of fabric_rst_n and the assertion edge");
-      end
-      if (rready_at_fall && !m_axi_rready) begin
-        fail("m_axi_rready fell between the fall of fabric_rst_n and the assertion edge");
-      end
+      check_fabric_outputs_held("assertion");
       if (address_armed && !(m_axi_arvalid && m_axi_arready)) begin
         fail($sformatf("no AR transfer at the assertion edge of the fabric reset (m_axi_arvalid %b, m_axi_arready %b)",
                        m_axi_arvalid, m_axi_arready));
@@ -1220,6 +1284,15 @@ module glb_tb;
       note($sformatf("R beat of ID %0d taken at the assertion edge of the fabric reset and lost", m_axi_rid));
     end
     abandon_reads();
+  endfunction
+
+  function automatic void check_fabric_outputs_held(string which);
+    if (arvalid_seen && !m_axi_arvalid) begin
+      fail($sformatf("m_axi_arvalid fell between the fall of fabric_rst_n and the %s edge", which));
+    end
+    if (rready_seen && !m_axi_rready) begin
+      fail($sformatf("m_axi_rready fell between the fall of fabric_rst_n and the %s edge", which));
+    end
   endfunction
 
   // The memory side is reset with the fabric, so every read outstanding is lost.
@@ -1426,7 +1499,8 @@ module glb_tb;
       next_rresp = '0;
       next_rlast = 1'b0;
     end
-    if ((memory_hold && memory_allow == 0) || (rgap_percent > 0 && stim.rand_below(100) < rgap_percent)) begin
+    if ((memory_hold && memory_allow == 0)
+        || (!rvalid_forced && rgap_percent > 0 && stim.rand_below(100) < rgap_percent)) begin
       return;
     end
     chosen = -1;
@@ -1512,30 +1586,16 @@ module glb_tb;
     warm_working_set();
   endtask
 
-  // Assert core_rst_n a quarter period after an edge, when the index port and, if asked, the result port will both
-  // transfer at the next edge, which is then the assertion edge. idx_ready and res_valid are flops, so their values
-  // now are those at that edge, and the testbench's own inputs for that edge are already chosen.
+  // Assert core_rst_n a quarter period after an edge at which the index port will transfer at the next edge, the
+  // request edge, and with a result beat that will be offered there if asked. idx_ready and res_valid are flops, so
+  // their values now are those at that edge. The beat is held over the request edge by res_ready, so the hold rule
+  // brings it to the assertion edge, and res_ready is raised there.
   task automatic core_reset_in_transfer(int hold_cycles, bit need_results);
-    int tries;
-    tries = 0;
-    forever begin
-      @(posedge core_clk);
-      #(core_period_ns * 0.25);
-      if (idx_ready && next_idx_valid && (!need_results || (res_valid && next_res_ready))) begin
-        break;
-      end
-      tries++;
-      if (tries > 2000) begin
-        fail("no cycle with a transfer on both core ports to assert the core reset in");
-        break;
-      end
-    end
-    index_armed = idx_ready && next_idx_valid;
-    result_armed = res_valid && next_res_ready;
-    note($sformatf("core reset asserted a quarter period before a transfer (index transfer %b, result transfer %b)",
-                   index_armed, result_armed));
+    wait_core_transfer(need_results, "assert the core reset in");
     core_rst_n = 1'b0;
-    repeat (hold_cycles) @(posedge core_clk);
+    note("core reset asserted a quarter period before an index transfer");
+    arm_core_assertion();
+    repeat (hold_cycles - 1) @(posedge core_clk);
   endtask
 
   task automatic release_core_reset();
@@ -1544,27 +1604,16 @@ module glb_tb;
     note("core reset released");
   endtask
 
-  // Assert fabric_rst_n a quarter period after an edge, when the AXI channels asked for will transfer at the next edge.
+  // Assert fabric_rst_n a quarter period after an edge, set up so that the AXI channels asked for transfer at the
+  // assertion edge. An address is held over the request edge by arready, which the valid rule then keeps on the
+  // channel. A fresh R beat is held back from the request edge and offered at the assertion edge, and rready stays
+  // high because nothing is pushed at the request edge.
   task automatic fabric_reset_in_transfer(bit want_address, bit want_read_data);
-    int tries;
-    tries = 0;
-    forever begin
-      @(posedge fabric_clk);
-      #(FABRIC_PERIOD_NS * 0.25);
-      if ((!want_address || (m_axi_arvalid && next_arready)) && (!want_read_data || (m_axi_rready && next_rvalid))) begin
-        break;
-      end
-      tries++;
-      if (tries > 2000) begin
-        fail("no cycle with the AXI transfers asked for to assert the fabric reset in");
-        break;
-      end
-    end
-    address_armed = m_axi_arvalid && next_arready;
-    read_data_armed = m_axi_rready && next_rvalid;
-    note($sformatf("fabric reset asserted a quarter period before a transfer (AR transfer %b, R transfer %b, %0d reads outstanding)",
-                   address_armed, read_data_armed, reads_outstanding));
+    wait_fabric_transfer(want_address, want_read_data, "assert the fabric reset in");
     fabric_rst_n = 1'b0;
+    note($sformatf("fabric reset asserted a quarter period before the request edge, %0d reads outstanding",
+                   reads_outstanding));
+    arm_fabric_assertion();
   endtask
 
   task automatic release_fabric_reset();
@@ -1574,55 +1623,98 @@ module glb_tb;
     note("fabric reset released");
   endtask
 
-  // Pull core_rst_n low for a pulse shorter than the rest of the cycle, a quarter period after an edge at which both
-  // core ports will transfer at the next edge. The pulse has ended by that edge, which is still its assertion edge.
+  // Pull core_rst_n low for a pulse shorter than the rest of the cycle, set up as for core_reset_in_transfer. The pulse
+  // has ended by the request edge, and the synchronizer holds it to the assertion edge.
   task automatic core_pulse_in_transfer(real width_ns);
+    wait_core_transfer(1'b1, "put the core pulse in");
+    core_rst_n = 1'b0;
+    #(width_ns);
+    core_rst_n = 1'b1;
+    note($sformatf("core_rst_n pulsed low for %0d ps before an index transfer", int'(width_ns * 1000.0)));
+    arm_core_assertion();
+  endtask
+
+  // The same on fabric_rst_n
+  task automatic fabric_pulse_in_transfer(bit want_address, bit want_read_data, real width_ns);
+    wait_fabric_transfer(want_address, want_read_data, "put the fabric pulse in");
+    fabric_rst_n = 1'b0;
+    #(width_ns);
+    fabric_rst_n = 1'b1;
+    note($sformatf("fabric_rst_n pulsed low for %0d ps before the request edge, %0d reads outstanding",
+                   int'(width_ns * 1000.0), reads_outstanding));
+    arm_fabric_assertion();
+  endtask
+
+  // Wait a quarter period past a core_clk edge before which the index port will transfer at the next edge and, if
+  // asked, a result beat will be offered there. Hold that beat over the next edge.
+  task automatic wait_core_transfer(bit need_results, string what);
     int tries;
     tries = 0;
     forever begin
       @(posedge core_clk);
       #(core_period_ns * 0.25);
-      if (idx_ready && next_idx_valid && res_valid && next_res_ready) begin
+      if (idx_ready && next_idx_valid && present_cycle == core_cycle && (!need_results || res_valid)) begin
         break;
       end
       tries++;
       if (tries > 2000) begin
-        fail("no cycle with a transfer on both core ports to put the core pulse in");
+        fail($sformatf("no cycle with an index transfer and a result beat to %s", what));
         break;
       end
     end
-    index_armed = idx_ready && next_idx_valid;
-    result_armed = res_valid && next_res_ready;
-    core_rst_n = 1'b0;
-    #(width_ns);
-    core_rst_n = 1'b1;
-    note($sformatf("core_rst_n pulsed low for %0d ps before a transfer (index transfer %b, result transfer %b)",
-                   int'(width_ns * 1000.0), index_armed, result_armed));
+    next_idx_valid = 1'b0;
+    idx_valid_forced = 1'b1;
+    if (need_results) begin
+      next_res_ready = 1'b0;
+      res_ready_forced = 1'b1;
+    end
   endtask
 
-  // The same on fabric_rst_n, before an edge at which the AXI channels asked for will transfer.
-  task automatic fabric_pulse_in_transfer(bit want_address, bit want_read_data, real width_ns);
+  // Arm the transfers that the outputs after the request edge and the testbench's inputs will make at the assertion
+  // edge.
+  task automatic arm_core_assertion();
+    @(posedge core_clk);
+    #(core_period_ns * 0.25);
+    index_armed = idx_ready && next_idx_valid;
+    result_armed = res_valid && next_res_ready;
+    note($sformatf("at the assertion edge: index transfer %b, result transfer %b", index_armed, result_armed));
+  endtask
+
+  // Wait a quarter period past a fabric_clk edge before which an address is on the AR channel or a fresh R beat will
+  // be offered to a high rready, as asked. Hold both back from the next edge.
+  task automatic wait_fabric_transfer(bit want_address, bit want_read_data, string what);
     int tries;
+    bit fresh;
     tries = 0;
     forever begin
       @(posedge fabric_clk);
       #(FABRIC_PERIOD_NS * 0.25);
-      if ((!want_address || (m_axi_arvalid && next_arready)) && (!want_read_data || (m_axi_rready && next_rvalid))) begin
+      fresh = next_rvalid && !(m_axi_rvalid && r_run == 0);
+      if ((!want_address || m_axi_arvalid) && (!want_read_data || (m_axi_rready && fresh))) begin
         break;
       end
       tries++;
       if (tries > 2000) begin
-        fail("no cycle with the AXI transfers asked for to put the fabric pulse in");
+        fail($sformatf("no cycle with the AXI transfers asked for to %s", what));
         break;
       end
     end
+    if (want_address) begin
+      next_arready = 1'b0;
+      arready_forced = 1'b1;
+    end
+    if (want_read_data) begin
+      next_rvalid = 1'b0;
+      rvalid_forced = 1'b1;
+    end
+  endtask
+
+  task automatic arm_fabric_assertion();
+    @(posedge fabric_clk);
+    #(FABRIC_PERIOD_NS * 0.25);
     address_armed = m_axi_arvalid && next_arready;
     read_data_armed = m_axi_rready && next_rvalid;
-    fabric_rst_n = 1'b0;
-    #(width_ns);
-    fabric_rst_n = 1'b1;
-    note($sformatf("fabric_rst_n pulsed low for %0d ps before a transfer (AR transfer %b, R transfer %b, %0d reads outstanding)",
-                   int'(width_ns * 1000.0), address_armed, read_data_armed, reads_outstanding));
+    note($sformatf("at the assertion edge: AR transfer %b, R transfer %b", address_armed, read_data_armed));
   endtask
 
   // Wait for the fabric_clk edge that lies less than a third of a core period after a core_clk edge. One fabric edge
@@ -1668,13 +1760,9 @@ module glb_tb;
     reach_case = reach;
     reach_sets++;
     if (fabric) begin
-      arvalid_at_fall = m_axi_arvalid;
-      rready_at_fall = m_axi_rready;
-      fabric_reset_pending = 1'b1;
+      start_fabric_reset(assertion_edges(reach));
     end else begin
-      idx_ready_at_fall = idx_ready;
-      res_valid_at_fall = res_valid;
-      core_reset_pending = 1'b1;
+      start_core_reset(assertion_edges(reach));
       reach_holds_watch = 1'b1;
       core_reset_reaches_fabric();
     end
@@ -2559,15 +2647,27 @@ module glb_tb;
     memory_latency = 12;
   endtask
 
-  // Every reset of a mid-traffic phase must have had a transfer on each of its two ports at its assertion edge.
+  // Every reset of a mid-traffic phase must have had a transfer on each of its two ports at its assertion edge. Phases
+  // that repeat a reset count the first port over their phases only, and the second over every reset.
   function automatic void check_assertion_edges(string what, int first_count, int second_count, string first_name,
-                                                string second_name, int resets);
-    note($sformatf("%s: at the assertion edges of %0d resets, %0d %s and %0d %s", what, resets, first_count,
-                   first_name, second_count, second_name));
-    if (first_count < resets || second_count < resets) begin
-      fail($sformatf("%s: %0d %s and %0d %s at the assertion edges of %0d resets, expected one of each per reset",
-                     what, first_count, first_name, second_count, second_name, resets));
+                                                string second_name, int phases, int resets);
+    note($sformatf("%s: at the assertion edges of %0d resets in %0d phases, %0d %s and %0d %s", what, resets, phases,
+                   first_count, first_name, second_count, second_name));
+    if (first_count < phases || second_count < resets) begin
+      fail($sformatf("%s: %0d %s and %0d %s at the assertion edges of %0d resets in %0d phases, expected %0d and %0d",
+                     what, first_count, first_name, second_count, second_name, resets, phases, phases, resets));
     end
+  endfunction
+
+  // Run a phase again when the block closed idx_ready at the request edge, so that no packet met the assertion edge.
+  // Whether it will is decided inside the block after the port has fallen, so the testbench cannot choose it.
+  function automatic void repeat_for_index(inout int rep, inout int repeats, input int index_in_phase);
+    if (index_at_reset != index_in_phase || repeats >= INDEX_REPEATS) begin
+      return;
+    end
+    note($sformatf("no packet met the assertion edge, so phase %0d is run again", rep));
+    repeats++;
+    rep--;
   endfunction
 
   task automatic test_core_reset();
@@ -2576,9 +2676,15 @@ module glb_tb;
     real edge_offsets [4] = '{-0.200, -0.050, -0.010, 0.010};
     int index_before;
     int result_before;
+    int resets_before;
+    int index_in_phase;
+    int repeats;
     index_before = index_at_reset;
     result_before = result_at_reset;
+    resets_before = core_resets;
+    repeats = 0;
     for (int rep = 0; rep < 3 * scale; rep++) begin
+      index_in_phase = index_at_reset;
       start_traffic(40'h0a_0000_0000 + 40'(rep) * 40'h1000_0000, 32'h00c0_4e00 + rep);
       case (rep % 3)
         0: begin
@@ -2619,14 +2725,18 @@ module glb_tb;
       res_stall_left = 0;
       drain($sformatf("core reset %0d", rep));
       memory_reorder = 1'b0;
+      repeat_for_index(rep, repeats, index_in_phase);
     end
     check_assertion_edges("core reset in mid-traffic", index_at_reset - index_before, result_at_reset - result_before,
-                          "packets taken and discarded", "result beats delivered", 3 * scale);
+                          "packets taken and discarded", "result beats delivered", 3 * scale, core_resets - resets_before);
 
     // pulses shorter than a cycle in mid-traffic
     index_before = index_at_reset;
     result_before = result_at_reset;
+    resets_before = core_resets;
+    repeats = 0;
     for (int rep = 0; rep < 3; rep++) begin
+      index_in_phase = index_at_reset;
       start_traffic(40'h0a_4000_0000 + 40'(rep) * 40'h0100_0000, 32'h0c0d_5e00 + rep);
       memory_latency = rep == 2 ? 60 : 12;
       memory_reorder = rep == 2;
@@ -2644,10 +2754,12 @@ module glb_tb;
       res_ready_percent = 100;
       drain($sformatf("core pulse %0d", rep));
       memory_reorder = 1'b0;
+      repeat_for_index(rep, repeats, index_in_phase);
     end
     memory_latency = 12;
     check_assertion_edges("core pulses in mid-traffic", index_at_reset - index_before,
-                          result_at_reset - result_before, "packets taken and discarded", "result beats delivered", 3);
+                          result_at_reset - result_before, "packets taken and discarded", "result beats delivered", 3,
+                          core_resets - resets_before);
 
     // pulses over the phases of both clocks
     pulse_sweep(1'b0, REACH_PORT, SWEEP_STEPS);
@@ -2792,7 +2904,7 @@ module glb_tb;
     end
     check_assertion_edges("fabric reset in mid-traffic", address_at_reset - address_before,
                           read_data_at_reset - read_data_before, "addresses issued and abandoned",
-                          "R beats taken and lost", 3 * scale);
+                          "R beats taken and lost", 3 * scale, 3 * scale);
 
     // pulses shorter than a cycle in mid-traffic, each followed by a miss
     address_before = address_at_reset;
@@ -2816,7 +2928,7 @@ module glb_tb;
     memory_latency = 12;
     check_assertion_edges("fabric pulses in mid-traffic", address_at_reset - address_before,
                           read_data_at_reset - read_data_before, "addresses issued and abandoned",
-                          "R beats taken and lost", 3);
+                          "R beats taken and lost", 3, 3);
 
     // pulses over the phases of both clocks
     pulse_sweep(1'b1, REACH_PORT, SWEEP_STEPS);

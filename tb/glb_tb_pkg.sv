@@ -59,6 +59,16 @@ package glb_tb_pkg;
     return "core_rst_n";
   endfunction
 
+  // Edges of the domain's clock from the start of a pulse to the assertion edge. The request takes the second stage
+  // flop at the first edge and the root takes the request at the next one.
+  function automatic int assertion_edges(reach_t reach);
+    case (reach)
+      REACH_REQUEST: return 1;
+      REACH_STAGE1: return 3;
+      default: return 2;
+    endcase
+  endfunction
+
   // Release bounds, in edges of each clock after a pulse ends. Each crossing of the handshake is two plain flops, so
   // it takes at most two periods of the sampling clock. The request rises one edge after the second stage flop is set,
   // so one edge after the pulse, or two when only the first stage flop was set.

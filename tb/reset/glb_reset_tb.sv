@@ -221,16 +221,17 @@ module glb_reset_tb;
     m_axi_rresp = '0;
     m_axi_rlast = 1'b0;
 
-    // Each domain's handshake outputs fall just after its assertion edge, the first edge of its clock after the fall.
+    // Each domain's handshake outputs fall just after its assertion edge, the second edge of its clock after the fall.
+    // The request takes the reset at the first edge and the root takes the request at the second.
     fork
       begin
-        @(posedge core_clk);
+        repeat (2) @(posedge core_clk);
         #(SETTLE);
         core_armed = 1'b1;
         $display("reset: core_clk control outputs checked from %0.3f ns", $realtime);
       end
       begin
-        @(posedge fabric_clk);
+        repeat (2) @(posedge fabric_clk);
         #(SETTLE);
         fabric_armed = 1'b1;
         $display("reset: fabric_clk control outputs checked from %0.3f ns", $realtime);
