@@ -1,5 +1,5 @@
 diff --git a/tb/glb_tb.sv b/tb/glb_tb.sv
-index dd0b04f..5c6968e 100644
+index aef97e0..b89d119 100644
 --- a/tb/glb_tb.sv
 +++ b/tb/glb_tb.sv
 @@ -23,6 +23,8 @@ module glb_tb;
@@ -11,7 +11,7 @@ index dd0b04f..5c6968e 100644
  
    // A group missing on four lines, one in each bank, with groups around it that each replay once, must return within
    // this bound. Without contention it returns after about 40 cycles, and the last of its four beats arrives 3 fabric
-@@ -264,10 +266,27 @@ module glb_tb;
+@@ -265,10 +267,27 @@ module glb_tb;
    // Memory bookkeeping by line
    int unsigned ar_count [line_t];
    realtime last_ar_time [line_t];
@@ -39,7 +39,7 @@ index dd0b04f..5c6968e 100644
    // Index driver
    packet_t current;
    int current_tag = 0;
-@@ -350,6 +369,7 @@ module glb_tb;
+@@ -361,6 +380,7 @@ module glb_tb;
    // Memory model state, by read ID
    bit read_busy [64];
    bit read_stale [64];
@@ -47,7 +47,7 @@ index dd0b04f..5c6968e 100644
    line_t read_line [64];
    longint read_due [64];
    longint read_order [64];
-@@ -922,16 +942,72 @@ module glb_tb;
+@@ -951,16 +971,72 @@ module glb_tb;
        SET_SEED: begin
          cfg_seed = index[63:32];
          layout_changes++;
@@ -120,7 +120,7 @@ index dd0b04f..5c6968e 100644
    function automatic void start_group();
      int tag;
      logic [39:0] address;
-@@ -962,6 +1038,11 @@ module glb_tb;
+@@ -991,6 +1067,11 @@ module glb_tb;
      group_epoch[tag] = epoch;
      group_layout[tag] = layout_changes;
      group_in_fabric_reset[tag] = !fabric_rst_n;
@@ -132,24 +132,18 @@ index dd0b04f..5c6968e 100644
      if (watch_next_group) begin
        watch_next_group = 1'b0;
        watched_tag = tag;
-@@ -1073,6 +1154,7 @@ module glb_tb;
+@@ -1118,6 +1199,7 @@ module glb_tb;
      cfg_prefetch = 1'b0;
      epoch = $realtime;
      layout_changes++;
 +    filled.delete();
      res_hold = 1'b0;
  
-     // A pulse shorter than a cycle has already ended, and its release is timed from its rise before this edge.
-@@ -1105,8 +1187,18 @@ module glb_tb;
-     foreach (demanded[line]) begin
-       dropped[line] = 1'b1;
-     end
-+    foreach (probe_banks[line]) begin
-+      dropped[line] = 1'b1;
-+    end
-     demanded.delete();
-     demanded_banks.delete();
-+    probe_banks.delete();
+     // Drop the lines of groups taken at the request edge, whose reads must never be issued.
+@@ -1151,6 +1233,12 @@ module glb_tb;
+ 
+     // From here on a read is either the address left on the AR channel or one for a group accepted after the reset.
+     drop_demanded();
 +    stale_probe_reads = 0;
 +    for (int id = 0; id < 64; id++) begin
 +      if (read_busy[id] && read_probe[id]) begin
@@ -159,7 +153,20 @@ index dd0b04f..5c6968e 100644
      if (checks_armed) begin
        note($sformatf("core_rst_n fell: %0d reads outstanding, %0d address on the AR channel", stale_outstanding,
                       carry_ar ? 1 : 0));
-@@ -1232,6 +1324,7 @@ module glb_tb;
+@@ -1161,8 +1249,12 @@ module glb_tb;
+     foreach (demanded[line]) begin
+       dropped[line] = 1'b1;
+     end
++    foreach (probe_banks[line]) begin
++      dropped[line] = 1'b1;
++    end
+     demanded.delete();
+     demanded_banks.delete();
++    probe_banks.delete();
+   endfunction
+ 
+   // Memory side: AXI4 read subordinate on fabric_clk
+@@ -1305,6 +1397,7 @@ module glb_tb;
            lost_pending[id] = 1'b1;
            lost_line[id] = read_line[id];
            lost++;
@@ -167,7 +174,7 @@ index dd0b04f..5c6968e 100644
          end
          read_busy[id] = 1'b0;
          read_stale[id] = 1'b0;
-@@ -1337,14 +1430,19 @@ module glb_tb;
+@@ -1410,14 +1503,19 @@ module glb_tb;
        if (offer_after_reset > last_late_edge) begin
          last_late_edge = offer_after_reset;
        end
@@ -191,7 +198,7 @@ index dd0b04f..5c6968e 100644
      if (id[3:0] >= MAX_ENTRIES_PER_BANK) begin
        fail($sformatf("read ID %0d names an entry beyond %0d", id, MAX_ENTRIES_PER_BANK - 1));
      end
-@@ -1366,6 +1464,7 @@ module glb_tb;
+@@ -1439,6 +1537,7 @@ module glb_tb;
      end
      ar_count[line] = (ar_count.exists(line) ? ar_count[line] : 0) + 1;
      last_ar_time[line] = $realtime;
@@ -199,7 +206,7 @@ index dd0b04f..5c6968e 100644
      ar_total++;
      if (read_busy[id]) begin
        fail($sformatf("read ID %0d issued again while its read of line %h is outstanding", id, read_line[id]));
-@@ -1373,6 +1472,7 @@ module glb_tb;
+@@ -1446,6 +1545,7 @@ module glb_tb;
      end
      read_busy[id] = 1'b1;
      read_stale[id] = stale;
@@ -207,7 +214,7 @@ index dd0b04f..5c6968e 100644
      read_line[id] = line;
      read_due[id] = fabric_cycle + memory_latency;
      read_order[id] = read_sequence++;
-@@ -1396,6 +1496,9 @@ module glb_tb;
+@@ -1469,6 +1569,9 @@ module glb_tb;
      read_busy[id] = 1'b0;
      reads_outstanding--;
      r_total++;
@@ -217,7 +224,7 @@ index dd0b04f..5c6968e 100644
      if (read_stale[id]) begin
        read_stale[id] = 1'b0;
        stale_outstanding--;
-@@ -1778,6 +1881,7 @@ module glb_tb;
+@@ -1866,6 +1969,7 @@ module glb_tb;
      idle_left = 0;
      stim.plan_base = '0;
      stim.plan_seed = '0;
@@ -225,7 +232,7 @@ index dd0b04f..5c6968e 100644
      stim.work_resident = 1'b0;
      stim.clear_fresh_banks();
      stim.push_miss_group(PHASE_NONE);
-@@ -1902,6 +2006,615 @@ module glb_tb;
+@@ -1990,6 +2094,615 @@ module glb_tb;
      end
    endfunction
  
@@ -841,7 +848,7 @@ index dd0b04f..5c6968e 100644
    // Runs
  
    // Count the R beats accepted over 1200 fabric cycles, from 100 cycles after the first beat of a miss phase.
-@@ -1931,8 +2644,13 @@ module glb_tb;
+@@ -2019,8 +2732,13 @@ module glb_tb;
      real hit_rate;
      real fill_rate;
      real spread_fill_rate;
@@ -855,7 +862,7 @@ index dd0b04f..5c6968e 100644
      // conflict-free hits, one group per cycle
      note("conflict-free hits");
      for (int i = 0; i < 1200 * scale; i++) begin
-@@ -1969,9 +2687,18 @@ module glb_tb;
+@@ -2057,9 +2775,18 @@ module glb_tb;
      measure_fills("four lines in four banks", spread_fill_rate);
      drain("spread miss phase");
  
@@ -874,7 +881,7 @@ index dd0b04f..5c6968e 100644
      if (hit_rate < HIT_GROUPS_PER_CYCLE) begin
        fail($sformatf("hit_groups_per_cycle %0.3f is below its bound of %0.1f", hit_rate, HIT_GROUPS_PER_CYCLE));
      end
-@@ -2194,6 +2921,12 @@ module glb_tb;
+@@ -2282,6 +3009,12 @@ module glb_tb;
          drain($sformatf("sequence with gap %0d, offset %0d", gap, offset));
        end
      end
@@ -887,7 +894,7 @@ index dd0b04f..5c6968e 100644
    endtask
  
    // A group whose eight lanes hit one resident line of bank 0 is offered while the memory holds the reads of every
-@@ -2349,6 +3082,10 @@ module glb_tb;
+@@ -2437,6 +3170,10 @@ module glb_tb;
        end
        drain($sformatf("record round %0d", round));
      end
@@ -898,7 +905,7 @@ index dd0b04f..5c6968e 100644
    endtask
  
    task automatic test_backpressure();
-@@ -2498,6 +3235,13 @@ module glb_tb;
+@@ -2586,6 +3323,13 @@ module glb_tb;
      end
      stim.push_config(SET_PREFETCH, 40'h0);
      drain("prefetch enable");
@@ -912,7 +919,7 @@ index dd0b04f..5c6968e 100644
    endtask
  
    // Hold m_axi_arready low with an address on the AR channel and assert core_rst_n alone. The address must stay
-@@ -2709,6 +3453,7 @@ module glb_tb;
+@@ -2821,6 +3565,7 @@ module glb_tb;
      idle_left = 0;
      stim.plan_base = '0;
      stim.plan_seed = '0;
@@ -920,7 +927,7 @@ index dd0b04f..5c6968e 100644
      stim.work_resident = 1'b0;
      stim.clear_fresh_banks();
      stim.push_miss_group(PHASE_NONE);
-@@ -2723,6 +3468,9 @@ module glb_tb;
+@@ -2835,6 +3580,9 @@ module glb_tb;
      #(core_period_ns * 0.3);
      clear_of_edges(1'b1);
      test_mode = 1'b0;
@@ -930,7 +937,7 @@ index dd0b04f..5c6968e 100644
    endtask
  
    task automatic test_fabric_reset();
-@@ -2855,6 +3603,9 @@ module glb_tb;
+@@ -2967,6 +3715,9 @@ module glb_tb;
  
      // a long fabric reset under hits, with misses that use up the entries of bank 0
      fabric_reset_held();
@@ -940,7 +947,7 @@ index dd0b04f..5c6968e 100644
    endtask
  
    // Hold fabric_rst_n while hit groups go on and every ninth group misses on a new line of bank 0. No group replays,
-@@ -2976,6 +3727,9 @@ module glb_tb;
+@@ -3088,6 +3839,9 @@ module glb_tb;
        end
      end
      drain("failing merges");
@@ -950,7 +957,7 @@ index dd0b04f..5c6968e 100644
    endtask
  
    task automatic test_random();
-@@ -3037,6 +3791,7 @@ module glb_tb;
+@@ -3149,6 +3903,7 @@ module glb_tb;
            idle_left = 0;
            stim.plan_base = '0;
            stim.plan_seed = '0;
@@ -958,7 +965,7 @@ index dd0b04f..5c6968e 100644
            stim.clear_fresh_banks();
            stim.push_miss_group(PHASE_NONE);
            set_plan(40'h00_0140_0000, stim.rand32());
-@@ -3302,6 +4057,7 @@ module glb_tb;
+@@ -3414,6 +4169,7 @@ module glb_tb;
      note($sformatf("%0d beats, %0d reads, %0d R beats, %0d core resets, %0d fabric resets, %0d invalidates", beats,
                     ar_total, r_total, core_resets, fabric_resets, invalidates));
      note($sformatf("max hit latency %0d cycles over %0d measured lanes", max_hit_latency, measured_lanes));
@@ -967,10 +974,10 @@ index dd0b04f..5c6968e 100644
        note($sformatf("max hit latency %0d cycles over %0d hit lanes of groups that the latency rule covers",
                       max_bounded_latency, bounded_lanes));
 diff --git a/tb/glb_tb_pkg.sv b/tb/glb_tb_pkg.sv
-index 3c70a2f..cdad10f 100644
+index 80a602c..1c1db1d 100644
 --- a/tb/glb_tb_pkg.sv
 +++ b/tb/glb_tb_pkg.sv
-@@ -154,6 +154,7 @@ package glb_tb_pkg;
+@@ -164,6 +164,7 @@ package glb_tb_pkg;
      bit planned [line_t];
      line_t forced_line [4];
      bit forced_valid [4];
@@ -978,7 +985,7 @@ index 3c70a2f..cdad10f 100644
      int reach_errors = 0;
      int bench_errors = 0;
      logic [63:0] rng = 64'h0;
-@@ -274,7 +275,10 @@ package glb_tb_pkg;
+@@ -284,7 +285,10 @@ package glb_tb_pkg;
            work_resident = 1'b0;
            clear_fresh_banks();
          end
@@ -990,7 +997,7 @@ index 3c70a2f..cdad10f 100644
          default: work_resident = 1'b0;
        endcase
        push_packet(packet);
-@@ -294,13 +298,14 @@ package glb_tb_pkg;
+@@ -304,13 +308,14 @@ package glb_tb_pkg;
        end
      endfunction
  
@@ -1007,7 +1014,7 @@ index 3c70a2f..cdad10f 100644
        planned[line] = 1'b1;
        return line;
      endfunction
-@@ -319,7 +324,40 @@ package glb_tb_pkg;
+@@ -329,7 +334,40 @@ package glb_tb_pkg;
      endfunction
  
      function line_t error_line();
@@ -1049,7 +1056,7 @@ index 3c70a2f..cdad10f 100644
      endfunction
  
      // Up to two lines of the working set share a set of one bank, so all of them stay resident.
-@@ -541,7 +579,7 @@ package glb_tb_pkg;
+@@ -551,7 +589,7 @@ package glb_tb_pkg;
        line_t line;
        if (recent_lines.size() > 0) begin
          line = recent_lines[rand_below(recent_lines.size())];
