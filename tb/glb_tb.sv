@@ -664,6 +664,8 @@ module glb_tb;
         result_at_reset++;
         note($sformatf("result beat of tag %0d, lanes %b, delivered at the assertion edge of the core reset", res_tag,
                        res_mask));
+      end else if (core_request_edge) begin
+        note($sformatf("result beat of tag %0d delivered at the request edge of the core reset", res_tag));
       end
       check_beat();
     end
@@ -1244,6 +1246,10 @@ module glb_tb;
     check_ar_channel();
     r_taken = m_axi_rvalid && m_axi_rready;
     r_run = r_taken ? r_run + 1 : 0;
+    if (fabric_request_edge && checks_armed && (r_taken || (m_axi_arvalid && m_axi_arready))) begin
+      note($sformatf("transfers at the request edge of the fabric reset: AR %b, R %b", m_axi_arvalid && m_axi_arready,
+                     r_taken));
+    end
     if (r_taken) begin
       complete_read(m_axi_rid);
     end
@@ -1586,10 +1592,9 @@ module glb_tb;
     warm_working_set();
   endtask
 
-  // Assert core_rst_n a quarter period after an edge at which the index port will transfer at the next edge, the
-  // request edge, and with a result beat that will be offered there if asked. idx_ready and res_valid are flops, so
-  // their values now are those at that edge. The beat is held over the request edge by res_ready, so the hold rule
-  // brings it to the assertion edge, and res_ready is raised there.
+  // Assert core_rst_n a quarter period after an edge, set up by wait_core_transfer. idx_ready and res_valid are flops,
+  // so their values now are those at the request edge. A result beat held there by res_ready must stay on the port to
+  // the assertion edge, where res_ready is raised.
   task automatic core_reset_in_transfer(int hold_cycles, bit need_results);
     wait_core_transfer(need_results, "assert the core reset in");
     core_rst_n = 1'b0;
@@ -1645,15 +1650,16 @@ module glb_tb;
     arm_fabric_assertion();
   endtask
 
-  // Wait a quarter period past a core_clk edge before which the index port will transfer at the next edge and, if
-  // asked, a result beat will be offered there. Hold that beat over the next edge.
+  // Wait a quarter period past a core_clk edge before which idx_ready will be high at the next edge, the request edge.
+  // With results asked for, a packet just chosen is held back from that edge for the assertion edge, and so is the
+  // result beat that will be offered there. Without, the packet is taken at the request edge as a normal transfer.
   task automatic wait_core_transfer(bit need_results, string what);
     int tries;
     tries = 0;
     forever begin
       @(posedge core_clk);
       #(core_period_ns * 0.25);
-      if (idx_ready && next_idx_valid && present_cycle == core_cycle && (!need_results || res_valid)) begin
+      if (idx_ready && next_idx_valid && (!need_results || (present_cycle == core_cycle && res_valid))) begin
         break;
       end
       tries++;
@@ -1662,9 +1668,9 @@ module glb_tb;
         break;
       end
     end
-    next_idx_valid = 1'b0;
-    idx_valid_forced = 1'b1;
     if (need_results) begin
+      next_idx_valid = 1'b0;
+      idx_valid_forced = 1'b1;
       next_res_ready = 1'b0;
       res_ready_forced = 1'b1;
     end
