@@ -190,3 +190,79 @@ What is not covered
 * Metastability and the late-settling edge at each crossing are not simulated, and neither are pulses so short that
   they set a flop only partly.
 * The B0 copy runs the sign-off runs with the pulses, but ``reset-reach-check`` runs on A0 alone.
+
+Root taken from the request
+---------------------------
+
+Commit 68e7f0d takes the root of each reset from the request flop alone (``reset <= request | acknowledge``). Before it,
+the root and the request both sampled the asynchronously set second stage, so a runt could set the root and not the
+request, and the domain would be reset without raising the copy in the other domain. The request now takes the second
+stage at the first edge of the domain's clock at which the synchronizer is seen set (the request edge), and the root
+takes the request at the next edge, which is now the assertion edge. The handshake outputs are low from just after the
+second edge. The release is unchanged, because the request cannot fall while the second stage is set, so the root has
+always fallen one edge after the acknowledge and the bounds above still hold.
+
+With the old testbench, the RTL of 68e7f0d failed four of the sign-off runs and the RTL run of ``reset_reach``, all at
+the first edge after the fall of the port, which the testbench still took as the assertion edge::
+
+    [    454.500 ns] ERROR idx_ready is high at a core_clk edge while core_rst_n is asserted
+    [    438.301 ns] ERROR m_axi_rready is high at a fabric_clk edge after the assertion edge of the fabric reset
+    [    317.500 ns] ERROR idx_ready rose 2 cycles after the core reset, before the 64-cycle tag clear
+
+The testbench of c91d6fb counts edges from the fall of the port to the assertion edge, two for a port pulse of any
+width, one for a pulse on the request flop and three for one on the first stage flop alone. The request edge is a
+normal edge, at which transfers complete, the outputs may be high and a result beat held there must stay on the port.
+The outputs are sampled at the fall and in the middle of each cycle up to the assertion edge, and must not fall before
+each edge. At the assertion edge the transfers complete and are handled as before, and after it the outputs must stay
+low until the release. The memory model runs on through the request edge and is reset with the block at the assertion
+edge. Lines of groups taken at the request edge are dropped at the assertion edge, so a read for one of them fails.
+``tb/reset/glb_reset_tb.sv`` checks the outputs for unknowns from the second edge after the fall.
+
+The tasks that assert a reset in a transfer now hold back, over the request edge, a result beat (by ``res_ready``), an
+address (by ``m_axi_arready``), a fresh R beat and a packet just chosen. The hold and valid rules then bring the beat
+and the address to the assertion edge. Whether ``idx_ready`` is high there is decided inside the block after the port
+has fallen, so a core phase in which no packet met the assertion edge is run again, up to eight times. Then
+``check_assertion_edges`` asks for one packet per phase and one result beat per reset. In the random runs the packet
+is taken at the request edge instead, so that a normal transfer there is run too. Commit ee259f2 rebases
+``eco/b0/tb.patch``, which no longer applied (2 of 25 hunks), and 7c4262d adds the request-edge transfer of the random
+runs.
+
+============================================ ================================ ================================
+Run on the RTL of 68e7f0d                    testbench of 68e7f0d             testbench of 7c4262d
+============================================ ================================ ================================
+sign-off bench, A0                           12 of 16, ``core_reset``,        16 of 16
+                                             ``fabric_reset``, random 2 and 3
+sign-off coverage, A0                        not run                          100% of lines and branches
+sign-off bench and coverage, B0              patch failed                     16 of 16, 100% and 100%
+``make b0-bench``                            patch failed                     12 of 12
+``make reset-reach-check``                   fails on the RTL                 passes on RTL, synthesized and
+                                                                              placed netlists
+``make reset-check``                         fails on the RTL                 passes, 3 runs
+sign-off mutants, A0                         not run                          30 of 30, 20 of 20 in control
+============================================ ================================ ================================
+
+In the ``core_reset`` run of 7c4262d, the six mid-traffic phases on the core needed four repeats before a packet met
+the assertion edge in each::
+
+    core_reset: core reset in mid-traffic: at the assertion edges of 5 resets in 3 phases, 3 packets taken and discarded and 5 result beats delivered
+    core_reset: core pulses in mid-traffic: at the assertion edges of 5 resets in 3 phases, 3 packets taken and discarded and 5 result beats delivered
+    fabric_reset: fabric reset in mid-traffic: at the assertion edges of 3 resets in 3 phases, 3 addresses issued and abandoned and 3 R beats taken and lost
+
+At the request edges of that run set, 2 packets and 9 result beats were taken on the core ports, and 22 addresses and
+4 R beats on the AXI port. The releases measured by ``reset_reach`` stay within the bounds above, with every root at its
+bound on the RTL and on both netlists. The mutant run was started with the testbench of 7c4262d in the working tree, shortly
+before it was committed, and compiled that file. It has no survivor, and its mutants in the synchronizers
+(``reset`` inverted, ``reset_stage2`` never reset, the copy's test-mode input stuck) were caught by ``core_reset`` and
+``axi_error``. To check the new model, the testbench of c91d6fb was also run on the RTL before 68e7f0d. It failed
+``core_reset``, ``fabric_reset`` and random seed 2 on the hold and valid rules and on the counts at the assertion edge.
+
+Not covered by these runs:
+
+* One packet per reset at the assertion edge is no longer asked for, only one per phase, because the testbench cannot
+  choose it. The result beats, addresses and R beats are still asked for at every reset.
+* A root that asserts at the request edge fails the hold and valid rules and the counts, but not the check that the
+  outputs have not fallen, which compares each edge with the middle of the cycle before it.
+* The index transfers at the request edge come from the two random runs alone, and no run asks for them.
+* Pulses on the request flop stay skipped, so the assertion edge of one edge for them is not run.
+* Sign-off's gate-level runs were not repeated with this testbench, and ``reset-reach-check`` ran on the synthesized
+  and placed netlists of this build folder, not on a routed one.
