@@ -361,3 +361,88 @@ bench, coverage and mutants, both revisions) and the timing of the routed layout
      - timing of the ports to the flops that take them on the routed layout of 1051cf9, with propagated clocks and
        extracted parasitics
      - given in *Quartzite-GLB Interface*, section Reset timing. Not simulated, since a zero-delay run has no such window.
+
+Review of the reset handshake after freeze
+==========================================
+
+The change that raises each reset's copy from a request of its own synchronizer (commits 682e05a and a870d55) was
+reviewed in the same way, by a reviewer who had no part in it and read only the requirements and the changed sections
+(*Quartzite-GLB Specification*, section Clocks and resets, *Quartzite-GLB Interface*, section Resets, and the
+integration notes, section Resets). Each case was then worked against the RTL. One was a fault of the design, which
+commit 68e7f0d fixes. The others were faults or gaps of the text, fixed in the documents named in each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 26 18 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - RS1
+     - The root and the request both sampled the second stage, which the port sets without a clock. A runt that sets
+       the second stage alone just before an edge can resolve to 1 in the root and 0 in the request. The core domain is
+       then reset for one cycle and clears its FIFO pointers, while no copy reaches the fabric, whose halves keep
+       theirs.
+     - high
+     - The root takes the reset from the request and the returned copy only (commit 68e7f0d), so only the request samples
+       the second stage and every flop of the domain follows its decision. The assertion edge comes one edge after
+       the request edge, and the interface counts its windows from there.
+     - ``make reset-reach-check`` and the sign-off bench with the later assertion edge (run record *Reset pulses of any
+       width on A0*); sign-off's crossing check of the release run. The metastable case itself cannot be simulated.
+     - fixed in the design and in both documents
+   * - RS2
+     - A ``fabric_rst_n`` pulse shorter than the minimum can reset the block and not the memory side, or the memory
+       side and not the block, so IDs are outstanding twice or beats never come.
+     - high
+     - Only ``core_rst_n`` may carry pulses of any width. ``fabric_rst_n`` must be driven without runts and held low for
+       at least 2.667 ns, because it also resets the memory side (interface, Resets, and integration notes, Resets).
+     - Nothing in the block can check it. The testbench's memory side acts on exactly the pulses that the block takes.
+     - fixed in the text
+   * - RS3
+     - The specification discarded only the beats of reads issued before the copy arrived. A read that waits in the AXI
+       output register with ARREADY low across a core reset seemed to be kept, so its ID could be outstanding twice.
+     - medium
+     - None needed in the design. A read is counted from its load into the output register, so one still waiting there
+       is drained too. The specification now says so.
+     - ``+test=core_reset``: ARREADY held low across a core reset; the address stays valid, is accepted once and its
+       beat is dropped.
+     - fixed in the text
+   * - RS4
+     - The interface gave ``m_axi_rready`` after fabric edge 7 at the earliest, and edge 9 and ``idx_ready`` edge 77 at
+       the latest, and the specification added a flat 4.67 ns for late settling. A long pulse releases after fabric
+       edge 6, a pulse on the first stage alone needs 10 and 78, and a late ``core_clk`` crossing can cost two fabric
+       edges, so the fabric root can fall as late as fabric edge 14 (18.67 ns).
+     - medium
+     - The interface gives edge 6 at the earliest, 10 at the latest and 14 with late settling for ``m_axi_rready``, and
+       78 for ``idx_ready``. The specification counts late settling per crossing in edges of the sampling clock (core
+       root by edge 17, fabric root by edge 14). The 20 ns bound stands.
+     - The testbench's release bounds (``glb_tb_pkg``) and ``make reset-reach-check``.
+     - fixed in the text
+   * - RS5
+     - The window in which ``m_axi_arvalid`` can still rise after ``core_rst_n`` falls was given as three fabric edges,
+       which holds only without delays. With the port inside the setup window and a late copy flop, a read can be loaded
+       after the fifth edge.
+     - low
+     - The interface gives the fifth edge, and the third when the port falls at least 500 ps before an edge and no flop
+       settles late. The load at the edge where the copy takes effect is not blocked, and the specification says so.
+     - Text only. The window is a permission, which the testbench does not bound.
+     - fixed in the text
+   * - RS6
+     - The text disagreed on which flops the port reaches: the specification had the port set the request, and Reset
+       timing had the copy take the port through two flops.
+     - low
+     - The specification and the interface state once that a port sets only its two stage flops in function mode, and
+       that it is a data input of the root and of the copy's second flop in ``test_mode``.
+     - ``make reset-crossing-check``, which fails when an asynchronously set flop reaches another domain.
+     - fixed in the text
+   * - RS7
+     - "Every clock gate's enable is forced on while its domain is in reset" left out flops that a copy clears. A FIFO
+       read pointer behind a gate enabled by a pop would keep its value through a core reset.
+     - low
+     - None needed in the design. No flop that a copy clears or changes stands behind a clock gate, and the
+       specification now says so. The FIFO words stay the only gated flops that a reset does not open.
+     - Read from the RTL: every ``glb_clock_gate`` instance and the flops behind it.
+     - fixed in the text

@@ -69,7 +69,9 @@ Resets
 
 Both resets are active low, and each may be asserted alone, at any time, and released in any order. At power-on assert
 both. The block takes each reset at an edge of its own domain's clock, so a port may fall at any time, and it
-synchronizes the release itself. A pulse of any width either resets the domain fully or has no effect.
+synchronizes the release itself. A pulse of any width on ``core_rst_n`` either resets the core domain fully or has no
+effect. ``fabric_rst_n`` also resets the memory side of the AXI port, which need not act on a runt, so you must drive it
+without runts and hold it low for at least 2.667 ns (two ``fabric_clk`` cycles), so that both sides see every pulse.
 
 Both clocks must run while a reset is asserted and for 20 ns after it is released, since each domain leaves
 the reset only after its copy has passed through the other domain and back. While a domain's clock is stopped, its

@@ -268,16 +268,20 @@ Requests that meet
 Resets
 ======
 
-Each reset port is taken into its own domain by a flop on that domain's clock. The first rising edge of the domain's
-clock at which that flop sees the port low is the assertion edge of the reset. A port that falls at least 500 ps (the
-reset setup time) before a rising edge at the clock pin is seen at that edge, and one that falls later is seen at that
-edge or the next. A port that falls within the reset hold time after an edge can still be seen at that edge (see Reset
-timing). In a simulation of the RTL, which has no delays, a port that falls at any time before an edge is seen at that
-edge.
+Each reset port sets the two stage flops of its own domain's reset synchronizer at once, without a clock, and sets no
+other flop. The request flop of the synchronizer takes the reset from the second stage at the first rising edge of the
+domain's clock at which it sees it (the request edge), and the reset root follows at the next edge, which is the
+assertion edge of the reset. A port that falls at least 500 ps (the reset setup time) before a rising edge at the clock
+pin is taken by the request at that edge, and one that falls later is taken at that edge or the next. A port that falls
+within the reset hold time after an edge can still be taken at that edge (see Reset timing). In a simulation of the RTL,
+which has no delays, a port that falls at any time before an edge is taken at that edge, and the assertion edge is the
+next one.
 
 A pulse of at least two cycles of the port's own clock (2.0 ns on ``core_rst_n``, 2.667 ns on ``fabric_rst_n``) is
-always seen. A shorter pulse, down to a runt, is either seen as a full reset of the domain or has no effect at all, and
-it never leaves a domain in reset. The end of a reset is the rise of its port. The domain leaves the reset some cycles
+always seen. A shorter pulse, down to a runt, is either taken as a full reset or has no effect at all, and it never
+leaves a domain in reset. Only ``core_rst_n`` may carry such pulses. The memory side of the
+AXI port is reset by the same ``fabric_rst_n`` and need not act on a pulse shorter than the minimum, so the two sides
+could disagree on one. You must therefore drive ``fabric_rst_n`` without runts and hold it low for at least 2.667 ns. The end of a reset is the rise of its port. The domain leaves the reset some cycles
 later, once the reset has passed to the other domain and back, and the bounds below count from the rise of the port.
 Whatever the width of the pulse, both domains have left the reset by 20 ns after the port rises.
 
@@ -289,8 +293,9 @@ is still held by the synchronizer's flops, which the port sets without a clock, 
 other clock is stopped, a domain that was reset stays in the reset, with its handshake outputs low, until that clock has
 run for the bound.
 
-A transfer at the assertion edge completes. The handshake outputs of the domain are low from just after that edge until
-the domain leaves the reset, so no later transfer completes in between. An output that is valid at the assertion edge
+A transfer at the request edge completes as usual, and so does a transfer at the assertion edge. The handshake
+outputs of the domain are low from just after the assertion edge until the domain leaves the reset, so no later
+transfer completes in between. An output that is valid at the assertion edge
 without a transfer is withdrawn, which is the one exception to the holding rule above.
 
 ====================================== ================================================ =================================================
@@ -310,15 +315,16 @@ AXI read data, ``fabric_rst_n``        The beat is taken and lost, like the beat
 
 The handshake outputs fall just after the assertion edge and not when the port falls, because no reset port reaches
 an output without passing a flop. ``m_axi_arvalid`` can therefore stay high while the AXI link is already in reset, up to
-just after the second ``fabric_clk`` edge after ``fabric_rst_n`` falls, where AXI4 expects ARVALID low. This deviation is
+just after the third ``fabric_clk`` edge after ``fabric_rst_n`` falls, where AXI4 expects ARVALID low. This deviation is
 deliberate, since a gate straight from the port would give the chip top a path from the reset pin to an output. The
 memory side is reset by the same ``fabric_rst_n`` and must ignore the AR channel while that reset is asserted. No data
 is lost either way, because both sides drop every outstanding read.
 
 At power-on you assert both resets, and they may be released in any order. The outputs of each domain are undefined
 until its assertion edge. Both resets together discard all traffic and all outstanding reads. With ``test_mode`` high
-the reset ports bypass their synchronizers, and each is seen at the next edge of each clock, with the setup and hold
-times of Reset timing.
+the reset ports bypass their synchronizers. Each is then a data input of its own domain's root and of the second flop
+of its copy in the other domain, so it is seen at the next edge of each clock, with the setup and hold times of Reset
+timing.
 
 Reset timing
 ------------
@@ -355,12 +361,13 @@ Core reset alone
 * The groups in flight, a group taken at the assertion edge among them, are discarded, and their lanes that have not
   been transferred are not returned. The cache is emptied, and base, seed and prefetch enable return to 0.
 * After ``core_rst_n`` rises the tags are cleared, and ``idx_ready`` is high within 83 ``core_clk`` cycles of the rise
-  (77 when no synchronizer flop settles late, as in simulation). A
+  (78 when no synchronizer flop settles late, as in simulation). A
   group offered from the first cycle after the rise waits with its valid high and is accepted at the first edge at
   which ``idx_ready`` is high, and served normally.
 * The AXI port keeps running. An address that is on ``m_axi_ar*`` when the reset is asserted stays valid until it is
-  accepted. Up to the third ``fabric_clk`` edge after ``core_rst_n`` falls, ``m_axi_arvalid`` can still rise for a read
-  that the core requested before the reset. The beats of all these reads are accepted and discarded. No further read is
+  accepted. Up to the fifth ``fabric_clk`` edge after ``core_rst_n`` falls (the third when the port falls at least 500 ps before a
+  ``core_clk`` edge and no synchronizer flop settles late), ``m_axi_arvalid`` can still rise for a read that the core
+  requested before the reset. The beats of all these reads are accepted and discarded. No further read is
   issued until all of them have returned.
 
 Fabric reset alone
@@ -375,5 +382,5 @@ Fabric reset alone
   their entries until their reads have been answered after the release, so ``idx_ready`` falls once a bank has fewer than three free
   entries and no group is being replayed, and rises again after the release.
 * Counting the ``fabric_clk`` edges after ``fabric_rst_n`` rises, ``m_axi_rready`` rises with the fabric root, after
-  edge 7 at the earliest and edge 9 at the latest (13 with late settling), so a beat can be taken from edge 10 on at the
-  latest. The first read issued again is offered on ``m_axi_arvalid`` four edges after ``m_axi_rready`` rises.
+  edge 6 at the earliest and edge 10 at the latest (14 when synchronizer flops settle late), so a beat can be taken
+  from edge 11 on at the latest (edge 15). The first read issued again is offered on ``m_axi_arvalid`` four edges after ``m_axi_rready`` rises.

@@ -173,33 +173,36 @@ at once and which release after two edges, and then through one plain flop, the 
 takes its reset. Assertion is therefore synchronous: the domain sees the reset at a clock edge of its own. All other
 flops have synchronous resets, because the kit has no scan flop with an asynchronous reset. Two rules follow from that.
 
-* The root takes the reset at the first edge at which it sees it, the assertion edge, and the logic behind it clears at
-  the next edge. The handshake outputs (``idx_ready``, ``res_valid``, ``m_axi_arvalid``, ``m_axi_rready``) are gated
+* The request flop takes the reset from the synchronizer's second stage at the first edge at which it sees it (the
+  request edge), the root follows at the next edge (the assertion edge), and the logic behind the root clears at the
+  edge after that. The handshake outputs (``idx_ready``, ``res_valid``, ``m_axi_arvalid``, ``m_axi_rready``) are gated
   with the root, so they fall just after the assertion edge. A transfer at the assertion edge completes and is then
   cleared with the logic, and no later transfer completes until the domain leaves the reset. What you see at each port
   is given in *Quartzite-GLB Interface*, section Resets.
 * Every clock gate's enable is forced on while its domain is in reset, so gated flops are reset too. The gates of the FIFO
-  words are the exception (see below).
+  words are the exception (see below). No flop that a copy of the other domain's reset clears or changes (the FIFO
+  pointers and their synchronizers, the in-flight entry states, the count of outstanding reads) stands behind a clock
+  gate.
 
-Every output is therefore a function of flops alone, and each reset port ends at flops of its own synchronizer (the two
-stage flops and the request, which it sets, and the root, which samples it). In ``test_mode`` it ends at the root and at
-the second flop of its copy (see below). The root samples the asynchronous
-assertion, so when the port falls inside its setup window the whole domain sees the reset one edge later, at the same
-edge everywhere. The root can go metastable there, and the setup slack of its fan-out is the time it has to settle
-before any flop or output budget sees a late value. On the routed layout of commit 1051cf9 at SS with 5% OCV, timed from
-the root with the functional constraints, that slack is 167.0 ps for the core root (204.2 ps to ``idx_ready`` and
-273.3 ps to ``res_valid``) and 398.4 ps for the fabric root (398.4 ps to ``m_axi_rready`` and 435.6 ps to
-``m_axi_arvalid``). The kit gives no metastability data for its flops, so no failure rate is derived. The shorter
-figure is more than twice the root's own clock-to-output delay of 65.2 ps. The root also delays by one edge the release
-that the logic sees.
+Every output is therefore a function of flops alone. Each reset port sets the two stage flops of its own synchronizer
+and reaches no other flop in function mode. In ``test_mode`` it is a data input of its root and of the second flop of
+its copy (see below). The stage flops take the port's release at any time, because the request samples the second stage
+through a flop and the release is never timed against an edge.
+
+Only the request samples the second stage, so when the port falls inside the request's setup window the whole domain
+sees the reset one edge later, at the same edge everywhere, and the root, the copy and the request itself all take the
+request's decision. The request can go metastable there. It drives only the root, the first flop of the copy and its
+own input, all beside it, so it has nearly a full cycle to settle before any of them samples it, and the root passes a
+settled value to the domain. The kit gives no metastability data for its flops, so no failure rate is derived. The
+root also delays by one edge the release that the logic sees.
 
 The other domain keeps running, so it must see the reset change on its own clock edges. A reset that rose there between
 edges would reach the enables of flops that it does not reset, such as the fabric side's count of outstanding reads or the
 core's in-flight entry states, inside their setup window. Each reset is therefore brought into the other domain by a
 reset copy of two plain flops on that domain's clock. The copy follows a request flop of the reset's own synchronizer and
-never the port. The request rises at the first edge at which the synchronizer's second stage is set, which is the
-assertion edge, and holds until the copy has come back through two more plain flops (the return) and the second stage
-has cleared. The root stays set while the second stage, the request or the returned copy is set. A reset that arrives
+never the port. The request rises at the request edge and holds until the copy has come back through two more plain
+flops (the return) and the second stage has cleared. The root follows the request and stays set while the request or
+the returned copy is set. A reset that arrives
 again before the returned copy has fallen raises the request once more and keeps the domain in the reset for longer.
 
 A pulse of any width therefore ends in exactly one of two ways. If it sets neither stage flop, nothing happens. If it sets
@@ -208,19 +211,18 @@ leave the reset within the bounds below. No domain can wait for a copy that was 
 the flops. The copy rises at the second or third edge of its clock after the request rises, and falls at the second or
 third edge after the request falls.
 
-The FIFO halves of the domain being reset clear their pointers at the edge after the assertion edge, while the other half
-still runs until the copy arrives. Four rules keep the pointers in step:
+The FIFO halves of the domain being reset clear their pointers at the edge after the assertion edge, two edges after the
+request edge, while the other half still runs until the copy arrives. Four rules keep the pointers in step:
 
-* A write pointer crosses through three flops, one more than the copy, so a push at the writer's assertion edge reaches
-  the reader no earlier than the copy that stops it. A read pointer crosses through two flops, since the writer only
+* A write pointer crosses through three flops, one more than the copy, so a push at the writer's request edge, or any
+  later one, reaches the reader no earlier than the copy that stops it. A read pointer crosses through two flops, since the writer only
   uses it to decide whether a slot is free.
 * The pointer synchronizers of each half are reset with the half, by the same OR. A reader half that leaves the reset
   therefore holds zero in every synchronizer flop and samples the writer's pointer afresh, so the writer must have
-  cleared its pointer before that edge. The writer clears at the edge after its assertion edge, which is less than
-  500 ps plus two cycles of its clock after the port falls (3.17 ns for a fabric reset, 2.5 ns for a core reset). The
-  reader half takes the copy at the second or third edge of its clock and, even for a pulse far shorter than a cycle,
-  is held through the fourth, so its first edge out of the reset is the fifth or later (more than 4.0 ns on
-  ``core_clk`` and 5.33 ns on ``fabric_clk``). The clear leads by at least 0.83 ns.
+  cleared its pointer before that edge. The writer clears two edges of its clock after its request edge (2.0 ns for a core reset,
+  2.67 ns for a fabric reset). The reader half leaves the reset only after the copy has risen, been returned, and
+  fallen, which takes at least two edges of each clock for each crossing, so its first edge out of the reset comes more
+  than 6.0 ns after a core request edge and 5.67 ns after a fabric one. The clear leads by at least 3.0 ns.
 * A reset does not open the clock gates of the FIFO words, so the words that the other side may still pop are kept.
 * Each copy is synchronized back into the domain that it came from, and that domain stays in reset until its copy has
   risen and fallen again there, so the domain that was reset runs again only after the other side has stopped, cleared
@@ -256,22 +258,25 @@ both or the second stage flop
 first stage flop alone             12               8                10               10
 ================================== ================ ================ ================ ================
 
-Late settling adds at most one edge at each of the four crossings of a round, two of each clock, which is 4.67 ns. Every
-domain has therefore left the reset 12 core edges plus 4.67 ns (16.7 ns) after a core reset ends, and 10 fabric edges
-plus 4.67 ns (18.0 ns) after a fabric reset ends. *Quartzite-GLB Interface*, section Resets, rounds both up to 20 ns.
+Late settling adds at most one edge of the sampling clock at each of the four crossings of a round, and a late edge of
+one clock can cost two edges of the other at the next crossing. Counted that way, the core root falls by core edge 17
+(17.0 ns) after a core reset ends, and the fabric root by fabric edge 14 (18.67 ns) after a fabric reset ends.
+*Quartzite-GLB Interface*, section Resets, rounds both up to 20 ns.
 After a core reset the tag clear writes the 64 sets at the next 64 edges after the root falls, and ``idx_ready`` is high
 at the edge after that, by edge 77 after a port pulse (78 for the first stage flop alone), or by edge 83 with late
 settling. After a fabric reset ``m_axi_rready`` rises with the root, so a beat can be taken from edge 10 on (11 for the
-first stage alone, 14 with late settling). The core pushes the reads that it requests again at its first edge after
+first stage alone, 15 with late settling). After a long pulse the root can fall as early as fabric edge 6. The core pushes the reads that it requests again at its first edge after
 its copy falls. The AR FIFO's fabric half leaves the reset with the root, its three pointer flops then take three edges
 and the AXI output register one more, so the first read is offered four fabric edges after the root falls. The
 testbench holds ``idx_ready`` and the AXI port to these bounds, and ``make reset-reach-check`` holds both roots and both
-copies to the table for pulses on the port and on each of the flops that the port sets (run record *Reset pulses of any
+copies to the table for pulses on the port and on each of the two stage flops (run record *Reset pulses of any
 width on A0*).
 
 A core reset alone empties the entries, chains and result queue and then clears the tag macros in 64 cycles. The fabric
-side keeps running. Until the copy arrives it can still issue reads that the core requested before the reset. It takes
-and discards the R beats of every read issued before the copy arrived, and issues no new read until none of them remains.
+side keeps running. Until the copy arrives it can still issue reads that the core requested before the reset. A read
+counts as issued from the edge at which it is loaded into the AXI output register, so a read that still waits there for
+``m_axi_arready`` counts too. The fabric side takes and discards the R beats of every read issued before the copy
+arrived, and issues no new read until none of them remains.
 A fabric reset alone loses the reads in flight and the beats still in the FIFOs. Each entry whose beat has not been popped
 returns to the state before its request and is requested again after the reset, so no ID is ever outstanding twice. The
 core side goes on serving hits for as long as the admission check lets groups in (see Pipeline). Misses accepted during
