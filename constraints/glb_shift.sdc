@@ -69,20 +69,17 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# reset ports, driven by the tester like the scan inputs
+# reset ports, driven by the tester on both clocks
 # In test mode each reset port is a D input of its own domain's reset root and of the last flop
-# of its copy in the other domain, so it takes the scan budget on both clocks.
+# of its copy in the other domain, so it has a budget on both clocks. It takes the 400 ps of the
+# functional inputs rather than the 4 ns of the chains, because the launch on one clock into the
+# flops of the other is a crossing, which the 1 ns bound below must still cover.
 foreach reset {core_rst_n fabric_rst_n} {
-  set_input_delay {*}$core_clock -max 4000 [get_ports $reset]
+  set_input_delay {*}$core_clock -max 400 [get_ports $reset]
   set_input_delay {*}$core_clock -min 0 [get_ports $reset]
-  set_input_delay {*}$fabric_clock -max 4000 -add_delay [get_ports $reset]
+  set_input_delay {*}$fabric_clock -max 400 -add_delay [get_ports $reset]
   set_input_delay {*}$fabric_clock -min 0 -add_delay [get_ports $reset]
 }
-# Check no setup from a reset port launched on one clock into the flops of the other. Each flop
-# is timed against the budget on its own clock, and the crossing bound below would otherwise
-# count the 4 ns budget against 1 ns.
-set_false_path -setup -from [get_clocks core_clk] -through [get_ports {core_rst_n fabric_rst_n}] -to [get_clocks fabric_clk]
-set_false_path -setup -from [get_clocks fabric_clk] -through [get_ports {core_rst_n fabric_rst_n}] -to [get_clocks core_clk]
 # Check no removal at the asynchronous set pins of the synchronizer flops. The ports still set
 # those flops in test mode, but the roots and the copies take the ports themselves here, so the
 # release of the synchronizers is never used.

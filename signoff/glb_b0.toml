@@ -76,11 +76,12 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# in test mode the reset ports are D inputs of the reset roots and copies, driven like the chains
+# in test mode the reset ports are D inputs of the reset roots and copies of both clocks, and
+# keep the functional inputs' budget, which the crossing bound between the clocks still covers
 [[timing.port]]
 name = "*_rst_n"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 0.400]
 
 # the kit ships no usable model of either macro
 [[macro]]
