@@ -54,9 +54,12 @@ foreach clock {core_clk fabric_clk} {
 }
 close $handle
 
-# Leave the reset ports out of the model. Their bound ignores clock latency, which no model arc
-# can carry, so the top bounds the reset pins with the reset constraints of the views instead.
-set_false_path -from [get_ports {core_rst_n fabric_rst_n}]
+# Leave the reset ports out of the functional model. Their bound ignores clock latency, which no
+# model arc can carry, so the top bounds the reset pins with the reset constraints of the views
+# instead. In shift mode they are test inputs with the scan budget and keep their arcs.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports {core_rst_n fabric_rst_n}]
+}
 
 # Write the model of the ports. The constraints keep the block's 5% derates, which the setup,
 # hold and pulse-width arcs carry and the clock-to-output arcs leave for the top to apply.

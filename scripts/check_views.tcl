@@ -110,8 +110,9 @@ if {[lsort $netlist_ports] ne [lsort $lef_ports]} {
 }
 set signal_ports [lmap name $netlist_ports {expr {$name in {VDD VSS} ? [continue] : $name}}]
 
-# Hold each Liberty model to the netlist. The reset ports must have no arc in any model,
-# because the top bounds them with the reset constraints of the views.
+# Hold each Liberty model to the netlist. The reset ports must have no arc in a functional
+# model, because the top bounds them with the reset constraints of the views, and must have
+# arcs in a shift model, where they are test inputs like the scan inputs.
 set modes $::env(VIEWS_MODES)
 set corners $::env(VIEWS_CORNERS)
 set model_count 0
@@ -144,8 +145,10 @@ foreach mode $modes {
       fail "[file tail $lib_file]: netlist ports missing: [missing $signal_ports $lib_ports];\
         pins not in the netlist: [missing $lib_ports $signal_ports]"
     }
-    if {$reset_arcs} {
+    if {$mode eq "func" && $reset_arcs} {
       fail "[file tail $lib_file] has $reset_arcs arcs on or from the reset ports"
+    } elseif {$mode ne "func" && !$reset_arcs} {
+      fail "[file tail $lib_file] has no arc of the reset ports"
     }
   }
 }

@@ -141,7 +141,16 @@ if {$side in {block sdc}} {
   set_load 5 [all_outputs]
   foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
-    if {$name in {core_clk fabric_clk core_rst_n fabric_rst_n test_mode scan_en}} {
+    if {$name in {core_clk fabric_clk test_mode scan_en}} {
+      continue
+    }
+    if {$name in {core_rst_n fabric_rst_n}} {
+      if {$mode eq "shift"} {
+        foreach clock {core_clk fabric_clk} {
+          set_input_delay -clock $clock -max 400 -add_delay $port
+          set_input_delay -clock $clock -min 0 -add_delay $port
+        }
+      }
       continue
     }
     set clock [expr {[regexp {^(m_axi_|scan_(in|out)\[1[45]\])} $name] ? "fabric_clk" : "core_clk"}]
@@ -162,8 +171,11 @@ if {$side in {block sdc}} {
     }
   }
 
-  # the reset ports as the top bounds them
-  source $views_dir/glb_resets.sdc
+  # The reset ports as the top bounds them in func mode. In shift mode they took the scan
+  # budget on both clocks above.
+  if {$mode eq "func"} {
+    source $views_dir/glb_resets.sdc
+  }
 }
 report_worst_slack -max
 report_worst_slack -min
