@@ -19,7 +19,7 @@ define reset_paths_run
 	PLATFORM_DIR=$(PLATFORM_DIR) TIMER_LIBS="$(call timer_libs,SS)" PATHS_MODE=$(2) PATHS_SDC=$(3) PATHS_MIN_BUDGET=$(RESET_PATHS_MIN_BUDGET) \
 	  PATHS_ASYNC_ARCS=$(if $(filter func,$(2)),1,0) $(1) openroad -no_init -no_splash -exit scripts/reset_paths.tcl > $(4) 2>&1 \
 	  || { grep -E "^reset paths: FAIL" $(4) | head -8; grep -E "^RESET PATHS|Error" $(4); exit 1; }
-	@grep -E "^reset paths: .* (left to the top|slack)|^RESET PATHS" $(4)
+	@grep -E "^reset paths: .* (left to the top|slack|not judged)|^RESET PATHS" $(4)
 endef
 
 .PHONY: reset-paths

@@ -52,8 +52,9 @@ set memory_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_na
 set endpoints [concat [all_registers -data_pins] [all_registers -async_pins] $memory_inputs [all_outputs]]
 
 # Time each reset port to every endpoint that it reaches. In func mode a port has only its bound,
-# and its slack is the room left to the top. In shift mode it is a test input with the scan
-# budget on both clocks, and its setup and hold slack must not be negative.
+# and its slack is the room left to the top. In shift mode it is a test input on both clocks, and
+# its setup slack must not be negative. Its hold slack is judged only on a routed layout, because
+# hold is repaired once the clock trees stand.
 foreach reset {core_rst_n fabric_rst_n} {
   if {$mode ne "func"} {
     foreach side {max min} {
@@ -69,9 +70,11 @@ foreach reset {core_rst_n fabric_rst_n} {
       set check [expr {$side eq "max" ? "setup" : "hold"}]
       puts [format "reset paths: %s %s %s slack %.1f ps to %s" $mode $reset $check $slack $endpoint]
       report_checks -from [get_ports $reset] -to $endpoints -path_delay $side -fields {fanout} -digits 1
-      if {$slack < 0} {
+      if {$slack < 0 && ($side eq "max" || [info exists ::env(PATHS_SPEF)])} {
         puts [format "reset paths: FAIL %s misses %s by %.1f ps" $reset $check [expr {-$slack}]]
         incr failures
+      } elseif {$slack < 0} {
+        puts [format "reset paths: %s misses %s by %.1f ps before hold repair, not judged" $reset $check [expr {-$slack}]]
       }
     }
     continue
