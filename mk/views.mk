@@ -5,7 +5,8 @@ VIEWS_REPORT_DIR := $(BUILD)/$(TOP)/views_reports
 VIEWS_DB ?= $(BUILD)/$(TOP)/final/$(TOP).odb
 VIEWS_CORNERS := SS FF TT
 VIEWS_MODES := func shift
-VIEWS_RESETS_SDC := constraints/glb_views_resets.sdc
+VIEWS_RESETS_SDC_func := constraints/glb_views_resets.sdc
+VIEWS_RESETS_SDC_shift := constraints/glb_views_resets_shift.sdc
 
 # constraints of each mode, as sign-off reads them and as the views read them
 MODE_SDC_func := $(FUNC_SDC)
@@ -14,7 +15,7 @@ VIEWS_SDC_func := constraints/glb_views_func.sdc
 VIEWS_SDC_shift := constraints/glb_views_shift.sdc
 
 VIEWS_MODELS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
-VIEWS_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _pins.csv _resets.sdc) \
+VIEWS_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _pins.csv _resets.sdc _resets_shift.sdc) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef) $(VIEWS_MODELS)
 
@@ -68,7 +69,11 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: flow/views_sdc.tcl $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)
 	TIMER_LIBS="$(call timer_libs,SS)" VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$* VIEWS_SDC=$(VIEWS_SDC_$*) \
 	  sta -no_init -exit flow/views_sdc.tcl > $(VIEWS_REPORT_DIR)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_REPORT_DIR)/sdc_$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(TOP)_resets.sdc: $(VIEWS_RESETS_SDC)
+$(VIEWS_DIR)/$(TOP)_resets.sdc: $(VIEWS_RESETS_SDC_func)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_resets_shift.sdc: $(VIEWS_RESETS_SDC_shift)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -110,7 +115,7 @@ $(VIEWS_CHECK_DIR)/ports_sdc_$(1)_$(2).csv: scripts/views_ports.tcl $(VIEWS_DIR)
 	$$(call views_ports,$(1),$(2),sdc,)
 
 $(VIEWS_CHECK_DIR)/ports_model_$(1)_$(2).csv: scripts/views_ports.tcl $(VIEWS_DIR)/$(TOP).v \
-    $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib $(VIEWS_DIR)/$(TOP)_resets.sdc $(call timer_libs,$(2))
+    $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib $(VIEWS_DIR)/$(TOP)_resets.sdc $(VIEWS_DIR)/$(TOP)_resets_shift.sdc $(call timer_libs,$(2))
 	$$(call views_ports,$(1),$(2),model,WRAPPER_FILE=$(VIEWS_CHECK_DIR)/glb_wrapper_$(1)_$(2).v)
 
 $(VIEWS_CHECK_DIR)/compare_$(1)_$(2).csv: scripts/compare_views.py $(VIEWS_CHECK_DIR)/ports_block_$(1)_$(2).csv \

@@ -154,7 +154,7 @@ foreach mode $modes {
 }
 
 # the other files of the delivery
-set delivered [list glb_resets.sdc {*}[lmap mode $modes {format glb_%s.sdc $mode}] \
+set delivered [list glb_resets.sdc glb_resets_shift.sdc {*}[lmap mode $modes {format glb_%s.sdc $mode}] \
   {*}[lmap corner $corners {format glb_%s.spef $corner}]]
 foreach name $delivered {
   if {![file exists $views_dir/$name] || [file size $views_dir/$name] == 0} {

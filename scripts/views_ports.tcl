@@ -171,10 +171,11 @@ if {$side in {block sdc}} {
     }
   }
 
-  # The reset ports as the top bounds them in func mode. In shift mode they took the scan
-  # budget on both clocks above.
+  # the reset ports as the top bounds them in each mode
   if {$mode eq "func"} {
     source $views_dir/glb_resets.sdc
+  } else {
+    source $views_dir/glb_resets_shift.sdc
   }
 }
 report_worst_slack -max
