@@ -224,7 +224,8 @@ File                     Mode    Corner     Contents
 ``glb_func.sdc``         func    any        constraints of the block as it was timed, without drivers, for flat
                                             timing with the netlist and SPEF
 ``glb_shift.sdc``        shift   any        likewise for scan shift
-``glb_resets.sdc``       any     any        bounds on the reset pins of every ``glb`` instance, for the top
+``glb_resets.sdc``       func    any        bounds on the reset pins of every ``glb`` instance, for the top
+``glb_resets_shift.sdc`` shift   any        likewise in scan shift, with the hold check kept
 ``glb.gds``              any     any        layout of the routed block, from ``make gds`` in ``glb/final``
 ======================== ======= ========== =========================================================================
 
@@ -250,7 +251,9 @@ Time each model with the following at the top:
 - Set no derate and no margin of your own on the ``glb`` instances. The models are checked without them.
 - Let your own drivers and wires drive and load the ports, since the models count neither. The arcs count from the
   clock pins of ``glb``. Each input pin carries the whole capacitance of its port net inside the block.
-- Source ``glb_resets.sdc`` after your own constraints. The models carry no arc of ``core_rst_n`` or ``fabric_rst_n``.
+- Source ``glb_resets.sdc`` after your own constraints in function mode, and ``glb_resets_shift.sdc`` in scan shift.
+  The functional models carry no arc of ``core_rst_n`` or ``fabric_rst_n``, and the shift models carry both (see Reset
+  ports).
 - For scan shift, load the ``glb_shift_*`` models, run both clocks at 10 ns and hold ``test_mode`` and ``scan_en``
   high.
 - Balance your clock tree to the block's. The port budgets of the specification count from the mean clock arrival at
@@ -288,9 +291,9 @@ copy describes the cell in this mode. ``flow/liberty_gates.py`` writes such a co
 Reset ports
 -----------
 
-The specification bounds each reset port by 1 ns from the port, ignoring clock latency, with no hold check. A model arc
-cannot carry such a bound, so the models leave the reset ports out, and ``glb_resets.sdc`` gives the part of the bound
-that the block leaves to you instead. It bounds the path from your reset source to each reset pin of every ``glb``
+In function mode the specification bounds each reset port by 1 ns from the port, ignoring clock latency, with no hold
+check. A model arc cannot carry such a bound, so the functional models leave the reset ports out, and ``glb_resets.sdc``
+gives the part of the bound that the block leaves to you instead. It bounds the path from your reset source to each reset pin of every ``glb``
 instance, ignoring clock latency, and removes its hold check:
 
 ================ =========== ======================================================================================
@@ -301,11 +304,17 @@ Pin              Bound (ps)  Tightest path inside the block, A0 at SS
 ================ =========== ======================================================================================
 
 Each reset port ends at flops of the reset logic, and no output depends on it combinationally, so the block needs
-only part of the 1 ns. The routed layout of commit 1051cf9 leaves 693.7 ps of it on ``core_rst_n`` and 735.2 ps on
-``fabric_rst_n`` in the functional mode, and the least room of the placed and routed layouts in both modes is 648.0 ps
+only part of the 1 ns. The routed A0 of release 1.1 leaves 646.0 ps of it on ``core_rst_n`` and 698.9 ps on
+``fabric_rst_n``, and the least room of the placed and routed layouts of both revisions is 641.6 ps
 (*Quartzite-GLB Specification*, section Clocks and resets). The 500 ps bound keeps a margin below that, and it is also
 the reset setup time of *Quartzite-GLB Interface*, section Resets, which gives the hold time and the minimum low time
 of each port too.
+
+In scan shift the reset ports are test inputs. Each is the D input of a flop on each clock, so the shift models carry
+their setup and hold arcs like those of any other input, and the block's own shift constraints give each port 400 ps
+after the edge of either clock. The launch on one clock into the flops of the other is a crossing inside the block,
+which no arc can carry, so in that mode you source ``glb_resets_shift.sdc`` instead. It sets the same 500 ps bounds and
+keeps the hold check.
 
 Checks of the views
 -------------------
@@ -315,13 +324,13 @@ Checks of the views
 - The abstract is read back and compared with the routed die, and its pins, the netlist's ports, the pins of every
   model and the rows of the pin order must agree. Each row of the pin order must lie on a pin shape of the abstract,
   on the side that the floorplan gives its group.
-- No model may have an arc on or from a reset port.
+- No functional model may have an arc on or from a reset port, and every shift model must have arcs of both.
 - The routed block is timed flat in OpenSTA in each mode and at each corner, with the netlist, the SPEF of the corner
   and the project's own constraints. The SPEF must annotate every driver that has a load.
 - The same flat timing with the delivered ``glb_func.sdc`` or ``glb_shift.sdc`` must give every port the same
   arrivals within 0.5 ps.
 - Each model is timed in a wrapper with the same ports, drivers, loads, uncertainty and derates, and with no derate
-  or margin on the instance, as listed under Timing the models, with ``glb_resets.sdc`` applied. For every port the
+  or margin on the instance, as listed under Timing the models, with the reset constraints of its mode applied. For every port the
   check compares the latest and earliest arrival that an input accepts and that an output gives, counted from the
   clock edge at the clock port. The reset bounds are compared with the latest arrival that the flat block accepts at
   the reset port.

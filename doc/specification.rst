@@ -184,12 +184,13 @@ Every output is therefore a function of flops alone, and each reset port ends at
 synchronizers, the roots, the copies and the flops that hold a reset, see below). The root samples the asynchronous
 assertion, so when the port falls inside its setup window the whole domain sees the reset one edge later, at the same
 edge everywhere. The root can go metastable there, and the setup slack of its fan-out is the time it has to settle
-before any flop or output budget sees a late value. On the routed layout of commit 1051cf9 at SS with 5% OCV, timed from
-the root with the functional constraints, that slack is 167.0 ps for the core root (204.2 ps to ``idx_ready`` and
-273.3 ps to ``res_valid``) and 398.4 ps for the fabric root (398.4 ps to ``m_axi_rready`` and 435.6 ps to
-``m_axi_arvalid``). The kit gives no metastability data for its flops, so no failure rate is derived. The shorter
-figure is more than twice the root's own clock-to-output delay of 65.2 ps. The root also delays by one edge the release
-that the logic sees.
+before any flop or output budget sees a late value. ``make reset-timing`` gives that slack at SS with 5% OCV, timed from
+the root with the functional constraints. On the routed layouts of release 1.1 it is 139.5 ps for the core root of A0
+(207.3 ps to ``idx_ready`` and 257.2 ps to ``res_valid``) and 410.6 ps for its fabric root (410.6 ps to
+``m_axi_rready`` and 414.1 ps to ``m_axi_arvalid``), and 177.2 ps and 368.6 ps in B0 (run record *Reset ports in test
+mode and the bound on the models' optimism*). The kit gives no metastability data for its flops, so no failure rate is
+derived. The shorter figure is about 1.6 times the root's own clock-to-output delay of 89.0 ps. The root also delays by
+one edge the release that the logic sees.
 
 The other domain keeps running, so it must see the reset change on its own clock edges. A reset that rose there between
 edges would reach the enables of flops that it does not reset, such as the fabric side's count of outstanding reads or the
@@ -253,21 +254,36 @@ is given in *Quartzite-GLB Interface*, section Resets.
 
 In ``test_mode`` the raw reset ports bypass the synchronizers. Each port is the D input of its own domain's root and of
 the last flop of its copy in the other domain, so scan controls the resets directly and the logic sees a port at the next
-edge of each clock.
+edge of each clock. The shift constraints therefore time each port as an input on both clocks, setup and hold, with
+the 400 ps budget of the functional inputs. The 4 ns budget of the scan inputs cannot serve here, because the port's
+launch on one clock into the flops of the other clock is a crossing, which the 1 ns crossing bound must cover. The port
+still sets the synchronizer flops asynchronously in this mode, but the roots and copies take the port itself, so the
+release of those flops is never used and their removal check is not timed.
 
-Each reset port is bounded to 1 ns from the port, ignoring clock latency. The block's own part of that bound is measured
-at SS with the constraints of each mode by ``make reset-paths`` on the placed netlist and by ``make reset-paths-routed``
-on the routed layout, with the assertion through the synchronizers' asynchronous set timed too. The rest, less a margin,
-is handed to the top in ``glb_views_resets.sdc``. The same 500 ps is the reset setup time of *Quartzite-GLB Interface*,
-section Resets, which covers the block's own part with the same margin.
+In function mode each reset port is bounded to 1 ns from the port, ignoring clock latency, without a hold check. There
+the port reaches only the asynchronous set pins of its synchronizer flops, whose release the synchronizer takes at any
+time. The top's part of that bound is 500 ps, given in ``glb_views_resets.sdc``, and the block's own part is the path
+from the port through a set pin and its flop to the D input of the root, plus the root's setup time.
+
+The block's part is held by ``make reset-paths`` on the synthesized and placed netlists in CI and by
+``make reset-paths-routed`` on the routed layout in ``make signoff``. Both time the assertion through the set arcs and
+fail when a port leaves the top less than 500 ps. Sign-off cannot hold this part, because its timer passes no path through
+an asynchronous set pin. The constraints' bound therefore ends at the set pins, and a 500 ps bound there would leave the
+set arc and the path on to the root unchecked while seeming to cover them. The constraints keep the whole 1 ns to the set
+pins, which sign-off holds as the bound on an asynchronous input, and the reset paths remain the only check of the
+500 ps. The same 500 ps is the reset setup time of *Quartzite-GLB Interface*, section Resets, which ``make
+reset-timing`` holds at the roots.
+
+The figures below are those of the release layouts of 1.1 in function mode (run record *Reset ports in test mode and
+the bound on the models' optimism*).
 
 ========================================================== ============== ================
-Figure (commit 1051cf9)                                    ``core_rst_n`` ``fabric_rst_n``
+Figure (release 1.1, function mode)                        ``core_rst_n`` ``fabric_rst_n``
 ========================================================== ============== ================
-room left to the top, placed netlist, func and shift       738.2, 736.1   648.0, 709.1
-room left to the top, routed layout, func and shift        693.7, 756.8   735.2, 791.2
+room left to the top, A0 placed and routed                 641.6, 646.0   655.7, 698.9
+room left to the top, B0 placed and routed                 702.4, 714.9   682.4, 780.9
 bound handed to the top                                    500 ps         500 ps
-margin below the least room                                193.7 ps       148.0 ps
+margin below the least room                                141.6 ps       155.7 ps
 ========================================================== ============== ================
 
 Modes, scan and clock gating

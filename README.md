@@ -63,8 +63,7 @@ Open items:
 - A reset pulse shorter than the minimum low time that the interface now states, and a pulse below
   one clock period in mid-traffic, are not tested (design review rows RR1 and RR4). A runt pulse
   that sets a synchronizer but not the reset copy can leave a domain in reset, which the interface
-  forbids but the design does not prevent. The root settling slack and the reset hold window in the
-  interface come from timing sessions that are not committed as scripts.
+  forbids but the design does not prevent.
 - The idle-bank clock edge count of the `conflict` run fails on RTL without the counting model only
   when the run starts from zeros; from ones or a random start such a run skips the phase with its
   reason, as the gate-level runs do (`runs/bench-a0-idle-bank-rule.rst`). On both netlists the phase
@@ -137,6 +136,7 @@ sign-offs ran side by side (`runs/signoff-release.rst`).
 | `make scan-check reset-check` | the scan shift simulation and the four-state reset simulation |
 | `make constraints-check` | every register clocked, every endpoint constrained and no path from an input to an output through no register, in both modes (placed netlist, or `CONSTRAINTS_NETLIST` and `CONSTRAINTS_SPEF`) |
 | `make timing-groups`, `make reset-paths-routed` | setup and hold of the routed block by clock, crossing, port group and reset bound, and the room left to the top on each reset pin |
+| `make reset-timing`, `make scan-enable` | reset setup and hold times at the roots and copies and the roots' settling slack, and the slack of `scan_en` at every SE pin against the shift period, on the routed netlist (`RESET_TIMING_NETLIST`, `SCAN_ENABLE_NETLIST` and their SPEF) |
 | `make` | the list of targets |
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off, and
