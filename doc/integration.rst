@@ -122,7 +122,7 @@ Item                                             A0                          B0
 ``core_clk`` mean arrival at SS                  216.2 ps                    210.1 ps
 ``fabric_clk`` mean arrival at SS                190.7 ps                    184.3 ps
 ``core_clk`` insertion delay and skew at SS      227 ps and 28 ps            222 ps and 42 ps
-worst optimism of a model arc                    under 2.0 ps                under 2.0 ps
+worst optimism of a model arc                    0.1 ps                      0.3 ps
 flops of the ``core_clk`` chains 0 to 13         1,061 or 1,062              1,119 or 1,120
 flops of the ``fabric_clk`` chains 14 and 15     1,098 or 1,099              1,098 or 1,099
 power of the workload                            130.1 mW                    130.8 mW
@@ -334,9 +334,9 @@ Checks of the views
   check compares the latest and earliest arrival that an input accepts and that an output gives, counted from the
   clock edge at the clock port. The reset bounds are compared with the latest arrival that the flat block accepts at
   the reset port.
-- It fails where a model arc or a reset bound is more than 2.0 ps optimistic, and where the block's own worst setup
-  or hold slack in that mode and corner is not above those 2.0 ps. The bound is derived from the hold uncertainty in
-  *Quartzite-GLB Specification*, section Timing budgets.
+- It fails where a model arc or a reset bound is more than 1.0 ps optimistic, and where the block's own worst setup
+  or hold slack in that mode and corner is not above those 1.0 ps. The bound is derived in *Quartzite-GLB
+  Specification*, section Timing budgets.
 
 On the layouts of the release, the models of both revisions pass in both modes at SS, FF and TT. No arc is more than
 0.5 ps optimistic, and the input hold arcs are pessimistic by 0.6 ps or less at the median and by at most 18.3 ps, at

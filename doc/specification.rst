@@ -484,11 +484,10 @@ constant in both modes and drive buffer trees of their own, which are also kept.
 
 The hand-off timing models hold a port net as a capacitance lumped at the pin. Their hold arcs are written with the
 port nets' resistance removed, which keeps them pessimistic, and every other arc carries the wire as routed, so a long
-port net makes the models less exact. The delay of that wire must stay well below the 2.0 ps by which the views check lets a model arc be optimistic, and far below the
-block's own hold margin at FF (8.1 ps in the sign-off of release 1.0). A port net is therefore allowed 0.5 ps of RC
-delay, a quarter of that bound. On M4, the worst of the pin layers at 20.3 ohm and 0.189 fF per um, a wire of length L
-(um) into the 1.2 fF input of the buffer has an RC delay of 0.0203 L (0.0947 L + 1.2) ps, which reaches 0.5 ps at about
-11 um. The limits are:
+port net makes the models less exact. That wire is one of the two errors that the 1.0 ps bound on a model's optimism
+allows (see Timing budgets), and it takes half of the bound, so a port net is allowed 0.5 ps of RC delay. On M4, the
+worst of the pin layers at 20.3 ohm and 0.189 fF per um, a wire of length L (um) into the 1.2 fF input of the buffer
+has an RC delay of 0.0203 L (0.0947 L + 1.2) ps, which reaches 0.5 ps at about 11 um. The limits are:
 
 ============================================ =========================================================
 Item                                         Limit
@@ -735,13 +734,21 @@ The two handshake returns take the budget of their direction. All budgets apply 
 100 MHz.
 
 The timing models of the hand-off views are held to flat timing of the routed block, port by port, in both modes and at
-SS, FF and TT. A model arc may be pessimistic by any amount but optimistic by no more than 2.0 ps. The bound is derived
-from the hold uncertainty. Its 8 ps are the margin that the block and the top keep for what their timing does not model,
-such as clock jitter and the skew between the top's tree and the block's, and an error of a model is one more such item.
-It may take a quarter of that margin, 2.0 ps, so that 6 ps remain for the rest. Within the block the bound must also lie
-below the block's own worst setup and hold slack in every mode and corner, or an error within it could hide a miss. The
-top times the models with the 5% derates and the uncertainty above, and with no derate or margin of its own on the
-instance.
+SS, FF and TT. A model arc may be pessimistic by any amount but optimistic by no more than 1.0 ps. The bound is the sum
+of the two errors that a model can still make. The first is the port net inside the block, which the model lumps at the
+pin. Since the port buffers are held beside their pins and the hold arcs are written without the port nets'
+resistance, a port net can make an arc optimistic only by its own RC delay, which the floorplan limits to 0.5 ps (see
+Floorplan). The second is the model's own tables, which are sampled at slews and loads other than those of the top and
+read back by interpolation. On the release layouts of 1.1 the worst arc of any model read 0.1 ps optimistic in A0 and
+0.3 ps in B0, with every port net far below its limit, so another 0.5 ps covers the tables with room to spare. The 8 ps
+of hold uncertainty, the margin that the block and the top keep for clock jitter and the skew between the top's tree and
+the block's, then keeps 7 ps for those. Within the block the bound must also lie below the block's own worst setup and
+hold slack in every mode and corner, or an error within it could hide a miss. The top times the models with the 5%
+derates and the uncertainty above, and with no derate or margin of its own on the instance.
+
+Until release 1.1 the bound stood at 2.0 ps. It had been raised from 1.0 ps after one B0 input hold arc read 1.2 ps
+optimistic at FF, before the cause was found in the routed wire of the port nets, and it was explained as a quarter of
+the hold uncertainty only afterwards. The value of 2.0 ps was thus set after a result.
 
 B0
 ==

@@ -87,7 +87,7 @@ VIEWS_CHECK_DIR := $(BUILD)/$(TOP)/views_check
 # Allow a model arc or a reset bound this much optimism at each port, in ps, as derived from the
 # hold uncertainty in the specification. It must stay below the block's own worst setup and hold
 # slack in every mode and corner.
-VIEWS_TOLERANCE := 2.0
+VIEWS_TOLERANCE := 1.0
 
 views_ports_env = TIMER_LIBS="$(call timer_libs,$(2))" VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) \
   MODE_SDC=$(MODE_SDC_$(1))
