@@ -238,3 +238,11 @@ memory views.
      - n/a
      - 0
      - 11,339 (A0)
+   * - `timing-a0-reset-test-mode <timing-a0-reset-test-mode.rst>`_
+     - release 1.1 layouts timed again: reset ports clocked in shift mode, reset setup, hold and settling, scan_en at the SE pins, models' bound at 1.0 ps; sign-off's constraint and slack checks pass on A0, the views check fails on the delivered shift constraints of the reset ports
+     - +46.7 (A0, func SS, sign-off)
+     - 0
+     - +7.9 (FF, sign-off)
+     - n/a
+     - n/a
+     - n/a
