@@ -5,7 +5,7 @@ CONSTRAINT_SDC_func := $(FUNC_SDC)
 CONSTRAINT_SDC_shift := $(SHIFT_SDC)
 
 # Endpoints that a path delay bound alone may time, as glob patterns of pin names, in each mode.
-# None is left since the shift constraints give the reset ports the scan budget.
+# None is left since the shift constraints give the reset ports a budget on both clocks.
 CONSTRAINT_BOUNDED_func ?=
 CONSTRAINT_BOUNDED_shift ?=
 
