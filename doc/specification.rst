@@ -193,7 +193,8 @@ Only the request samples the second stage, so when the port falls inside the req
 sees the reset one edge later, at the same edge everywhere, and the root, the copy and the request itself all take the
 request's decision. The request can go metastable there. It drives only the root, the first flop of the copy and its
 own input, all beside it, so it has nearly a full cycle to settle before any of them samples it, and the root passes a
-settled value to the domain. The kit gives no metastability data for its flops, so no failure rate is derived. The
+settled value to the domain. ``make reset-timing`` gives the setup slack of the request's fan-out at
+SS with 5% OCV, which is the time it has to settle. The kit gives no metastability data for its flops, so no failure rate is derived. The
 root also delays by one edge the release that the logic sees.
 
 The other domain keeps running, so it must see the reset change on its own clock edges. A reset that rose there between
@@ -286,21 +287,36 @@ is given in *Quartzite-GLB Interface*, section Resets.
 
 In ``test_mode`` the raw reset ports bypass the synchronizers. Each port is the D input of its own domain's root and of
 the last flop of its copy in the other domain, so scan controls the resets directly and the logic sees a port at the next
-edge of each clock.
+edge of each clock. The shift constraints therefore time each port as an input on both clocks, setup and hold, with
+the 400 ps budget of the functional inputs. The 4 ns budget of the scan inputs cannot serve here, because the port's
+launch on one clock into the flops of the other clock is a crossing, which the 1 ns crossing bound must cover. The port
+still sets the synchronizer flops asynchronously in this mode, but the roots and copies take the port itself, so the
+release of those flops is never used and their removal check is not timed.
 
-Each reset port is bounded to 1 ns from the port, ignoring clock latency. The block's own part of that bound is measured
-at SS with the constraints of each mode by ``make reset-paths`` on the placed netlist and by ``make reset-paths-routed``
-on the routed layout, with the assertion through the synchronizers' asynchronous set timed too. The rest, less a margin,
-is handed to the top in ``glb_views_resets.sdc``. The same 500 ps is the reset setup time of *Quartzite-GLB Interface*,
-section Resets, which covers the block's own part with the same margin.
+In function mode each reset port is bounded to 1 ns from the port, ignoring clock latency, without a hold check. There
+the port reaches only the asynchronous set pins of its synchronizer flops, whose release the synchronizer takes at any
+time. The top's part of that bound is 500 ps, given in ``glb_views_resets.sdc``, and the block's own part is the path
+from the port through a set pin and its flop to the D input of the root, plus the root's setup time.
+
+The block's part is held by ``make reset-paths`` on the synthesized and placed netlists in CI and by
+``make reset-paths-routed`` on the routed layout in ``make signoff``. Both time the assertion through the set arcs and
+fail when a port leaves the top less than 500 ps. Sign-off cannot hold this part, because its timer passes no path through
+an asynchronous set pin. The constraints' bound therefore ends at the set pins, and a 500 ps bound there would leave the
+set arc and the path on to the root unchecked while seeming to cover them. The constraints keep the whole 1 ns to the set
+pins, which sign-off holds as the bound on an asynchronous input, and the reset paths remain the only check of the
+500 ps. The same 500 ps is the reset setup time of *Quartzite-GLB Interface*, section Resets, which ``make
+reset-timing`` holds at the roots.
+
+The figures below are those of the release layouts of 1.1 in function mode (run record *Reset ports in test mode and
+the bound on the models' optimism*).
 
 ========================================================== ============== ================
-Figure (commit 1051cf9)                                    ``core_rst_n`` ``fabric_rst_n``
+Figure (release 1.1, function mode)                        ``core_rst_n`` ``fabric_rst_n``
 ========================================================== ============== ================
-room left to the top, placed netlist, func and shift       738.2, 736.1   648.0, 709.1
-room left to the top, routed layout, func and shift        693.7, 756.8   735.2, 791.2
+room left to the top, A0 placed and routed                 641.6, 646.0   655.7, 698.9
+room left to the top, B0 placed and routed                 702.4, 714.9   682.4, 780.9
 bound handed to the top                                    500 ps         500 ps
-margin below the least room                                193.7 ps       148.0 ps
+margin below the least room                                141.6 ps       155.7 ps
 ========================================================== ============== ================
 
 Modes, scan and clock gating
@@ -501,11 +517,10 @@ constant in both modes and drive buffer trees of their own, which are also kept.
 
 The hand-off timing models hold a port net as a capacitance lumped at the pin. Their hold arcs are written with the
 port nets' resistance removed, which keeps them pessimistic, and every other arc carries the wire as routed, so a long
-port net makes the models less exact. The delay of that wire must stay well below the 2.0 ps by which the views check lets a model arc be optimistic, and far below the
-block's own hold margin at FF (8.1 ps in the sign-off of release 1.0). A port net is therefore allowed 0.5 ps of RC
-delay, a quarter of that bound. On M4, the worst of the pin layers at 20.3 ohm and 0.189 fF per um, a wire of length L
-(um) into the 1.2 fF input of the buffer has an RC delay of 0.0203 L (0.0947 L + 1.2) ps, which reaches 0.5 ps at about
-11 um. The limits are:
+port net makes the models less exact. That wire is one of the two errors that the 1.0 ps bound on a model's optimism
+allows (see Timing budgets), and it takes half of the bound, so a port net is allowed 0.5 ps of RC delay. On M4, the
+worst of the pin layers at 20.3 ohm and 0.189 fF per um, a wire of length L (um) into the 1.2 fF input of the buffer
+has an RC delay of 0.0203 L (0.0947 L + 1.2) ps, which reaches 0.5 ps at about 11 um. The limits are:
 
 ============================================ =========================================================
 Item                                         Limit
@@ -805,13 +820,21 @@ The two handshake returns take the budget of their direction. All budgets apply 
 100 MHz.
 
 The timing models of the hand-off views are held to flat timing of the routed block, port by port, in both modes and at
-SS, FF and TT. A model arc may be pessimistic by any amount but optimistic by no more than 2.0 ps. The bound is derived
-from the hold uncertainty. Its 8 ps are the margin that the block and the top keep for what their timing does not model,
-such as clock jitter and the skew between the top's tree and the block's, and an error of a model is one more such item.
-It may take a quarter of that margin, 2.0 ps, so that 6 ps remain for the rest. Within the block the bound must also lie
-below the block's own worst setup and hold slack in every mode and corner, or an error within it could hide a miss. The
-top times the models with the 5% derates and the uncertainty above, and with no derate or margin of its own on the
-instance.
+SS, FF and TT. A model arc may be pessimistic by any amount but optimistic by no more than 1.0 ps. The bound is the sum
+of the two errors that a model can still make. The first is the port net inside the block, which the model lumps at the
+pin. Since the port buffers are held beside their pins and the hold arcs are written without the port nets'
+resistance, a port net can make an arc optimistic only by its own RC delay, which the floorplan limits to 0.5 ps (see
+Floorplan). The second is the model's own tables, which are sampled at slews and loads other than those of the top and
+read back by interpolation. On the release layouts of 1.1 the worst arc of any model read 0.1 ps optimistic in A0 and
+0.3 ps in B0, with every port net far below its limit, so another 0.5 ps covers the tables with room to spare. The 8 ps
+of hold uncertainty, the margin that the block and the top keep for clock jitter and the skew between the top's tree and
+the block's, then keeps 7 ps for those. Within the block the bound must also lie below the block's own worst setup and
+hold slack in every mode and corner, or an error within it could hide a miss. The top times the models with the 5%
+derates and the uncertainty above, and with no derate or margin of its own on the instance.
+
+Until release 1.1 the bound stood at 2.0 ps. It had been raised from 1.0 ps after one B0 input hold arc read 1.2 ps
+optimistic at FF, before the cause was found in the routed wire of the port nets, and it was explained as a quarter of
+the hold uncertainty only afterwards. The value of 2.0 ps was thus set after a result.
 
 B0
 ==

@@ -69,8 +69,7 @@ Open items:
   phases of both clocks, and pulses on parts of the synchronizer flops are now tested on the RTL and
   the synthesized, placed and routed netlists, with release bounds derived from the handshake
   (`runs/bench-a0-reset-pulses.rst`). The specification and the interface still describe the copy
-  of release 1.1. The root settling slack and the reset hold window in the interface come from
-  timing sessions that are not committed as scripts.
+  of release 1.1.
 - The idle-bank clock edge count of the `conflict` run fails on RTL without the counting model only
   when the run starts from zeros; from ones or a random start such a run skips the phase with its
   reason, as the gate-level runs do (`runs/bench-a0-idle-bank-rule.rst`). On both netlists the phase
@@ -145,6 +144,7 @@ sign-offs ran side by side (`runs/signoff-release.rst`).
 | `make reset-reach-check` | reset pulses on the ports and on parts of the reset flops, on the RTL, the synthesized netlist and `SCAN_NETLIST` |
 | `make constraints-check` | every register clocked, every endpoint constrained and no path from an input to an output through no register, in both modes (placed netlist, or `CONSTRAINTS_NETLIST` and `CONSTRAINTS_SPEF`) |
 | `make timing-groups`, `make reset-paths-routed` | setup and hold of the routed block by clock, crossing, port group and reset bound, and the room left to the top on each reset pin |
+| `make reset-timing`, `make scan-enable` | reset setup and hold times at the roots and copies and the roots' settling slack, and the slack of `scan_en` at every SE pin against the shift period, on the routed netlist (`RESET_TIMING_NETLIST`, `SCAN_ENABLE_NETLIST` and their SPEF) |
 | `make` | the list of targets |
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off, and
