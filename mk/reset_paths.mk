@@ -37,7 +37,7 @@ reset-paths-routed: $(RESET_PATHS_ROUTED) scripts/reset_paths.tcl $(FUNC_SDC) $(
 	$(call reset_paths_run,PATHS_DEF=$(RESET_PATHS_ROUTED) PATHS_SPEF=$(RESET_PATHS_SPEF),func,$(FUNC_SDC),$(RESET_PATHS_DIR)/route_func.log)
 	$(call reset_paths_run,PATHS_DEF=$(RESET_PATHS_ROUTED) PATHS_SPEF=$(RESET_PATHS_SPEF),shift,$(SHIFT_SDC),$(RESET_PATHS_DIR)/route_shift.log)
 
-# reset setup, hold and root settling of a routed netlist in each mode and corner
+# reset setup, hold and request settling of a routed netlist in each mode and corner
 RESET_TIMING_NETLIST ?= $(BUILD)/$(TOP)/final/$(TOP).v
 RESET_TIMING_SPEF ?= $(BUILD)/$(TOP)/final/$(TOP).spef
 RESET_TIMING_CORNERS := SS FF
@@ -62,4 +62,4 @@ $(foreach mode,$(CONSTRAINT_MODES),$(foreach corner,$(RESET_TIMING_CORNERS),$(ev
 
 .PHONY: reset-timing
 
-reset-timing: $(foreach mode,$(CONSTRAINT_MODES),$(foreach corner,$(RESET_TIMING_CORNERS),$(RESET_TIMING_DIR)/$(mode)_$(corner).csv)) ## reset setup and hold times at the roots and copies, and the settling slack of the roots, of RESET_TIMING_NETLIST
+reset-timing: $(foreach mode,$(CONSTRAINT_MODES),$(foreach corner,$(RESET_TIMING_CORNERS),$(RESET_TIMING_DIR)/$(mode)_$(corner).csv)) ## reset setup and hold times at the requests, roots and copies, and the settling slack of the requests, of RESET_TIMING_NETLIST

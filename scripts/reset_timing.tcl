@@ -1,4 +1,4 @@
-# Reset setup, hold and root settling
+# Reset setup, hold and request settling
 
 set netlist $::env(TIMING_NETLIST)
 set spef $::env(TIMING_SPEF)
@@ -85,8 +85,9 @@ proc register_clock {cell} {
   return [get_name [lindex $clocks 0]]
 }
 
-# Find each port's root and copy. Both take the port as data in test mode, the root on the
-# port's own clock and the copy's last flop on the other. Every other load is a set pin.
+# Find each port's root and copy, and the request. The root and the copy's last flop take the
+# port as data in test mode, on the port's own clock and on the other. Every other load is a set
+# pin, and in func mode the request alone samples the flops that those pins set.
 set async_pins [dict create]
 foreach pin [all_registers -async_pins] {
   dict set async_pins [get_full_name $pin] 1
@@ -96,9 +97,11 @@ set takers {}
 foreach {reset own_clock} $resets {
   set data_pins {}
   set set_pins 0
+  set set_cells {}
   foreach pin [register_loads $reset] {
     if {[dict exists $async_pins [get_full_name $pin]]} {
       incr set_pins
+      lappend set_cells [get_full_name [get_cells -of_objects $pin]]
     } else {
       lappend data_pins $pin
     }
@@ -117,58 +120,47 @@ foreach {reset own_clock} $resets {
     error "$label: $reset loads [llength $root] data pins on $own_clock, [llength $copy] on the other clock\
       and $set_pins set pins, where one root, one copy and the synchronizer's set pins were expected"
   }
-  puts "$label: $reset sets $set_pins flops and is data to [get_full_name $root] and [get_full_name $copy]"
-  dict set takers $reset [list root $root copy $copy]
+  set samplers {}
+  foreach cell [lsort -unique $set_cells] {
+    foreach end [get_fanout -from [get_pins -of_objects [get_cells $cell] -filter "direction == output"] -endpoints_only -flat] {
+      if {[get_property $end is_port]} {
+        continue
+      }
+      set end_cell [get_full_name [get_cells -of_objects $end]]
+      if {$end_cell ni $set_cells && [dict exists $::register_names $end_cell]} {
+        lappend samplers [get_full_name $end]
+      }
+    }
+  }
+  set samplers [lsort -unique $samplers]
+  if {[llength $samplers] != 1} {
+    error "$label: the flops that $reset sets are sampled at [llength $samplers] pins ($samplers), where the request alone was expected"
+  }
+  set request [get_pins [lindex $samplers 0]]
+  puts "$label: $reset sets $set_pins flops, sampled by [get_full_name $request], and is data to [get_full_name $root] and [get_full_name $copy]"
+  dict set takers $reset [list root $root copy $copy request $request]
 }
 
-# Give the time from each root's clock pin to its slowest load, with the mode's derates and
-# uncertainty. A root that goes metastable when a port falls in its setup window has this slack
-# to settle, and the handshake outputs are listed apart.
+# Give the time from each request's clock pin to its slowest load, with the mode's derates and
+# uncertainty. A request that goes metastable when a port falls in its setup window has this
+# slack to settle before the root or the copy takes it.
 set rows {}
 if {$mode eq "func"} {
   foreach {reset own_clock} $resets {
-    set root_pin [dict get $takers $reset root]
-    set root_cell [get_cells -of_objects $root_pin]
+    set request_cell [get_cells -of_objects [dict get $takers $reset request]]
     set worst ""
-    foreach path_end [find_timing_paths -from $root_cell -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -from $request_cell -path_delay max -group_path_count 1 -endpoint_path_count 1] {
       set slack [sta::time_sta_ui [$path_end slack]]
       if {$worst eq "" || $slack < [lindex $worst 0]} {
         set worst [list $slack [get_full_name [$path_end pin]]]
       }
     }
     if {$worst eq ""} {
-      error "$label: no timed path from the root [get_full_name $root_cell]"
+      error "$label: no timed path from the request [get_full_name $request_cell]"
     }
     lassign $worst slack endpoint
-    puts [format "%s: %s root settling slack %.1f ps to %s" $label $reset $slack $endpoint]
-    lappend rows [list $reset root settling $slack $endpoint]
-    set outputs [find_timing_paths -from $root_cell -to [all_outputs] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
-    set handshakes {}
-    foreach path_end $outputs {
-      set output [get_full_name [$path_end pin]]
-      if {$output in {idx_ready res_valid m_axi_arvalid m_axi_rready} && $output ni $handshakes} {
-        lappend handshakes $output
-        set slack [sta::time_sta_ui [$path_end slack]]
-        puts [format "%s: %s root settling slack %.1f ps to %s" $label $reset $slack $output]
-        lappend rows [list $reset root settling $slack $output]
-      }
-    }
-    if {![llength $handshakes]} {
-      error "$label: the root of $reset reaches no handshake output"
-    }
-
-    # measure the root's own clock-to-output delay
-    set output_pin [get_pins -of_objects $root_cell -filter "direction == output"]
-    set delay ""
-    foreach edge {rise fall} {
-      set arrival [get_property $output_pin arrival_max_$edge]
-      if {[string is double -strict $arrival] && ($delay eq "" || $arrival > $delay)} {
-        set delay $arrival
-      }
-    }
-    set delay [expr {$delay - [get_property [get_pins [get_full_name $root_cell]/CLK] arrival_max_rise]}]
-    puts [format "%s: %s root clock to output %.1f ps" $label $reset $delay]
-    lappend rows [list $reset root clock_to_output $delay [get_full_name $output_pin]]
+    puts [format "%s: %s request settling slack %.1f ps to %s" $label $reset $slack $endpoint]
+    lappend rows [list $reset request settling $slack $endpoint]
   }
 }
 
@@ -185,10 +177,10 @@ if {$mode eq "func"} {
   unset_path_exceptions -setup -from $reset_ports
   unset_path_exceptions -hold -from $reset_ports
 }
-# In func mode the copy takes the port through its own two flops, so only the root has a time.
+# In func mode the port reaches only the stage flops, and the request takes it from them.
 set failures 0
 foreach {reset own_clock} $resets {
-  set kinds [expr {$mode eq "func" ? {root} : {root copy}}]
+  set kinds [expr {$mode eq "func" ? {request} : {root copy}}]
   foreach kind $kinds {
     set pin [dict get $takers $reset $kind]
     set clock [register_clock [get_cells -of_objects $pin]]
@@ -211,7 +203,7 @@ foreach {reset own_clock} $resets {
     lappend rows [list $reset $kind setup_time $setup [get_full_name $pin]]
     lappend rows [list $reset $kind hold_time $hold [get_full_name $pin]]
     if {$mode eq "func" && $setup > $setup_limit} {
-      puts [format "%s FAIL: %s needs %.1f ps of setup at its root, more than the %s ps of the interface" \
+      puts [format "%s FAIL: %s needs %.1f ps of setup at its request, more than the %s ps of the interface" \
         $label $reset $setup $setup_limit]
       incr failures
     }
