@@ -35,17 +35,18 @@ signoff-command: ## the sign-off command on the built A0 layout
 	signoff run signoff/glb.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The scan and reset checks read the routed netlist; the floorplan check reads the placement
-# and the routed chains. The constraint, reset path and path group reports time the routed netlist.
+# and the routed chains. The constraint, reset path, path group, reset timing and scan enable
+# reports time the routed netlist.
 signoff-own: ## the project's own checks on the built A0 layout
 	$(MAKE) scan-check reset-check reset-crossing-check reset-reach-check SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) check-floorplan FLOORPLAN_ROUTED=$(BUILD)/$(TOP)/final/$(TOP).def
 	$(MAKE) vt-share
 	$(MAKE) constraints-check CONSTRAINTS_NETLIST=$(FINAL_NETLIST) CONSTRAINTS_SPEF=$(BUILD)/$(TOP)/final/$(TOP).spef
-	$(MAKE) reset-paths-routed timing-groups
+	$(MAKE) reset-paths-routed timing-groups reset-timing scan-enable
 
 b0-signoff-own: $(B0_DIR)/design.json ## the project's own checks on the built B0 layout
 	$(B0_MAKE) scan-check reset-check reset-crossing-check SCAN_NETLIST=$(B0_DIR)/$(TOP)/final/$(TOP).v
 	$(B0_MAKE) check-floorplan FLOORPLAN_ROUTED=$(B0_DIR)/$(TOP)/final/$(TOP).def
 	$(B0_MAKE) vt-share
 	$(B0_MAKE) constraints-check CONSTRAINTS_NETLIST=$(B0_DIR)/$(TOP)/final/$(TOP).v CONSTRAINTS_SPEF=$(B0_DIR)/$(TOP)/final/$(TOP).spef
-	$(B0_MAKE) reset-paths-routed timing-groups
+	$(B0_MAKE) reset-paths-routed timing-groups reset-timing scan-enable
