@@ -39,7 +39,10 @@ route: $(ROUTE_DIR)/7_route.odb ## detailed routes on M2 to M7, timed on extract
 $(FINAL_DIR)/glb.odb: flow/finish.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/7_route.odb
 	$(call route_stage,flow/finish.tcl,$(ROUTE_DIR)/7_route.odb,$(FINAL_DIR),$(FINAL_DIR)/8_finish.log,CLOCK_TREE_BUILT=1)
 
+# The finish stage writes these with the database. The empty recipe makes make read their new
+# dates, so that the GDS and the views follow a finish that ran in the same make.
 $(FINAL_DIR)/glb.def $(FINAL_DIR)/glb.v: $(FINAL_DIR)/glb.odb
+	@:
 
 # Merge the cell layouts into the routed DEF. The memories have no layout in the kit and stay empty.
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
