@@ -60,9 +60,8 @@ Clocks
 crossing itself, so you need no phase relation between them. In scan shift both run at 100 MHz.
 
 The ``core_clk`` tree is rooted at the south centre of the block and ``fabric_clk`` runs up the middle to the north centre.
-At SS, with the specification's driver on the clock ports, the insertion delay to the registers is 224 ps in A0 and
-231 ps in B0, with a skew of 22 and 41 ps, by the release run (run record *Sign-off of release 1.0*). The mean arrival at each
-corner is listed under Hand-off views.
+The insertion delay and skew of each revision at SS, with the specification's driver on the clock ports, are given
+under Revision B0 in an A0 slot, and the mean arrival at each corner under Hand-off views.
 
 Resets
 ======

@@ -331,30 +331,28 @@ Reset timing
 
 The reset setup time is the 500 ps that ``glb_views_resets.sdc`` leaves to the top, and the rest of the 1 ns bound of
 *Quartzite-GLB Specification*, section Clocks and resets, is the block's own. The flops that take a port need less: the
-delay from the port to their D input plus their setup time, less the clock latency there, is at most 112.2 ps in function
-mode and 48.0 ps in test mode. The hold time is the time after an edge at the clock pin during which a falling port can
-still be seen at that edge. It is the clock latency at the flops that take the port, plus their hold time, less the
-shortest delay from the port to them. ``make reset-timing`` finds these flops by tracing each port, gives both times
-for each, and fails when a setup time in function mode exceeds 500 ps. On the routed layouts of release 1.1 the hold
-times are:
+delay from the port to their D input plus their setup time, less the clock latency there, is below zero in function
+mode and at most 44.8 ps in test mode. The hold time is the time after an edge at the clock pin during which a falling
+port can still be taken at that edge. It is the clock latency at the flop that takes the port, plus its hold time, less
+the shortest delay from the port to it. In function mode that flop is the request, which the port reaches through the
+set pins of the stage flops. ``make reset-timing`` finds the flops by tracing each port, gives both times for each,
+and fails when a setup time in function mode exceeds 500 ps. On the routed layouts of release 1.2 the hold times are:
 
 ================ ======== ====================================== ======== ======== ======== ========
 Port             Mode     Flop                                   A0 at SS A0 at FF B0 at SS B0 at FF
 ================ ======== ====================================== ======== ======== ======== ========
-``core_rst_n``   function core reset root                        -55.6 ps -2.7 ps  6.3 ps   37.0 ps
-``fabric_rst_n`` function fabric reset root                      -36.4 ps 7.4 ps   36.4 ps  35.2 ps
-``core_rst_n``   test     core reset root                        3.2 ps   31.0 ps  65.4 ps  68.5 ps
-``core_rst_n``   test     last flop of its copy (``fabric_clk``) 19.2 ps  38.6 ps  71.4 ps  51.6 ps
-``fabric_rst_n`` test     fabric reset root                      21.5 ps  38.2 ps  93.0 ps  65.2 ps
-``fabric_rst_n`` test     last flop of its copy (``core_clk``)   50.7 ps  55.4 ps  49.8 ps  55.9 ps
+``core_rst_n``   function core request                           100.6 ps 77.5 ps  100.0 ps 75.8 ps
+``fabric_rst_n`` function fabric request                         69.1 ps  58.2 ps  81.8 ps  69.4 ps
+``core_rst_n``   test     core reset root                        123.4 ps 86.6 ps  94.0 ps  73.6 ps
+``core_rst_n``   test     last flop of its copy (``fabric_clk``) 19.7 ps  34.5 ps  114.2 ps 79.7 ps
+``fabric_rst_n`` test     fabric reset root                      29.2 ps  37.4 ps  103.3 ps 72.8 ps
+``fabric_rst_n`` test     last flop of its copy (``core_clk``)   77.5 ps  64.8 ps  148.1 ps 99.2 ps
 ================ ======== ====================================== ======== ======== ======== ========
 
 The figures were timed with the clocks propagated from their ports, the extracted parasitics and no derate or
-uncertainty (run record *Reset ports in test mode and the bound on the models' optimism*). These layouts carry the reset
-RTL of release 1.1, in which each copy still had its own synchronizer. A negative hold time means that a port which
-falls that close before the edge is already left to the next edge. In function mode no copy takes the port as data, so
-a copy has no hold time there. In test mode the shift constraints time each port against a budget of
-400 ps on both clocks, with its hold checked.
+uncertainty (``make reset-timing`` in the release run, run record *Sign-off of release 1.2*). In function mode no copy
+takes the port as data, so a copy has no hold time there. In test mode the shift constraints time each port against a
+budget of 400 ps on both clocks, with its hold checked.
 
 A reset launched from a flop on the same clock is seen at the next edge when its clock-to-output delay, less the skew
 by which the block's clock arrives later than the source's, exceeds the hold time. Otherwise it can be seen at the

@@ -194,7 +194,9 @@ sees the reset one edge later, at the same edge everywhere, and the root, the co
 request's decision. The request can go metastable there. It drives only the root, the first flop of the copy and its
 own input, all beside it, so it has nearly a full cycle to settle before any of them samples it, and the root passes a
 settled value to the domain. ``make reset-timing`` gives the setup slack of the request's fan-out at
-SS with 5% OCV, which is the time it has to settle. The kit gives no metastability data for its flops, so no failure rate is derived. The
+SS with 5% OCV, which is the time it has to settle: 795.3 ps for the core request and 870.2 ps for the fabric request
+of A0, and 756.2 ps and 869.7 ps in B0, on the routed layouts of release 1.2 (run record *Sign-off of release 1.2*).
+The root, which the request replaced as the sampling flop, had 139.5 ps in release 1.1. The kit gives no metastability data for its flops, so no failure rate is derived. The
 root also delays by one edge the release that the logic sees.
 
 The other domain keeps running, so it must see the reset change on its own clock edges. A reset that rose there between
