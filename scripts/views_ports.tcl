@@ -81,7 +81,11 @@ if {$side in {block sdc}} {
   } else {
     # The delivered constraints, with the specification's drivers and loads, which the views
     # leave to the top.
-    read_sdc $views_dir/glb_$mode.sdc
+    if {[info exists ::env(SDC_FILE)]} {
+      read_sdc $::env(SDC_FILE)
+    } else {
+      read_sdc $views_dir/glb_$mode.sdc
+    }
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
     set_load 5 [all_outputs]
   }
@@ -198,6 +202,26 @@ proc property_value {port name} {
   return $value
 }
 
+# Return the required times at an input port, one per launching clock and edge, in ps.
+# Each comes from its own clock's path, because a port with input delays on two clocks
+# has its worst arrival on one clock and its worst slack on the other, and their sum is
+# then the required time of neither.
+proc required_times {port side} {
+  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  set times {}
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set time [sta::time_sta_ui [[$paths next] required]]
+      if {abs($time) <= 1e6} {
+        lappend times $time
+      }
+    }
+    $paths finish
+  }
+  return $times
+}
+
 # Return the tightest of the values that exist, or an empty string.
 proc tightest {function values} {
   set values [lsearch -all -inline -not -exact $values ""]
@@ -207,6 +231,9 @@ proc tightest {function values} {
   return [tcl::mathfunc::$function {*}$values]
 }
 
+# find the required times at every pin, which the worst slack leaves out
+sta::find_requireds
+
 set rows {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
@@ -214,23 +241,15 @@ foreach port [get_ports *] {
     continue
   }
   set direction [get_property $port direction]
-  set late {}
-  set early {}
-  foreach edge {rise fall} {
-    set arrival_max [property_value $port arrival_max_$edge]
-    set arrival_min [property_value $port arrival_min_$edge]
-    if {$direction eq "input"} {
-      set slack_max [property_value $port slack_max_$edge]
-      set slack_min [property_value $port slack_min_$edge]
-      if {$arrival_max ne "" && $slack_max ne ""} {
-        lappend late [expr {$arrival_max + $slack_max}]
-      }
-      if {$arrival_min ne "" && $slack_min ne ""} {
-        lappend early [expr {$arrival_min - $slack_min}]
-      }
-    } else {
-      lappend late $arrival_max
-      lappend early $arrival_min
+  if {$direction eq "input"} {
+    set late [required_times $port max]
+    set early [required_times $port min]
+  } else {
+    set late {}
+    set early {}
+    foreach edge {rise fall} {
+      lappend late [property_value $port arrival_max_$edge]
+      lappend early [property_value $port arrival_min_$edge]
     }
   }
   # An input that reaches no check, unread or held constant, shows a required time of exactly 0.
