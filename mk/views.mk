@@ -159,4 +159,13 @@ views-check: $(VIEWS_FILES) scripts/check_views.tcl scripts/compare_views.py ## 
 	    > $(VIEWS_BROKEN_DIR)/compare_resets.log; then \
 	  echo "views check FAIL: the broken reset budget passed, see $(VIEWS_BROKEN_DIR)/compare_resets.log"; exit 1; fi
 	@grep "FAIL" $(VIEWS_BROKEN_DIR)/compare_resets.log
+	@echo "views check: delivered shift constraints that lose the reset ports' fabric_clk budget must fail"
+	grep -v -E '\{fabric_clk\}.*get_ports \{(core|fabric)_rst_n\}' $(VIEWS_DIR)/$(TOP)_shift.sdc > $(VIEWS_BROKEN_DIR)/$(TOP)_shift.sdc
+	$(call views_ports_env,shift,FF) VIEWS_SIDE=sdc SDC_FILE=$(VIEWS_BROKEN_DIR)/$(TOP)_shift.sdc \
+	  PORTS_FILE=$(VIEWS_BROKEN_DIR)/ports_sdc_shift_FF.csv sta -no_init -exit scripts/views_ports.tcl \
+	  > $(VIEWS_BROKEN_DIR)/ports_sdc_shift_FF.log 2>&1 || { tail -20 $(VIEWS_BROKEN_DIR)/ports_sdc_shift_FF.log; exit 1; }
+	@if $(call views_compare,shift,FF,$(VIEWS_CHECK_DIR)/ports_model_shift_FF.csv,$(VIEWS_BROKEN_DIR)/compare_delivered_shift_FF.csv) \
+	    --delivered $(VIEWS_BROKEN_DIR)/ports_sdc_shift_FF.csv > $(VIEWS_BROKEN_DIR)/compare_delivered.log; then \
+	  echo "views check FAIL: the broken delivered constraints passed, see $(VIEWS_BROKEN_DIR)/compare_delivered.log"; exit 1; fi
+	@grep "FAIL" $(VIEWS_BROKEN_DIR)/compare_delivered.log
 	@echo "views check PASS"
