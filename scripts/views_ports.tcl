@@ -202,19 +202,21 @@ proc property_value {port name} {
   return $value
 }
 
-# Return the required times at an input port, one per launching clock and edge, in ps.
+# Return the required times at an input port in ps, as a list for each launching clock.
 # Each comes from its own clock's path, because a port with input delays on two clocks
 # has its worst arrival on one clock and its worst slack on the other, and their sum is
 # then the required time of neither.
 proc required_times {port side} {
   set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  set clocks [lmap clock [all_clocks] {get_name $clock}]
   set times {}
   foreach edge {rise fall} {
     set paths [$vertex path_iterator $edge $side]
     while {[$paths has_next]} {
-      set time [sta::time_sta_ui [[$paths next] required]]
-      if {abs($time) <= 1e6} {
-        lappend times $time
+      set path [$paths next]
+      set time [sta::time_sta_ui [$path required]]
+      if {[regexp {^\S+ \S+ \S+ (\S+) } [$path tag] -> clock] && $clock in $clocks && abs($time) <= 1e6} {
+        dict lappend times $clock $time
       }
     }
     $paths finish
@@ -242,8 +244,21 @@ foreach port [get_ports *] {
   }
   set direction [get_property $port direction]
   if {$direction eq "input"} {
-    set late [required_times $port max]
-    set early [required_times $port min]
+    set late_times [required_times $port max]
+    set early_times [required_times $port min]
+    set late [concat {*}[dict values $late_times]]
+    set early [concat {*}[dict values $early_times]]
+
+    # Give a port launched on two clocks a row for each clock as well, so that a budget
+    # lost on the clock that does not bind still fails the comparison.
+    set clocks [lsort -unique [concat [dict keys $late_times] [dict keys $early_times]]]
+    if {[llength $clocks] > 1} {
+      foreach clock $clocks {
+        set clock_late [expr {[dict exists $late_times $clock] ? [tightest min [dict get $late_times $clock]] : ""}]
+        set clock_early [expr {[dict exists $early_times $clock] ? [tightest max [dict get $early_times $clock]] : ""}]
+        lappend rows [list $name@$clock $direction $clock_late $clock_early]
+      }
+    }
   } else {
     set late {}
     set early {}
