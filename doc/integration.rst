@@ -344,8 +344,8 @@ Checks of the views
   or margin on the instance, as listed under Timing the models, with the reset constraints of its mode applied. For every port the
   check compares the latest and earliest arrival that an input accepts and that an output gives, counted from the
   clock edge at the clock port. At a port launched on both clocks, as the reset ports are in shift mode, each clock's
-  accepted arrival is read from its own paths and the tighter one is compared. The reset bounds are compared with the latest arrival that the flat block accepts at
-  the reset port.
+  accepted arrival is read from its own paths, and each clock's figures are compared as well as the tighter ones. The
+  reset bounds are compared with the latest arrival that the flat block accepts at the reset port.
 - It fails where a model arc or a reset bound is more than 1.0 ps optimistic, and where the block's own worst setup
   or hold slack in that mode and corner is not above those 1.0 ps. The bound is derived in *Quartzite-GLB
   Specification*, section Timing budgets.
