@@ -157,14 +157,129 @@ The reset ports differ at FF and TT, by 1.0 ps in A0 and up to 3.3 ps in B0::
 
 The delivered file names the reference registers of the port budgets as the slow corner picks them, and the block's own
 constraints pick them at each corner. Every other port agrees within 0.1 ps. The reset ports alone meet the crossing
-bound, which ignores the latency of the capturing clock but not that of the reference register, so the likely cause is
-the latency of the two reference registers at FF and TT. This was not confirmed, and it stands in ``signoff/pending``.
-Since the target stops there, its three broken inputs were not run in this revision.
+bound, which ignores the latency of the capturing clock but not that of the reference register, so the latency of the
+two reference registers at FF and TT was suspected first. The cause lay in the check's reading of a port with two
+clocks instead (section Reset ports in the views check). Since the target stopped there, its three broken inputs were
+not run in this first run.
 
 The views SDC files drop ``set_driving_cell`` before the functional and shift constraints are read, and the session that
 writes a model stops when a clock port has a slew at its pin. Each model is written in two sessions of its own corner and
 mode (one for the full model and one for the hold arcs). Neither was changed, so the trap of a driver counted into every
 arc changed no figure of the views check.
+
+Reset ports in the views check
+------------------------------
+
+The delivered shift constraints were right, and the views check misread the two reset ports. For an input,
+``scripts/views_ports.tcl`` took the latest accepted arrival as the port's worst arrival plus its worst setup slack, and
+the earliest as its earliest arrival less its worst hold slack. Each of these pin values is the worst over every clock
+that launches at the port. With one clock the sum is the required time at the port, which does not depend on the
+budget. A reset port in shift mode is launched on both clocks, each from its own reference register, and on the routed
+A0 at FF the worst arrival came from one clock and the worst slack from the other. The sum was then the required time
+of neither clock and moved with the latencies of the two reference registers. The delivered file fixes these registers
+at SS, while the own constraints pick them at each corner, so at FF and TT the sum moved between the two files.
+
+A session of the timer outside the make targets read the paths at the two ports clock by clock, on the views of the
+first run at FF. The two files gave every required time of both ports within 0.01 ps. Only the launch moved, by 1.0 ps
+at most, on the hold budget of core_clk. For ``fabric_rst_n``, in ps:
+
+============================ ============ ================ ================ ================ ================
+Path                         Clock        Launch, own      Launch, given    Required, own    Required, given
+============================ ============ ================ ================ ================ ================
+setup, falling input         core_clk     559.8            559.9            869.3            869.3
+setup, falling input         fabric_clk   544.5            544.5            863.3            863.3
+hold, rising input           core_clk     137.4            136.4            76.1             76.1
+hold, rising input           fabric_clk   123.3            123.3            57.9             57.9
+============================ ============ ================ ================ ================ ================
+
+The old reading took 123.3 ps from fabric_clk and the hold slack of core_clk (61.3 ps own, 60.3 ps given), which made
+the 62.0 ps against 63.0 ps that the check reported. The reading now takes the required time of each clock's own path
+at the port and keeps the tightest (the earliest of the latest arrivals and the latest of the earliest). A port launched
+on two clocks also gets a row for each clock (``core_rst_n@core_clk`` and so on), so that a budget lost on the clock
+that does not bind still fails the comparison. The constraints, the delivered file and the scripts that write the views
+are unchanged. On the release views of both revisions no other port moved by more than 0.1 ps, which is rounding.
+
+The misreading also made the block's own figures of the reset ports wrong, in both directions. The latest accepted
+arrival read up to 28.3 ps late (``core_rst_n`` of B0 at SS) and the earliest up to 22.4 ps early (``fabric_rst_n`` of
+A0 at SS), so the reset bounds of the models were compared against figures that were too loose. Against the corrected
+figures the bounds of ``glb_resets_shift.sdc`` remain pessimistic by at least 290.8 ps late and 57.3 ps early. Block
+figures in ps, own constraints, latest and earliest accepted arrival:
+
+======== ====== ============== ================== ================== ================== ==================
+Revision Corner Port           Late, before       Late, after        Early, before      Early, after
+======== ====== ============== ================== ================== ================== ==================
+A0       SS     core_rst_n     740.8              713.6              46.2               46.2
+A0       SS     fabric_rst_n   760.1              736.4              57.7               80.1
+A0       FF     core_rst_n     860.5              845.3              57.9               57.9
+A0       FF     fabric_rst_n   869.3              863.3              62.0               76.1
+A0       TT     core_rst_n     816.4              796.6              51.3               51.3
+A0       TT     fabric_rst_n   830.4              817.2              56.5               73.2
+B0       SS     core_rst_n     804.6              776.3              96.1               96.1
+B0       SS     fabric_rst_n   799.5              771.2              116.3              116.3
+B0       FF     core_rst_n     892.0              876.8              72.9               89.0
+B0       FF     fabric_rst_n   898.6              880.8              82.9               82.9
+B0       TT     core_rst_n     863.5              841.5              79.7               87.9
+B0       TT     fabric_rst_n   862.4              840.4              94.0               94.0
+======== ====== ============== ================== ================== ================== ==================
+
+The views check now also writes delivered shift constraints without the fabric_clk budgets of the two reset ports and
+fails unless their comparison fails. Such a file is what results when the second clock's delays of a port are lost,
+for instance by a ``set_input_delay`` without ``-add_delay``. With one row a port, that broken file passed on the
+fresh A0, where core_clk binds on both sides of both ports at FF::
+
+    views check FAIL: the broken delivered constraints passed, see build/fresh-a0/glb/views_check/broken/compare_delivered.log
+
+The rows for each clock were added for this reason.
+
+The views were written again into the build folder from copies of the release databases and checked with::
+
+    make -j3 views-check BUILD=build/rel-1.1-a0 VIEWS_DB=build/rel-1.1-a0/glb/final/glb.odb THREADS=1
+    make -j3 views-check BUILD=build/rel-1.1-b0 VIEWS_DB=build/rel-1.1-b0/glb/final/glb.odb THREADS=1
+
+Largest difference between the delivered and the own constraints over all ports, shift mode, in ps:
+
+======== ============================ ============================ ============================
+Revision SS, before / after           FF, before / after           TT, before / after
+======== ============================ ============================ ============================
+A0       0.0 / 0.0                    1.0 / 0.0                    0.1 / 0.0
+B0       0.0 / 0.0                    3.3 / 0.0                    1.2 / 0.0
+======== ============================ ============================ ============================
+
+Every comparison passed in both modes and at every corner, with the worst model arc at -0.1 ps in A0 and -0.3 ps in B0.
+The four broken inputs failed as they must, on A0 as follows and on B0 alike::
+
+    views check FAIL: ports missing from the pin order: 1 (idx_tag[0]); rows for no port: 0 ()
+    views compare func SS FAIL: idx_ready late: block 559.9 ps, model 554.9 ps
+    views compare shift FF FAIL: core_rst_n late: block 845.3 ps, model 850.3 ps
+    views compare shift FF FAIL: the delivered constraints move core_rst_n late by 27.4 ps
+
+On B0 the broken delivered file failed with ``fabric_rst_n`` late by 23.0 ps. These runs read one row a port.
+
+The fresh A0 of the current RTL (``/var/cache/glb-build/glb/final``, copied into ``build/fresh-a0``) got its views and
+the check with the rows for each clock::
+
+    make views BUILD=build/fresh-a0 VIEWS_DB=build/fresh-a0/glb/final/glb.odb THREADS=1
+    make -j4 views-check BUILD=build/fresh-a0 VIEWS_DB=build/fresh-a0/glb/final/glb.odb THREADS=1
+
+Every comparison passed in both modes and at every corner. The delivered constraints differ from the own by 0.0 ps at
+SS, FF and TT, and the worst model arc is -0.3 ps. The broken delivered file now fails::
+
+    views compare shift FF FAIL: the delivered constraints time other ports than the block's own
+
+The reset ports of the fresh A0 at FF, own constraints, in ps:
+
+============== ============ ============ ============
+Port           Clock        Late         Early
+============== ============ ============ ============
+core_rst_n     core_clk     868.5        105.2
+core_rst_n     fabric_clk   909.3        53.9
+fabric_rst_n   core_clk     868.2        84.6
+fabric_rst_n   fabric_clk   881.3        57.1
+============== ============ ============ ============
+
+Note that the delivered budgets still launch up to 1.0 ps away from the own ones at FF and TT, on every port, because
+their reference registers are those of SS. The views check compares accepted arrivals and does not bound this.
+Sign-off was not run for this change, and B0 of the current RTL was not built.
 
 Failures seen on purpose
 ------------------------
