@@ -253,7 +253,10 @@ The four broken inputs failed as they must, on A0 as follows and on B0 alike::
     views compare shift FF FAIL: core_rst_n late: block 845.3 ps, model 850.3 ps
     views compare shift FF FAIL: the delivered constraints move core_rst_n late by 27.4 ps
 
-On B0 the broken delivered file failed with ``fabric_rst_n`` late by 23.0 ps. These runs read one row a port.
+On B0 the broken delivered file failed with ``fabric_rst_n`` late by 23.0 ps. These runs read one row a port. Both
+revisions were checked again with the rows for each clock (``make -j2 views-check``, same folders). Every comparison
+passed, the delivered constraints differ from the own by 0.0 ps, and the broken delivered file fails in both with
+``the delivered constraints time other ports than the block's own``.
 
 The fresh A0 of the current RTL (``/var/cache/glb-build/glb/final``, copied into ``build/fresh-a0``) got its views and
 the check with the rows for each clock::
