@@ -2,6 +2,7 @@
 
 # Write one row per port of the loaded design: for an input, the latest and the earliest arrival
 # at the port that the block accepts; for an output, the latest and the earliest arrival there.
+# An input launched on two clocks gets one more row for each clock.
 # Both count from the clock edge at the clock port, so they do not depend on the budgets.
 set corner $::env(VIEWS_CORNER)
 set views_dir $::env(VIEWS_DIR)
