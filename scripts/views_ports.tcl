@@ -2,6 +2,7 @@
 
 # Write one row per port of the loaded design: for an input, the latest and the earliest arrival
 # at the port that the block accepts; for an output, the latest and the earliest arrival there.
+# An input launched on two clocks gets one more row for each clock.
 # Both count from the clock edge at the clock port, so they do not depend on the budgets.
 set corner $::env(VIEWS_CORNER)
 set views_dir $::env(VIEWS_DIR)
@@ -81,7 +82,11 @@ if {$side in {block sdc}} {
   } else {
     # The delivered constraints, with the specification's drivers and loads, which the views
     # leave to the top.
-    read_sdc $views_dir/glb_$mode.sdc
+    if {[info exists ::env(SDC_FILE)]} {
+      read_sdc $::env(SDC_FILE)
+    } else {
+      read_sdc $views_dir/glb_$mode.sdc
+    }
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
     set_load 5 [all_outputs]
   }
@@ -198,6 +203,28 @@ proc property_value {port name} {
   return $value
 }
 
+# Return the required times at an input port in ps, as a list for each launching clock.
+# Each comes from its own clock's path, because a port with input delays on two clocks
+# has its worst arrival on one clock and its worst slack on the other, and their sum is
+# then the required time of neither.
+proc required_times {port side} {
+  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  set clocks [lmap clock [all_clocks] {get_name $clock}]
+  set times {}
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set time [sta::time_sta_ui [$path required]]
+      if {[regexp {^\S+ \S+ \S+ (\S+) } [$path tag] -> clock] && $clock in $clocks && abs($time) <= 1e6} {
+        dict lappend times $clock $time
+      }
+    }
+    $paths finish
+  }
+  return $times
+}
+
 # Return the tightest of the values that exist, or an empty string.
 proc tightest {function values} {
   set values [lsearch -all -inline -not -exact $values ""]
@@ -207,6 +234,9 @@ proc tightest {function values} {
   return [tcl::mathfunc::$function {*}$values]
 }
 
+# find the required times at every pin, which the worst slack leaves out
+sta::find_requireds
+
 set rows {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
@@ -214,23 +244,28 @@ foreach port [get_ports *] {
     continue
   }
   set direction [get_property $port direction]
-  set late {}
-  set early {}
-  foreach edge {rise fall} {
-    set arrival_max [property_value $port arrival_max_$edge]
-    set arrival_min [property_value $port arrival_min_$edge]
-    if {$direction eq "input"} {
-      set slack_max [property_value $port slack_max_$edge]
-      set slack_min [property_value $port slack_min_$edge]
-      if {$arrival_max ne "" && $slack_max ne ""} {
-        lappend late [expr {$arrival_max + $slack_max}]
+  if {$direction eq "input"} {
+    set late_times [required_times $port max]
+    set early_times [required_times $port min]
+    set late [concat {*}[dict values $late_times]]
+    set early [concat {*}[dict values $early_times]]
+
+    # Give a port launched on two clocks a row for each clock as well, so that a budget
+    # lost on the clock that does not bind still fails the comparison.
+    set clocks [lsort -unique [concat [dict keys $late_times] [dict keys $early_times]]]
+    if {[llength $clocks] > 1} {
+      foreach clock $clocks {
+        set clock_late [expr {[dict exists $late_times $clock] ? [tightest min [dict get $late_times $clock]] : ""}]
+        set clock_early [expr {[dict exists $early_times $clock] ? [tightest max [dict get $early_times $clock]] : ""}]
+        lappend rows [list $name@$clock $direction $clock_late $clock_early]
       }
-      if {$arrival_min ne "" && $slack_min ne ""} {
-        lappend early [expr {$arrival_min - $slack_min}]
-      }
-    } else {
-      lappend late $arrival_max
-      lappend early $arrival_min
+    }
+  } else {
+    set late {}
+    set early {}
+    foreach edge {rise fall} {
+      lappend late [property_value $port arrival_max_$edge]
+      lappend early [property_value $port arrival_min_$edge]
     }
   }
   # An input that reaches no check, unread or held constant, shows a required time of exactly 0.
