@@ -22,8 +22,20 @@ foreach {corner process} {slow SS fast FF} {
   }
 }
 
-# load the previous stage
-read_db $::env(START_DB)
+# Load the previous stage. The ECO stages start from a DEF instead, because their wiring is
+# spliced into it as text.
+if {[info exists ::env(START_DEF)]} {
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro {fakeram7_64x256 fakeregfile_64x64} {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  read_def $::env(START_DEF)
+} else {
+  read_db $::env(START_DB)
+}
 source $platform_dir/setRC.tcl
 
 # Time the shift mode beside the functional one, at both corners, because the reset bypass of
