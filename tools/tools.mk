@@ -72,6 +72,21 @@ $(EQUIV_SCAN_DIR)/verdict.txt: $(EQUIV_SCAN_DIR)/reference/$(TOP).v $(SCAN_NETLI
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_SCAN_DIR)/stages
 	$(call equiv_command,$(EQUIV_SCAN_DIR),scan_en: 0)
 
+# Prove netlist $(2) equal to the sources that synthesis folder $(3) read (files $(4), in their
+# order) in folder $(1), with scan_en low and scan_out taken off both sides. This is how a netlist
+# that an ECO has edited is held to the synthesis of its new RTL.
+define equiv_edited
+	@rm -rf $(1)/reference $(1)/netlist $(1)/stages
+	@mkdir -p $(1)/reference $(1)/netlist
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --threads $(THREADS) --remove-port scan_out \
+	  -o $(1)/reference/$(TOP).v --findings $(1)/reference/findings.txt $(addprefix $(3)/sources/,$(notdir $(4))) \
+	  > $(1)/reference/reference.log 2>&1 || { cat $(1)/reference/reference.log; exit 1; }
+	cp $(3)/sources/revision.txt $(1)/reference/
+	$(PYTHON) tools/eqcheck/remove_output.py $(2) scan_out $(1)/netlist/$(TOP).v
+	cp -r $(3)/stages $(1)/stages
+	$(call equiv_command,$(1),scan_en: 0)
+endef
+
 # layout: one stage is one script in one session
 # PNR_FLAGS is expanded when a stage runs, so that a stage's own PNR_THREADS holds.
 PNR_THREADS ?= $(THREADS)
