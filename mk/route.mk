@@ -43,10 +43,12 @@ $(FINAL_DIR)/glb.def $(FINAL_DIR)/glb.v: $(FINAL_DIR)/glb.odb
 
 # Merge the cell layouts into the routed DEF. The memories have no layout in the kit and stay empty.
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+merge_gds = $(PYTHON) flow/merge_gds.py --def $(1) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
+  --allow-empty 'fake.*' --out $(2) 2>&1 | tee $(dir $(2))merge_gds.log
+
 $(FINAL_DIR)/glb.gds: flow/merge_gds.py $(FINAL_DIR)/glb.def
-	$(PYTHON) flow/merge_gds.py --def $(FINAL_DIR)/glb.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
-	  --allow-empty 'fake.*' --out $@ 2>&1 | tee $(FINAL_DIR)/merge_gds.log
+	$(call merge_gds,$(FINAL_DIR)/glb.def,$@)
 
 # congestion map of the global routes, from the router's own guides
 ROUTING_ADJUSTMENT = $(shell sed -n 's/^set routing_adjustment //p' flow/settings.tcl)
