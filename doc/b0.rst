@@ -316,6 +316,67 @@ takes the old data input of ``offer_valid`` as its B input.
 in the testbench*, section Netlist). The rest of that cone is the B0 logic of ``demand_miss``, which synthesis laid out
 again in B1 but which is not changed.
 
+Layout of B1
+------------
+
+B1 is laid out by a script on the final DEF of a routed B0, with no placement, clock tree or repair of its own. You run
+it with ``make b1-eco``, which starts from the B0 of the same build folder, or with
+``make b1-eco B1_START=<folder>/b0/glb/final/glb.def`` for the B0 of another build, whose GDS must lie beside its DEF.
+The stage works in ``$(BUILD)/b1/glb`` in four steps:
+
+1. ``flow/eco_connect.tcl`` reads the B0 DEF, times it, connects spare gates of the nearest group for each bank and
+   writes the edited DEF and netlist into ``eco/``.
+2. The edited netlist is compared with the synthesis of the B1 RTL (``make b1-synth``) with ``scan_en`` held low.
+   Nothing is routed until the two are proved equal.
+3. ``flow/eco_route.tcl`` reads the edited DEF in a session of its own, turns every other net into special wiring with
+   the shapes it has, so that the router takes it as fixed metal, and routes the touched nets alone.
+   ``flow/eco_splice.py`` copies their routes into the edited DEF, and stops if a cell, pin, supply wire or any other
+   net differs from B0.
+4. ``flow/eco_finish.tcl`` checks placement, grid, DRC and wiring, writes the final database, DEF, netlist and
+   parasitics into ``final/``, and times both modes at both corners as the finish stage of B0 does.
+
+``final/eco_record.txt`` is the record of the stage. It gives every spare used with its group and place, the distance
+from each group to the pins of each change, the spares left in every group, the nets rerouted, the verdict of the
+equivalence check, the router's violations, the count of nets outside the change whose wires moved, and the setup
+slack, hold slack and wire of every net that the change loads, before and after.
+
+The stage does not gate the data input of ``offer_valid``. That input is driven by a NOR2xp33 whose other input is the
+``demand_miss`` logic from the tags, and in the first trial the wire from it to a spare group 40 to 60 um away broke the
+slew limit at SS (351 ps against 320 ps, run record *Spare cells of B1 on the routed B0 of release 1.1*). Since ``c_prefetch`` loads nothing but that input, the stage clears
+``c_prefetch`` on the last line of a page instead, which gives the same next state of ``offer_valid``. The flops give
+``c_line`` and ``c_prefetch`` inverted, so each bank takes six gates:
+
+============ ============ ================================== ================================================
+Gate         Cell         Inputs                             Output
+============ ============ ================================== ================================================
+``low01``    NOR2x1       ``~c_line[0]``, ``~c_line[1]``     bits 0 and 1 set
+``low23``    NOR2x1       ``~c_line[2]``, ``~c_line[3]``     bits 2 and 3 set
+``any45``    OR2x2        ``~c_line[4]``, ``~c_line[5]``     bit 4 or 5 clear
+``low46``    NOR2x1       ``any45``, ``~c_line[6]``          bits 4 to 6 set
+``low03``    AND2x2       ``low01``, ``low23``               bits 0 to 3 set
+``prefetch`` AO21x1       ``low03`` and ``low46``, or        ``~c_prefetch | c_page_end``, which replaces the
+                          ``~c_prefetch``                    flop output at every input but the scan input
+============ ============ ================================== ================================================
+
+Each change takes the group with the smallest sum of distances from its centre to the pins that it connects (the
+seven ``c_line`` flops, ``c_prefetch`` and the gate that ``c_prefetch`` drives), among the groups that still hold the
+cells. The logic of every bank lies in the west half of the band, so bank 1 takes the ``bank0`` group and bank 3 the
+``bank2`` group, which then hold two changes each.
+
+``make b1-gds`` merges the GDS of B1 and compares it with the GDS of the B0 it started from, layer by layer
+(``scripts/compare_gds_layers.py``). The change may touch M1 to M7 and V1 to V6, because every new via on a cell pin
+lands on M1. Every other layer, from the wells to V0 and the cell markers, and the supply layers V7 to M9, must keep
+every shape. The comparison is also run on a copy of B1 with one NAND2 moved by one site, and must fail there.
+``make b1-eco-variant`` likewise runs the equivalence check on the B0 netlist, which lacks the change, and must find a
+difference.
+
+The sign-off configuration ``signoff/glb_b1.toml`` has the limits of A0 and B0, a frozen table that holds the base
+layers, ports, pins, pin order and outline to the B0 DEF that ``B1_START`` names, and B1's goals. ``make
+b1-signoff-own`` runs the scan, reset, reset-crossing, SLVT share, constraint, reset path and path group checks on the
+final B1. The floorplan check is not run on B1, since B1 has no placement of its own and that check wants every spare
+output open. The frozen check of sign-off holds the cells and their places instead. For ``make signoff``, the
+variable ``B1_SIGNOFF_TARGETS`` lists the B1 targets in the order in which they must run.
+
 Test plan
 ---------
 
@@ -369,6 +430,13 @@ Target                 What it does
 ``b1-function``        writes a sign-off configuration of B1's design and bench and runs those checks
 ``b1-edit``            puts the B0 and the B1 RTL side by side for editing, and ``b1-patch`` writes the patch
 ``b1-bench-edit``      does the same for the testbench, and ``b1-bench-patch`` writes its patch
+``b1-eco``             lays out B1 as a metal-only ECO on the routed B0 that ``B1_START`` names, with its record
+``b1-eco-variant``     runs the equivalence check of the ECO on the B0 netlist, which must fail it
+``b1-gds``             merges the GDS of B1 and compares its shapes with B0 layer by layer
+``b1-views``           writes the hand-off views of the final B1
+``b1-views-check``     reads the views back and times each model against the routed B1, in both modes at SS, FF and TT
+``b1-signoff-command`` runs the sign-off command with ``signoff/glb_b1.toml`` on the built B1
+``b1-signoff-own``     runs the project's own checks on the built B1
 ====================== ========================================================================================
 
 Figures

@@ -184,21 +184,22 @@ Metal-only fix
 --------------
 
 No tool derives the fix. You synthesize the changed RTL, compare the changed registers' input cones with the routed
-netlist, and map the difference by hand onto spares of the nearest group. Then run one session on the final database:
+netlist, and map the difference onto spares of the nearest group. B1 is made this way by ``make b1-eco``, whose scripts
+you can take as the pattern of a later fix (*Quartzite-GLB Revision B0*, section Layout of B1):
 
-1. Read the final database and, for timing, each corner's SPEF from the sign-off run with ``read_spef -corner``.
-2. Start with ``global_route -start_incremental``.
-3. For each spare that you use, lift its hold with ``unset_dont_touch``, disconnect its inputs from the tie net and
-   connect them and its output to the nets of the fix. Disconnect the old load pins that the fix takes over.
-4. Call ``odb::dbWire_destroy`` on the wire of every net whose pins changed, the tie nets included.
-5. Finish with ``global_route -end_incremental``, then ``detailed_route``.
-6. Write the database, DEF and netlist, extract again, and write a new GDS.
+1. Read the final DEF of the routed revision, connect the spares and write the edited DEF and netlist. For each spare
+   that you use, disconnect its inputs from the tie net and connect them and its output to the nets of the fix, and
+   move the old load pins that the fix takes over.
+2. Prove the edited netlist equal to the synthesis of the changed RTL before anything is routed.
+3. In a session of its own on the edited DEF, turn every net that the fix did not touch into special wiring with its
+   own shapes, then route the touched nets alone with ``global_route`` and ``detailed_route``. The tie nets whose loads
+   changed are among them. Without the special wiring the router rips up and moves neighbouring nets and clock trunks.
+4. Copy the routes of the touched nets into the edited DEF, read it, check it, write the database, DEF and netlist,
+   extract again and write a new GDS.
 
 No cell moves, so the base layers stay as they were. Give the sign-off configuration of the fix a ``[frozen]`` table with
-``base_layers``, so that sign-off proves that only metal changed. If ``detailed_route`` stops on a pin without an access
-point on a net that the fix did not touch, destroy that net's wire too and run it again. These steps were tried once
-on a copy of the final A0 database, with a spare input moved onto a live net and its output left open, and the router
-finished with no violation (run record *Spare cells in A0 and B0*). No real fix has been made with them yet.
+``base_layers``, so that sign-off proves that only metal changed. The new vias on the cell pins add M1 landing shapes,
+so M1 changes with the metal above it.
 
 Hand-off views
 ==============
