@@ -238,3 +238,11 @@ memory views.
      - n/a
      - 0
      - 11,339 (A0)
+   * - `eco-b1-spares <eco-b1-spares.rst>`_
+     - B1 as a metal-only ECO on the routed B0 of release 1.1: 24 spares, 66 nets rerouted, base layers unchanged; sign-off 29 passed, crossings and record failed on the older base
+     - +94.3 (func SS, as B0)
+     - 0
+     - +9.0 (FF, as B0)
+     - n/a
+     - 0
+     - 11,813 (as B0)
