@@ -306,10 +306,10 @@ Module       Signal            B0                                    B1
 ============ ================= ===================================== =================================================
 
 Each of the four banks (``u_bank0`` to ``u_bank3``) has its own ``offer_valid`` flop, so the change is made four
-times, each time from the seven ``c_line`` flops of stage C of that bank to the data input of its ``offer_valid``. The
-flops of the routed B0 give ``c_line`` on their inverted outputs, so ``~c_page_end`` is the OR of those seven outputs.
-One way that fits the mix of one bank group is three NOR2, two NAND2, one inverter and one OA21 per bank, where the OA21
-takes the old data input of ``offer_valid`` as its B input.
+times, each time from the seven ``c_line`` flops of stage C of that bank to the data input of its ``offer_valid``. In the
+synthesized B0 these flops have an inverted output alone, so ``~c_page_end`` is the OR of the seven outputs. With such
+flops, one way that fits the mix of one bank group is three NOR2, two NAND2, one inverter and one OA21 per bank, where
+the OA21 takes the old data input of ``offer_valid`` as its B input. The routed B0 was not read for this.
 
 ``make b1-cone`` lists what the synthesized B1 adds to the cone of each ``offer_valid`` against the synthesized B0:
 10 to 14 gates per bank, all of them on ``c_line[6:0]`` and the final gate at the flop (run record *The page rule of B1
@@ -389,10 +389,10 @@ set, the stimulus also draws lines of set 63 that are the last of their page, si
 Case                         What it checks                                                         Run, phase
 ============================ ====================================================================== =====================
 page end                     for four pages whose last lines fall in the four banks, each followed  workload, page end
-                             by an unmapped page: a miss two lines before the end probes the next
-                             line, which then hits, and one group missing on the last line and on
-                             a line inside the page reads the probe of the inner line and nothing
-                             of the unmapped page
+                             by an unmapped page: misses on lines 63 and 126 of the page probe
+                             lines 64 and 127, line 127 then hits, and after an invalidate one
+                             group missing on line 127 and on a line inside the page reads the
+                             probe of the inner line and nothing of the unmapped page
 line wrap                    a miss on line 2^35 - 1 reads nothing of line 0, and a group on line 0 config, line wrap
                              then misses and reads it
 error response               the line before the error region, now in mid-page, probes a failing    axi_error, probes

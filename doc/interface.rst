@@ -19,8 +19,8 @@ Port               Dir   Width Clock          Meaning
 ================== ===== ===== ============== ================================================================
 ``core_clk``       in    1                    core clock, 1.0 GHz
 ``fabric_clk``     in    1                    fabric clock, 750 MHz, asynchronous to ``core_clk``
-``core_rst_n``     in    1                    core reset, active low, asserted asynchronously
-``fabric_rst_n``   in    1                    fabric reset, active low, asserted asynchronously
+``core_rst_n``     in    1                    core reset, active low, taken at a ``core_clk`` edge (see Resets)
+``fabric_rst_n``   in    1                    fabric reset, active low, taken at a ``fabric_clk`` edge (see Resets)
 ``test_mode``      in    1                    1 in scan test, 0 in operation
 ``scan_en``        in    1                    scan shift enable
 ``scan_in``        in    16                   scan chain inputs
@@ -268,19 +268,34 @@ Requests that meet
 Resets
 ======
 
-Each reset port is taken into its own domain by a flop on that domain's clock. The first rising edge of the domain's
-clock at which that flop sees the port low is the assertion edge of the reset. A port that falls at least 500 ps (the
-reset setup time) before a rising edge at the clock pin is seen at that edge, and one that falls later is seen at that
-edge or the next. A port that falls within the reset hold time after an edge can still be seen at that edge (see Reset
-timing). In a simulation of the RTL, which has no delays, a port that falls at any time before an edge is seen at that
-edge.
+Each reset port sets the two stage flops of its own domain's reset synchronizer at once, without a clock, and sets no
+other flop. The request flop of the synchronizer takes the reset from the second stage at the first rising edge of the
+domain's clock at which it sees it (the request edge), and the reset root follows at the next edge, which is the
+assertion edge of the reset. A port that falls at least 500 ps (the reset setup time) before a rising edge at the clock
+pin is taken by the request at that edge, and one that falls later is taken at that edge or the next. A port that falls
+within the reset hold time after an edge can still be taken at that edge (see Reset timing). In a simulation of the RTL,
+which has no delays, a port that falls at any time before an edge is taken at that edge, and the assertion edge is the
+next one.
 
-Each reset port must stay low for at least two cycles of its own clock: 2.0 ns for ``core_rst_n`` and 2.667 ns for
-``fabric_rst_n``. The end of a reset is the rise of its port. The domain leaves the reset some cycles later, once the
-release has passed to the other domain and back, and the bounds below count from the rise of the port.
+A pulse of at least two cycles of the port's own clock (2.0 ns on ``core_rst_n``, 2.667 ns on ``fabric_rst_n``) is
+always seen. A shorter pulse, down to a runt, is either taken as a full reset or has no effect at all, and it never
+leaves a domain in reset. Only ``core_rst_n`` may carry such pulses. The memory side of the
+AXI port is reset by the same ``fabric_rst_n`` and need not act on a pulse shorter than the minimum, so the two sides
+could disagree on one. You must therefore drive ``fabric_rst_n`` without runts and hold it low for at least 2.667 ns. The end of a reset is the rise of its port. The domain leaves the reset some cycles
+later, once the reset has passed to the other domain and back, and the bounds below count from the rise of the port.
+Whatever the width of the pulse, both domains have left the reset by 20 ns after the port rises.
 
-A transfer at the assertion edge completes. The handshake outputs of the domain are low from just after that edge until
-the domain leaves the reset, so no later transfer completes in between. An output that is valid at the assertion edge
+Both clocks must run while a reset port is low and for 20 ns after it rises, because the domain that was
+reset leaves the reset only once its copy has passed through the other domain and back. A domain whose own clock is
+stopped takes no reset: its flops, its handshake outputs among them, keep their values until its clock runs again, and
+the reset is then seen at its first edge if the port is still low. A pulse that ends while the domain's clock is stopped
+is still held by the synchronizer's flops, which the port sets without a clock, and is seen at the first edge. While the
+other clock is stopped, a domain that was reset stays in the reset, with its handshake outputs low, until that clock has
+run for the bound.
+
+A transfer at the request edge completes as usual, and so does a transfer at the assertion edge. The handshake
+outputs of the domain are low from just after the assertion edge until the domain leaves the reset, so no later
+transfer completes in between. An output that is valid at the assertion edge
 without a transfer is withdrawn, which is the one exception to the holding rule above.
 
 ====================================== ================================================ =================================================
@@ -300,39 +315,44 @@ AXI read data, ``fabric_rst_n``        The beat is taken and lost, like the beat
 
 The handshake outputs fall just after the assertion edge and not when the port falls, because no reset port reaches
 an output without passing a flop. ``m_axi_arvalid`` can therefore stay high while the AXI link is already in reset, up to
-just after the second ``fabric_clk`` edge after ``fabric_rst_n`` falls, where AXI4 expects ARVALID low. This deviation is
+just after the third ``fabric_clk`` edge after ``fabric_rst_n`` falls, where AXI4 expects ARVALID low. This deviation is
 deliberate, since a gate straight from the port would give the chip top a path from the reset pin to an output. The
 memory side is reset by the same ``fabric_rst_n`` and must ignore the AR channel while that reset is asserted. No data
 is lost either way, because both sides drop every outstanding read.
 
 At power-on you assert both resets, and they may be released in any order. The outputs of each domain are undefined
 until its assertion edge. Both resets together discard all traffic and all outstanding reads. With ``test_mode`` high
-the reset ports bypass their synchronizers, and each is seen at the next edge of each clock, with the setup and hold
-times of Reset timing.
+the reset ports bypass their synchronizers. Each is then a data input of its own domain's root and of the second flop
+of its copy in the other domain, so it is seen at the next edge of each clock, with the setup and hold times of Reset
+timing.
 
 Reset timing
 ------------
 
 The reset setup time is the 500 ps that ``glb_views_resets.sdc`` leaves to the top, and the rest of the 1 ns bound of
-*Quartzite-GLB Specification*, section Clocks and resets, is the block's own. The hold time is the time after an edge at
-the clock pin during which a falling port can still be seen at that edge. It is the clock latency at the flops that take
-the port, plus their hold time, less the shortest delay from the port to them, and comes from the routed layout of
-commit 1051cf9:
+*Quartzite-GLB Specification*, section Clocks and resets, is the block's own. The flops that take a port need less: the
+delay from the port to their D input plus their setup time, less the clock latency there, is below zero in function
+mode and at most 44.8 ps in test mode. The hold time is the time after an edge at the clock pin during which a falling
+port can still be taken at that edge. It is the clock latency at the flop that takes the port, plus its hold time, less
+the shortest delay from the port to it. In function mode that flop is the request, which the port reaches through the
+set pins of the stage flops. ``make reset-timing`` finds the flops by tracing each port, gives both times for each,
+and fails when a setup time in function mode exceeds 500 ps. On the routed layouts of release 1.2 the hold times are:
 
-================ ======== ====================================== ========== ==========
-Port             Mode     Flop                                   Hold at SS Hold at FF
-================ ======== ====================================== ========== ==========
-``core_rst_n``   function core reset root                        -22.3 ps   23.6 ps
-``fabric_rst_n`` function fabric reset root                      -12.1 ps   13.4 ps
-``core_rst_n``   test     core reset root                        38.8 ps    56.5 ps
-``core_rst_n``   test     last flop of its copy (``fabric_clk``) 124.7 ps   85.1 ps
-``fabric_rst_n`` test     fabric reset root                      69.4 ps    58.2 ps
-``fabric_rst_n`` test     last flop of its copy (``core_clk``)   110.1 ps   84.4 ps
-================ ======== ====================================== ========== ==========
+================ ======== ====================================== ======== ======== ======== ========
+Port             Mode     Flop                                   A0 at SS A0 at FF B0 at SS B0 at FF
+================ ======== ====================================== ======== ======== ======== ========
+``core_rst_n``   function core request                           100.6 ps 77.5 ps  100.0 ps 75.8 ps
+``fabric_rst_n`` function fabric request                         69.1 ps  58.2 ps  81.8 ps  69.4 ps
+``core_rst_n``   test     core reset root                        123.4 ps 86.6 ps  94.0 ps  73.6 ps
+``core_rst_n``   test     last flop of its copy (``fabric_clk``) 19.7 ps  34.5 ps  114.2 ps 79.7 ps
+``fabric_rst_n`` test     fabric reset root                      29.2 ps  37.4 ps  103.3 ps 72.8 ps
+``fabric_rst_n`` test     last flop of its copy (``core_clk``)   77.5 ps  64.8 ps  148.1 ps 99.2 ps
+================ ======== ====================================== ======== ======== ======== ========
 
-The figures were timed with the clocks propagated from their ports, the extracted parasitics and no derate. A negative
-hold time means that a port which falls that close before the edge is already left to the next edge. In function mode
-the copy takes the port through two flops at any edge, so it has no hold time.
+The figures were timed with the clocks propagated from their ports, the extracted parasitics and no derate or
+uncertainty (``make reset-timing`` in the release run, run record *Sign-off of release 1.2*). In function mode no copy
+takes the port as data, so a copy has no hold time there. In test mode the shift constraints time each port against a
+budget of 400 ps on both clocks, with its hold checked.
 
 A reset launched from a flop on the same clock is seen at the next edge when its clock-to-output delay, less the skew
 by which the block's clock arrives later than the source's, exceeds the hold time. Otherwise it can be seen at the
@@ -344,12 +364,14 @@ Core reset alone
 * ``idx_ready`` and ``res_valid`` are low from just after the assertion edge. Inputs on the index port are ignored.
 * The groups in flight, a group taken at the assertion edge among them, are discarded, and their lanes that have not
   been transferred are not returned. The cache is emptied, and base, seed and prefetch enable return to 0.
-* After ``core_rst_n`` rises the tags are cleared, and ``idx_ready`` rises within 80 ``core_clk`` cycles of the rise. A
+* After ``core_rst_n`` rises the tags are cleared, and ``idx_ready`` is high within 83 ``core_clk`` cycles of the rise
+  (78 when no synchronizer flop settles late, as in simulation). A
   group offered from the first cycle after the rise waits with its valid high and is accepted at the first edge at
   which ``idx_ready`` is high, and served normally.
 * The AXI port keeps running. An address that is on ``m_axi_ar*`` when the reset is asserted stays valid until it is
-  accepted. Up to the third ``fabric_clk`` edge after ``core_rst_n`` falls, ``m_axi_arvalid`` can still rise for a read
-  that the core requested before the reset. The beats of all these reads are accepted and discarded. No further read is
+  accepted. Up to the fifth ``fabric_clk`` edge after ``core_rst_n`` falls (the third when the port falls at least 500 ps before a
+  ``core_clk`` edge and no synchronizer flop settles late), ``m_axi_arvalid`` can still rise for a read that the core
+  requested before the reset. The beats of all these reads are accepted and discarded. No further read is
   issued until all of them have returned.
 
 Fabric reset alone
@@ -363,6 +385,6 @@ Fabric reset alone
   again after the release, with the same address and ID. Hits go on while ``idx_ready`` is high. Misses keep
   their entries until their reads have been answered after the release, so ``idx_ready`` falls once a bank has fewer than three free
   entries and no group is being replayed, and rises again after the release.
-* Counting the ``fabric_clk`` edges after ``fabric_rst_n`` rises, ``m_axi_rready`` rises after edge 6 at the earliest and
-  after edge 9 at the latest, so a beat can be taken from edge 10 on. The first read issued again is offered on
-  ``m_axi_arvalid`` after edge 10 at the earliest and edge 13 at the latest.
+* Counting the ``fabric_clk`` edges after ``fabric_rst_n`` rises, ``m_axi_rready`` rises with the fabric root, after
+  edge 6 at the earliest and edge 10 at the latest (14 when synchronizer flops settle late), so a beat can be taken
+  from edge 11 on at the latest (edge 15). The first read issued again is offered on ``m_axi_arvalid`` four edges after ``m_axi_rready`` rises.

@@ -168,49 +168,64 @@ Clocks and resets
 ``core_clk`` runs at 1.0 GHz and ``fabric_clk`` at 750 MHz. They are asynchronous to each other. Everything runs on
 ``core_clk`` except the fabric side of the AXI manager and the fabric halves of the two FIFOs.
 
-Each reset port is active low and asserted asynchronously. In its own domain it goes through a reset synchronizer of two
-flops, which assert at once and release after two edges, and then through one plain flop, the reset root, from which the
-whole domain takes its reset. All other flops have synchronous resets, because the kit has no scan flop with an
-asynchronous reset. Two rules follow from that.
+Each reset port is active low. In its own domain it goes through a reset synchronizer of two flops, which the port sets
+at once and which release after two edges, and then through one plain flop, the reset root, from which the whole domain
+takes its reset. Assertion is therefore synchronous: the domain sees the reset at a clock edge of its own. All other
+flops have synchronous resets, because the kit has no scan flop with an asynchronous reset. Two rules follow from that.
 
-* The root takes the reset at the first edge at which it sees it, the assertion edge, and the logic behind it clears at
-  the next edge. The handshake outputs (``idx_ready``, ``res_valid``, ``m_axi_arvalid``, ``m_axi_rready``) are gated
+* The request flop takes the reset from the synchronizer's second stage at the first edge at which it sees it (the
+  request edge), the root follows at the next edge (the assertion edge), and the logic behind the root clears at the
+  edge after that. The handshake outputs (``idx_ready``, ``res_valid``, ``m_axi_arvalid``, ``m_axi_rready``) are gated
   with the root, so they fall just after the assertion edge. A transfer at the assertion edge completes and is then
   cleared with the logic, and no later transfer completes until the domain leaves the reset. What you see at each port
   is given in *Quartzite-GLB Interface*, section Resets.
 * Every clock gate's enable is forced on while its domain is in reset, so gated flops are reset too. The gates of the FIFO
-  words are the exception (see below).
+  words are the exception (see below). No flop that a copy of the other domain's reset clears or changes (the FIFO
+  pointers and their synchronizers, the in-flight entry states, the count of outstanding reads) stands behind a clock
+  gate.
 
-Every output is therefore a function of flops alone, and each reset port ends at flops of the reset logic (the
-synchronizers, the roots, the copies and the flops that hold a reset, see below). The root samples the asynchronous
-assertion, so when the port falls inside its setup window the whole domain sees the reset one edge later, at the same
-edge everywhere. The root can go metastable there, and the setup slack of its fan-out is the time it has to settle
-before any flop or output budget sees a late value. On the routed layout of commit 1051cf9 at SS with 5% OCV, timed from
-the root with the functional constraints, that slack is 167.0 ps for the core root (204.2 ps to ``idx_ready`` and
-273.3 ps to ``res_valid``) and 398.4 ps for the fabric root (398.4 ps to ``m_axi_rready`` and 435.6 ps to
-``m_axi_arvalid``). The kit gives no metastability data for its flops, so no failure rate is derived. The shorter
-figure is more than twice the root's own clock-to-output delay of 65.2 ps. The root also delays by one edge the release
-that the logic sees.
+Every output is therefore a function of flops alone. Each reset port sets the two stage flops of its own synchronizer
+and reaches no other flop in function mode. In ``test_mode`` it is a data input of its root and of the second flop of
+its copy (see below). The stage flops take the port's release at any time, because the request samples the second stage
+through a flop and the release is never timed against an edge.
+
+Only the request samples the second stage, so when the port falls inside the request's setup window the whole domain
+sees the reset one edge later, at the same edge everywhere, and the root, the copy and the request itself all take the
+request's decision. The request can go metastable there. It drives only the root, the first flop of the copy and its
+own input, all beside it, so it has nearly a full cycle to settle before any of them samples it, and the root passes a
+settled value to the domain. ``make reset-timing`` gives the setup slack of the request's fan-out at
+SS with 5% OCV, which is the time it has to settle: 795.3 ps for the core request and 870.2 ps for the fabric request
+of A0, and 756.2 ps and 869.7 ps in B0, on the routed layouts of release 1.2 (run record *Sign-off of release 1.2*).
+The root, which the request replaced as the sampling flop, had 139.5 ps in release 1.1. The kit gives no metastability data for its flops, so no failure rate is derived. The
+root also delays by one edge the release that the logic sees.
 
 The other domain keeps running, so it must see the reset change on its own clock edges. A reset that rose there between
 edges would reach the enables of flops that it does not reset, such as the fabric side's count of outstanding reads or the
 core's in-flight entry states, inside their setup window. Each reset is therefore brought into the other domain by a
-reset copy: the same two asynchronously set flops, followed by two plain flops on that domain's clock. The copy rises on
-the second or third edge of that clock after the port falls, and falls on the fourth or fifth after the port rises.
+reset copy of two plain flops on that domain's clock. The copy follows a request flop of the reset's own synchronizer and
+never the port. The request rises at the request edge and holds until the copy has come back through two more plain
+flops (the return) and the second stage has cleared. The root follows the request and stays set while the request or
+the returned copy is set. A reset that arrives
+again before the returned copy has fallen raises the request once more and keeps the domain in the reset for longer.
 
-The FIFO halves of the domain being reset clear their pointers at the edge after the assertion edge, while the other half
-still runs until the copy arrives. Four rules keep the pointers in step:
+A pulse of any width therefore ends in exactly one of two ways. If it sets neither stage flop, nothing happens. If it sets
+either of them, the second stage raises the request, the copy rises and falls once in the other domain, and both domains
+leave the reset within the bounds below. No domain can wait for a copy that was never raised, however the pulse reaches
+the flops. The copy rises at the second or third edge of its clock after the request rises, and falls at the second or
+third edge after the request falls.
 
-* A write pointer crosses through three flops, one more than the copy, so a push at the writer's assertion edge reaches
-  the reader no earlier than the copy that stops it. A read pointer crosses through two flops, since the writer only
+The FIFO halves of the domain being reset clear their pointers at the edge after the assertion edge, two edges after the
+request edge, while the other half still runs until the copy arrives. Four rules keep the pointers in step:
+
+* A write pointer crosses through three flops, one more than the copy, so a push at the writer's request edge, or any
+  later one, reaches the reader no earlier than the copy that stops it. A read pointer crosses through two flops, since the writer only
   uses it to decide whether a slot is free.
 * The pointer synchronizers of each half are reset with the half, by the same OR. A reader half that leaves the reset
   therefore holds zero in every synchronizer flop and samples the writer's pointer afresh, so the writer must have
-  cleared its pointer before that edge. The writer clears at the edge after its assertion edge, which is less than
-  500 ps plus two cycles of its clock after the port falls (3.17 ns for a fabric reset, 2.5 ns for a core reset). The
-  reader half takes the copy at the second or third edge of its clock and, even for a pulse far shorter than a cycle,
-  is held through the fourth, so its first edge out of the reset is the fifth or later (more than 4.0 ns on
-  ``core_clk`` and 5.33 ns on ``fabric_clk``). The clear leads by at least 0.83 ns.
+  cleared its pointer before that edge. The writer clears two edges of its clock after its request edge (2.0 ns for a core reset,
+  2.67 ns for a fabric reset). The reader half leaves the reset only after the copy has risen, been returned, and
+  fallen, which takes at least two edges of each clock for each crossing, so its first edge out of the reset comes more
+  than 6.0 ns after a core request edge and 5.67 ns after a fabric one. The clear leads by at least 3.0 ns.
 * A reset does not open the clock gates of the FIFO words, so the words that the other side may still pop are kept.
 * Each copy is synchronized back into the domain that it came from, and that domain stays in reset until its copy has
   risen and fallen again there, so the domain that was reset runs again only after the other side has stopped, cleared
@@ -218,7 +233,7 @@ still runs until the copy arrives. Four rules keep the pointers in step:
 
 Both halves of both FIFOs are reset by the OR of their domain's reset and the copy of the other one. The fabric side's count
 of outstanding reads is reset by ``fabric_rst_n`` alone, and an entry counts as filled only once the core has popped its
-beat. Both clocks must run while a reset is asserted and for ten cycles of the slower clock after it is released.
+beat. Both clocks must run while a reset is asserted and for 20 ns after it is released, the bound derived below.
 
 The bits of one Gray pointer must reach their first synchronizer stage within one period of the pointer's own clock, less
 that stage's setup time and the 30 ps of setup uncertainty, so that the synchronizer never takes bits of two codes at
@@ -229,22 +244,42 @@ clock. For the ``fabric_clk`` pointers it still leaves 273 ps for the skew of th
 constraints bound those to 500 ps as well. The spread measured on the layouts of release 1.0 is given in run record
 *Shift-mode timing and slack by path group of release 1.0*.
 
-The release of a reset takes a fixed number of stages, and its bounds follow from their count. After a fabric reset the copy in
-the core falls after the fourth or fifth ``core_clk`` edge (by 5.0 ns). The two flops that return it sample it at the
-third to fifth ``fabric_clk`` edge, or one edge later when the first of them settles late. The flop that holds the reset
-clears one edge after the returned copy falls and the root one edge after that, so the root falls after fabric edge 6 at
-the earliest and edge 9 at the latest, and ``m_axi_rready`` rises with it. The core pushes the reads that it requests
-again at its first edge after its copy falls (by 6.0 ns), long before the AR FIFO's fabric half leaves the reset with the
-root. That half's three pointer flops then take three edges, and the AXI output register one more, so ``m_axi_arvalid``
-rises after fabric edge 10 at the earliest and edge 13 at the latest. After a core reset the copy in the fabric falls by
-6.67 ns, and the core root falls after core edge 11, or 12 when the first return flop settles late. The tag clear then
-writes the 64 sets at the next 64 edges, and ``idx_ready`` rises one edge later, after edge 77 at the latest, within the
-bound of 80. The testbench on the RTL of commit 1051cf9 measures at most 75 core cycles and 8 fabric cycles to the first
-AXI transfer, against 74 and 7 on the RTL of release 1.0.
+The release of a reset takes a fixed number of stages, and its bounds follow from their count. Each crossing of the
+handshake is two plain flops on the sampling clock, so a change arrives at the second sampling edge after it, or one edge
+later when the first flop settles late. The request falls at the first edge of its own clock at which the returned copy
+is high and the second stage is clear, and the root falls one edge after the returned copy has fallen. Counted in edges
+of each clock after the end of the pulse, and without late settling, this gives:
+
+================================== ================ ================ ================ ================
+Pulse                              core root        core copy        fabric root      fabric copy
+                                   (``core_clk``)   (``fabric_clk``) (``fabric_clk``) (``core_clk``)
+================================== ================ ================ ================ ================
+port low 5 (core) or 4 (fabric)    8                5                7                6
+cycles or more
+port shorter than a cycle, or      11               7                9                9
+both or the second stage flop
+first stage flop alone             12               8                10               10
+================================== ================ ================ ================ ================
+
+Late settling adds at most one edge of the sampling clock at each of the four crossings of a round, and a late edge of
+one clock can cost two edges of the other at the next crossing. Counted that way, the core root falls by core edge 17
+(17.0 ns) after a core reset ends, and the fabric root by fabric edge 14 (18.67 ns) after a fabric reset ends.
+*Quartzite-GLB Interface*, section Resets, rounds both up to 20 ns.
+After a core reset the tag clear writes the 64 sets at the next 64 edges after the root falls, and ``idx_ready`` is high
+at the edge after that, by edge 77 after a port pulse (78 for the first stage flop alone), or by edge 83 with late
+settling. After a fabric reset ``m_axi_rready`` rises with the root, so a beat can be taken from edge 10 on (11 for the
+first stage alone, 15 with late settling). After a long pulse the root can fall as early as fabric edge 6. The core pushes the reads that it requests again at its first edge after
+its copy falls. The AR FIFO's fabric half leaves the reset with the root, its three pointer flops then take three edges
+and the AXI output register one more, so the first read is offered four fabric edges after the root falls. The
+testbench holds ``idx_ready`` and the AXI port to these bounds, and ``make reset-reach-check`` holds both roots and both
+copies to the table for pulses on the port and on each of the two stage flops (run record *Reset pulses of any
+width on A0*).
 
 A core reset alone empties the entries, chains and result queue and then clears the tag macros in 64 cycles. The fabric
-side keeps running. Until the copy arrives it can still issue reads that the core requested before the reset. It takes
-and discards the R beats of every read issued before the copy arrived, and issues no new read until none of them remains.
+side keeps running. Until the copy arrives it can still issue reads that the core requested before the reset. A read
+counts as issued from the edge at which it is loaded into the AXI output register, so a read that still waits there for
+``m_axi_arready`` counts too. The fabric side takes and discards the R beats of every read issued before the copy
+arrived, and issues no new read until none of them remains.
 A fabric reset alone loses the reads in flight and the beats still in the FIFOs. Each entry whose beat has not been popped
 returns to the state before its request and is requested again after the reset, so no ID is ever outstanding twice. The
 core side goes on serving hits for as long as the admission check lets groups in (see Pipeline). Misses accepted during
@@ -254,21 +289,36 @@ is given in *Quartzite-GLB Interface*, section Resets.
 
 In ``test_mode`` the raw reset ports bypass the synchronizers. Each port is the D input of its own domain's root and of
 the last flop of its copy in the other domain, so scan controls the resets directly and the logic sees a port at the next
-edge of each clock.
+edge of each clock. The shift constraints therefore time each port as an input on both clocks, setup and hold, with
+the 400 ps budget of the functional inputs. The 4 ns budget of the scan inputs cannot serve here, because the port's
+launch on one clock into the flops of the other clock is a crossing, which the 1 ns crossing bound must cover. The port
+still sets the synchronizer flops asynchronously in this mode, but the roots and copies take the port itself, so the
+release of those flops is never used and their removal check is not timed.
 
-Each reset port is bounded to 1 ns from the port, ignoring clock latency. The block's own part of that bound is measured
-at SS with the constraints of each mode by ``make reset-paths`` on the placed netlist and by ``make reset-paths-routed``
-on the routed layout, with the assertion through the synchronizers' asynchronous set timed too. The rest, less a margin,
-is handed to the top in ``glb_views_resets.sdc``. The same 500 ps is the reset setup time of *Quartzite-GLB Interface*,
-section Resets, which covers the block's own part with the same margin.
+In function mode each reset port is bounded to 1 ns from the port, ignoring clock latency, without a hold check. There
+the port reaches only the asynchronous set pins of its synchronizer flops, whose release the synchronizer takes at any
+time. The top's part of that bound is 500 ps, given in ``glb_views_resets.sdc``, and the block's own part is the path
+from the port through a set pin and its flop to the D input of the root, plus the root's setup time.
+
+The block's part is held by ``make reset-paths`` on the synthesized and placed netlists in CI and by
+``make reset-paths-routed`` on the routed layout in ``make signoff``. Both time the assertion through the set arcs and
+fail when a port leaves the top less than 500 ps. Sign-off cannot hold this part, because its timer passes no path through
+an asynchronous set pin. The constraints' bound therefore ends at the set pins, and a 500 ps bound there would leave the
+set arc and the path on to the root unchecked while seeming to cover them. The constraints keep the whole 1 ns to the set
+pins, which sign-off holds as the bound on an asynchronous input, and the reset paths remain the only check of the
+500 ps. The same 500 ps is the reset setup time of *Quartzite-GLB Interface*, section Resets, which ``make
+reset-timing`` holds at the roots.
+
+The figures below are those of the release layouts of 1.1 in function mode (run record *Reset ports in test mode and
+the bound on the models' optimism*).
 
 ========================================================== ============== ================
-Figure (commit 1051cf9)                                    ``core_rst_n`` ``fabric_rst_n``
+Figure (release 1.1, function mode)                        ``core_rst_n`` ``fabric_rst_n``
 ========================================================== ============== ================
-room left to the top, placed netlist, func and shift       738.2, 736.1   648.0, 709.1
-room left to the top, routed layout, func and shift        693.7, 756.8   735.2, 791.2
+room left to the top, A0 placed and routed                 641.6, 646.0   655.7, 698.9
+room left to the top, B0 placed and routed                 702.4, 714.9   682.4, 780.9
 bound handed to the top                                    500 ps         500 ps
-margin below the least room                                193.7 ps       148.0 ps
+margin below the least room                                141.6 ps       155.7 ps
 ========================================================== ============== ================
 
 Modes, scan and clock gating
@@ -469,11 +519,10 @@ constant in both modes and drive buffer trees of their own, which are also kept.
 
 The hand-off timing models hold a port net as a capacitance lumped at the pin. Their hold arcs are written with the
 port nets' resistance removed, which keeps them pessimistic, and every other arc carries the wire as routed, so a long
-port net makes the models less exact. The delay of that wire must stay well below the 2.0 ps by which the views check lets a model arc be optimistic, and far below the
-block's own hold margin at FF (8.1 ps in the sign-off of release 1.0). A port net is therefore allowed 0.5 ps of RC
-delay, a quarter of that bound. On M4, the worst of the pin layers at 20.3 ohm and 0.189 fF per um, a wire of length L
-(um) into the 1.2 fF input of the buffer has an RC delay of 0.0203 L (0.0947 L + 1.2) ps, which reaches 0.5 ps at about
-11 um. The limits are:
+port net makes the models less exact. That wire is one of the two errors that the 1.0 ps bound on a model's optimism
+allows (see Timing budgets), and it takes half of the bound, so a port net is allowed 0.5 ps of RC delay. On M4, the
+worst of the pin layers at 20.3 ohm and 0.189 fF per um, a wire of length L (um) into the 1.2 fF input of the buffer
+has an RC delay of 0.0203 L (0.0947 L + 1.2) ps, which reaches 0.5 ps at about 11 um. The limits are:
 
 ============================================ =========================================================
 Item                                         Limit
@@ -674,25 +723,78 @@ B0         present 1.371% (9.6 mV)      1.372% (9.6 mV)      link macro (VDD), t
 
 B0 is placed in the A0 floorplan and runs the same grid script, so its grid is that of A0.
 
+In the record run of release 1.1, B0 read 1.842% at the clock buffer of bank 2's tag memory, which stood at the open
+end of a rail stub (Rail ends) with two more clock buffers. With every memory clock buffer on the via stacks, A0 reads
+1.377% (9.64 mV, link memory, VDD) and B0 1.378% (9.65 mV, tag memory of bank 1, VSS), and no memory clock buffer more
+than 5.0 mV (run record *Static drop at the memory clock buffers*).
+
 You can draw the map of a sign-off run's drop with ``flow/drop_map.py``, which reads the voltage tables that the IR check
 leaves in its ``ir`` folder, and the final DEF for the macros' outlines.
+
+Rail ends
+---------
+
+A cell draws its current along the M1 and M2 rails of its row to the nearest via stack up to an M5 strap. Between two
+stacks 5.4 um apart, a cell at the middle is fed from both sides. Beside each macro the rows stop at the 2 um halo, and the
+core's M5 straps that fall into the halo do not meet the rails. A rail therefore ends in a stub of up to 5.4 um past its
+last stack, fed from one end only, and a stub of one supply can lie beside a stack of the other.
+
+=========================================================== ==================
+Path below an M5 strap                                      Resistance (ohm)
+=========================================================== ==================
+via stack from an M2 rail to an M5 strap                    20.2
+M1 and M2 rail in parallel, per um                          27.9
+cell in the middle between two stacks                       47.8
+cell at the open end of a 5.4 um stub                       171
+=========================================================== ==================
+
+The strongest single cells are the BUFx12f buffers of the clock trees. A memory's clock buffer drives the two 25 fF clock
+pins of a register file. It takes 3.4 fJ inside the cell and 26 fJ in its load each cycle, or 42 uA at 1.0 GHz, which
+at the end of a stub is 7.2 mV alone. The clock tree stage therefore stands each memory's pair of clock buffers on a via stack of
+each supply and fixes them there (section Clock trees), which leaves 0.8 mV in the stack. A leaf buffer of the tree,
+with about 30 fF of clock pins and wire, draws 26 uA and can still stand anywhere.
 
 Share of the drop in the chip
 -----------------------------
 
 The limit of 2% per rail holds from the chip's supply to the cells, and in the chip the drop of the block's grid adds to
-that of the grid above it. Sign-off measures the block alone, fed at its M9 pins, and the release run gives 1.373%
-(9.6 mV) on VSS and 1.365% on VDD in A0, and 1.372% and 1.371% in B0 (run record *Sign-off of release 1.0*). The block's
-share is set at 1.4% (9.8 mV), its worst measured drop rounded up, which leaves 0.6% (4.2 mV) on each rail to the grid
-above, from its supply to the block's M9 pins, while it carries the block's 187 mA per rail (130.8 mW of B0 at 0.7 V).
-A later change of the block must keep its own drop within that 1.4%, or take the difference from the grid above.
+that of the grid above it. The block's share is set from the grid's design and the currents of the table under Currents,
+before any layout is built. It is the worst drop from an M9 pin to a macro's pins or to a cell's rail, with room for
+changes of placement and activity and for a later metal-only change.
+
+The mesh from the M9 pins down to the M5 straps is solved on the grid of the floorplan alone, with each macro at its
+power in the table and the 21.2 mW of the cells spread evenly over the 5,841 tap and boundary cells, which stand in every
+row at most 25 um apart (``flow/grid_drop.tcl`` on the grid stage's DEF, run record *Static drop at the memory clock
+buffers*). No cell is placed for it. It gives 9.5 mV at the register files and at most 5.2 mV at the rail ends beside
+them. Below the M5 straps the paths of Rail ends apply.
+
+========================================================================= ==========
+Item                                                                      Drop (mV)
+========================================================================= ==========
+mesh to a register file's pins                                            9.5
+mesh to a rail end beside a register file                                 5.2
+leaf buffer at the open end of that stub, 26 uA through 171 ohm           4.4
+worst place, the rail end with its leaf buffer                            9.6
+placement and activity, 10% more current everywhere                       1.0
+metal-only change, a spare flop of 4 uA put on that stub                  0.7
+sum                                                                       11.3
+block's share, 1.65% of 0.7 V                                             11.55
+========================================================================= ==========
+
+The block's share is therefore 1.65% (11.55 mV) on each rail, and the grid above the block gets the other 0.35% (2.45 mV)
+from its supply to the block's M9 pins, at the block's 185 mA per rail. Sign-off holds each revision's own drop to the
+share as a goal on ``ir_drop_pct``, so a layout over 1.65% fails. A change of the block must keep its drop within the
+share, or take the difference from the grid above.
 
 Clock trees
 ===========
 
 The ``core_clk`` root enters at the south centre and runs to the centre of the die. From there the four banks and the east
 and west regions are reached at equal depth. The ``fabric_clk`` domain sits at the north centre, so its trunk runs up the
-middle of the die to it. The macros' clock pins are sinks of the register tree, not of a separate macro tree.
+middle of the die to it. The macros' clock pins are sinks of the register tree, not of a separate macro tree. Each macro
+gets a pair of BUFx12f buffers in place of the last two levels of the tree. The first stands near the parent of the
+nearest leaf buffer and the second beside the macro's clock pins, each with its rails on a via stack of both supplies,
+fixed there so that no later repair or legalization moves it (section Power grid, Rail ends).
 
 Timing budgets
 ==============
@@ -720,13 +822,21 @@ The two handshake returns take the budget of their direction. All budgets apply 
 100 MHz.
 
 The timing models of the hand-off views are held to flat timing of the routed block, port by port, in both modes and at
-SS, FF and TT. A model arc may be pessimistic by any amount but optimistic by no more than 2.0 ps. The bound is derived
-from the hold uncertainty. Its 8 ps are the margin that the block and the top keep for what their timing does not model,
-such as clock jitter and the skew between the top's tree and the block's, and an error of a model is one more such item.
-It may take a quarter of that margin, 2.0 ps, so that 6 ps remain for the rest. Within the block the bound must also lie
-below the block's own worst setup and hold slack in every mode and corner, or an error within it could hide a miss. The
-top times the models with the 5% derates and the uncertainty above, and with no derate or margin of its own on the
-instance.
+SS, FF and TT. A model arc may be pessimistic by any amount but optimistic by no more than 1.0 ps. The bound is the sum
+of the two errors that a model can still make. The first is the port net inside the block, which the model lumps at the
+pin. Since the port buffers are held beside their pins and the hold arcs are written without the port nets'
+resistance, a port net can make an arc optimistic only by its own RC delay, which the floorplan limits to 0.5 ps (see
+Floorplan). The second is the model's own tables, which are sampled at slews and loads other than those of the top and
+read back by interpolation. On the release layouts of 1.1 the worst arc of any model read 0.1 ps optimistic in A0 and
+0.3 ps in B0, with every port net far below its limit, so another 0.5 ps covers the tables with room to spare. The 8 ps
+of hold uncertainty, the margin that the block and the top keep for clock jitter and the skew between the top's tree and
+the block's, then keeps 7 ps for those. Within the block the bound must also lie below the block's own worst setup and
+hold slack in every mode and corner, or an error within it could hide a miss. The top times the models with the 5%
+derates and the uncertainty above, and with no derate or margin of its own on the instance.
+
+Until release 1.1 the bound stood at 2.0 ps. It had been raised from 1.0 ps after one B0 input hold arc read 1.2 ps
+optimistic at FF, before the cause was found in the routed wire of the port nets, and it was explained as a quarter of
+the hold uncertainty only afterwards. The value of 2.0 ps was thus set after a result.
 
 B0
 ==

@@ -125,7 +125,39 @@ reset-check: $(RESET_RESULTS) ## no unknown control output after reset: RTL, syn
 reset-check-variants: $(foreach variant,$(RESET_VARIANTS),$(RESET_DIR)/variant-$(variant)/result.txt) ## see reset-check fail with a reset left out
 	@echo "reset-check-variants PASS: $(words $^) variants caught"
 
-# reset copies into the running domain, on the synthesized netlist and SCAN_NETLIST
+# reset pulses on parts of the reset flops, on the RTL, the synthesized netlist and SCAN_NETLIST
+REACH_TB := tb/reset/glb_reset_reach_tb.sv
+REACH_DIR := $(CHECK_DIR)/reach
+REACH_BENCH := tb/models/ICGx1_ASAP7_75t_L.sv tb/glb_tb_pkg.sv tb/glb_tb.sv $(REACH_TB)
+REACH_ARGS := +test=reset_reach +period_ns=1
+REACH_RESULTS := $(REACH_DIR)/rtl/result.txt $(REACH_DIR)/synth/result.txt $(REACH_DIR)/$(SCAN_STAGE)/result.txt
+
+$(REACH_DIR)/rtl/reset_flops.svh: tb/reset/reset_flops.py rtl/glb_reset_sync.sv
+	$(PYTHON) tb/reset/reset_flops.py --rtl rtl --output $@
+
+$(REACH_DIR)/synth/$(TOP).v: check-netlists
+	$(call take_netlist,$(SYNTH_NETLIST))
+
+$(REACH_DIR)/$(SCAN_STAGE)/$(TOP).v: check-netlists
+	$(call take_netlist,$(SCAN_NETLIST))
+
+$(REACH_DIR)/%/reset_flops.svh: $(REACH_DIR)/%/$(TOP).v tb/reset/reset_flops.py
+	$(PYTHON) tb/reset/reset_flops.py --netlist $< --output $@
+
+$(REACH_DIR)/rtl/result.txt: $(REACH_DIR)/rtl/reset_flops.svh $(REACH_BENCH) $(RTL_FILES) $(RTL_MODELS)
+	$(call check_run,glb_reset_reach_tb,check_sim,$(REACH_BENCH) $(RTL_FILES) $(MACRO_MODELS) $(REACH_ARGS),$(@D),REACH)
+
+# The testbench's clock gate model comes first, so that the kit's cell, declared again later, stands.
+$(REACH_DIR)/synth/result.txt $(REACH_DIR)/$(SCAN_STAGE)/result.txt: $(REACH_DIR)/%/result.txt: \
+  $(REACH_DIR)/%/reset_flops.svh $(REACH_BENCH) $(CELL_MODELS) $(MACRO_MODELS)
+	$(call check_run,glb_reset_reach_tb,gate_check_sim,$(REACH_BENCH) $(@D)/$(TOP).v $(CELL_MODELS) $(MACRO_MODELS) $(REACH_ARGS),$(@D),REACH)
+
+.PHONY: reset-reach-check
+reset-reach-check: $(REACH_RESULTS) ## reset pulses on the port and on parts of the reset flops: RTL, synthesized and SCAN_NETLIST
+	@cat $^
+	@echo "reset-reach-check PASS: $(words $^) runs"
+
+# resets into the running domain, on the synthesized netlist and SCAN_NETLIST
 RESET_CROSSING_DIR := $(CHECK_DIR)/reset_crossing
 RESET_DOMAINS := core_rst_n core_clk fabric_rst_n fabric_clk
 
@@ -143,7 +175,7 @@ $(RESET_CROSSING_DIR)/variant/$(TOP).v: $(RESET_CROSSING_DIR)/synth/$(TOP).v scr
 define reset_crossing_run
 	CHECK_NETLIST=$(1) CHECK_TOP=$(TOP) CHECK_RESET_DOMAINS="$(RESET_DOMAINS)" CHECK_LIBS="$(SLOW_LIBS)" \
 	  $(call pnr_stage,scripts/check_reset_crossing.tcl,$(2)) > /dev/null 2>&1 || true
-	@grep -E "^reset crossing: (FAIL|.* feeds only)" $(2) | head -6
+	@grep -E "^reset crossing: (FAIL|[0-9]+ flops)" $(2) | head -6
 endef
 
 $(RESET_CROSSING_DIR)/synth/result.txt $(RESET_CROSSING_DIR)/$(SCAN_STAGE)/result.txt: $(RESET_CROSSING_DIR)/%/result.txt: \
@@ -159,5 +191,5 @@ $(RESET_CROSSING_DIR)/variant/result.txt: $(RESET_CROSSING_DIR)/variant/$(TOP).v
 
 .PHONY: reset-crossing-check
 reset-crossing-check: $(RESET_CROSSING_DIR)/synth/result.txt $(RESET_CROSSING_DIR)/$(SCAN_STAGE)/result.txt \
-  $(RESET_CROSSING_DIR)/variant/result.txt ## reset copies reach the running domain only through a plain flop, and a broken netlist fails
+  $(RESET_CROSSING_DIR)/variant/result.txt ## no asynchronously set reset flop reaches another domain, and a broken netlist fails
 	@echo "reset-crossing-check PASS: $(SYNTH_NETLIST) and $(SCAN_NETLIST), and the broken variant was caught"

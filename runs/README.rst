@@ -222,6 +222,14 @@ memory views.
      - n/a
      - n/a
      - n/a
+   * - `bench-a0-reset-pulses <bench-a0-reset-pulses.rst>`_
+     - testbench: 0.3 ns reset pulses in mid-traffic and over the clock phases, and pulses on parts of the reset flops on the RTL and all three netlists; release bounds derived and met, stuck reset on the RTL of 3f551f0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `signoff-1.1-record <signoff-1.1-record.rst>`_
      - figures of release 1.1 recorded from the sign-off groups that make them; B0 crossing check failed on a chain ending on a synchronizer's second stage
      - +46.7 (A0, func SS; B0 +99.0)
@@ -238,6 +246,30 @@ memory views.
      - n/a
      - 0
      - 11,339 (A0)
+   * - `bench-b1-page-rule <bench-b1-page-rule.rst>`_
+     - testbench: B1's page rule; the B1 testbench fails 4 of 12 runs on B0 with 4 reads of unmapped pages and passes all 12 on B1 with none; synthesis of B1
+     - +4 (estimate)
+     - 0 (estimate)
+     - not timed
+     - n/a
+     - n/a
+     - 9,577 (synthesis, 55,853 logic cells)
+   * - `grid-b0-clock-buffer-drop <grid-b0-clock-buffer-drop.rst>`_
+     - A0 and B0 routed with the memory clock buffers on the via stacks; sign-off power, IR and the drop goal
+     - +108.8 (flow, core_clk, func SS; B0 +64.7)
+     - 0
+     - +6.3 (flow, FF; B0 +9.5)
+     - 7 gcell edges over (B0 19)
+     - 0 (router)
+     - 11,539 (B0 11,989)
+   * - `timing-a0-reset-test-mode <timing-a0-reset-test-mode.rst>`_
+     - release 1.1 layouts timed again: reset ports clocked in shift mode, reset setup, hold and settling, scan_en at the SE pins, models' bound at 1.0 ps; sign-off's constraint and slack checks pass on A0, the views check fails on the delivered shift constraints of the reset ports
+     - +46.7 (A0, func SS, sign-off)
+     - 0
+     - +7.9 (FF, sign-off)
+     - n/a
+     - n/a
+     - n/a
    * - `eco-b1-spares <eco-b1-spares.rst>`_
      - B1 as a metal-only ECO on the routed B0 of release 1.1: 24 spares, 66 nets rerouted, base layers unchanged; sign-off 29 passed, crossings and record failed on the older base
      - +94.3 (func SS, as B0)

@@ -1,15 +1,16 @@
 # Reset copies into the other domain
 
-# A reset copy rises asynchronously in the domain that keeps running. This check holds every
-# asynchronously set or cleared flop of a reset port, clocked in the other domain, to feeding
-# one plain flop of its own clock and nothing else, so that the running domain sees the copy
-# change on its own edges only.
+# Each reset reaches the other domain only as the request of its synchronizer, a plain flop of
+# the port's own clock, so that the running domain sees the reset change on its own edges only.
+# This check holds every flop that the port sets or clears asynchronously, wherever it is
+# clocked, to reaching no flop or port outside the port's own domain.
 
 set netlist $::env(CHECK_NETLIST)
 set top $::env(CHECK_TOP)
 set domains $::env(CHECK_RESET_DOMAINS)
 set failures 0
 set checked 0
+set seen {}
 
 # Report one finding and count it.
 proc finding {message} {
@@ -89,6 +90,7 @@ foreach cell $asynchronous {
     continue
   }
   set reset [lindex $resets 0]
+  dict incr seen $reset
 
   # name the clock port
   set clock [clock_port [get_pins $name/CLK]]
@@ -96,13 +98,8 @@ foreach cell $asynchronous {
     finding "$name: clocked from '$clock', which is no domain's clock"
     continue
   }
-  if {$clock eq [dict get $domains $reset]} {
-    continue
-  }
 
-  # A copy stage may feed the next stage of its chain and one plain flop of its clock.
-  incr checked
-  set plain {}
+  # Flops of the port's own domain and further asynchronous flops are free.
   foreach end [get_fanout -from [get_pins $name/QN] -endpoints_only -flat] {
     if {[get_property $end is_port]} {
       finding "$name ($reset on $clock) reaches port [get_full_name $end]"
@@ -113,27 +110,24 @@ foreach cell $asynchronous {
     if {[string match DFFASR* [get_property $end_cell ref_name]]} {
       continue
     }
-    set end_pin [get_property $end lib_pin_name]
-    if {$end_pin ne "D"} {
-      finding "$name ($reset on $clock) reaches pin $end_pin of $end_name"
-      continue
+    set end_clock [clock_port [get_pins $end_name/CLK]]
+    incr checked
+    if {$end_clock ne [dict get $domains $reset]} {
+      finding "$name ($reset on $clock) reaches [get_property $end lib_pin_name] of $end_name on $end_clock"
     }
-    lappend plain $end_name
   }
-  set plain [lsort -unique $plain]
-  if {[llength $plain] > 1} {
-    finding "$name ($reset on $clock) reaches [llength $plain] flops, for example [lrange $plain 0 2]"
-  } elseif {[llength $plain] == 1} {
-    puts "reset crossing: $name ($reset on $clock) feeds only [lindex $plain 0]"
+}
+
+# Every reset port must have set some flop, or the check looked at the wrong netlist.
+dict for {port port_clock} $domains {
+  if {![dict exists $seen $port]} {
+    finding "no flop set or cleared asynchronously by $port was found"
   }
 }
 
 # verdict
-if {$checked == 0} {
-  finding "no copy of a reset into another domain was found"
-}
 if {$failures == 0} {
-  puts "RESET CROSSING PASS: $checked copy flops each feed one plain flop of their own clock"
+  puts "RESET CROSSING PASS: [llength $asynchronous] asynchronously set flops reach $checked endpoints, all in the domain of their reset port"
 } else {
-  puts "RESET CROSSING FAIL: $failures findings over $checked copy flops"
+  puts "RESET CROSSING FAIL: $failures findings over $checked endpoints"
 }

@@ -1,17 +1,17 @@
 diff --git a/tb/glb_tb.sv b/tb/glb_tb.sv
-index dce88ae..41e25e1 100644
+index aef97e0..b89d119 100644
 --- a/tb/glb_tb.sv
 +++ b/tb/glb_tb.sv
-@@ -17,6 +17,8 @@ module glb_tb;
-   localparam int ENTRY_RESERVE = 3;
-   localparam int LATE_READ_EDGES = 3;
-   localparam int FABRIC_RESTART_CYCLES = 10;
+@@ -23,6 +23,8 @@ module glb_tb;
+   // The fabric root falls by the 9th fabric_clk edge after a port pulse of any width ends, and m_axi_rready rises
+   // with it.
+   localparam int FABRIC_RESTART_CYCLES = fabric_root_edges(REACH_PORT) + 1;
 +  localparam int PREFETCH_DEPTH = 4;
 +  localparam real PROBE_READ_NS = 6.0;
  
    // A group missing on four lines, one in each bank, with groups around it that each replay once, must return within
    // this bound. Without contention it returns after about 40 cycles, and the last of its four beats arrives 3 fabric
-@@ -252,10 +254,27 @@ module glb_tb;
+@@ -265,10 +267,27 @@ module glb_tb;
    // Memory bookkeeping by line
    int unsigned ar_count [line_t];
    realtime last_ar_time [line_t];
@@ -39,7 +39,7 @@ index dce88ae..41e25e1 100644
    // Index driver
    packet_t current;
    int current_tag = 0;
-@@ -323,6 +342,7 @@ module glb_tb;
+@@ -361,6 +380,7 @@ module glb_tb;
    // Memory model state, by read ID
    bit read_busy [64];
    bit read_stale [64];
@@ -47,7 +47,7 @@ index dce88ae..41e25e1 100644
    line_t read_line [64];
    longint read_due [64];
    longint read_order [64];
-@@ -887,16 +907,72 @@ module glb_tb;
+@@ -951,16 +971,72 @@ module glb_tb;
        SET_SEED: begin
          cfg_seed = index[63:32];
          layout_changes++;
@@ -120,7 +120,7 @@ index dce88ae..41e25e1 100644
    function automatic void start_group();
      int tag;
      logic [39:0] address;
-@@ -927,6 +1003,11 @@ module glb_tb;
+@@ -991,6 +1067,11 @@ module glb_tb;
      group_epoch[tag] = epoch;
      group_layout[tag] = layout_changes;
      group_in_fabric_reset[tag] = !fabric_rst_n;
@@ -132,24 +132,18 @@ index dce88ae..41e25e1 100644
      if (watch_next_group) begin
        watch_next_group = 1'b0;
        watched_tag = tag;
-@@ -1037,6 +1118,7 @@ module glb_tb;
+@@ -1118,6 +1199,7 @@ module glb_tb;
      cfg_prefetch = 1'b0;
      epoch = $realtime;
      layout_changes++;
 +    filled.delete();
      res_hold = 1'b0;
-     ready_watch = 1'b0;
-     if (checks_armed) begin
-@@ -1067,8 +1149,18 @@ module glb_tb;
-     foreach (demanded[line]) begin
-       dropped[line] = 1'b1;
-     end
-+    foreach (probe_banks[line]) begin
-+      dropped[line] = 1'b1;
-+    end
-     demanded.delete();
-     demanded_banks.delete();
-+    probe_banks.delete();
+ 
+     // Drop the lines of groups taken at the request edge, whose reads must never be issued.
+@@ -1151,6 +1233,12 @@ module glb_tb;
+ 
+     // From here on a read is either the address left on the AR channel or one for a group accepted after the reset.
+     drop_demanded();
 +    stale_probe_reads = 0;
 +    for (int id = 0; id < 64; id++) begin
 +      if (read_busy[id] && read_probe[id]) begin
@@ -159,7 +153,20 @@ index dce88ae..41e25e1 100644
      if (checks_armed) begin
        note($sformatf("core_rst_n fell: %0d reads outstanding, %0d address on the AR channel", stale_outstanding,
                       carry_ar ? 1 : 0));
-@@ -1188,6 +1280,7 @@ module glb_tb;
+@@ -1161,8 +1249,12 @@ module glb_tb;
+     foreach (demanded[line]) begin
+       dropped[line] = 1'b1;
+     end
++    foreach (probe_banks[line]) begin
++      dropped[line] = 1'b1;
++    end
+     demanded.delete();
+     demanded_banks.delete();
++    probe_banks.delete();
+   endfunction
+ 
+   // Memory side: AXI4 read subordinate on fabric_clk
+@@ -1305,6 +1397,7 @@ module glb_tb;
            lost_pending[id] = 1'b1;
            lost_line[id] = read_line[id];
            lost++;
@@ -167,7 +174,7 @@ index dce88ae..41e25e1 100644
          end
          read_busy[id] = 1'b0;
          read_stale[id] = 1'b0;
-@@ -1287,14 +1380,19 @@ module glb_tb;
+@@ -1410,14 +1503,19 @@ module glb_tb;
        if (offer_after_reset > last_late_edge) begin
          last_late_edge = offer_after_reset;
        end
@@ -191,7 +198,7 @@ index dce88ae..41e25e1 100644
      if (id[3:0] >= MAX_ENTRIES_PER_BANK) begin
        fail($sformatf("read ID %0d names an entry beyond %0d", id, MAX_ENTRIES_PER_BANK - 1));
      end
-@@ -1316,6 +1414,7 @@ module glb_tb;
+@@ -1439,6 +1537,7 @@ module glb_tb;
      end
      ar_count[line] = (ar_count.exists(line) ? ar_count[line] : 0) + 1;
      last_ar_time[line] = $realtime;
@@ -199,7 +206,7 @@ index dce88ae..41e25e1 100644
      ar_total++;
      if (read_busy[id]) begin
        fail($sformatf("read ID %0d issued again while its read of line %h is outstanding", id, read_line[id]));
-@@ -1323,6 +1422,7 @@ module glb_tb;
+@@ -1446,6 +1545,7 @@ module glb_tb;
      end
      read_busy[id] = 1'b1;
      read_stale[id] = stale;
@@ -207,7 +214,7 @@ index dce88ae..41e25e1 100644
      read_line[id] = line;
      read_due[id] = fabric_cycle + memory_latency;
      read_order[id] = read_sequence++;
-@@ -1346,6 +1446,9 @@ module glb_tb;
+@@ -1469,6 +1569,9 @@ module glb_tb;
      read_busy[id] = 1'b0;
      reads_outstanding--;
      r_total++;
@@ -217,7 +224,7 @@ index dce88ae..41e25e1 100644
      if (read_stale[id]) begin
        read_stale[id] = 1'b0;
        stale_outstanding--;
-@@ -1530,6 +1633,7 @@ module glb_tb;
+@@ -1866,6 +1969,7 @@ module glb_tb;
      idle_left = 0;
      stim.plan_base = '0;
      stim.plan_seed = '0;
@@ -225,7 +232,7 @@ index dce88ae..41e25e1 100644
      stim.work_resident = 1'b0;
      stim.clear_fresh_banks();
      stim.push_miss_group(PHASE_NONE);
-@@ -1654,6 +1758,615 @@ module glb_tb;
+@@ -1990,6 +2094,615 @@ module glb_tb;
      end
    endfunction
  
@@ -841,7 +848,7 @@ index dce88ae..41e25e1 100644
    // Runs
  
    // Count the R beats accepted over 1200 fabric cycles, from 100 cycles after the first beat of a miss phase.
-@@ -1683,8 +2396,13 @@ module glb_tb;
+@@ -2019,8 +2732,13 @@ module glb_tb;
      real hit_rate;
      real fill_rate;
      real spread_fill_rate;
@@ -855,7 +862,7 @@ index dce88ae..41e25e1 100644
      // conflict-free hits, one group per cycle
      note("conflict-free hits");
      for (int i = 0; i < 1200 * scale; i++) begin
-@@ -1721,9 +2439,18 @@ module glb_tb;
+@@ -2057,9 +2775,18 @@ module glb_tb;
      measure_fills("four lines in four banks", spread_fill_rate);
      drain("spread miss phase");
  
@@ -874,7 +881,7 @@ index dce88ae..41e25e1 100644
      if (hit_rate < HIT_GROUPS_PER_CYCLE) begin
        fail($sformatf("hit_groups_per_cycle %0.3f is below its bound of %0.1f", hit_rate, HIT_GROUPS_PER_CYCLE));
      end
-@@ -1946,6 +2673,12 @@ module glb_tb;
+@@ -2282,6 +3009,12 @@ module glb_tb;
          drain($sformatf("sequence with gap %0d, offset %0d", gap, offset));
        end
      end
@@ -887,7 +894,7 @@ index dce88ae..41e25e1 100644
    endtask
  
    // A group whose eight lanes hit one resident line of bank 0 is offered while the memory holds the reads of every
-@@ -2101,6 +2834,10 @@ module glb_tb;
+@@ -2437,6 +3170,10 @@ module glb_tb;
        end
        drain($sformatf("record round %0d", round));
      end
@@ -898,7 +905,7 @@ index dce88ae..41e25e1 100644
    endtask
  
    task automatic test_backpressure();
-@@ -2250,6 +2987,13 @@ module glb_tb;
+@@ -2586,6 +3323,13 @@ module glb_tb;
      end
      stim.push_config(SET_PREFETCH, 40'h0);
      drain("prefetch enable");
@@ -912,7 +919,7 @@ index dce88ae..41e25e1 100644
    endtask
  
    // Hold m_axi_arready low with an address on the AR channel and assert core_rst_n alone. The address must stay
-@@ -2432,6 +3176,7 @@ module glb_tb;
+@@ -2821,6 +3565,7 @@ module glb_tb;
      idle_left = 0;
      stim.plan_base = '0;
      stim.plan_seed = '0;
@@ -920,7 +927,7 @@ index dce88ae..41e25e1 100644
      stim.work_resident = 1'b0;
      stim.clear_fresh_banks();
      stim.push_miss_group(PHASE_NONE);
-@@ -2446,6 +3191,9 @@ module glb_tb;
+@@ -2835,6 +3580,9 @@ module glb_tb;
      #(core_period_ns * 0.3);
      clear_of_edges(1'b1);
      test_mode = 1'b0;
@@ -930,7 +937,7 @@ index dce88ae..41e25e1 100644
    endtask
  
    task automatic test_fabric_reset();
-@@ -2551,6 +3299,9 @@ module glb_tb;
+@@ -2967,6 +3715,9 @@ module glb_tb;
  
      // a long fabric reset under hits, with misses that use up the entries of bank 0
      fabric_reset_held();
@@ -940,7 +947,7 @@ index dce88ae..41e25e1 100644
    endtask
  
    // Hold fabric_rst_n while hit groups go on and every ninth group misses on a new line of bank 0. No group replays,
-@@ -2649,6 +3400,9 @@ module glb_tb;
+@@ -3088,6 +3839,9 @@ module glb_tb;
        end
      end
      drain("failing merges");
@@ -950,7 +957,7 @@ index dce88ae..41e25e1 100644
    endtask
  
    task automatic test_random();
-@@ -2710,6 +3464,7 @@ module glb_tb;
+@@ -3149,6 +3903,7 @@ module glb_tb;
            idle_left = 0;
            stim.plan_base = '0;
            stim.plan_seed = '0;
@@ -958,7 +965,7 @@ index dce88ae..41e25e1 100644
            stim.clear_fresh_banks();
            stim.push_miss_group(PHASE_NONE);
            set_plan(40'h00_0140_0000, stim.rand32());
-@@ -2975,6 +3730,7 @@ module glb_tb;
+@@ -3414,6 +4169,7 @@ module glb_tb;
      note($sformatf("%0d beats, %0d reads, %0d R beats, %0d core resets, %0d fabric resets, %0d invalidates", beats,
                     ar_total, r_total, core_resets, fabric_resets, invalidates));
      note($sformatf("max hit latency %0d cycles over %0d measured lanes", max_hit_latency, measured_lanes));
@@ -967,10 +974,10 @@ index dce88ae..41e25e1 100644
        note($sformatf("max hit latency %0d cycles over %0d hit lanes of groups that the latency rule covers",
                       max_bounded_latency, bounded_lanes));
 diff --git a/tb/glb_tb_pkg.sv b/tb/glb_tb_pkg.sv
-index 43186d1..58ddbe4 100644
+index 80a602c..1c1db1d 100644
 --- a/tb/glb_tb_pkg.sv
 +++ b/tb/glb_tb_pkg.sv
-@@ -107,6 +107,7 @@ package glb_tb_pkg;
+@@ -164,6 +164,7 @@ package glb_tb_pkg;
      bit planned [line_t];
      line_t forced_line [4];
      bit forced_valid [4];
@@ -978,7 +985,7 @@ index 43186d1..58ddbe4 100644
      int reach_errors = 0;
      int bench_errors = 0;
      logic [63:0] rng = 64'h0;
-@@ -227,7 +228,10 @@ package glb_tb_pkg;
+@@ -284,7 +285,10 @@ package glb_tb_pkg;
            work_resident = 1'b0;
            clear_fresh_banks();
          end
@@ -990,7 +997,7 @@ index 43186d1..58ddbe4 100644
          default: work_resident = 1'b0;
        endcase
        push_packet(packet);
-@@ -247,13 +251,14 @@ package glb_tb_pkg;
+@@ -304,13 +308,14 @@ package glb_tb_pkg;
        end
      endfunction
  
@@ -1007,7 +1014,7 @@ index 43186d1..58ddbe4 100644
        planned[line] = 1'b1;
        return line;
      endfunction
-@@ -272,7 +277,40 @@ package glb_tb_pkg;
+@@ -329,7 +334,40 @@ package glb_tb_pkg;
      endfunction
  
      function line_t error_line();
@@ -1049,7 +1056,7 @@ index 43186d1..58ddbe4 100644
      endfunction
  
      // Up to two lines of the working set share a set of one bank, so all of them stay resident.
-@@ -494,7 +532,7 @@ package glb_tb_pkg;
+@@ -551,7 +589,7 @@ package glb_tb_pkg;
        line_t line;
        if (recent_lines.size() > 0) begin
          line = recent_lines[rand_below(recent_lines.size())];

@@ -58,13 +58,18 @@ Closed in this release, each at its cause and in both revisions:
 Open items:
 
 - In the run that recorded the figures, B0's static drop read 1.842%, at a clock buffer beside the
-  tag macro of bank 2, on a layout whose only difference was the end of one scan chain; the release
-  layout reads 1.396%. The cause of that spread was not analysed (`runs/signoff-1.1-record.rst`).
-- A reset pulse shorter than the minimum low time that the interface now states, and a pulse below
-  one clock period in mid-traffic, are not tested (design review rows RR1 and RR4). A runt pulse
-  that sets a synchronizer but not the reset copy can leave a domain in reset, which the interface
-  forbids but the design does not prevent. The root settling slack and the reset hold window in the
-  interface come from timing sessions that are not committed as scripts.
+  tag macro of bank 2, against 1.396% in the release layout. The buffer stood at the open end of a
+  rail stub with two more clock buffers, which the release layout did not put there
+  (`runs/grid-b0-clock-buffer-drop.rst`). After the release, the clock tree stage stands every
+  memory clock buffer on the via stacks of both supplies, and both sign-off configurations hold
+  the drop to the block's share of 1.65% that the specification now derives from the grid; the
+  release layouts were not rebuilt with that change.
+- After this release the reset copies were changed (682e05a) so that a pulse which sets any reset
+  flop ends in one full handshake. Pulses of 0.3 ns on each reset, in mid-traffic and over the
+  phases of both clocks, and pulses on parts of the synchronizer flops are now tested on the RTL and
+  the synthesized, placed and routed netlists, with release bounds derived from the handshake
+  (`runs/bench-a0-reset-pulses.rst`). The specification and the interface still describe the copy
+  of release 1.1.
 - The idle-bank clock edge count of the `conflict` run fails on RTL without the counting model only
   when the run starts from zeros; from ones or a random start such a run skips the phase with its
   reason, as the gate-level runs do (`runs/bench-a0-idle-bank-rule.rst`). On both netlists the phase
@@ -77,7 +82,8 @@ Open items:
   it leaves the registers behind the gates untimed (`doc/integration.rst`, Timing the models).
 - The spare cells have been used only in a trial connection on a copy of the routed A0; no
   functional ECO has been made with them.
-- The grid above the block was not analysed for the 0.6% of drop that the block's share leaves it.
+- The grid above the block was not analysed for the 0.35% of drop that the block's share leaves it
+  (`runs/grid-b0-clock-buffer-drop.rst`).
 - The hot spot south of the centre still overflows a few gcell edges at global route, which
   detailed routing clears.
 - Every figure through the memories is an estimate: their Liberty is typical only, and their power
@@ -126,7 +132,7 @@ sign-offs ran side by side (`runs/signoff-release.rst`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing (`.ci/run` calls it): testbench, coverage and mutants, flow through placement, floorplan check, equivalence of the placed netlist, reset-crossing check, constraint check and reset paths of the placed netlist, early sign-off, and the B0 testbench and coverage |
+| `make ci` | the checks of every landing (`.ci/run` calls it): testbench, coverage and mutants, flow through placement, floorplan check, equivalence of the placed netlist, reset-crossing check, reset pulse check, constraint check and reset paths of the placed netlist, early sign-off, and the B0 testbench and coverage |
 | `make signoff` | rebuild A0 and B0 from the RTL to GDS with their views, then run `signoff run --release` and the project's own checks on both (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` instead) |
 | `make synth` | synthesis and the logic cell count |
 | `make place` | floorplan, power grid, scan, placement with stitched chains |
@@ -135,8 +141,10 @@ sign-offs ran side by side (`runs/signoff-release.rst`).
 | `make views-check`, `make b0-views-check` | hand-off views of the routed A0 or B0 in both modes, read back and timed against the routed block |
 | `make model` | the two protocol models (outside CI) |
 | `make scan-check reset-check` | the scan shift simulation and the four-state reset simulation |
+| `make reset-reach-check` | reset pulses on the ports and on parts of the reset flops, on the RTL, the synthesized netlist and `SCAN_NETLIST` |
 | `make constraints-check` | every register clocked, every endpoint constrained and no path from an input to an output through no register, in both modes (placed netlist, or `CONSTRAINTS_NETLIST` and `CONSTRAINTS_SPEF`) |
 | `make timing-groups`, `make reset-paths-routed` | setup and hold of the routed block by clock, crossing, port group and reset bound, and the room left to the top on each reset pin |
+| `make reset-timing`, `make scan-enable` | reset setup and hold times at the roots and copies and the roots' settling slack, and the slack of `scan_en` at every SE pin against the shift period, on the routed netlist (`RESET_TIMING_NETLIST`, `SCAN_ENABLE_NETLIST` and their SPEF) |
 | `make` | the list of targets |
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off, and
