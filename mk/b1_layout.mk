@@ -123,4 +123,4 @@ b1-signoff-own: $(B1_DIR)/design.json ## the project's own checks on the built B
 	$(B1_MAKE) scan-check reset-check reset-crossing-check SCAN_NETLIST=$(B1_FINAL_DIR)/$(TOP).v
 	$(B1_MAKE) vt-share
 	$(B1_MAKE) constraints-check CONSTRAINTS_NETLIST=$(B1_FINAL_DIR)/$(TOP).v CONSTRAINTS_SPEF=$(B1_FINAL_DIR)/$(TOP).spef
-	$(B1_MAKE) reset-paths-routed timing-groups
+	$(B1_MAKE) reset-paths-routed timing-groups reset-timing scan-enable

@@ -30,6 +30,11 @@ max = 0
 figure = "bench_prefetch_hit_share"
 min = 0.01
 
+# the block's share of the 2% static drop, derived in the specification, as for A0 and B0
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.65
+
 # the pin order that the neighbours design to, committed, against the one the views just wrote
 [[rebuilt]]
 committed = "doc/glb_pin_order.csv"
@@ -76,6 +81,13 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# in test mode the reset ports are D inputs of the reset roots and copies of both clocks, and
+# keep the functional inputs' budget, which the crossing bound between the clocks still covers
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
 
 # the kit ships no usable model of either macro
 [[macro]]
@@ -126,8 +138,8 @@ reason = "FIFO words are read only after the synchronized write pointer has pass
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "fabric_rst_n"]
-to = ["u_resets.*.reset_stage1", "u_resets.*.reset_stage2", "u_resets.*.request"]
-reason = "each reset port is released through a two-flop reset synchronizer in its own domain, and its request to the other domain is released with it"
+to = ["u_resets.*.reset_stage1", "u_resets.*.reset_stage2"]
+reason = "each reset port is released through a two-flop reset synchronizer in its own domain, and reaches the other domain only through its request"
 
 # fixed fields of the single-beat line reads
 [[allow]]
