@@ -18,7 +18,9 @@ patch). ``make b1-synth BUILD=build/trial`` then synthesized it.
 Commands, in order, each with ``BUILD=build/trial``: ``make b1-eco`` (3 min 15 s), ``make b1-gds``, ``make
 b1-eco-variant``, ``make b1-views`` (7 min), ``make b1-views-check`` (24 min), ``make b1-signoff-command
 SIGNOFF_JOBS=3 SIGNOFF_FLAGS="--out build/signoff/b1-trial"`` (80 min, beside other work on the machine) and ``make
-b1-signoff-own``.
+b1-signoff-own``. After main was merged into the branch (d1c8f3a), ``make b1-eco BUILD=build/trial -o
+build/trial/b1/design.json`` synthesized the trial's B1 again with the new constraints and ran the stage once more in
+2 min 26 s, with the same spares, nets, wire and slack in the functional mode.
 
 Mapping and its first trial
 ---------------------------
