@@ -83,7 +83,7 @@ The edited netlist was proved equal to the trial's B1 synthesis in 33 s, and the
 was found different in 8 min 26 s (``make b1-eco-variant``)::
 
     equivalence: EQUIVALENT to the synthesis in build/trial/b1/synth
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+    equivalence: FAILED with exit 1 (1 different, 2 no answer, 3 to 5 refused or not run); see /var/cache/glb-build/b1eco/trial/b1/glb/equiv_start/run.log
 
 The route session held every other net as special wiring and routed the 66 touched nets (24 new, 32 of B0 that
 gained or lost pins, 10 tie nets) in 8 s. The splice found nothing else changed::
