@@ -196,7 +196,13 @@ Not run or open
 
 * The stage has not run on the routed B0 of release 1.2, which did not exist. There the equivalence and sign-off use
   the current RTL with the reset request, and no file is replaced.
-* The views, views check and own checks ran with the scripts of this branch before main's later changes to them
-  (views tolerance of 1.0 ps, the reset constraints of shift mode, the reset timing and scan enable reports), which
-  were not run on B1.
+* After the merge, ``make b1-views-check BUILD=build/trial -o build/trial/b1/design.json`` wrote the views again and
+  ran the check of main, with its bound of 1.0 ps (29 min). Every model arc passed in both modes at SS, FF and TT, but
+  the delivered shift constraints failed at FF and TT, as they do on B0 (``signoff/pending``)::
+
+      views compare shift FF FAIL: the delivered constraints move fabric_rst_n late by 4.4 ps
+      views compare shift TT FAIL: the delivered constraints move core_rst_n late by 3.1 ps
+
+* The reset timing and scan enable reports, which main added to the own checks, were not run on the trial, whose reset
+  synchronizers predate the request.
 * No row for ``glb_b1`` was recorded in ``runs/signoff.csv``.
