@@ -123,20 +123,21 @@ Revision B0 in an A0 slot
 =========================
 
 B0 is built in the A0 floorplan, and its sign-off holds its pins, pin order and outline to the A0 layout. Its logic,
-clock trees and scan chains are its own, so the figures below differ. They are those of the release run of release 1.1
-(run record *Sign-off of release 1.1*).
+clock trees and scan chains are its own, so the figures below differ. They are those of the release run of release 1.2
+(run record *Sign-off of release 1.2*). The insertion delay is the latest at a register, and the skew the spread over
+all registers, from the final clock report of the layout.
 
 ================================================ =========================== ===========================
 Item                                             A0                          B0
 ================================================ =========================== ===========================
-``core_clk`` mean arrival at SS                  216.2 ps                    210.1 ps
-``fabric_clk`` mean arrival at SS                190.7 ps                    184.3 ps
-``core_clk`` insertion delay and skew at SS      227 ps and 28 ps            222 ps and 42 ps
-worst optimism of a model arc                    0.1 ps                      0.3 ps
+``core_clk`` mean arrival at SS                  211.1 ps                    207.1 ps
+``fabric_clk`` mean arrival at SS                188.8 ps                    184.2 ps
+``core_clk`` insertion delay and skew at SS      233.5 ps and 17.9 ps        247.6 ps and 47.4 ps
+worst optimism of a model arc                    0.3 ps                      0.4 ps
 flops of the ``core_clk`` chains 0 to 13         1,061 or 1,062              1,119 or 1,120
 flops of the ``fabric_clk`` chains 14 and 15     1,098 or 1,099              1,098 or 1,099
-power of the workload                            130.1 mW                    130.8 mW
-static drop, worst rail                          1.375%                      1.396%
+power of the workload                            130.3 mW                    131.0 mW
+static drop, worst rail                          1.374%                      1.376%
 ================================================ =========================== ===========================
 
 For B0 you must therefore:
@@ -274,12 +275,12 @@ Time each model with the following at the top:
 ============ ============================== ==============================
 Corner       ``core_clk`` mean, A0 / B0     ``fabric_clk`` mean, A0 / B0
 ============ ============================== ==============================
-SS           216.2 / 210.1 ps               190.7 / 184.3 ps
-TT           168.2 / 164.2 ps               149.6 / 144.4 ps
-FF           143.0 / 140.5 ps               128.1 / 123.7 ps
+SS           211.1 / 207.1 ps               188.8 / 184.2 ps
+TT           163.6 / 161.6 ps               147.6 / 144.9 ps
+FF           138.8 / 138.3 ps               126.3 / 124.3 ps
 ============ ============================== ==============================
 
-These arrivals are those of the release run of release 1.1 (run record *Sign-off of release 1.1*), without a driver
+These arrivals are those of the release run of release 1.2 (run record *Sign-off of release 1.2*), without a driver
 on the clock ports. Scan shift uses the same trees and reads the same arrivals.
 
 The setup and hold arcs of an input treat the wire inside the block, from the pin to the first cell, in two ways. Your
@@ -310,14 +311,13 @@ instance, ignoring clock latency, and removes its hold check:
 ================ =========== ======================================================================================
 Pin              Bound (ps)  Tightest path inside the block, A0 at SS
 ================ =========== ======================================================================================
-``core_rst_n``   500         to the D input of the core reset root, through the asynchronous set of its synchronizer
-``fabric_rst_n`` 500         to the D input of the fabric reset root, likewise
+``core_rst_n``   500         to the D input of the core request, through the asynchronous set of its synchronizer
+``fabric_rst_n`` 500         to the D input of the fabric request, likewise
 ================ =========== ======================================================================================
 
 Each reset port ends at flops of the reset logic, and no output depends on it combinationally, so the block needs
-only part of the 1 ns. The routed A0 of release 1.1 leaves 646.0 ps of it on ``core_rst_n`` and 698.9 ps on
-``fabric_rst_n``, and the least room of the placed and routed layouts of both revisions is 641.6 ps
-(*Quartzite-GLB Specification*, section Clocks and resets). The 500 ps bound keeps a margin below that, and it is also
+only part of the 1 ns. The routed layouts of release 1.2 leave 819.2 ps of it on ``core_rst_n`` and 816.8 ps on
+``fabric_rst_n`` in A0, and 841.2 ps and 844.3 ps in B0 (``make reset-paths-routed`` in the release run). The 500 ps bound keeps a margin below that, and it is also
 the reset setup time of *Quartzite-GLB Interface*, section Resets, which gives the hold time and the minimum low time
 of each port too.
 

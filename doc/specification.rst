@@ -298,27 +298,27 @@ release of those flops is never used and their removal check is not timed.
 In function mode each reset port is bounded to 1 ns from the port, ignoring clock latency, without a hold check. There
 the port reaches only the asynchronous set pins of its synchronizer flops, whose release the synchronizer takes at any
 time. The top's part of that bound is 500 ps, given in ``glb_views_resets.sdc``, and the block's own part is the path
-from the port through a set pin and its flop to the D input of the root, plus the root's setup time.
+from the port through a set pin and its flop to the D input of the request, plus the request's setup time.
 
 The block's part is held by ``make reset-paths`` on the synthesized and placed netlists in CI and by
 ``make reset-paths-routed`` on the routed layout in ``make signoff``. Both time the assertion through the set arcs and
 fail when a port leaves the top less than 500 ps. Sign-off cannot hold this part, because its timer passes no path through
 an asynchronous set pin. The constraints' bound therefore ends at the set pins, and a 500 ps bound there would leave the
-set arc and the path on to the root unchecked while seeming to cover them. The constraints keep the whole 1 ns to the set
+set arc and the path on to the request unchecked while seeming to cover them. The constraints keep the whole 1 ns to the set
 pins, which sign-off holds as the bound on an asynchronous input, and the reset paths remain the only check of the
 500 ps. The same 500 ps is the reset setup time of *Quartzite-GLB Interface*, section Resets, which ``make
-reset-timing`` holds at the roots.
+reset-timing`` holds at the requests.
 
-The figures below are those of the release layouts of 1.1 in function mode (run record *Reset ports in test mode and
-the bound on the models' optimism*).
+The figures below are those of the routed layouts of release 1.2 in function mode (``make reset-paths-routed`` in the
+release run, run record *Sign-off of release 1.2*). CI runs the same check on each placed netlist.
 
 ========================================================== ============== ================
-Figure (release 1.1, function mode)                        ``core_rst_n`` ``fabric_rst_n``
+Figure (release 1.2, function mode)                        ``core_rst_n`` ``fabric_rst_n``
 ========================================================== ============== ================
-room left to the top, A0 placed and routed                 641.6, 646.0   655.7, 698.9
-room left to the top, B0 placed and routed                 702.4, 714.9   682.4, 780.9
+room left to the top, A0 routed                            819.2 ps       816.8 ps
+room left to the top, B0 routed                            841.2 ps       844.3 ps
 bound handed to the top                                    500 ps         500 ps
-margin below the least room                                141.6 ps       155.7 ps
+margin below the least room                                319.2 ps       316.8 ps
 ========================================================== ============== ================
 
 Modes, scan and clock gating

@@ -246,6 +246,22 @@ memory views.
      - n/a
      - 0
      - 11,339 (A0)
+   * - `signoff-1.2-record <signoff-1.2-record.rst>`_
+     - sign-off groups with --record on a build of 2592b81, which renewed runs/signoff.csv for release 1.2
+     - +38.0 (A0, func SS; B0 +53.3)
+     - 0
+     - +8.8 (FF; B0 +8.0)
+     - n/a
+     - 0
+     - 11,316 (A0)
+   * - `signoff-release-1.2 <signoff-release-1.2.rst>`_
+     - release 1.2 (fb9ae66): one make signoff from a clean checkout, no step by hand; SIGNOFF PASS of both with --release, every own check and both views checks passed
+     - +38.0 (A0, func SS; B0 +53.3)
+     - 0
+     - +8.8 (FF; B0 +8.0)
+     - n/a
+     - 0
+     - 11,316 (A0)
    * - `bench-b1-page-rule <bench-b1-page-rule.rst>`_
      - testbench: B1's page rule; the B1 testbench fails 4 of 12 runs on B0 with 4 reads of unmapped pages and passes all 12 on B1 with none; synthesis of B1
      - +4 (estimate)

@@ -12,102 +12,101 @@ prefetcher.
 
 The routed A0 above and B0 in `doc/images/glb_b0.png` are drawn from the layouts of the release run by `make readme-picture` and `flow/picture.tcl`.
 
-## Status: release 1.1
+## Status: release 1.2
 
-Release 1.1 hands both routed revisions to chip integration from commit `2ba8579`: the databases,
+Release 1.2 hands both routed revisions to chip integration from commit `fb9ae66`: the databases,
 GDS, sign-off results, the hand-off views of both modes, the pin order (`doc/glb_pin_order.csv`,
 unchanged since release 1.0) and the integration notes (`doc/integration.rst`). The figures below
-come from the release run on that commit (`runs/signoff-release-1.1.rst`): a clean checkout with an
-empty build folder, one `make signoff THREADS=8` in 106 min 40 s, which rebuilt A0 and B0 from the RTL to
-GDS, wrote and checked their views, ran `signoff run --release` on both configurations and ran the
-project's own checks.
+come from the release run on that commit (`runs/signoff-release-1.2.rst`): a clean checkout beside
+the locked limits with an empty build folder, one `make signoff THREADS=8` in 121 min 5 s, which
+rebuilt A0 and B0 from the RTL to GDS, wrote and checked their views, ran `signoff run --release`
+on both configurations and ran the project's own checks, with no step started by hand.
 
 Both revisions are signed off. A0 gave SIGNOFF PASS as a release (30 checks passed, 4 not
 applicable) and B0 gave SIGNOFF PASS as a release (31 passed, 3 not applicable), each with its main
-figures within the record of `runs/signoff.csv`, the locked limits compared and the built pin order
-equal to the committed one. The project's own checks passed on both: scan shift through all 16
-chains, the four-state reset simulation on RTL, synthesized and routed netlists, the reset-crossing
-check, the floorplan check with the routed chains, port buffers and spare cells (and, for B0, the A0
-macros and grid), the SLVT share, the constraint check of both modes on the routed netlist, the reset
-paths, and the views check of both revisions in both modes at SS, FF and TT. `signoff/pending` is
-empty at the release commit.
+figures within the record of `runs/signoff.csv`, the locked limits compared, the built pin order
+equal to the committed one and the static drop inside the block's share of 1.65%. The project's own
+checks passed on both: scan shift through all 16 chains, the four-state reset simulation, the reset
+pulse check (A0), the reset-crossing check, the floorplan check with the routed chains, port buffers
+and spare cells (and, for B0, the A0 macros and grid), the SLVT share, the constraint check of both
+modes, the reset paths, reset timing and scan enable sessions, and the views check of both
+revisions in both modes at SS, FF and TT. `signoff/pending` is empty at the release commit.
 
 Closed in this release, each at its cause and in both revisions:
 
-- Resets: each reset now reaches its domain through a registered reset root, which also gates the
-  handshake outputs, so no input reaches an output without a flop in either mode. The top gets
-  500 ps of the 1 ns bound on each reset pin, where release 1.0 left it 70 ps and 50 ps. The
-  outcome of a transfer at the assertion edge is specified at every port and checked by the
-  testbench for each reset alone in mid-traffic. The change after freeze was reviewed against the
-  requirements alone, and its seven rows stand in `doc/design_review.rst`.
-- Port buffers: every data, reset and scan port meets one buffer placed beside its pin and kept
-  through every repair. The floorplan check holds the largest pin-to-buffer distance and port net
-  capacitance to limits that the specification derives.
-- Timing models: the hold arcs are written from port nets without resistance, so the models read
-  pessimistic with the specification's derates alone. The top needs no instance derate and no
-  per-port margin. The views check passes on both revisions in both modes at SS, FF and TT.
-- Shift mode: the project's own timing sessions read Liberty copies whose clock gates pass both
-  edges, so they, the layout flow and the sign-off time all 17,000 and more registers in shift mode.
-  A constraint check counts unclocked registers, unconstrained endpoints and input-to-output paths in
-  both modes, on the placed netlist in CI and on the routed netlist in `make signoff`.
-- Spare cells: 8 groups of 63 gates and flops (584 cells with their tie cells) stand beside each bank,
-  the allocator, the crossbar, the result queue and the AXI side, tied and kept from every repair.
-- The specification now describes the placement that the flow makes, the Gray pointers launched on
-  `core_clk` are bounded to 500 ps, and the integration notes were corrected.
+- Static drop: the worst point of release 1.1 was a memory clock buffer at the open end of a rail
+  stub beside a tag macro's halo; a layout that put two more clock buffers on the same stub read
+  1.842% (`runs/grid-b0-clock-buffer-drop.rst`). The clock tree stage now stands every memory clock
+  buffer on the via stacks of both supplies. The specification derives the block's share of the 2%
+  from the grid before any run (1.65%, the top 0.35%), and both sign-off configurations hold the
+  command's own drop figure to it with a goal, which failed on the 1.842% layout.
+- Resets: each reset's copy in the other domain is raised only by a request flop that samples the
+  synchronizer's second stage, in a four-phase handshake, so a pulse of any width either resets
+  fully or has no effect, and no domain can wait for a copy that never rose. The root follows the
+  request, so one flop alone samples the asynchronous stage (review row RS1). Assertion is
+  synchronous, one edge after the request edge. Pulses of 0.3 ns on each port in mid-traffic and
+  over the phases of both clocks, and pulses on each stage flop alone, are tested on the RTL and on
+  the synthesized, placed and routed netlists, within release bounds that the specification derives
+  (`runs/bench-a0-reset-pulses.rst`). The interface and integration notes state that both clocks
+  must run for 20 ns after a release, what the outputs do while a clock is stopped, and that
+  `fabric_rst_n` must carry no runts. A fresh review of the changed sections gave seven rows, RS1 to
+  RS7, in `doc/design_review.rst`. The B0 patches follow the change.
+- Test mode: the reset ports are timed in shift mode on both clocks with hold (400 ps budget, since
+  a 4 ns budget cannot meet the 1 ns crossing bound inside the block), and the top gets
+  `glb_resets_shift.sdc`. `make reset-timing` gives the reset setup, hold and settling figures of the
+  interface, and `make scan-enable` times `scan_en` at every SE pin against the shift period. The
+  exception reasons give the present design, the constraint check names every endpoint that only a
+  path bound times (none), and the reset-path check holds the block's 500 ps, as the specification
+  explains.
+- Models: the bound on the models' optimism is 1.0 ps again, derived in the specification, which
+  also says that 2.0 ps had been set after a result. The views check now reads a port launched on two
+  clocks clock by clock.
+- Records: the release run ran every check with no step started by hand, `runs/signoff.csv` holds
+  the figures of the release layouts, and the integration notes give one set of clock figures.
 
 Open items:
 
-- In the run that recorded the figures, B0's static drop read 1.842%, at a clock buffer beside the
-  tag macro of bank 2, against 1.396% in the release layout. The buffer stood at the open end of a
-  rail stub with two more clock buffers, which the release layout did not put there
-  (`runs/grid-b0-clock-buffer-drop.rst`). After the release, the clock tree stage stands every
-  memory clock buffer on the via stacks of both supplies, and both sign-off configurations hold
-  the drop to the block's share of 1.65% that the specification now derives from the grid; the
-  release layouts were not rebuilt with that change.
-- After this release the reset copies were changed (682e05a) so that a pulse which sets any reset
-  flop ends in one full handshake. Pulses of 0.3 ns on each reset, in mid-traffic and over the
-  phases of both clocks, and pulses on parts of the synchronizer flops are now tested on the RTL and
-  the synthesized, placed and routed netlists, with release bounds derived from the handshake
-  (`runs/bench-a0-reset-pulses.rst`). The specification and the interface still describe the copy
-  of release 1.1.
+- Revision B1 (the page rule of the prefetcher as a metal-only change) is laid out by its ECO stage
+  on a B0 built from the release inputs, but it is not released and not yet in `make signoff`
+  (`runs/eco-b1-spares.rst`).
+- Metastability of the reset request and the late-settling edge at each crossing are derived, not
+  simulated. The reset pulse check runs on A0 only, and pulses on the request flop are skipped,
+  since no port sets it (`runs/bench-a0-reset-pulses.rst`). The testbench re-runs a core reset
+  phase whose index packet misses the assertion edge, up to eight times.
 - The idle-bank clock edge count of the `conflict` run fails on RTL without the counting model only
   when the run starts from zeros; from ones or a random start such a run skips the phase with its
-  reason, as the gate-level runs do (`runs/bench-a0-idle-bank-rule.rst`). On both netlists the phase
-  is skipped and says why.
-- A mutant of `held` in the core reset synchronizer stuck at 1 differs from the design only before
-  the first reset. It was not drawn in this release's runs and stays listed
-  (`runs/bench-a0-function.rst`).
+  reason, as the gate-level runs do (`runs/bench-a0-idle-bank-rule.rst`).
 - A top that times the block flat in shift mode with OpenSTA must read a Liberty whose clock gates
-  pass both edges, as the project's own sessions do (`flow/liberty_gates.py`); with the kit's files
-  it leaves the registers behind the gates untimed (`doc/integration.rst`, Timing the models).
-- The spare cells have been used only in a trial connection on a copy of the routed A0; no
-  functional ECO has been made with them.
-- The grid above the block was not analysed for the 0.35% of drop that the block's share leaves it
-  (`runs/grid-b0-clock-buffer-drop.rst`).
+  pass both edges, as the project's own sessions do (`flow/liberty_gates.py`).
+- The grid above the block was not analysed for the 0.35% of drop that the block's share leaves it.
 - The hot spot south of the centre still overflows a few gcell edges at global route, which
   detailed routing clears.
 - Every figure through the memories is an estimate: their Liberty is typical only, and their power
   is Liberty plus the specification's share.
+- Release 1.1 was called signed off although its views checks had been started by hand beside its
+  release run, which then found them up to date (`runs/signoff-release-1.1.rst`).
 
 | Target | Bound | A0 | B0 | Run |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, worst of sign-off, functional mode | slack >= 0 | +46.7 ps (`res_ready` to the result register) | +94.3 ps (`u_link.free`) | release |
-| Setup, shift mode at SS | slack >= 0 | +633.5 ps | +473.3 ps | release |
-| Setup by group, func SS (`make timing-groups`) | slack >= 0 | core_clk registers +41.7, fabric_clk registers +669.2, crossings +342.7 and +622.0, index inputs +93.9, `res_ready` +39.3, AXI inputs +268.4, `idx_ready` +207.3, result outputs +139.5, AXI outputs +337.8 ps | see `runs/signoff-release-1.1.rst` | release |
-| Reset pins: room inside the 1 ns bound left to the top | at least 500 ps | core_rst_n 646.0 ps, fabric_rst_n 698.9 ps (func); 713.6 and 736.4 ps (shift) | 714.9 and 780.9 ps (func) | release, `make reset-paths-routed`; the top is given 500 ps on each |
-| Hold at FF and SS, both modes | slack >= 0 | +7.9 ps at FF, +26.8 ps at SS | +9.0 ps at FF | release |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, worst of sign-off, functional mode | slack >= 0 | +38.0 ps (`res_ready` to the result register) | +53.3 ps (`res_ready` to the result register) | release |
+| Setup, shift mode at SS | slack >= 0 | +112.3 ps | +194.9 ps | release |
+| Setup by group, func SS (`make timing-groups`) | slack >= 0 | core_clk registers +43.1, fabric_clk registers +516.4, crossings +341.9 and +574.3, index inputs +88.8, `res_ready` +33.9, AXI inputs +271.6, `idx_ready` +254.0, result outputs +158.6, AXI outputs +338.2 ps | core_clk registers +45.0, fabric_clk registers +616.8 ps (more in `runs/signoff-release-1.2.rst`) | release |
+| Reset pins: room inside the 1 ns bound left to the top | at least 500 ps | core_rst_n 819.2 ps, fabric_rst_n 816.8 ps (func) | 841.2 and 844.3 ps (func) | release, `make reset-paths-routed`; the top is given 500 ps on each |
+| Reset pins in shift mode, 400 ps budget on both clocks | slack >= 0 | setup +106.3 ps, hold +59.7 ps | setup +190.6 ps, hold +38.9 ps | release, `make reset-paths-routed` |
+| `scan_en` at every SE pin, 10 ns shift | slack >= 0 | +176.5 ps at SS, +98.8 ps at FF (hold) | +180.9 ps at SS, +95.4 ps at FF (hold) | release, `make scan-enable` |
+| Hold at FF and SS, both modes | slack >= 0 | +8.8 ps at FF, +28.5 ps at SS | +8.0 ps at FF, +26.6 ps at SS | release |
 | core_clk and fabric_clk periods | 1.0 ns and 1.333 ns | met | met | release |
 | Scan shift | 10 ns, both clocks | met | met | release |
-| Logic cells (sign-off's count) | about 48,000 (A0), about 8% more (B0) | 53,304 at INFLIGHT_PER_BANK = 11 | 55,803 | release |
+| Logic cells (sign-off's count) | about 48,000 (A0), about 8% more (B0) | 53,148 at INFLIGHT_PER_BANK = 11 | 55,384 | release |
 | Spare cells | about 1% of the logic cells | 584 (504 gates and flops in 8 groups, with their tie cells) | 584 | release, `make check-floorplan` |
-| SLVT share of the routed netlist | at most 28% | 3.29% of the cells | 2.86% | release, `make vt-share` |
-| Utilization of the netlist handed to placement | 52% (A0), at most 56% (B0) | 52.38% (52.51% with the spares) | 53.50% (53.63%) | release, `make check-floorplan` |
-| Port buffers | within 10 um of the pin, port wire at most 2.0 fF | 4.7 um, 0.84 fF | 4.6 um, 0.81 fF | release, `make check-floorplan` |
+| SLVT share of the routed netlist | at most 28% | 3.30% of the cells | 2.88% | release, `make vt-share` |
+| Utilization of the netlist handed to placement | 52% (A0), at most 56% (B0) | 52.36% | 53.51% | release, `make check-floorplan` |
+| Port buffers | within 10 um of the pin, port wire at most 2.0 fF | 4.7 um, 0.81 fF | 4.5 um, 0.76 fF | release, `make check-floorplan` |
 | Die and outline | 46,708 um2, about 1.4:1 | 255.906 x 182.520 um, core ratio 1.407 | the same outline, pins and pin order | release |
 | Pins and pin order | unchanged since release 1.0 | `doc/glb_pin_order.csv` equals the built order | the same | release (rebuilt check) |
 | Signals on M1 to M7, supply on M8 and M9 | | signals M2 to M7, supply pins on M9 | the same | release |
-| Static IR drop per rail | at most 2% | 1.375% | 1.396% | release |
-| Power of the workload | none | 130.1 mW | 130.8 mW | release |
+| Static IR drop per rail | at most 2%, the block's share 1.65% | 1.374% | 1.376% | release |
+| Power of the workload | none | 130.3 mW | 131.0 mW | release |
 | Hit groups per cycle | at least 1.0 | 1.000 | 1.000 (prefetch enabled) | release, workload run |
 | Fills per fabric cycle | at least 1.0 | 1.000 (and 1.000 with four lines a group) | 1.000 (and 1.000) | release, workload run |
 | Hit latency | at most 10 cycles | 9 | 9 | release, workload run |
@@ -121,12 +120,13 @@ own parasitics, so they differ from the sign-off's worst figure by a few ps. Tim
 macros rests on their typical-only Liberty with a 10% derate, so every timing figure through them is
 an estimate. The macros have no layout in the kit, so DRC and LVS treat them as black boxes.
 
-### Building release 1.0
+### Building earlier releases
 
-Release 1.0 is commit `9c8cd4e`. To rebuild it, check out that commit in a clean clone with an empty
-build folder and run `make signoff THREADS=8`, as for this release. It needs the same installed tools
-and the installed `signoff` command. Its run took 82 minutes and peaked at 43.3 GB while the two
-sign-offs ran side by side (`runs/signoff-release.rst`).
+Release 1.0 is commit `9c8cd4e` and release 1.1 is commit `2ba8579`. To rebuild either, check out
+its commit in a clean clone beside the locked limits, with an empty build folder, and run `make
+signoff THREADS=8`, as for this release. Each needs the same installed tools and the installed
+`signoff` command. The run of release 1.0 took 82 minutes (`runs/signoff-release.rst`) and that of
+release 1.1 took 107 minutes (`runs/signoff-release-1.1.rst`).
 
 ## Using the repository
 
@@ -144,7 +144,7 @@ sign-offs ran side by side (`runs/signoff-release.rst`).
 | `make reset-reach-check` | reset pulses on the ports and on parts of the reset flops, on the RTL, the synthesized netlist and `SCAN_NETLIST` |
 | `make constraints-check` | every register clocked, every endpoint constrained and no path from an input to an output through no register, in both modes (placed netlist, or `CONSTRAINTS_NETLIST` and `CONSTRAINTS_SPEF`) |
 | `make timing-groups`, `make reset-paths-routed` | setup and hold of the routed block by clock, crossing, port group and reset bound, and the room left to the top on each reset pin |
-| `make reset-timing`, `make scan-enable` | reset setup and hold times at the roots and copies and the roots' settling slack, and the slack of `scan_en` at every SE pin against the shift period, on the routed netlist (`RESET_TIMING_NETLIST`, `SCAN_ENABLE_NETLIST` and their SPEF) |
+| `make reset-timing`, `make scan-enable` | reset setup and hold times at the requests, roots and copies and the requests' settling slack, and the slack of `scan_en` at every SE pin against the shift period, on the routed netlist (`RESET_TIMING_NETLIST`, `SCAN_ENABLE_NETLIST` and their SPEF) |
 | `make` | the list of targets |
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off, and
