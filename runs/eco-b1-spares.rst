@@ -206,3 +206,50 @@ Not run or open
 * The reset timing and scan enable reports, which main added to the own checks, were not run on the trial, whose reset
   synchronizers predate the request.
 * No row for ``glb_b1`` was recorded in ``runs/signoff.csv``.
+
+On a B0 of the release 1.2 inputs
+---------------------------------
+
+After the release run of 1.2 had started, the stage ran in the project's build folder on the routed B0 there, which
+was built from commit 2592b81 with the same layout inputs as release 1.2 (its sign-off figures equal those of the
+release record). The B1 RTL was the current one, with no file swapped. Commands, in order: ``make b1-gds``
+(synthesis of B1, the ECO stage and the GDS with its layer comparison), ``make b1-views``, ``make b1-views-check``,
+``make b1-signoff-own`` and ``make b1-signoff-command SIGNOFF_JOBS=6 SIGNOFF_FLAGS="--record --out
+build/signoff/b1-1.2"``, which also wrote the ``glb_b1`` rows of ``runs/signoff.csv``.
+
+The stage used the same groups and the same mix as on release 1.1 (bank0 for banks 0 and 1, bank2 for banks 2 and 3),
+24 spares in all, and left 53 of 65 cells in bank0 and bank2 and all 65 in the other six groups. The edited netlist was
+proved equal to the B1 synthesis before routing. The route session held 70,142 nets as special wiring and routed the
+66 touched nets with 0 router violations, and the splice changed nothing outside them. The ECO nets hold 1,537.3 um of
+wire against 581.2 um in B0 (+956.1 um). The GDS comparison found no changed shape on the 23 held layers::
+
+    compare PASS: no shape changed on the 23 held layers; the change is on M1, M2, M3, M4, M5, M6, M7, V1, V2, V3, V4, V5, V6
+
+The whole sign-off passed::
+
+    SIGNOFF PASS glb_b1: 30 passed; not applicable: antenna, levels, faults, record
+
+=================================== =============== ===============
+Figure                              B0, release 1.2 B1
+=================================== =============== ===============
+setup, func, SS                     +53.3 ps        +52.9 ps
+setup, func, FF                                     +285.7 ps
+setup, shift, SS                    +194.9 ps       +194.9 ps
+setup, shift, FF                                    +345.5 ps
+hold, func and shift, SS            +26.6 ps        +26.6 ps
+hold, func and shift, FF            +8.0 ps         +8.0 ps
+static drop, worst rail             1.376%          1.372% (share 1.65%)
+power of the workload               131.0 mW        129.7 mW
+wire length                         836,572 um      837,527 um
+frozen: base layers, ports, pins,   n/a             0 changes each
+pin order, outline
+``bench_unmapped_reads``            n/a             0 (at most 0)
+``bench_prefetch_hit_share``        0.023           0.024 (at least 0.01)
+hits per cycle, fills per fabric    1.000, 1.000, 9 1.000, 1.000, 9
+cycle, hit latency (cycles)
+=================================== =============== ===============
+
+The views check of B1 passed in both modes at SS, FF and TT, and the project's own checks of B1 passed (scan shift,
+four-state reset simulation, reset crossing, SLVT share 2.88%, constraint check, reset paths, reset timing, and
+``scan_en`` at +180.9 ps at SS and +94.2 ps at FF). This B1 was not made from the release folder and is not part of a
+release run: ``make signoff`` does not build B1 yet, and release 1.3 has not been run.

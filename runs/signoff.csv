@@ -37,3 +37,23 @@ glb_b0,setup_slack_ns,0.053294
 glb_b0,synth_cells,55384
 glb_b0,timed_endpoints,77918
 glb_b0,wire_length_um,836572
+glb_b1,bench_cycles,9475
+glb_b1,bench_fills_four_lines_per_fabric_cycle,1
+glb_b1,bench_fills_per_fabric_cycle,1
+glb_b1,bench_hit_groups_per_cycle,1
+glb_b1,bench_max_hit_latency_cycles,9
+glb_b1,bench_prefetch_hit_share,0.024
+glb_b1,bench_unmapped_reads,0
+glb_b1,cell_area_um2,11863.7
+glb_b1,core_area_um2,45765.6
+glb_b1,die_area_um2,46708
+glb_b1,excepted_endpoints,8800
+glb_b1,exceptions,16
+glb_b1,hold_slack_ns,0.008029
+glb_b1,max_delays_ns,1.5
+glb_b1,period_ns,1
+glb_b1,power_mw,129.746
+glb_b1,setup_slack_ns,0.052926
+glb_b1,synth_cells,55237
+glb_b1,timed_endpoints,77918
+glb_b1,wire_length_um,837527

@@ -66,9 +66,11 @@ Closed in this release, each at its cause and in both revisions:
 
 Open items:
 
-- Revision B1 (the page rule of the prefetcher as a metal-only change) is laid out by its ECO stage
-  on a B0 built from the release inputs, but it is not released and not yet in `make signoff`
-  (`runs/eco-b1-spares.rst`).
+- Revision B1 (no prefetch probe across a 4 KB page, as a metal-only change on 24 spare cells of
+  B0) was laid out by its ECO stage on a B0 built from the release inputs and gave SIGNOFF PASS
+  with `signoff/glb_b1.toml` (0 cells added, removed, moved or resized, 66 nets rerouted, no shape
+  changed on a base layer, no read of an unmapped page), but it is not in `make signoff` and not
+  released (`runs/eco-b1-spares.rst`).
 - Metastability of the reset request and the late-settling edge at each crossing are derived, not
   simulated. The reset pulse check runs on A0 only, and pulses on the request flop are skipped,
   since no port sets it (`runs/bench-a0-reset-pulses.rst`). The testbench re-runs a core reset
