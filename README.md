@@ -21,6 +21,9 @@ come from the release run on that commit (`runs/signoff-release-1.2.rst`): a cle
 the locked limits with an empty build folder, one `make signoff THREADS=8` in 121 min 5 s, which
 rebuilt A0 and B0 from the RTL to GDS, wrote and checked their views, ran `signoff run --release`
 on both configurations and ran the project's own checks, with no step started by hand.
+Later commits add the record of that run, the redrawn pictures and the B1 layout stage (`flow/eco_*`,
+a DEF start in `flow/corners.tcl`, a named GDS merge in `mk/route.mk`), which the release run did
+not include; build release 1.2 from `fb9ae66`.
 
 Both revisions are signed off. A0 gave SIGNOFF PASS as a release (30 checks passed, 4 not
 applicable) and B0 gave SIGNOFF PASS as a release (31 passed, 3 not applicable), each with its main
