@@ -374,8 +374,11 @@ The sign-off configuration ``signoff/glb_b1.toml`` has the limits of A0 and B0, 
 layers, ports, pins, pin order and outline to the B0 DEF that ``B1_START`` names, and B1's goals. ``make
 b1-signoff-own`` runs the scan, reset, reset-crossing, SLVT share, constraint, reset path, path group, reset timing and
 scan enable checks on the final B1, as ``make b0-signoff-own`` does on B0. The floorplan check is not run on B1, since B1 has no placement of its own and that check wants every spare
-output open. The frozen check of sign-off holds the cells and their places instead. For ``make signoff``, the
-variable ``B1_SIGNOFF_TARGETS`` lists the B1 targets in the order in which they must run.
+output open. The frozen check of sign-off holds the cells and their places instead.
+
+``make signoff`` builds B1 after the own checks of B0: ``b1-eco``, ``b1-eco-variant``, ``b1-gds`` and ``b1-views`` on
+the B0 that the same run has just rebuilt, while the sign-offs of A0 and B0 run. The sign-off of B1 starts once that
+of A0 has ended, so that no more than two run at once, and ``b1-signoff-own`` and ``b1-views-check`` follow.
 
 Test plan
 ---------

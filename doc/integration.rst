@@ -6,7 +6,8 @@ The GLB is delivered as a hard block, ``glb``, placed once beside each of the 16
 its engine on the west side, returns elements on the east side, and reads memory over AXI4 on the north side. Clocks,
 resets and scan enter on the south side. A0 and B0 have the same outline, pins, pin order, macros and grid, so a slot
 planned for A0 keeps its place, its wiring to the pins and its supply connections for B0. The timing, test and power
-figures of B0 differ, and what you must redo for it is listed under Revision B0 in an A0 slot. These notes give what you
+figures of B0 differ, and what you must redo for it is listed under Revision B0 in an A0 slot. B1 is a metal-only
+stepping of B0, and what you redo for it is listed under Revision B1 in a B0 slot. These notes give what you
 need to place and connect the block. The signals themselves are defined in *Quartzite-GLB Interface*.
 
 Ports by side
@@ -147,6 +148,38 @@ For B0 you must therefore:
 - take the chain lengths and inversions from B0's ``glb.v`` and generate the scan patterns again.
 
 The power and drop of B0 stay within the share of the drop given under Power.
+
+Revision B1 in a B0 slot
+========================
+
+B1 changes only wires and vias of B0 (*Quartzite-GLB Revision B0*, section Revision B1). Its cells, their places, the
+clock tree, the scan chains, the pins, the pin order, the outline, the supply grid above M6 and every mask below M1 are
+those of B0, and its sign-off holds the base layers, ports, pins, pin order and outline to the B0 layout. The 24 spare
+gates that it connects are gates, not flops. The figures below are those of B1 laid out on a B0 of the release 1.2
+inputs (run record *Spare cells of B1 on the routed B0 of release 1.1*, section On a B0 of the release 1.2 inputs).
+
+================================================ ============================================================
+Item                                             B1 against B0
+================================================ ============================================================
+outline, pins, pin order, LEF abstract           equal (``glb.lef`` lists the same pins with the same shapes)
+masks                                            M1 to M7 and V1 to V6 change; no shape changes on any other layer
+clock tree                                       the same cells and wires; ``core_clk`` mean arrival at SS
+                                                 225.3 ps against 225.2 ps, insertion delay and skew equal
+scan chains                                      the same flops in the same order, so the same lengths and inversions
+port timing of the models                        within 1.0 ps of B0's at every port, in both modes at SS, FF and TT
+power of the workload                            129.7 mW (B0 131.0 mW)
+static drop, worst rail                          1.372% (B0 1.376%)
+================================================ ============================================================
+
+For B1 in a slot built for B0 you must therefore:
+
+- take B1's GDS, since the metal masks M1 to M7 and their vias differ, and run the top's DRC and LVS again with it;
+- load B1's models, parasitics and constraints (``make b1-views``) and time the top again; the input budgets of B1's
+  delivered constraints name another register as their reference pin, with the same values;
+- generate the scan patterns again, since the logic that feeds the prefetch offer of each bank changed, while the
+  chains stay as they are.
+
+Your clock tree, floorplan, pin wiring and supply connections stay as they are for B0.
 
 Scan
 ====

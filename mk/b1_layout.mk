@@ -95,9 +95,6 @@ $(B1_GDS_BROKEN_DIR)/result.txt: scripts/compare_gds_layers.py $(B1_START_GDS) $
 B1_MAKE = $(MAKE) BUILD=$(B1_DIR) RTL_FILES="$(B1_RTL_FILES)" SYNTH_NETLIST=$(B1_SYNTH_DIR)/$(TOP).v \
   -o $(B1_FINAL_DIR)/$(TOP).odb -o $(B1_FINAL_DIR)/$(TOP).def -o $(B1_FINAL_DIR)/$(TOP).v -o $(B1_FINAL_DIR)/$(TOP).spef
 
-# Sign-off of B1: the command, and the targets that the integrator adds to make signoff.
-B1_SIGNOFF_TARGETS := b1-eco b1-gds b1-views b1-signoff-command b1-signoff-own b1-views-check
-
 .PHONY: b1-eco b1-eco-variant b1-gds b1-views b1-views-check b1-signoff-command b1-signoff-own
 
 b1-eco: $(B1_DIR)/design.json $(B1_FINAL_DIR)/eco_record.txt ## the B1 ECO on the routed B0 of B1_START, with its record
