@@ -138,12 +138,13 @@ release 1.1 took 107 minutes (`runs/signoff-release-1.1.rst`).
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing (`.ci/run` calls it): testbench, coverage and mutants, flow through placement, floorplan check, equivalence of the placed netlist, reset-crossing check, reset pulse check, constraint check and reset paths of the placed netlist, early sign-off, and the B0 testbench and coverage |
-| `make signoff` | rebuild A0 and B0 from the RTL to GDS with their views, then run `signoff run --release` and the project's own checks on both (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` instead) |
+| `make signoff` | rebuild A0 and B0 from the RTL to GDS with their views and B1 by its ECO on the rebuilt B0, then run `signoff run --release` and the project's own checks on all three (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` instead) |
 | `make synth` | synthesis and the logic cell count |
 | `make place` | floorplan, power grid, scan, placement with stitched chains |
 | `make gds` | clock trees, routing, fill, final views and GDS |
 | `make b0-gds`, `make b0-signoff-command` | B0 from its patch to GDS in the A0 floorplan, and its sign-off (more B0 targets in `doc/b0.rst`) |
-| `make views-check`, `make b0-views-check` | hand-off views of the routed A0 or B0 in both modes, read back and timed against the routed block |
+| `make b1-eco`, `make b1-gds`, `make b1-signoff-command` | B1 by its metal-only ECO on the routed B0, its GDS compared layer by layer with B0's, and its sign-off (more B1 targets in `doc/b0.rst`) |
+| `make views-check`, `make b0-views-check`, `make b1-views-check` | hand-off views of the routed A0, B0 or B1 in both modes, read back and timed against the routed block |
 | `make model` | the two protocol models (outside CI) |
 | `make scan-check reset-check` | the scan shift simulation and the four-state reset simulation |
 | `make reset-reach-check` | reset pulses on the ports and on parts of the reset flops, on the RTL, the synthesized netlist and `SCAN_NETLIST` |
@@ -163,6 +164,7 @@ moves them.
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file (A0) |
 | `eco/b0/` | the B0 patches of the RTL and the testbench, and the B0 smoke run |
+| `eco/b1/` | the B1 patches of the RTL and the testbench, applied on top of the B0 patches, and the bench monitor of page-end lookups |
 | `tb/` | the self-checking testbench, macro models, scan and reset checks |
 | `model/` | the Python reference model and the Murphi protocol models |
 | `tests/cases/` | test inputs that the project writes itself |
