@@ -27,12 +27,12 @@ signoff: ## rebuild A0 and B0 to GDS with their views and B1 by its ECO on the r
 	b1_built=1; $(MAKE) b1-eco b1-eco-variant b1-gds b1-views || { status=1; b1_built=0; }; \
 	wait $$a0_command || status=1; \
 	tail -3 $(SIGNOFF_LOG_DIR)/glb.log; \
-	$(MAKE) -j 4 views-check || status=1; \
 	b1_command=; \
 	if [ $$b1_built -eq 1 ]; then \
 	  echo "signoff: B1 sign-off started after $$((SECONDS - start)) s, log $(SIGNOFF_LOG_DIR)/glb_b1.log"; \
 	  $(MAKE) b1-signoff-command > $(SIGNOFF_LOG_DIR)/glb_b1.log 2>&1 & b1_command=$$!; \
 	else echo "signoff: B1 was not built, so its sign-off did not run"; fi; \
+	$(MAKE) -j 4 views-check || status=1; \
 	wait $$b0_command || status=1; \
 	tail -3 $(SIGNOFF_LOG_DIR)/glb_b0.log; \
 	$(MAKE) -j 4 b0-views-check || status=1; \
