@@ -155,8 +155,9 @@ Revision B1 in a B0 slot
 B1 changes only wires and vias of B0 (*Quartzite-GLB Revision B0*, section Revision B1). Its cells, their places, the
 clock tree, the scan chains, the pins, the pin order, the outline, the supply grid above M6 and every mask below M1 are
 those of B0, and its sign-off holds the base layers, ports, pins, pin order and outline to the B0 layout. The 24 spare
-gates that it connects are gates, not flops. The figures below are those of B1 laid out on a B0 of the release 1.2
-inputs (run record *Spare cells of B1 on the routed B0 of release 1.1*, section On a B0 of the release 1.2 inputs).
+gates that it connects are gates, not flops. The figures below compare the B1 and the B0 of the release run of 1.3
+(run record *Sign-off of release 1.3*); the model figures were made with ``scripts/compare_models.py`` on the views of
+that run.
 
 ================================================ ============================================================
 Item                                             B1 against B0
@@ -166,7 +167,13 @@ masks                                            M1 to M7 and V1 to V6 change; n
 clock tree                                       the same cells and wires; ``core_clk`` mean arrival at SS
                                                  225.3 ps against 225.2 ps, insertion delay and skew equal
 scan chains                                      the same flops in the same order, so the same lengths and inversions
-port timing of the models                        within 1.0 ps of B0's at every port, in both modes at SS, FF and TT
+delivered constraints                            equal, apart from the register named as reference pin of each input
+                                                 budget and the order of lines
+port timing of the models                        every table entry within 1.02 ps of B0's in both modes at SS, FF and
+                                                 TT, but two tables: at FF the second clock-to-output table of
+                                                 ``scan_out[8]`` differs by up to 3.9 ps in one load column, and at
+                                                 SS the second falling table of ``res_data[212]`` has four load
+                                                 points in B1 against five in B0 and was not compared entry by entry
 power of the workload                            129.7 mW (B0 131.0 mW)
 static drop, worst rail                          1.372% (B0 1.376%)
 ================================================ ============================================================

@@ -294,3 +294,11 @@ memory views.
      - n/a
      - 0
      - 11,813 (as B0)
+   * - `signoff-release-1.3 <signoff-release-1.3.rst>`_
+     - release 1.3 (12b4837): one make signoff from a clean checkout, no step by hand; A0 and B0 rebuilt, B1 by its ECO stage on the rebuilt B0 (24 spares, 66 nets rerouted, base layers unchanged); SIGNOFF PASS of all three with --release, every own check and all three views checks passed
+     - +38.0 (A0, func SS; B0 +53.3, B1 +52.9)
+     - 0
+     - +8.8 (FF; B0 and B1 +8.0)
+     - n/a
+     - 0
+     - 11,316 (A0)

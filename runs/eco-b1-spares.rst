@@ -253,3 +253,10 @@ The views check of B1 passed in both modes at SS, FF and TT, and the project's o
 four-state reset simulation, reset crossing, SLVT share 2.88%, constraint check, reset paths, reset timing, and
 ``scan_en`` at +180.9 ps at SS and +94.2 ps at FF). This B1 was not made from the release folder and is not part of a
 release run: ``make signoff`` does not build B1 yet, and release 1.3 has not been run.
+
+In release 1.3
+--------------
+
+The release run of 1.3 built B1 by this stage inside ``make signoff``, on the B0 that it had rebuilt from commit
+12b4837, and the stage chose the same spares, rerouted the same 66 nets and gave the same wire (+956.1 um) as the run
+above. Its sign-off result is in the run record *Sign-off of release 1.3*.
