@@ -10,7 +10,7 @@ prefetcher.
 
 ![Routed A0](doc/images/glb_a0.png)
 
-The routed A0 above and B0 in `doc/images/glb_b0.png` are drawn from the layouts of the release run by `make readme-picture` and `flow/picture.tcl`.
+The routed A0 above, B0 in `doc/images/glb_b0.png` and B1 in `doc/images/glb_b1.png` are drawn from the layouts of the release 1.3 run by `make readme-picture` and `flow/picture.tcl` (the A0 and B0 pictures came out byte for byte as those of release 1.2).
 
 ## Status: release 1.3
 
