@@ -20,7 +20,9 @@ It started at 07:45:58 and ended at 12:38:50, after 292 min 52 s, with every ste
 status 0). The A0 sign-off started at 08:08:59 and the B0 sign-off at 08:34:50; the B1 ECO stage
 started at 10:44:30, after the own checks of A0 and B0, which run one after another, and the B1
 sign-off at 11:06:51 (it ended at about 12:07). The steps that release 1.2 also ran took 178 min
-here against 121 min there; this machine has 15 cores, and no other work ran on it.
+here against 121 min there; this machine has 15 cores, and no other work ran on it. The own checks
+of A0 and B0, which run one after another and mostly on one thread, took 130 min (08:34:50 to
+10:44:30) while the two sign-offs ended at 09:15 and 09:33.
 
 Verdicts
 --------
@@ -244,8 +246,11 @@ Each views check also ran its four broken inputs (a pin order without its first 
 5 ps early, a reset budget 5 ps above what the block allows, and delivered shift constraints without
 the reset ports' ``fabric_clk`` budget), and each was caught.
 
-CI ran ``.ci/run`` on a clean clone of 12b4837 with an empty ``HOME``: 11 of 11 checks passed in
-837 s.
+CI ran ``.ci/run`` with an empty ``HOME`` on a clean clone of 12b4837 on the machine before this
+one (11 of 11 checks passed in 837 s), and after the run on a clean clone of d25f6b0, which adds
+only this record, the README, the integration notes, the B1 picture and the model comparison
+script to the release commit: 11 of 11 passed in 1,521 s, above the aim of 20 minutes on this
+slower machine.
 
 Not checked in this run: metastability and the late-settling edges of the reset handshake, which
 are derived in the specification and not simulated; the reset pulse check on B0 and B1; and the

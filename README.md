@@ -61,6 +61,10 @@ ports in test mode, the models' bound and the records) stand as described in
 
 Open items:
 
+- `make signoff` took 292 min on the release machine (15 cores). The project's own checks of the
+  three revisions run one after another, mostly on one thread; those of A0 and B0 alone took 130 of
+  those minutes (`runs/signoff-release-1.3.rst`). CI took 1,521 s there, above its aim of 20
+  minutes (837 s on the machine before).
 - Metastability of the reset request and the late-settling edge at each crossing are derived, not
   simulated. The reset pulse check runs on A0 only, and pulses on the request flop are skipped,
   since no port sets it (`runs/bench-a0-reset-pulses.rst`). The testbench re-runs a core reset
