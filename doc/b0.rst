@@ -32,7 +32,8 @@ Offers
 A demand miss is a lookup of a group accepted with the enable set whose line is not in its bank's tags, whether it
 allocates an in-flight entry or merges into one. One cycle after the miss leaves stage C, the next line (line + 1 modulo
 2^35) is offered to the probe queue of the bank that the line maps to. The bank is computed as in *Quartzite-GLB
-Interface*, section Addresses and banks, with the hash seed in force when the offer is made.
+Interface*, section Addresses and banks, with the hash seed in force when the offer is made. A seed packet accepted
+while the missing group is still in flight may or may not give the bank of its probe.
 
 B0 makes this offer at the end of a 4 KB page too. A miss on the last line of a page (line bits 6 to 0 all ones) offers
 the first line of the next page, and a miss on line 2^35 - 1 offers line 0. The system may not have mapped that page, so
@@ -72,8 +73,9 @@ An error response to a probe read installs nothing, as in A0. The entry is freed
 empty, and otherwise its waiting lanes are returned with ``res_error`` set. A later miss on the line reads it again.
 
 A probe read takes an entry for its whole round trip and its install needs a hole in the index stream, so with the
-enable set the index port can close earlier under misses than in A0. The hit latency bound of A0 (at most 10 cycles for a
-group without a bank conflict) still holds, because probes use only slots that no accepted group needs.
+enable set the index port can close earlier under misses than in A0. The hit latency of A0 (edge 9 under the conditions
+of *Quartzite-GLB Interface*, section Latency and throughput) still holds, because probes use only slots that no
+accepted group needs.
 
 Invalidate and resets
 =====================

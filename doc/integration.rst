@@ -86,6 +86,7 @@ Your top must keep to these rules:
   domain in reset, with ``idx_ready`` and ``res_valid`` low, until ``fabric_clk`` has run again for 20 ns, because the
   core leaves the reset only once its copy has passed through the fabric domain and back. A fabric reset while
   ``core_clk`` is stopped holds the fabric domain in the same way.
+- You may stop ``core_clk`` at any time, also with reads outstanding.
 
 While a domain's clock is stopped, its handshake outputs (``idx_ready`` and ``res_valid`` on ``core_clk``,
 ``m_axi_arvalid`` and ``m_axi_rready`` on ``fabric_clk``) keep the values they had at its last edge, even with its reset

@@ -17,8 +17,8 @@ Ports
 ================== ===== ===== ============== ================================================================
 Port               Dir   Width Clock          Meaning
 ================== ===== ===== ============== ================================================================
-``core_clk``       in    1                    core clock, 1.0 GHz
-``fabric_clk``     in    1                    fabric clock, 750 MHz, asynchronous to ``core_clk``
+``core_clk``       in    1                    core clock, at most 1.0 GHz
+``fabric_clk``     in    1                    fabric clock, at most 750 MHz, asynchronous to ``core_clk`` at any ratio
 ``core_rst_n``     in    1                    core reset, active low, taken at a ``core_clk`` edge (see Resets)
 ``fabric_rst_n``   in    1                    fabric reset, active low, taken at a ``fabric_clk`` edge (see Resets)
 ``test_mode``      in    1                    1 in scan test, 0 in operation
@@ -267,6 +267,9 @@ Requests that meet
 
 Resets
 ======
+
+The bounds below hold at the rated frequencies. With slower clocks, take each bound as a time at the rated
+frequencies and multiply it by the larger of the two ratios of actual to rated period.
 
 Each reset port sets the two stage flops of its own domain's reset synchronizer at once, without a clock, and sets no
 other flop. The request flop of the synchronizer takes the reset from the second stage at the first rising edge of the
