@@ -65,10 +65,10 @@ report_design_area
 set constraints_report $::env(RESULTS_DIR)/4_place_constraints.rpt
 check_setup -verbose > $constraints_report
 set handle [open $constraints_report]
-set unconstrained [regexp -inline {There are (\d+) unconstrained endpoints} [read $handle]]
+set unconstrained [regexp -inline {There (?:is|are) (\d+) unconstrained endpoints?} [read $handle]]
 close $handle
 if {[llength $unconstrained] > 0} {
-  error "[lindex $unconstrained 1] unconstrained endpoints, listed in $constraints_report"
+  error "unconstrained endpoints: [lindex $unconstrained 1], listed in $constraints_report"
 }
 foreach net {VDD VSS} {
   check_power_grid -net $net
