@@ -86,8 +86,8 @@ define netlist_flops
 	  $(addprefix --pending ,$(RESET_PENDING_FLOPS)) --output $@
 endef
 
-# reset from an unknown start, on the RTL, the synthesized netlist and SCAN_NETLIST, and the
-# handshake of each reset from every start state of its flops without a reset
+# reset with every flop unknown at power-up, on the RTL, the synthesized netlist and SCAN_NETLIST,
+# and the handshake of each reset from every start state of its flops without a reset
 RESET_TB := tb/reset/glb_reset_tb.sv
 STATES_TB := tb/reset/glb_reset_states_tb.sv
 RESET_DIR := $(CHECK_DIR)/reset
@@ -127,6 +127,42 @@ $(STATES_DIR)/synth/result.txt $(STATES_DIR)/$(SCAN_STAGE)/result.txt: $(STATES_
   $(STATES_DIR)/%/reset_flops.svh $(STATES_TB) $(RESET_START) $(CELL_MODELS) $(MACRO_MODELS)
 	$(call check_run,glb_reset_states_tb,gate_check_sim,$(STATES_TB) $(RESET_START) $(RESET_DIR)/$*/$(TOP).v $(CELL_MODELS) $(MACRO_MODELS),$(@D),STATES)
 
+# The same reset with the handshake flops at a random 0 or 1 from power-up, which the testbench
+# prints with its seed. It runs on the netlist and the flop names of the reset run.
+RESET_KNOWN_DIR := $(CHECK_DIR)/reset-known
+RESET_KNOWN_RESULTS := $(foreach stage,$(RESET_STAGES),$(RESET_KNOWN_DIR)/$(stage)/result.txt)
+
+$(RESET_KNOWN_DIR)/%/reset_flops.svh: $(RESET_DIR)/%/reset_flops.svh
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(RESET_KNOWN_DIR)/rtl/result.txt: $(RESET_KNOWN_DIR)/rtl/reset_flops.svh $(RESET_TB) $(RESET_START) $(RTL_FILES) $(RTL_MODELS)
+	$(call check_run,glb_reset_tb,check_sim,$(RESET_TB) $(RESET_START) $(RTL_FILES) $(RTL_MODELS) +start_known,$(@D),RESET)
+
+$(RESET_KNOWN_DIR)/synth/result.txt $(RESET_KNOWN_DIR)/$(SCAN_STAGE)/result.txt: $(RESET_KNOWN_DIR)/%/result.txt: \
+  $(RESET_KNOWN_DIR)/%/reset_flops.svh $(RESET_TB) $(RESET_START) $(CELL_MODELS) $(MACRO_MODELS)
+	$(call check_run,glb_reset_tb,gate_check_sim,$(RESET_TB) $(RESET_START) $(RESET_DIR)/$*/$(TOP).v $(CELL_MODELS) $(MACRO_MODELS) +start_known,$(@D),RESET)
+
+# A1 and B2 miss the unknown start: their return-to-zero request stays unknown while the
+# acknowledge is, so every control output stays unknown after the reset. The run from the
+# unknown start is held to that miss on the RTL, the synthesized netlist and SCAN_NETLIST, and
+# must end with all five outputs unknown.
+RESET_MISS_DIR := $(CHECK_DIR)/reset-miss
+RESET_MISS_RESULTS := $(foreach stage,$(RESET_STAGES),$(RESET_MISS_DIR)/$(stage)/miss.txt)
+RESET_MISS_SIGNATURE := reset: unknown control output at
+RESET_MISS_VERDICT := RESET FAIL: idx_ready res_valid res_error m_axi_arvalid m_axi_rready unknown to the end of the run
+
+$(RESET_MISS_DIR)/rtl/miss.txt: $(RESET_DIR)/rtl/reset_flops.svh $(RESET_TB) $(RESET_START) $(RTL_FILES) $(RTL_MODELS)
+	@mkdir -p $(@D)
+	@cp $< $(@D)/
+	$(call check_caught,glb_reset_tb,check_sim,$(RESET_TB) $(RESET_START) $(RTL_FILES) $(RTL_MODELS),$(@D),RESET,$(RESET_MISS_SIGNATURE),miss.txt,$(RESET_MISS_VERDICT))
+
+$(RESET_MISS_DIR)/synth/miss.txt $(RESET_MISS_DIR)/$(SCAN_STAGE)/miss.txt: $(RESET_MISS_DIR)/%/miss.txt: \
+  $(RESET_DIR)/%/reset_flops.svh $(RESET_TB) $(RESET_START) $(CELL_MODELS) $(MACRO_MODELS)
+	@mkdir -p $(@D)
+	@cp $< $(@D)/
+	$(call check_caught,glb_reset_tb,gate_check_sim,$(RESET_TB) $(RESET_START) $(RESET_DIR)/$*/$(TOP).v $(CELL_MODELS) $(MACRO_MODELS),$(@D),RESET,$(RESET_MISS_SIGNATURE),miss.txt,$(RESET_MISS_VERDICT))
+
 # Each variant keeps one register of one domain out of its reset, and must fail.
 RESET_VARIANTS := fabric core
 reset_fabric_file := glb_axi_fabric.sv
@@ -151,7 +187,8 @@ $(RESET_DIR)/variant-%/reset_flops.svh: $(RESET_DIR)/variant-%/sources.txt $(RES
 $(RESET_DIR)/variant-%/result.txt: $(RESET_DIR)/variant-%/reset_flops.svh $(RESET_TB) $(RESET_START) $(RTL_MODELS)
 	$(call check_variant,glb_reset_tb,check_sim,$(RESET_TB) $(RESET_START) $$(cat $(@D)/sources.txt) $(RTL_MODELS),$(@D),RESET)
 
-.PHONY: check-netlists scan-check scan-check-variants reset-check reset-check-variants
+.PHONY: check-netlists scan-check scan-check-variants reset-check reset-check-known-start reset-check-states \
+  reset-check-unknown-miss reset-check-variants
 
 check-netlists:
 
@@ -162,9 +199,21 @@ scan-check: $(SCAN_CHECK_DIR)/result.txt ## shift through every chain of SCAN_NE
 scan-check-variants: $(foreach variant,$(SCAN_VARIANTS),$(SCAN_CHECK_DIR)/variant-$(variant)/result.txt) ## see scan-check fail on broken chains
 	@echo "scan-check-variants PASS: $(words $^) broken netlists caught"
 
-reset-check: $(RESET_RESULTS) $(STATES_RESULTS) ## no unknown control output after reset, and the handshake from every start state: RTL, synthesized and SCAN_NETLIST
+reset-check: $(RESET_RESULTS) $(STATES_RESULTS) ## no unknown control output after reset with every flop unknown at power-up, and the handshake from every start state: RTL, synthesized and SCAN_NETLIST
 	@cat $^
 	@echo "reset-check PASS: $(words $^) runs"
+
+reset-check-known-start: $(RESET_KNOWN_RESULTS) ## no unknown control output after reset with the handshake flops at a random 0 or 1: RTL, synthesized and SCAN_NETLIST
+	@cat $^
+	@echo "reset-check-known-start PASS: $(words $^) runs"
+
+reset-check-states: $(STATES_RESULTS) ## the handshake of each reset from every start state of its flops: RTL, synthesized and SCAN_NETLIST
+	@cat $^
+	@echo "reset-check-states PASS: $(words $^) runs"
+
+reset-check-unknown-miss: $(RESET_MISS_RESULTS) ## A1 and B2: the reset from an unknown start must fail with every control output unknown, on RTL, synthesized and SCAN_NETLIST
+	@cat $^
+	@echo "reset-check-unknown-miss PASS: $(words $^) runs failed with every control output unknown, as listed"
 
 reset-check-variants: $(foreach variant,$(RESET_VARIANTS),$(RESET_DIR)/variant-$(variant)/result.txt) ## see reset-check fail with a reset left out
 	@echo "reset-check-variants PASS: $(words $^) variants caught"
@@ -229,18 +278,22 @@ reset-reach-check: $(REACH_RESULTS) $(SWEEP_RESULTS) ## reset pulses on the port
 ERRATUM_SIGNATURE := within one reset.*stale acknowledge
 
 # Run testbench $(1) with simulator command $(2) on files $(3) in folder $(4), which must end with
-# the testbench's line "$(5) FAIL" within the time limit, with a first error that matches $(6).
+# the testbench's line "$(5) FAIL" within the time limit, with a first error that matches $(6)
+# and, where $(8) is given, a FAIL line that matches $(8).
 # The wrapper's runs end with exit 0 whatever their verdict, so the verdict and the error decide.
-# The first error goes into the folder's result file $(7).
+# The first error and the FAIL line go into the folder's result file $(7).
 define check_caught
 	@echo "$(1): running a design that must fail in $(4)"
 	@status=0; \
 	timeout $(CHECK_TIME_LIMIT) $(call $(2),$(1),$(3),$(4)) > $(4)/sim.log 2>&1 || status=$$?; \
 	first=$$(grep -m 1 'ERROR' $(4)/sim.log); \
-	if [ $$status -eq 124 ] || ! grep -q '$(5) FAIL' $(4)/sim.log || ! echo "$$first" | grep -qE '$(6)'; then \
+	verdict=$$(grep -oE '$(5) FAIL.*' $(4)/sim.log | tail -1); \
+	if [ $$status -eq 124 ] || [ -z "$$verdict" ] || ! echo "$$first" | grep -qE '$(6)' || \
+	  ! echo "$$verdict" | grep -qE '$(8)'; then \
 	  grep -m 4 ERROR $(4)/sim.log; \
-	  echo "$(5) $(4): FAIL, it did not fail as it must (exit $$status), see $(4)/sim.log"; exit 1; fi; \
-	echo "$(5) $(4): caught, $$first" | tee $(4)/$(7)
+	  echo "$(5) $(4): FAIL, it did not fail as it must (exit $$status, $${verdict:-no FAIL line}), see $(4)/sim.log"; exit 1; fi; \
+	echo "$(5) $(4): caught, $$first" | tee $(4)/$(7); \
+	echo "  $$verdict" | tee -a $(4)/$(7)
 endef
 
 $(SWEEP_DIR)/erratum/rtl/erratum.txt: $(SWEEP_DIR)/rtl/reset_flops.svh $(REACH_BENCH) $(RTL_FILES) $(RTL_MODELS)
@@ -263,8 +316,8 @@ reset-sweep-erratum: $(REACH_RESULTS) $(ERRATUM_RESULTS) ## a released revision:
 	@echo "reset-sweep-erratum PASS: $(words $(REACH_RESULTS)) reach runs passed, $(words $(RESET_STAGES)) sweeps failed with the stale acknowledge"
 
 # Broken copies of a fixed RTL (with the pending flop), each of which a new check must catch:
-# no start for the handshake flops, a pending flop that never clears, a root without the
-# pending term, and a pending flop set while the request is high instead of low. The last one
+# the known-start run with its start left out, a pending flop that never clears, a root without
+# the pending term, and a pending flop set while the request is high instead of low. The last one
 # loses a pulse that meets a stale acknowledge, and must fail on the rule that every pulse taken
 # with the request low raises the copy again.
 START_VARIANT_DIR := $(CHECK_DIR)/start-variants
@@ -293,7 +346,7 @@ $(START_VARIANT_DIR)/pending-%/reset_flops.svh: $(START_VARIANT_DIR)/pending-%/s
 	$(PYTHON) $(RESET_FLOPS) --rtl $(@D)/rtl --output $@
 
 $(START_VARIANT_DIR)/unstarted/result.txt: $(START_VARIANT_DIR)/unstarted/reset_flops.svh $(RESET_TB) $(RESET_START) $(RTL_MODELS)
-	$(call check_variant,glb_reset_tb,check_sim,$(RESET_TB) $(RESET_START) $$(cat $(@D)/sources.txt) $(RTL_MODELS) +start_leave_out=all,$(@D),RESET)
+	$(call check_variant,glb_reset_tb,check_sim,$(RESET_TB) $(RESET_START) $$(cat $(@D)/sources.txt) $(RTL_MODELS) +start_known +start_leave_out=all,$(@D),RESET)
 
 $(START_VARIANT_DIR)/pending-held/result.txt: $(START_VARIANT_DIR)/pending-held/reset_flops.svh $(STATES_TB) $(RESET_START) $(RTL_MODELS)
 	$(call check_variant,glb_reset_states_tb,check_sim,$(STATES_TB) $(RESET_START) $$(cat $(@D)/sources.txt) $(RTL_MODELS),$(@D),STATES)

@@ -24,6 +24,11 @@ OWN_CHECKS := scan-check reset-check reset-crossing-check reset-reach-check chec
 
 # The released revisions fail the two-pulse sweep by their erratum, and are held to that failure.
 OWN_CHECKS_RELEASED := $(subst reset-reach-check,reset-sweep-erratum,$(OWN_CHECKS))
+
+# A1 and B2 miss the reset from an unknown start. In place of reset-check they run the reset from
+# a known start of the handshake flops and every start state, and are held to that miss.
+OWN_CHECKS_STEPPING_RESET := reset-check-known-start reset-check-states reset-check-unknown-miss
+
 own_check_dir = $(SIGNOFF_LOG_DIR)/own-$(1)
 
 own_final_a0 = $(BUILD)/$(TOP)/final
@@ -67,12 +72,12 @@ if [ $$status -ne 0 ]; then tail -15 $(own_revision_dir)/$*.log; fi; \
 exit $$status
 endef
 
-.PHONY: own-check-inputs $(addprefix own-check-,$(OWN_CHECKS) reset-sweep-erratum)
+.PHONY: own-check-inputs $(addprefix own-check-,$(OWN_CHECKS) reset-sweep-erratum $(OWN_CHECKS_STEPPING_RESET))
 
 own-check-inputs:
 	+@$(if $(dry_run),$(own_revision_make) check-inputs,$(own_inputs_run))
 
-$(addprefix own-check-,$(OWN_CHECKS) reset-sweep-erratum): own-check-%: own-check-inputs
+$(addprefix own-check-,$(OWN_CHECKS) reset-sweep-erratum $(OWN_CHECKS_STEPPING_RESET)): own-check-%: own-check-inputs
 	+@$(if $(dry_run),$(own_revision_make) $* $(call own_settings,$(OWN_REVISION)),$(own_check_run))
 
 define own_checks_summary

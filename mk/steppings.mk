@@ -139,10 +139,12 @@ $(2)_MAKE = $(MAKE) BUILD=$$($(2)_DIR) RTL_FILES="$$($(2)_RTL_FILES)" SYNTH_NETL
   -o $$($(2)_FINAL_DIR)/$(TOP).odb -o $$($(2)_FINAL_DIR)/$(TOP).def -o $$($(2)_FINAL_DIR)/$(TOP).v \
   -o $$($(2)_FINAL_DIR)/$(TOP).spef
 
-# The reset checks of the stepping's RTL alone, for CI: the four-state reset from a random start
-# of the handshake flops, every start state, single pulses and the two-pulse sweep.
-$(1)-reset-rtl: $$($(2)_DIR)/design.json ## the reset, start-state, pulse and two-pulse checks on the RTL of this stepping
-	$$($(2)_MAKE) $$(addprefix $$($(2)_DIR)/checks/,reset/rtl/result.txt states/rtl/result.txt reach/rtl/result.txt sweep/rtl/result.txt)
+# The reset checks of the stepping's RTL alone, for CI: the four-state reset from a known start
+# of the handshake flops, every start state, single pulses, the two-pulse sweep, and the listed
+# miss of the four-state reset from an unknown start.
+$(1)-reset-rtl: $$($(2)_DIR)/design.json ## the reset, start-state, pulse, two-pulse and unknown-start miss checks on the RTL of this stepping
+	$$($(2)_MAKE) $$(addprefix $$($(2)_DIR)/checks/,reset-known/rtl/result.txt states/rtl/result.txt reach/rtl/result.txt \
+	  sweep/rtl/result.txt reset-miss/rtl/miss.txt)
 
 .PHONY: $(1)-reset-rtl $(1)-rtl $(1)-synth $(1)-eco $(1)-eco-variant $(1)-gds $(1)-views $(1)-views-check $(1)-signoff-command $(1)-signoff-own
 
@@ -170,8 +172,8 @@ $(1)-signoff-command: ## the sign-off command on the built layout of this steppi
 # A stepping has no placement of its own, so the floorplan check stays with its base. The base
 # layers are held to the base by the sign-off's frozen check instead.
 $(1)-signoff-own: $$($(2)_DIR)/design.json ## the project's own checks on the built layout of this stepping
-	$$(call own_checks,$(1),scan-check reset-check reset-crossing-check reset-reach-check vt-share constraints-check \
-	  reset-paths-routed timing-groups reset-timing scan-enable)
+	$$(call own_checks,$(1),scan-check $(OWN_CHECKS_STEPPING_RESET) reset-crossing-check reset-reach-check vt-share \
+	  constraints-check reset-paths-routed timing-groups reset-timing scan-enable)
 endef
 
 $(eval $(call stepping_rules,a1,A1))

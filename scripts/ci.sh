@@ -65,7 +65,8 @@ run_check b0_function bash -c "make b0-rtl && signoff run signoff/glb_b0.toml --
 # B1: its testbench and coverage on its copy, then the B0 testbench on B1 against B0 port for port
 run_check b1_function bash -c "make b1-rtl && make b1-function B1_FUNCTION_CHECKS=design,bench,coverage B1_FUNCTION_OUT=build/signoff/ci-b1-function && make b1-bench-b0"
 
-# A1 and B2: the A0 and B1 testbenches on their copies, and their reset checks with the two-pulse sweep
+# A1 and B2: the A0 and B1 testbenches on their copies, and their reset checks with the two-pulse sweep and the
+# listed miss of the reset from an unknown start
 run_check a1_function bash -c "make a1-rtl && signoff run signoff/glb_a1.toml --only design,bench --out build/signoff/ci-a1-function -j $threads && make a1-reset-rtl THREADS=$threads"
 run_check b2_function bash -c "make b2-rtl && signoff run signoff/glb_b2.toml --only design,bench --out build/signoff/ci-b2-function -j $threads && make b2-reset-rtl THREADS=$threads"
 

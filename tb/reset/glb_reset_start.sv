@@ -3,10 +3,11 @@
 `timescale 1ns / 1ps
 
 // The request, the pending flop, the two flops of the copy in the other domain and the two flops of its return have
-// no reset, and each feeds the next round of the handshake. A simulation that starts them unknown therefore never
-// leaves the reset, while real flops power up at 0 or 1. The testbenches start exactly these flops at 0 or 1 at
-// power-up, from a fixed seed that they print, and leave every other flop unknown. The names and the node to force in
-// each flop come from reset_flops.svh, which the testbench includes with GLB_DUT naming the design.
+// no reset. In the return-to-zero handshake of A1 and B2 the request keeps an unknown value while the acknowledge is
+// unknown, so a four-state run that starts these flops unknown leaves the roots and the control outputs unknown for
+// good, while real flops power up at 0 or 1. power_up starts exactly these flops at 0 or 1, from a seed that it
+// prints, and leaves every other flop unknown. The names and the node to force in each flop come from
+// reset_flops.svh, which the testbench includes with GLB_DUT naming the design.
 module glb_reset_start (
   input logic core_clk,
   input logic fabric_clk
@@ -58,6 +59,31 @@ module glb_reset_start (
       text = {text, $sformatf(" pending %b", state[PENDING])};
     end
     return text;
+  endfunction
+
+  // Read one direction's flops as they stand, an absent pending flop as unknown.
+  function automatic logic [5:0] flops_now(bit fabric);
+    logic [5:0] state = 'x;
+    if (fabric) begin
+      state[REQUEST] = `FABRIC_HANDSHAKE_REQUEST_VALUE;
+      state[COPY1] = `FABRIC_HANDSHAKE_COPY1_VALUE;
+      state[COPY2] = `FABRIC_HANDSHAKE_COPY2_VALUE;
+      state[RETURN1] = `FABRIC_HANDSHAKE_RETURN1_VALUE;
+      state[RETURN2] = `FABRIC_HANDSHAKE_RETURN2_VALUE;
+`ifndef FABRIC_HANDSHAKE_PENDING_MISSING
+      state[PENDING] = `FABRIC_HANDSHAKE_PENDING_VALUE;
+`endif
+    end else begin
+      state[REQUEST] = `CORE_HANDSHAKE_REQUEST_VALUE;
+      state[COPY1] = `CORE_HANDSHAKE_COPY1_VALUE;
+      state[COPY2] = `CORE_HANDSHAKE_COPY2_VALUE;
+      state[RETURN1] = `CORE_HANDSHAKE_RETURN1_VALUE;
+      state[RETURN2] = `CORE_HANDSHAKE_RETURN2_VALUE;
+`ifndef CORE_HANDSHAKE_PENDING_MISSING
+      state[PENDING] = `CORE_HANDSHAKE_PENDING_VALUE;
+`endif
+    end
+    return state;
   endfunction
 
   bit core_held = 1'b0;

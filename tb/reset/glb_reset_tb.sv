@@ -13,6 +13,9 @@ module glb_reset_tb;
   localparam int  ERROR_BIT = 20;
   localparam real TIME_LIMIT = 20000.0;
   localparam real SETTLE = 0.1;
+  // Both domains leave the reset within 20 ns of the port and clear the tags in 64 cycles, so idx_ready must
+  // be high well within this many core cycles of the last release.
+  localparam int  READY_LIMIT = 200;
 
   logic         core_clk = 1'b0;
   logic         fabric_clk = 1'b0;
@@ -54,7 +57,7 @@ module glb_reset_tb;
   always #(CORE_HALF) core_clk = ~core_clk;
   always #(FABRIC_HALF) fabric_clk = ~fabric_clk;
 
-  // handshake flops without a reset, from a random start
+  // handshake flops without a reset, forced to a random start only with +start_known
   `define GLB_DUT dut
   `include "reset_flops.svh"
 
@@ -64,30 +67,92 @@ module glb_reset_tb;
   );
 
   // control outputs: never unknown once the reset has acted in their domain
+  localparam int OUTPUTS = 5;
+  localparam string OUTPUT_NAMES [OUTPUTS] = '{"idx_ready", "res_valid", "res_error", "m_axi_arvalid", "m_axi_rready"};
+
   logic armed = 1'b0;
   logic core_armed = 1'b0;
   logic fabric_armed = 1'b0;
   int   errors = 0;
   int   unknown_reports = 0;
+  bit   [OUTPUTS-1:0] unknown = '0;
+  real  unknown_since [OUTPUTS];
 
-  function automatic void report_unknown();
-    errors++;
-    if (unknown_reports++ < 10) begin
-      $error("reset: unknown control output at %0.3f ns: idx_ready %b res_valid %b res_error %b m_axi_arvalid %b m_axi_rready %b",
-             $realtime, idx_ready, res_valid, res_error, m_axi_arvalid, m_axi_rready);
+  // Bit i is set while output i is checked and unknown.
+  function automatic bit [OUTPUTS-1:0] unknown_now();
+    logic [OUTPUTS-1:0] value;
+    bit   [OUTPUTS-1:0] checked;
+    value = {m_axi_rready, m_axi_arvalid, res_error, res_valid, idx_ready};
+    checked = {{2{fabric_armed === 1'b1}}, {3{core_armed === 1'b1}}};
+    for (int index = 0; index < OUTPUTS; index++) begin
+      unknown_now[index] = checked[index] && $isunknown(value[index]);
     end
   endfunction
 
+  function automatic string output_list(bit [OUTPUTS-1:0] outputs);
+    string text = "";
+    for (int index = 0; index < OUTPUTS; index++) begin
+      if (outputs[index]) text = {text, text == "" ? "" : " ", OUTPUT_NAMES[index]};
+    end
+    return text;
+  endfunction
+
+  // Log each output that turned unknown or known again since the last call.
+  function automatic void note_unknown();
+    bit [OUTPUTS-1:0] now;
+    bit [OUTPUTS-1:0] turned;
+    now = unknown_now();
+    turned = now & ~unknown;
+    for (int index = 0; index < OUTPUTS; index++) begin
+      if (turned[index]) unknown_since[index] = $realtime;
+      if (unknown[index] && !now[index]) begin
+        $display("reset: %s known again at %0.3f ns, unknown from %0.3f ns", OUTPUT_NAMES[index], $realtime,
+                 unknown_since[index]);
+      end
+    end
+    if (turned != '0) begin
+      errors++;
+      if (unknown_reports++ < 10) begin
+        $error("reset: unknown control output at %0.3f ns: %s", $realtime, output_list(turned));
+      end
+    end
+    unknown = now;
+  endfunction
+
+  // The deferred check sees each time step's final values, so a glitch within a step is not reported.
   always @(core_armed, fabric_armed, idx_ready, res_valid, res_error, m_axi_arvalid, m_axi_rready) begin
-    if (core_armed) begin
-      assert #0 (!$isunknown({idx_ready, res_valid, res_error}))
-      else report_unknown();
-    end
-    if (fabric_armed) begin
-      assert #0 (!$isunknown({m_axi_arvalid, m_axi_rready}))
-      else report_unknown();
-    end
+    assert #0 (unknown_now() == unknown)
+    else note_unknown();
   end
+
+  // End the run with what is still unknown and the verdict. A run ended without a pass line fails.
+  bit ended = 1'b0;
+
+  function automatic void end_run(string passed);
+    if (ended) return;
+    ended = 1'b1;
+    note_unknown();
+    if (!core_armed || !fabric_armed) begin
+      $error("reset: control outputs never checked, core_clk %s, fabric_clk %s", core_armed ? "armed" : "not armed",
+             fabric_armed ? "armed" : "not armed");
+      errors++;
+    end
+    for (int index = 0; index < OUTPUTS; index++) begin
+      if (unknown[index]) begin
+        $error("reset: %s unknown from %0.3f ns to the end of the run at %0.3f ns", OUTPUT_NAMES[index],
+               unknown_since[index], $realtime);
+      end
+    end
+    if (errors == 0 && passed != "") begin
+      $display("RESET PASS: %s", passed);
+      $finish;
+    end
+    if (unknown != '0) begin
+      $fatal(1, "RESET FAIL: %s unknown to the end of the run at %0.3f ns, %0d errors", output_list(unknown), $realtime,
+             errors);
+    end
+    $fatal(1, "RESET FAIL: %0d errors", errors);
+  endfunction
 
   // memory: answer each read in order after a fixed latency
   typedef struct packed {
@@ -205,16 +270,34 @@ module glb_reset_tb;
 
   real asserted_at;
   real armed_at;
+  bit  known_start;
+  string start_text;
 
   initial begin
-    // Leave every input unknown for a few cycles. The handshake flops hold their random start meanwhile, as the
-    // unknown ports would otherwise reach them, and run from the edge after the ports are driven.
-    start.power_up();
+    // Leave every input unknown for a few cycles. With +start_known the handshake flops hold a random start
+    // meanwhile, as the unknown ports would otherwise reach them, and run from the edge after the ports are driven.
+    known_start = $test$plusargs("start_known");
+    if (known_start) begin
+      start.power_up();
+      start_text = "from a known start of the handshake flops";
+    end else begin
+      start_text = "from an unknown start";
+    end
     #(3.0);
+
+    // See that the unknown start holds, or the run would prove nothing about it.
+    if (!known_start) begin
+      $display("reset start: none forced, core_rst_n handshake %s, fabric_rst_n handshake %s",
+               start.state_text(1'b0, start.flops_now(1'b0)), start.state_text(1'b1, start.flops_now(1'b1)));
+      if (start.flops_now(1'b0) !== 'x || start.flops_now(1'b1) !== 'x) begin
+        $error("reset: handshake flops known at %0.3f ns although none was forced", $realtime);
+        errors++;
+      end
+    end
     $display("reset: control outputs before the reset, idx_ready %b res_valid %b res_error %b m_axi_arvalid %b m_axi_rready %b",
              idx_ready, res_valid, res_error, m_axi_arvalid, m_axi_rready);
     asserted_at = $realtime;
-    $display("reset: both resets asserted at %0.3f ns, from an unknown start", asserted_at);
+    $display("reset: both resets asserted at %0.3f ns, %s", asserted_at, start_text);
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     test_mode = 1'b0;
@@ -231,7 +314,7 @@ module glb_reset_tb;
     m_axi_rdata = '0;
     m_axi_rresp = '0;
     m_axi_rlast = 1'b0;
-    start.end_hold();
+    if (known_start) start.end_hold();
 
     // Each domain's handshake outputs fall just after its assertion edge, the second edge of its clock after the fall.
     // The request takes the reset at the first edge and the root takes the request at the second.
@@ -263,7 +346,12 @@ module glb_reset_tb;
     $display("reset: fabric reset released at %0.3f ns", $realtime);
 
     // idle until the tags are cleared
-    while (idx_ready !== 1'b1) begin
+    for (int cycle = 0; idx_ready !== 1'b1; cycle++) begin
+      if (cycle == READY_LIMIT) begin
+        $error("reset: idx_ready %b, not high %0d core cycles after the last release", idx_ready, READY_LIMIT);
+        errors++;
+        end_run("");
+      end
       @(posedge core_clk);
     end
     $display("reset: idx_ready high at %0.3f ns", $realtime);
@@ -289,18 +377,16 @@ module glb_reset_tb;
       $error("reset: %0d lanes returned with error, expected 8", error_lanes);
       errors++;
     end
-    if (errors == 0) begin
-      $display("RESET PASS: %0d lanes in 3 groups, %0d reads, no unknown control output from %0.3f ns",
-               lanes_returned, reads, armed_at);
-      $finish;
-    end
-    $fatal(1, "RESET FAIL: %0d errors", errors);
+    end_run($sformatf("%0d lanes in 3 groups, %0d reads, no unknown control output from %0.3f ns, %s",
+                      lanes_returned, reads, armed_at, start_text));
   end
 
   // watchdog
   initial begin
     #(TIME_LIMIT);
-    $fatal(1, "RESET FAIL: %0d lanes of 24 returned by %0.1f ns, %0d errors", lanes_returned, TIME_LIMIT, errors);
+    $error("reset: time limit, %0d lanes of 24 returned by %0.1f ns", lanes_returned, TIME_LIMIT);
+    errors++;
+    end_run("");
   end
 
 endmodule
