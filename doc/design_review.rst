@@ -476,14 +476,13 @@ four faults below. None needed a change of the logic.
        handshake outputs do too. The released request took the second stage alone at the first edge. Hardware is not
        affected: all 128 start states took the reset and ended idle.
      - high
-     - No spare flop has a reset, and the request must wait for a known acknowledge, so the logic stays. The four-state
-       checks start exactly these six flops of each direction at a random 0 or 1 from a printed seed, and a check starts
-       each direction from every one of its 64 states. *Quartzite-GLB Steppings A1 and B2*, section Power-up and test,
-       says why.
-     - ``make reset-check`` (random start, and ``glb_reset_states_tb`` from every start state) and ``make
-       reset-reach-check`` on the RTL and netlists of A1 and B2; ``make reset-start-variants``, which sees both fail
-       with the handshake flops left unknown.
-     - fixed in the checks
+     - No spare flop has a reset, and the request must wait for a known acknowledge, so the logic stays and A1 and B2
+       miss the four-state requirement. A four-state simulation of the top must start these six flops of each
+       direction at 0 or 1 (*Quartzite-GLB Integration Notes*, section Steppings A1 and B2 in an A0 or B1 slot).
+     - ``make reset-check`` (every flop unknown) fails on the RTL and netlists of A1 and B2 and passes on A0, B0 and
+       B1; ``make reset-check-unknown-miss`` holds A1 and B2 to that failure. ``make reset-check-known-start`` (these
+       six flops at a random 0 or 1) and ``make reset-check-states`` (every start state) pass on A1 and B2.
+     - open, a listed miss
    * - RH2
      - The 20 ns release bound fails for a second reset that arrives while the last acknowledge is still high. A
        2.667 ns ``fabric_rst_n`` pulse that starts as the request falls, with every crossing one edge late, releases the

@@ -236,7 +236,22 @@ For A1 in a slot built for A0, or B2 in one built for B1, you must:
 - generate the scan patterns again, with the pending flops taken as unknown and the request flops masked (Test
   patterns below); the chains stay as they are;
 - keep both clocks running for 27 ns after a reset port rises, where a reset can arrive again during the release of
-  the last one, and hold both resets low for at least 20 ns with both clocks running at power-on.
+  the last one, and hold both resets low for at least 20 ns with both clocks running at power-on;
+- start the six flops of each reset handshake in the table below at 0 or 1 in a four-state simulation of your top.
+  They have no reset, and from an unknown start they stay unknown, and so do ``idx_ready``, ``res_valid``,
+  ``res_error``, ``m_axi_arvalid``, ``m_axi_rready`` and every output behind them, for the whole simulation. Any
+  values will do, as in silicon (*Quartzite-GLB Steppings A1 and B2*, section Power-up and test).
+
+======================== =================================================== ===================================================
+Flop                     ``core_rst_n`` handshake                            ``fabric_rst_n`` handshake
+======================== =================================================== ===================================================
+request                  ``u_resets.u_core_rst.request$_DFF_P_``             ``u_resets.u_fabric_rst.request$_DFF_P_``
+pending                  ``spare_bank2_DFFHQNx2_3`` (A1 and B2)              ``spare_axi_DFFHQNx2_2`` (A1), ``spare_axi_DFFHQNx2_0`` (B2)
+copy, first and second   ``u_resets.u_core_rst_fabric.sync_stage1$_DFF_P_``  ``u_resets.u_fabric_rst_core.sync_stage1$_DFF_P_``
+                         and ``sync_stage2$_DFF_P_`` (on ``fabric_clk``)     and ``sync_stage2$_DFF_P_`` (on ``core_clk``)
+return, first and second ``u_resets.u_core_rst_seen.sync_stage1$_DFF_P_``    ``u_resets.u_fabric_rst_seen.sync_stage1$_DFF_P_``
+                         and ``sync_stage2$_DFF_P_``                         and ``sync_stage2$_DFF_P_``
+======================== =================================================== ===================================================
 
 Your clock tree, floorplan, pin wiring and supply connections stay as they are for the base.
 

@@ -105,15 +105,23 @@ rises at the latest one edge after the acknowledge has fallen, and the acknowled
 request that is low. The root is then set for good, at most 11 ns after both clocks run with the port low, counted with
 a late edge at each crossing. Before that, from a few start states, the root can fall for one cycle. At power-on you
 must therefore hold both resets low for at least 20 ns with both clocks running, and the outputs are undefined until
-then. ``make reset-check`` starts the handshake from each of its 64 states in each direction with the port low for the
-shortest pulse and sees both domains leave the reset by 13.6 ns. From 6 of the 256 core starts on the RTL (7 on the
+then. ``make reset-check-states`` starts the handshake from each of its 64 states in each direction with the port low for
+the shortest pulse and sees both domains leave the reset by 13.6 ns. From 6 of the 256 core starts on the RTL (7 on the
 netlists), all of them with a 0 between two 1s along the copy and the return, which no run of the handshake leaves,
 the root fell and rose once before its release.
 
-A four-state simulation cannot resolve that loop, since each of its flops waits for another. The four-state checks
-(``make reset-check`` and ``make reset-reach-check``) therefore start these six flops of each direction at a random 0
-or 1 from a seed that they print, and leave every other flop unknown. An unknown output after the reset would then
-come from any other flop, as before.
+A1 and B2 do not meet the requirement of a four-state simulation in which no control output is unknown after reset. A
+four-state simulation cannot resolve the loop, since with the second stage set the request takes request |
+~acknowledge and each of the six flops waits for another. Started with every flop unknown, these flops, the roots and
+every control output stay unknown for good. No spare flop has a reset, so a metal-only stepping cannot give the loop
+one. ``make reset-check`` starts every flop unknown and passes on A0, B0 and B1, whose request is set by the second stage
+alone. On A1 and B2 it fails with ``idx_ready``, ``res_valid``, ``res_error``, ``m_axi_arvalid`` and ``m_axi_rready``
+unknown from 4.6 ns to the end of the run, and ``make reset-check-unknown-miss`` holds them to that failure. ``make
+reset-check-known-start`` starts the six flops of each direction at a random 0 or 1 from a seed that it prints, leaves
+every other flop unknown, and passes, so any other flop that lacked its reset would still show. The pulse and sweep
+checks (``make reset-reach-check``) start the same way. A four-state
+simulation of your top must start these flops at 0 or 1 (*Quartzite-GLB Integration Notes*, section Steppings A1 and
+B2 in an A0 or B1 slot).
 
 The pending flop is a spare ``DFFHQNx2``, which has no scan. In ``test_mode`` the roots take the raw ports and never
 see it, but in capture the request flops take its value, so the top's ATPG must mask the request flops and take the
