@@ -358,3 +358,27 @@ memory views.
      - n/a
      - 0
      - 11,316 (A1, as A0)
+   * - `place-a0-one-unconstrained-port <place-a0-one-unconstrained-port.rst>`_
+     - placement stops on one unconstrained endpoint (7ae70a3): a copy of A0 without the output delay of ``idx_ready`` stopped with 1 endpoint; A0 as it stands passed
+     - +76.1 (ideal)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,615 (design area)
+   * - `checks-reset-unknown-start <checks-reset-unknown-start.rst>`_
+     - four-state reset with every flop unknown at power-up: A0, B0 and B1 pass; A1 and B2 miss, all five control outputs unknown to the end, listed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `signoff-release-1.5 <signoff-release-1.5.rst>`_
+     - release 1.5 (c019661): one make signoff from a clean checkout in 49 min, no step by hand; A0, B0 and B1 equal to their released masks on all 46 layers; A1 and B2 SIGNOFF PASS with --release, 12 own checks each passed, with the unknown-start miss held
+     - +38.6 (A1, func SS; B2 +51.9)
+     - 0
+     - +8.8 (A1, FF; B2 +8.1)
+     - n/a
+     - 0
+     - 11,316 (A1, as A0)

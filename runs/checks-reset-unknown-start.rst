@@ -40,6 +40,10 @@ A1 ``make reset-check-known-start``,      RESET PASS, STATES PASS 512 starts, mi
 ``reset-check-unknown-miss``
 B2 the same on RTL and synthesized        the same results                                          17 s
 B0 and B1 RTL, unknown start              RESET PASS                                                3 s, 2 s
+B0 and B1 ``make reset-check`` on RTL,    RESET PASS from an unknown start, no unknown control      11 s, 10 s
+synthesized and final netlists of the     output from 4.769 ns; STATES PASS 256 starts
+release run of 1.5, in its folder after
+the run
 ========================================= ========================================================= ==========
 
 The first errors of the miss, the same on every stage of A1 and B2::
@@ -52,4 +56,5 @@ Two bad inputs were run once on A0's RTL, in copies that were not kept: with arm
 "control outputs never checked", and with every handshake flop started at a known value the run failed with "handshake
 flops known at 3.000 ns although none was forced".
 
-Not run here: the unknown start on the final netlists of B0, B1 and B2.
+The own checks of the release run of 1.5 ran the three targets of A1 and B2 on their RTL, synthesized and final
+netlists, with the results above (*Sign-off of release 1.5*).

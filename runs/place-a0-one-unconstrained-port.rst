@@ -37,3 +37,6 @@ Stage                  passed                stopped, 1 endpoint
 core_clk WNS (ideal)   +76.1 ps              +79.3 ps
 Design area            24,615 um2, 54%       24,600 um2, 54%
 ====================== ===================== =====================
+
+The release run of 1.5 (commit c019661) passed the placement stages of A0 and B0 with the same report, and its A0,
+B0 and B1 equal the released masks (*Sign-off of release 1.5*).
