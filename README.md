@@ -13,16 +13,27 @@ B1 that fix an erratum of the reset handshake (`doc/steppings.rst`).
 
 The routed A0 above, B0 in `doc/images/glb_b0.png` and B1 in `doc/images/glb_b1.png` are drawn from the layouts of the release 1.3 run by `make readme-picture` and `flow/picture.tcl` (the A0 and B0 pictures came out byte for byte as those of release 1.2).
 
-## Status: release 1.4
+## Status: release 1.5
 
-Release 1.4 hands five routed revisions to chip integration from commit `c2ee6cc`. A0, B0 and B1
+Release 1.5 hands five routed revisions to chip integration from commit `c019661`
+(`runs/signoff-release-1.5.rst`). It adds to release 1.4 four document corrections, a placement
+stage that also stops on a single unconstrained endpoint (`runs/place-a0-one-unconstrained-port.rst`),
+and a four-state reset check that starts every flop unknown (`runs/checks-reset-unknown-start.rst`).
+A1 and B2 give SIGNOFF PASS, but they miss that check, and all revisions miss the drop at the
+chip's bumps (open items below), so the block is not signed off in full by the requirements.
+The figures below name their runs; the release 1.4 text follows.
+
+Release 1.4 handed five routed revisions to chip integration from commit `c2ee6cc`. A0, B0 and B1
 are the released masks of release 1.3. A1 and B2 are metal-only steppings of A0 and B1 that fix
 an erratum of the reset handshake of all three: a reset that arrives during the release of the
 last one is ended early by the acknowledge of the last handshake, so the domain leaves the reset
 for one cycle and a short pulse can be lost (`doc/steppings.rst`). A top that keeps A0, B0 or B1
 must not assert a reset port again until 20 ns after it rose.
 
-The release run (`runs/signoff-release-1.4.rst`) was one `make signoff THREADS=8` on a clean
+The release run of 1.5 was one `make signoff THREADS=8` of `c019661` on a clean checkout in 49 min
+18 s, with all 20 steps passed: A0, B0 and B1 equal their released masks on all 46 layers, and A1
+and B2 gave SIGNOFF PASS as a release (31 passed each), with their figures equal to the record and
+12 own checks each passed. The release run of 1.4 (`runs/signoff-release-1.4.rst`) was one `make signoff THREADS=8` on a clean
 checkout of that commit beside the locked limits, with an empty build folder, in 89 min 24 s. It
 rebuilt A0, B0 and B1, whose GDS equal the digests of the released masks on all 46 layers, so the
 sign-off of release 1.3 stands for them (`runs/signoff-release-1.3.rst`). It laid out A1 on the
@@ -35,6 +46,10 @@ documents, and a row of the project's own in `signoff/pending` for the drop at t
 
 Closed in this release:
 
+- Release 1.5: the placement stage stops on one unconstrained endpoint as on several (a copy of
+  A0 without the output delay of `idx_ready` stopped with 1); the release run passed it with no
+  endpoint unconstrained. `make reset-check` starts every flop unknown and passes on the RTL,
+  synthesized and final netlists of A0, B0 and B1.
 - The erratum is shown by a two-pulse sweep of each reset port (7,047 pairs), which fails on the
   RTL, synthesized and final netlists of A0, B0 and B1 and passes on A1 and B2
   (`runs/bench-reset-two-pulse.rst`); `make reset-sweep-erratum` holds the released revisions to
@@ -56,6 +71,12 @@ Closed in this release:
 
 Open items:
 
+- A1 and B2 miss the four-state reset rule of the requirements: from a power-up with every flop
+  unknown, `idx_ready`, `res_valid`, `res_error`, `m_axi_arvalid` and `m_axi_rready` stay
+  unknown to the end of the run (228.5 ns), on RTL, synthesized and final netlists, since the
+  return-to-zero request loop has no reset and no spare flop has one. `make
+  reset-check-unknown-miss` holds them to that miss; a top must start the flops that the
+  Integration Notes, section Resets, list (`signoff/pending`, `reset_unknown_start`).
 - The drop at the chip's bumps (`analysis/`, sign-off fed at the bump plan) is 3.293% on VDD and
   3.978% on VSS for A0, and 3.285% and 3.969% for B1, over the 2% limit. The block's own grid
   meets its 1.65% share only with the sign-off's feed along every M9 strap. Meeting it at the
@@ -66,8 +87,9 @@ Open items:
 - Sign-off's mutant run of A1 and B2 leaves one survivor each in the pending flop's logic, since
   its bench has no two-pulse case; the project's sweep kills it on a mutated copy.
 - The pending flops have no scan, so their input gates are not tested by scan.
-- CI (13 checks) took 1,367 s on `c2ee6cc` and 1,337 s on `4f241ba`, the last commit of the
-  release's records, both passed; that is above its aim of 20 minutes on this machine.
+- CI (13 checks) took 905 s on `c019661`, on the machine of the release run of 1.5, beside that
+  run, and passed. On the machine of release 1.4 it took 1,367 s on `c2ee6cc` and 1,337 s on
+  `4f241ba`, above its aim of 20 minutes.
 - `make signoff-all`, which signs off A0, B0 and B1 again, has not been run; their sign-off is
   that of release 1.3, on masks equal to those of this release.
 - Metastability of the reset request and the late-settling edge at each crossing are derived, not
@@ -151,7 +173,8 @@ minutes (`runs/signoff-release-1.3.rst`). Releases before 1.3 build A0 and B0 on
 | `make released-a0-check`, `released-b0-check`, `released-b1-check` | a rebuilt GDS against the digests of the released masks (`masks/release-1.3`) |
 | `make views-check`, `make b0-views-check`, `make b1-views-check` | hand-off views of the routed A0, B0 or B1 in both modes, read back and timed against the routed block |
 | `make model` | the two protocol models (outside CI) |
-| `make scan-check reset-check` | the scan shift simulation and the four-state reset simulation |
+| `make scan-check reset-check` | the scan shift simulation and the four-state reset simulation from every flop unknown |
+| `make reset-check-known-start reset-check-states reset-check-unknown-miss` | the reset from a random start of the handshake flops, from every start state, and the A1 and B2 miss from an unknown start (passes only on the listed failure) |
 | `make reset-reach-check` | reset pulses on the ports and on parts of the reset flops, and the two-pulse sweep, on the RTL, the synthesized netlist and `SCAN_NETLIST` (A1 and B2) |
 | `make reset-sweep-erratum` | the same on a released revision, which must fail the sweep by its erratum |
 | `make stubs-a0` (to `stubs-b2`) | the open rail ends of a final layout with their currents, against the share of the drop |
