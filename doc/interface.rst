@@ -268,8 +268,9 @@ Requests that meet
 Resets
 ======
 
-The bounds below hold at the rated frequencies. With slower clocks, take each bound as a time at the rated
-frequencies and multiply it by the larger of the two ratios of actual to rated period.
+The bounds below hold at the rated frequencies. With slower clocks, take each latest bound, and each time that you
+must keep to, as a time at the rated frequencies and multiply it by the larger of the two ratios of actual to rated
+period. The earliest bounds, and the four edges before the first read issued again, are then free.
 
 Each reset port sets the two stage flops of its own domain's reset synchronizer at once, without a clock, and sets no
 other flop. The request flop of the synchronizer takes the reset from the second stage at the first rising edge of the

@@ -76,7 +76,8 @@ Open items:
   unknown to the end of the run (228.5 ns), on RTL, synthesized and final netlists, since the
   return-to-zero request loop has no reset and no spare flop has one. `make
   reset-check-unknown-miss` holds them to that miss; a top must start the flops that the
-  Integration Notes, section Resets, list (`signoff/pending`, `reset_unknown_start`).
+  Integration Notes, section Steppings A1 and B2 in an A0 or B1 slot, list (`signoff/pending`,
+  `reset_unknown_start`).
 - The drop at the chip's bumps (`analysis/`, sign-off fed at the bump plan) is 3.293% on VDD and
   3.978% on VSS for A0, and 3.285% and 3.969% for B1, over the 2% limit. The block's own grid
   meets its 1.65% share only with the sign-off's feed along every M9 strap. Meeting it at the
